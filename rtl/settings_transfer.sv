@@ -1,0 +1,89 @@
+`default_nettype none
+
+// Carries a set of settings into another clock domain with a toggle handshake.
+// The source loads its held copy and flips the request toggle when a change is
+// pending and the last transfer has been acknowledged. The destination loads
+// the held copy when its synchronized toggle differs from its acknowledge, and
+// once after each of its resets whatever the toggle's value. One event bit
+// rides along as a toggle and gives a pulse where it is loaded.
+module settings_transfer #(
+  parameter int               WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             source_clk,
+  input  logic             source_rst_n,
+  input  logic             source_pending,
+  input  logic [WIDTH-1:0] source_data,
+  input  logic             source_event,
+  output logic             source_start,
+  input  logic             destination_clk,
+  input  logic             destination_rst_n,
+  output logic [WIDTH-1:0] destination_data,
+  output logic             destination_event
+);
+
+  logic             request;
+  logic             acknowledge_sync;
+  logic [WIDTH-1:0] held_data;
+  logic             held_event;
+  logic             request_sync;
+  logic             acknowledge;
+  logic             loaded;
+  logic             event_seen;
+  logic             load;
+
+  // source side
+  sync_cell u_acknowledge_sync (
+    .clk   (source_clk),
+    .rst_n (source_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  assign source_start = source_pending & (acknowledge_sync == request);
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      request <= 1'b0;
+      held_data <= RESET_VALUE;
+      held_event <= 1'b0;
+    end else if (source_start) begin
+      request <= ~request;
+      held_data <= source_data;
+      held_event <= held_event ^ source_event;
+    end
+  end
+
+  // destination side
+  sync_cell u_request_sync (
+    .clk   (destination_clk),
+    .rst_n (destination_rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  assign load = ~loaded | (request_sync != acknowledge);
+
+  // The first load after a reset takes the event toggle without a pulse,
+  // because the reset already cleared what the event would act on.
+  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      acknowledge <= 1'b0;
+      loaded <= 1'b0;
+      event_seen <= 1'b0;
+      destination_data <= RESET_VALUE;
+      destination_event <= 1'b0;
+    end else begin
+      destination_event <= load & loaded & (held_event ^ event_seen);
+      if (load) begin
+        acknowledge <= request_sync;
+        loaded <= 1'b1;
+        event_seen <= held_event;
+        destination_data <= held_data;
+      end
+    end
+  end
+
+endmodule
+
+`default_nettype wire

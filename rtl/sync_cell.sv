@@ -1,0 +1,29 @@
+`default_nettype none
+
+module sync_cell #(
+  parameter int STAGES      = 2,
+  parameter bit RESET_VALUE = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  // Plain flops rather than kit cells: Verilator collapses a chain of the
+  // kit's flop models into one cycle, which hides the synchronizer latency.
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,10 @@
+--timescale 1ns/1ps
+-DFUNCTIONAL
+-DUNIT_DELAY=
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+rtl/clock_gate.sv
+rtl/sram_512x32.sv
+rtl/line_buffer.sv
+tb/unit/line_buffer_tb.sv

@@ -1,0 +1,2 @@
+rtl/phase_tracker.sv
+tb/unit/phase_tracker_tb.sv

@@ -1,0 +1,9 @@
+-DFUNCTIONAL
+-DUNIT_DELAY=
+$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+rtl/sync_cell.sv
+rtl/settings_transfer.sv
+rtl/status_snapshot.sv
+rtl/register_file.sv
+tb/unit/register_file_tb.sv

@@ -1,0 +1,2 @@
+rtl/stream_unpacker.sv
+tb/unit/stream_unpacker_tb.sv
