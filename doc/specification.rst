@@ -1,21 +1,220 @@
-Dushanbe-DPRX specification (draft of fixed facts)
-==================================================
+Dushanbe-DPRX specification
+===========================
 
-.. This draft holds the facts that RTL, model and testbench share. It is
-   rewritten into the full specification; the numbers and rules stay.
+Dushanbe-DPRX is a two-input DisplayPort sink for a display scaler that must
+fail over between two genlocked sources without losing sync. Each input is a
+four-lane main link at 1.62 Gb/s per lane, delivered by an external PHY as
+20-bit raw symbol words on that PHY's own 81.0 MHz clock. Both inputs are
+decoded all the time and written into their own line buffers. The output
+raster is regenerated from a pixel PLL at 77.0 MHz, two pixels per clock, and
+reads the active input's buffer. The standby input's buffer is kept aligned to
+the same raster, so a switch made in vertical blanking shows no break in sync
+or in the picture. A phase loop trims the PLL so that the active input stays
+at half fill.
+
+The block is built flat as one level, top module ``dprx``, in sky130hd. It is
+about 36,000 standard cells and six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. Its ports and registers are specified in the interface specification
+(Dushanbe-DPRX interface), and the ports between its units in the unit
+interfaces (Unit interfaces). This document settles the open cases of the
+architecture plan (Dushanbe-DPRX architecture) and of its design review, which
+are kept in the design review table (Design review).
+
+Rates and margins
+-----------------
+
+The design point is 1920 x 1200 at 60 Hz with reduced blanking, a pixel
+clock of 154 MHz (2,080 x 1,235 x 60 = 154.1 MHz). The output side runs at
+half that rate, 77.0 MHz, with two pixels a clock, so it must show exactly
+two pixels in every clock of the active area.
+
+==================================  ========================================
+quantity                            value
+==================================  ========================================
+link capacity a lane                1.62 Gb/s, 162 Mbyte/s after 8b/10b
+link capacity an input              4 x 162 = 648 Mbyte/s = 216 Mpixel/s
+needed                              154 Mpixel/s = 77 Mpair/s
+data symbols in a transfer unit     154 / 216 = 0.713 of 64, about 46
+slowest link clock                  81.0 MHz less 0.5% down-spread = 80.6 MHz
+pairs a link cycle, active line     77 / 80.6 = 0.955
+==================================  ========================================
+
+A link cycle carries two symbols on each of four lanes, eight bytes, so a
+transfer unit with ``V`` data symbols delivers ``8V/64`` bytes, ``V/48``
+pixel pairs, a cycle on average. The crossing FIFO takes at most one pair a
+link cycle, which makes ``V`` = 48 the largest value the block sustains over
+a long line. At the design point ``V`` is about 46. Within one transfer unit
+the data arrive in a burst of ``V/2`` cycles at 4/3 of a pair a cycle, so the
+unpacker's 16-pair elastic buffer gains ``V/6`` pairs during the burst (8 at
+``V`` = 48) and drains them in the fill that follows. The format allows
+``V`` up to 62. Above 48 every transfer unit leaves ``2V/3 - 32`` pairs in
+the buffer, so such a line may hold only as much data as the buffer absorbs
+(at ``V`` = 62, one full transfer unit and a part of the next).
+
+Clocks and modes
+----------------
+
+=======  ==============  ===================  =========  =================  ================
+clock    port            frequency            period     setup uncertainty  hold uncertainty
+=======  ==============  ===================  =========  =================  ================
+link A   ``link_a_clk``  81.0 MHz, 0.5% down  12.345 ns  0.371 ns           0.05 ns
+link B   ``link_b_clk``  81.0 MHz, 0.5% down  12.345 ns  0.371 ns           0.05 ns
+pixel    ``pix_clk``     77.0 MHz             12.987 ns  0.390 ns           0.05 ns
+config   ``cfg_clk``     27.0 MHz             37.037 ns  1.112 ns           0.05 ns
+scan     ``scan_clk``    25.0 MHz             40.000 ns  1.200 ns           0.05 ns
+=======  ==============  ===================  =========  =================  ================
+
+The link clocks come from the PHYs and the pixel clock from the pixel PLL.
+
+The four functional clocks are mutually asynchronous. Down-spread only lowers
+the link frequency, so the 81.0 MHz period is the one we close. Setup
+uncertainty is 3% of each period. Each domain's root is a ``clock_mux``
+wrapper that selects ``scan_clk`` when ``test_mode`` is high.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and only
+the four functional clocks exist. In ``shift``, both are 1 and ``scan_clk``
+reaches every register through the muxes. Capture is not a mode of this block.
+
+Each link clock stops when its PHY loses lock and restarts glitch-free at any
+time. The PHY raises ``link_x_lock_lost`` at least four link cycles before the
+clock stops. The config clock may stop in standby, which freezes register
+access and the status copies but nothing else. The pixel clock never stops
+while the block is powered.
+
+Resets
+------
+
+====================  ============  =========================================  ========
+reset                 assertion     release                                    domains
+====================  ============  =========================================  ========
+``rst_n``             asynchronous  two flops in each domain's ``reset_sync``  all four
+``link_a_lock_lost``  asynchronous  two flops on the restarted ``link_a_clk``  link A
+``link_b_lock_lost``  asynchronous  two flops on the restarted ``link_b_clk``  link B
+====================  ============  =========================================  ========
+
+``rst_n`` is active low and the two losses are active high. ``rst_n`` resets
+every domain to the reset values of the registers and of all state. A link's
+loss of lock resets that link's domain alone. The pixel and
+config domains have no reset of their own. A domain leaves reset at the
+second rising edge of its clock after its reset input goes inactive, and its
+logic acts from the edge after that. In ``test_mode`` the raw resets are gated
+off at the input of every ``reset_sync`` and its output is held inactive.
+
+Block reset
+   Every register returns to its reset value, the raster to the full-size
+   default, ``pll_trim`` to 0 (the PLL's centre) and the loop's integral to 0.
+   Both line buffers are untrusted and their counts are 0. After release the
+   output starts a frame at once and shows the fill colour while it acquires
+   an input.
+
+Loss of lock on link x
+   The whole write side of that input is reset: decoder, deskew, descrambler,
+   unpacker, monitor with its counters and status, the FIFO's write pointer
+   and its Gray copy, and the link-side copies of the settings. No register of
+   that domain is left clocking on a write enable that the reset is changing.
+   The pixel side does not use this reset. It takes ``link_x_lock_lost``
+   straight from the port through a two-flop synchronizer, so it sees the loss
+   within three pixel clocks. While the synchronized loss is high it holds the
+   FIFO's read pointer and the read side's pointer synchronizer at 0, issues
+   no FIFO read, marks the input lost and treats its buffer as untrusted until
+   the next frame start written from that input. The FIFO's write-pointer
+   synchronizer has three stages, one more than the loss synchronizer, so the
+   loss is seen before the pointer's clear. Both pointers restart from 0, so
+   an entry that was never written is never read. The config side keeps the
+   link's last status snapshot until snapshots run again.
+
+After a link reset the link side loads the held settings once, whatever the
+value of the request toggle, and returns that toggle as its acknowledge. An
+even number of earlier transfers therefore cannot leave the link on its reset
+defaults while the registers read back programmed values. The section Settings
+and status describes the handshake.
+
+No port accepts a transfer while the logic behind it is in reset. The
+register port gives no ``reg_ack`` while the config domain is in reset and
+ignores ``reg_req`` then. A link's symbol words are not used while its domain
+is in reset. While the pixel domain is in reset all video outputs are 0 and
+``pll_trim`` is 0. A request held on the register port when the config domain
+leaves reset is accepted at the first edge at which that domain acts.
+
+Units and pipeline
+------------------
+
+One module per file. Wrappers hold every cell-level element: ``sram_512x32``
+(the macro), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``clock_mux``,
+``sync_cell`` (a synchronizer of two or more flops) and ``reset_sync``. Their
+ports and instance names are fixed in the unit interfaces.
+
+====================  ======  =============  ===============================================  ======
+unit                  copies  domain         function                                         cells
+====================  ======  =============  ===============================================  ======
+``link_rx``           2       link           input register, then the units below
+``symbol_decoder``    4+4     link           8b/10b decode of two symbols a lane a cycle,     900
+                                             disparity carried from slot 0 to slot 1 and on
+``lane_deskew``       2       link           one FIFO a lane of ``DESKEW_DEPTH`` entries of   1,550
+                                             two symbols, aligned on BS or SR at symbol
+                                             granularity
+``descrambler``       4+4     link           16-bit LFSR advanced two bytes a cycle, reset    400
+                                             by SR, bypassed for control symbols
+``stream_unpacker``   2       link           control parse, VB-ID, MSA, fill removal, byte    3,200
+                                             steering, pairs with ``sol`` and ``sof``,
+                                             16-pair elastic buffer taking two pairs a cycle
+``link_monitor``      2       link           error counters, symbol lock, status              1,250
+``async_fifo``        2       link to pixel  16 entries of 50 bits, Gray pointers             1,750
+``line_buffer``       2       gated pixel    write with byte masks, read following the        1,200
+                                             output, read capture at the macros, fill, three
+                                             ``sram_512x32``
+``timing_generator``  1       pixel          raster counters, syncs, DE, frame and line       800
+                                             starts, decision strobe, blanking stretch
+``switch_control``    1       pixel          input health, selection, acquisition             500
+``phase_tracker``     1       pixel          once-a-frame PI loop with slewed target          3,000
+``video_output``      1       pixel          active buffer or fill colour, 51 output flops    300
+``register_file``     1       config         register port and map, settings transfers,       3,900
+                                             status snapshots
+====================  ======  =============  ===============================================  ======
+
+The cell figures are estimates for one copy, or for all four copies in one
+link where a unit is repeated a lane.
+
+These estimates add up to about 29,000 cells at a deskew depth of 8. The
+parameter ``DESKEW_DEPTH`` sizes the block: 8 is planned, 6 to 16 is accepted
+and each step of 1 moves about 330 cells. The first synthesis counts cells,
+and the parameter is then set within that range to come nearest 36,000. If
+the count is still far off at the end of the range, the planned size is
+corrected here. The design is neither padded nor cut.
+
+The link pipeline has these stages on the link clock: input register, decode,
+deskew write, deskew read, descramble, control parse, byte steering, pair
+assembly, elastic buffer and FIFO write. Disparity across two symbols a cycle
+and the descrambler's 16-step LFSR update are one-cycle loops at the link
+clock, so each is built as parallel per-symbol logic followed by a short mux
+or XOR stage.
+
+On the pixel side a buffer row is read every second pixel clock. The macro
+drives ``dout1`` about 0.4 to 0.5 ns after the falling edge that follows the
+rising edge sampling the address (typical view), so each read gets half a
+pixel clock, 6.49 ns. The capture flops sit at each macro's ``dout1`` pins and
+take the data at the next rising edge with nothing in between. Pixel
+selection and the output mux follow in the next full cycle. The timing
+generator runs ahead of the video port by the read pipeline's latency, which
+is one constant of the pixel units.
 
 Main link format
 ----------------
 
 Each lane word is 20 bits, two 10-bit 8b/10b symbols, the earlier one (slot 0)
-in bits 9:0. In a 10-bit symbol, bit 0 is ``a`` and bit 9 is ``j``
-(``{j,h,g,f,i,e,d,c,b,a}``), and the decoded byte has ``A`` in bit 0. Running
-disparity per lane starts negative after reset and follows the standard
-8b/10b rules. A code error is a 10-bit value that is not a valid code; a
-disparity error is a valid code of the wrong disparity for the current running
-disparity. After any symbol the running disparity follows that symbol.
+in bits 9:0. In a 10-bit symbol bit 0 is ``a`` and bit 9 is ``j``
+(``{j,h,g,f,i,e,d,c,b,a}``), and the decoded byte has ``A`` in bit 0. Lane
+``l`` occupies ``link_x_symbols[20l+19:20l]``, and the PHY delivers
+symbol-aligned words.
 
-Control symbols:
+Running disparity per lane starts negative after reset and follows the
+standard 8b/10b rules. A code error is a 10-bit value that is not a valid
+code. A disparity error is a valid code of the wrong disparity for the current
+running disparity. After any symbol, valid or not, the running disparity
+follows that symbol's sub-blocks: it is positive after a 6-bit or 4-bit block
+with more ones than zeros or equal to ``000111`` or ``0011``, negative after
+one with more zeros or equal to ``111000`` or ``1100``, and unchanged
+otherwise.
 
 ======  ======  ==========================================
 name    code    use
@@ -29,53 +228,62 @@ SS      K28.2   secondary data start (MSA)
 SE      K29.7   secondary data end
 ======  ======  ==========================================
 
-Every control symbol appears on all four lanes in the same symbol time.
+Every control symbol appears on all four lanes in the same symbol time. Inside
+the block a decoded symbol is ``{k, byte}``, where ``k`` is 1 for a control
+symbol and the byte is the K code's value (``8'hBC`` for K28.5).
 
-Scrambling, per lane, after 8b/10b decode and deskew. The 16-bit LFSR is
-x^16+x^5+x^4+x^3+1 in Galois form, written here as the model computes it:
+Scrambling
+   Each lane is descrambled after decode and deskew. The 16-bit LFSR is
+   x^16+x^5+x^4+x^3+1 in Galois form, written here as the reference model
+   computes it:
 
-.. code-block:: python
+   .. code-block:: python
 
-   def scramble_byte(lfsr, byte):
-       out = 0
-       for i in range(8):
-           bit = (lfsr >> 15) & 1
-           out |= (((byte >> i) & 1) ^ bit) << i
-           lfsr = (lfsr << 1) & 0xFFFF
-           if bit:
-               lfsr ^= 0x0039
-       return out, lfsr
+      def scramble_byte(lfsr, byte):
+          out = 0
+          for i in range(8):
+              bit = (lfsr >> 15) & 1
+              out |= (((byte >> i) & 1) ^ bit) << i
+              lfsr = (lfsr << 1) & 0xFFFF
+              if bit:
+                  lfsr ^= 0x0039
+          return out, lfsr
 
-At an SR the LFSR is set to ``0xFFFF`` and does not advance for the SR itself,
-so the symbol after the SR is scrambled with ``0xFFFF``. Every other symbol,
-control or data, advances the LFSR by eight steps. Control symbols are never
-scrambled. The descrambler is in sync once it has seen an SR since its reset.
-``descramble_enable`` = 0 passes data bytes through unchanged.
+   At an SR the LFSR is set to ``0xFFFF`` and does not advance for the SR
+   itself, so the symbol after the SR is scrambled with ``0xFFFF``. Every other
+   symbol, control or data, advances the LFSR by eight steps. Control symbols
+   are never scrambled. From the state ``0xFFFF`` a run of zero bytes scrambles
+   to ``FF 17 C0 14 B2 E7 02 82``. The descrambler is in sync once it has seen
+   an SR since its reset. With ``descramble_enable`` at 0 data bytes pass
+   unchanged.
 
-Line structure, on every lane:
+Line structure
+   A line begins with BS (or SR) on every lane. The next three symbols are
+   data: VB-ID, Mvid[7:0] and Maud[7:0]. The VB-ID bits are 0 vertical
+   blanking (1 in blanking lines), 1 field, 2 interlace, 3 no video stream (1
+   when the source sends no video) and 4 audio mute. In a blanking line the
+   rest of the line up to the next BS is dummy data (0x00 before scrambling).
+   Once a frame, in the first line whose VB-ID has bit 0 set, Maud is followed
+   by SS, SS, nine MSA data symbols a lane and SE.
 
-* A line begins with BS (or SR). The next three symbols are data: VB-ID,
-  Mvid[7:0] and Maud[7:0].
-* VB-ID bits: 0 vertical blanking (1 in blanking lines), 1 field, 2
-  interlace, 3 no video stream (1 when the source sends no video), 4 audio
-  mute.
-* In a blanking line, the rest of the line up to the next BS is dummy data
-  (0x00 before scrambling). Once per frame, in the first line whose VB-ID has
-  bit 0 set, the three symbols after Maud are followed by SS, SS, nine MSA
-  data symbols per lane and SE.
-* In an active line (VB-ID bit 0 clear), after horizontal blanking dummy
-  data, BE starts the pixel data. Data runs in transfer units of 64 symbols
-  per lane: V data symbols, then FS, F fill symbols (any value) and FE, with
-  V + F + 2 = 64 and V at most 62. The line's last transfer unit may stop
-  after its data, and BS then follows directly, or after FS, fill and FE.
-* Pixel steering: pixel ``n`` of the line is on lane ``n mod 4``, as three
-  consecutive data symbols R, G, B. The active width must be a multiple of 4
-  pixels.
-* A frame start is the BE of the first line with VB-ID bit 0 clear after a
-  line with it set. The first pixel pair after that BE has ``sof`` set, the
-  first pair after every BE has ``sol`` set.
+Active data
+   In an active line (VB-ID bit 0 clear) horizontal blanking dummy data are
+   followed by BE, which starts the pixel data. Data run in transfer units of
+   64 symbols a lane: ``V`` data symbols, then FS, ``F`` fill symbols (any
+   value) and FE, with ``V + F + 2 = 64`` and ``V`` at most 62. The line's last
+   transfer unit may stop after its data, and BS then follows directly, or
+   after FS, fill and FE. Pixel ``n`` of the line is on lane ``n mod 4`` as
+   three consecutive data symbols R, G, B, so the active width must be a
+   multiple of 4 pixels. The section Rates and margins gives the limits on
+   ``V`` that the block sustains.
 
-MSA symbols, nine a lane after SS SS (16-bit fields high byte first):
+Frame start
+   A frame start is the BE of the first line with VB-ID bit 0 clear after a
+   line with it set. The first pixel pair after that BE has ``sof`` set, and
+   the first pair after every BE has ``sol`` set. A pair carries the earlier
+   pixel in ``pixel0``.
+
+MSA symbols, nine a lane after SS SS, 16-bit fields high byte first:
 
 ====  ==========================================================
 lane  symbols
@@ -86,147 +294,421 @@ lane  symbols
 3     Nvid[23:16], Nvid[15:8], Nvid[7:0], MISC0, MISC1, 0, 0, 0, 0
 ====  ==========================================================
 
-Status per link:
+The block captures Htotal, Vtotal, Hwidth and Vheight for the registers and
+uses none of them itself.
 
-* Lane symbol lock is lost after code errors in 4 consecutive link cycles on
-  that lane and regained after 32 consecutive error-free cycles. It is clear
-  after reset.
-* Deskew lock: every lane has shown BS or SR at a consistent alignment on two
-  successive lines, with lane skew up to ``2 * DESKEW_DEPTH - 4`` symbols.
-  It is lost when a BS or SR is seen on some lanes but not on all in the
-  aligned symbol time.
-* Video present: VB-ID bit 3 clear in the last line and a frame start seen
-  since the link reset.
-* Error counters are 16 bits a lane, saturating, cleared by ``counter_clear``.
-  A clear and an error in the same link cycle leave the count at 1.
+Link status
+-----------
 
-Pixel side
-----------
+Symbol lock
+   A lane loses symbol lock after code errors in 4 consecutive link cycles and
+   regains it after 32 consecutive error-free cycles. It is clear after reset.
 
-* Line buffer: a row is four pixels, 96 bits across the three macros, pixel
-  ``p`` of a row in bytes ``3p`` to ``3p+2``, bank 0 holding bytes 0 to 3.
-  512 rows, 2,048 pixels an input.
-* The writer keeps an unwrapped 16-bit count of written pixels, rounds it up
-  to a multiple of 4 at each frame start from its input, and latches it there.
-  At the output's frame start the reader loads the latched count of the
-  latest input frame start. Address is the count modulo 2,048.
-* The fill is writer count minus reader count, 16-bit signed, sampled at the
-  output's frame start.
-* Fill target: ``1024 + (H_TOTAL - H_ACTIVE)`` pixels (the raster registers
-  count pairs, so this is 1,024 plus half the horizontal blanking in pixels).
-* Window: the fill swings down from its value at the output's frame start
-  by the horizontal blanking, ``2 * (H_TOTAL - H_ACTIVE)`` pixels, within each
-  line. An input is in its window when the fill ``F`` sampled at the output's
-  frame start gives ``F - 2 * (H_TOTAL - H_ACTIVE) >= 64`` and ``F <= 1984``,
-  so the whole swing stays within 64 to 1,984. The result holds through the
-  frame and its blanking. During active lines a read of a row whose pixels
-  have not all been written (writer count below the row's end) or have been
-  overwritten (writer count above the row's start plus 2,048) sets
-  ``read_fault`` for the rest of the frame.
-* Eligible: not lost, link OK (symbol lock on all lanes, deskew lock, video
-  present), trusted (a frame start written since the loss), in its window and
-  no read fault this frame.
-* Selection is decided at the ``decision`` strobe (start of the last blanking
-  line). The synchronized loss feeds it directly.
-* Manual select is honoured when the chosen input is eligible. Otherwise, with
-  automatic failover on, the active input is kept while eligible, else the
-  other eligible one is taken. An active input that stops being eligible shows
-  the fill colour at once, until a switch.
-* Acquisition: with no eligible input, the fill colour is shown. At each
-  decision strobe the candidate is the selected input if it is not lost, link
-  OK and trusted, else the other such input. While the candidate's ``lead``
-  (pixels written since its latest frame start) is below the target minus
-  ``2 * H_ACTIVE`` (one line of pixels), or above the target plus
-  ``2 * H_ACTIVE``, the last blanking line is repeated, up to ``V_TOTAL``
-  extra lines in one frame. Then the frame starts; if the input is still not
-  eligible, the next frame stretches again.
-* Phase loop: once a frame, at the output's frame start, the error is
-  ``e = fill_active - target``. With the loop enabled:
-  ``I <= sat24(I + (GAIN_I * e) >>> 4)``,
-  ``pll_trim <= sat24(I + (GAIN_P * e) >>> 4)``. At a switch the target is set
-  to the new input's measured fill and moves toward the nominal target by at
-  most ``LOOP_SLEW`` pixels a frame.
-* ``pll_trim`` is 24-bit two's complement, reset value 0 (the PLL's centre
-  frequency). A larger value raises the pixel clock frequency. One LSB is
-  2^-30 of the nominal frequency (0.93 ppb), so the range is about
-  +-0.78%. The value saturates at -2^23 and 2^23-1.
-* Raster commit: the set is loaded at the first output frame start at least
-  one pixel clock after the commit reaches the pixel domain. A commit that
-  lands in the frame-start cycle is applied at the following frame start.
-  Line and frame counters end when they reach or pass the total.
+Deskew lock
+   Every lane has shown BS or SR at a consistent alignment on two successive
+   lines, with lane skew up to ``2 * DESKEW_DEPTH - 4`` symbols (12 at a depth
+   of 8). Lock is lost when a BS or SR is seen on some lanes but not on all in
+   the aligned symbol time, and the next lines align again.
 
-Resets
-------
+Video present
+   VB-ID bit 3 was clear in the last line and a frame start has been seen
+   since the link reset.
 
-* ``rst_n`` resets every domain. A link's loss of lock resets that link's
-  domain alone: decoder, deskew, descrambler, unpacker, monitor, the FIFO's
-  write side with its Gray pointer, and the link-side copies of the settings.
-  After a link reset the link side loads the held settings once, whatever the
-  request toggle's value, and returns that toggle as its acknowledge.
-* While the synchronized loss is high the FIFO's read pointer and pointer
-  synchronizer are held at 0, no FIFO read is issued, the input is marked lost
-  and its buffer is untrusted until the next frame start from that input.
-* No port accepts a transfer while the logic behind it is in reset: the
-  register port gives no ``reg_ack`` while the config domain is in reset.
+Error counters
+   Code and disparity errors are counted per lane in 16-bit saturating
+   counters, cleared by ``counter_clear``. A clear and an error in the same
+   link cycle leave the count at 1.
 
-Register port
--------------
+An input is link OK when all four lanes have symbol lock and it has deskew
+lock and video present. Link OK is formed in the link domain and synchronized
+into the pixel domain.
 
-A transfer is accepted on a rising edge of ``cfg_clk`` where ``reg_req`` is 1,
-``reg_ack`` is 0 and the config domain is out of reset. ``reg_ack`` is then 1
-for exactly one cycle, from that edge, and ``reg_rdata`` is valid while it is
-1 (0 for writes). The master holds ``reg_write``, ``reg_addr`` and
-``reg_wdata`` until it sees ``reg_ack`` and may present the next transfer in
-the cycle after. Addresses are word addresses. Unmapped addresses read 0 and
-ignore writes; writes to read-only registers are ignored.
+Line buffer and alignment
+-------------------------
 
-========  =================  ====  ===========  ===================================
-address   name               type  reset        fields
-========  =================  ====  ===========  ===================================
-0x00      ID                 RO    0x44505258   ``DPRX``
-0x01      VERSION            RO    0x00010000
-0x04      CONTROL            RW    0x00000005   [0] auto failover, [1] manual enable,
-                                                [2] loop enable, [3] manual select B
-0x05      FILL_COLOUR        RW    0x00000000   [23:0] RGB
-0x08      H_ACTIVE           RW    960          [11:0] pairs
-0x09      H_SYNC_START       RW    984          [11:0] pairs
-0x0A      H_SYNC_END         RW    1000         [11:0] pairs
-0x0B      H_TOTAL            RW    1040         [11:0] pairs
-0x0C      V_ACTIVE           RW    1200         [11:0] lines
-0x0D      V_SYNC_START       RW    1203         [11:0] lines
-0x0E      V_SYNC_END         RW    1209         [11:0] lines
-0x0F      V_TOTAL            RW    1235         [11:0] lines
-0x10      SYNC_POLARITY      RW    0x00000001   [0] hsync active high, [1] vsync active high
-0x11      RASTER_COMMIT      RW1S  0            [0] write 1 to commit; reads 1 while pending
-0x14      LOOP_GAIN_P        RW    0x0100       [15:0]
-0x15      LOOP_GAIN_I        RW    0x0010       [15:0]
-0x16      LOOP_SLEW          RW    16           [11:0] pixels a frame
-0x18      PLL_TRIM           RO    0            [23:0] current ``pll_trim``
-0x20      STATUS             RO                 [0] A lost, [1] A link OK, [2] A trusted,
-                                                [3] A in window, [4] A eligible,
-                                                [8] to [12] the same for B,
-                                                [16] active input is B, [17] showing fill,
-                                                [18] acquiring
-0x21      FILL_A             RO                 [15:0] signed, at the last output frame start
-0x22      FILL_B             RO                 [15:0] signed
-0x23      FRAME_COUNT        RO    0            [15:0] output frames
-0x24      SWITCH_COUNT       RO    0            [15:0] switches
-0x40      LINK_A_CONTROL     RW    0x00000001   [0] descramble enable
-0x41      LINK_A_CLEAR       W1P                [0] write 1 to clear the error counters
-0x42      LINK_A_STATUS      RO                 [3:0] lane symbol lock, [4] deskew lock,
-                                                [5] scrambler sync, [6] video present
-0x44-47   LINK_A_CODE_ERR    RO                 [15:0] lane 0 to 3
-0x48-4B   LINK_A_DISP_ERR    RO                 [15:0] lane 0 to 3
-0x4C      LINK_A_MSA_H       RO                 [31:16] Htotal, [15:0] Hwidth
-0x4D      LINK_A_MSA_V       RO                 [31:16] Vtotal, [15:0] Vheight
-0x4E      LINK_A_FRAMES      RO                 [15:0] input frames seen
-0x60-6E   LINK_B_*           as link A
-========  =================  ====  ===========  ===================================
+Each input has 2,048 pixels of buffer, 512 rows of four pixels. A row is 96
+bits across the input's three macros, pixel ``p`` of a row in bytes ``3p`` to
+``3p+2`` and bank 0 holding bytes 0 to 3. Port 0 writes one pair a pixel clock
+with byte masks (pixels 0 and 1 go to bank 0 and the low half of bank 1,
+pixels 2 and 3 to the high half of bank 1 and bank 2). Port 1 reads a whole
+row every second pixel clock. Both ports run on the input's gated pixel clock.
+
+Counts
+   The writer keeps an unwrapped count of written pixels. At each frame start
+   from its input it rounds the count up to a multiple of 4 and latches it.
+   At the output's frame start the reader loads the latched count of the
+   latest input frame start and counts on from there, four a row. The address
+   is the count modulo 2,048. Both counts are 24 bits wide, so no difference
+   the block uses can wrap (a full-size frame is 2,304,000 pixels, below
+   2^23).
+
+Fill and lead
+   The fill is the writer's count minus the reader's, sampled at the output's
+   frame start after the reader's load. The lead is the live writer count minus
+   the latched count of the latest input frame start. Both leave the line
+   buffer as 16-bit signed numbers, saturated at -32,768 and 32,767, and
+   ``fill`` is stable from two pixel clocks after the frame start. A fill is
+   correct across frame boundaries and shows a source that lags or leads by
+   too much, and short test rasters are safe however small their blanking is.
+
+The first draft of this specification gave 16-bit counts. At full size those
+alias, because the lead passes through any window once every 65,536 pixels (34
+lines), so acquisition would stop at a wrong line and the window would accept
+an input several lines behind. The 24-bit counts and the saturated outputs
+remove this without changing a port.
+
+Target
+   Within a line the fill swings down by the horizontal blanking,
+   ``2 * (H_TOTAL - H_ACTIVE)`` pixels (160 at full size), and back, so the
+   fill sampled at the output's frame start is its peak. The loop holds that
+   peak at ``1024 + (H_TOTAL - H_ACTIVE)`` pixels (the raster registers count
+   pairs, so this is 1,024 plus half the blanking in pixels, 1,104 at full
+   size), which centres the swing on half full (944 to 1,104).
+
+Window
+   An input is in its window when the fill ``F`` sampled at the output's frame
+   start gives ``F - 2 * (H_TOTAL - H_ACTIVE) >= 64`` and ``F <= 1984``, so the
+   whole swing stays within 64 to 1,984 pixels. The result is held through the
+   frame and its blanking. A standby 800 pixel times behind or ahead of an
+   active input at the target has a peak of 304 or 1,904 at full size and is
+   in its window. One 900 behind (204) or 1,000 ahead (2,104) is not.
+
+Read faults
+   During active lines a read of a row whose pixels have not all been written
+   (writer count below the row's start plus 4) or have been overwritten
+   (writer count above the row's start plus 2,048) sets ``read_fault`` for the
+   rest of the frame. The flag clears at the output's frame start.
+
+We judge the window once a frame on purpose. The writer stops for the
+input's vertical blanking while the reader goes on, so the fill drains to 0
+at the output's last active line (at full size the input's blanking starts
+about half a line earlier). A check on every line would reject every healthy
+input at the end of each frame. A check only at the start of active lines
+still fails on narrow rasters, where the input leads by many lines and the
+fill at those line starts drops by the pixels of the input's whole vertical
+blanking. The frame-start sample with the read-fault check covers both,
+because a read fault catches exactly the rows that are really lost.
+
+Input health and eligibility
+----------------------------
+
+An input is eligible when it is not lost, is link OK, is trusted (a frame
+start has been written since its loss or the block reset), is in its window
+and has no read fault this frame. Lost and link OK follow the port and the link
+within a few pixel clocks. Trusted changes at a frame start written by the
+input. In-window changes only at the output's frame start. ``STATUS`` shows
+each of these for both inputs.
+
+An active input that stops being eligible has its pixels replaced by the fill
+colour at once. The fill colour reaches the video port within eight pixel
+clocks of the cause (for a loss, of the port going high). Before a loss the
+pixels in the buffer are still the input's own, so nothing wrong is shown.
+The input is then failed over like a lost one.
+
+Switching
+---------
+
+The selection is decided once a frame at the decision strobe, the start of the
+last blanking line (line ``V_TOTAL - 1``) and of each repetition of it. The
+strobe is timed on the video port. The selection samples its inputs at the
+rising edge of ``pix_clk`` at which the video port starts to present the first
+pair time of that line. The loss synchronizer feeds the decision directly, so
+a loss whose port rises at least four pixel clocks before that edge switches in
+the same blanking. One that rises three clocks before may switch then or a
+frame later.
+
+At the decision the rules are applied in this order:
+
+#. With manual select enabled and the chosen input eligible, that input is
+   active.
+#. Otherwise the active input stays active while it is eligible.
+#. Otherwise, with automatic failover on or while acquiring, the other input
+   is taken if it is eligible.
+#. Otherwise no input is shown. If neither input is eligible the block
+   acquires.
+
+A switch is a decision that makes an input active that was not shown in the
+frame before, either the other input or an input at the end of acquisition.
+Each switch gives one ``switched`` pulse and counts in ``SWITCH_COUNT``. The
+new input's pixels are shown from the next output frame start. The fill
+colour is shown while acquiring and while the active input is not eligible.
+
+Acquisition
+-----------
+
+After reset, and whenever no input is eligible, the output shows the fill
+colour and the timing generator runs in acquisition. At each decision strobe
+the candidate is the active input if it is not lost, link OK and trusted,
+otherwise the other input if it is, and the active selection follows the
+candidate so that the loop tracks it. The last blanking line is repeated
+while the candidate's lead, taken in the last eight pixel clocks of the line,
+is outside ``target - H_ACTIVE`` to ``target + H_ACTIVE - 1`` (half a line of
+pixels either side of the fill target). The frame starts at most eight pixel
+clocks after the lead is taken, so its fill lands within half a line of the
+target.
+
+At most ``V_TOTAL`` lines are added in one frame. That is enough for any
+phase, because the candidate's lead passes the band once in each of its
+frames, as long as a frame holds at least ``target + H_ACTIVE`` pixels (a test
+raster must be that large to be shown at all). Every line keeps its sync
+pulse, and only that one frame is longer. Then the frame starts, and if the
+input is still not eligible the next frame stretches again while its lead is
+outside the band. The input becomes active at the first decision at which it
+is eligible.
+
+Whole lines move the fill in steps of one line's pixels, so the fill can land
+in a gap of ``2 * (H_TOTAL - H_ACTIVE)`` pixels just outside the window (144 to
+223 or 1,985 to 2,063 at full size). The loop, which tracks the candidate,
+then trims the phase into the window within a few frames.
+
+The first draft of this specification compared the lead at the decision
+strobe against the target plus or minus a whole line. The frame then starts a
+line later, with the fill a line higher, which at full size lands 1,920 to
+3,840 pixels and so outside the window nearly every time. Taking the lead at
+the end of the line and halving the band fixes this.
+
+Phase loop and pll_trim
+-----------------------
+
+Once a frame, after the output's frame start, the loop takes the fill of the
+input that ``select_b`` names (the active input, or the candidate while
+acquiring). It updates when the loop is enabled (``CONTROL`` bit 2) and that
+input is trusted and not lost, and otherwise holds ``I`` and ``pll_trim``.
+With ``e = sat16(fill - target)``, gains ``GAIN_P`` and ``GAIN_I`` taken as
+unsigned 16-bit numbers and ``>>> 4`` an arithmetic shift (rounding toward
+minus infinity), the update is::
+
+   pll_trim <= sat24(I + (GAIN_P * e) >>> 4)
+   I        <= sat24(I + (GAIN_I * e) >>> 4)
+
+Both right-hand sides use the values held before the update. ``sat16`` and
+``sat24`` saturate to the signed range of that width. ``pll_trim`` changes at
+most once a frame, within 64 pixel clocks of the output's frame start.
+
+The working target starts at the nominal target ``1024 + (H_TOTAL -
+H_ACTIVE)`` after reset. At the first frame start after a switch it is set to
+the new input's fill, so that frame's error is 0. After each frame's update it
+moves toward the nominal target by at most ``LOOP_SLEW`` pixels and stops on
+it. The raster therefore moves without overshoot and the old input stays
+inside its window.
+
+``pll_trim`` is 24-bit two's complement with reset value 0, which is the
+PLL's centre frequency. A larger value raises the pixel clock frequency. One
+LSB is 2^-30 of the nominal frequency (0.93 ppb), so the range is about
++-0.78%. The value saturates at -2^23 and 2^23-1. A fill above the target thus
+raises ``pll_trim``, the output reads faster and the fill falls. The PLL's
+owner must confirm this format at integration.
+
+The loop's gain per frame grows with the frame's length. At full size the
+default gains move the phase by about 3.5% of the error a frame through the
+proportional term. On a test raster of 2,520 pixel clocks a frame even gains
+of 0xFFFF move it by only 1.6% a frame, so short rasters test the loop's
+direction and limits rather than its settling.
+
+Raster registers
+----------------
+
+Software writes the raster registers and then ``RASTER_COMMIT``. The commit
+travels to the pixel domain with the settings, and the whole set is loaded at
+the first output frame start at least one pixel clock after the commit
+arrives there. A commit that arrives in the frame-start cycle is applied at
+the following frame start. ``RASTER_COMMIT`` reads 1 until the pixel side
+reports the set loaded. Line and frame counters end a line or frame when they
+reach or pass the total, so no register value can stop sync. ``H_ACTIVE``
+must be even, because the active width is a multiple of four pixels.
+
+Settings and status
+-------------------
 
 Settings reach the pixel and link domains through a toggle handshake with held
-data. A write lands in the register at once and reads back at once. A transfer
-starts whenever the held copy differs from the registers and none is in
-flight, so a write made while a transfer is in flight is carried by the next
-one and the last write wins. Link status and counters come back by a snapshot
-handshake that runs continuously while both clocks run. A stopped clock leaves
-the other side's last values in place.
+data. A write lands in its register at once and reads back at once. The config
+side keeps a held copy of each domain's settings and a request toggle. A
+transfer starts whenever the held copy differs from the registers and none is
+in flight: the held copy is loaded and the toggle flipped in one cycle, and the
+held copy then stays stable until the acknowledge comes back. The receiving
+side synchronizes the toggle, loads the held copy when the synchronized toggle
+differs from its acknowledge and returns the toggle as its acknowledge through
+a synchronizer. A write made while a transfer is in flight is carried by the
+next transfer, and the last write wins.
+
+After each reset of the receiving domain, that side loads the held copy once
+in its first cycle out of reset and sets its acknowledge to the synchronized
+toggle. The config side starts no transfer to a domain while it sees that
+domain in reset, taken from the domain's synchronized reset through a
+synchronizer in the config domain. That synchronizer releases at least one
+config clock after the domain itself, so the held copy is stable when the
+domain loads it.
+
+Events travel with the settings as toggles of their own: the raster commit to
+the pixel domain and the counter clear to a link, each giving a one-cycle
+pulse where it is loaded. The load after a reset gives no pulse.
+
+Status comes back by a snapshot handshake per source domain (pixel, link A,
+link B) that runs continuously while both clocks run. The config-side copy
+updates all its bits in one cycle, so a read never sees a mix of two
+snapshots. A stopped clock leaves the other side's last values in place, and a
+handshake in flight when a clock stops completes after it restarts.
+
+Realignment after a restart
+---------------------------
+
+After a link restarts, symbol lock needs 32 clean cycles and deskew lock two
+lines. The descrambler can only lock at an SR, which the source sends in place
+of every 512th BS, and the frame start is found in the scrambled VB-ID. The
+input is then trusted at its next frame start and judged at the next output
+frame start. A restarted input therefore realigns within 512 lines plus one
+frame, 1.4 frames at full size (512 / 1,235 + 1). The restart tests use
+rasters of at least 600 lines (narrow ones keep them short) with the standard
+SR spacing, which gives at most 1.85 frames, inside the two frames required.
+
+Memories
+--------
+
+==============================  =====  ====  ====  ======================  ======================
+instance                        input  rows  bits  port 0                  port 1
+==============================  =====  ====  ====  ======================  ======================
+``u_line_buffer_a.u_bank0..2``  A      512   32    write, gated pix clock  read, gated pix clock
+``u_line_buffer_b.u_bank0..2``  B      512   32    write, gated pix clock  read, gated pix clock
+==============================  =====  ====  ====  ======================  ======================
+
+Six macros hold 2,048 pixels an input, enough to align sources within 800
+pixel times of each other with the margins of the window. Chip selects are
+inactive in ``test_mode``. The macros have a typical Liberty view only, so
+their timing is derated by 10% and every figure that rests on it is an
+estimate. For IR analysis each macro draws 5 mW.
+
+Only ``dout1``, ``clk1`` and ``addr1[1:0]`` lie on a macro's read face.
+``csb1`` and ``addr1[6:2]`` are on its east edge and ``addr1[8:7]`` on its
+write face, so seven read-address bits and the chip select of every macro
+(21 address wires and 3 chip selects a row) route through the gap east of it
+or come from a registered copy of the read address in the write channel.
+These wires count in the gap's routing budget.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized from the first synthesis so that standard
+cells and macros fill 45% of the core. The macro rows set its width:
+
+=====================================  ===============================================
+quantity                               value
+=====================================  ===============================================
+macro                                  683.1 x 416.54 um, 0.2845 mm²
+six macros                             1.707 mm²
+macro row                              3 x 683.1 + 2 x 60 = 2,169.3 um
+core width                             300 (west) + 2,169.3 + 40 (east) = 2,509 um
+die                                    about 2.6 mm wide, so 1.75 mm high at 3:2
+die area                               about 4.55 mm²
+vertical room beside the macro rows    1,750 - 2 x 416.54 = about 917 um
+=====================================  ===============================================
+
+At 45% a 4.55 mm² outline holds the macros and about 0.34 mm² of cells, which
+is 36,000 cells at 9.4 um² each. Sky130hd logic with many scan flops averages
+nearer 12 um², which gives 0.43 mm² and an outline of about 2.7 x 1.8 mm. The
+first synthesis measures the cell area and the outline is set from it, keeping
+the ratio and the utilization.
+
+The six macros stand in two rows of three with 60 um gaps inside each row.
+Input A's row is in the upper half, mirrored (MX) so that its read port faces
+down. Input B's row is in the lower half, unmirrored, so its read port faces
+up. Between the rows is the central channel, with both inputs' read capture,
+the output mux, the timing generator and the phase tracker, opening onto the
+video pins in the middle of the east edge. Above row A the north channel
+carries input A's write side, the register file and the PLL trim. Below row B
+the south channel carries input B's write side and the scan ports. The three
+channels share the 917 um of height left beside the macros.
+
+The west region holds link A's receiver in its upper half and link B's in its
+lower half, each with its FIFO at its east end. A link is about 9,000 cells
+(decoder, deskew, descrambler, unpacker, monitor and FIFO), about 0.1 mm²,
+so the two fill a 300 um by 1,750 um region at 30 to 40% local density. A
+strip of at least 40 um is kept east of the third macros. Data flows from west
+to east in both halves, and the two link domains do not mix.
+
+The pins follow the data flow. Link A is on the west edge's upper half and
+link B on its lower half, the video outputs in the middle of the east edge,
+the register port, ``pll_trim`` and ``rst_n`` on the north edge with
+``pix_clk`` and ``scan_clk`` above a gap of row A, and the test ports on the
+south edge. The interface specification gives each port's edge and budget.
+
+Clock trees
+-----------
+
+Skew within each functional domain must stay under 0.6 ns and insertion delay
+under 3.5 ns, SRAM clock pins included, in both modes. Both are measured per
+domain from its clock port (or from ``scan_clk`` in ``shift``) to every sink
+of that domain's tree at the slow corner.
+
+The pixel tree spans most of the die, with sinks up to about 2.6 mm from its
+pin, so it is planned stage by stage:
+
+=================================================  =============
+stage                                              budget at ss
+=================================================  =============
+``clock_mux``                                      0.45 ns
+``clock_gate`` (padded on the free branch)         0.50 ns
+trunk of large clock buffers to the central        1.15 ns
+channel and out
+leaf levels                                        1.10 ns
+total                                              3.20 ns
+=================================================  =============
+
+That leaves 0.3 ns under the 3.5 ns limit. ``pix_clk`` and ``scan_clk`` enter
+on the north edge above one of the gaps in row A. The pixel ``clock_mux`` and
+both per-input ``clock_gate`` cells sit beside that pin, and a placed trunk
+runs down the gap to an H-tree in the central channel. The branch without a
+gate is padded to the gate's delay so that the gated and free sinks stay
+within the skew limit. The per-input gates stop a lost input's buffer logic
+and macros near the root, so idle power with both link clocks stopped is at
+most 15% of full load. A gate is open while its input is not lost.
+
+The link trees stay in their halves of the west region and the config tree
+mostly in the north channel, so they are short.
+
+Power grid
+----------
+
+Signals route on met1 to met4. The grid has met1 rails, met4 straps over the
+standard-cell areas and met5 straps across the whole die, which also cross the
+macros and join their met4 ``vccd1`` and ``vssd1`` pins. The block's supply
+pins are its met5 straps, and the chip grid feeds them at both ends, on the
+east and west edges. These are the IR analysis's sources.
+
+The static drop limit is 2% of the supply on each rail at the slow corner,
+32 mV at 1.60 V. The met5 straps are sized for at most 1.5% (24 mV) on their
+own, which leaves 0.5% for met4 and the rails. The macros draw 30 mW together,
+19 mA at 1.60 V, concentrated in the two rows. The standard cells' share comes
+from the workload run's activity.
+
+Scan
+----
+
+Every flop is a scan flop except the synchronizer stages ahead of the last,
+which must feed only the next stage. Eight chains, ``scan_in[7:0]`` to
+``scan_out[7:0]``, are each inside one functional domain (link A, link B,
+pixel, config). They are dealt to the domains in proportion to their flop
+counts, at least one each, and stitched by location after global placement.
+``scan_en`` gets a buffer tree. In ``shift`` every domain runs from
+``scan_clk``, so the crossings become timed paths between different trees.
+They are hold-clean in ``shift``, or excluded there with a written proof that
+no chain observes them. The scan ports stand in the RTL with ``scan_out`` tied
+low, and the flow stitches them.
+
+Registers and ports
+-------------------
+
+The register map, the register port's protocol and every port are given in
+the interface specification (Dushanbe-DPRX interface). The registers fall
+into these groups:
+
+=========  ==================================================================
+addresses  group
+=========  ==================================================================
+0x00-0x01  identity (``ID`` reads ``DPRX``, ``VERSION``)
+0x04-0x05  control and fill colour, to the pixel domain
+0x08-0x11  raster set, sync polarity and commit, to the pixel domain
+0x14-0x18  loop gains, slew and the current ``pll_trim``
+0x20-0x24  pixel status: health, fills, frame and switch counts
+0x40-0x4E  link A settings, status, error counters, MSA and frame count
+0x60-0x6E  link B, as link A
+=========  ==================================================================
