@@ -244,12 +244,14 @@ units.
      input  logic        hsync_high, vsync_high,                        // polarity
      input  logic        raster_commit,     // pulse: load the set at the next frame start
      output logic        raster_loaded,     // pulse when loaded
+     output logic [11:0] loaded_h_active, loaded_h_total, loaded_v_total,
+                                            // the set in use, for window, target and loop
      input  logic        hold_blanking,     // repeat the last blanking line (acquisition),
                                             // sampled in that line's last cycle
      output logic        frame_start,       // first cycle of output line 0
      output logic        line_start,
      output logic        decision,          // start of the last blanking line and of
-                                            // each repetition of it
+                                            // each repetition of it, aligned with de
      output logic        vblank,
      output logic        read_row, read_half,   // to both line buffers
      output logic        de, hsync, vsync); // aligned with read_pair at video_output
@@ -286,7 +288,8 @@ Control
      output logic select_b, show_fill, hold_blanking,
      output logic switched,                 // pulse at a switch
      output logic eligible_a, eligible_b, acquiring,
-     output logic gate_enable_a, gate_enable_b);
+     output logic gate_enable_a, gate_enable_b,
+     output logic in_window_a, in_window_b);
 
    module phase_tracker (
      input  logic clk, input logic rst_n,

@@ -120,6 +120,9 @@ module dprx #(
   logic [11:0] v_sync_start;
   logic [11:0] v_sync_end;
   logic [11:0] v_total;
+  logic [11:0] loaded_h_active;
+  logic [11:0] loaded_h_total;
+  logic [11:0] loaded_v_total;
   logic [11:0] nominal_offset;
   logic        hsync_high;
   logic        vsync_high;
@@ -407,30 +410,33 @@ module dprx #(
 
   // output raster
   timing_generator u_timing_generator (
-    .clk           (pix_root_clk),
-    .rst_n         (pix_rst_n),
-    .h_active      (h_active),
-    .h_sync_start  (h_sync_start),
-    .h_sync_end    (h_sync_end),
-    .h_total       (h_total),
-    .v_active      (v_active),
-    .v_sync_start  (v_sync_start),
-    .v_sync_end    (v_sync_end),
-    .v_total       (v_total),
-    .hsync_high    (hsync_high),
-    .vsync_high    (vsync_high),
-    .raster_commit (raster_commit),
-    .raster_loaded (raster_loaded),
-    .hold_blanking (hold_blanking),
-    .frame_start   (frame_start),
-    .line_start    (line_start),
-    .decision      (decision),
-    .vblank        (vblank),
-    .read_row      (read_row),
-    .read_half     (read_half),
-    .de            (raster_de),
-    .hsync         (raster_hsync),
-    .vsync         (raster_vsync)
+    .clk             (pix_root_clk),
+    .rst_n           (pix_rst_n),
+    .h_active        (h_active),
+    .h_sync_start    (h_sync_start),
+    .h_sync_end      (h_sync_end),
+    .h_total         (h_total),
+    .v_active        (v_active),
+    .v_sync_start    (v_sync_start),
+    .v_sync_end      (v_sync_end),
+    .v_total         (v_total),
+    .hsync_high      (hsync_high),
+    .vsync_high      (vsync_high),
+    .raster_commit   (raster_commit),
+    .raster_loaded   (raster_loaded),
+    .loaded_h_active (loaded_h_active),
+    .loaded_h_total  (loaded_h_total),
+    .loaded_v_total  (loaded_v_total),
+    .hold_blanking   (hold_blanking),
+    .frame_start     (frame_start),
+    .line_start      (line_start),
+    .decision        (decision),
+    .vblank          (vblank),
+    .read_row        (read_row),
+    .read_half       (read_half),
+    .de              (raster_de),
+    .hsync           (raster_hsync),
+    .vsync           (raster_vsync)
   );
 
   // input selection
@@ -447,9 +453,9 @@ module dprx #(
     .fill_b          (fill_b),
     .lead_a          (lead_a),
     .lead_b          (lead_b),
-    .h_active        (h_active),
-    .h_total         (h_total),
-    .v_total         (v_total),
+    .h_active        (loaded_h_active),
+    .h_total         (loaded_h_total),
+    .v_total         (loaded_v_total),
     .read_fault_a    (read_fault_a),
     .read_fault_b    (read_fault_b),
     .frame_start     (frame_start),
@@ -475,7 +481,7 @@ module dprx #(
   // phase loop, run while the selected input is trusted and not lost
   assign fill_active = select_b ? fill_b : fill_a;
   assign loop_run = loop_enable & (select_b ? trusted_b & ~lost_b : trusted_a & ~lost_a);
-  assign nominal_offset = h_total - h_active;
+  assign nominal_offset = loaded_h_total - loaded_h_active;
 
   phase_tracker u_phase_tracker (
     .clk            (pix_root_clk),

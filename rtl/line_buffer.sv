@@ -28,8 +28,8 @@ module line_buffer (
   logic        write_sof;
   logic        write_round;
   logic        write_upper;
-  logic [15:0] write_count;
-  logic [15:0] frame_count;
+  logic [23:0] write_count;
+  logic [23:0] frame_count;
   logic [8:0]  write_row;
 
   logic [2:0]  bank_write;
@@ -37,7 +37,7 @@ module line_buffer (
   logic [8:0]  bank_address;
   logic [47:0] bank_pair;
 
-  logic [15:0] read_count;
+  logic [23:0] read_count;
   logic        read_issue;
   logic        capture_enable;
   logic [31:0] bank0_data;
@@ -54,11 +54,22 @@ module line_buffer (
   logic [1:0]  half_delay;
 
   logic        frame_start_delay;
+  logic signed [23:0] fill_count;
+  logic signed [23:0] lead_count;
   logic        check_valid;
   logic        check_write_pending;
-  logic signed [15:0] check_distance;
+  logic signed [23:0] check_distance;
   logic        check_short;
   logic        check_overwritten;
+
+  function automatic logic signed [15:0] saturate(logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -24'sd32768) begin
+      return -16'sd32768;
+    end
+    return value[15:0];
+  endfunction
 
   // write address, rounded up to a row at a frame start
   assign write_sof = write_data[49];
@@ -70,7 +81,7 @@ module line_buffer (
     if (!rst_n) begin
       write_count <= '0;
     end else if (write_valid) begin
-      write_count <= write_count + (write_round ? 16'd4 : 16'd2);
+      write_count <= write_count + (write_round ? 24'd4 : 24'd2);
     end
   end
 
@@ -78,7 +89,7 @@ module line_buffer (
     if (!rst_n) begin
       frame_count <= '0;
     end else if (write_valid && write_sof) begin
-      frame_count <= {write_count[15:2] + {13'd0, write_count[1]}, 2'b00};
+      frame_count <= {write_count[23:2] + {21'd0, write_count[1]}, 2'b00};
     end
   end
 
@@ -118,7 +129,7 @@ module line_buffer (
     end else if (out_frame_start) begin
       read_count <= frame_count;
     end else if (read_row) begin
-      read_count <= read_count + 16'd4;
+      read_count <= read_count + 24'd4;
     end
   end
 
@@ -245,6 +256,9 @@ module line_buffer (
   end
 
   // fill after the reader's load, lead against the latest frame start
+  assign fill_count = write_count - read_count;
+  assign lead_count = write_count - frame_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start_delay <= 1'b0;
@@ -252,7 +266,7 @@ module line_buffer (
     end else begin
       frame_start_delay <= out_frame_start;
       if (frame_start_delay) begin
-        fill <= write_count - read_count;
+        fill <= saturate(fill_count);
       end
     end
   end
@@ -261,7 +275,7 @@ module line_buffer (
     if (!rst_n) begin
       lead <= '0;
     end else begin
-      lead <= write_count - frame_count;
+      lead <= saturate(lead_count);
     end
   end
 
@@ -276,12 +290,12 @@ module line_buffer (
     end else begin
       check_valid <= read_issue;
       check_write_pending <= bank_write[1];
-      check_distance <= write_count - read_count;
+      check_distance <= fill_count;
     end
   end
 
-  assign check_short = check_distance < (check_write_pending ? 16'sd6 : 16'sd4);
-  assign check_overwritten = check_distance > 16'sd2048;
+  assign check_short = check_distance < (check_write_pending ? 24'sd6 : 24'sd4);
+  assign check_overwritten = check_distance > 24'sd2048;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

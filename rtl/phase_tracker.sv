@@ -3,7 +3,7 @@
 // Runs the frame-phase loop once a frame, after the output frame start. The
 // error of the selected input's fill against a working target feeds the
 // proportional and integral terms through one shared radix-2 Booth multiplier,
-// a 17-bit add a cycle. At a switch the working target is set to the new
+// an 18-bit add a cycle. At a switch the working target is set to the new
 // input's fill, and it then moves toward the nominal target by at most the slew
 // each frame, starting from the reset raster's nominal target.
 module phase_tracker (
@@ -43,11 +43,11 @@ module phase_tracker (
   logic signed [15:0] target;
   logic signed [16:0] error_wide;
   logic signed [15:0] error;
-  logic signed [15:0] multiplicand;
-  logic signed [16:0] product_high;
+  logic signed [16:0] multiplicand;
+  logic signed [17:0] product_high;
   logic [15:0]        product_low;
   logic               booth_previous;
-  logic signed [16:0] booth_sum;
+  logic signed [17:0] booth_sum;
   logic signed [31:0] product;
   logic signed [23:0] integral;
   logic signed [28:0] sum;
@@ -59,8 +59,8 @@ module phase_tracker (
   // Booth step
   always_comb begin
     case ({product_low[0], booth_previous})
-      2'b01:   booth_sum = product_high + 17'(multiplicand);
-      2'b10:   booth_sum = product_high - 17'(multiplicand);
+      2'b01:   booth_sum = product_high + 18'(multiplicand);
+      2'b10:   booth_sum = product_high - 18'(multiplicand);
       default: booth_sum = product_high;
     endcase
   end
@@ -194,12 +194,12 @@ module phase_tracker (
       product_low <= '0;
       booth_previous <= 1'b0;
     end else if (step == LOAD) begin
-      multiplicand <= second_product ? gain_i : gain_p;
+      multiplicand <= {1'b0, second_product ? gain_i : gain_p};
       product_high <= '0;
       product_low <= error;
       booth_previous <= 1'b0;
     end else if (step == MULTIPLY) begin
-      product_high <= {booth_sum[16], booth_sum[16:1]};
+      product_high <= {booth_sum[17], booth_sum[17:1]};
       product_low <= {booth_sum[0], product_low[15:1]};
       booth_previous <= product_low[0];
     end

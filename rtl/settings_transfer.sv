@@ -2,10 +2,11 @@
 
 // Carries a set of settings into another clock domain with a toggle handshake.
 // The source loads its held copy and flips the request toggle when a change is
-// pending and the last transfer has been acknowledged. The destination loads
-// the held copy when its synchronized toggle differs from its acknowledge, and
-// once after each of its resets whatever the toggle's value. One event bit
-// rides along as a toggle and gives a pulse where it is loaded.
+// pending, the last transfer has been acknowledged and it sees the destination
+// out of reset. The destination loads the held copy when its synchronized
+// toggle differs from its acknowledge, and once in its first cycle after each
+// of its resets whatever the toggle's value. One event bit rides along as a
+// toggle of its own and gives a pulse where it is loaded.
 module settings_transfer #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -24,6 +25,7 @@ module settings_transfer #(
 
   logic             request;
   logic             acknowledge_sync;
+  logic             destination_running;
   logic [WIDTH-1:0] held_data;
   logic             held_event;
   logic             request_sync;
@@ -40,7 +42,16 @@ module settings_transfer #(
     .q     (acknowledge_sync)
   );
 
-  assign source_start = source_pending & (acknowledge_sync == request);
+  // The destination's reset reaches this side two clocks late on release, so
+  // the held copy cannot change while the destination makes its first load.
+  sync_cell u_destination_reset_sync (
+    .clk   (source_clk),
+    .rst_n (source_rst_n),
+    .d     (destination_rst_n),
+    .q     (destination_running)
+  );
+
+  assign source_start = source_pending & destination_running & (acknowledge_sync == request);
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin

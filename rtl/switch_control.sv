@@ -6,7 +6,7 @@
 // at the decision, so a loss raised a few clocks before the strobe still
 // switches in that blanking. While no input is eligible the fill colour is
 // shown and the last blanking line is repeated until the candidate's lead is
-// within one line of the target.
+// within half a line of the target.
 module switch_control (
   input  logic               clk,
   input  logic               rst_n,
@@ -84,8 +84,8 @@ module switch_control (
     end else begin
       blanking <= $signed({1'b0, h_total}) - $signed({1'b0, h_active});
       target <= 16'sd1024 + 16'(blanking);
-      lead_low <= target - $signed({3'b000, h_active, 1'b0});
-      lead_high <= target + $signed({3'b000, h_active, 1'b0});
+      lead_low <= target - $signed({4'b0000, h_active});
+      lead_high <= target + $signed({4'b0000, h_active}) - 16'sd1;
     end
   end
 

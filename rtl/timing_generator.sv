@@ -2,9 +2,11 @@
 
 // Output raster in pixel pairs and lines. The counters end a line or frame when
 // they reach or pass the registered ends, so any raster value keeps sync
-// running. Raster events are registered at the counter's wrap edges and lead
-// the row reads by one cycle; de and the syncs follow the reads by the line
-// buffer's read latency, so they meet read_pair at video_output.
+// running. Frame and line starts are registered at the counter's wrap edges and
+// lead the row reads by one cycle. De, the syncs and the decision strobe follow
+// the reads by the line buffer's read latency, so they meet read_pair at
+// video_output and the selection switches at the edge where the port starts
+// the decision line.
 module timing_generator (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +22,9 @@ module timing_generator (
   input  logic        vsync_high,
   input  logic        raster_commit,
   output logic        raster_loaded,
+  output logic [11:0] loaded_h_active,
+  output logic [11:0] loaded_h_total,
+  output logic [11:0] loaded_v_total,
   input  logic        hold_blanking,
   output logic        frame_start,
   output logic        line_start,
@@ -38,10 +43,12 @@ module timing_generator (
   logic [11:0] active_h_active;
   logic [11:0] active_h_sync_start;
   logic [11:0] active_h_sync_end;
+  logic [11:0] active_h_total;
   logic [11:0] active_h_end;
   logic [11:0] active_v_active;
   logic [11:0] active_v_sync_start;
   logic [11:0] active_v_sync_end;
+  logic [11:0] active_v_total;
   logic [11:0] active_v_end;
   logic [11:0] active_v_before_end;
   logic [11:0] active_v_before_blank;
@@ -61,6 +68,7 @@ module timing_generator (
   logic        load;
   logic        next_frame_single_line;
   logic        next_frame_no_active;
+  logic        last_line_start;
 
   logic        active_area;
   logic        hsync_pulse;
@@ -68,6 +76,7 @@ module timing_generator (
   logic [READ_LATENCY:0] de_delay;
   logic [READ_LATENCY:0] hsync_delay;
   logic [READ_LATENCY:0] vsync_delay;
+  logic [READ_LATENCY:0] decision_delay;
 
   // line and frame ends
   assign line_end = h_count >= active_h_end;
@@ -101,10 +110,12 @@ module timing_generator (
       active_h_active <= 12'd960;
       active_h_sync_start <= 12'd984;
       active_h_sync_end <= 12'd1000;
+      active_h_total <= 12'd1040;
       active_h_end <= 12'd1039;
       active_v_active <= 12'd1200;
       active_v_sync_start <= 12'd1203;
       active_v_sync_end <= 12'd1209;
+      active_v_total <= 12'd1235;
       active_v_end <= 12'd1234;
       active_v_before_end <= 12'd1233;
       active_v_before_blank <= 12'd1199;
@@ -114,10 +125,12 @@ module timing_generator (
       active_h_active <= h_active;
       active_h_sync_start <= h_sync_start;
       active_h_sync_end <= h_sync_end;
+      active_h_total <= h_total;
       active_h_end <= (h_total == 12'd0) ? 12'd0 : h_total - 12'd1;
       active_v_active <= v_active;
       active_v_sync_start <= v_sync_start;
       active_v_sync_end <= v_sync_end;
+      active_v_total <= v_total;
       active_v_end <= (v_total == 12'd0) ? 12'd0 : v_total - 12'd1;
       active_v_before_end <= (v_total < 12'd2) ? 12'd0 : v_total - 12'd2;
       active_v_before_blank <= (v_active == 12'd0) ? 12'd0 : v_active - 12'd1;
@@ -125,6 +138,10 @@ module timing_generator (
       active_vsync_high <= vsync_high;
     end
   end
+
+  assign loaded_h_active = active_h_active;
+  assign loaded_h_total = active_h_total;
+  assign loaded_v_total = active_v_total;
 
   // counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,18 +172,18 @@ module timing_generator (
     if (!rst_n) begin
       frame_start <= 1'b0;
       line_start <= 1'b0;
-      decision <= 1'b0;
+      last_line_start <= 1'b0;
       vblank <= 1'b0;
     end else begin
       frame_start <= frame_end;
       line_start <= line_end | restart;
 
       if (frame_end) begin
-        decision <= next_frame_single_line;
+        last_line_start <= next_frame_single_line;
       end else if (line_end) begin
-        decision <= v_count >= active_v_before_end;
+        last_line_start <= v_count >= active_v_before_end;
       end else begin
-        decision <= 1'b0;
+        last_line_start <= 1'b0;
       end
 
       if (frame_end) begin
@@ -190,7 +207,7 @@ module timing_generator (
     end
   end
 
-  // display enable and syncs, delayed to meet the read data
+  // display enable, syncs and decision, delayed to meet the read data
   assign hsync_pulse = (h_count >= active_h_sync_start) & (h_count < active_h_sync_end);
   assign vsync_pulse = (v_count >= active_v_sync_start) & (v_count < active_v_sync_end);
 
@@ -199,16 +216,19 @@ module timing_generator (
       de_delay <= '0;
       hsync_delay <= '0;
       vsync_delay <= '1;
+      decision_delay <= '0;
     end else begin
       de_delay <= {de_delay[READ_LATENCY-1:0], active_area};
       hsync_delay <= {hsync_delay[READ_LATENCY-1:0], hsync_pulse ~^ active_hsync_high};
       vsync_delay <= {vsync_delay[READ_LATENCY-1:0], vsync_pulse ~^ active_vsync_high};
+      decision_delay <= {decision_delay[READ_LATENCY-1:0], last_line_start};
     end
   end
 
   assign de = de_delay[READ_LATENCY];
   assign hsync = hsync_delay[READ_LATENCY];
   assign vsync = vsync_delay[READ_LATENCY];
+  assign decision = decision_delay[READ_LATENCY];
 
 endmodule
 

@@ -34,7 +34,7 @@ module video_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       video_hsync <= 1'b0;
-      video_vsync <= 1'b1;
+      video_vsync <= 1'b0;
       video_de <= 1'b0;
     end else begin
       video_hsync <= hsync;

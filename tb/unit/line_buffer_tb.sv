@@ -3,8 +3,8 @@
 
 // Writes pair streams with frame starts into the buffer and reads it along an
 // output raster, against a model of the counts and the pixel store: read data,
-// fill, lead, trust after a loss, and read faults on an underrun and an
-// overrun.
+// fill, lead, trust after a loss, read faults on an underrun and an overrun,
+// and saturated fill and lead past 65,536 pixels without a frame start.
 module line_buffer_tb;
 
   localparam int PAIRS = 8;
@@ -114,10 +114,10 @@ module line_buffer_tb;
   end
 
   // model of the counts and the pixel store
-  logic [15:0] m_count = '0;
-  logic [15:0] m_count_last = '0;
-  logic [15:0] m_frame_count = '0;
-  logic [15:0] m_read_count = '0;
+  logic [23:0] m_count = '0;
+  logic [23:0] m_count_last = '0;
+  logic [23:0] m_frame_count = '0;
+  logic [23:0] m_read_count = '0;
   logic [23:0] m_store [2048];
   bit          m_trusted = 1'b0;
   bit          m_read_fault = 1'b0;
@@ -130,12 +130,19 @@ module line_buffer_tb;
   bit          row_issued = 1'b0;
   bit          read_row_last = 1'b0;
   bit          row_ok = 1'b0;
-  logic [15:0] row_start = '0;
+  logic [23:0] row_start = '0;
   int          errors = 0;
   int          pairs_checked = 0;
   int          faults_short = 0;
   int          faults_overwritten = 0;
   int          fills_checked = 0;
+  int          fills_saturated = 0;
+
+  function automatic logic signed [15:0] saturate(logic signed [23:0] value);
+    if (value > 24'sd32767) return 16'sh7fff;
+    if (value < -24'sd32768) return -16'sd32768;
+    return value[15:0];
+  endfunction
 
   task automatic fail(string text);
     errors++;
@@ -143,8 +150,8 @@ module line_buffer_tb;
   endtask
 
   always @(posedge clk) begin
-    logic signed [15:0] distance_before;
-    logic signed [15:0] distance_after;
+    logic signed [23:0] distance_before;
+    logic signed [23:0] distance_after;
 
     // outputs of the cycle that ends here
     if (rst_n) begin
@@ -163,12 +170,13 @@ module line_buffer_tb;
 
     // fill from the cycle after the reader's load
     if (frame_start_last) begin
-      m_fill = m_count - m_read_count;
+      m_fill = saturate(m_count - m_read_count);
       fills_checked++;
+      if (m_fill == 16'sh7fff) fills_saturated++;
     end
     frame_start_last = out_frame_start;
 
-    m_lead = m_count - m_frame_count;
+    m_lead = saturate(m_count - m_frame_count);
     m_read_fault = m_read_fault | fault_delay[1];
     fault_delay[1] = fault_delay[0];
     fault_delay[0] = 1'b0;
@@ -208,7 +216,7 @@ module line_buffer_tb;
     m_count_last = m_count;
     if (write_valid) begin
       if (write_data[49]) begin
-        m_count = (m_count + 16'd3) & ~16'd3;
+        m_count = (m_count + 24'd3) & ~24'd3;
         m_frame_count = m_count;
       end
       m_store[m_count % 2048] = write_data[23:0];
@@ -294,6 +302,16 @@ module line_buffer_tb;
     wait_output_frames(4);
     if (read_fault) fail("read fault after the overrun ended");
 
+    // 68,000 pixels without a frame start: fill and lead stay saturated
+    input_start(INPUT_STREAM);
+    repeat (34000) @(posedge clk);
+    #2;
+    if (lead != 16'sh7fff || fills_saturated < 100)
+      fail($sformatf("long stream: lead %0d, %0d saturated fills", lead, fills_saturated));
+    input_start(INPUT_RASTER);
+    wait_output_frames(4);
+    if (fill >= 16'sd2048) fail($sformatf("after the long stream: fill %0d", fill));
+
     $display("pairs checked %0d, fills %0d, short faults %0d, overwritten faults %0d",
              pairs_checked, fills_checked, faults_short, faults_overwritten);
     if (errors == 0 && pairs_checked > 500) $display("UNIT PASS");
@@ -302,7 +320,7 @@ module line_buffer_tb;
   end
 
   initial begin
-    #1ms;
+    #2ms;
     $display("watchdog expired");
     $display("UNIT FAIL");
     $fatal(1);

@@ -49,8 +49,8 @@ module phase_tracker_tb;
       error_value = saturate(longint'(fill_active) - model_target, 16);
     end
     if (enable) begin
-      model_trim = saturate(model_integral + ((longint'($signed(gain_p)) * error_value) >>> 4), 24);
-      model_integral = saturate(model_integral + ((longint'($signed(gain_i)) * error_value) >>> 4), 24);
+      model_trim = saturate(model_integral + ((longint'(gain_p) * error_value) >>> 4), 24);
+      model_integral = saturate(model_integral + ((longint'(gain_i) * error_value) >>> 4), 24);
     end
     difference = 1024 + longint'(nominal_offset) - model_target;
     if (difference > longint'(slew)) begin

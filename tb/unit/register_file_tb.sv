@@ -90,6 +90,7 @@ module register_file_tb;
   int          errors = 0;
   int          commits = 0;
   int          clears_a = 0;
+  logic        request_before;
   int          clears_b = 0;
   int          acks = 0;
 
@@ -273,6 +274,18 @@ module register_file_tb;
     link_a_rst_n = 1'b1;
     repeat (4) @(posedge link_a_clk);
     check(!link_a_descramble_enable, "link setting reloaded after reset");
+
+    // no transfer starts while the link is seen in reset
+    link_a_rst_n = 1'b0;
+    request_before = dut.u_link_a_settings.request;
+    repeat (3) @(posedge cfg_clk);
+    write_register(8'h40, 32'h1);
+    repeat (6) @(posedge cfg_clk);
+    check(dut.u_link_a_settings.request == request_before && dut.u_link_a_settings.held_data == 1'b0,
+          "transfer started while the link was in reset");
+    link_a_rst_n = 1'b1;
+    settle();
+    check(link_a_descramble_enable && clears_a == 0, "setting written in reset delivered after it");
 
     // counter clears, one pulse each, two clears queued behind a transfer
     write_register(8'h41, 32'h1);

@@ -150,7 +150,7 @@ module switch_control_tb;
     check(select_b && !show_fill && switches == 4, "failover when on");
     read_fault_a = 1'b0;
 
-    // acquisition stretch on a short raster: target 1028, lead range 996 to 1060
+    // acquisition stretch on a short raster: target 1028, lead range 1012 to 1043
     h_active = 12'd16;
     h_total = 12'd20;
     link_ok_a = 1'b0;
@@ -160,15 +160,18 @@ module switch_control_tb;
     fill_b = 16'sd0;
     pulse_frame_start();
     check(!eligible_a && !eligible_b, "no input eligible");
-    lead_b = 16'sd995;
+    lead_b = 16'sd1011;
     pulse_decision();
     check(acquiring && show_fill && hold_blanking, "stretch while lead low");
-    lead_b = 16'sd1061;
+    lead_b = 16'sd1044;
     pulse_decision();
     check(hold_blanking, "stretch while lead high");
-    lead_b = 16'sd1060;
+    lead_b = 16'sd1043;
     pulse_decision();
-    check(!hold_blanking, "no stretch inside range");
+    check(!hold_blanking, "no stretch at the top of the range");
+    lead_b = 16'sd1012;
+    pulse_decision();
+    check(!hold_blanking, "no stretch at the bottom of the range");
 
     // at most V_TOTAL extra lines in one frame
     lead_b = 16'sd0;

@@ -27,6 +27,9 @@ module timing_generator_tb;
   raster_t     inputs;
   logic        raster_commit = 1'b0;
   logic        raster_loaded;
+  logic [11:0] loaded_h_active;
+  logic [11:0] loaded_h_total;
+  logic [11:0] loaded_v_total;
   logic        hold_blanking = 1'b0;
   logic        frame_start;
   logic        line_start;
@@ -53,6 +56,9 @@ module timing_generator_tb;
     .vsync_high   (inputs.vsync_high),
     .raster_commit(raster_commit),
     .raster_loaded(raster_loaded),
+    .loaded_h_active(loaded_h_active),
+    .loaded_h_total(loaded_h_total),
+    .loaded_v_total(loaded_v_total),
     .hold_blanking(hold_blanking),
     .frame_start  (frame_start),
     .line_start   (line_start),
@@ -81,6 +87,7 @@ module timing_generator_tb;
   bit      raw_de [$];
   bit      raw_hsync [$];
   bit      raw_vsync [$];
+  bit      raw_decision [$];
 
   int      errors = 0;
   int      frames = 0;
@@ -112,9 +119,14 @@ module timing_generator_tb;
     if (model_on) begin
       expect_bit("frame_start", frame_start, mh == 0 && mv == 0 && !m_repeat);
       expect_bit("line_start", line_start, mh == 0);
-      expect_bit("decision", decision, mh == 0 && model_last_line());
       expect_bit("vblank", vblank, mv >= m_set.v_active);
       expect_bit("raster_loaded", raster_loaded, m_loaded);
+      if (loaded_h_active != 12'(m_set.h_active) || loaded_h_total != 12'(m_set.h_total) ||
+          loaded_v_total != 12'(m_set.v_total)) begin
+        errors++;
+        if (errors < 20) $error("loaded raster %0d %0d %0d at line %0d pair %0d", loaded_h_active,
+                                loaded_h_total, loaded_v_total, mv, mh);
+      end
       if (raw_read.size() >= 1) begin
         expect_bit("read_row", read_row, raw_read[$]);
         expect_bit("read_half", read_half, raw_half[$]);
@@ -123,6 +135,7 @@ module timing_generator_tb;
         expect_bit("de", de, raw_de[READ_LATENCY]);
         expect_bit("hsync", hsync, raw_hsync[READ_LATENCY]);
         expect_bit("vsync", vsync, raw_vsync[READ_LATENCY]);
+        expect_bit("decision", decision, raw_decision[READ_LATENCY]);
       end
       if (frame_start) frames++;
       if (decision) decisions++;
@@ -132,6 +145,7 @@ module timing_generator_tb;
       raw_de.push_front(mh < m_set.h_active && mv < m_set.v_active);
       raw_hsync.push_front((mh >= m_set.h_sync_start && mh < m_set.h_sync_end) == m_set.hsync_high);
       raw_vsync.push_front((mv >= m_set.v_sync_start && mv < m_set.v_sync_end) == m_set.vsync_high);
+      raw_decision.push_front(mh == 0 && model_last_line());
       if (raw_read.size() > 1) begin
         void'(raw_read.pop_front());
         void'(raw_half.pop_front());
@@ -140,6 +154,7 @@ module timing_generator_tb;
         void'(raw_de.pop_back());
         void'(raw_hsync.pop_back());
         void'(raw_vsync.pop_back());
+        void'(raw_decision.pop_back());
       end
 
       m_loaded = 1'b0;
@@ -180,6 +195,7 @@ module timing_generator_tb;
       raw_de.push_front(m_set.h_active > 0 && m_set.v_active > 0);
       raw_hsync.push_front((0 >= m_set.h_sync_start && 0 < m_set.h_sync_end) == m_set.hsync_high);
       raw_vsync.push_front((0 >= m_set.v_sync_start && 0 < m_set.v_sync_end) == m_set.vsync_high);
+      raw_decision.push_front(m_set.v_total < 2);
     end
   end
 
