@@ -1,0 +1,33 @@
+# dprx scan shift: scan_clk through every clock mux, scan_en and test_mode high
+
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# mode
+# Shift mode: every clock mux selects scan_clk, and every reset synchronizer holds its reset off.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop loads its scan data input.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds the functional inputs still while it shifts, and no flop loads their data then.
+set_case_analysis 0 [get_ports {link_a_symbols* link_b_symbols* link_a_lock_lost link_b_lock_lost reg_req reg_write reg_addr* reg_wdata*}]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# scan ports: half the shift period outside the block, the other half for the port paths inside
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 20.0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 20.0 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]
+
+# functional outputs
+# They move with the shifted data and nobody samples them in this mode, so they are bounded
+# to half the shift period rather than given a port budget.
+set_max_delay -ignore_clock_latency 20.0 -to [get_ports {video_* pll_trim* reg_ack reg_rdata*}]

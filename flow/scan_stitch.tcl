@@ -1,0 +1,204 @@
+# scan chains: stitched by location after global placement, each inside one clock domain
+
+source flow/open.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set group_size $::env(SCAN_GROUP_SIZE)
+set domains {link_a link_b pix cfg}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# domain of a clock pin: back through gates and buffers to the domain's clock mux
+proc domain_of {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_clock_mux_(\w+)\.} [$inst getName] -> domain]} {
+            return $domain
+        }
+        set iterm NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK A0}} {
+                set iterm $input
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# scan flops by domain
+foreach domain $domains {
+    set flops($domain) {}
+}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [domain_of [$inst findITerm CLK]]
+    if {$domain ni $domains} {
+        error "[$inst getName]: its clock comes from no clock mux"
+    }
+    lassign [centre $inst] x y
+    lappend flops($domain) [list $x $y $inst]
+}
+
+# chains per domain, so that the longest chain is as short as it can be
+foreach domain $domains {
+    set chains($domain) 1
+}
+for {set given [llength $domains]} {$given < $chain_count} {incr given} {
+    set longest ""
+    foreach domain $domains {
+        set length [expr {double([llength $flops($domain)]) / $chains($domain)}]
+        if {$longest eq "" || $length > $longest_length} {
+            set longest $domain
+            set longest_length $length
+        }
+    }
+    incr chains($longest)
+}
+
+# Each domain is walked in rows of band height, west to east and back, then cut into equal chains.
+set band [expr {40 * [$block getDbUnitsPerMicron]}]
+set chain 0
+set order {}
+set report {}
+foreach domain $domains {
+    set walk [lsort -integer -index 1 $flops($domain)]
+    set rows [dict create]
+    foreach flop $walk {
+        dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+    }
+    set walk {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+        set flops_in_row [lsort -integer -index 0 [dict get $rows $row]]
+        if {!$forward} {
+            set flops_in_row [lreverse $flops_in_row]
+        }
+        lappend walk {*}$flops_in_row
+        set forward [expr {!$forward}]
+    }
+
+    set total [llength $walk]
+    for {set part 0} {$part < $chains($domain)} {incr part} {
+        set first [expr {$total * $part / $chains($domain)}]
+        set last [expr {$total * ($part + 1) / $chains($domain) - 1}]
+        set members [lrange $walk $first $last]
+
+        set previous [port_net $block "scan_in\[$chain\]"]
+        foreach flop $members {
+            set inst [lindex $flop 2]
+            [$inst findITerm SCD] connect $previous
+            set previous [[$inst findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+                [$inst findITerm Q] connect $previous
+            }
+            lappend order $inst
+        }
+
+        # scan_out leaves its tie cell for the chain's last flop
+        set out [$block findBTerm "scan_out\[$chain\]"]
+        set tied [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+            set tie [driver_of $tied]
+            odb::dbNet_destroy $tied
+            if {$tie ne "NULL" && [llength [[$tie getInst] getITerms]] > 0} {
+                set busy 0
+                foreach pin [[$tie getInst] getITerms] {
+                    if {[$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                        set busy 1
+                    }
+                }
+                if {!$busy} {
+                    odb::dbInst_destroy [$tie getInst]
+                }
+            }
+        }
+        lappend report [format "chain %d  %-7s %5d flops" $chain $domain [llength $members]]
+        incr chain
+    }
+}
+
+# scan_en tree: groups of flops along the chains, then groups of buffers, up to the port
+set sinks {}
+foreach inst $order {
+    lappend sinks [$inst findITerm SCE]
+}
+set level 0
+set leaf [$db findMaster sky130_fd_sc_hd__buf_4]
+set trunk [$db findMaster sky130_fd_sc_hd__buf_8]
+while {[llength $sinks] > $group_size} {
+    set parents {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
+        set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
+        set index [llength $parents]
+        set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
+        set x 0
+        set y 0
+        foreach sink $group {
+            $sink connect $net
+            lassign [centre [$sink getInst]] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set buffer [odb::dbInst_create $block [expr {$level ? $trunk : $leaf}] "scan_en_buffer_${level}_$index"]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm X] connect $net
+        lappend parents [$buffer findITerm A]
+    }
+    set sinks $parents
+    set group_size 8
+    incr level
+}
+set enable [port_net $block scan_en]
+foreach sink $sinks {
+    $sink connect $enable
+}
+global_connect
+
+lappend report "scan_en tree: $level levels"
+set handle [open $::env(SCAN_REPORT) w]
+puts $handle [join $report "\n"]
+close $handle
+puts [join $report "\n"]
+
+source flow/save.tcl
