@@ -209,3 +209,31 @@ have had no independent review yet.
      - minor
      - The config side starts no transfer to a domain it sees in reset.
      - ``+test=resets``
+
+Changes to the architecture after the first layout
+--------------------------------------------------
+
+Two changes to the plan came from synthesis and placement. Neither has had an
+independent review yet, so both stay open for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 35 19
+
+   * - case
+     - severity
+     - change
+     - covered by
+   * - No deskew depth from 6 to 16 reaches the planned 36,000 cells. The
+       first synthesis counted 28,402 at depth 8 and 30,770 at depth 16.
+     - minor
+     - ``DESKEW_DEPTH`` is 16, the nearest, and the planned size is corrected
+       to about 31,000 cells. Nothing is padded.
+     - first synthesis cell count, ``runs/placement.rst``
+   * - The register file held in the north channel stretched its settings
+       wires to both link regions: 22% more wire length, about 30 times the
+       overflow and a recovery miss of 4.67 ns on link A's reset tree.
+     - serious
+     - The register file is placed in the central channel. Its port pins
+       stay on the north edge.
+     - placement run record ``runs/placement.rst``, placed timing

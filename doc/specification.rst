@@ -13,7 +13,7 @@ or in the picture. A phase loop trims the PLL so that the active input stays
 at half fill.
 
 The block is built flat as one level, top module ``dprx``, in sky130hd. It is
-about 36,000 standard cells and six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+about 31,000 standard cells at synthesis and six ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros. Its ports and registers are specified in the interface specification
 (Dushanbe-DPRX interface), and the ports between its units in the unit
 interfaces (Unit interfaces). This document settles the open cases of the
@@ -176,11 +176,12 @@ The cell figures are estimates for one copy, or for all four copies in one
 link where a unit is repeated a lane.
 
 These estimates add up to about 29,000 cells at a deskew depth of 8. The
-parameter ``DESKEW_DEPTH`` sizes the block: 8 is planned, 6 to 16 is accepted
-and each step of 1 moves about 330 cells. The first synthesis counts cells,
-and the parameter is then set within that range to come nearest 36,000. If
-the count is still far off at the end of the range, the planned size is
-corrected here. The design is neither padded nor cut.
+parameter ``DESKEW_DEPTH`` sizes the block, and 6 to 16 is accepted. The
+first synthesis counted 28,402 cells at a depth of 8 and 30,770 at 16, about
+148 cells a step, not the 330 estimated. No depth in the range comes near the
+36,000 of the plan, so ``DESKEW_DEPTH`` is set to 16, the nearest, and the
+planned size is corrected to about 31,000 cells. The design is neither padded
+nor cut. The deeper deskew also takes a lane skew of up to 28 symbols.
 
 The link pipeline has these stages on the link clock: input register, decode,
 deskew write, deskew read, descramble, control parse, byte steering, pair
@@ -306,8 +307,8 @@ Symbol lock
 
 Deskew lock
    Every lane has shown BS or SR at a consistent alignment on two successive
-   lines, with lane skew up to ``2 * DESKEW_DEPTH - 4`` symbols (12 at a depth
-   of 8). Lock is lost when a BS or SR is seen on some lanes but not on all in
+   lines, with lane skew up to ``2 * DESKEW_DEPTH - 4`` symbols (28 at the depth
+   of 16). Lock is lost when a BS or SR is seen on some lanes but not on all in
    the aligned symbol time, and the next lines align again.
 
 Video present
@@ -614,9 +615,16 @@ down. Input B's row is in the lower half, unmirrored, so its read port faces
 up. Between the rows is the central channel, with both inputs' read capture,
 the output mux, the timing generator and the phase tracker, opening onto the
 video pins in the middle of the east edge. Above row A the north channel
-carries input A's write side, the register file and the PLL trim. Below row B
+carries input A's write side and the PLL trim. Below row B
 the south channel carries input B's write side and the scan ports. The three
 channels share the 917 um of height left beside the macros.
+
+The register file sits in the central channel, not in the north channel as
+the architecture plan first placed it. Its settings fan out to both link
+regions and to the pixel units in the central channel, and held in the north
+it added 22% to the wire length, about 30 times the global-route overflow and
+a recovery miss of 4.67 ns on link A's reset tree at placement. The register
+port's pins stay on the north edge, 13 ns of budget covers the route to them.
 
 The west region holds link A's receiver in its upper half and link B's in its
 lower half, each with its FIFO at its east end. A link is about 9,000 cells

@@ -7,7 +7,7 @@
 // the input shown, and the phase tracker trims the pixel PLL so that the
 // active buffer stays at its target fill.
 module dprx #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 16
 ) (
   input  logic        link_a_clk,
   input  logic [79:0] link_a_symbols,

@@ -5,7 +5,7 @@
 // register of the link pipeline.
 
 module link_rx #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
