@@ -195,7 +195,9 @@ module timing_generator (
   end
 
   // row reads, one cycle after the counter
-  assign active_area = (h_count < active_h_active) & (v_count < active_v_active);
+  // The restart cycle only loads the first raster set, so it shows nothing
+  // and the first line after reset keeps its length.
+  assign active_area = ~restart & (h_count < active_h_active) & (v_count < active_v_active);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,8 +210,8 @@ module timing_generator (
   end
 
   // display enable, syncs and decision, delayed to meet the read data
-  assign hsync_pulse = (h_count >= active_h_sync_start) & (h_count < active_h_sync_end);
-  assign vsync_pulse = (v_count >= active_v_sync_start) & (v_count < active_v_sync_end);
+  assign hsync_pulse = ~restart & (h_count >= active_h_sync_start) & (h_count < active_h_sync_end);
+  assign vsync_pulse = ~restart & (v_count >= active_v_sync_start) & (v_count < active_v_sync_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

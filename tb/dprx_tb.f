@@ -1,0 +1,16 @@
+--timescale 1ns/1ps
+-DFUNCTIONAL
+-DUNIT_DELAY=
++incdir+tb
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+tb/sram_macro_model.sv
+-f rtl/files.f
+tb/encoder_8b10b.sv
+tb/raster.sv
+tb/dp_source.sv
+tb/link_clock.sv
+tb/pll_model.sv
+tb/reg_master.sv
+tb/video_checker.sv
+tb/dprx_tb.sv

@@ -1,0 +1,777 @@
+// Tests of dprx_tb, one task each
+
+task automatic run_test();
+  case (test_name)
+    "workload":   test_workload();
+    "idle":       test_idle();
+    "restart_a":  test_restart(0);
+    "restart_b":  test_restart(1);
+    "resets":     test_resets();
+    "window":     test_window();
+    "switch":     test_switch();
+    "acquire":    test_acquire();
+    "raster":     test_raster();
+    "errors":     test_errors();
+    "registers":  test_registers();
+    "model_case": test_model_case();
+    default:      fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// Both inputs active, whole frames measured. The pixel clock runs at the
+// genlocked period, 0.15% slower than 12.987 ns, from the start, and the
+// config clock stands still only while the reset raster's frame runs out.
+task automatic test_workload();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  int frames = 40;
+  int fill_a;
+  int fill_b;
+  int error_start;
+  int error_end;
+  bit [31:0] trim_start;
+  bit [31:0] trim_end;
+  bit [31:0] status;
+  real ratio;
+
+  watchdog_ns = 24.0e6;
+  bring_up(r, 118, period, 1'b0);
+  start_links(symbols_for(150));
+  wait_for_input(0, 40, "workload acquisition");
+
+  // Input A a little ahead of its target, so the loop has an error to act on
+  place_fill(0, r.fill_target() + 48, 24, fill_a);
+  wait_frames(2);
+  settle();
+  expect_status(32'h0000_1E1E, 32'h0007_1F1F, "workload before measuring");
+
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = 0;
+  u_video.allowed_stretches = 0;
+  read_fill(0, fill_a);
+  error_start = fill_a - r.fill_target();
+  read_reg(PLL_TRIM, trim_start);
+  u_pll.shortest_ns = 1.0e9;
+  u_video.measure_request = 1'b1;
+  while (!u_video.measuring)
+    @(negedge pix_clk);
+
+  for (int frame = 0; frame < frames; frame++) begin
+    wait_frames(1);
+    settle();
+    read_fill(0, fill_a);
+    read_fill(1, fill_b);
+    if (!r.in_window(fill_a) || !r.in_window(fill_b))
+      fail($sformatf("workload frame %0d: fills %0d and %0d, window 64 to 1984 after %0d of blanking",
+                     frame, fill_a, fill_b, r.blanking_pixels()));
+    if (frame % 8 == 0) begin
+      read_status(status);
+      if ((status & 32'h0007_1F1F) !== 32'h0000_1E1E)
+        fail($sformatf("workload frame %0d: STATUS %h", frame, status));
+    end
+  end
+  u_video.measure_request = 1'b0;
+  while (u_video.measuring)
+    @(negedge pix_clk);
+  read_reg(PLL_TRIM, trim_end);
+  read_fill(0, fill_a);
+  error_end = fill_a - r.fill_target();
+
+  // The loop integrates the fill error, so the trim rises while the fill
+  // stays above its target
+  $display("workload: fill A error %0d to %0d pixels, pll_trim %0d to %0d",
+           error_start, error_end, $signed(trim_start[23:0]), $signed(trim_end[23:0]));
+  if (error_start <= 8 || error_end <= 8)
+    fail("fill A did not stay above its target, so the loop's direction is not shown");
+  else if ($signed(trim_end[23:0]) <= $signed(trim_start[23:0]))
+    fail("pll_trim did not rise while the fill stayed above its target");
+  if (u_pll.shortest_ns < PIXEL_PERIOD_NS * 0.99)
+    fail($sformatf("pixel clock period %0.4f ns in the window", u_pll.shortest_ns));
+
+  ratio = u_video.de_clocks == 0 ? 0.0 : real'(u_video.good_pixels) / real'(u_video.de_clocks);
+  $display("workload: %0d frames, %0d DE clocks, %0d pixels as expected, pixel period %0.4f ns",
+           u_video.measured_frames, u_video.de_clocks, u_video.good_pixels, period);
+  $display("FIGURE pixels_per_clock %0.4f", ratio);
+  $display("FIGURE workload_start_ns %0.0f", u_video.measure_start);
+  $display("FIGURE workload_end_ns %0.0f", u_video.measure_end);
+  $display("FIGURE cycles %0d", pixel_cycles);
+  if (u_video.measured_frames < frames - 1)
+    fail($sformatf("only %0d whole frames measured", u_video.measured_frames));
+  if (ratio < 2.0)
+    fail($sformatf("pixels_per_clock %0.4f below 2.0", ratio));
+endtask
+
+// Both link clocks stopped after the loss, fill colour and regular sync
+task automatic test_idle();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  int frames = 30;
+
+  watchdog_ns = 10.0e6;
+  bring_up(r, 118, period, 1'b1);
+  start_links(symbols_for(-100));
+  wait_for_input(0, 40, "idle acquisition");
+  wait_frames(2);
+
+  u_video.allow_fill_after = '{1'b1, 1'b1};
+  fork
+    stop_link(0);
+    stop_link(1);
+  join
+  wait_frames(2);
+  u_video.expect_source = 2;
+  u_video.allowed_stretches = 0;
+  settle();
+  expect_status(32'h0006_0101, 32'h0007_1717, "both links stopped");
+
+  wait_frames(1);
+  $display("FIGURE idle_start_ns %0.0f", u_video.frame_time);
+  wait_frames(frames);
+  $display("FIGURE idle_end_ns %0.0f", u_video.frame_time);
+  settle();
+  expect_status(32'h0006_0101, 32'h0007_1717, "idle end");
+  $display("idle: %0d fill frames, %0d stretched", u_video.fill_frames, u_video.stretched_frames);
+endtask
+
+// Ten stops and restarts of one link at random points; the other input
+// stays active, and the restarted one must be eligible within two frames
+task automatic test_restart(int source);
+  raster r = tall_raster();
+  real period = genlocked_period(r, 42);
+  int other = 1 - source;
+  real worst = 0.0;
+  real taken;
+  string name = source ? "B" : "A";
+
+  watchdog_ns = 30.0e6;
+  bring_up(r, 42, period, 1'b1);
+  write_reg(CONTROL, other ? MANUAL_B : MANUAL_A);
+  start_links(symbols_for(source ? 300 : -300));
+  wait_for_input(other, 6, "restart acquisition");
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 4.0, "restart initial eligibility", taken);
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = other;
+  u_video.allowed_stretches = 0;
+
+  for (int restart = 0; restart < 10; restart++) begin
+    dp_source stream = source ? source_b : source_a;
+    int base = random_range(0, 2);
+    realtime started;
+    repeat (random_range(0, int'(frame_ns() / LINK_PERIOD_NS / 2.0)))
+      @(posedge link_a_source_clk);
+    stop_link(source);
+    repeat (random_range(10, 4000))
+      @(posedge link_a_source_clk);
+    stream.set_skew(base + random_range(0, 10), base + random_range(0, 10),
+                    base + random_range(0, 10), base + random_range(0, 10));
+    started = $realtime;
+    restart_link(source);
+    wait_for_status(ELIGIBLE + 8 * source, 1'b1, 2.5, $sformatf("restart %0d of link %s", restart, name), taken);
+    taken = ($realtime - started) / frame_ns();
+    $display("restart %0d of link %s: eligible after %0.2f frames", restart, name, taken);
+    if (taken > worst)
+      worst = taken;
+    if (taken > 2.0)
+      fail($sformatf("restart %0d: input %s eligible after %0.2f frames", restart, name, taken));
+  end
+  check_fills_in_window("after the restarts");
+  $display("FIGURE realign_frames_worst_%s %0.2f", name, worst);
+  $display("restart_%s: %0d frames of input %s, %0d fill frames", name, u_video.source_frames[other], other ? "B" : "A",
+           u_video.fill_frames);
+endtask
+
+// Each reset alone in mid-traffic, with a register access right after it
+task automatic test_resets();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  int frames_before;
+  bit [31:0] data;
+  int cycles;
+  real taken;
+
+  watchdog_ns = 40.0e6;
+  u_video.check_reset_frame = 1'b1;
+  bring_up(r, 118, period, 1'b1);
+  start_links(symbols_for(120));
+  wait_for_input(0, 40, "resets acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+
+  // link A lost while active: fill, then input B
+  u_video.allow_fill_after[0] = 1'b1;
+  stop_link(0);
+  wait_for_input(1, 4, "failover to B");
+  repeat (random_range(50, 500))
+    @(posedge link_a_source_clk);
+  restart_link(0);
+  u_registers.transfer(1'b0, LINK_A + LINK_CONTROL, 32'h0, data, cycles);
+  if (data !== 32'h1 || cycles > 3)
+    fail($sformatf("LINK_A_CONTROL after the link A reset: %h after %0d cycles", data, cycles));
+  wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible again", taken);
+  u_video.allow_fill_after[0] = 1'b0;
+
+  // Two settings transfers to link A, then its loss: the restarted link
+  // must run with descrambling off, as the register says
+  write_reg(LINK_A + LINK_CONTROL, 32'h0);
+  source_a.scramble = 1'b0;
+  repeat (40)
+    @(posedge cfg_clk);
+  write_reg(LINK_A + LINK_CLEAR, 32'h1);
+  repeat (40)
+    @(posedge cfg_clk);
+  stop_link(0);
+  repeat (random_range(50, 500))
+    @(posedge link_a_source_clk);
+  restart_link(0);
+  u_registers.transfer(1'b0, LINK_A + LINK_CONTROL, 32'h0, data, cycles);
+  if (data !== 32'h0 || cycles > 3)
+    fail($sformatf("LINK_A_CONTROL after the second link A reset: %h after %0d cycles", data, cycles));
+  wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible unscrambled", taken);
+  write_reg(CONTROL, MANUAL_A);
+  wait_for_input(0, 4, "manual select of unscrambled A");
+  u_video.expect_source = 0;
+  wait_frames(3);
+  u_video.expect_source = -1;
+
+  // The same with two descramble-enable transfers, input B active meanwhile
+  write_reg(CONTROL, MANUAL_B);
+  wait_for_input(1, 4, "manual select of B");
+  write_reg(LINK_A + LINK_CONTROL, 32'h1);
+  source_a.scramble = 1'b1;
+  repeat (40)
+    @(posedge cfg_clk);
+  write_reg(LINK_A + LINK_CONTROL, 32'h0);
+  source_a.scramble = 1'b0;
+  repeat (40)
+    @(posedge cfg_clk);
+  stop_link(0);
+  repeat (random_range(50, 500))
+    @(posedge link_a_source_clk);
+  restart_link(0);
+  u_registers.transfer(1'b0, LINK_A + LINK_STATUS, 32'h0, data, cycles);
+  if (cycles > 3)
+    fail($sformatf("LINK_A_STATUS read after the third link A reset took %0d cycles", cycles));
+  wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible unscrambled again", taken);
+  write_reg(CONTROL, MANUAL_A);
+  wait_for_input(0, 4, "manual select of A");
+  u_video.expect_source = 0;
+  wait_frames(3);
+  u_video.expect_source = -1;
+
+  // link B lost while standby, write to its registers right after
+  stop_link(1);
+  repeat (random_range(50, 500))
+    @(posedge link_b_source_clk);
+  restart_link(1);
+  u_registers.transfer(1'b1, LINK_B + LINK_CLEAR, 32'h1, data, cycles);
+  if (cycles > 3)
+    fail($sformatf("LINK_B_CLEAR write after the link B reset took %0d cycles", cycles));
+  u_registers.expect_reg(LINK_B + LINK_CONTROL, 32'h1);
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible again", taken);
+  u_video.expect_source = 0;
+  wait_frames(3);
+  u_video.expect_source = -1;
+
+  // block reset in mid-traffic, a read held across it
+  u_video.allowed_stretches = 1;
+  frames_before = u_video.frames;
+  source_a.scramble = 1'b1;
+  fork
+    begin
+      repeat (random_range(2, 20))
+        @(negedge cfg_clk);
+      rst_n = 1'b0;
+      repeat (random_range(3, 12))
+        @(negedge cfg_clk);
+      rst_n = 1'b1;
+    end
+    begin
+      @(negedge rst_n);
+      u_registers.transfer(1'b0, CONTROL, 32'h0, data, cycles);
+      cycles = u_registers.edges_out_of_reset;
+    end
+  join
+
+  // Two edges release the reset synchronizer, so the third accepts
+  if (data !== AUTO || cycles > 3)
+    fail($sformatf("CONTROL read across the block reset: %h, accepted on edge %0d out of reset", data, cycles));
+  u_registers.expect_reg(LINK_A + LINK_CONTROL, 32'h1);
+  u_registers.expect_reg(FILL_COLOUR, 32'h0);
+  u_registers.expect_reg(H_TOTAL, 32'd1040);
+
+  // The output restarts with a frame start of the reset raster; its first
+  // lines are checked, the return of the picture is the acquire test's
+  for (int cycle = 0; cycle < 42 * 1040 && !(u_video.locked && u_video.v >= 40); cycle++)
+    @(negedge pix_clk);
+  if (u_video.frames == frames_before)
+    fail("no frame start of the reset raster after the block reset");
+  $display("resets: reset raster restarted with a frame start, %0d lines checked", u_video.v);
+endtask
+
+// R1: a short raster with the standby near each end of the window, every
+// pixel compared; R10: a standby 900 behind or 1,000 ahead is refused
+task automatic test_window();
+  raster r = wide_raster();
+  real period = genlocked_period(r, 269);
+  int target = r.fill_target();
+  int ends [2];
+  int refused [2];
+  int fill;
+  bit [31:0] status;
+
+  fill = r.blanking_pixels() + 64 + 40;
+  ends = '{fill, 1984 - 40};
+  refused = '{target - 900, target + 1000};
+  watchdog_ns = 30.0e6;
+  bring_up(r, 269, period, 1'b1);
+  start_links(symbols_for(200));
+  wait_for_input(0, 40, "window acquisition");
+  u_video.allowed_stretches = 0;
+  u_video.allow_fill_frames = 1'b0;
+
+  foreach (ends[i]) begin
+    place_fill(1, ends[i], 50, fill);
+    if (!r.in_window(fill))
+      fail($sformatf("input B placed at fill %0d, outside the window", fill));
+    settle();
+    expect_status(32'h0000_1818, 32'h0000_1818, $sformatf("input B at fill %0d", fill));
+    write_reg(CONTROL, MANUAL_B);
+    wait_for_input(1, 3, "manual select of B");
+    u_video.expect_source = 1;
+    wait_frames(3);
+    check_fills_in_window($sformatf("input B shown at fill %0d", fill));
+    u_video.expect_source = -1;
+    write_reg(CONTROL, MANUAL_A);
+    wait_for_input(0, 3, "manual select of A");
+    $display("window: input B shown at fill %0d, %0d pixels from the window's end", fill,
+             i == 0 ? fill - r.blanking_pixels() - 64 : 1984 - fill);
+  end
+
+  foreach (refused[i]) begin
+    place_fill(1, refused[i], 50, fill);
+    if (r.in_window(fill))
+      fail($sformatf("input B placed at fill %0d, inside the window", fill));
+    write_reg(CONTROL, MANUAL_B);
+    u_video.expect_source = 0;
+    for (int frame = 0; frame < 3; frame++) begin
+      wait_frames(1);
+      settle();
+      read_status(status);
+      if (status[IN_WINDOW + 8] || status[ELIGIBLE + 8] || status[ACTIVE_B])
+        fail($sformatf("input B at fill %0d: STATUS %h", fill, status));
+    end
+    write_reg(CONTROL, MANUAL_A);
+    u_video.expect_source = -1;
+    if (fill > target)
+      $display("window: input B refused at fill %0d, %0d pixels ahead of the target", fill, fill - target);
+    else
+      $display("window: input B refused at fill %0d, %0d pixels behind the target", fill, target - fill);
+  end
+endtask
+
+// R2: switches with the standby 800 ahead and 800 behind, both fills in the
+// window every frame; R13: loss 3, 4 and 5 clocks before the decision line
+task automatic test_switch();
+  raster r = wide_raster();
+  real period = genlocked_period(r, 269);
+  int target = r.fill_target();
+  int offsets [2] = '{800, -800};
+  int fill;
+  string shown;
+  bit [31:0] count_before;
+  bit [31:0] count_after;
+  real taken;
+
+  watchdog_ns = 40.0e6;
+  bring_up(r, 269, period, 1'b1);
+  start_links(symbols_for(300));
+  wait_for_input(0, 40, "switch acquisition");
+  u_video.allowed_stretches = 0;
+  u_video.allow_fill_frames = 1'b0;
+
+  foreach (offsets[i]) begin
+    place_fill(1, target + offsets[i], 50, fill);
+    $display("switch: input B placed at fill %0d, %0d from the target", fill, fill - target);
+    read_reg(SWITCH_COUNT, count_before);
+    write_reg(CONTROL, MANUAL_B);
+    wait_for_input(1, 3, "switch to B");
+    u_video.expect_source = 1;
+    for (int frame = 0; frame < 6; frame++) begin
+      wait_frames(1);
+      settle();
+      check_fills_in_window($sformatf("input B active, standby offset %0d, frame %0d", offsets[i], frame));
+    end
+    u_video.expect_source = -1;
+    write_reg(CONTROL, MANUAL_A);
+    wait_for_input(0, 3, "fail back to A");
+    u_video.expect_source = 0;
+    for (int frame = 0; frame < 6; frame++) begin
+      wait_frames(1);
+      settle();
+      check_fills_in_window($sformatf("input A active again, offset %0d, frame %0d", offsets[i], frame));
+    end
+    u_video.expect_source = -1;
+    read_reg(SWITCH_COUNT, count_after);
+    if (count_after - count_before != 2)
+      fail($sformatf("SWITCH_COUNT moved by %0d over two switches", count_after - count_before));
+  end
+  $display("switch: both offsets switched and failed back");
+
+  // loss of the active input just before the decision line
+  place_fill(1, target + 200, 60, fill);
+  u_video.allow_fill_frames = 1'b1;
+  for (int clocks = 3; clocks <= 5; clocks++) begin
+    wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible before the loss", taken);
+    wait_for_input(0, 30, "input A active before the loss");
+    lose_before_decision(0, clocks);
+    wait_frames(2);
+    shown = u_video.last_kind == 1 ? "input B" : "the fill colour";
+    if (u_video.last_kind == 0)
+      shown = "input A";
+    $display("switch: loss %0d clocks before the decision line, next frame shows %s", clocks, shown);
+    if (clocks >= 4 && u_video.last_kind != 1)
+      fail($sformatf("loss %0d clocks before the decision did not switch in that blanking", clocks));
+    wait_for_input(1, 2, "failover to B");
+    u_video.allow_fill_after[0] = 1'b0;
+
+    // Later restarts run unscrambled, so link A needs no SR to come back;
+    // the setting waits in flight while the link clock is stopped
+    source_a.scramble = 1'b0;
+    write_reg(LINK_A + LINK_CONTROL, 32'h0);
+    repeat (random_range(20, 200))
+      @(posedge link_a_source_clk);
+    restart_link(0);
+    wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible after the loss", taken);
+    wait_for_input(0, 3, "manual A again");
+  end
+endtask
+
+// R8: the picture returns after reset, and after both links stopped and one
+// restarted, with well-formed sync and one longer frame each time
+task automatic test_acquire();
+  raster r = wide_raster();
+  real period = genlocked_period(r, 269);
+  int stretched;
+  int fill;
+  int far = 3000;
+
+  watchdog_ns = 30.0e6;
+  u_video.check_reset_frame = 1'b1;
+  bring_up(r, 269, period, 1'b1);
+  start_links(symbols_for(-200));
+  wait_for_input(0, 40, "acquisition after reset");
+  stretched = u_video.stretched_frames;
+  $display("acquire: picture after reset, %0d stretched frames", stretched);
+  if (stretched > 1)
+    fail($sformatf("%0d frames stretched in acquisition after reset", stretched));
+  wait_frames(2);
+  settle();
+  read_fill(1, fill);
+
+  u_video.allow_fill_after = '{1'b1, 1'b1};
+  fork
+    stop_link(0);
+    stop_link(1);
+  join
+  wait_frames(3);
+  expect_status(32'h0006_0101, 32'h0006_1717, "both links stopped");
+
+  // Input B comes back outside the window, so its lead is far off the target
+  source_b.jump(symbols_for(far - fill));
+  repeat (random_range(100, 2000))
+    @(posedge link_b_source_clk);
+  u_video.allowed_stretches = 1;
+  stretched = u_video.stretched_frames;
+  restart_link(1);
+  wait_for_input(1, 60, "acquisition of B alone");
+  stretched = u_video.stretched_frames - stretched;
+  $display("acquire: picture from B alone, %0d stretched frames", stretched);
+  if (stretched != 1)
+    fail($sformatf("%0d frames stretched in acquisition of B, expected one", stretched));
+  u_video.expect_source = 1;
+  u_video.allow_fill_frames = 1'b0;
+  wait_frames(4);
+  check_fills_in_window("input B acquired");
+endtask
+
+// R11: raster registers written mid-frame, V_TOTAL below the current line,
+// then committed; the set changes at a frame start and sync holds
+task automatic test_raster();
+  raster r = small_raster();
+  raster next = new(40, 44, 47, 52, 12, 13, 15, 16, 1'b0, 1'b1);
+  raster wide_sync = new(40, 45, 60, 52, 12, 14, 20, 16, 1'b1, 1'b1);
+  bit [31:0] data;
+
+  watchdog_ns = 10.0e6;
+  bring_up(r, 118, genlocked_period(r, 118), 1'b1);
+  u_video.expect_source = 2;
+  u_video.allowed_stretches = 0;
+  wait_frames(2);
+
+  // written mid-frame without a commit: nothing changes
+  wait_line(r.v_total - 6);
+  write_raster(next);
+  wait_frames(3);
+  if (u_video.current.h_total != r.h_total)
+    fail("raster changed without a commit");
+
+  // commit while the current line is past the new V_TOTAL
+  wait_line(next.v_total + 1);
+  write_reg(RASTER_COMMIT, 32'h1);
+  u_video.commit(next);
+  u_registers.expect_reg(RASTER_COMMIT, 32'h1, 32'h1);
+  wait_frames(2);
+  u_registers.expect_reg(RASTER_COMMIT, 32'h0, 32'h1);
+  wait_frames(4);
+
+  // sync ends past the totals: pulses run to the line and frame end
+  wait_line(3);
+  write_raster(wide_sync);
+  write_reg(RASTER_COMMIT, 32'h1);
+  u_video.commit(wide_sync);
+  wait_frames(5);
+
+  // back to the first set
+  wait_line(2);
+  commit_raster(r);
+  wait_frames(4);
+  read_reg(FRAME_COUNT, data);
+  $display("raster: three committed sets, FRAME_COUNT %0d, %0d frames checked", data[15:0], u_video.frames);
+endtask
+
+// Code, disparity and symbol-lock errors, counters and their clear, MSA and
+// frame registers; R10: symbol errors on the active input fail it over
+task automatic test_errors();
+  raster r = wide_raster();
+  real period = genlocked_period(r, 269);
+  int code_counts [4] = '{3, 5, 1, 7};
+  int disparity_counts [4] = '{2, 0, 4, 1};
+  bit [31:0] data;
+  bit [31:0] frames_before;
+  bit [31:0] count_before;
+  real taken;
+
+  watchdog_ns = 30.0e6;
+  bring_up(r, 269, period, 1'b1);
+  start_links(symbols_for(300));
+  wait_for_input(0, 40, "errors acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.allowed_stretches = 0;
+
+  // status, MSA and frame counters of a clean link
+  u_registers.expect_reg(LINK_A + LINK_STATUS, 32'h7F, 32'h7F);
+  u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h7F, 32'h7F);
+  u_registers.expect_reg(LINK_B + LINK_MSA_H, {source_b.msa_htotal, source_b.msa_hwidth});
+  u_registers.expect_reg(LINK_B + LINK_MSA_V, {source_b.msa_vtotal, source_b.msa_vheight});
+  read_reg(LINK_B + LINK_FRAMES, frames_before);
+  read_reg(FRAME_COUNT, count_before);
+  wait_frames(4);
+  settle();
+  read_reg(LINK_B + LINK_FRAMES, data);
+  if (data[15:0] - frames_before[15:0] < 3 || data[15:0] - frames_before[15:0] > 5)
+    fail($sformatf("LINK_B_FRAMES moved by %0d over four frames", data[15:0] - frames_before[15:0]));
+  read_reg(FRAME_COUNT, data);
+  if (data[15:0] - count_before[15:0] < 3 || data[15:0] - count_before[15:0] > 5)
+    fail($sformatf("FRAME_COUNT moved by %0d over four frames", data[15:0] - count_before[15:0]));
+
+  // isolated code errors on the standby
+  write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, 32'h0);
+    source_b.add_code_errors(l, code_counts[l]);
+  end
+  wait_errors_sent(1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, code_counts[l]);
+    u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, 32'h0);
+  end
+  u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h7F, 32'h7F);
+
+  // isolated disparity errors after a clear
+  write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
+    source_b.add_disparity_errors(l, disparity_counts[l]);
+  end
+  wait_errors_sent(1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, disparity_counts[l]);
+    u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
+  end
+  $display("errors: code and disparity counts as injected on link B");
+
+  // symbol lock: three bad cycles in a row keep it, four lose it
+  source_b.error_pattern(2, 3, 1, 4000);
+  repeat (3)
+    begin
+      repeat (1000)
+        @(posedge link_b_source_clk);
+      u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h0F, 32'h0F);
+    end
+  wait_errors_sent(1);
+  source_b.error_pattern(2, 4, 1, 4000);
+  repeat (1000)
+    @(posedge link_b_source_clk);
+  u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h0B, 32'h0F);
+  settle();
+  expect_status(32'h0, 32'h0000_1200, "link B without symbol lock");
+  wait_errors_sent(1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h0F, 32'h0F);
+  u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 2, 4000 * 3 / 4 + 4000 * 4 / 5);
+  $display("errors: symbol lock kept through three bad cycles in a row, lost at four");
+
+  // counters saturate, and clear
+  source_b.error_pattern(3, 1, 0, 70000);
+  wait_errors_sent(1);
+  repeat (200)
+    @(posedge link_b_source_clk);
+  u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'hFFFF);
+  write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  repeat (100)
+    @(posedge link_b_source_clk);
+  u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'h0);
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible after the errors", taken);
+
+  // a standby that stops sending video is not eligible
+  source_b.no_video = 1'b1;
+  wait_for_status(LINK_OK + 8, 1'b0, 3.0, "link B without video", taken);
+  u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h3F, 32'h7F);
+  expect_status(32'h0, 32'h0000_1000, "input B without video");
+  source_b.no_video = 1'b0;
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible with video again", taken);
+  $display("errors: input B refused while it sent no video");
+
+  // R10: symbol errors on the active input, no loss of lock
+  read_reg(SWITCH_COUNT, count_before);
+  u_video.allow_fill_after[0] = 1'b1;
+  source_a.error_pattern(1, 1, 0, int'(2.0 * frame_ns() / LINK_PERIOD_NS));
+  wait_for_input(1, 4, "failover on symbol errors");
+  settle();
+  expect_status(32'h0001_0000, 32'h0001_0003, "input A with symbol errors");
+  read_reg(SWITCH_COUNT, data);
+  if (data[15:0] != count_before[15:0] + 1)
+    fail($sformatf("SWITCH_COUNT %0d after the failover, was %0d", data[15:0], count_before[15:0]));
+  u_video.expect_source = 1;
+  wait_errors_sent(0);
+  wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible after its errors", taken);
+  wait_frames(2);
+  u_video.expect_source = -1;
+  $display("errors: input A failed over on symbol errors and recovered");
+endtask
+
+// Register map: identity, reset values, writable fields, read-only and
+// unmapped addresses
+typedef struct {
+  bit [7:0] address;
+  bit [31:0] reset;
+  bit [31:0] mask;
+} field_t;
+
+task automatic test_registers();
+  field_t writable [] = '{
+    '{CONTROL, 32'h5, 32'hF}, '{FILL_COLOUR, 32'h0, 32'hFF_FFFF},
+    '{H_ACTIVE, 960, 32'hFFF}, '{H_SYNC_START, 984, 32'hFFF}, '{H_SYNC_END, 1000, 32'hFFF},
+    '{H_TOTAL, 1040, 32'hFFF}, '{V_ACTIVE, 1200, 32'hFFF}, '{V_SYNC_START, 1203, 32'hFFF},
+    '{V_SYNC_END, 1209, 32'hFFF}, '{V_TOTAL, 1235, 32'hFFF}, '{SYNC_POLARITY, 32'h1, 32'h3},
+    '{LOOP_GAIN_P, 32'h100, 32'hFFFF}, '{LOOP_GAIN_I, 32'h10, 32'hFFFF}, '{LOOP_SLEW, 16, 32'hFFF},
+    '{LINK_A + LINK_CONTROL, 32'h1, 32'h1}, '{LINK_B + LINK_CONTROL, 32'h1, 32'h1}};
+  bit [7:0] read_only [] = '{ID, VERSION, PLL_TRIM, STATUS, FILL_A, FILL_B, FRAME_COUNT, SWITCH_COUNT,
+    LINK_A + LINK_STATUS, LINK_A + 8'h4, LINK_A + 8'h5, LINK_A + 8'h6, LINK_A + 8'h7, LINK_A + 8'h8,
+    LINK_A + 8'h9, LINK_A + 8'hA, LINK_A + 8'hB, LINK_A + LINK_MSA_H, LINK_A + LINK_MSA_V, LINK_A + LINK_FRAMES,
+    LINK_B + LINK_STATUS, LINK_B + 8'h4, LINK_B + 8'h5, LINK_B + 8'h6, LINK_B + 8'h7, LINK_B + 8'h8,
+    LINK_B + 8'h9, LINK_B + 8'hA, LINK_B + 8'hB, LINK_B + LINK_MSA_H, LINK_B + LINK_MSA_V, LINK_B + LINK_FRAMES};
+  bit mapped [256];
+  bit [31:0] data;
+  bit [31:0] previous;
+  bit [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_5A5A};
+
+  watchdog_ns = 2.0e6;
+  rst_n = 1'b0;
+  repeat (4)
+    @(negedge cfg_clk);
+  rst_n = 1'b1;
+
+  u_registers.expect_reg(ID, 32'h4450_5258);
+  u_registers.expect_reg(VERSION, 32'h0001_0000);
+  foreach (writable[i])
+    u_registers.expect_reg(writable[i].address, writable[i].reset);
+  u_registers.expect_reg(RASTER_COMMIT, 32'h0);
+  u_registers.expect_reg(PLL_TRIM, 32'h0);
+  u_registers.expect_reg(FRAME_COUNT, 32'h0, 32'hFFFF_0000);
+  u_registers.expect_reg(SWITCH_COUNT, 32'h0);
+  u_registers.expect_reg(STATUS, 32'h0000_0101, 32'h0001_1F1F);
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_A + LINK_CODE_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, 32'h0);
+  end
+
+  // writable fields keep exactly their bits
+  foreach (writable[i]) begin
+    mapped[writable[i].address] = 1'b1;
+    foreach (patterns[p]) begin
+      write_reg(writable[i].address, patterns[p]);
+      if (writable[i].address == FILL_COLOUR)
+        u_video.set_fill(patterns[p][23:0]);
+      u_registers.expect_reg(writable[i].address, patterns[p] & writable[i].mask);
+    end
+    write_reg(writable[i].address, writable[i].reset);
+    if (writable[i].address == FILL_COLOUR)
+      u_video.set_fill(writable[i].reset[23:0]);
+    u_registers.expect_reg(writable[i].address, writable[i].reset);
+  end
+
+  // commit reads 1 while pending, clears write 1 and read 0
+  mapped[RASTER_COMMIT] = 1'b1;
+  write_reg(RASTER_COMMIT, 32'h0);
+  u_registers.expect_reg(RASTER_COMMIT, 32'h0);
+  write_reg(RASTER_COMMIT, 32'hFFFF_FFFF);
+  u_registers.expect_reg(RASTER_COMMIT, 32'h1);
+  mapped[LINK_A + LINK_CLEAR] = 1'b1;
+  mapped[LINK_B + LINK_CLEAR] = 1'b1;
+  write_reg(LINK_A + LINK_CLEAR, 32'h1);
+  u_registers.expect_reg(LINK_A + LINK_CLEAR, 32'h0);
+  write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  u_registers.expect_reg(LINK_B + LINK_CLEAR, 32'h0);
+
+  // read-only registers ignore writes
+  foreach (read_only[i]) begin
+    mapped[read_only[i]] = 1'b1;
+    read_reg(read_only[i], previous);
+    write_reg(read_only[i], ~previous);
+    u_registers.expect_reg(read_only[i], previous);
+  end
+
+  // unmapped addresses read 0 after a write
+  for (int address = 0; address < 256; address++) begin
+    if (mapped[address])
+      continue;
+    write_reg(8'(address), 32'hFFFF_FFFF);
+    u_registers.expect_reg(8'(address), 32'h0);
+  end
+
+  // back-to-back transfers keep their order and values
+  write_fill_colour(24'h12_3456);
+  write_reg(LOOP_SLEW, 32'h321);
+  u_registers.expect_reg(FILL_COLOUR, 32'h12_3456);
+  u_registers.expect_reg(LOOP_SLEW, 32'h321);
+  $display("registers: %0d transfers checked", u_registers.transfers);
+
+  // every clock toggles at its own period for a while
+  active_raster = small_raster();
+  line_symbols = 118;
+  start_links(0);
+  repeat (2000)
+    @(posedge link_a_source_clk);
+endtask
+
+`include "dprx_tb_model_case.svh"
