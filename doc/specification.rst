@@ -370,7 +370,11 @@ Window
    An input is in its window when the fill ``F`` sampled at the output's frame
    start gives ``F - 2 * (H_TOTAL - H_ACTIVE) >= 64`` and ``F <= 1984``, so the
    whole swing stays within 64 to 1,984 pixels. The result is held through the
-   frame and its blanking. A standby 800 pixel times behind or ahead of an
+   frame and its blanking. A fill counts only when the input was trusted from
+   the reader's load to the sample, so an input sampled while untrusted is out
+   of its window until the next output frame start. The result also clears when
+   the input stops being trusted, because a fill from an earlier frame start
+   says nothing about the frames written after a loss. A standby 800 pixel times behind or ahead of an
    active input at the target has a peak of 304 or 1,904 at full size and is
    in its window. One 900 behind (204) or 1,000 ahead (2,104) is not.
 
@@ -397,14 +401,19 @@ An input is eligible when it is not lost, is link OK, is trusted (a frame
 start has been written since its loss or the block reset), is in its window
 and has no read fault this frame. Lost and link OK follow the port and the link
 within a few pixel clocks. Trusted changes at a frame start written by the
-input. In-window changes only at the output's frame start. ``STATUS`` shows
-each of these for both inputs.
+input. In-window is set only at the output's frame start and clears there or
+when the input stops being trusted. ``STATUS`` shows each of these for both
+inputs.
 
 An active input that stops being eligible has its pixels replaced by the fill
 colour at once. The fill colour reaches the video port within eight pixel
 clocks of the cause (for a loss, of the port going high). Before a loss the
 pixels in the buffer are still the input's own, so nothing wrong is shown.
-The input is then failed over like a lost one.
+The input is then failed over like a lost one. A frame whose active input is
+not eligible at its start shows the fill colour from its first pixel. The
+window result is ready before the frame's first pair is selected, so an input
+that leaves its window at a frame start never shows a pixel of that frame,
+whose rows the writer may already have overwritten.
 
 Switching
 ---------
@@ -510,9 +519,11 @@ Raster registers
 ----------------
 
 Software writes the raster registers and then ``RASTER_COMMIT``. The commit
-travels to the pixel domain with the settings, and the whole set is loaded at
-the first output frame start at least one pixel clock after the commit
-arrives there. A commit that arrives in the frame-start cycle is applied at
+travels to the pixel domain with the settings, and the whole set, sync
+polarity included, is loaded at the first output frame start at least one
+pixel clock after the commit arrives there. The new set holds from cycle 0 of
+line 0, so the first clock with ``video_de`` high already has the new sync
+levels. A commit that arrives in the frame-start cycle is applied at
 the following frame start. ``RASTER_COMMIT`` reads 1 until the pixel side
 reports the set loaded. Line and frame counters end a line or frame when they
 reach or pass the total, so no register value can stop sync. ``H_ACTIVE``

@@ -51,10 +51,11 @@ module switch_control (
   logic signed [15:0] target;
   logic signed [15:0] lead_low;
   logic signed [15:0] lead_high;
-  logic signed [16:0] fill_margin_a;
-  logic signed [16:0] fill_margin_b;
-  logic [2:0]         frame_start_delay;
+  logic signed [16:0] window_low;
+  logic [1:0]         frame_start_delay;
   logic               window_sample;
+  logic               window_trusted_a;
+  logic               window_trusted_b;
   logic               healthy_a;
   logic               healthy_b;
   logic               current_ok;
@@ -81,31 +82,47 @@ module switch_control (
       target <= '0;
       lead_low <= '0;
       lead_high <= '0;
+      window_low <= '0;
     end else begin
       blanking <= $signed({1'b0, h_total}) - $signed({1'b0, h_active});
       target <= 16'sd1024 + 16'(blanking);
       lead_low <= target - $signed({4'b0000, h_active});
       lead_high <= target + $signed({4'b0000, h_active}) - 16'sd1;
+      window_low <= (17'(blanking) <<< 1) + 17'sd64;
     end
   end
 
-  // fill window, sampled after the fills settle
-  assign window_sample = frame_start_delay[2];
+  // fill window, sampled in the cycle the fills settle
+  // The result is ready one cycle before the frame's first pair is selected,
+  // so an input that leaves its window shows the fill colour from that pair.
+  // A result counts only while the input stays trusted from the reader's load
+  // on, because a fill taken without a trusted frame start means nothing.
+  assign window_sample = frame_start_delay[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start_delay <= '0;
-      fill_margin_a <= '0;
-      fill_margin_b <= '0;
+      window_trusted_a <= 1'b0;
+      window_trusted_b <= 1'b0;
       in_window_a <= 1'b0;
       in_window_b <= 1'b0;
     end else begin
-      frame_start_delay <= {frame_start_delay[1:0], frame_start};
-      fill_margin_a <= 17'(fill_a) - (17'(blanking) <<< 1);
-      fill_margin_b <= 17'(fill_b) - (17'(blanking) <<< 1);
+      frame_start_delay <= {frame_start_delay[0], frame_start};
+
+      if (frame_start) begin
+        window_trusted_a <= trusted_a;
+        window_trusted_b <= trusted_b;
+      end else begin
+        window_trusted_a <= window_trusted_a & trusted_a;
+        window_trusted_b <= window_trusted_b & trusted_b;
+      end
+
       if (window_sample) begin
-        in_window_a <= fill_margin_a >= 17'sd64 && fill_a <= 16'sd1984;
-        in_window_b <= fill_margin_b >= 17'sd64 && fill_b <= 16'sd1984;
+        in_window_a <= window_trusted_a & trusted_a & (17'(fill_a) >= window_low) & (fill_a <= 16'sd1984);
+        in_window_b <= window_trusted_b & trusted_b & (17'(fill_b) >= window_low) & (fill_b <= 16'sd1984);
+      end else begin
+        in_window_a <= in_window_a & trusted_a;
+        in_window_b <= in_window_b & trusted_b;
       end
     end
   end
@@ -116,13 +133,13 @@ module switch_control (
       healthy_a <= 1'b0;
       healthy_b <= 1'b0;
     end else begin
-      healthy_a <= link_ok_a & trusted_a & in_window_a & ~read_fault_a;
-      healthy_b <= link_ok_b & trusted_b & in_window_b & ~read_fault_b;
+      healthy_a <= link_ok_a & trusted_a & ~read_fault_a;
+      healthy_b <= link_ok_b & trusted_b & ~read_fault_b;
     end
   end
 
-  assign eligible_a = ~lost_a & healthy_a;
-  assign eligible_b = ~lost_b & healthy_b;
+  assign eligible_a = ~lost_a & healthy_a & in_window_a;
+  assign eligible_b = ~lost_b & healthy_b & in_window_b;
 
   // selection at the decision strobe
   assign ready_a = ~lost_a & link_ok_a & trusted_a;

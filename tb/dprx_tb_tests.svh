@@ -274,12 +274,14 @@ task automatic test_resets();
   // block reset in mid-traffic, a read held across it
   u_video.allowed_stretches = 1;
   frames_before = u_video.frames;
-  source_a.scramble = 1'b1;
   fork
     begin
       repeat (random_range(2, 20))
         @(negedge cfg_clk);
       rst_n = 1'b0;
+      // Scrambling returns only inside the reset, because input A still runs
+      // with descrambling off until then and would lose its link OK
+      source_a.scramble = 1'b1;
       repeat (random_range(3, 12))
         @(negedge cfg_clk);
       rst_n = 1'b1;

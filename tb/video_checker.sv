@@ -275,9 +275,6 @@ module video_checker (
         note_error("pll_trim unknown");
       if (de === 1'b0 && data !== 48'h0)
         note_error($sformatf("video_data %h while video_de is low", data));
-      hsync_active = hsync === hsync_high;
-      vsync_active = vsync === vsync_high;
-
       if (!locked) begin
         // Lock on the first active pixel after a whole line without DE, or
         // on the frame start that follows a reset when that frame is checked;
@@ -326,7 +323,11 @@ module video_checker (
         -> alarm;
       end
 
+      // The levels are read after the frame boundary above, because a committed
+      // polarity belongs to the new set from its first clock
       if (locked) begin
+        hsync_active = hsync === hsync_high;
+        vsync_active = vsync === vsync_high;
         expect_de = h < h_active && v < v_active;
         expect_hsync = h >= h_sync_start && h < h_sync_end;
         expect_vsync = v >= v_sync_start && v < v_sync_end;

@@ -150,6 +150,32 @@ module switch_control_tb;
     check(select_b && !show_fill && switches == 4, "failover when on");
     read_fault_a = 1'b0;
 
+    // an active input leaving its window shows fill from the frame's first pair
+    fill_b = 16'sd2000;
+    @(negedge clk) frame_start = 1'b1;
+    @(negedge clk) frame_start = 1'b0;
+    repeat (3) @(negedge clk);
+    check(show_fill && !eligible_b && select_b, "fill shown four clocks after the frame start");
+    fill_b = 16'sd1000;
+    pulse_frame_start();
+    check(!show_fill && eligible_b, "B back in its window");
+
+    // a window result taken while untrusted does not count
+    trusted_b = 1'b0;
+    pulse_frame_start();
+    trusted_b = 1'b1;
+    repeat (2) @(negedge clk);
+    check(!in_window_b && !eligible_b && show_fill, "window sampled while untrusted");
+    pulse_frame_start();
+    check(in_window_b && eligible_b && !show_fill, "window sampled while trusted");
+    trusted_b = 1'b0;
+    repeat (2) @(negedge clk);
+    trusted_b = 1'b1;
+    repeat (2) @(negedge clk);
+    check(!in_window_b && !eligible_b, "window result cleared by a loss of trust");
+    pulse_frame_start();
+    check(eligible_b && !show_fill, "B eligible again");
+
     // acquisition stretch on a short raster: target 1028, lead range 1012 to 1043
     h_active = 12'd16;
     h_total = 12'd20;
