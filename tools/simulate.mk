@@ -1,0 +1,19 @@
+# Simulator commands of the checks. tests/checks.mk names only the variables below.
+
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+
+# $(call simulate,TOP,ARGUMENTS): compiles and runs in four states, and exits 1
+# on $error, $fatal or a failed assertion
+simulate = poppy sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2)
+
+# The same for a netlist of kit cells, with the cells' timing paths and checks
+# off and 1 ns units for files without a timescale, as the netlist is
+simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $(SIM_SEED) \
+                   --top $(1) $(2)
+
+# $(call activity,FILE,SCOPE,START_NS): SAIF of the nets of SCOPE (a dotted path)
+# from START_NS to the end of the run. The simulator counts the start in the
+# run's time precision, which the kit's cell models set to 1 ps, so START_NS
+# must be a whole number of nanoseconds.
+activity = --activity $(1) --activity-scope $(2) --activity-from $(3)000
