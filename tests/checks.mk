@@ -1,0 +1,136 @@
+# Checks beyond sign-off: scan shift, four-state run, idle power
+
+include tools/simulate.mk
+
+CHECKS      = build/checks
+CELL_MODELS = -DFUNCTIONAL -DUNIT_DELAY= $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+              $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL  = $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
+
+SCAN_NETLIST     ?= $(BUILD)/7_placed.v
+SCAN_REPORT      ?= $(REPORTS)/scan_chains.txt
+FOURSTATE_TESTS  ?= restart_a workload
+POWER_NETLIST    ?= $(BUILD)/7_placed.v
+POWER_SPEF       ?=
+IDLE_POWER_LIMIT ?= 15
+
+.PHONY: scan-sim scan-sim-fault fourstate fourstate-fault power-reports idle-power idle-power-fault
+
+# Inputs are taken as they stand: a missing one fails the check, and none is rebuilt.
+define need_files
+	@for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+endef
+
+# scan shift through every chain, raw resets toggling
+define scan_shift
+	( $(call simulate_netlist,scan_shift_tb,+incdir+$(CHECKS)/scan $(CELL_MODELS) $(SRAM_MODEL) $(1) \
+	  tests/scan/scan_shift_tb.sv) > $(2) 2>&1; status=$$?; \
+	  grep -E '^(scan shift|chain [0-9]|reset toggles|raw reset|SCAN|ERROR)' $(2); exit $$status )
+endef
+
+define scan_lengths
+	mkdir -p $(CHECKS)/scan
+	$(PYTHON) tests/scan/chain_lengths.py $(SCAN_REPORT) $(CHECKS)/scan/scan_chains.svh
+endef
+
+scan-sim:
+	$(call need_files,$(SCAN_NETLIST) $(SCAN_REPORT))
+	$(scan_lengths)
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan/scan_sim.log)
+	grep -q '^SCAN PASS' $(CHECKS)/scan/scan_sim.log
+
+# The flop of v_count[5] first loses its scan input, then takes the raw rst_n
+# as its reset: each time exactly one chain must fail.
+SCAN_FAULT_FLOP = /^ *sky130_fd_sc_hd__sdf[a-z]*_[0-9]* \\u_timing_generator\.v_count\[5\]\$$/,/;/
+
+scan-sim-fault:
+	$(call need_files,$(SCAN_NETLIST) $(SCAN_REPORT))
+	$(scan_lengths)
+	sed -e '$(SCAN_FAULT_FLOP)s/\.SCD([^)]*)/.SCD()/' $(SCAN_NETLIST) > $(CHECKS)/scan/cut_link.v
+	test "$$(diff $(SCAN_NETLIST) $(CHECKS)/scan/cut_link.v | grep -c '^>.*SCD()')" -eq 1
+	! $(call scan_shift,$(CHECKS)/scan/cut_link.v,$(CHECKS)/scan/cut_link.log)
+	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS)/scan/cut_link.log
+	sed -e '$(SCAN_FAULT_FLOP)s/\.RESET_B([^)]*)/.RESET_B(rst_n)/' $(SCAN_NETLIST) > $(CHECKS)/scan/raw_reset.v
+	test "$$(diff $(SCAN_NETLIST) $(CHECKS)/scan/raw_reset.v | grep -c '^>.*RESET_B(rst_n)')" -eq 1
+	! $(call scan_shift,$(CHECKS)/scan/raw_reset.v,$(CHECKS)/scan/raw_reset.log)
+	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS)/scan/raw_reset.log
+
+# bench runs in four states, every pixel-side register checked at each pixel clock
+define fourstate_run
+	( $(call simulate,fourstate_tb,-f $(1) tests/fourstate/fourstate_tb.sv +test=$(2)) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(ERROR|RESULT|BENCH|FOURSTATE)' $(3); \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(3) && ! grep -q '^BENCH FAIL' $(3) && grep -q '^FOURSTATE PASS' $(3) )
+endef
+
+fourstate:
+	mkdir -p $(CHECKS)/fourstate
+	$(PYTHON) tests/fourstate/listed_registers.py
+	@status=0; for test in $(FOURSTATE_TESTS); do \
+	  echo "fourstate: $$test"; \
+	  $(call fourstate_run,tb/dprx_tb.f,$$test,$(CHECKS)/fourstate/$$test.log) || status=1; \
+	done; exit $$status
+
+# line buffer copy without the reset of check_write_pending, which the bench alone does not notice
+fourstate-fault:
+	mkdir -p $(CHECKS)/fourstate/fault
+	sed "/check_write_pending <= 1'b0;/d" rtl/line_buffer.sv > $(CHECKS)/fourstate/fault/line_buffer.sv
+	test "$$(diff rtl/line_buffer.sv $(CHECKS)/fourstate/fault/line_buffer.sv | grep -c '^<')" -eq 1
+	sed 's@^rtl/line_buffer.sv$$@$(CHECKS)/fourstate/fault/line_buffer.sv@' $(RTL_LIST) > $(CHECKS)/fourstate/fault/files.f
+	sed 's@^-f rtl/files.f$$@-f $(CHECKS)/fourstate/fault/files.f@' tb/dprx_tb.f > $(CHECKS)/fourstate/fault/bench.f
+	grep -q 'fault/line_buffer.sv' $(CHECKS)/fourstate/fault/files.f
+	grep -q 'fault/files.f' $(CHECKS)/fourstate/fault/bench.f
+	! $(call fourstate_run,$(CHECKS)/fourstate/fault/bench.f,restart_a,$(CHECKS)/fourstate/fault/restart_a.log)
+	grep -q 'u_line_buffer_a.check_write_pending is unknown' $(CHECKS)/fourstate/fault/restart_a.log
+
+# Each run goes twice through the netlist: once whole for its window, then up to
+# the window's end with the activity recorded from its start.
+POWER = $(CHECKS)/power
+
+define power_run
+	echo "power: $(1) run on $(POWER_NETLIST)"; \
+	$(call simulate_netlist,dprx_tb,-f $(POWER)/bench_netlist.f +test=$(1)) > $(POWER)/$(1).log 2>&1 \
+	  || { tail -5 $(POWER)/$(1).log; exit 1; }; \
+	start=$$(sed -n 's/^FIGURE $(1)_start_ns \([0-9]*\)$$/\1/p' $(POWER)/$(1).log); \
+	end=$$(sed -n 's/^FIGURE $(1)_end_ns \([0-9]*\)$$/\1/p' $(POWER)/$(1).log); \
+	test -n "$$start" -a -n "$$end" || { echo "power: no window in $(POWER)/$(1).log"; exit 1; }; \
+	echo "power: $(1) activity from $$start to $$end ns"; \
+	$(call simulate_netlist,power_tb,-f $(POWER)/bench_netlist.f tests/power/power_tb.sv +test=$(1) \
+	  +window_start_ns=$$start +window_end_ns=$$end $(call activity,$(POWER)/$(1).saif,power_tb.bench.dut,$${start})) \
+	  > $(POWER)/$(1).activity.log 2>&1 || { tail -5 $(POWER)/$(1).activity.log; exit 1; }; \
+	grep -q "^POWER WINDOW $$start $$end ns" $(POWER)/$(1).activity.log \
+	  || { echo "power: the $(1) activity run did not reach its window's end"; exit 1; }; \
+	mkdir -p $(POWER)/$(1); \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER)/$(1).saif \
+	  POWER_SCOPE=power_tb/bench/dut POWER_REPORTS=$(POWER)/$(1) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	  SDC_FILE=constraints/func.sdc sta -no_splash -exit tests/power/power.tcl > $(POWER)/$(1).power.log 2>&1 \
+	  || { tail -5 $(POWER)/$(1).power.log; exit 1; }; \
+	test -s $(POWER)/$(1)/sram_power.txt || { tail -5 $(POWER)/$(1).power.log; exit 1; }
+endef
+
+# The two runs go side by side on half the threads each.
+power-reports: SIM_THREADS = 2
+power-reports:
+	$(call need_files,$(POWER_NETLIST) $(POWER_SPEF) $(CELL_LIB) $(SRAM_LIB) tb/dprx_tb.f)
+	rm -rf $(POWER) && mkdir -p $(POWER)
+	sed 's@^-f rtl/files.f$$@$(POWER_NETLIST)@' tb/dprx_tb.f > $(POWER)/bench_netlist.f
+	grep -qx '$(POWER_NETLIST)' $(POWER)/bench_netlist.f
+	@( $(call power_run,workload) ) > $(POWER)/workload.steps 2>&1 & workload=$$!; \
+	( $(call power_run,idle) ) > $(POWER)/idle.steps 2>&1 & idle=$$!; \
+	wait $$workload; workload_status=$$?; wait $$idle; idle_status=$$?; \
+	cat $(POWER)/workload.steps $(POWER)/idle.steps; test $$workload_status -eq 0 -a $$idle_status -eq 0
+
+define idle_power
+	$(PYTHON) tests/power/idle_power.py --workload $(POWER)/workload --workload-log $(POWER)/workload.log \
+	  --idle $(POWER)/idle --idle-log $(POWER)/idle.log --limit-pct $(1)
+endef
+
+idle-power: power-reports
+	$(call idle_power,$(IDLE_POWER_LIMIT)) > $(POWER)/idle_power.txt; status=$$?; cat $(POWER)/idle_power.txt; exit $$status
+
+# the same reports against a limit of 1%, which must fail
+idle-power-fault:
+	$(call need_files,$(POWER)/workload/power.txt $(POWER)/idle/power.txt)
+	! $(call idle_power,1) > $(POWER)/idle_power_fault.txt
+	cat $(POWER)/idle_power_fault.txt
+	grep -q '^idle / workload .*, limit 1%' $(POWER)/idle_power_fault.txt
+	grep -q '^IDLE POWER FAIL' $(POWER)/idle_power_fault.txt
