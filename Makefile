@@ -13,12 +13,14 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT       = $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM  = $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB  = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM      = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB  = $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF  = $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 TECH_LEF  = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  = $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_LIB_COPY = $(BUILD)/views/$(SRAM).lib
+SRAM_LEF_COPY = $(BUILD)/views/$(SRAM).lef
 
 # Cells synthesis may not use: probe cells (metal on every layer), the low-power cells of
 # other supplies, scan and enable flops (the flow swaps in scan flops itself), three-state
@@ -29,19 +31,22 @@ DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sd
            sky130_fd_sc_hd__clkdlybuf*
 
 LIB_FILES    = $(CELL_LIB) $(SRAM_LIB_COPY)
-LEF_FILES    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SLOW_LIB_FILES = $(LIB_FILES)
+FAST_LIB_FILES = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
+LEF_FILES    = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF_COPY)
 SDC_FILE     = constraints/func.sdc
 PLATFORM_DIR = $(PLATFORM)
 REPORTS      = $(BUILD)/reports
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-export PDK_ROOT FLOW_HOME LIB_FILES LEF_FILES SDC_FILE PLATFORM_DIR REPORTS
+export PDK_ROOT FLOW_HOME LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES LEF_FILES SDC_FILE PLATFORM_DIR REPORTS
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN DIE_AREA PLACE_SITE MACRO_GAP EAST_STRIP MACRO_HALO
 export MACRO_TOP_GRID MACRO_TOP_ABOVE CHANNEL_SHARES IO_PLACER_H IO_PLACER_V PIN_MIN_DISTANCE
 export PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH TAP_CELL_NAME TAPCELL_DISTANCE PLACE_DENSITY GPL_TIMING_DRIVEN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SCAN_CHAINS SCAN_GROUP_SIZE SYNC_STAGE_PATTERN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_LAYER_ADJUSTMENT SCAN_CHAINS SCAN_GROUP_SIZE SYNC_STAGE_PATTERN
+export CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS
 
-.PHONY: all synth floorplan place timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
+.PHONY: all synth floorplan place cts route eco gds views routed-pictures signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
 
 all: place
 
@@ -49,6 +54,12 @@ all: place
 $(SRAM_LIB_COPY): $(SRAM_LIB)
 	mkdir -p $(dir $@)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# SRAM LEF with a gate area on every input, which the kit's lacks, so that antenna repair sees
+# the nets into the macros
+$(SRAM_LEF_COPY): $(SRAM_LEF)
+	mkdir -p $(dir $@)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 synth: $(BUILD)/synth.v
 
@@ -66,8 +77,10 @@ $(BUILD)/synth.v: $(RTL_FILES) $(RTL_LIST) constraints/func.sdc constraints/comm
 # layout stages, each from the database of the one before
 floorplan: $(BUILD)/1_floorplan.odb
 place: $(BUILD)/7_placed.odb
+cts: $(BUILD)/9_shift.odb
+route: $(BUILD)/11_routed.odb
 
-$(BUILD)/floorplan.tcl: $(BUILD)/synth.v scripts/floorplan.py flow/config.mk
+$(BUILD)/floorplan.tcl: $(BUILD)/synth.v scripts/floorplan.py flow/config.mk $(SRAM_LEF_COPY)
 	FLOORPLAN_LEFS="$(LEF_FILES)" FLOORPLAN_NETLIST=$< FLOORPLAN_TCL=$@ FLOORPLAN_JSON=$(BUILD)/floorplan.json \
 	$(OPENROAD_PYTHON) scripts/floorplan.py > $(REPORTS)/floorplan_script.log 2>&1 || (tail -20 $(REPORTS)/floorplan_script.log; exit 1)
 
@@ -90,11 +103,145 @@ $(eval $(call stage,5_global,4_scan,global_place))
 $(eval $(call stage,6_stitch,5_global,scan_stitch))
 $(eval $(call stage,7_placed,6_stitch,detail_place))
 
+# From the clock trees on, stages time both corners, with the port budgets set against the trees.
+define tree_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb flow/$(3).tcl flow/open.tcl flow/save.tcl flow/checks.tcl flow/config.mk constraints/$(4).sdc constraints/common.sdc
+	STAGE_IN=$$< STAGE_OUT=$$@ CORNERS="slow fast" CLOCK_TREE_BUILT=$(5) SDC_FILE=constraints/$(4).sdc \
+	  $(LAYOUT) flow/$(3).tcl > $(REPORTS)/$(1).log 2>&1 || (tail -20 $(REPORTS)/$(1).log; rm -f $$@; exit 1)
+	$$(call check_constraints_log,$(REPORTS)/$(1).log)
+endef
+
+$(eval $(call tree_stage,8_cts,7_placed,cts,func,0))
+$(eval $(call tree_stage,9_shift,8_cts,shift_repair,shift,1))
+$(eval $(call tree_stage,10_global_route,9_shift,global_route,func,1))
+$(eval $(call tree_stage,11_routed,10_global_route,detail_route,func,1))
+
+# ECO rounds on the routed layout, functional mode and then shift, each with extracted wires
+define eco_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef flow/eco.tcl flow/open.tcl flow/save.tcl flow/checks.tcl flow/config.mk constraints/$(3).sdc constraints/common.sdc
+	STAGE_IN=$$< STAGE_OUT=$$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 SDC_FILE=constraints/$(3).sdc HOLD_MARGIN=$(4) \
+	  SPEF_FILES="slow $(BUILD)/$(2)_slow.spef fast $(BUILD)/$(2)_fast.spef" \
+	  $(LAYOUT) flow/eco.tcl > $(REPORTS)/$(1).log 2>&1 || (tail -20 $(REPORTS)/$(1).log; rm -f $$@; exit 1)
+	$$(call check_constraints_log,$(REPORTS)/$(1).log)
+endef
+
+$(eval $(call eco_stage,12_eco_func,11_routed,func,$(HOLD_MARGIN)))
+$(eval $(call eco_stage,final,12_eco_func,shift,$(SHIFT_HOLD_MARGIN)))
+
+eco: $(BUILD)/final.odb
+
+# GDS: the final DEF with the kit's cell layouts and the SRAM's merged in
+PYTHON_EXE ?= python3
+CELL_GDS = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds.py
+	GDS_LYT=$(PLATFORM)/sky130hd.lyt GDS_DEF=$(BUILD)/final.def GDS_LEFS="$(LEF_FILES)" \
+	  GDS_CELLS="$(CELL_GDS) $(SRAM_GDS)" GDS_OUT=$@ \
+	  $(PYTHON_EXE) scripts/gds.py > $(REPORTS)/gds.log 2>&1 || (tail -20 $(REPORTS)/gds.log; rm -f $@; exit 1)
+	tail -1 $(REPORTS)/gds.log
+
+# parasitics at the slow (maximum RC), typical and fast (minimum RC) corners
+RC_RULES = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+           typical $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+           fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+$(BUILD)/%_slow.spef $(BUILD)/%_typical.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb flow/extract.tcl
+	STAGE_IN=$< RC_RULES="$(RC_RULES)" $(LAYOUT) flow/extract.tcl > $(REPORTS)/extract_$*.log 2>&1 \
+	  || (tail -20 $(REPORTS)/extract_$*.log; exit 1)
+
+# routed timing in both modes at both corners
+routed-timing: $(REPORTS)/routed_func.txt $(REPORTS)/routed_shift.txt
+
+$(REPORTS)/routed_%.txt: $(BUILD)/11_routed.odb $(BUILD)/11_routed_slow.spef flow/report_timing.tcl constraints/%.sdc constraints/common.sdc
+	STAGE_IN=$< SDC_FILE=constraints/$*.sdc TIMING_NAME=routed_$* CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  SPEF_FILES="slow $(BUILD)/11_routed_slow.spef fast $(BUILD)/11_routed_fast.spef" \
+	  $(LAYOUT) flow/report_timing.tcl > $(REPORTS)/timing_routed_$*.log 2>&1 || (tail -20 $(REPORTS)/timing_routed_$*.log; exit 1)
+	$(call check_constraints_log,$(REPORTS)/timing_routed_$*.log)
+	cat $@
+
+# final timing in both modes at both corners
+final-timing: $(REPORTS)/final_func.txt $(REPORTS)/final_shift.txt
+
+$(REPORTS)/final_%.txt: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/report_timing.tcl constraints/%.sdc constraints/common.sdc
+	STAGE_IN=$< SDC_FILE=constraints/$*.sdc TIMING_NAME=final_$* CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  SPEF_FILES="slow $(BUILD)/final_slow.spef fast $(BUILD)/final_fast.spef" \
+	  $(LAYOUT) flow/report_timing.tcl > $(REPORTS)/timing_final_$*.log 2>&1 || (tail -20 $(REPORTS)/timing_final_$*.log; exit 1)
+	$(call check_constraints_log,$(REPORTS)/timing_final_$*.log)
+	cat $@
+
+# skew and insertion delay per domain at the slow corner, SRAM clock pins included
+CLOCK_MAX_SKEW    ?= 0.6
+CLOCK_MAX_LATENCY ?= 3.5
+
+clock-report: $(BUILD)/final.odb $(BUILD)/final_slow.spef scripts/clock_report.tcl
+	for mode in func shift; do \
+	  STAGE_IN=$(BUILD)/final.odb SDC_FILE=constraints/$$mode.sdc SPEF_FILE=$(BUILD)/final_slow.spef \
+	    CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) \
+	    $(LAYOUT) scripts/clock_report.tcl > $(REPORTS)/clock_$$mode.log 2>&1; echo $$? > $(REPORTS)/clock_$$mode.status; \
+	  echo "mode $$mode"; grep -v '^\[\|^read \|^wrote \|^generated-by' $(REPORTS)/clock_$$mode.log; \
+	done; ! grep -qv '^0$$' $(REPORTS)/clock_func.status $(REPORTS)/clock_shift.status
+
+# the clock check must refuse the layout under a skew limit of 50 ps
+clock-report-fault: $(BUILD)/final.odb $(BUILD)/final_slow.spef scripts/clock_report.tcl
+	! STAGE_IN=$(BUILD)/final.odb SDC_FILE=constraints/func.sdc SPEF_FILE=$(BUILD)/final_slow.spef \
+	  CLOCK_MAX_SKEW=0.05 CLOCK_MAX_LATENCY=$(CLOCK_MAX_LATENCY) \
+	  $(LAYOUT) scripts/clock_report.tcl > $(REPORTS)/clock_fault.log 2>&1
+	grep '^FAIL' $(REPORTS)/clock_fault.log
+
+# utilization of the placed core
+utilization: $(BUILD)/final.odb scripts/utilization.tcl
+	STAGE_IN=$< $(LAYOUT) scripts/utilization.tcl 2>&1 | grep -v '^read \|^generated-by'
+
+# hand-off views: GDS, abstract LEF, routed netlist, Liberty and SPEF per corner, SDC per mode
+HANDOFF = $(BUILD)/handoff
+VIEW_CORNERS = slow typical fast
+TYPICAL_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+slow_VIEW_LIBS = $(CELL_LIB) $(SRAM_LIB_COPY)
+typical_VIEW_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_LIB_COPY)
+fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
+
+views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v \
+       $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
+       $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc
+
+$(HANDOFF)/dprx.gds: $(BUILD)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/dprx_%.spef: $(BUILD)/final_slow.spef
+	mkdir -p $(dir $@)
+	cp $(BUILD)/final_$*.spef $@
+
+$(HANDOFF)/dprx.v $(HANDOFF)/dprx.lef &: $(BUILD)/final.odb flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	STAGE_IN=$< HANDOFF=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(REPORTS)/handoff.log 2>&1 || (tail -20 $(REPORTS)/handoff.log; exit 1)
+
+$(HANDOFF)/dprx_%.sdc: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/mode_sdc.tcl constraints/%.sdc constraints/common.sdc
+	mkdir -p $(HANDOFF)
+	STAGE_IN=$< SDC_FILE=constraints/$*.sdc SPEF_FILE=$(BUILD)/final_slow.spef SDC_OUT=$@ \
+	  $(LAYOUT) flow/mode_sdc.tcl > $(REPORTS)/sdc_$*.log 2>&1 || (tail -20 $(REPORTS)/sdc_$*.log; exit 1)
+	$(call check_constraints_log,$(REPORTS)/sdc_$*.log)
+
+# The timing views come from constraints without the port drivers, which would count into every arc.
+$(HANDOFF)/constraints/func.sdc: constraints/func.sdc constraints/common.sdc
+	mkdir -p $(dir $@)
+	cp constraints/func.sdc $@
+	sed -e '/set_driving_cell/d' constraints/common.sdc > $(dir $@)/common.sdc
+
+$(HANDOFF)/dprx_%.lib: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/timing_view.tcl $(HANDOFF)/constraints/func.sdc
+	STAGE_IN=$< SDC_FILE=$(HANDOFF)/constraints/func.sdc SPEF_FILE=$(BUILD)/final_$*.spef VIEW_CORNER=$* \
+	  VIEW_LIB_FILES="$($*_VIEW_LIBS)" VIEW_OUT=$@ \
+	  $(LAYOUT) flow/timing_view.tcl > $(REPORTS)/view_$*.log 2>&1 || (tail -20 $(REPORTS)/view_$*.log; exit 1)
+	$(call check_constraints_log,$(REPORTS)/view_$*.log)
+
 # placed timing in both modes
 timing: $(REPORTS)/placed_func.txt $(REPORTS)/placed_shift.txt
 
 $(REPORTS)/placed_%.txt: $(BUILD)/7_placed.odb flow/report_timing.tcl constraints/%.sdc constraints/common.sdc
-	STAGE_IN=$< SDC_FILE=constraints/$*.sdc MODE=$* $(LAYOUT) flow/report_timing.tcl > $(REPORTS)/timing_$*.log 2>&1 \
+	STAGE_IN=$< SDC_FILE=constraints/$*.sdc TIMING_NAME=placed_$* $(LAYOUT) flow/report_timing.tcl > $(REPORTS)/timing_$*.log 2>&1 \
 	  || (tail -20 $(REPORTS)/timing_$*.log; exit 1)
 	$(call check_constraints_log,$(REPORTS)/timing_$*.log)
 	cat $@
@@ -113,6 +260,15 @@ picture: runs/placed.png
 runs/placed.png: $(BUILD)/7_placed.odb scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/7_placed.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture.log 2>&1 || (tail -5 $(REPORTS)/picture.log; exit 1)
+
+# pictures of the routed layout: one for the run records, a small one for the README
+routed-pictures: runs/routed.png runs/layout.png
+
+runs/routed.png runs/layout.png &: $(BUILD)/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath runs/routed.png) PICTURE_RESOLUTION=3.4 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_routed.log 2>&1 || (tail -5 $(REPORTS)/picture_routed.log; exit 1)
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath runs/layout.png) PICTURE_RESOLUTION=6.6 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_layout.log 2>&1 || (tail -5 $(REPORTS)/picture_layout.log; exit 1)
 
 # sign-off's early checks: constraints in both modes and the taps, on the placed DEF
 early: $(BUILD)/7_placed.odb
@@ -135,9 +291,18 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
+# Sign-off: every result rebuilt to the GDS, ECO included, then the sign-off command and the
+# project's own checks. Each runs even if one before it fails.
+OWN_CHECKS = clock-report utilization
+
+signoff: $(BUILD)/final.gds
+	status=0; signoff run signoff/dprx.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
 # CI: synthesis, the flow through placement, and every check on its result
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault
-ci: $(CI_STEPS)
+include ci.mk
+include tests/checks.mk
 
 print-ci-steps:
 	@echo $(CI_STEPS)

@@ -5,8 +5,8 @@ Layout flow and floorplan
 sky130hd. The flow is a chain of make targets, one OpenROAD Tcl stage each,
 which save a database and a DEF after every stage, so that a change restarts
 the flow at the stage it touches. The tools that run each step are listed in
-``tools/README.rst``. This page describes the flow through placement and the
-floorplan as built.
+``tools/README.rst``. This page describes the flow from synthesis to the GDS
+and the hand-off views, and the floorplan as built.
 
 Stages
 ------
@@ -22,13 +22,27 @@ database               stage                         what it does
 ``4_scan``             ``flow/scan_swap.tcl``        flops swapped for their scan twins
 ``5_global``           ``flow/global_place.tcl``     timing-driven global placement, stage checks
 ``6_stitch``           ``flow/scan_stitch.tcl``      eight chains by location, ``scan_en`` buffer tree
-``7_placed``           ``flow/detail_place.tcl``     slew and load repair, detailed placement, checks
+``7_placed``           ``flow/detail_place.tcl``     ``scan_clk`` trunk, port buffers, slew and load
+                                                     repair, detailed placement, checks
+``8_cts``              ``flow/cts.tcl``              clock trees, port budgets against the trees, setup
+                                                     repair at ss, hold repair at ff
+``9_shift``            ``flow/shift_repair.tcl``     hold repair in ``shift``
+``10_global_route``    ``flow/global_route.tcl``     global route, repair on its wires, antenna repair
+``11_routed``          ``flow/detail_route.tcl``     detailed route, fill, supply connections
+``12_eco_func``        ``flow/eco.tcl``              ECO in ``func`` on extracted wires
+``final``              ``flow/eco.tcl``              ECO in ``shift`` on extracted wires
+``final.gds``          ``scripts/gds.py``            cell and SRAM layouts merged into the final DEF
 =====================  ============================  ====================================================
 
-All databases lie in ``build/dprx``. ``make place`` runs the chain, ``make
-timing`` reports the placed timing in both modes and ``make ci`` runs the whole
-set of checks listed at the end of this page. Layout settings are in
-``flow/config.mk``, grouped by stage.
+All databases lie in ``build/dprx``. ``make place`` runs the chain to the
+placed design, ``make route`` to the routed one, ``make eco`` to the final
+database and ``make gds`` to the GDS. ``make timing`` reports the placed timing
+in both modes, ``make final-timing`` the final timing, ``make views`` writes the
+hand-off views, and ``make ci`` and ``make signoff`` run the checks listed at
+the end of this page. Layout settings are in ``flow/config.mk``, grouped by
+stage. From the clock trees on, every stage times the slow corner (ss, 1.60 V,
+100 C) and the fast corner (ff, 1.95 V, -40 C) together, with the SRAM's
+typical view in both.
 
 Constraints
 -----------
@@ -109,7 +123,9 @@ so rows are cut cleanly and the short rows beside a macro still get taps. Its
 top edge lies 1.34 um (row A) or 1.46 um (row B) above a multiple of 6.9 um,
 where the notes on these SRAMs found routing to their pins clean. Soft
 placement blockages cover the four gaps, which carry the wires to ``csb1`` and
-``addr1`` on the macros' east edges and the pixel clock trunk, not cells.
+``addr1`` on the macros' east edges and the pixel clock trunk, not cells, and
+the west mouth of the central channel, 40 um deep, which carries the wires
+between the west region and the channel.
 
 Region hints (inclusive regions) keep each link's logic in its half of the
 west region, its FIFO in a 150 um strip at the east end of that half, and each
@@ -201,19 +217,19 @@ back, and cut into equal chains. Chain ``i`` runs from ``scan_in[i]`` to
 =====  ========  =====
 chain  domain    flops
 =====  ========  =====
-0      link A    1,120
-1      link A    1,120
-2      link A    1,121
-3      link B    1,680
-4      link B    1,681
-5      pixel     865
-6      pixel     865
+0      link A    1,314
+1      link A    1,314
+2      link A    1,314
+3      link B    1,314
+4      link B    1,314
+5      link B    1,314
+6      pixel     1,726
 7      config    936
 =====  ========  =====
 
 ``scan_en`` drives a tree of its own: a ``buf_4`` for every 24 flops along the
 chains, then ``buf_8`` for every 8 buffers, three levels in all. The scan
-inputs are held in functional mode, so the last stage frees them before repair
+inputs and ``scan_en`` are held in functional mode, so the last stage frees them before repair
 and their long wires to the first flop of each chain get buffers too.
 
 Placed results
@@ -242,6 +258,95 @@ fanout limit is broken in either mode. The worst pixel path is the line
 buffer's fill subtraction; the SRAM read paths have 4.2 ns of slack, which
 rests on the SRAMs' typical view and is an estimate.
 
+Clock trees
+-----------
+
+Each functional clock gets its own tree, from its port through its
+``clock_mux`` and, for the line buffers, through the per-input gates
+``u_clock_gate_a`` and ``u_clock_gate_b`` and the capture gates
+``u_capture_gate0`` to ``u_capture_gate2``. The tree builder balances the gated
+branches against the free ones, SRAM clock pins included, within
+``-max_skew 0.3``, and copies no gate (``-no_gate_clones``), so that every
+domain keeps one mux at its root. As soon as the trees stand, the clock ports'
+nets, the muxes, the gates and every tree cell are ``dont_touch``, because
+timing repair would otherwise size them down. Trunk nets, which reach no
+register, are routed on met3 and met4. The constraints are then read again
+with ``clock_tree_built`` set, so that the port budgets count from the
+registers' mean clock arrival, and setup is repaired at the slow corner and
+hold at the fast one, with a 0.12 ns hold margin.
+
+``scan_clk`` is no clock in ``func``, where the flow repairs, so its trunk is
+built by the placement stage itself: the port's input buffer is made a
+``clkbuf_16`` at the pin, a second one beside it drives the trunk west, and a
+``clkbuf_16`` beside each mux gives the mux a sharp edge. The trunk is
+``dont_touch`` from then on. In ``shift`` every domain runs from
+``scan_clk``, so the crossings become timed paths between trees of different
+delay. A stage of its own repairs hold in ``shift``, with a margin of 0.25 ns,
+because sign-off timed these paths 0.17 ns worse than the flow did.
+
+``scripts/clock_report.tcl`` measures each domain on the routed layout with its
+slow-corner parasitics, in both modes, from the clock port (or ``scan_clk``) to
+every flop and SRAM clock pin, with the constraints' 5 % late derate. Skew is
+the spread of the late arrivals within a domain and insertion delay the latest
+of them. ``make clock-report`` fails when a domain is over 0.6 ns or 3.5 ns.
+
+Routing and ECO
+---------------
+
+The global router works on met1 to met4 with 30, 25, 5 and 5 % of each layer
+held back, then timing is repaired on its wires inside an incremental route,
+and antennas are repaired with a 30 % margin on the ratios. The flow places
+and routes with a run-time copy of the SRAM LEF that gives each input pin a
+gate area of 0.06 um\ :sup:`2`, which the kit's LEF lacks, so that the nets into
+the macros are judged too. A soft keep-out covers the west mouth of the central
+channel, through which every wire between the west region and the channel
+runs (``runs/route.rst``). The detailed router runs on eight threads, and
+fill cells and the supply connections follow.
+
+The ECO script reads the routed database with parasitics extracted by the
+kit's rules (maximum RC for ss, minimum RC for ff) and repairs only what
+misses: slews and loads (judged with ``scan_en`` and the scan inputs free, as
+sign-off judges them), setup, and hold below the mode's margin. It runs once
+in ``func`` and once in ``shift``. A round that changes cells removes the
+fill, updates the global route incrementally, repairs antennas, routes in
+detail and fills again.
+
+GDS and hand-off views
+----------------------
+
+``scripts/gds.py`` streams the final DEF with KLayout, using the platform's
+layer map with the LEFs given by absolute path (the technology file names them
+relative to the DEF's folder, and a DEF read from elsewhere loses its vias),
+fill shapes mapped to each metal's fill datatype, and the kit's cell and SRAM
+GDS merged in. Pin shapes are copied from datatype 16 to 20 so that wires at the
+chip level meet them. The script fails if a cell has no layout.
+
+``make views`` writes the hand-off set to ``build/dprx/handoff``:
+
+=========================  ==============================================================
+file                       contents
+=========================  ==============================================================
+``dprx.gds``               the final GDS
+``dprx.lef``               abstract, every used layer blocked over the die
+``dprx.v``                 routed netlist, fill cells left out
+``dprx_CORNER.lib``        timing view at ss, tt and ff, each written in a session with
+                           that corner alone, from constraints without the port drivers
+``dprx_CORNER.spef``       parasitics at ss (maximum RC), tt (nominal) and ff (minimum)
+``dprx_MODE.sdc``          the constraints of ``func`` and ``shift`` as read behind the tree
+=========================  ==============================================================
+
+Routed results
+--------------
+
+The final layout has 42,389 cells besides 38,267 taps and the fill, 50.1 % of
+the core with the macros, and 2.89 m of signal wire. It routes with no
+violation. Setup and hold are met in both modes at both corners in the flow's
+own timing, with 1.10 ns of setup slack at ss (reset recovery) and 0.17 ns of
+hold at ff. The pixel tree misses its skew and insertion delay targets, and in
+``shift`` every domain misses the insertion delay target. ``runs/cts.rst``,
+``runs/route.rst`` and ``runs/signoff.rst`` have the figures and the sign-off
+run's results.
+
 Checks
 ------
 
@@ -260,6 +365,20 @@ target                     fails when
 ``check-floorplan``        the placed design breaks a floorplan or scan target
 ``check-floorplan-fault``  the floorplan check passes a layout with bank 0 of row A in
                            R0 (``tests/cases/unmirrored_bank.sed``)
+=========================  =============================================================
+
+``make signoff`` rebuilds every result to the GDS, ECO included, and then runs
+``signoff run signoff/dprx.toml`` and the project's own checks:
+
+=========================  =============================================================
+target                     fails when
+=========================  =============================================================
+``clock-report``           a domain's skew is over 0.6 ns or its insertion delay over
+                           3.5 ns, in either mode (limits given by ``CLOCK_MAX_SKEW``
+                           and ``CLOCK_MAX_LATENCY``)
+``clock-report-fault``     the clock check passes the layout under a 50 ps skew limit
+``utilization``            the placed core cannot be measured (it prints cells, taps,
+                           macros and fill, and the utilization)
 =========================  =============================================================
 
 ``scripts/check_floorplan.py`` holds the placed DEF to the targets above:

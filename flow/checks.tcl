@@ -9,7 +9,12 @@ foreach line [split $unconstrained "\n"] {
         if {!$::env(SCAN_STITCHED) && [regexp {/SC[DE]$} $pin]} {
             continue
         }
-        if {![llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+        # an input port that drives nothing is no endpoint, though the timer lists it once clocks propagate
+        set port [get_ports -quiet $pin]
+        if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+            continue
+        }
+        if {[catch {find_timing_paths -to [get_pins $pin] -path_delay max} paths] || ![llength $paths]} {
             lappend problems "unconstrained endpoint $pin"
         }
     }

@@ -34,9 +34,20 @@ PLACE_DENSITY     = 0.60
 GPL_TIMING_DRIVEN = 1
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
+CLOCK_ROUTING_LAYERS = met3-met4
 ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # scan
 SCAN_CHAINS       = 8
 SCAN_GROUP_SIZE   = 24
 SYNC_STAGE_PATTERN = ^(.*sync[^.]*)\.(?:g_)?stage\\?\[([0-9]+)\\?\]
+
+# clock trees and repair
+CTS_MAX_SKEW      = 0.3
+SETUP_MARGIN      = 0.05
+HOLD_MARGIN       = 0.12
+SHIFT_HOLD_MARGIN = 0.25
+
+# routing
+GLOBAL_ROUTE_ADJUSTMENT = met1 0.3 met2 0.25 met3 0.05 met4 0.05
+FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

@@ -4,3 +4,11 @@ placement_not_timing_driven,placement,0.074,0.000,0.171,843,,2206974,placement.r
 placement_registers_north,placement,-4.669,-128.380,0.170,16330,,,placement.rst
 placement_first_lane,placement,0.679,0.000,0.171,514,,2217124,placement.rst
 placement,placement,0.890,0.000,0.171,83,,2216473,placement.rst
+route_first,detailed route,1.067,0.000,-0.396,446,0,,route.rst
+route_trees_kept,detailed route,1.642,0.000,-0.016,112,0,,cts.rst
+route_mouth_keepout,detailed route,1.615,0.000,0.033,48,0,2295524,route.rst
+cts_clock_buffers_only,global route,,,,7909,,,cts.rst
+cts_slew_120,detailed route,,,0.347,1657,0,,cts.rst
+route_port_buffers,ECO,1.297,0.000,0.112,388,0,2371004,signoff.rst
+cts_slew_160,ECO,0.396,0.000,0.046,658,0,,cts.rst
+final,ECO,1.098,0.000,0.174,294,0,2310801,signoff.rst

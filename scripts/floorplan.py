@@ -17,6 +17,7 @@ ROW_HEIGHT = 2.72
 FIFO_STRIP = 150.0
 REGION_MARGIN = 20.0
 CAPTURE_STRIP = 16.32
+MOUTH_DEPTH = 40.0
 
 
 def setting(name, kind=str):
@@ -174,6 +175,11 @@ def main():
             box = (columns[k] + macro_width, level, columns[k + 1], level + macro_height)
             keepouts.append(box)
             lines.append("[odb::dbBlockage_create $block {} {} {} {}] setSoft".format(*(round(v * unit) for v in box)))
+    # The central channel's west mouth carries every wire between the west region and the
+    # channel, so cells are kept out of its first stretch and the routes get its full width.
+    mouth = (columns[0] - REGION_MARGIN, level_b + macro_height, columns[0] + MOUTH_DEPTH, level_a)
+    keepouts.append(mouth)
+    lines.append("[odb::dbBlockage_create $block {} {} {} {}] setSoft".format(*(round(v * unit) for v in mouth)))
     lines.append("")
 
     # Region hints: each link's logic in its half of the west region, its FIFO at the east end
