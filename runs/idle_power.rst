@@ -1,0 +1,73 @@
+Idle power against full load
+============================
+
+The target is standard-cell power with both link clocks stopped at most 15%
+of full load, at ss 1.60 V 100 C. ``make idle-power`` simulates the idle run
+(``+test=idle``) and the workload run (``+test=workload``) on a netlist,
+annotates the activity of every pin and reports standard-cell power of each
+in OpenSTA. The SRAM macros are left out of both figures.
+
+First figures
+-------------
+
+Both runs were made on the placed netlist, without a clock tree and without
+parasitics, so the figures are estimates. The second line used parasitics
+that OpenROAD estimated from the placed DEF, not extracted ones.
+
+===================================  ===========  ========  =====  ======
+netlist                              full load    idle      share  result
+===================================  ===========  ========  =====  ======
+placed, no parasitics                14.905 mW    3.325 mW  22.3%  fail
+placed, estimated parasitics         21.445 mW    4.035 mW  18.8%  fail
+synthesized, no parasitics           14.015 mW    3.175 mW  22.7%  fail
+===================================  ===========  ========  =====  ======
+
+Cause
+-----
+
+A breakdown of the idle run on the synthesized netlist shows that 2.47 mW of
+the 3.18 mW is the clock pins of flops that hold their value. We measured it
+by repeating the idle run with every non-clock net held still. The pixel and
+config clock muxes add 0.34 mW and leakage 0.26 mW. Data switching is about
+0.1 mW. The stopped link receivers cost almost nothing beyond leakage, so
+the per-input gates do their job.
+
+=========================================  ========  ==========
+instance                                   idle mW   clock only
+=========================================  ========  ==========
+register file                              1.397     1.325
+  pixel settings, held copies both sides   0.432     0.424
+  pixel status snapshot                    0.290     0.255
+  link A status, config-side copies        0.206     0.196
+  link B status, config-side copies        0.206     0.196
+  programmed registers, counters, port     0.250     0.242
+phase tracker                              0.368     0.356
+timing generator                           0.298     0.273
+pixel clock mux                            0.224
+switch control                             0.195     0.192
+each FIFO                                  0.136     0.114
+config clock mux                           0.116
+=========================================  ========  ==========
+
+The register file's held copies and snapshots are clocked every cycle but
+load only when a transfer or snapshot lands.
+
+Fix tried
+---------
+
+Clock-gate inference in synthesis inserted no gate on this design. It gates
+each unit synthesized alone, but not the flat top, whose clocks reach the
+registers through the ``clock_mux`` cells. The gates it does infer tie their
+test enable low, which would break scan shift. So inference is not the fix.
+
+Fix planned
+-----------
+
+Explicit ``clock_gate`` wrappers, with ``test_enable`` on ``test_mode``, on
+the register file's programmed registers (write enable), on both sides of
+each settings transfer (start and load) and on the snapshots' held and
+destination copies (their existing enables). From the clock-only figures this
+brings idle to about 1.95 mW and full load to about 12.9 mW, about 15.2%.
+Gating the timing generator's raster copies and the phase tracker's enabled
+registers as well should reach 12 to 13%. These are estimates. The change is
+to the frozen RTL, with this record as its reason, and has not been made.
