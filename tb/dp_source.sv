@@ -58,6 +58,15 @@ class dp_source;
   int pattern_good;
   int pattern_words;
   int pattern_phase;
+  int corrupt_sr_lane = -1;
+
+  // The last data symbols of each active line go on the link as the bytes of
+  // BS and SR, whatever the scrambler key, so the pixels there are not the
+  // content rule's and the input must not be shown
+  int marker_tail;
+
+  // Data bytes sent, by lane, slot, running disparity and value
+  bit data_sent [4][2][2][256];
 
   function new(bit source_b);
     this.source_b = source_b;
@@ -178,6 +187,7 @@ class dp_source;
     bit active = line < v_active;
     bit control;
     bit injectable;
+    bit lookalike;
     bit reset_lfsr;
     bit [7:0] key;
     bit [7:0] value [4];
@@ -187,6 +197,7 @@ class dp_source;
 
     control = 1'b0;
     injectable = 1'b0;
+    lookalike = 1'b0;
     reset_lfsr = 1'b0;
     for (int l = 0; l < 4; l++)
       value[l] = 8'h00;
@@ -230,6 +241,7 @@ class dp_source;
         int slot = offset % 64;
         int index = (offset / 64) * tu_valid + slot;
         if (slot < tu_valid && index < data_symbols()) begin
+          lookalike = position >= line_length - marker_tail;
           for (int l = 0; l < 4; l++) begin
             bit [23:0] colour = pixel(4 * (index / 3) + l);
             value[l] = colour[8 * (2 - index % 3) +: 8];
@@ -266,6 +278,8 @@ class dp_source;
       bit [7:0] sent = value[l];
       if (!control && scramble)
         sent ^= key;
+      if (lookalike)
+        sent = position % 2 ? SR : BS;
       lanes[l] = {injectable, control, sent};
     end
 
@@ -288,6 +302,10 @@ class dp_source;
       spacing[l]--;
     if (pattern_error)
       return encoders[l].code_error();
+    if (symbol[8] && symbol[7:0] == SR && l == corrupt_sr_lane) begin
+      corrupt_sr_lane = -1;
+      return encoders[l].code_error();
+    end
     if (symbol[9] && spacing[l] == 0 && isolated_code[l] > 0) begin
       isolated_code[l]--;
       spacing[l] = 16;
@@ -298,6 +316,8 @@ class dp_source;
       spacing[l] = 16;
       return encoders[l].disparity_error();
     end
+    if (!symbol[8])
+      data_sent[l][slot][encoders[l].running_positive][symbol[7:0]] = 1'b1;
     return encoders[l].encode(symbol[8], symbol[7:0]);
   endfunction
 
@@ -334,6 +354,19 @@ class dp_source;
     for (int l = 0; l < 4; l++)
       total += isolated_code[l] + isolated_disparity[l];
     return total != 0;
+  endfunction
+
+  // Bins of data_sent not reached since the last clear
+  function int data_missing();
+    int missing = 0;
+    foreach (data_sent[l, slot, rd, value])
+      missing += !data_sent[l][slot][rd][value];
+    return missing;
+  endfunction
+
+  function void clear_data_sent();
+    foreach (data_sent[l, slot, rd, value])
+      data_sent[l][slot][rd][value] = 1'b0;
   endfunction
 
   // Code errors in slot 0 of one lane: bad words, then good words, repeated

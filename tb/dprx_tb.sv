@@ -167,9 +167,15 @@ module dprx_tb;
       wait (cfg_running);
   end
 
+  // A tick every 4,096 pixel clocks lets a wait for an event give up
   longint pixel_cycles;
-  always @(posedge pix_clk)
+  event pixel_tick;
+
+  always @(posedge pix_clk) begin
     pixel_cycles++;
+    if (pixel_cycles % 4096 == 0)
+      -> pixel_tick;
+  end
 
   // run state
   string test_name;
@@ -280,20 +286,46 @@ module dprx_tb;
   endtask
 
   // timing helpers
+  function automatic void stop_run(string text);
+    fail(text);
+    finish_run();
+  endfunction
+
+  // Clocks a wait for frame starts may take: each frame may be stretched to
+  // twice its lines while acquiring, and a pending commit's frame counts too
+  function automatic longint frame_limit(int count);
+    longint frame = longint'(u_video.h_total) * u_video.v_total;
+    if (u_video.commit_pending && longint'(u_video.pending.h_total) * u_video.pending.v_total > frame)
+      frame = longint'(u_video.pending.h_total) * u_video.pending.v_total;
+    return (count + 1) * 2 * frame + 8192;
+  endfunction
+
   task automatic wait_frames(int count);
     int target = u_video.frames + count;
-    while (u_video.frames < target)
-      @(u_video.frame_started);
+    longint deadline = pixel_cycles + frame_limit(count);
+    while (u_video.frames < target) begin
+      @(u_video.frame_started or pixel_tick);
+      if (pixel_cycles > deadline)
+        stop_run($sformatf("no output frame start for %0d pixel clocks", frame_limit(count)));
+    end
   endtask
 
   task automatic wait_locked();
-    while (!u_video.locked)
-      @(u_video.frame_started);
+    longint deadline = pixel_cycles + frame_limit(2);
+    while (!u_video.locked) begin
+      @(u_video.frame_started or pixel_tick);
+      if (pixel_cycles > deadline)
+        stop_run("the checker found no output frame start");
+    end
   endtask
 
   task automatic wait_line(int line);
-    while (!u_video.locked || u_video.v != line)
+    longint deadline = pixel_cycles + frame_limit(2);
+    while (!u_video.locked || u_video.v != line) begin
       @(negedge pix_clk);
+      if (pixel_cycles > deadline)
+        stop_run($sformatf("output line %0d not reached", line));
+    end
   endtask
 
   task automatic settle();
@@ -333,13 +365,15 @@ module dprx_tb;
 
   // Reset, short raster committed, first frame of it on the port. The
   // reset raster's first frame (1.28 million pixel clocks) must run out
-  // before the commit applies; no check depends on it, so the config clock
-  // stands still meanwhile, and a fast start also runs the pixel clock at
-  // 2 ns.
+  // before the commit applies, so the config clock stands still meanwhile,
+  // and a fast start also runs the pixel clock at 2 ns. The checker follows
+  // that frame from its first clock, so a raster that never reaches its end
+  // fails at once rather than at the watchdog.
   task automatic bring_up(raster r, int symbols, real period, bit fast);
     active_raster = r;
     line_symbols = symbols;
     pixel_period_ns = period;
+    u_video.check_reset_frame = 1'b1;
     u_video.allowed_stretches = 1;
     u_pll.set_centre(fast ? 2.0 : period);
     rst_n = 1'b0;
@@ -356,7 +390,7 @@ module dprx_tb;
       @(posedge cfg_clk);
     cfg_running = 1'b0;
     while (u_video.commit_pending)
-      @(u_video.frame_started);
+      wait_frames(1);
     cfg_running = 1'b1;
     u_pll.set_centre(period);
   endtask
@@ -471,10 +505,16 @@ module dprx_tb;
   // the decision by the given clocks and 1 ns.
   task automatic lose_before_decision(int source, int clocks);
     int cycle = (active_raster.v_total - 1) * active_raster.h_total - clocks - 1;
+    longint deadline;
     wait_locked();
     u_video.alarm_line = cycle / active_raster.h_total;
     u_video.alarm_pair = cycle % active_raster.h_total;
-    @(u_video.alarm);
+    deadline = pixel_cycles + frame_limit(2);
+    while (u_video.alarm_line >= 0) begin
+      @(u_video.alarm or pixel_tick);
+      if (pixel_cycles > deadline)
+        stop_run("decision line not reached");
+    end
     #(u_pll.period_ns / 2.0 - 1.0);
     if (source) begin
       u_video.allow_fill_after[1] = 1'b1;
@@ -514,7 +554,8 @@ module dprx_tb;
     finish_run();
   end
 
-  // watchdog, and an early end once the errors pile up
+  // watchdog, and an early end once the errors pile up or the checker has
+  // lost the output's sync
   initial begin
     forever begin
       #10000;
@@ -522,7 +563,7 @@ module dprx_tb;
         fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
         finish_run();
       end
-      if (total_errors() >= 40)
+      if (total_errors() >= 40 || u_video.sync_lost)
         finish_run();
     end
   end

@@ -199,7 +199,7 @@ task automatic show_case(string name, string text, bit first);
   u_video.allow_fill_after[0] = 1'b0;
   u_video.allow_frame_jump[0] = 1'b1;
   restart_link(0);
-  wait_for_input(0, 600, $sformatf("case %s", name));
+  wait_for_input(0, 60, $sformatf("case %s", name));
   u_video.allow_frame_jump[0] = 1'b0;
   u_video.expect_source = 0;
   u_video.allow_fill_frames = 1'b0;
@@ -220,7 +220,7 @@ task automatic test_model_case();
   string names [3] = '{"sr_every_4_lines", "unscrambled", "short_raster"};
   string texts [3];
 
-  watchdog_ns = 30.0e6;
+  watchdog_ns = 4.4e6;
   foreach (names[i]) begin
     texts[i] = read_text({"tests/cases/", names[i], ".json"});
     if (texts[i].len() == 0)

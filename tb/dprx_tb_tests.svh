@@ -34,7 +34,7 @@ task automatic test_workload();
   bit [31:0] status;
   real ratio;
 
-  watchdog_ns = 24.0e6;
+  watchdog_ns = 21.0e6;
   bring_up(r, 118, period, 1'b0);
   start_links(symbols_for(150));
   wait_for_input(0, 40, "workload acquisition");
@@ -107,7 +107,7 @@ task automatic test_idle();
   real period = genlocked_period(r, 118);
   int frames = 30;
 
-  watchdog_ns = 10.0e6;
+  watchdog_ns = 4.5e6;
   bring_up(r, 118, period, 1'b1);
   start_links(symbols_for(-100));
   wait_for_input(0, 40, "idle acquisition");
@@ -133,6 +133,77 @@ task automatic test_idle();
   $display("idle: %0d fill frames, %0d stretched", u_video.fill_frames, u_video.stretched_frames);
 endtask
 
+// A restarted input stays untrusted until its first frame start, which the
+// source cannot have sent while its frame number is unchanged
+task automatic expect_untrusted(int source, int frame_at_restart, string what);
+  dp_source stream = source ? source_b : source_a;
+  bit [31:0] status;
+  int reads = 0;
+  do begin
+    read_status(status);
+    reads++;
+  end while (status[LOST + 8 * source] && reads < 100);
+  if (status[LOST + 8 * source])
+    fail($sformatf("%s: input %s still lost in STATUS %h", what, source ? "B" : "A", status));
+  else if (status[TRUSTED + 8 * source] && stream.frame == frame_at_restart)
+    fail($sformatf("%s: input %s trusted before its first frame start, STATUS %h", what, source ? "B" : "A",
+                   status));
+endtask
+
+// Link status after a restart in the active lines: deskew lock within ten
+// lines, although BS and SR bytes end every line as data, and no scrambler
+// sync before an SR. The first SR loses its lane 3 symbol to a code error,
+// which must leave scrambler sync off until the next SR.
+task automatic restart_in_active_lines(int source);
+  dp_source stream = source ? source_b : source_a;
+  bit [7:0] link = source ? LINK_B : LINK_A;
+  string name = source ? "B" : "A";
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  bit [31:0] data;
+  int frame_at_restart;
+  realtime released;
+  real lines;
+  real taken;
+
+  stop_link(source);
+  while (stream.line != 40)
+    @(posedge link_a_source_clk);
+  stream.bs_count = stream.sr_interval * (stream.bs_count / stream.sr_interval + 1) - 12;
+  stream.corrupt_sr_lane = 3;
+  frame_at_restart = stream.frame;
+  restart_link(source);
+  released = $realtime;
+
+  // The stopped link's last status reads 0x7F until the first new snapshot
+  do begin
+    read_reg(link + LINK_STATUS, data);
+    lines = ($realtime - released) / line_ns;
+  end while (data[6] && lines < 10.0);
+  while (data[4:0] != 5'h1F && lines < 10.0) begin
+    if (data[5] && stream.corrupt_sr_lane >= 0)
+      fail($sformatf("LINK_%s_STATUS %h: scrambler sync before any SR", name, data));
+    read_reg(link + LINK_STATUS, data);
+    lines = ($realtime - released) / line_ns;
+  end
+  $display("restart of link %s in line 40: deskew lock after %0.1f lines", name, lines);
+  if (data[4:0] != 5'h1F || data[6])
+    fail($sformatf("LINK_%s_STATUS %h %0.1f lines after a restart in the active lines", name, data, lines));
+  else if (data[5] && stream.corrupt_sr_lane >= 0)
+    fail($sformatf("LINK_%s_STATUS %h: scrambler sync before any SR", name, data));
+  expect_untrusted(source, frame_at_restart, "restart in the active lines");
+
+  while (stream.corrupt_sr_lane >= 0)
+    @(posedge link_a_source_clk);
+  repeat (6 * line_symbols / 2)
+    @(posedge link_a_source_clk);
+  read_reg(link + LINK_STATUS, data);
+  if (data[5])
+    fail($sformatf("LINK_%s_STATUS %h after an SR without its lane 3 symbol", name, data));
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 2.5, "eligible after the next SR", taken);
+  u_registers.expect_reg(link + LINK_STATUS, 32'h7F);
+  $display("restart of link %s in line 40: scrambler sync waited for an SR on all lanes", name);
+endtask
+
 // Ten stops and restarts of one link at random points; the other input
 // stays active, and the restarted one must be eligible within two frames
 task automatic test_restart(int source);
@@ -143,7 +214,11 @@ task automatic test_restart(int source);
   real taken;
   string name = source ? "B" : "A";
 
-  watchdog_ns = 30.0e6;
+  watchdog_ns = 9.0e6;
+  if (source)
+    source_b.marker_tail = 6;
+  else
+    source_a.marker_tail = 6;
   bring_up(r, 42, period, 1'b1);
   write_reg(CONTROL, other ? MANUAL_B : MANUAL_A);
   start_links(symbols_for(source ? 300 : -300));
@@ -156,6 +231,7 @@ task automatic test_restart(int source);
   for (int restart = 0; restart < 10; restart++) begin
     dp_source stream = source ? source_b : source_a;
     int base = random_range(0, 2);
+    int frame_at_restart;
     realtime started;
     repeat (random_range(0, int'(frame_ns() / LINK_PERIOD_NS / 2.0)))
       @(posedge link_a_source_clk);
@@ -165,7 +241,9 @@ task automatic test_restart(int source);
     stream.set_skew(base + random_range(0, 10), base + random_range(0, 10),
                     base + random_range(0, 10), base + random_range(0, 10));
     started = $realtime;
+    frame_at_restart = stream.frame;
     restart_link(source);
+    expect_untrusted(source, frame_at_restart, $sformatf("restart %0d", restart));
     wait_for_status(ELIGIBLE + 8 * source, 1'b1, 2.5, $sformatf("restart %0d of link %s", restart, name), taken);
     taken = ($realtime - started) / frame_ns();
     $display("restart %0d of link %s: eligible after %0.2f frames", restart, name, taken);
@@ -174,6 +252,7 @@ task automatic test_restart(int source);
     if (taken > 2.0)
       fail($sformatf("restart %0d: input %s eligible after %0.2f frames", restart, name, taken));
   end
+  restart_in_active_lines(source);
   check_fills_in_window("after the restarts");
   $display("FIGURE realign_frames_worst_%s %0.2f", name, worst);
   $display("restart_%s: %0d frames of input %s, %0d fill frames", name, u_video.source_frames[other], other ? "B" : "A",
@@ -189,8 +268,7 @@ task automatic test_resets();
   int cycles;
   real taken;
 
-  watchdog_ns = 40.0e6;
-  u_video.check_reset_frame = 1'b1;
+  watchdog_ns = 5.5e6;
   bring_up(r, 118, period, 1'b1);
   start_links(symbols_for(120));
   wait_for_input(0, 40, "resets acquisition");
@@ -323,7 +401,7 @@ task automatic test_window();
   fill = r.blanking_pixels() + 64 + 40;
   ends = '{fill, 1984 - 40};
   refused = '{target - 900, target + 1000};
-  watchdog_ns = 30.0e6;
+  watchdog_ns = 10.0e6;
   bring_up(r, 269, period, 1'b1);
   start_links(symbols_for(200));
   wait_for_input(0, 40, "window acquisition");
@@ -383,7 +461,7 @@ task automatic test_switch();
   bit [31:0] count_after;
   real taken;
 
-  watchdog_ns = 40.0e6;
+  watchdog_ns = 11.0e6;
   bring_up(r, 269, period, 1'b1);
   start_links(symbols_for(300));
   wait_for_input(0, 40, "switch acquisition");
@@ -456,8 +534,7 @@ task automatic test_acquire();
   int fill;
   int far = 3000;
 
-  watchdog_ns = 30.0e6;
-  u_video.check_reset_frame = 1'b1;
+  watchdog_ns = 5.5e6;
   bring_up(r, 269, period, 1'b1);
   start_links(symbols_for(-200));
   wait_for_input(0, 40, "acquisition after reset");
@@ -503,7 +580,7 @@ task automatic test_raster();
   raster wide_sync = new(40, 45, 60, 52, 12, 14, 20, 16, 1'b1, 1'b1);
   bit [31:0] data;
 
-  watchdog_ns = 10.0e6;
+  watchdog_ns = 4.6e6;
   bring_up(r, 118, genlocked_period(r, 118), 1'b1);
   u_video.expect_source = 2;
   u_video.allowed_stretches = 0;
@@ -538,6 +615,60 @@ task automatic test_raster();
   wait_frames(4);
   read_reg(FRAME_COUNT, data);
   $display("raster: three committed sets, FRAME_COUNT %0d, %0d frames checked", data[15:0], u_video.frames);
+  check_loop_target();
+endtask
+
+// The loop's nominal target on a line of 1,040 pairs, 1,024 + 1,040 - 800.
+// With GAIN_P 0 and GAIN_I 16 an update adds the error itself to pll_trim,
+// so the target of a frame is its FILL_A less the trim's next step, and a
+// slew of 4,095 puts the target on the nominal one after the first update.
+task automatic check_loop_target();
+  raster long_line = new(800, 840, 880, 1040, 4, 5, 6, 7);
+  int nominal = long_line.fill_target();
+  int fill [2];
+  bit [31:0] trim [3];
+  bit [31:0] switches [3];
+  bit [31:0] data;
+  int target;
+  real taken;
+
+  wait_line(2);
+  active_raster = long_line;
+  line_symbols = 2188;
+  pixel_period_ns = genlocked_period(long_line, line_symbols);
+  u_video.expect_source = -1;
+  u_video.allowed_stretches = 1000;
+  write_reg(LOOP_GAIN_P, 32'h0);
+  write_reg(LOOP_GAIN_I, 32'd16);
+  write_reg(LOOP_SLEW, 32'hFFF);
+  commit_raster(long_line);
+  while (u_video.commit_pending)
+    wait_frames(1);
+  u_pll.set_centre(pixel_period_ns);
+  start_links(0, 1'b1, 1'b0);
+  wait_for_status(TRUSTED, 1'b1, 6.0, "input A trusted on a line of 1,040 pairs", taken);
+
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    for (int frame = 0; frame < 3; frame++) begin
+      wait_frames(1);
+      settle();
+      if (frame < 2)
+        read_fill(0, fill[frame]);
+      read_reg(PLL_TRIM, trim[frame]);
+      read_reg(SWITCH_COUNT, switches[frame]);
+    end
+    if (switches[0] != switches[2])
+      continue;
+    for (int frame = 0; frame < 2; frame++) begin
+      target = fill[frame] - ($signed(trim[frame + 1][23:0]) - $signed(trim[frame][23:0]));
+      if (target != nominal)
+        fail($sformatf("loop target %0d on a line of 1,040 pairs, fill %0d, pll_trim %0d to %0d, expected %0d",
+                       target, fill[frame], $signed(trim[frame][23:0]), $signed(trim[frame + 1][23:0]), nominal));
+    end
+    $display("raster: loop target %0d on a line of 1,040 pairs, FILL_A %0d", target, fill[1]);
+    return;
+  end
+  fail("no two frames without a switch on the line of 1,040 pairs");
 endtask
 
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and
@@ -548,12 +679,17 @@ task automatic test_errors();
   int code_counts [4] = '{3, 5, 1, 7};
   int disparity_counts [4] = '{2, 0, 4, 1};
   bit [31:0] data;
+  bit [31:0] frames_a_before;
   bit [31:0] frames_before;
   bit [31:0] count_before;
   real taken;
 
-  watchdog_ns = 30.0e6;
+  watchdog_ns = 6.5e6;
   bring_up(r, 269, period, 1'b1);
+
+  // Mvid and Maud of input A end in the byte of BE, which stays data
+  source_a.mvid = 24'h0123FB;
+  source_a.maud = 8'hFB;
   start_links(symbols_for(300));
   wait_for_input(0, 40, "errors acquisition");
   wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
@@ -564,13 +700,30 @@ task automatic test_errors();
   u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h7F, 32'h7F);
   u_registers.expect_reg(LINK_B + LINK_MSA_H, {source_b.msa_htotal, source_b.msa_hwidth});
   u_registers.expect_reg(LINK_B + LINK_MSA_V, {source_b.msa_vtotal, source_b.msa_vheight});
+  write_reg(LINK_A + LINK_CLEAR, 32'h1);
+  repeat (200)
+    @(posedge link_a_source_clk);
+  source_a.clear_data_sent();
+  read_reg(LINK_A + LINK_FRAMES, frames_a_before);
   read_reg(LINK_B + LINK_FRAMES, frames_before);
   read_reg(FRAME_COUNT, count_before);
   wait_frames(4);
   settle();
+  read_reg(LINK_A + LINK_FRAMES, data);
+  if (data[15:0] - frames_a_before[15:0] < 3 || data[15:0] - frames_a_before[15:0] > 5)
+    fail($sformatf("LINK_A_FRAMES moved by %0d over four frames", data[15:0] - frames_a_before[15:0]));
   read_reg(LINK_B + LINK_FRAMES, data);
   if (data[15:0] - frames_before[15:0] < 3 || data[15:0] - frames_before[15:0] > 5)
     fail($sformatf("LINK_B_FRAMES moved by %0d over four frames", data[15:0] - frames_before[15:0]));
+
+  // Every data byte in both running disparities on every lane and slot of
+  // link A, decoded without an error
+  if (source_a.data_missing() != 0)
+    fail($sformatf("link A sent %0d of 4,096 data byte cases", 4096 - source_a.data_missing()));
+  for (int l = 0; l < 4; l++) begin
+    u_registers.expect_reg(LINK_A + LINK_CODE_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_A + LINK_DISP_ERR + l, 32'h0);
+  end
   read_reg(FRAME_COUNT, data);
   if (data[15:0] - count_before[15:0] < 3 || data[15:0] - count_before[15:0] > 5)
     fail($sformatf("FRAME_COUNT moved by %0d over four frames", data[15:0] - count_before[15:0]));
@@ -697,7 +850,7 @@ task automatic test_registers();
   bit [31:0] previous;
   bit [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h0, 32'hA5A5_5A5A};
 
-  watchdog_ns = 2.0e6;
+  watchdog_ns = 0.1e6;
   rst_n = 1'b0;
   repeat (4)
     @(negedge cfg_clk);

@@ -73,6 +73,7 @@ module video_checker (
   int fill_frames;
   int source_frames [2];
   int sync_errors;
+  bit sync_lost;
 
   // figures over measured frames
   longint de_clocks;
@@ -335,8 +336,10 @@ module video_checker (
           sync_errors++;
           note_error($sformatf("sync at line %0d pair %0d: de %b hsync %b vsync %b, expected de %b hsync %b vsync %b active",
                                v, h, de, hsync_active, vsync_active, expect_de, expect_hsync, expect_vsync));
-          if (sync_errors > 4)
+          if (sync_errors > 4) begin
+            sync_lost = 1'b1;
             unlock(4 * h_total * v_total + 4096);
+          end
         end
         if (de === 1'b1 && expect_de) begin
           if (measuring)
