@@ -1,4 +1,4 @@
-# dprx build: synthesis, layout through placement, checks
+# dprx build: synthesis, layout to the GDS, hand-off views, checks
 
 include tools/tools.mk
 include flow/config.mk
@@ -293,11 +293,13 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 
 # Sign-off: every result rebuilt to the GDS, ECO included, then the sign-off command and the
 # project's own checks. Each runs even if one before it fails.
-OWN_CHECKS = clock-report utilization
+OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
+FINAL_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v POWER_NETLIST=$(HANDOFF)/dprx.v POWER_SPEF=$(BUILD)/final_slow.spef
 
-signoff: $(BUILD)/final.gds
-	status=0; signoff run signoff/dprx.toml || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+signoff: $(BUILD)/final.gds $(HANDOFF)/dprx.v
+	signoff run signoff/dprx.toml; echo $$? > $(REPORTS)/signoff.status
+	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || status=1; done; \
+	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
 
 # CI: synthesis, the flow through placement, and every check on its result
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault
@@ -308,4 +310,5 @@ print-ci-steps:
 	@echo $(CI_STEPS)
 
 clean-layout:
-	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/floorplan.tcl
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.guide $(BUILD)/*.gds $(BUILD)/floorplan.tcl
+	rm -rf $(HANDOFF)

@@ -229,34 +229,35 @@ chain  domain    flops
 
 ``scan_en`` drives a tree of its own: a ``buf_4`` for every 24 flops along the
 chains, then ``buf_8`` for every 8 buffers, three levels in all. The scan
-inputs and ``scan_en`` are held in functional mode, so the last stage frees them before repair
-and their long wires to the first flop of each chain get buffers too.
+inputs and ``scan_en`` are held in functional mode, so the last stage frees
+them before repair, and their long wires and the ``scan_en`` tree get repaired
+too. The same stage puts a buffer at every input port.
 
 Placed results
 --------------
 
 At the slow corner (ss, 1.60 V, 100 C) with 5 % derates, 10 % on the SRAMs and
-the specification's uncertainties, with ideal clocks and estimated wires:
+the specification's uncertainties, with ideal clocks and estimated wires, for
+the netlist at a deskew depth of 16:
 
 ==============  ================  ===============
 clock           setup slack (ns)  hold slack (ns)
 ==============  ================  ===============
-``link_a_clk``  3.463             0.171
-``link_b_clk``  3.560             0.172
-``pix_clk``     0.890             0.605
-``cfg_clk``     12.827            0.423
-``scan_clk``    15.634            0.605
+``link_a_clk``  3.323             0.731
+``link_b_clk``  3.851             0.745
+``pix_clk``     1.021             0.614
+``cfg_clk``     10.550            0.584
+``scan_clk``    15.642            0.614
 ==============  ================  ===============
 
-The resets' recovery and removal checks in ``func`` have 6.078 and 0.323 ns,
-and the bounded crossings 8.134 ns.
+The resets' recovery and removal checks in ``func`` have 6.152 and 0.439 ns,
+and the bounded crossings 8.171 ns.
 
-The placed block holds 33,800 cells (9,440 flops among them, 4,930 buffers
-from timing-driven placement and repair, and 448 in the ``scan_en`` tree),
-38,300 taps and the six macros, at 48 % of the core. No slew, load or
-fanout limit is broken in either mode. The worst pixel path is the line
-buffer's fill subtraction; the SRAM read paths have 4.2 ns of slack, which
-rests on the SRAMs' typical view and is an estimate.
+The placed block holds 36,725 cells (10,599 flops among them, the buffers of
+timing-driven placement and repair, the port buffers and the ``scan_en``
+tree), 38,267 taps and the six macros, at 49.1 % of the core. No slew, load or
+fanout limit is broken in either mode. The SRAM read paths rest on the SRAMs'
+typical view and are estimates.
 
 Clock trees
 -----------

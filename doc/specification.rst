@@ -684,6 +684,15 @@ most 15% of full load. A gate is open while its input is not lost.
 The link trees stay in their halves of the west region and the config tree
 mostly in the north channel, so they are short.
 
+The first routed layout does not follow this plan yet. The placer put the
+pixel ``clock_mux`` about 1,000 um from ``pix_clk``, in the central channel,
+and the trees are the tree builder's own, without the placed trunk. The pixel
+domain then reaches 4.11 ns of insertion delay and 0.699 ns of skew, and in
+``shift`` every domain is 3.9 to 4.5 ns from ``scan_clk``, so both clock
+targets are open. As built, the west region is 407.6 um wide and the east
+strip 60 um, on a 2,658 by 1,772 um die. The flow's run records give the
+figures.
+
 Power grid
 ----------
 

@@ -103,14 +103,14 @@ Result and what still fails
 
 Final layout, ss with maximum RC and 5 % late derate:
 
-=========  =====  ===========  ===========  ===========  ============  ============
-domain     sinks  func latest  func skew    shift latest  shift skew    verdict
-=========  =====  ===========  ===========  ===========  ============  ============
-``link_a`` 3,950  3.342        0.306        4.184         0.306         shift fails
-``link_b`` 3,950  3.262        0.223        4.346         0.223         shift fails
-``pix``    1,765  4.106        0.699        4.492         0.699         fails
-``cfg``    946    3.130        0.203        4.088         0.203         shift fails
-=========  =====  ===========  ===========  ===========  ============  ============
+==========  =====  ===========  =========  ============  ==========  ===========
+domain      sinks  func latest  func skew  shift latest  shift skew  verdict
+==========  =====  ===========  =========  ============  ==========  ===========
+``link_a``  3,950  3.342        0.306      4.184         0.306       shift fails
+``link_b``  3,950  3.262        0.223      4.346         0.223       shift fails
+``pix``     1,765  4.106        0.699      4.492         0.699       fails
+``cfg``     946    3.130        0.203      4.088         0.203       shift fails
+==========  =====  ===========  =========  ============  ==========  ===========
 
 Skew is met in every domain but the pixel one (0.699 ns against 0.6).
 Insertion delay is met in ``func`` by the link and configuration trees and
@@ -118,12 +118,14 @@ missed by the pixel tree (4.11 ns against 3.5), and missed by every domain in
 ``shift``, where the scan trunk adds 0.4 to 1.1 ns. Without the 5 % derate the
 pixel tree reaches 3.91 ns.
 
-The pixel tree is late for the reason the plan foresaw: it spans the die. The
+The pixel tree is late for the reason the specification gives in its section
+Clock trees: it spans the die. The
 placer put the pixel mux in the central channel, about 1,000 um from
 ``pix_clk``, so the tree first runs down to it, and the latest sinks are line
 buffer B's write side in the south channel and the FIFO read sides at the east
-end of the west region. The planned structure, with the mux and both gates by
-the pin and a placed trunk down gap 0 into the central channel, was not built.
+end of the west region. The structure that section describes, with the mux and both
+gates by the pin and a placed trunk down gap 0 into the central channel, was
+not built.
 That, and a scan trunk routed on met4, are the next things to try. The figures
 of the earlier runs rest on another netlist (the RTL changed between runs), so
 the latencies of different rows are not strictly comparable.

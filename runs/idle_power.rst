@@ -60,6 +60,26 @@ each unit synthesized alone, but not the flat top, whose clocks reach the
 registers through the ``clock_mux`` cells. The gates it does infer tie their
 test enable low, which would break scan shift. So inference is not the fix.
 
+Routed layout
+-------------
+
+On the routed netlist, with the clock trees and with parasitics extracted at
+ss 1.60 V 100 C by the sign-off run, the same check passes:
+
+::
+
+   parasitics  272 of 43035 nets without
+   workload      63.268 mW standard cells (88.855 mW in all, 25.587 mW SRAM left out)
+   idle           8.423 mW standard cells (8.529 mW in all, 0.106 mW SRAM left out)
+   idle / workload 13.3%, limit 15%
+   IDLE POWER PASS
+
+The clock trees and wires raise full load far more than idle, because most
+of the tree buffers, and most of the wire, belong to the two link domains,
+which stop in idle. The placed figures above had neither, so they overstated
+the share. The margin is 1.7 points, so the gating below is still worth
+doing before the next layout.
+
 Fix planned
 -----------
 
@@ -69,5 +89,6 @@ each settings transfer (start and load) and on the snapshots' held and
 destination copies (their existing enables). From the clock-only figures this
 brings idle to about 1.95 mW and full load to about 12.9 mW, about 15.2%.
 Gating the timing generator's raster copies and the phase tracker's enabled
-registers as well should reach 12 to 13%. These are estimates. The change is
-to the frozen RTL, with this record as its reason, and has not been made.
+registers as well should reach 12 to 13%. These are estimates made on the placed
+netlist. The change is to the frozen RTL, with this record as its reason, and
+has not been made.

@@ -12,3 +12,4 @@ cts_slew_120,detailed route,,,0.347,1657,0,,cts.rst
 route_port_buffers,ECO,1.297,0.000,0.112,388,0,2371004,signoff.rst
 cts_slew_160,ECO,0.396,0.000,0.046,658,0,,cts.rst
 final,ECO,1.098,0.000,0.174,294,0,2310801,signoff.rst
+signoff_full,sign-off,1.462,0.000,0.167,294,2,2262921,signoff.rst

@@ -180,3 +180,41 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these inputs to 40 ps, which no cell meets; the SDC's 1.0 ns max transition holds them"
+
+# the register map's widest field is 24 bits
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 23, so writes ignore bits 31 to 24"
+
+# crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_ok_a_link", "link_ok_b_link", "u_fifo_a.read_gray", "u_fifo_a.write_gray", "u_fifo_b.read_gray", "u_fifo_b.write_gray", "u_register_file.u_link_a_settings.acknowledge", "u_register_file.u_link_a_settings.request", "u_register_file.u_link_a_status.acknowledge", "u_register_file.u_link_a_status.request", "u_register_file.u_link_b_settings.acknowledge", "u_register_file.u_link_b_settings.request", "u_register_file.u_link_b_status.acknowledge", "u_register_file.u_link_b_status.request", "u_register_file.u_pixel_settings.acknowledge", "u_register_file.u_pixel_settings.request", "u_register_file.u_pixel_status.acknowledge", "u_register_file.u_pixel_status.request"]
+reason = "link status levels, the FIFOs' Gray pointers and the handshake toggles, each bit through its own sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_a_lock_lost", "link_b_lock_lost"]
+to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage", "u_loss_sync_a.stage", "u_loss_sync_b.stage"]
+reason = "outside resets: asserted asynchronously, released through reset_sync; the loss flags also feed their two-stage loss synchronizers into the pixel domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_link_a.u_sync.stage[1]", "u_reset_sync_link_b.u_sync.stage[1]", "u_reset_sync_pix.u_sync.stage[1]"]
+reason = "each domain's synchronized reset goes through a sync_cell into the config domain, which starts no settings transfer to a domain it sees in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_pixel_settings.held_data", "u_register_file.u_pixel_settings.held_event", "u_register_file.u_link_a_settings.held_data", "u_register_file.u_link_a_settings.held_event", "u_register_file.u_link_b_settings.held_data", "u_register_file.u_link_b_settings.held_event"]
+reason = "settings held stable from the request toggle until its acknowledge returns; the receiving side loads them on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.u_pixel_status.held_data", "u_register_file.u_link_a_status.held_data", "u_register_file.u_link_b_status.held_data"]
+reason = "status snapshots held stable until acknowledged; the config side copies them on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.storage", "u_fifo_b.storage"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"

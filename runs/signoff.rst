@@ -1,0 +1,118 @@
+Sign-off runs on the routed layout
+==================================
+
+Two timing runs (``--only slack,electrical,clocks,sdc,constrained,exceptions``)
+judged the routed layouts between changes, and one full run judged the final
+layout. Each is described below with what failed, why, and what followed.
+
+First timing run
+----------------
+
+The layout of the keep-out run (``runs/route.rst``) met setup and hold in the
+flow's own timing. Sign-off found four faults:
+
+::
+
+  fail slew/func/ss_100C_1v60: 367 pins over; worst scan_en_buffer_0_398/A 1.685 ns (at most 1)
+  fail port_buffers: 4 ports meet logic with no buffer or pad between: link_a_lock_lost,
+       link_b_lock_lost, reg_write, scan_in[0]
+  fail hold/shift/ff_n40C_1v95: -0.1401 ns (at least 0), u_register_file.u_pixel_settings.
+       held_data[160]$_DFFE_PP0P_/Q to ...destination_data[160]$_DFFE_PP0P_/D; 173 of 21262 endpoints miss
+  fail slew/func/tt_025C_1v80: 209.12 ps (at most 150), ...; 1662 of 10603 pins over
+
+The ``scan_en`` tree was never repaired, because ``scan_en`` is held by case
+analysis in both modes and the flow's repair leaves constant nets alone. The
+placement stage and the ECO now free ``scan_en`` and the scan inputs while
+they repair slews and loads. The placement stage also puts a buffer at every
+input port. The shift-mode hold misses lie on crossings from the configuration
+tree to the pixel tree, which the flow timed 0.17 ns better than sign-off did,
+so shift mode got a hold margin of its own (``runs/cts.rst``).
+
+Second timing run
+-----------------
+
+With those changes and a shift-mode margin of 0.35 ns, setup and hold passed
+in both modes at every corner, and the ports passed. Two faults were left: 91
+pins over the 1.0 ns slew limit, all behind hold cells that the last ECO round
+had added (one ``hold`` cell drove 122 fF against 81 fF), and the clock pin
+slews at the typical corner (4,609 pins over 150 ps). The ECO now repairs slews
+and loads again after hold repair, and the shift margin was lowered to 0.25 ns,
+since 0.35 ns had cost 10,514 delay cells in the shift stage.
+
+Full run
+--------
+
+``signoff run signoff/dprx.toml --out build/signoff_full`` on the final
+layout took 70 minutes. Its verdict is ``SIGNOFF FAIL``: 24 checks passed, six
+failed, and four did not apply (frozen, rebuilt, levels and faults).
+
+==========  =======================================  ==========================================
+check       figure                                   cause
+==========  =======================================  ==========================================
+structure   8 unread inputs,                         the register file reads no bit above 23
+            ``reg_wdata[31:24]``                     of the write data; RTL, or an
+                                                     ``[[allow]]`` entry
+crossings   2,329 crossings with no                  the configuration lists no crossing
+            ``[[crossing]]`` entry                   scheme yet (drafts in the run's
+                                                     ``crossings/`` folder)
+drc         2 ``npc.2`` markers, at                  an ``and2_0`` abutting a ``clkbuf_1`` hold
+            (1608.24, 928.75) and (210.76, 721.96)   cell and an ``o21ai_0``; only ``conb_1``
+                                                     has placement padding
+clocks      clock pin slew 231.9 ps at tt (150       the tree builder's leaves; tighter slew
+            allowed), 4,353 of 10,599 pins, both     aims made the trees and the routing worse
+            modes
+electrical  8 pins over the 1.0 ns slew limit at     ``scan_en`` tree leaves and the
+            ss, worst ``load_slew6409/A`` 1.077 ns,  ``test_mode`` net at the link A mux
+            both modes                               (1.0005 ns); the ECO repairs with a 10 %
+                                                     margin on the flow's own extraction,
+                                                     sign-off's is a little worse, and
+                                                     ``test_mode`` stays held in both modes
+record      no row in ``runs/signoff.csv``           no ``--record`` run was made
+==========  =======================================  ==========================================
+
+The checks that passed include equivalence with the synthesized netlist and
+with the RTL, slack in both modes at all three corners, antennas, the grid,
+placement, macros, routing (no violation, all nets joined), static IR drop,
+LVS, power, gate-level simulation, coverage and mutants.
+
+==============================  ======================
+figure                          value
+==============================  ======================
+setup slack (func, ss)          1.462 ns
+hold slack (func, ff)           0.167 ns
+setup slack (shift, ss)         14.620 ns
+hold slack (shift, ff)          0.212 ns
+clock latency (largest mean)    3.94 ns (``scan_clk``, ss)
+clock skew at port registers    0.624 ns
+clock pin slew at tt            231.9 ps
+placed cells, cell area         42,389, 555,690 um2
+utilization                     50.1 %
+wire length, vias               2.913 m, 428,832
+router violations               0
+DRC markers                     2
+power (workload)                119.0 mW (55.7 mW in the SRAMs)
+IR drop                         0.37 % (5.9 mV)
+==============================  ======================
+
+Power and drop rest on the SRAMs' typical view and the 5 mW per macro of the
+requirements, and are estimates. The slack figures that touch the SRAMs are
+estimates for the same reason.
+
+The project's own clock check (``make clock-report``) fails on the same
+layout: the pixel domain has 0.699 ns of skew and 4.11 ns of insertion delay
+in ``func``, and every domain is over 3.5 ns in ``shift`` (``runs/cts.rst``).
+It was also seen to fail under a lowered skew limit (``make
+clock-report-fault``). ``make utilization`` reports 50.1 %.
+
+What is open
+------------
+
+Three of the failures belong to the layout: the two ``npc.2`` markers, which
+placement padding on ``and2_0`` would likely cure, the eight slew misses,
+which a larger slew margin in the ECO, with ``test_mode`` freed during its
+repair, would likely cure, and the clock pin slew at the typical corner, which
+needs a different tree. None of the three was
+tried on the routed layout, so none is known to be cured. The clock
+targets of the requirements (skew and insertion delay) are missed as well and
+are not judged by the sign-off command. Structure, crossings and the record
+row need work outside the layout.
