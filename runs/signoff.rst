@@ -116,3 +116,15 @@ tried on the routed layout, so none is known to be cured. The clock
 targets of the requirements (skew and insertion delay) are missed as well and
 are not judged by the sign-off command. Structure, crossings and the record
 row need work outside the layout.
+
+Later runs on the same layout
+-----------------------------
+
+Two ``--only`` runs followed on the same layout, after entries were added to
+the configuration. ``--only structure,crossings`` passed both checks, with an
+``[[allow]]`` entry for the unread ``reg_wdata[31:24]`` and ``[[crossing]]``
+entries for the synchronizers, the resets and the held settings, snapshots and
+FIFO words. ``--only slack,placement,routing,ir --record`` passed all four and
+wrote ``runs/signoff.csv`` with the main figures (setup 1.462 ns, hold
+0.167 ns, cell area 555,690 um2, wire length 2.913 m). DRC, clock pin slew and
+the eight slew misses were not rerun and stay open.

@@ -35,7 +35,9 @@ and from the project's own checks on the same layout, unless the source
 column says otherwise. Its verdict was SIGNOFF FAIL with 24 checks passed
 and 6 failed. Two of the six (structure and crossings) lacked configuration
 entries, which were added and passed a later `--only structure,crossings`
-run on the same layout; the other four stand in `signoff/pending`.
+run on the same layout. A third (record) lacked `runs/signoff.csv`, which a
+later `--only slack,placement,routing,ir --record` run on the same layout
+wrote; the other three stand in `signoff/pending`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
