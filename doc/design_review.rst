@@ -10,7 +10,7 @@ review of the fixed plan. Every fix is written into the specification
 
 The last column names the testbench run (``+test=NAME``), model test or flow
 check that covers each case. It does not record results, which belong in the
-run records under ``runs/``. Checks marked planned do not exist yet.
+run records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ run records under ``runs/``. Checks marked planned do not exist yet.
      - minor
      - The route is stated and counted in the gap's budget, or a registered
        copy of the read address sits in the write channel.
-     - global-route congestion map in the placement run record (planned)
+     - trial global-route overflow by region in the placement and route run records (no map picture yet)
    * - R6
      - The pixel tree has no margin on 3.5 ns insertion at ss (mux, gate, a
        2.6 mm trunk and three leaf levels make 3.4 to 3.7 ns), and
@@ -68,7 +68,7 @@ run records under ``runs/``. Checks marked planned do not exist yet.
      - A stage budget of 3.2 ns, ``pix_clk`` and ``scan_clk`` on the north
        edge above a row-A gap, mux and gates beside the pin and a placed
        trunk to an H-tree in the central channel.
-     - ``scripts/clock_report.tcl``, per domain and mode (planned)
+     - ``scripts/clock_report.tcl``, per domain and mode
    * - R7
      - The unit estimates add up to 24,700 cells and no deskew depth from 6
        to 16 reaches 36,000.
@@ -76,7 +76,7 @@ run records under ``runs/``. Checks marked planned do not exist yet.
      - Estimates redone with storage and read muxes (about 29,000 at depth
        8). The first synthesis sets ``DESKEW_DEPTH``, and the planned size is
        corrected if still off, never padded.
-     - first synthesis cell count in ``runs/`` (planned)
+     - first synthesis cell count in ``runs/``
    * - R8
      - After reset, or after both inputs were lost, a returning input is far
        outside the window and the loop has nothing to track, so the picture
@@ -95,7 +95,7 @@ run records under ``runs/``. Checks marked planned do not exist yet.
        read pointer and pointer synchronizer at 0 while the synchronized loss
        is high, and the loss synchronizer is one stage shorter than the
        pointer's.
-     - ``+test=restart_a``, ``+test=restart_b``, ``make fourstate`` (planned)
+     - ``+test=restart_a``, ``+test=restart_b``, ``make fourstate``
    * - R10
      - A modulo-2,048 fill cannot show a misaligned standby (900 behind reads
        as legal), the active input is never held to the window, and an input
@@ -139,7 +139,7 @@ run records under ``runs/``. Checks marked planned do not exist yet.
      - minor
      - The raw resets are gated off by ``test_mode`` at every ``reset_sync``
        input.
-     - ``make scan-sim`` (planned)
+     - ``make scan-sim``
    * - S1
      - A link reset after an even number of settings transfers leaves the
        request toggle equal to the reset acknowledge. The link silently runs
