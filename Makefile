@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/config.mk
 
 PYTHON   ?= python3
+PYTHON_EXE ?= python3
 BUILD    ?= build/dprx
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST))
@@ -19,7 +20,9 @@ SRAM_LIB  = $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF  = $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 TECH_LEF  = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  = $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS  = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_LIB_COPY = $(BUILD)/views/$(SRAM).lib
+NPC_PADDING   = $(BUILD)/npc_padding.tcl
 SRAM_LEF_COPY = $(BUILD)/views/$(SRAM).lef
 
 # Cells synthesis may not use: probe cells (metal on every layer), the low-power cells of
@@ -43,7 +46,8 @@ export PDK_ROOT FLOW_HOME LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES LEF_FILES SDC_
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN DIE_AREA PLACE_SITE MACRO_GAP EAST_STRIP MACRO_HALO
 export MACRO_TOP_GRID MACRO_TOP_ABOVE CHANNEL_SHARES IO_PLACER_H IO_PLACER_V PIN_MIN_DISTANCE
 export PDN_STRAP_WIDTH PDN_MET4_PITCH PDN_MET5_PITCH TAP_CELL_NAME TAPCELL_DISTANCE PLACE_DENSITY GPL_TIMING_DRIVEN
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_LAYER_ADJUSTMENT SCAN_CHAINS SCAN_GROUP_SIZE SYNC_STAGE_PATTERN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_LAYER_ADJUSTMENT SCAN_CHAINS SYNC_STAGE_PATTERN
+export STATIC_TREE_PITCHES STATIC_TREE_FANOUT CLOCK_TRUNK_STEP CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_CELLS NPC_PADDING VIA_RESISTANCE
 export CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS
 
 .PHONY: all synth floorplan place cts route eco gds views routed-pictures signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
@@ -61,9 +65,42 @@ $(SRAM_LEF_COPY): $(SRAM_LEF)
 	mkdir -p $(dir $@)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
+# Content stamps: a stage is redone when the content of a script or constraint it reads changes,
+# or the value of a setting that its scripts read, not when a file's date moves. A stamp's recipe
+# runs every time and rewrites the stamp only when the checksum or the values differ.
+STAMPS = $(BUILD)/stamps
+content = $(patsubst %,$(STAMPS)/%.sum,$(1))
+CONFIG_NAMES := $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *=.*/\1/p' flow/config.mk)
+settings_of = $(sort $(shell grep -ohw $(addprefix -e ,$(CONFIG_NAMES)) $(1)))
+settings = $(STAMPS)/settings_$(1).sum
+
+define update_stamp
+	@mkdir -p $(dir $@)
+	@$(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: always
+$(STAMPS)/%.sum: % always
+	$(call update_stamp,sha256sum $<)
+
+# the settings that each stage's scripts read
+STAGE_SCRIPTS_floorplan_script = scripts/floorplan.py
+STAGE_SCRIPTS_1_floorplan = flow/floorplan.tcl flow/save.tcl
+STAGE_SCRIPTS_extract = flow/extract.tcl
+COMMON_SCRIPTS = flow/open.tcl flow/save.tcl flow/checks.tcl
+
+$(STAMPS)/settings_%.sum: always
+	$(call update_stamp,printf '%s\n' $(foreach name,$(sort $(call settings_of,$(STAGE_SCRIPTS_$*)) $(STAGE_SETTINGS_$*)),'$(name)=$($(name))'))
+
+# placement padding for the cells that break npc.2 when they abut, found from the kit's layouts
+$(NPC_PADDING): $(call content,scripts/npc_padding.py)
+	mkdir -p $(dir $@)
+	NPC_CELL_GDS=$(CELL_GDS) NPC_CELL_LEF=$(CELL_LEF) NPC_EXCLUDE='sky130_fd_sc_hd__(lpflow|probe)' NPC_PADDING_TCL=$@ \
+	  $(PYTHON_EXE) scripts/npc_padding.py
+
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(RTL_FILES) $(RTL_LIST) constraints/func.sdc constraints/common.sdc tools/synth.tcl $(SRAM_LIB_COPY)
+$(BUILD)/synth.v: $(call content,$(RTL_FILES) $(RTL_LIST) constraints/func.sdc constraints/common.sdc tools/synth.tcl) $(SRAM_LIB_COPY)
 	mkdir -p $(BUILD)/reports
 	rm -rf $(BUILD)/stages
 	SYNTH_FILES=$(RTL_LIST) SYNTH_SDC=constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
@@ -80,17 +117,18 @@ place: $(BUILD)/7_placed.odb
 cts: $(BUILD)/9_shift.odb
 route: $(BUILD)/11_routed.odb
 
-$(BUILD)/floorplan.tcl: $(BUILD)/synth.v scripts/floorplan.py flow/config.mk $(SRAM_LEF_COPY)
+$(BUILD)/floorplan.tcl: $(BUILD)/synth.v $(call content,scripts/floorplan.py) $(call settings,floorplan_script) $(SRAM_LEF_COPY)
 	FLOORPLAN_LEFS="$(LEF_FILES)" FLOORPLAN_NETLIST=$< FLOORPLAN_TCL=$@ FLOORPLAN_JSON=$(BUILD)/floorplan.json \
 	$(OPENROAD_PYTHON) scripts/floorplan.py > $(REPORTS)/floorplan_script.log 2>&1 || (tail -20 $(REPORTS)/floorplan_script.log; exit 1)
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.tcl flow/floorplan.tcl flow/save.tcl flow/config.mk constraints/func.sdc constraints/common.sdc
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.tcl $(call content,flow/floorplan.tcl flow/save.tcl constraints/func.sdc constraints/common.sdc) $(call settings,1_floorplan)
 	NETLIST=$(BUILD)/synth.v FLOORPLAN_TCL=$< STAGE_OUT=$@ $(LAYOUT) flow/floorplan.tcl > $(REPORTS)/1_floorplan.log 2>&1 \
 	  || (tail -20 $(REPORTS)/1_floorplan.log; exit 1)
 	$(call check_constraints_log,$(REPORTS)/1_floorplan.log)
 
 define stage
-$(BUILD)/$(1).odb: $(BUILD)/$(2).odb flow/$(3).tcl flow/open.tcl flow/save.tcl flow/checks.tcl flow/config.mk
+STAGE_SCRIPTS_$(1) += flow/$(3).tcl $(COMMON_SCRIPTS)
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $$(call content,$$(STAGE_SCRIPTS_$(1))) $(call settings,$(1))
 	STAGE_IN=$$< STAGE_OUT=$$@ SCAN_REPORT=$(REPORTS)/scan_chains.txt $(LAYOUT) flow/$(3).tcl > $(REPORTS)/$(1).log 2>&1 \
 	  || (tail -20 $(REPORTS)/$(1).log; rm -f $$@; exit 1)
 	$$(call check_constraints_log,$(REPORTS)/$(1).log)
@@ -102,10 +140,13 @@ $(eval $(call stage,4_scan,3_pdn,scan_swap))
 $(eval $(call stage,5_global,4_scan,global_place))
 $(eval $(call stage,6_stitch,5_global,scan_stitch))
 $(eval $(call stage,7_placed,6_stitch,detail_place))
+STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl
+$(BUILD)/7_placed.odb: $(NPC_PADDING)
 
 # From the clock trees on, stages time both corners, with the port budgets set against the trees.
 define tree_stage
-$(BUILD)/$(1).odb: $(BUILD)/$(2).odb flow/$(3).tcl flow/open.tcl flow/save.tcl flow/checks.tcl flow/config.mk constraints/$(4).sdc constraints/common.sdc
+STAGE_SCRIPTS_$(1) += flow/$(3).tcl $(COMMON_SCRIPTS)
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $$(call content,$$(STAGE_SCRIPTS_$(1)) constraints/$(4).sdc constraints/common.sdc) $(call settings,$(1))
 	STAGE_IN=$$< STAGE_OUT=$$@ CORNERS="slow fast" CLOCK_TREE_BUILT=$(5) SDC_FILE=constraints/$(4).sdc \
 	  $(LAYOUT) flow/$(3).tcl > $(REPORTS)/$(1).log 2>&1 || (tail -20 $(REPORTS)/$(1).log; rm -f $$@; exit 1)
 	$$(call check_constraints_log,$(REPORTS)/$(1).log)
@@ -115,10 +156,12 @@ $(eval $(call tree_stage,8_cts,7_placed,cts,func,0))
 $(eval $(call tree_stage,9_shift,8_cts,shift_repair,shift,1))
 $(eval $(call tree_stage,10_global_route,9_shift,global_route,func,1))
 $(eval $(call tree_stage,11_routed,10_global_route,detail_route,func,1))
+$(BUILD)/8_cts.odb $(BUILD)/9_shift.odb $(BUILD)/10_global_route.odb: $(NPC_PADDING)
 
 # ECO rounds on the routed layout, functional mode and then shift, each with extracted wires
 define eco_stage
-$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef flow/eco.tcl flow/open.tcl flow/save.tcl flow/checks.tcl flow/config.mk constraints/$(3).sdc constraints/common.sdc
+STAGE_SCRIPTS_$(1) += flow/eco.tcl $(COMMON_SCRIPTS)
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $$(call content,$$(STAGE_SCRIPTS_$(1)) constraints/$(3).sdc constraints/common.sdc) $(call settings,$(1))
 	STAGE_IN=$$< STAGE_OUT=$$@ CORNERS="slow fast" CLOCK_TREE_BUILT=1 SDC_FILE=constraints/$(3).sdc HOLD_MARGIN=$(4) \
 	  SPEF_FILES="slow $(BUILD)/$(2)_slow.spef fast $(BUILD)/$(2)_fast.spef" \
 	  $(LAYOUT) flow/eco.tcl > $(REPORTS)/$(1).log 2>&1 || (tail -20 $(REPORTS)/$(1).log; rm -f $$@; exit 1)
@@ -127,12 +170,13 @@ endef
 
 $(eval $(call eco_stage,12_eco_func,11_routed,func,$(HOLD_MARGIN)))
 $(eval $(call eco_stage,final,12_eco_func,shift,$(SHIFT_HOLD_MARGIN)))
+STAGE_SETTINGS_final = SHIFT_HOLD_MARGIN
+
+$(BUILD)/12_eco_func.odb $(BUILD)/final.odb: $(NPC_PADDING)
 
 eco: $(BUILD)/final.odb
 
 # GDS: the final DEF with the kit's cell layouts and the SRAM's merged in
-PYTHON_EXE ?= python3
-CELL_GDS = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
 
 gds: $(BUILD)/final.gds
@@ -148,8 +192,10 @@ RC_RULES = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max
            typical $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
            fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-$(BUILD)/%_slow.spef $(BUILD)/%_typical.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb flow/extract.tcl
-	STAGE_IN=$< RC_RULES="$(RC_RULES)" $(LAYOUT) flow/extract.tcl > $(REPORTS)/extract_$*.log 2>&1 \
+# OpenROAD extracts from the DEF, as sign-off does: the layout tool's own extraction gave 4 to 9%
+# more capacitance with the same rules (runs/handoff.rst).
+$(BUILD)/%_slow.spef $(BUILD)/%_typical.spef $(BUILD)/%_fast.spef &: $(BUILD)/%.odb $(call content,flow/extract.tcl) $(call settings,extract)
+	STAGE_DEF=$(BUILD)/$*.def RC_RULES="$(RC_RULES)" openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(REPORTS)/extract_$*.log 2>&1 \
 	  || (tail -20 $(REPORTS)/extract_$*.log; exit 1)
 
 # routed timing in both modes at both corners
@@ -226,14 +272,22 @@ $(HANDOFF)/dprx_%.sdc: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/mode_sdc
 	$(call check_constraints_log,$(REPORTS)/sdc_$*.log)
 
 # The timing views come from constraints without the port drivers, which would count into every arc.
-$(HANDOFF)/constraints/func.sdc: constraints/func.sdc constraints/common.sdc
-	mkdir -p $(dir $@)
-	cp constraints/func.sdc $@
-	sed -e '/set_driving_cell/d' constraints/common.sdc > $(dir $@)/common.sdc
+VIEW_CONSTRAINTS = $(HANDOFF)/constraints/func.sdc $(HANDOFF)/constraints/shift.sdc
 
-$(HANDOFF)/dprx_%.lib: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/timing_view.tcl $(HANDOFF)/constraints/func.sdc
+$(VIEW_CONSTRAINTS) &: constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+	mkdir -p $(HANDOFF)/constraints
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/constraints/
+	sed -e '/set_driving_cell/d' constraints/common.sdc > $(HANDOFF)/constraints/common.sdc
+
+# Each corner's view takes two sessions of its own: the shift mode's model first, then the
+# functional model, into which the scan_clk arcs of the first are copied.
+$(HANDOFF)/dprx_%.lib: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/timing_view.tcl $(VIEW_CONSTRAINTS)
+	STAGE_IN=$< SDC_FILE=$(HANDOFF)/constraints/shift.sdc SPEF_FILE=$(BUILD)/final_$*.spef VIEW_CORNER=$* \
+	  VIEW_LIB_FILES="$($*_VIEW_LIBS)" VIEW_OUT=$(BUILD)/views/dprx_$*_shift.lib \
+	  $(LAYOUT) flow/timing_view.tcl > $(REPORTS)/view_$*_shift.log 2>&1 || (tail -20 $(REPORTS)/view_$*_shift.log; exit 1)
+	$(call check_constraints_log,$(REPORTS)/view_$*_shift.log)
 	STAGE_IN=$< SDC_FILE=$(HANDOFF)/constraints/func.sdc SPEF_FILE=$(BUILD)/final_$*.spef VIEW_CORNER=$* \
-	  VIEW_LIB_FILES="$($*_VIEW_LIBS)" VIEW_OUT=$@ \
+	  VIEW_LIB_FILES="$($*_VIEW_LIBS)" VIEW_OUT=$@ VIEW_ADD=$(BUILD)/views/dprx_$*_shift.lib VIEW_ADD_CLOCK=scan_clk \
 	  $(LAYOUT) flow/timing_view.tcl > $(REPORTS)/view_$*.log 2>&1 || (tail -20 $(REPORTS)/view_$*.log; exit 1)
 	$(call check_constraints_log,$(REPORTS)/view_$*.log)
 

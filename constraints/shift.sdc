@@ -20,6 +20,17 @@ set_case_analysis 0 [get_ports {link_a_symbols* link_b_symbols* link_a_lock_lost
 
 source [file join [file dirname [info script]] common.sdc]
 
+# data pins of the scan flops
+# With scan_en held at 1 every scan flop loads its scan input (SCD), so no flop loads its D pin in
+# this mode. The kit's Liberty gives the D pin's setup and hold checks no condition on SCE, and
+# the timer would time paths that nothing captures. The scan shift simulation shifts every chain
+# with scan_en held high and checks each bit at scan_out. Flops outside the chains keep their checks.
+set scan_data_pins {}
+foreach flop [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] {
+    lappend scan_data_pins [get_pins -of_objects $flop -filter "direction == input && lib_pin_name == D"]
+}
+set_false_path -to $scan_data_pins
+
 # scan ports: half the shift period outside the block, the other half for the port paths inside
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 20.0 [get_ports scan_in*]

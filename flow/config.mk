@@ -9,11 +9,11 @@ PLACE_SITE        = unithd
 
 # floorplan: macros and channels
 MACRO_GAP         = 60
-EAST_STRIP        = 60
+EAST_STRIP        = 40
 MACRO_HALO        = 2.76 2.72
 MACRO_TOP_GRID    = 6.9
 MACRO_TOP_ABOVE   = 0.8 1.5
-CHANNEL_SHARES    = 0.28 0.38 0.34
+CHANNEL_SHARES    = 0.16 0.70 0.14
 
 # pins
 IO_PLACER_H       = met3
@@ -39,15 +39,25 @@ ROUTING_LAYER_ADJUSTMENT = 0.3
 
 # scan
 SCAN_CHAINS       = 8
-SCAN_GROUP_SIZE   = 24
+
+# buffer trees of scan_en and test_mode: grid pitch in um and cell of each level, loads a cell
+STATIC_TREE_PITCHES = 150 sky130_fd_sc_hd__buf_8 600 sky130_fd_sc_hd__buf_12 1400 sky130_fd_sc_hd__buf_16 4000 sky130_fd_sc_hd__buf_16
+STATIC_TREE_FANOUT  = 40
 SYNC_STAGE_PATTERN = ^(.*sync[^.]*)\.(?:g_)?stage\\?\[([0-9]+)\\?\]
 
 # clock trees and repair
+CLOCK_TRUNK_STEP  = 900
 CTS_MAX_SKEW      = 0.3
+CTS_SINK_SLEW     = 0.16
+CTS_BUFFER_DISTANCE = 800
+CTS_CELLS         = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
+CTS_CLUSTER_SIZE  = 16
 SETUP_MARGIN      = 0.05
 HOLD_MARGIN       = 0.12
-SHIFT_HOLD_MARGIN = 0.25
+SHIFT_HOLD_MARGIN = 0.12
 
 # routing
+# resistance of one cut in ohms, the kit's typical figures, for extraction
+VIA_RESISTANCE    = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 GLOBAL_ROUTE_ADJUSTMENT = met1 0.3 met2 0.25 met3 0.05 met4 0.05
 FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

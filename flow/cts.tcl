@@ -2,13 +2,17 @@
 
 source flow/open.tcl
 
-# Tie cells that abut some cells break the kit's npc.2 spacing rule, so they keep a site free
-# on either side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Cells whose NPC shapes meet across an abutment keep a site free on either side (npc.2).
+source $::env(NPC_PADDING)
 
 # one tree per functional clock, from its port through its clock mux and the clock gates
+# The trees are built of inverters alone: at the slow corner an inverter stage takes 0.13 to
+# 0.2 ns and a buffer stage 0.3 to 0.4, and left to choose, the builder took buffers on some
+# floorplans and reached 2.2 ns on the link trees instead of 1.6.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -buf_list $::env(CTS_CELLS) -no_gate_clones
 report_cts -out_file $::env(REPORTS)/cts.txt
 
 # The clock ports, muxes, gates and tree cells stay as built: repair would otherwise size gates and

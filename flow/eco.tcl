@@ -18,7 +18,7 @@ set broken [regexp -all {VIOLATED} $limits]
 puts "before the ECO: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $broken limits broken"
 
 if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $broken} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    source $::env(NPC_PADDING)
     remove_fillers
     global_route -start_incremental
     if {$broken} {

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(NPC_PADDING)
 
 # capacity held back on each layer, the lower layers most, for detailed routing
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENT) {

@@ -5,7 +5,6 @@ source flow/open.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
-set group_size $::env(SCAN_GROUP_SIZE)
 set domains {link_a link_b pix cfg}
 
 proc driver_of {net} {
@@ -157,45 +156,13 @@ foreach domain $domains {
     }
 }
 
-# scan_en tree: groups of flops along the chains, then groups of buffers, up to the port
-set sinks {}
-foreach inst $order {
-    lappend sinks [$inst findITerm SCE]
-}
-set level 0
-set leaf [$db findMaster sky130_fd_sc_hd__buf_4]
-set trunk [$db findMaster sky130_fd_sc_hd__buf_8]
-while {[llength $sinks] > $group_size} {
-    set parents {}
-    for {set first 0} {$first < [llength $sinks]} {incr first $group_size} {
-        set group [lrange $sinks $first [expr {$first + $group_size - 1}]]
-        set index [llength $parents]
-        set net [odb::dbNet_create $block "scan_en_tree_${level}_$index"]
-        set x 0
-        set y 0
-        foreach sink $group {
-            $sink connect $net
-            lassign [centre [$sink getInst]] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
-        }
-        set buffer [odb::dbInst_create $block [expr {$level ? $trunk : $leaf}] "scan_en_buffer_${level}_$index"]
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm X] connect $net
-        lappend parents [$buffer findITerm A]
-    }
-    set sinks $parents
-    set group_size 8
-    incr level
-}
+# scan_en reaches every scan flop from its port here; detailed placement builds its tree
 set enable [port_net $block scan_en]
-foreach sink $sinks {
-    $sink connect $enable
+foreach inst $order {
+    [$inst findITerm SCE] connect $enable
 }
 global_connect
 
-lappend report "scan_en tree: $level levels"
 set handle [open $::env(SCAN_REPORT) w]
 puts $handle [join $report "\n"]
 close $handle

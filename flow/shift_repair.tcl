@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(NPC_PADDING)
 
 # In shift every domain runs from scan_clk, so the paths between domains meet trees of different
 # delay. Hold is repaired here, setup only where it misses.

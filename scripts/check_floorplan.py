@@ -313,6 +313,30 @@ def check_scan(block):
     check("scan_en reaches every scan flop through buffers", driven["buffer"] == len(sce), ", ".join(f"{k} {v}" for k, v in driven.items()))
 
 
+def check_link_regions(block, die):
+    """Every register of a link domain lies in its own half, in the west region or the central
+    channel's first 200 um, where the register file's link-side flops stand. The legalizer may
+    move a register a few rows across the middle, so 10 um are allowed there."""
+    west_edge = min(box_of(block, inst.getBBox())[0] for inst in block.getInsts() if inst.getMaster().isBlock()) + 200
+    middle = (die[1] + die[3]) / 2
+    for link, upper in (("link_a", True), ("link_b", False)):
+        flops = outside = 0
+        example = ""
+        for inst in block.getInsts():
+            clock = inst.findITerm("CLK")
+            if clock is None or not re.match(r"sky130_fd_sc_hd__s?df", inst.getMaster().getName()):
+                continue
+            if domain_of(clock) != link:
+                continue
+            flops += 1
+            x0, y0, x1, y1 = box_of(block, inst.getBBox())
+            if x1 > west_edge or (upper and y1 < middle - 10) or (not upper and y0 > middle + 10):
+                outside += 1
+                example = example or inst.getName()
+        check(f"{link} registers in the {'upper' if upper else 'lower'} half, west of bank 0 plus 200 um", flops and not outside,
+              f"{flops} registers, {outside} outside" + (f", such as {example}" if example else ""))
+
+
 def main():
     tech, design = load(sys.argv[1])
     block = design.getBlock()
@@ -323,6 +347,7 @@ def main():
     check_pins(block, die, gaps)
     check_supply(block, die)
     check_scan(block)
+    check_link_regions(block, die)
     print(f"{len(FAILED)} failed" if FAILED else "floorplan and scan checks pass")
     sys.exit(1 if FAILED else 0)
 

@@ -14,7 +14,8 @@ from openroad import Design, Tech
 
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
-FIFO_STRIP = 150.0
+FIFO_STRIP = 100.0
+STATUS_STRIP = 150.0
 REGION_MARGIN = 20.0
 CAPTURE_STRIP = 16.32
 MOUTH_DEPTH = 40.0
@@ -129,6 +130,18 @@ def ports(block, *patterns):
     return sorted(names, key=order)
 
 
+def link_halves(link):
+    """Link-clocked flops outside the receiver: the register file's status source and settings
+    destination, and the top level's link status flop."""
+    return [rf"link_ok_{link}_link", rf"u_register_file\.u_link_{link}_status\.(request|held_data|u_acknowledge_sync)",
+            rf"u_register_file\.u_link_{link}_settings\.(u_request_sync|acknowledge[$]|loaded|event_seen|destination_data|destination_event)"]
+
+
+def write_side(row):
+    """A line buffer's write registers, which feed its three macros' write ports."""
+    return rf"u_line_buffer_{row}\.(bank_pair|bank_address|bank_write|bank_upper|write_|frame_count)"
+
+
 def main():
     tech, design = load()
     block = design.getBlock()
@@ -186,11 +199,20 @@ def main():
     # of it, and each macro's read capture flops in a strip along its read face.
     middle = (die[1] + die[3]) / 2
     fifo_west = snap_down(columns[0] - FIFO_STRIP - REGION_MARGIN, SITE_WIDTH, core[0])
+    # The link-side halves of the register file's transfers sit just inside the central channel's
+    # mouth, each in its link's half, and each line buffer's write side at the west end of its own
+    # channel, beside its macros' write ports. Held in the west region, the transfers' flops raised
+    # the global route's overflow there from 1,261 to 6,693 tracks.
     regions = {
         "link_a": ((core[0], middle, fifo_west, core[3]), [r"u_link_rx_a\.", r"u_reset_sync_link_a\."]),
         "link_b": ((core[0], core[1], fifo_west, middle), [r"u_link_rx_b\.", r"u_reset_sync_link_b\."]),
+        "write_a": ((columns[0], level_a + macro_height, columns[1], core[3]), [write_side("a")]),
+        "write_b": ((columns[0], core[1], columns[1], level_b), [write_side("b")]),
         "fifo_a": ((fifo_west, middle, columns[0] - REGION_MARGIN, core[3]), [r"u_fifo_a\."]),
         "fifo_b": ((fifo_west, core[1], columns[0] - REGION_MARGIN, middle), [r"u_fifo_b\."]),
+        "status_a": ((columns[0] + MOUTH_DEPTH, middle, columns[0] + MOUTH_DEPTH + STATUS_STRIP, level_a), link_halves("a")),
+        "status_b": ((columns[0] + MOUTH_DEPTH, level_b + macro_height, columns[0] + MOUTH_DEPTH + STATUS_STRIP, middle),
+                     link_halves("b")),
     }
     read_face = {"a": level_a - CAPTURE_STRIP, "b": level_b + macro_height}
     for row in "ab":
