@@ -359,6 +359,7 @@ signoff: $(BUILD)/final.gds $(HANDOFF)/dprx.v
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault
 include ci.mk
 include tests/checks.mk
+include handoff.mk
 
 print-ci-steps:
 	@echo $(CI_STEPS)

@@ -1,0 +1,151 @@
+# Checks of the hand-off views, read as the chip's top level reads them
+
+VIEW_CHECKS      ?= $(BUILD)/view_checks
+VIEW_MODES        = func shift
+LIBERTY_BOUND_PS ?= 15
+SDC_TOLERANCE_PS ?= 10
+
+# Sign-off run whose slack check the SDCs must reproduce, on the same layout as the views.
+SIGNOFF_OUT ?= build/signoff/dprx
+
+# the kit's Liberty at each corner, and sign-off's name for the corner
+SRAM_KIT_LIB     = $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+slow_KIT_LIBS    = $(CELL_LIB) $(SRAM_KIT_LIB)
+typical_KIT_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_KIT_LIB)
+fast_KIT_LIBS    = $(FAST_CELL_LIB) $(SRAM_KIT_LIB)
+corner_name      = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(firstword $($(1)_KIT_LIBS))))
+
+# Parasitics for the SDC check: the hand-off SPEF, or with SDC_PARASITICS=signoff sign-off's own
+# extraction, which separates what the SDC does from what the SPEF does.
+SDC_PARASITICS ?= handoff
+ifeq ($(SDC_PARASITICS),signoff)
+sdc_spef = $(SIGNOFF_OUT)/parasitics/$(call corner_name,$(1)).spef
+else
+sdc_spef = $(HANDOFF)/dprx_$(1).spef
+endif
+
+.PHONY: check-views check-lef check-liberty check-sdc check-lef-fault check-liberty-fault check-sdc-fault
+
+check-views: check-lef check-liberty check-sdc
+
+# Inputs are taken as they stand: a missing one fails the check, and none is rebuilt.
+define need_views
+	@for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+endef
+
+# LEF: pins, straps and obstructions, and a route to every pin from a small top level
+define lef_check
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) VIEW_LEF=$(1) VIEW_NETLIST=$(HANDOFF)/dprx.v VIEW_DEF=$(BUILD)/final.def \
+	  CHECK_DIR=$(2) $(LAYOUT) scripts/check_lef.tcl > $(2).log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|LEF|Error)' $(2).log; test $$status -eq 0 && grep -q '^LEF PASS' $(2).log
+endef
+
+check-lef:
+	$(call need_views,$(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(BUILD)/final.def)
+	mkdir -p $(VIEW_CHECKS)
+	$(call lef_check,$(HANDOFF)/dprx.lef,$(VIEW_CHECKS)/lef)
+
+# The check must refuse a LEF without the pin of scan_out[3], and one whose link_a_clk pin stands
+# 5 um inside the west edge.
+LEF_FAULTS = $(VIEW_CHECKS)/lef_fault
+
+check-lef-fault:
+	$(call need_views,$(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(BUILD)/final.def)
+	mkdir -p $(LEF_FAULTS)
+	awk '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/ {next} {print}' $(HANDOFF)/dprx.lef > $(LEF_FAULTS)/removed.lef
+	test "$$(diff $(HANDOFF)/dprx.lef $(LEF_FAULTS)/removed.lef | grep -c '^< *PIN ')" -eq 1
+	! ( $(call lef_check,$(LEF_FAULTS)/removed.lef,$(LEF_FAULTS)/removed) )
+	grep -q '^FAIL  LEF pins match .*missing {scan_out\[3\]}' $(LEF_FAULTS)/removed.log
+	awk '/^  PIN link_a_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 5; $$4 += 5; $$0 = "        " $$0} /^  END link_a_clk$$/ {pin = 0} {print}' \
+	  $(HANDOFF)/dprx.lef > $(LEF_FAULTS)/moved.lef
+	test "$$(diff $(HANDOFF)/dprx.lef $(LEF_FAULTS)/moved.lef | grep -c '^> *RECT')" -eq 1
+	! ( $(call lef_check,$(LEF_FAULTS)/moved.lef,$(LEF_FAULTS)/moved) )
+	grep -q '^FAIL  every signal pin on the die edge.*link_a_clk' $(LEF_FAULTS)/moved.log
+	grep -q '^FAIL  every signal pin routed from its port.*unrouted link_a_clk' $(LEF_FAULTS)/moved.log
+
+# Liberty: the ports timed through each corner's model in a small top level, and on the routed
+# block with that corner's parasitics, under the same port constraints in both modes
+define liberty_session
+	CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) VIEW_LIB=$(4) VIEW_SDC=$(HANDOFF)/dprx_$(2).sdc \
+	  VIEW_LIBS="$($(3)_KIT_LIBS)" VIEW_NETLIST=$(HANDOFF)/dprx.v VIEW_SPEF=$(HANDOFF)/dprx_$(3).spef \
+	  CHECK_OUT=$(5)/$(1)_$(2)_$(3).tsv $(LAYOUT) scripts/check_liberty.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { echo "$(1) $(2) $(3) did not run:"; tail -5 $(5)/$(1)_$(2)_$(3).log; status=1; };
+endef
+
+# $(1) is the folder, $(2) a corner whose view is replaced by the file $(3)
+define liberty_check
+	status=0; rm -rf $(1) && mkdir -p $(1); \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(foreach side,block model,\
+	  $(call liberty_session,$(side),$(mode),$(corner),$(if $(filter $(corner),$(2)),$(3),$(HANDOFF)/dprx_$(corner).lib),$(1))))) \
+	$(PYTHON) scripts/check_liberty.py --netlist $(HANDOFF)/dprx.v --figures $(1) --bound-ps $(LIBERTY_BOUND_PS) \
+	  --modes $(VIEW_MODES) --differences $(1)/differences.tsv \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(if $(filter $(corner),$(2)),$(3),$(HANDOFF)/dprx_$(corner).lib) $(firstword $($(corner)_KIT_LIBS))) \
+	  > $(1)/check.txt || status=1; cat $(1)/check.txt; exit $$status
+endef
+
+LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef)
+
+check-liberty:
+	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc)
+	@$(call liberty_check,$(VIEW_CHECKS)/liberty)
+
+# The check must refuse a fast view whose video_data[0] clock-to-output arcs are 10% slower.
+LIBERTY_FAULT = $(VIEW_CHECKS)/liberty_fault
+
+check-liberty-fault:
+	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc)
+	mkdir -p $(LIBERTY_FAULT)
+	awk '/^    pin\("video_data\[0\]"\)/ {pin = 1} pin && /cell_(rise|fall)\(/ {arc = 1} pin && /_transition\(/ {arc = 0} \
+	  pin && arc && /^ *(values\(|")/ {rest = $$0; out = ""; \
+	    while (match(rest, /[0-9]+\.[0-9]+/)) {out = out substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) * 1.1); rest = substr(rest, RSTART + RLENGTH)} \
+	    $$0 = out rest} \
+	  pin && /^    }$$/ {pin = 0} {print}' $(HANDOFF)/dprx_fast.lib > $(LIBERTY_FAULT)/slower_arc.lib
+	test "$$(diff $(HANDOFF)/dprx_fast.lib $(LIBERTY_FAULT)/slower_arc.lib | grep -c '^>')" -gt 0
+	! ( $(call liberty_check,$(LIBERTY_FAULT)/run,fast,$(LIBERTY_FAULT)/slower_arc.lib) )
+	grep -q '^FAIL  func at fast: model within .*video_data\[0\] output_setup' $(LIBERTY_FAULT)/run/check.txt
+	! grep -q '^FAIL  .* at \(slow\|typical\)' $(LIBERTY_FAULT)/run/check.txt
+
+# SDC: each mode at each corner in a fresh session with the netlist, the kit's Liberty and the
+# parasitics alone, no warning while it is read, and sign-off's worst slacks
+define sdc_session
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) VIEW_SDC=$(3) VIEW_LIBS="$($(2)_KIT_LIBS)" VIEW_NETLIST=$(HANDOFF)/dprx.v \
+	  VIEW_SPEF=$(call sdc_spef,$(2)) CHECK_OUT=$(4)/$(1)_$(2).tsv \
+	  $(LAYOUT) scripts/check_sdc.tcl > $(4)/$(1)_$(2).log 2>&1 || { grep '^FAIL' $(4)/$(1)_$(2).log; tail -3 $(4)/$(1)_$(2).log; status=1; }; \
+	if sed -n '/^constraints: reading/,/^constraints: read$$/p' $(4)/$(1)_$(2).log | grep -E 'WARNING|ERROR|Error'; then \
+	  echo "FAIL  $(1) at $(2): the SDC was not read cleanly"; status=1; fi;
+endef
+
+# $(1) is the folder, $(2) the functional SDC and $(3) the shift SDC
+define sdc_check
+	status=0; rm -rf $(1) && mkdir -p $(1); \
+	$(foreach corner,$(VIEW_CORNERS),$(call sdc_session,func,$(corner),$(2),$(1)) $(call sdc_session,shift,$(corner),$(3),$(1))) \
+	$(PYTHON) scripts/check_sdc_slack.py --report $(SIGNOFF_OUT)/report.json --tolerance-ps $(SDC_TOLERANCE_PS) --modes $(VIEW_MODES) \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(call corner_name,$(corner))) $(1)/*.tsv \
+	  > $(1)/check.txt || status=1; cat $(1)/check.txt; exit $$status
+endef
+
+SDC_VIEWS = $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc $(SIGNOFF_OUT)/report.json \
+            $(foreach corner,$(VIEW_CORNERS),$(call sdc_spef,$(corner)))
+
+check-sdc:
+	$(call need_views,$(SDC_VIEWS))
+	@$(call sdc_check,$(VIEW_CHECKS)/sdc_$(SDC_PARASITICS),$(HANDOFF)/dprx_func.sdc,$(HANDOFF)/dprx_shift.sdc)
+
+# The check must refuse a shift SDC whose scan_clk period is 20 ns, one that still takes its port
+# budgets from sign-off's helper, and one that names a register the netlist does not have.
+SDC_FAULTS = $(VIEW_CHECKS)/sdc_fault
+
+check-sdc-fault:
+	$(call need_views,$(SDC_VIEWS))
+	mkdir -p $(SDC_FAULTS)
+	sed -e 's/^\(create_clock -name scan_clk -period \)40\.0*/\120.0000/' $(HANDOFF)/dprx_shift.sdc > $(SDC_FAULTS)/fast_scan_clk.sdc
+	test "$$(diff $(HANDOFF)/dprx_shift.sdc $(SDC_FAULTS)/fast_scan_clk.sdc | grep -c '^> create_clock -name scan_clk -period 20.0000')" -eq 1
+	! ( $(call sdc_check,$(SDC_FAULTS)/period,$(HANDOFF)/dprx_func.sdc,$(SDC_FAULTS)/fast_scan_clk.sdc) )
+	grep -E -q '^shift  slow     setup +-[0-9.]+ .*FAIL' $(SDC_FAULTS)/period/check.txt
+	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/helper.sdc
+	! ( $(call sdc_check,$(SDC_FAULTS)/helper,$(SDC_FAULTS)/helper.sdc,$(HANDOFF)/dprx_shift.sdc) )
+	grep -q '^FAIL  .*helper.sdc reaches outside itself: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/helper/func_slow.log
+	sed -e 's/\(-reference_pin \[get_pins {\)u_/\1u_renamed_/' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/renamed.sdc
+	test "$$(diff $(HANDOFF)/dprx_func.sdc $(SDC_FAULTS)/renamed.sdc | grep -c '^> .*u_renamed_')" -gt 0
+	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,$(SDC_FAULTS)/renamed.sdc,$(HANDOFF)/dprx_shift.sdc) ) > $(SDC_FAULTS)/renamed.txt
+	grep -q '^FAIL  func at slow: the SDC was not read cleanly' $(SDC_FAULTS)/renamed.txt

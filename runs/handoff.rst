@@ -1,0 +1,227 @@
+Checks of the hand-off views
+============================
+
+The hand-off views are what the scaler's top level gets from us: the GDS, an
+abstract LEF, the routed netlist, a Liberty model and a SPEF per corner, and
+an SDC per mode. ``handoff.mk`` checks the LEF, the Liberty models and the
+SDCs the way the top level will use them. These runs were made on the final
+routed layout of the ECO stage and the views written from it, with sign-off's
+slack check run once on the same layout for the reference figures (setup
+1.462 ns in ``func`` at ss, hold 0.167 ns in ``func`` at ff).
+
+Running the checks
+------------------
+
+=========================  ====================================================
+target                     what it does
+=========================  ====================================================
+``check-lef``              reads the LEF with the kit's technology and cell LEF,
+                           checks pins, supply straps and obstructions, and
+                           routes a net from a top-level port to every pin
+``check-liberty``          times the ports through each corner's model and on
+                           the routed block, in both modes
+``check-sdc``              reads each mode's SDC at each corner in a fresh
+                           session and compares the slacks with sign-off's
+``check-views``            the three above
+``check-*-fault``          each check on a spoiled copy of its view, which it
+                           must refuse
+=========================  ====================================================
+
+Every target takes ``BUILD`` and ``HANDOFF`` as make variables and writes into
+``$(BUILD)/view_checks``. ``check-sdc`` also needs a sign-off run of the same
+layout, found in ``SIGNOFF_OUT`` (by default ``build/signoff/dprx``, where a
+full run writes). Nothing is rebuilt: a missing view fails the check. With two
+threads the LEF check takes 1 s, the Liberty check 18 s and the SDC check 15 s.
+
+LEF
+---
+
+The block is placed 20 um inside a top-level die, each signal pin gets a
+top-level port on the die edge facing it, and all 336 nets are routed by the
+global and the detailed router. The LEF itself must have the netlist's ports,
+every signal pin must touch the die edge on that edge's pin layer (met3 on the
+west and east edges, met2 on the north and south edges) and on the side that
+the interface specification gives it, the ``VDD`` and ``VSS`` pins must be
+exactly the layout's met5 straps, and the obstructions on met1 to met4 must
+cover the whole block. Everything passed:
+
+::
+
+  pass  every signal pin on the die edge, on that edge's layer: 336 on the edge
+  pass  VDD (POWER) has every met5 strap as a pin across the die: 64 straps in the LEF, 64 in the layout, 0 shapes on other layers
+  pass  met4 obstruction covers the block: 1 rectangles, 0.0 um2 open
+  pass  nets routed to pins on the north edge: 103 nets
+  pass  every signal pin routed from its port: 336 of 336
+  pass  no violation left by the detailed router: 0 violations
+
+The same script also passed in OpenROAD. The LEF closes met5 over the block as
+well, so the top level can reach the straps only at the east and west edges,
+which is where the integration notes ask the chip grid to feed them.
+
+``check-lef-fault`` removes the pin of ``scan_out[3]``, which fails the port
+comparison, and moves the ``link_a_clk`` pin 5 um into the block, which fails
+the edge check and leaves that pin unrouted. A third copy, with one pin widened
+over its neighbour, was tried by hand: the detailed router found no way into
+the pin, and the check failed.
+
+Liberty
+-------
+
+Each corner's model is timed in a small top level that instances ``dprx`` as
+one cell, and the routed block is timed flat with the kit's Liberty of that
+corner and the corner's SPEF. Both sides get the same port constraints from the
+hand-off SDC of the mode (clocks, case analysis, loads and derates) with a
+delay of 0 on every port that has a budget, against that budget's clock. Each
+port then gives its worst setup and hold slack, 636 figures a corner. The
+difference is the model's slack minus the block's.
+
+We allow 15 ps on every figure. The model stands for all paths through a port
+with one arc, interpolated in tables of seven slews, and the differences we
+measured come from there. The top level keeps 50 ps of hold uncertainty on
+every clock, and 15 ps is under a third of that, so a model within the bound
+cannot use up the top level's hold margin. Sign-off's rule for rebuilt Liberty
+figures (1% or 0.5 ps) would allow 20 to 70 ps on these clock-to-output
+figures, which is more than that margin.
+
+The views as first written had no arcs of ``scan_clk``. The model was written
+from the functional SDC alone, where ``scan_clk`` is no clock and the scan
+inputs are held by case analysis, so the top level could not time its scan
+paths into or out of the block:
+
+::
+
+  FAIL  shift at slow: every port figure timed on both sides or on neither: 0 figures,
+        without a path: scan_in[0] hold (model); scan_in[0] setup (model); ... and 28 more
+
+Each corner's view now takes two sessions of its own: the shift mode's model is
+written first, and the functional model then takes its ``scan_clk`` arcs and
+the ``scan_clk`` pin in (``flow/timing_view.tcl``, the Makefile's view rule).
+Both sessions load that corner's Liberty and SPEF alone, so no view gets
+another corner's clock-to-output. With the current views (the last column is
+the same check run in OpenSTA):
+
+========  =====  ==================  ============================  ===============
+corner    mode   largest difference  port and figure               OpenSTA instead
+========  =====  ==================  ============================  ===============
+slow      func   -5.3 ps             ``video_data[5]`` setup       -6.8 ps
+slow      shift  -8.8 ps             ``scan_out[5]`` setup         -11.1 ps
+typical   func   +5.0 ps             ``pll_trim[3]`` setup         +5.1 ps
+typical   shift  -3.3 ps             ``scan_out[7]`` setup         -5.5 ps
+fast      func   +6.7 ps             ``video_data[20]`` setup      +6.9 ps
+fast      shift  -1.9 ps             ``scan_out[7]`` hold          +1.2 ps
+========  =====  ==================  ============================  ===============
+
+The largest difference is 8.8 ps in the layout tool and 11.1 ps in OpenSTA,
+both at ``scan_out`` in shift mode at ss. On inputs the model and the block
+agree within 0.2 ps in the layout tool and 6.5 ps in OpenSTA. The eight inputs
+``reg_wdata[31:24]``, which the register file never reads, have no path on
+either side.
+
+Two things the top level should know. The setup and hold arcs of the inputs
+already carry the block's own 5% derate, while the clock-to-output arcs do not
+and take the derate that the top level sets on the cell. With the block's
+derates (0.95 and 1.05) set at the top, both agree with the block. And the
+functional model leaves out the ``set_max_delay`` on ``scan_out``, as the
+layout tool warns when it writes the model.
+
+``check-liberty-fault`` makes the ``video_data[0]`` clock-to-output arcs of
+the fast view 10% slower, and the check refuses that view alone (+179.2 ps).
+A fast view made of the slow one, with the fast corner's name, voltage and
+temperature, was refused by up to 6 ns, so a view written with the slow
+corner's clock-to-output cannot pass.
+
+SDC
+---
+
+Each mode's SDC is read at each corner in a session that holds only the
+hand-off netlist, the kit's Liberty and the parasitics. The SDC may name no
+file, no sign-off helper and no project variable, and no warning may come
+while it is read. The worst setup and hold slack, and the worst of outputs and
+of reset recovery and removal, are then compared with the figures and items of
+sign-off's slack check. We allow 10 ps, a fifth of the hold uncertainty. In
+sign-off's timer and with its parasitics, the functional mode now comes within
+7.1 ps of sign-off at every corner.
+
+The port budgets of our SDC count from the mean clock arrival at the registers.
+A written SDC can only keep this as one reference register for each clock,
+which ``flow/mode_sdc.tcl`` chose while it read the SDC. It read the parasitics
+after the SDC, so the register was chosen on wires of no delay, and the port
+budgets ended up as much as 0.34 ns away from sign-off's. The parasitics are now
+read first. To see the SDC alone, these runs used OpenSTA and sign-off's own
+parasitics (``SDC_PARASITICS=signoff LAYOUT="sta -no_splash -exit"``):
+
+==============================  ===========  ===========
+views minus sign-off            before       after
+==============================  ===========  ===========
+func, ss, output setup          +340.6 ps    +5.4 ps
+func, ss, output hold           -45.7 ps     +7.1 ps
+func, tt, output setup          +194.6 ps    -3.9 ps
+func, ff, output setup          +115.8 ps    -2.4 ps
+shift, ss, setup                +178.6 ps    +5.7 ps
+shift, ss, output hold          +161.7 ps    +5.3 ps
+shift, tt, setup                +71.1 ps     -30.2 ps
+shift, ff, setup                +27.3 ps     -36.2 ps
+figures over 10 ps              15 of 30     6 of 30
+==============================  ===========  ===========
+
+The six left are the ``scan_in`` and ``scan_out`` budgets at tt and ff (27 to
+36 ps). The reference register is chosen at the slow corner, where the setup
+targets hold, while sign-off chooses again at each corner, and the
+``scan_clk`` tree reaches every domain, so its registers spread most. Choosing
+with all three corners loaded made the slow corner worse instead (42 ps on
+``scan_in`` in the layout tool), and it wrote ``set_driving_cell`` lines that
+name the slow library, which the check refused at the other corners.
+
+With the views as they are handed off, in the layout tool and with the
+hand-off SPEF, 22 of the 30 figures are over 10 ps:
+
+::
+
+  func   slow     setup            1.0979    1.4623   -364.4 ps  FAIL  u_reset_sync_link_b.u_sync.stage[1]$_DFF_PP0_/Q to u_link_rx_b.u_decoder0.word[1]$_DFF_PP0_/RESET_B
+  func   slow     output_setup     3.6982    3.8128   -114.6 ps  FAIL  u_video_output.video_data[25]$_DFF_PP0_/Q to video_data[25]
+  shift  slow     hold             0.7850    0.7340    +51.0 ps  FAIL  u_link_rx_a.u_descrambler3.lfsr[0]$_DFFE_PP1P_/Q to ...
+  shift  slow     output_hold      1.4638    1.6961   -232.3 ps  FAIL  u_fifo_b.storage[5][20]$_DFFE_PP0P_/Q to scan_out[4]
+  SDC FAIL: 22 of 30 slacks not within 10 ps of sign-off
+
+Two causes lie outside the SDC. The hand-off SPEF comes from the layout tool's
+extraction, which gives the nets 4 to 9% more capacitance than sign-off's
+extraction with the same rules file (0.1532 against 0.1401 pF on the last net
+of the recovery path above). That costs 0.36 ns of setup at ss, and it makes
+shift-mode hold 35 to 61 ps better than sign-off sees it, which a top level
+must not rely on. Giving the cuts the kit's resistance in the layout tool's
+extraction does not close it: the worst setup at ss then reads 1.097 ns,
+against sign-off's 1.462 ns. OpenROAD's extractor with the same rules, and
+without the cut resistances, gives 1.453 ns. The layout tool also times output
+budgets that have a reference pin about 145 ps lower than OpenSTA does, in
+setup and hold alike, on the same files (``video_data[1]``: 3.671 against
+3.818 ns), so the output rows fail in the layout tool even with sign-off's
+parasitics (15 of 30).
+
+=========================  ===================  ===============
+timer                      hand-off SPEF        sign-off's SPEF
+=========================  ===================  ===============
+the layout tool            22 of 30 over        15 of 30 over
+OpenSTA                    20 of 30 over        6 of 30 over
+=========================  ===================  ===============
+
+``check-sdc-fault`` gives the shift SDC a ``scan_clk`` period of 20 ns (shift
+setup at ss falls to -5.39 ns), puts sign-off's helper back into the
+functional SDC (refused before it is read), and renames the reference
+registers in the functional SDC (a warning that the pins are not found while
+it is read). The check refuses all three.
+
+What failed and what was not checked
+------------------------------------
+
+``check-sdc`` fails on the current views, for the causes above. It needs
+either a hand-off SPEF from the same extraction as sign-off's, or its
+figures compared in a timer and with parasitics that match sign-off's, and
+the six shift-mode port figures at tt and ff stay over 10 ps while one SDC
+serves every corner. ``check-lef`` and ``check-liberty`` pass.
+
+Not checked: the GDS against the LEF, the netlist against the layout, the
+model's arcs of the asynchronous inputs (``rst_n`` and the loss flags have no
+port budget, only a bound), the model's pulse-width and clock-tree arcs, and
+the views of a layout built after these runs. The netlist view also holds the
+tap cells, which have no Liberty cell, so every timing session warns once about
+them while it links.
