@@ -54,7 +54,7 @@ Each link clock cycle carries one 80-bit word. Lane ``l`` occupies
 ``link_x_symbols[20l+19:20l]``, its earlier symbol (slot 0) in the low ten
 bits, and bit 0 of a symbol is ``a``. The PHY delivers symbol-aligned words,
 with any whole-symbol skew between lanes up to ``2 * DESKEW_DEPTH - 4``
-symbols (12 at the planned depth of 8). The symbol stream itself is given in
+symbols (28 at the depth of 16). The symbol stream itself is given in
 the specification, section Main link format.
 
 The PHY raises ``link_x_lock_lost`` at least four link cycles before its clock
@@ -236,40 +236,183 @@ stopped, and ``STATUS`` bit 0 or 8 shows the loss.
 Where requests meet
 -------------------
 
-=============================================  ===============================================================
-case                                           outcome
-=============================================  ===============================================================
-Register write while a settings transfer to    The write lands in the register and reads back at once. The
-that domain is in flight                       next transfer carries it, and of several writes the last wins.
-Raster registers written after a commit,       Order free. The write may or may not join the loaded set.
-before ``RASTER_COMMIT`` reads 0               Software waits for 0 before it writes the next set.
-``RASTER_COMMIT`` written while a commit is    The commits merge into one load.
-pending
-Raster commit against the output frame start   A commit reaching the pixel domain in the frame-start cycle is
-                                               applied at the following frame start. One a cycle or more
-                                               earlier is applied at that frame start.
-``LINK_x_CLEAR`` against an error in the same  The count ends at 1.
-link cycle
-``LINK_x_CLEAR`` while that link's clock is    The clear is carried when the clock restarts. The link's reset
-stopped                                        has cleared the counters, so they read 0 either way.
-Manual select against a failover in the same   The manual select is honoured only if its input is eligible at
-frame                                          the decision. Otherwise the failover rule applies.
-``CONTROL`` written as a decision is taken     Order free. The decision uses the old or the new bits, and the
-                                               next decision uses the new ones.
-Loss raised three pixel clocks before the      Order free. The switch is made at that decision or the next.
-decision sample
-Register access in the first cycle after a     Accepted. After ``rst_n`` this is the first edge at which the
-reset ends                                     config domain acts, and a request held through the reset is
-                                               accepted there. A link's reset does not touch the register
-                                               port, and a write to that link's settings made right after the
-                                               reset reaches the link by the next transfer.
-Read of a status register while its snapshot   The old or the new value, never a mix, because the copy
-updates                                        updates all its bits in one cycle.
-``reg_req`` while the config domain is in      Ignored. No ``reg_ack`` is given.
-reset
-``rst_n`` asserted during a transfer           ``reg_ack`` falls at once and every register returns to its
-                                               reset value, so whether the write landed does not matter.
-Settings transfer in flight when the           It completes after the clock restarts. A link reset in between
-receiving clock stops                          is followed by the load of the held settings, so the link
-                                               runs on the programmed values.
-=============================================  ===============================================================
+This section gives the outcome wherever two requests can meet on one
+register, setting or port, or says that the order is free. The register
+port serves one transfer at a time, and everything behind it crosses into
+the other domains by the settings transfers and status snapshots of the
+specification (section Settings and status). Most cases are therefore about
+what a read returns while a crossing is under way, and about what happens
+when a reset or a stopped clock meets a crossing. Edges are rising edges of
+``cfg_clk``, counted from 1 at the first edge after the event named. The
+last column names the testbench run (``+test=NAME``) that checks the
+outcome.
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - case
+     - outcome
+     - checked by
+   * - A write and a status read in the same cycle
+     - Cannot happen. The port accepts at most one transfer at an edge, and
+       at most one every second cycle, so a write and a read are always
+       ordered. A read accepted after a write to a read-write register
+       returns the written value. A status register shows the write's effect
+       only after the setting has crossed, acted and come back in a snapshot
+       (see Status below).
+     - ``+test=registers``, ``+test=errors``
+   * - ``reg_req`` while the config domain is in reset
+     - Ignored. No ``reg_ack`` is given, also at the two edges after
+       ``rst_n`` rises that release the reset synchronizer.
+     - ``+test=resets``
+   * - ``rst_n`` asserted while ``reg_ack`` is 1
+     - ``reg_ack`` falls at once and every register returns to its reset
+       value, so whether the acknowledged write landed does not matter.
+     - ``+test=resets``
+   * - A request in the first cycle after ``rst_n``
+     - Accepted at edge 3 after ``rst_n`` rises, the first at which the
+       config domain acts. A request held through the reset is accepted
+       there.
+     - ``+test=resets``
+   * - A request in the first cycle after a link's reset ends
+     - Accepted as at any other time, because a link's reset does not reach
+       the config domain. A write to that link's settings is under Settings.
+     - ``+test=resets``
+   * - ``cfg_clk`` stops while a request waits for its accepting edge
+     - Nothing happens while the clock stands. Edge 1 after the restart
+       accepts the request.
+     - ``+test=raster``
+   * - ``cfg_clk`` stops while ``reg_ack`` is 1
+     - ``reg_ack`` and ``reg_rdata`` hold until edge 1 after the restart,
+       where ``reg_ack`` falls. A written register already holds its new
+       value, and its settings transfer starts at that edge.
+     - ``+test=raster``
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - case
+     - outcome
+     - checked by
+   * - Two writes to one setting faster than its transfer completes
+     - Each write lands in the register and reads back at once. A transfer
+       carries the registers as they are when it starts, so the domain may
+       never see an intermediate value, and it always ends on the last
+       write. For example, three ``FILL_COLOUR`` writes two cycles apart in
+       vertical blanking leave only the third colour in the next frame.
+     - ``+test=raster``
+   * - ``LINK_x_CLEAR`` written twice before its transfer starts
+     - The clears merge into one counter clear.
+     - none (the counts read 0 either way)
+   * - A write to a link setting while that link is in reset, with its
+       clock stopped or running
+     - The write lands and reads back at once. No transfer starts while the
+       config side sees the link in reset. The link loads the held copy,
+       which is the last value transferred, in its first cycle out of
+       reset, and the waiting transfer brings the new value once the config
+       side sees the link running. A ``LINK_x_CLEAR`` written then gives
+       one counter clear after the restart, and the counters read 0 either
+       way.
+     - ``+test=switch``, ``+test=resets``
+   * - A write to a link setting in the first cycles after that link's reset
+       ends
+     - The same as above. Up to three edges after the link leaves reset the
+       config side still sees it in reset, so the link runs on the held copy
+       for a few cycles and then on the written value.
+     - ``+test=resets``
+   * - A settings transfer in flight when the link's reset asserts and its
+       clock stops
+     - It completes after the restart. The link loads the held copy in its
+       first cycle out of reset and acknowledges, so it runs on the
+       programmed values, also after an even number of transfers.
+     - ``+test=resets``
+   * - A write to a pixel setting while the pixel domain is in reset
+     - Cannot happen. Only ``rst_n`` resets the pixel domain, and it holds
+       the register port in reset too. The pixel domain leaves reset at
+       least one config cycle before the port accepts its first request.
+     - ``+test=resets``
+   * - ``cfg_clk`` stops with a settings transfer in flight
+     - The receiving domain completes the transfer and applies the value
+       while the clock stands. The config side sees the acknowledge after
+       the restart, and no further transfer starts before it.
+     - ``+test=raster``
+   * - Raster registers written after a commit, before ``RASTER_COMMIT``
+       reads 0
+     - Order free. The write may or may not join the loaded set. Software
+       waits for 0 before it writes the next set.
+     - none (order free)
+   * - ``RASTER_COMMIT`` written while a commit is pending
+     - The commits merge into one load, and ``RASTER_COMMIT`` reads 0 once
+       that load is reported. This includes a commit written at the edge at
+       which the report arrives.
+     - ``+test=raster`` (not at the report's edge)
+   * - A commit against the output frame start
+     - A commit that reaches the pixel domain in the frame-start cycle is
+       applied at the following frame start. One that arrives a cycle or
+       more earlier is applied at that frame start.
+     - unit testbench of the timing generator
+   * - Manual select against a failover in the same frame
+     - The manual select is honoured only if its input is eligible at the
+       decision. Otherwise the failover rule applies.
+     - ``+test=switch``, ``+test=window``
+   * - ``CONTROL`` written as a decision is taken
+     - Order free. The decision uses the old or the new bits, and the next
+       decision uses the new ones.
+     - ``+test=switch`` (the next decision)
+   * - A loss raised three pixel clocks before the decision sample
+     - Order free. The switch is made at that decision or the next.
+     - ``+test=switch`` (reported, not judged)
+
+Status
+~~~~~~
+
+A status register reads the config side's copy of the latest snapshot,
+which can be one snapshot round trip old. The bounds below follow from the
+handshake. A toggle needs up to three edges to pass the config side's
+synchronizer and be copied, and the source takes its next snapshot within
+three of its own clock cycles of the acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - case
+     - outcome
+     - checked by
+   * - A read of a status register while its snapshot is refreshed
+     - The old or the new value, never a mix, because the copy takes all
+       bits of a snapshot at one edge. For example, every read of
+       ``PLL_TRIM`` equals ``pll_trim`` before or after its last step.
+     - ``+test=raster``
+   * - A read of a status register after a write that changes it
+     - The old value until the effect has come back. For ``LINK_x_CLEAR``
+       with both clocks running and no other transfer to that link under
+       way, every read accepted from edge 10 after the edge that accepted
+       the clear returns 0 for the counters. Earlier reads return the old
+       counts or 0.
+     - ``+test=errors``
+   * - ``cfg_clk`` stops and restarts
+     - The copies keep their values while the clock stands. Reads accepted
+       at edges 1 to 7 after the restart may return the state at the stop,
+       and reads from edge 8 on return a snapshot taken after the restart.
+     - ``+test=raster``
+   * - A read of a link's registers while that link is in reset
+     - The last values before the loss, until snapshots run again after the
+       restart. ``STATUS`` bit 0 or 8 shows the loss.
+     - ``+test=link_status``
+   * - ``LINK_x_CLEAR`` against an error in the same link cycle
+     - The count ends at 1.
+     - unit testbench of the link receiver
+
+The RTL does not yet meet the row on a link in reset. In about half of the
+losses the config side copies the link side's cleared snapshot, and the
+link's registers then read 0 until the restart. ``+test=link_status`` shows
+it, and it is not among the sign-off runs until the RTL is corrected.

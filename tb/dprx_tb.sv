@@ -177,6 +177,21 @@ module dprx_tb;
       -> pixel_tick;
   end
 
+  // Config clock edges, to place a transfer against a stop of the clock
+  longint cfg_edges;
+
+  always @(posedge cfg_clk)
+    cfg_edges++;
+
+  // The last two values of pll_trim, which a read of PLL_TRIM must return
+  logic [23:0] trim_now;
+  logic [23:0] trim_before;
+
+  always @(pll_trim) begin
+    trim_before = trim_now;
+    trim_now = pll_trim;
+  end
+
   // run state
   string test_name;
   int errors;
@@ -256,6 +271,13 @@ module dprx_tb;
     write_reg(FILL_COLOUR, colour);
     u_video.set_fill(colour);
   endtask
+
+  // From now on the output may show this fill colour and no other, for a
+  // colour written in vertical blanking
+  function automatic void only_fill(bit [23:0] colour);
+    u_video.set_fill(colour);
+    u_video.set_fill(colour);
+  endfunction
 
   task automatic read_fill(int source, output int fill);
     bit [31:0] data;

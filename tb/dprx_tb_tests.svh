@@ -14,6 +14,7 @@ task automatic run_test();
     "errors":     test_errors();
     "registers":  test_registers();
     "model_case": test_model_case();
+    "link_status": test_link_status();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -264,6 +265,7 @@ task automatic test_resets();
   raster r = small_raster();
   real period = genlocked_period(r, 118);
   int frames_before;
+  int reset_edge;
   bit [31:0] data;
   int cycles;
   real taken;
@@ -274,18 +276,40 @@ task automatic test_resets();
   wait_for_input(0, 40, "resets acquisition");
   wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
 
-  // link A lost while active: fill, then input B
+  // Link A lost while active: fill, then input B. It restarts unscrambled,
+  // and descrambling is turned off by a write in the first config cycles
+  // after its domain leaves reset, while the config side still sees that
+  // domain in reset. Input A's picture is right only if that write reached
+  // the link. A counter clear before the loss keeps every later loss behind
+  // an even number of transfers to link A.
+  write_reg(LINK_A + LINK_CLEAR, 32'h1);
+  repeat (40)
+    @(posedge cfg_clk);
   u_video.allow_fill_after[0] = 1'b1;
   stop_link(0);
   wait_for_input(1, 4, "failover to B");
+  source_a.scramble = 1'b0;
   repeat (random_range(50, 500))
     @(posedge link_a_source_clk);
   restart_link(0);
+  repeat (2)
+    @(posedge link_a_clk);
+  u_registers.transfer(1'b1, LINK_A + LINK_CONTROL, 32'h0, data, cycles);
+  if (cycles > 2)
+    fail($sformatf("LINK_A_CONTROL write after the link A reset accepted after %0d cycles", cycles));
   u_registers.transfer(1'b0, LINK_A + LINK_CONTROL, 32'h0, data, cycles);
-  if (data !== 32'h1 || cycles > 3)
+  if (data !== 32'h0 || cycles > 3)
     fail($sformatf("LINK_A_CONTROL after the link A reset: %h after %0d cycles", data, cycles));
   wait_for_status(ELIGIBLE, 1'b1, 30.0, "input A eligible again", taken);
   u_video.allow_fill_after[0] = 1'b0;
+  write_reg(CONTROL, MANUAL_A);
+  wait_for_input(0, 4, "manual select of A after its restart");
+  u_video.expect_source = 0;
+  wait_frames(3);
+  u_video.expect_source = -1;
+  write_reg(CONTROL, MANUAL_B);
+  wait_for_input(1, 4, "manual select of B");
+  write_reg(CONTROL, AUTO);
 
   // Two settings transfers to link A, then its loss: the restarted link
   // must run with descrambling off, as the register says
@@ -310,7 +334,9 @@ task automatic test_resets();
   wait_frames(3);
   u_video.expect_source = -1;
 
-  // The same with two descramble-enable transfers, input B active meanwhile
+  // The same with two descramble-enable transfers, input B active meanwhile.
+  // The link is lost at the edge that starts the second transfer, so the
+  // reset catches that transfer in flight.
   write_reg(CONTROL, MANUAL_B);
   wait_for_input(1, 4, "manual select of B");
   write_reg(LINK_A + LINK_CONTROL, 32'h1);
@@ -319,8 +345,7 @@ task automatic test_resets();
     @(posedge cfg_clk);
   write_reg(LINK_A + LINK_CONTROL, 32'h0);
   source_a.scramble = 1'b0;
-  repeat (40)
-    @(posedge cfg_clk);
+  @(posedge cfg_clk);
   stop_link(0);
   repeat (random_range(50, 500))
     @(posedge link_a_source_clk);
@@ -335,34 +360,71 @@ task automatic test_resets();
   wait_frames(3);
   u_video.expect_source = -1;
 
-  // link B lost while standby, write to its registers right after
-  stop_link(1);
-  repeat (random_range(50, 500))
-    @(posedge link_b_source_clk);
-  restart_link(1);
-  u_registers.transfer(1'b1, LINK_B + LINK_CLEAR, 32'h1, data, cycles);
-  if (cycles > 3)
-    fail($sformatf("LINK_B_CLEAR write after the link B reset took %0d cycles", cycles));
-  u_registers.expect_reg(LINK_B + LINK_CONTROL, 32'h1);
-  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible again", taken);
-  u_video.expect_source = 0;
-  wait_frames(3);
-  u_video.expect_source = -1;
+  // Link B lost while standby, three times, with LINK_B_CONTROL written
+  // while the link stands and the source changed to match, and a register
+  // write right after each restart. A clear before the first loss leaves an
+  // odd number of transfers to link B behind every loss, so its acknowledge
+  // is 1 when the reset comes. Input B's picture is right only if the
+  // written setting reached the restarted link.
+  write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  repeat (40)
+    @(posedge cfg_clk);
+  for (int loss = 0; loss < 3; loss++) begin
+    bit descramble = loss == 1;
+    stop_link(1);
+    repeat (random_range(50, 500))
+      @(posedge link_b_source_clk);
+    write_reg(LINK_B + LINK_CONTROL, {31'b0, descramble});
+    source_b.scramble = descramble;
+    repeat (random_range(10, 200))
+      @(posedge link_b_source_clk);
+    restart_link(1);
+    u_registers.transfer(1'b1, LINK_B + LINK_CLEAR, 32'h1, data, cycles);
+    if (cycles > 3)
+      fail($sformatf("LINK_B_CLEAR write after the link B reset took %0d cycles", cycles));
+    u_registers.expect_reg(LINK_B + LINK_CONTROL, {31'b0, descramble});
+    wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible again", taken);
+    u_video.expect_source = 0;
+    wait_frames(1);
+    u_video.expect_source = -1;
+    write_reg(CONTROL, MANUAL_B);
+    wait_for_input(1, 4, "manual select of B after its restart");
+    u_video.expect_source = 1;
+    wait_frames(2);
+    u_video.expect_source = -1;
+    write_reg(CONTROL, MANUAL_A);
+    wait_for_input(0, 4, "manual select of A");
+  end
 
-  // block reset in mid-traffic, a read held across it
+  // Block reset in mid-traffic, 2 ns after the falling edge at which the
+  // master sees the acknowledge of a FILL_COLOUR write, and a read held
+  // across it
   u_video.allowed_stretches = 1;
   frames_before = u_video.frames;
+  reset_edge = random_range(3, 20);
   fork
     begin
-      repeat (random_range(2, 20))
+      repeat (reset_edge)
         @(negedge cfg_clk);
+      #2.0;
+      if (reg_ack !== 1'b1)
+        fail("the block reset did not meet the write's acknowledge");
       rst_n = 1'b0;
-      // Scrambling returns only inside the reset, because input A still runs
-      // with descrambling off until then and would lose its link OK
+      #0.5;
+      if (reg_ack !== 1'b0)
+        fail("reg_ack still high after rst_n fell");
+      // Scrambling returns only inside the reset, because both inputs still
+      // run with descrambling off until then and would lose their link OK
       source_a.scramble = 1'b1;
+      source_b.scramble = 1'b1;
       repeat (random_range(3, 12))
         @(negedge cfg_clk);
       rst_n = 1'b1;
+    end
+    begin
+      repeat (reset_edge - 2)
+        @(negedge cfg_clk);
+      write_reg(FILL_COLOUR, 32'h12_3456);
     end
     begin
       @(negedge rst_n);
@@ -372,7 +434,7 @@ task automatic test_resets();
   join
 
   // Two edges release the reset synchronizer, so the third accepts
-  if (data !== AUTO || cycles > 3)
+  if (data !== AUTO || cycles != 3)
     fail($sformatf("CONTROL read across the block reset: %h, accepted on edge %0d out of reset", data, cycles));
   u_registers.expect_reg(LINK_A + LINK_CONTROL, 32'h1);
   u_registers.expect_reg(FILL_COLOUR, 32'h0);
@@ -385,6 +447,58 @@ task automatic test_resets();
   if (u_video.frames == frames_before)
     fail("no frame start of the reset raster after the block reset");
   $display("resets: reset raster restarted with a frame start, %0d lines checked", u_video.v);
+endtask
+
+// Link B's registers while link B is in reset: the config side keeps the
+// snapshot from before the loss until snapshots run again. The link is lost
+// eight times at random points and every register is read twice while it
+// stands. Link B runs unscrambled, so that it returns without waiting for
+// an SR.
+task automatic test_link_status();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  bit [7:0] offsets [12] = '{LINK_STATUS, LINK_CODE_ERR, LINK_CODE_ERR + 8'd1, LINK_CODE_ERR + 8'd2,
+                             LINK_CODE_ERR + 8'd3, LINK_DISP_ERR, LINK_DISP_ERR + 8'd1, LINK_DISP_ERR + 8'd2,
+                             LINK_DISP_ERR + 8'd3, LINK_MSA_H, LINK_MSA_V, LINK_FRAMES};
+  bit [31:0] last_values [12];
+  bit [31:0] data;
+  int changed;
+  real taken;
+
+  watchdog_ns = 4.5e6;
+  bring_up(r, 118, period, 1'b1);
+  write_reg(LINK_B + LINK_CONTROL, 32'h0);
+  source_b.scramble = 1'b0;
+  start_links(symbols_for(120));
+  wait_for_input(0, 40, "link status acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+
+  for (int loss = 0; loss < 8; loss++) begin
+    foreach (offsets[i])
+      read_reg(LINK_B + offsets[i], last_values[i]);
+    if ((last_values[0] & 32'h5F) != 32'h5F || last_values[9] == 32'h0)
+      fail($sformatf("loss %0d: LINK_B_STATUS %h and LINK_B_MSA_H %h before the loss", loss, last_values[0],
+                     last_values[9]));
+    stop_link(1);
+    repeat (random_range(20, 400))
+      @(posedge link_b_source_clk);
+    changed = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (offsets[i]) begin
+        read_reg(LINK_B + offsets[i], data);
+        // A frame count may have moved on in the last snapshot before the loss
+        if (data != last_values[i] && !(offsets[i] == LINK_FRAMES && data[15:0] == last_values[i][15:0] + 16'd1))
+          changed++;
+      end
+      repeat (50)
+        @(posedge cfg_clk);
+    end
+    if (changed != 0)
+      fail($sformatf("loss %0d of link B: %0d of 24 reads in reset differ from the last values, LINK_B_STATUS %h",
+                     loss, changed, data));
+    restart_link(1);
+    wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, $sformatf("input B eligible after loss %0d", loss), taken);
+  end
 endtask
 
 // R1: a short raster with the standby near each end of the window, every
@@ -517,6 +631,7 @@ task automatic test_switch();
     // the setting waits in flight while the link clock is stopped
     source_a.scramble = 1'b0;
     write_reg(LINK_A + LINK_CONTROL, 32'h0);
+    u_registers.expect_reg(LINK_A + LINK_CONTROL, 32'h0);
     repeat (random_range(20, 200))
       @(posedge link_a_source_clk);
     restart_link(0);
@@ -602,20 +717,115 @@ task automatic test_raster();
   u_registers.expect_reg(RASTER_COMMIT, 32'h0, 32'h1);
   wait_frames(4);
 
-  // sync ends past the totals: pulses run to the line and frame end
+  // sync ends past the totals: pulses run to the line and frame end. The
+  // commit is written twice, and the second, made while the first is
+  // pending, merges into the same load.
   wait_line(3);
   write_raster(wide_sync);
   write_reg(RASTER_COMMIT, 32'h1);
+  write_reg(RASTER_COMMIT, 32'h1);
   u_video.commit(wide_sync);
-  wait_frames(5);
+  wait_frames(1);
+  settle();
+  u_registers.expect_reg(RASTER_COMMIT, 32'h0, 32'h1);
+  wait_frames(4);
 
   // back to the first set
   wait_line(2);
   commit_raster(r);
   wait_frames(4);
+  check_config_clock_stops(r);
   read_reg(FRAME_COUNT, data);
   $display("raster: three committed sets, FRAME_COUNT %0d, %0d frames checked", data[15:0], u_video.frames);
   check_loop_target();
+endtask
+
+// FILL_COLOUR writes against its transfer and against stops of the config
+// clock, each in vertical blanking so that the next frame shows exactly one
+// colour. The colours' column fields lie beyond every test raster's width.
+task automatic check_config_clock_stops(raster r);
+  bit [23:0] colours [6] = '{24'h1234F0, 24'h5678E1, 24'h9ABCD2, 24'h3C5AC3, 24'h7E9DB4, 24'h2468A5};
+  bit [31:0] data;
+  bit [15:0] count_before;
+  int cycles;
+  int offset;
+  longint restart_edge;
+  int accepted;
+  int fresh_edge = -1;
+
+  // three writes faster than one transfer: the next frame shows the last
+  wait_line(r.v_active);
+  write_reg(FILL_COLOUR, colours[0]);
+  write_reg(FILL_COLOUR, colours[1]);
+  write_reg(FILL_COLOUR, colours[2]);
+  u_registers.expect_reg(FILL_COLOUR, colours[2]);
+  only_fill(colours[2]);
+  wait_frames(2);
+
+  // The clock stops while a write waits for its accepting edge: nothing
+  // moves until the first edge after the restart accepts it
+  wait_line(r.v_active);
+  fork
+    u_registers.transfer(1'b1, FILL_COLOUR, colours[3], data, cycles);
+    begin
+      @(posedge reg_req);
+      cfg_running = 1'b0;
+      wait_frames(1);
+      wait_line(r.v_active);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack while the config clock stood with a request waiting");
+      only_fill(colours[3]);
+      cfg_running = 1'b1;
+    end
+  join
+  if (cycles != 1)
+    fail($sformatf("write waiting across a config clock stop accepted at edge %0d after the restart", cycles));
+  wait_frames(2);
+
+  // The clock stops with reg_ack high: the acknowledge lasts until the first
+  // edge after the restart, and the transfer starts only there
+  wait_line(r.v_active);
+  write_reg(FILL_COLOUR, colours[4]);
+  cfg_running = 1'b0;
+  wait_frames(1);
+  wait_line(r.v_active);
+  if (reg_ack !== 1'b1)
+    fail("reg_ack fell while the config clock stood");
+  only_fill(colours[4]);
+  cfg_running = 1'b1;
+  wait_frames(2);
+
+  // The clock stops with the transfer in flight: the pixel side completes
+  // it meanwhile. Status reads after the restart may return the snapshot
+  // from before the stop, and from the eighth edge on a fresh one.
+  wait_line(r.v_active);
+  read_reg(FRAME_COUNT, data);
+  offset = int'(data[15:0]) - u_video.frames;
+  count_before = data[15:0];
+  write_reg(FILL_COLOUR, colours[5]);
+  @(posedge cfg_clk);
+  cfg_running = 1'b0;
+  only_fill(colours[5]);
+  wait_frames(2);
+  wait_line(r.v_active);
+  restart_edge = cfg_edges;
+  cfg_running = 1'b1;
+  for (int read = 0; read < 8; read++) begin
+    read_reg(FRAME_COUNT, data);
+    accepted = int'(cfg_edges - restart_edge);
+    if (data[15:0] == 16'(u_video.frames + offset)) begin
+      if (fresh_edge < 0)
+        fresh_edge = accepted;
+    end else if (data[15:0] - count_before > 16'(u_video.frames + offset) - count_before) begin
+      fail($sformatf("FRAME_COUNT %0d after a config clock restart, neither before the stop (%0d) nor later",
+                     data[15:0], count_before));
+    end else if (accepted >= 8) begin
+      fail($sformatf("FRAME_COUNT %0d at edge %0d after a config clock restart, expected %0d", data[15:0], accepted,
+                     16'(u_video.frames + offset)));
+    end
+  end
+  $display("raster: FILL_COLOUR across three config clock stops, FRAME_COUNT fresh from edge %0d after the restart",
+           fresh_edge);
 endtask
 
 // The loop's nominal target on a line of 1,040 pairs, 1,024 + 1,040 - 800.
@@ -666,9 +876,42 @@ task automatic check_loop_target();
                        target, fill[frame], $signed(trim[frame][23:0]), $signed(trim[frame + 1][23:0]), nominal));
     end
     $display("raster: loop target %0d on a line of 1,040 pairs, FILL_A %0d", target, fill[1]);
+    check_trim_reads(long_line);
     return;
   end
   fail("no two frames without a switch on the line of 1,040 pairs");
+endtask
+
+// PLL_TRIM read back to back across four frame starts at which pll_trim
+// steps. Each read must give the port's value before or after the step,
+// never a mix of two snapshots, and each burst must see both.
+task automatic check_trim_reads(raster r);
+  bit [31:0] data;
+  int old_reads = 0;
+  int new_reads = 0;
+  logic [23:0] old_trim;
+
+  for (int burst = 0; burst < 4; burst++) begin
+    int old_before = old_reads;
+    int new_before = new_reads;
+    wait_line(r.v_total - 1);
+    while (u_video.h < r.h_total - 128)
+      @(negedge pix_clk);
+    old_trim = trim_now;
+    for (int read = 0; read < 64; read++) begin
+      read_reg(PLL_TRIM, data);
+      if (data[23:0] === old_trim)
+        old_reads++;
+      else if (data[23:0] === trim_now && trim_before === old_trim)
+        new_reads++;
+      else
+        fail($sformatf("PLL_TRIM read %h while pll_trim stepped from %h to %h", data[23:0], old_trim, trim_now));
+    end
+    if (old_reads == old_before || new_reads == new_before)
+      fail($sformatf("PLL_TRIM burst %0d: %0d reads before the step and %0d after it", burst,
+                     old_reads - old_before, new_reads - new_before));
+  end
+  $display("raster: PLL_TRIM read %0d times before and %0d after its steps, never a mix", old_reads, new_reads);
 endtask
 
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and
@@ -682,6 +925,9 @@ task automatic test_errors();
   bit [31:0] frames_a_before;
   bit [31:0] frames_before;
   bit [31:0] count_before;
+  longint clear_edge;
+  int accepted;
+  int zero_edge = -1;
   real taken;
 
   watchdog_ns = 6.5e6;
@@ -791,7 +1037,20 @@ task automatic test_errors();
   repeat (200)
     @(posedge link_b_source_clk);
   u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'hFFFF);
+
+  // A read right behind the clear may still return the old count, and every
+  // read accepted from the tenth config edge after the clear returns 0
   write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  clear_edge = cfg_edges;
+  do begin
+    read_reg(LINK_B + LINK_CODE_ERR + 3, data);
+    accepted = int'(cfg_edges - clear_edge);
+    if (data == 32'h0 && zero_edge < 0)
+      zero_edge = accepted;
+    if (data != 32'h0 && (data != 32'hFFFF || accepted >= 10))
+      fail($sformatf("LINK_B_CODE_ERR lane 3 reads %h at edge %0d after its clear", data, accepted));
+  end while (accepted < 14);
+  $display("errors: lane 3 count read 0 from edge %0d after the clear", zero_edge);
   repeat (100)
     @(posedge link_b_source_clk);
   u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'h0);

@@ -1,4 +1,4 @@
-// Top-level bench with every pixel-side register held to known values after reset
+// Top-level bench with every pixel-side register held to known values from reset on
 module fourstate_tb;
   dprx_tb bench ();
 
@@ -32,11 +32,15 @@ module fourstate_tb;
     `FILL(u_line_buffer_b.u_bank2)
   end
 
-  // Sampled at the pixel clock's falling edge, away from the registers' own edges
+  // Sampled at the pixel clock's falling edge, away from the registers' own
+  // edges, from the first clock with the pixel domain's reset asserted. A
+  // synchronizer stage left without a reset is unknown only until the two
+  // release edges shift a known value through it, so checks that began at
+  // the release would miss it.
   bit checking;
 
   initial begin
-    @(posedge bench.rst_n);
+    wait (bench.dut.pix_rst_n === 1'b0);
     checking = 1'b1;
   end
 
@@ -224,7 +228,7 @@ module fourstate_tb;
     if (unknown_registers == 0)
       $display("FOURSTATE PASS: %0d pixel clocks, %0d register checks", clocks, checks);
     else
-      $display("FOURSTATE FAIL: %0d registers unknown after reset", unknown_registers);
+      $display("FOURSTATE FAIL: %0d registers unknown from reset on", unknown_registers);
   end
 
   `undef STATE
