@@ -50,7 +50,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_LAYER_AD
 export STATIC_TREE_PITCHES STATIC_TREE_FANOUT CLOCK_TRUNK_STEP CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_CELLS NPC_PADDING VIA_RESISTANCE
 export CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS
 
-.PHONY: all synth floorplan place cts route eco gds views routed-pictures signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
+.PHONY: all synth floorplan place cts route eco gds views maps routed-pictures signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
 
 all: place
 
@@ -139,8 +139,8 @@ $(eval $(call stage,3_pdn,2_taps,pdn))
 $(eval $(call stage,4_scan,3_pdn,scan_swap))
 $(eval $(call stage,5_global,4_scan,global_place))
 $(eval $(call stage,6_stitch,5_global,scan_stitch))
-$(eval $(call stage,7_placed,6_stitch,detail_place))
 STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl
+$(eval $(call stage,7_placed,6_stitch,detail_place))
 $(BUILD)/7_placed.odb: $(NPC_PADDING)
 
 # From the clock trees on, stages time both corners, with the port budgets set against the trees.
@@ -314,6 +314,15 @@ picture: runs/placed.png
 runs/placed.png: $(BUILD)/7_placed.odb scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/7_placed.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture.log 2>&1 || (tail -5 $(REPORTS)/picture.log; exit 1)
+
+# cell density and global-route overflow of the routed layout, routed again globally from its
+# placement with the flow's settings
+maps: runs/final_density.png runs/final_congestion.png
+
+runs/final_density.png runs/final_congestion.png &: $(BUILD)/final.odb scripts/heatmaps.tcl scripts/heatmaps.py
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_REPORT=$(REPORTS)/final_congestion.rpt \
+	  $(LAYOUT) scripts/heatmaps.tcl > $(REPORTS)/heatmaps.log 2>&1 || (tail -5 $(REPORTS)/heatmaps.log; exit 1)
+	$(PYTHON) scripts/heatmaps.py $(BUILD)/final.def $(REPORTS)/final_congestion.rpt runs/final $(CELL_LEF) $(SRAM_LEF_COPY)
 
 # pictures of the routed layout: one for the run records, a small one for the README
 routed-pictures: runs/routed.png runs/layout.png

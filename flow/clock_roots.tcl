@@ -162,11 +162,12 @@ foreach iterm $free_loads {
 
 # scan_clk trunk
 # scan_clk is no clock in functional mode, so repair would buffer it as data and later stages would
-# size it down. A clkbuf_16 by the pin, below the pixel mux and
-# its gates, and drives the two north muxes directly. The link muxes, on the west edge, are
-# reached by clkbuf_16 repeaters along the north channel and down the west edge, the last of which
-# drives both muxes. A clkbuf_16 at the slow corner takes 0.3 to 0.4 ns even unloaded, and the
-# trunk's met3 and met4 wire costs little, so the repeaters stand far apart.
+# size it down. A clkbuf_16 by the pin, below the pixel mux and its gates, drives the
+# configuration mux directly. The link muxes, on the west edge, are reached by clkbuf_16
+# repeaters along the north channel and down the west edge, the last of which drives both muxes.
+# A clkbuf_16 at the slow corner takes 0.3 to 0.4 ns even unloaded, and the trunk's met3 and met4
+# wire costs little, so the repeaters stand far apart.
+
 # Whatever synthesis and placement put between the port and the muxes is taken out first.
 set scan_port [[$block findBTerm scan_clk] getNet]
 set mux_inputs [lmap domain {link_a link_b pix cfg} {[$block findInst u_clock_mux_$domain.u_mux] findITerm A1}]
@@ -206,7 +207,17 @@ set ::clock_trunk_nets [list $root]
 lassign [inside_of scan_clk] pin_x pin_y
 set pin_y [expr {$pin_y - 4 * $row_height}]
 fix_at $port_buffer $pin_x $pin_y
-feed_mux pix $root
+
+# The pixel mux has the longest tree behind it, so it takes scan_clk from a lightly loaded buffer
+# of its own beside it rather than from the one that drives the trunk.
+lassign $mux_at(pix) x y
+set pixel_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] scan_clock_pixel]
+fix_at $pixel_buffer [expr {$x + 12 * $micron}] $y
+[$pixel_buffer findITerm A] connect $scan_port
+set pixel_root [odb::dbNet_create $block scan_clock_pixel_out]
+[$pixel_buffer findITerm X] connect $pixel_root
+lappend ::clock_trunk_nets $pixel_root
+feed_mux pix $pixel_root
 feed_mux cfg $root
 
 lassign $mux_at(link_a) x_a y_a

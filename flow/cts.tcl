@@ -5,6 +5,11 @@ source flow/open.tcl
 # Cells whose NPC shapes meet across an abutment keep a site free on either side (npc.2).
 source $::env(NPC_PADDING)
 
+# The pixel mux drives its two gates and the free branch's pad, which stand beside it, so the tree
+# builder is kept off that net. Left free, it put an inverter pair in front of the gates on some
+# placements and then built the gated trees on another 0.5 ns.
+set_dont_touch [get_nets -of_objects [get_pins u_clock_mux_pix.u_mux/X]]
+
 # one tree per functional clock, from its port through its clock mux and the clock gates
 # The trees are built of inverters alone: at the slow corner an inverter stage takes 0.13 to
 # 0.2 ns and a buffer stage 0.3 to 0.4, and left to choose, the builder took buffers on some

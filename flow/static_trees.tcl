@@ -156,19 +156,53 @@ proc build_static_tree {port} {
         $iterm connect $root
     }
 
+    build_levels $port $root $loads
+    puts "$port: [llength $buffers] buffers replaced"
+}
+
+# the levels of a tree on net root; an inverter among the loads gets a tree of its own behind it
+proc build_levels {name root loads} {
+    global tree_pitches
     set sinks [llength $loads]
-    set levels 0
+    set inverted 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            lassign [sinks_through_buffers $output] inner_loads inner_buffers
+            if {[llength $inner_loads] > 1} {
+                foreach inner $inner_loads {
+                    $inner disconnect
+                }
+                foreach buffer $inner_buffers {
+                    set dead [[$buffer findITerm X] getNet]
+                    odb::dbInst_destroy $buffer
+                    if {![llength [$dead getITerms]]} {
+                        odb::dbNet_destroy $dead
+                    }
+                }
+                foreach inner $inner_loads {
+                    $inner connect $output
+                }
+                $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__inv_8]
+                build_levels ${name}_inverted_$inverted $output $inner_loads
+                incr inverted
+            }
+        }
+    }
+
     # A level whose groups hold fewer than two loads on average is left out, so that a sparse net
     # such as test_mode gets a few large buffers rather than one a load.
+    set levels 0
     foreach {pitch master} $tree_pitches {
         set groups [group_loads $loads $pitch]
         if {[llength $groups] * 2 > [llength $loads]} {
             continue
         }
-        set loads [buffer_groups $port $levels $groups $root [[ord::get_db] findMaster $master]]
+        set loads [buffer_groups $name $levels $groups $root [[ord::get_db] findMaster $master]]
         incr levels
     }
-    puts "$port: $sinks loads, [llength $buffers] buffers replaced, $levels levels, [llength $loads] loads on the port buffer"
+    puts "$name: $sinks loads, $levels levels, [llength $loads] loads on the driver"
 }
 
 build_static_tree scan_en
