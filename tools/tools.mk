@@ -7,6 +7,10 @@ REFERENCE   = gatesyn ref
 LAYOUT      = laypnr -no_splash -threads $(THREADS) -exit
 EQUIVALENCE = eqcheck
 
+# options of the layout tool's own, which the layout stages add to OpenROAD's commands
+LAYOUT_OPTIONS = tools/layout_options.tcl
+export LAYOUT_OPTIONS
+
 # A constraint that matches nothing is only a warning to the tools: it stops the flow here.
 define check_constraints_log
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)|SDC-002' $(1)
