@@ -139,7 +139,7 @@ $(eval $(call stage,3_pdn,2_taps,pdn))
 $(eval $(call stage,4_scan,3_pdn,scan_swap))
 $(eval $(call stage,5_global,4_scan,global_place))
 $(eval $(call stage,6_stitch,5_global,scan_stitch))
-STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl
+STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl $(LAYOUT_OPTIONS)
 $(eval $(call stage,7_placed,6_stitch,detail_place))
 $(BUILD)/7_placed.odb: $(NPC_PADDING)
 
@@ -152,6 +152,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(2).odb $$(call content,$$(STAGE_SCRIPTS_$(1)) cons
 	$$(call check_constraints_log,$(REPORTS)/$(1).log)
 endef
 
+STAGE_SCRIPTS_8_cts = $(LAYOUT_OPTIONS)
 $(eval $(call tree_stage,8_cts,7_placed,cts,func,0))
 $(eval $(call tree_stage,9_shift,8_cts,shift_repair,shift,1))
 $(eval $(call tree_stage,10_global_route,9_shift,global_route,func,1))

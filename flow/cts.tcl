@@ -15,9 +15,9 @@ set_dont_touch [get_nets -of_objects [get_pins u_clock_mux_pix.u_mux/X]]
 # 0.2 ns and a buffer stage 0.3 to 0.4, and left to choose, the builder took buffers on some
 # floorplans and reached 2.2 ns on the link trees instead of 1.6.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -buf_list $::env(CTS_CELLS) -no_gate_clones
+source $::env(LAYOUT_OPTIONS)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -buf_list $::env(CTS_CELLS) {*}$::tree_options
 report_cts -out_file $::env(REPORTS)/cts.txt
 
 # The clock ports, muxes, gates and tree cells stay as built: repair would otherwise size gates and

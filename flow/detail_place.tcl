@@ -23,15 +23,17 @@ source flow/clock_roots.tcl
 # Cells whose NPC shapes meet across an abutment keep a site free on either side (npc.2).
 source $::env(NPC_PADDING)
 
+source $::env(LAYOUT_OPTIONS)
+
 # A fifth of each slew and load limit is kept in hand for the wires that detailed placement
 # and routing lengthen. Ports under case analysis (test_mode) are buffered too.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -case_ports
+repair_design -slew_margin 20 -cap_margin 20 {*}$::case_port_repair
 detailed_placement
 
 # second round on the legal places, for the nets that legalizing stretched
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -case_ports
+repair_design -slew_margin 20 -cap_margin 20 {*}$::case_port_repair
 detailed_placement
 check_placement -verbose
 global_connect
