@@ -15,7 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop loads its scan data input.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds the functional inputs still while it shifts, and no flop loads their data then.
+# The tester holds the functional inputs still while it shifts. Of the flops that load them, the
+# scan flops load their scan inputs instead, test_mode holds the reset synchronizers inactive,
+# and the first stages of the loss synchronizers, which stand in no chain, feed only scan flops.
 set_case_analysis 0 [get_ports {link_a_symbols* link_b_symbols* link_a_lock_lost link_b_lock_lost reg_req reg_write reg_addr* reg_wdata*}]
 
 source [file join [file dirname [info script]] common.sdc]

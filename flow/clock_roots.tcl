@@ -230,10 +230,8 @@ foreach domain {link_a link_b} {
 }
 
 # The trunk nets are typed as clock nets, so that the router keeps them on the clock layers
-# (met3 and met4), where a long wire is fastest. Its cells stay as built.
+# (met3 and met4), where a long wire is fastest.
 foreach net $::clock_trunk_nets {
     $net setSigType CLOCK
 }
 global_connect
-set_dont_touch [get_nets [lmap net $::clock_trunk_nets {$net getName}]]
-set_dont_touch [get_cells [list scan_clock_* pixel_clock_free_pad u_clock_mux_*.u_mux u_clock_gate_a.u_gate u_clock_gate_b.u_gate]]

@@ -17,8 +17,16 @@ foreach region [[ord::get_db_block] getRegions] {
 # a buffer at every input port, so that no port meets logic directly
 buffer_ports -inputs
 
-source flow/static_trees.tcl
+# The clock roots stand first, so that the test_mode tree reaches the muxes and gates where they
+# stay. Built before them, its buffers drove wires of up to 2.7 mm to them.
 source flow/clock_roots.tcl
+source flow/static_trees.tcl
+
+# The roots stay as built. The trees of scan_en and test_mode are left to repair, which sizes
+# and rebuffers them where a slew misses; held as built, nine of their upper buffers missed the
+# slew limit less the stage's margin.
+set_dont_touch [get_nets [lmap net $::clock_trunk_nets {$net getName}]]
+set_dont_touch [get_cells {scan_clock_* pixel_clock_free_pad u_clock_mux_*.u_mux u_clock_gate_a.u_gate u_clock_gate_b.u_gate}]
 
 # Cells whose NPC shapes meet across an abutment keep a site free on either side (npc.2).
 source $::env(NPC_PADDING)

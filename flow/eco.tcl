@@ -8,8 +8,10 @@ foreach {corner spef} $::env(SPEF_FILES) {
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 
-# Limits are judged with the scan ports free, since sign-off judges the scan_en tree in every mode.
-set held [get_ports -quiet {scan_in* scan_en}]
+# Limits are judged with the scan ports and test_mode free, since their trees switch when the
+# tester changes mode; sign-off judges the scan_en tree in every mode, and held constant the
+# test_mode tree's edges are not timed at all.
+set held [get_ports -quiet {scan_in* scan_en test_mode}]
 foreach port $held {
     unset_case_analysis $port
 }
