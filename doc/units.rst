@@ -14,7 +14,7 @@ Top level
 .. code-block:: systemverilog
 
    module dprx #(
-     parameter int DESKEW_DEPTH = 8
+     parameter int DESKEW_DEPTH = 16
    ) (
      // link A
      input  logic        link_a_clk,
@@ -121,7 +121,7 @@ Link receiver
 
 .. code-block:: systemverilog
 
-   module link_rx #(parameter int DESKEW_DEPTH = 8) (
+   module link_rx #(parameter int DESKEW_DEPTH = 16) (
      input  logic        clk,
      input  logic        rst_n,               // link reset (block reset or loss)
      input  logic [79:0] symbols,
@@ -313,7 +313,11 @@ Control
      // link sides
      input  logic link_a_clk, link_a_rst_n, link_b_clk, link_b_rst_n,
      ...   // descramble_enable and counter_clear out; link status in
+     input  logic test_mode   // opens every clock gate inside
    );
 
 ``register_file`` holds the crossings of settings and status (toggle
-handshakes with held data), so its ports are listed in its own file.
+handshakes with held data), so its ports are listed in its own file. Its
+programmed registers and both copies of every transfer and snapshot are
+clocked through ``clock_gate`` wrappers that open only in the cycle they load,
+in reset and in test mode.

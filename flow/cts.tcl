@@ -25,7 +25,7 @@ report_cts -out_file $::env(REPORTS)/cts.txt
 foreach port {link_a_clk link_b_clk pix_clk cfg_clk} {
     set_dont_touch [get_nets -of_objects [get_ports $port]]
 }
-foreach inst [get_cells {u_clock_mux_*.u_mux u_clock_gate_*.u_gate *u_capture_gate*.u_gate clkbuf_*}] {
+foreach inst [get_cells {u_clock_mux_*.u_mux u_clock_gate_*.u_gate *u_capture_gate*.u_gate u_register_file.*_gate.u_gate clkbuf_*}] {
     set_dont_touch $inst
 }
 

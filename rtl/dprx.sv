@@ -519,6 +519,7 @@ module dprx #(
   register_file u_register_file (
     .cfg_clk                  (cfg_root_clk),
     .cfg_rst_n                (cfg_rst_n),
+    .test_mode                (test_mode),
     .reg_req                  (reg_req),
     .reg_write                (reg_write),
     .reg_addr                 (reg_addr),

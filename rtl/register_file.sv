@@ -5,10 +5,13 @@
 // link domains. Settings go out as held copies under a toggle handshake, one
 // for the pixel domain and one for each link. Status comes back as continuous
 // snapshots, one per source domain, and the config side copies a snapshot in
-// one cycle, so a read never mixes two of them.
+// one cycle, so a read never mixes two of them. The programmed registers, and
+// the held copies inside each transfer and snapshot, are clocked through clock
+// gates that open only when they load, in reset and in test mode.
 module register_file (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -138,6 +141,7 @@ module register_file (
   // register port
   logic        accept;
   logic        write_access;
+  logic        write_clk;
   logic        pixel_write;
   logic [31:0] read_value;
   logic [31:0] link_read_value;
@@ -187,7 +191,17 @@ module register_file (
   end
 
   // register writes
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  // The gate is also open in reset. A simulator applies an asynchronous reset
+  // only on its edge or at a clock edge, so a reset held from time zero would
+  // otherwise never reach these registers.
+  clock_gate u_write_gate (
+    .clk         (cfg_clk),
+    .enable      (write_access | ~cfg_rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       control <= 4'b0101;
       fill_colour_register <= '0;
@@ -205,7 +219,7 @@ module register_file (
       slew_register <= 12'd16;
       link_a_descramble_register <= 1'b1;
       link_b_descramble_register <= 1'b1;
-    end else if (write_access) begin
+    end else begin
       case (reg_addr)
         8'h04: control <= reg_wdata[3:0];
         8'h05: fill_colour_register <= reg_wdata[23:0];
@@ -284,7 +298,8 @@ module register_file (
     .destination_clk   (pix_clk),
     .destination_rst_n (pix_rst_n),
     .destination_data  (pixel_settings_pix),
-    .destination_event (raster_commit)
+    .destination_event (raster_commit),
+    .test_mode         (test_mode)
   );
 
   assign {
@@ -308,7 +323,8 @@ module register_file (
     .destination_clk   (link_a_clk),
     .destination_rst_n (link_a_rst_n),
     .destination_data  (link_a_descramble_enable),
-    .destination_event (link_a_counter_clear)
+    .destination_event (link_a_counter_clear),
+    .test_mode         (test_mode)
   );
 
   settings_transfer #(
@@ -324,7 +340,8 @@ module register_file (
     .destination_clk   (link_b_clk),
     .destination_rst_n (link_b_rst_n),
     .destination_data  (link_b_descramble_enable),
-    .destination_event (link_b_counter_clear)
+    .destination_event (link_b_counter_clear),
+    .test_mode         (test_mode)
   );
 
   // pixel domain counters and commit report
@@ -368,7 +385,8 @@ module register_file (
     .source_data       (pixel_status_pix),
     .destination_clk   (cfg_clk),
     .destination_rst_n (cfg_rst_n),
-    .destination_data  (pixel_status)
+    .destination_data  (pixel_status),
+    .test_mode         (test_mode)
   );
 
   assign {
@@ -400,7 +418,8 @@ module register_file (
     .source_data       (link_a_status_link),
     .destination_clk   (cfg_clk),
     .destination_rst_n (cfg_rst_n),
-    .destination_data  (link_a_status)
+    .destination_data  (link_a_status),
+    .test_mode         (test_mode)
   );
 
   status_snapshot #(
@@ -411,7 +430,8 @@ module register_file (
     .source_data       (link_b_status_link),
     .destination_clk   (cfg_clk),
     .destination_rst_n (cfg_rst_n),
-    .destination_data  (link_b_status)
+    .destination_data  (link_b_status),
+    .test_mode         (test_mode)
   );
 
   // read decode

@@ -6,7 +6,10 @@
 // out of reset. The destination loads the held copy when its synchronized
 // toggle differs from its acknowledge, and once in its first cycle after each
 // of its resets whatever the toggle's value. One event bit rides along as a
-// toggle of its own and gives a pulse where it is loaded.
+// toggle of its own and gives a pulse where it is loaded. Each side's held
+// registers are clocked through a clock gate, opened by the start on the source
+// side and by the load on the destination side, and held open in reset and in
+// test mode.
 module settings_transfer #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -20,7 +23,8 @@ module settings_transfer #(
   input  logic             destination_clk,
   input  logic             destination_rst_n,
   output logic [WIDTH-1:0] destination_data,
-  output logic             destination_event
+  output logic             destination_event,
+  input  logic             test_mode
 );
 
   logic             request;
@@ -33,6 +37,8 @@ module settings_transfer #(
   logic             loaded;
   logic             event_seen;
   logic             load;
+  logic             source_gated_clk;
+  logic             destination_gated_clk;
 
   // source side
   sync_cell u_acknowledge_sync (
@@ -53,12 +59,22 @@ module settings_transfer #(
 
   assign source_start = source_pending & destination_running & (acknowledge_sync == request);
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
+  // Each gate is also open while its side is in reset. A simulator applies an
+  // asynchronous reset only on its edge or at a clock edge, so a reset held from
+  // time zero would otherwise never reach the gated flops.
+  clock_gate u_source_gate (
+    .clk         (source_clk),
+    .enable      (source_start | ~source_rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (source_gated_clk)
+  );
+
+  always_ff @(posedge source_gated_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       request <= 1'b0;
       held_data <= RESET_VALUE;
       held_event <= 1'b0;
-    end else if (source_start) begin
+    end else begin
       request <= ~request;
       held_data <= source_data;
       held_event <= held_event ^ source_event;
@@ -79,19 +95,30 @@ module settings_transfer #(
   // because the reset already cleared what the event would act on.
   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
+      destination_event <= 1'b0;
+    end else begin
+      destination_event <= load & loaded & (held_event ^ event_seen);
+    end
+  end
+
+  clock_gate u_destination_gate (
+    .clk         (destination_clk),
+    .enable      (load | ~destination_rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (destination_gated_clk)
+  );
+
+  always_ff @(posedge destination_gated_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
       acknowledge <= 1'b0;
       loaded <= 1'b0;
       event_seen <= 1'b0;
       destination_data <= RESET_VALUE;
-      destination_event <= 1'b0;
     end else begin
-      destination_event <= load & loaded & (held_event ^ event_seen);
-      if (load) begin
-        acknowledge <= request_sync;
-        loaded <= 1'b1;
-        event_seen <= held_event;
-        destination_data <= held_data;
-      end
+      acknowledge <= request_sync;
+      loaded <= 1'b1;
+      event_seen <= held_event;
+      destination_data <= held_data;
     end
   end
 

@@ -4,7 +4,9 @@
 // The source captures its held copy and flips the request toggle whenever the
 // last snapshot has been acknowledged, so snapshots follow each other while
 // both clocks run. The destination copies the held values in one cycle when
-// its synchronized toggle differs from its acknowledge.
+// its synchronized toggle differs from its acknowledge. Both copies are clocked
+// through clock gates that open only in the cycle they load, in reset and in
+// test mode.
 module status_snapshot #(
   parameter int WIDTH = 8
 ) (
@@ -13,7 +15,8 @@ module status_snapshot #(
   input  logic [WIDTH-1:0] source_data,
   input  logic             destination_clk,
   input  logic             destination_rst_n,
-  output logic [WIDTH-1:0] destination_data
+  output logic [WIDTH-1:0] destination_data,
+  input  logic             test_mode
 );
 
   logic             request;
@@ -21,6 +24,10 @@ module status_snapshot #(
   logic [WIDTH-1:0] held_data;
   logic             request_sync;
   logic             acknowledge;
+  logic             source_load;
+  logic             destination_load;
+  logic             source_gated_clk;
+  logic             destination_gated_clk;
 
   // source side
   sync_cell u_acknowledge_sync (
@@ -30,11 +37,23 @@ module status_snapshot #(
     .q     (acknowledge_sync)
   );
 
-  always_ff @(posedge source_clk or negedge source_rst_n) begin
+  assign source_load = (acknowledge_sync == request);
+
+  // Each gate is also open while its side is in reset. A simulator applies an
+  // asynchronous reset only on its edge or at a clock edge, so a reset held from
+  // time zero would otherwise never reach the gated flops.
+  clock_gate u_source_gate (
+    .clk         (source_clk),
+    .enable      (source_load | ~source_rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (source_gated_clk)
+  );
+
+  always_ff @(posedge source_gated_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       request <= 1'b0;
       held_data <= '0;
-    end else if (acknowledge_sync == request) begin
+    end else begin
       request <= ~request;
       held_data <= source_data;
     end
@@ -48,11 +67,20 @@ module status_snapshot #(
     .q     (request_sync)
   );
 
-  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+  assign destination_load = (request_sync != acknowledge);
+
+  clock_gate u_destination_gate (
+    .clk         (destination_clk),
+    .enable      (destination_load | ~destination_rst_n),
+    .test_enable (test_mode),
+    .clk_gated   (destination_gated_clk)
+  );
+
+  always_ff @(posedge destination_gated_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
       acknowledge <= 1'b0;
       destination_data <= '0;
-    end else if (request_sync != acknowledge) begin
+    end else begin
       acknowledge <= request_sync;
       destination_data <= held_data;
     end

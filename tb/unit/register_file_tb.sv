@@ -11,6 +11,7 @@ module register_file_tb;
   logic        pix_rst_n = 1'b0;
   logic        link_a_rst_n = 1'b0;
   logic        link_b_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   bit          link_a_running = 1'b1;
 
   logic        reg_req = 1'b0;
@@ -122,6 +123,45 @@ module register_file_tb;
   always @(posedge cfg_clk) begin
     if (reg_ack) begin
       acks <= acks + 1;
+    end
+  end
+
+  // edges of each gated clock and of the clock in front of its gate
+  localparam int GATES = 13;
+
+  logic [GATES-1:0] gated_clocks;
+  logic [GATES-1:0] gate_clocks;
+  int               gated_edges[GATES];
+  int               gate_edges[GATES];
+  logic [GATES-1:0] mismatched;
+
+  assign gated_clocks = {
+    dut.write_clk,
+    dut.u_pixel_settings.source_gated_clk, dut.u_pixel_settings.destination_gated_clk,
+    dut.u_link_a_settings.source_gated_clk, dut.u_link_a_settings.destination_gated_clk,
+    dut.u_link_b_settings.source_gated_clk, dut.u_link_b_settings.destination_gated_clk,
+    dut.u_pixel_status.source_gated_clk, dut.u_pixel_status.destination_gated_clk,
+    dut.u_link_a_status.source_gated_clk, dut.u_link_a_status.destination_gated_clk,
+    dut.u_link_b_status.source_gated_clk, dut.u_link_b_status.destination_gated_clk
+  };
+
+  assign gate_clocks = {
+    cfg_clk,
+    cfg_clk, pix_clk,
+    cfg_clk, link_a_clk,
+    cfg_clk, link_b_clk,
+    pix_clk, cfg_clk,
+    link_a_clk, cfg_clk,
+    link_b_clk, cfg_clk
+  };
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_edges
+    always @(posedge gated_clocks[gate]) begin
+      gated_edges[gate]++;
+    end
+
+    always @(posedge gate_clocks[gate]) begin
+      gate_edges[gate]++;
     end
   end
 
@@ -360,6 +400,9 @@ module register_file_tb;
     // link status
     link_status_check();
 
+    // clock gates, last because test mode loads every gated register
+    gate_check();
+
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
@@ -367,6 +410,47 @@ module register_file_tb;
     end
     $finish;
   end
+
+  task automatic count_edges(input int cycles);
+    foreach (gated_edges[gate]) begin
+      gated_edges[gate] = 0;
+      gate_edges[gate] = 0;
+    end
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  // Without accesses the write and transfer gates stay closed, and the snapshot
+  // gates open at most once in every two edges. In test mode every gate is open.
+  task automatic gate_check();
+    count_edges(40);
+    for (int gate = GATES - 1; gate >= 0; gate--) begin
+      if (gate >= GATES - 7 && gated_edges[gate] != 0) begin
+        errors++;
+        $error("gate %0d passed %0d edges with no transfer", GATES - 1 - gate, gated_edges[gate]);
+      end
+      if (gate < GATES - 7 && (gated_edges[gate] == 0 || 2 * gated_edges[gate] > gate_edges[gate])) begin
+        errors++;
+        $error("snapshot gate %0d passed %0d of %0d edges", GATES - 1 - gate, gated_edges[gate],
+               gate_edges[gate]);
+      end
+    end
+    // Samples fall a quarter nanosecond off every clock edge of this bench.
+    test_mode = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    #0.25;
+    mismatched = '0;
+    repeat (1500) begin
+      mismatched |= gated_clocks ^ gate_clocks;
+      #1;
+    end
+    for (int gate = GATES - 1; gate >= 0; gate--) begin
+      if (mismatched[gate]) begin
+        errors++;
+        $error("gate %0d does not follow its clock in test mode", GATES - 1 - gate);
+      end
+    end
+    test_mode = 1'b0;
+  endtask
 
   task automatic link_status_check();
     link_a_lane_symbol_lock = 4'b1010;

@@ -16,8 +16,8 @@ PIXEL_SIDE = [
     ("video_output", "clk", ["u_video_output"]),
     ("async_fifo", "read_clk", ["u_fifo_a", "u_fifo_b"]),
     ("register_file", "pix_clk", ["u_register_file"]),
-    ("settings_transfer", "destination_clk", ["u_register_file.u_pixel_settings"]),
-    ("status_snapshot", "source_clk", ["u_register_file.u_pixel_status"]),
+    ("settings_transfer", "destination_clk|destination_gated_clk", ["u_register_file.u_pixel_settings"]),
+    ("status_snapshot", "source_gated_clk", ["u_register_file.u_pixel_status"]),
 ]
 
 PROCESS = re.compile(r"always_ff\s*@\(\s*posedge\s+(\w+)")
