@@ -213,8 +213,7 @@ have had no independent review yet.
 Changes to the architecture after the first layout
 --------------------------------------------------
 
-Two changes to the plan came from synthesis and placement. Neither has had an
-independent review yet, so both stay open for one.
+Two changes to the plan came from synthesis and placement.
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +223,14 @@ independent review yet, so both stay open for one.
      - severity
      - change
      - covered by
-   * - No deskew depth from 6 to 16 reaches the planned 36,000 cells. The
-       first synthesis counted 28,402 at depth 8 and 30,770 at depth 16.
+   * - No deskew depth from 6 to 16 reaches the planned 36,000 cells.
+       Synthesis counts 28,357 at depth 6, 28,301 at depth 8 and 30,548 at
+       depth 16.
      - minor
      - ``DESKEW_DEPTH`` is 16, the nearest, and the planned size is corrected
-       to about 31,000 cells. Nothing is padded.
-     - first synthesis cell count, ``runs/placement.rst``
+       to about 31,000 cells. Nothing is padded. Gating the register file's
+       held copies later took the block to 28,929 cells.
+     - run record Synthesis by deskew depth
    * - The register file held in the north channel stretched its settings
        wires to both link regions: 22% more wire length, about 30 times the
        overflow and a recovery miss of 4.67 ns on link A's reset tree.
@@ -237,3 +238,191 @@ independent review yet, so both stay open for one.
      - The register file is placed in the central channel. Its port pins
        stay on the north edge.
      - placement run record ``runs/placement.rst``, placed timing
+
+Review of the two changes
+-------------------------
+
+A reviewer who had no part in either change worked cases through the
+requirements, the plan, the specification and the layout of the time. It
+found no requirement or target that either change misses, and six faults in
+how they were carried out and recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The register file holds the link-side halves of its own crossings
+       (225 link flops a link), so the north placement run that justified
+       the move dragged 450 link flops north and did not test the plan. In
+       the layout, 393 of them stood in the central channel and the link
+       domains mixed at the mouth.
+     - minor
+     - The link-side halves stand in strips just inside the mouth, each in
+       its own link's half; held inside the west region they raised the
+       overflow from 1,261 to 6,693 tracks. A fair north run was not
+       repeated.
+     - floorplan check rule: every link register in its own half, west of
+       bank 0 plus 200 um (fails on the earlier layout with 199 and 197
+       registers outside)
+   * - V2
+     - The channel heights were not re-derived after the move: north and
+       south held under 1% of their area, the central channel 12,287 cells
+       behind a 342 um mouth with 294 overflow tracks.
+     - minor
+     - Channel shares 0.16, 0.70 and 0.14 (160, 639 and 117 um).
+     - routing run record ``runs/route.rst``, density and congestion
+       pictures
+   * - V3
+     - The specification gave 148 cells a step; the block grows by about
+       280 a step between depths 8 and 16.
+     - minor
+     - Corrected in the specification.
+     - run record Synthesis by deskew depth
+   * - V4
+     - The depth-16 cell count was recorded nowhere in ``runs/``.
+     - minor
+     - Synthesis record at depths 6, 8 and 16.
+     - run record Synthesis by deskew depth
+   * - V5
+     - The die was sized at 45% from the depth-8 netlist; at depth 16 it
+       starts at 45.8%, and a 45% die would be 1.8% over the locked die
+       area.
+     - minor
+     - The specification states 45.8% and why the die stays.
+     - floorplan summary, sign-off ``goals``
+   * - V6
+     - The interface and unit interfaces still give depth 8 and 12 symbols
+       of lane skew; no block-level test goes past 12 symbols.
+     - minor
+     - Documents corrected to depth 16 and 28 symbols. The block-level run
+       at 28 symbols of skew, and a 29-symbol case that must fail to lock,
+       are not written yet.
+     - ``lane_deskew`` unit bench (28 symbols); block level open
+
+Review of the closure changes
+-----------------------------
+
+A second reviewer, with no part in the design, worked cases through the
+floorplan, the clock structure, the shift-mode exception and the trees of
+``scan_en`` and ``test_mode`` on the layout of commit 662175c. It found no
+serious fault and no requirement missed: every pin is on its edge, a loss
+reaches the pixel side's synchronizer in 1.13 ns, the gated and free pixel
+branches stay within 0.33 ns, the gate enables cannot glitch, and every flop
+that the D-pin exception covers takes ``scan_en`` without inversion and stands
+in a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The ``test_mode`` tree was grouped at the muxes' and gates' places from
+       global placement, before they moved to their pins; one ``buf_12``
+       drove 2,655 um of wire with a 0.963 ns edge. Held constant, as sign-off
+       and the ECO timed it, the same pin read 0.215 ns.
+     - minor
+     - The clock roots stand before the trees are built, and the ECO judges
+       the limits with ``test_mode`` free.
+     - the ECO's limit report with ``test_mode`` free
+   * - W2
+     - The ``scan_en`` tree that ships is not the one built by location: the
+       tree stage's timing repair rebuilt 712 of about 850 of its cells.
+     - minor
+     - The specification says that repair sizes and rebuffers the trees.
+       Held as built, nine of their upper buffers missed the slew limit less
+       the stage's margin.
+     - sign-off electrical
+   * - W3
+     - 871 of the 1,112 overflow tracks lie in gap 0 of row A, where the
+       register pins' region ends 40 um west of the gap and all 24
+       ``pll_trim`` pins stand just east of it.
+     - minor
+     - Not made: move the trim pins east of gap 1 and spread the register
+       pins west. Listed as open.
+     - global route overflow in ``runs/route.rst``
+   * - W4
+     - ``shift.sdc`` held the loss flags at 0 with the reason that no flop
+       loads them in shift, but the loss synchronizers' first stages do.
+     - minor
+     - The reason is corrected: those stages stand in no chain and feed only
+       scan flops, whose D pins are not loaded in shift.
+     - sign-off exceptions and constrained
+   * - W5
+     - The scan shift simulation, which the D-pin exception rests on, had not
+       run since the exception was written.
+     - minor
+     - Run on the routed netlist of the closed layout.
+     - ``make scan-sim``, ``runs/signoff.rst``
+   * - W6
+     - The clock record lacked its results, and the pixel stage budget had no
+       line for the ``shift`` buffer.
+     - minor
+     - Filled from the closed layout's clock report.
+     - ``make clock-report``
+
+Review of the register file's clock gates
+-----------------------------------------
+
+A third reviewer, with no part in the change, worked the 13 gates of commit
+24e3456 through the specification and the routed layout. With ``test_mode``
+at 0 the function is the old one; every enable comes from its own domain's
+flops, synchronizers and reset (and the register port for the write gate);
+no synchronizer is behind a gate; the config clock's gates cannot pass a
+partial pulse when the clock stops; and all 1,601 gated flops stand in the
+scan chains, which shifted clean on the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The reset term carries a loss's asynchronous assertion into a gate's
+       latch, untimed; a loss in a narrow window before a link clock edge
+       can give a late or short pulse on the gated clock. The gated flops are
+       in reset by then, so the reset wins.
+     - minor
+     - Stated in the specification's section Clock trees; a timed simulation
+       must accept pulses at these 13 gates while their reset asserts.
+     - restart runs with the layout's delays (``runs/gatesim.rst``)
+   * - G2
+     - The tree stage resized two of the new gates to ``sdlclkp_2``, since
+       their ``dont_touch`` comes after the trees are built.
+     - minor
+     - Not changed on this layout: electrical limits and skew pass. The gates
+       should be held before the tree is built.
+     - sign-off electrical, ``make clock-report``
+   * - G3
+     - The clock record gave four gates on each link clock; there are two on
+       each link clock, two on the pixel clock and seven on the config clock.
+     - minor
+     - Corrected.
+     - ``runs/cts.rst``
+   * - G4
+     - The pixel tree's budget had no line for the gate in front of 276
+       pixel flops.
+     - minor
+     - Those flops are not on the longest branch (the capture flops are);
+       the measured 3.006 ns in ``func`` and 3.262 ns in ``shift`` stand.
+     - ``make clock-report``
+   * - G5
+     - On a link loss a status read can mix old, zero and unknown bits in
+       one copy; older than the change.
+     - minor
+     - Part of the open ``link_status`` item.
+     - ``+test=link_status``

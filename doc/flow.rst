@@ -2,54 +2,98 @@ Layout flow and floorplan
 =========================
 
 ``dprx`` is laid out flat, as one block with its six line-buffer SRAMs, in
-sky130hd. The flow is a chain of make targets, one OpenROAD Tcl stage each,
-which save a database and a DEF after every stage, so that a change restarts
-the flow at the stage it touches. The tools that run each step are listed in
-``tools/README.rst``. This page describes the flow from synthesis to the GDS
-and the hand-off views, and the floorplan as built.
+sky130hd. The flow is a chain of make targets, one OpenROAD Tcl stage each.
+Every stage reads the database of the stage before and saves its own, with a
+DEF beside it for the open tools. The page Tools, in the tools folder, gives
+the tool that runs each step and its version.
 
 Stages
 ------
 
 =====================  ============================  ====================================================
-database               stage                         what it does
+result                 stage                         what it does
 =====================  ============================  ====================================================
 ``synth.v``            synthesis                     slow corner, real clocks, registers keep RTL names
-``floorplan.tcl``      ``scripts/floorplan.py``      die, macros, keep-outs, regions and pin regions
+``floorplan.tcl``      ``scripts/floorplan.py``      die, macros, keep-outs, region hints and pin
+                                                     regions, with their sizes in ``floorplan.json``
 ``1_floorplan``        ``flow/floorplan.tcl``        rows, tracks, macros placed, pins placed
 ``2_taps``             ``flow/taps.tcl``             rows cut round the macros, well taps
 ``3_pdn``              ``flow/pdn.tcl``              met1 rails, met4 and met5 straps, block pins
 ``4_scan``             ``flow/scan_swap.tcl``        flops swapped for their scan twins
-``5_global``           ``flow/global_place.tcl``     timing-driven global placement, stage checks
-``6_stitch``           ``flow/scan_stitch.tcl``      eight chains by location, ``scan_en`` buffer tree
-``7_placed``           ``flow/detail_place.tcl``     ``scan_clk`` trunk, port buffers, slew and load
-                                                     repair, detailed placement, checks
+``5_global``           ``flow/global_place.tcl``     timing-driven global placement inside the region
+                                                     hints, stage checks
+``6_stitch``           ``flow/scan_stitch.tcl``      eight chains by location, ``scan_en`` joined to
+                                                     every scan flop
+``npc_padding.tcl``    ``scripts/npc_padding.py``    placement padding for ``npc.2``, from the kit's
+                                                     cell layouts
+``7_placed``           ``flow/detail_place.tcl``     region hints removed, input port buffers,
+                                                     ``scan_en`` and ``test_mode`` trees, clock roots
+                                                     and ``scan_clk`` trunk, slew and load repair,
+                                                     detailed placement, checks
 ``8_cts``              ``flow/cts.tcl``              clock trees, port budgets against the trees, setup
                                                      repair at ss, hold repair at ff
 ``9_shift``            ``flow/shift_repair.tcl``     hold repair in ``shift``
 ``10_global_route``    ``flow/global_route.tcl``     global route, repair on its wires, antenna repair
 ``11_routed``          ``flow/detail_route.tcl``     detailed route, fill, supply connections
+``STAGE_CORNER.spef``  ``flow/extract.tcl``          parasitics of a routed stage's DEF at ss, tt and ff
 ``12_eco_func``        ``flow/eco.tcl``              ECO in ``func`` on extracted wires
 ``final``              ``flow/eco.tcl``              ECO in ``shift`` on extracted wires
 ``final.gds``          ``scripts/gds.py``            cell and SRAM layouts merged into the final DEF
 =====================  ============================  ====================================================
 
-All databases lie in ``build/dprx``. ``make place`` runs the chain to the
-placed design, ``make route`` to the routed one, ``make eco`` to the final
-database and ``make gds`` to the GDS. ``make timing`` reports the placed timing
-in both modes, ``make final-timing`` the final timing, ``make views`` writes the
-hand-off views, and ``make ci`` and ``make signoff`` run the checks listed at
-the end of this page. Layout settings are in ``flow/config.mk``, grouped by
-stage. From the clock trees on, every stage times the slow corner (ss, 1.60 V,
-100 C) and the fast corner (ff, 1.95 V, -40 C) together, with the SRAM's
-typical view in both.
+The placement stage sources ``flow/static_trees.tcl`` and
+``flow/clock_roots.tcl`` for the trees of the test ports and the clock roots.
+Layout settings are in ``flow/config.mk``, grouped by stage. From the clock
+trees on, every stage times the slow corner (ss, 1.60 V, 100 C) and the fast
+corner (ff, 1.95 V, -40 C) together, with the SRAM's typical view in both.
+
+All results lie in ``build/dprx``. These make targets build and report them:
+
+===============================================  ======================================================
+target                                           result
+===============================================  ======================================================
+``make synth``                                   the synthesized netlist
+``make place``                                   the placed design (``7_placed``)
+``make cts``                                     the clock trees, with hold repaired in ``shift``
+``make route``                                   the routed design (``11_routed``)
+``make eco``                                     the final database
+``make gds``                                     the GDS
+``make timing``                                  placed timing in both modes
+``make routed-timing``, ``make final-timing``    routed and final timing in both modes at both corners
+``make congestion``                              a trial global route of the placed design
+``make picture``, ``make routed-pictures``       pictures of the placed and the routed layout
+``make maps``                                    cell density and global-route overflow of the final
+                                                 layout, routed again globally from its placement
+``make views``, ``make check-views``             the hand-off views and their checks
+``make ci``, ``make signoff``                    the checks at the end of this page
+===============================================  ======================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Make decides what to redo by content, not by file dates. Each layout stage
+depends on the database before it and on stamps in ``build/dprx/stamps``. A
+stage has one stamp for each of its scripts, holding the file's checksum, and
+one holding the values of the ``flow/config.mk`` settings that its scripts
+name. The floorplan stage and the stages from the clock trees on are stamped
+on the constraints they read as well. The stamps are checked on every call but
+rewritten only when a checksum or a value differs. Saving a file unchanged, or
+changing a setting that no script of a stage reads, therefore redoes nothing.
+Changing ``CTS_SINK_SLEW``, for example, redoes the clock tree stage and every
+stage after it. Synthesis is stamped on the RTL, its file list, the functional
+constraints and the synthesis script, so a change to the functional
+constraints redoes the whole flow. The floorplan script is stamped on its own
+content and settings, and the placement padding on its script. The shift-mode
+hold margin reaches the last ECO round through make rather than through its
+script, so the Makefile adds it to that stage's settings. The GDS, the
+reports, the pictures and the hand-off views still go by file dates.
 
 Constraints
 -----------
 
-The constraints are arranged by clock and interface in ``constraints/func.sdc``
-and ``constraints/shift.sdc``, with the port drivers, loads and derates common to both
-in ``constraints/common.sdc``. Every clock is defined at its port and reaches
+The constraints are arranged by clock and interface in
+``constraints/func.sdc`` and ``constraints/shift.sdc``, with the port drivers,
+loads and derates common to both in ``constraints/common.sdc``. Every clock is defined at its port and reaches
 its registers through the ``clock_mux`` wrapper and, for the line buffers,
 through the clock gates. In ``func`` the muxes select the functional clocks
 (``test_mode`` and ``scan_en`` are 0 by case analysis). In ``shift`` they all
@@ -59,38 +103,49 @@ built and the constraints are read again with ``clock_tree_built`` set.
 
 The values that the constraints add to the specification's, and their reasons:
 
-============================================  ==========  =====================================================
-item                                          value       reason
-============================================  ==========  =====================================================
-crossings link and pixel, link and config     12.345 ns   one period of the faster clock of the pair
-crossings pixel and config                    12.987 ns   one period of the pixel clock
-``rst_n``, ``link_x_lock_lost``               12.345 ns   the shortest period in the block
-``scan_out`` in ``func``                      12.345 ns   bound only, nobody reads it in this mode
-``scan_in`` and ``scan_out`` in ``shift``     20.0 ns     half the shift period outside, half inside
-functional outputs in ``shift``               20.0 ns     bound only, nobody samples them while shifting
-``set_max_transition``                        1.0 ns      replaces the SRAM view's 40 ps input limit
-derates                                       5 %         early and late, 10 % on the SRAMs (typical only)
-============================================  ==========  =====================================================
+============================================  ============  =====================================================
+item                                          value         reason
+============================================  ============  =====================================================
+crossings link and pixel, link and config     12.345 ns     one period of the faster clock of the pair
+crossings pixel and config                    12.987 ns     one period of the pixel clock
+``rst_n``, ``link_x_lock_lost``               12.345 ns     the shortest period in the block
+``scan_out`` in ``func``                      12.345 ns     bound only, nobody reads it in this mode
+``scan_in`` and ``scan_out`` in ``shift``     20.0 ns       half the shift period outside, half inside
+functional outputs in ``shift``               20.0 ns       bound only, nobody samples them while shifting
+D pins of the scan flops in ``shift``         false path    no scan flop loads its D pin while ``scan_en`` is 1
+``set_max_transition``                        1.0 ns        replaces the SRAM view's 40 ps input limit
+derates                                       5 %           early and late, 10 % on the SRAMs (typical only)
+============================================  ============  =====================================================
 
 A crossing bound of one period keeps each synchronizer seeing a change within
 one of its own cycles, and keeps the bits of a Gray pointer arriving in order.
-Hold is not timed across the asynchronous clocks (``set_false_path -hold``).
-There is no blanket false path and no clock group. The link clocks have no
-path between them, so no exception names that pair.
+Hold is not timed across the asynchronous clocks, nor from ``rst_n`` and the
+loss flags (``set_false_path -hold``). The link clocks have no path between them, so no exception names that pair.
+Apart from these and the scan flops' D pins in ``shift``, there is no false
+path and no clock group.
 
 In ``shift`` the tester holds the functional inputs still, so they are held by
 case analysis there, and the functional outputs, which toggle with the shifted
 data, are bounded rather than budgeted. In ``func`` the scan inputs are held
 at 0, since no flop loads its scan data while ``scan_en`` is 0.
 
+With ``scan_en`` held at 1 every scan flop loads its scan input, but the kit's
+Liberty gives the D pin's setup and hold checks no condition on ``SCE``. The
+timer would therefore ask hold of D paths between domains that nothing
+captures in ``shift``, and the first layout carried about 4,400 hold cells for
+them (run record Routing, section Hold cells in shift mode). The scan flops'
+D pins are false paths in ``shift`` for that reason. The scan shift
+simulation, which shifts every chain with ``scan_en`` high and checks each bit
+at ``scan_out``, is the check. Flops outside the chains keep their checks.
+
 Floorplan
 ---------
 
-The die is a 3:2 rectangle sized from the first full synthesis (28,500 cells,
-371,000 um\ :sup:`2` of cells and 1,707,000 um\ :sup:`2` of SRAM) so that cells
-and macros fill 45 % of the core. That gives 2,658 by 1,772 um with a 10 um
-margin to the core. The size is fixed in ``DIE_AREA``. A design that grows to
-the planned 36,000 cells would fill about 47 %.
+The die is a 3:2 rectangle of 2,658 by 1,772 um with a 10 um margin to the
+core, fixed in ``DIE_AREA``. It was sized from the depth-8 netlist so that
+cells and macros fill 45 % of the core. The depth-16 netlist fills 45.8 % of it
+at the floorplan (407,390 um\ :sup:`2` of cells and 1,707,231 um\ :sup:`2` of
+SRAM). The specification's section Floorplan derives the size.
 
 .. image:: ../runs/placed.png
    :width: 600
@@ -98,57 +153,106 @@ the planned 36,000 cells would fill about 47 %.
 The six macros stand in two rows of three, bank 0 to 2 from west to east.
 Row A (input A) is in the upper half and mirrored (MX), so its read port faces
 down into the central channel. Row B is in the lower half in R0, with its read
-port facing up. Each row is 2,170 um wide, and the gaps inside a row are
-60.26 um (60 um rounded up to the site grid).
+port facing up. The gaps inside a row are 60.26 um (60 um rounded up to the
+site grid), so a row is 2,170 um wide. The rows end 40 um (``EAST_STRIP``)
+short of the core's east edge, and the width left west of them is the west
+region.
+
+The 916 um of height left beside the two rows is divided among the south,
+central and north channels in the proportions 0.16, 0.70 and 0.14
+(``CHANNEL_SHARES``). The central channel holds the register file and the pixel
+units, and every wire between the west region and the channel crosses its west
+mouth, so it takes most of the height. Each row is then moved to the nearest
+row boundary at which its top edge lies 0.8 to 1.5 um above a multiple of
+6.9 um (``MACRO_TOP_GRID``, ``MACRO_TOP_ABOVE``), where routing to these SRAMs'
+pins has been found clean. Row A's top edge lies 1.06 um above that grid and
+row B's 1.40 um.
+
+The sizes below are those that ``scripts/floorplan.py`` reports for the layout
+built from commit 662175c:
 
 =======================  ===========  ==================================================
 region                   size (um)    contents
 =======================  ===========  ==================================================
-west region              407.6 wide   link A receiver (upper half), link B (lower half),
-                                      each FIFO in a 150 um strip at the east end
-north channel            323.3 high   input A's write side, PLL trim
-central channel          342.3 high   read capture, output mux, timing generator,
-                                      phase tracker, register file, open to the
-                                      video pins
-south channel            250.2 high   input B's write side, scan ports
-east strip               60.3 wide    east of the third macros
+west region              427.8 wide   link A receiver (upper half), link B (lower half),
+                                      each with its FIFO at the east end
+north channel            116.6 high   input A's write side, pixel and config clock
+                                      roots, PLL trim
+central channel          638.8 high   read capture, register file, output mux, timing
+                                      generator, phase tracker, open to the video pins
+south channel            160.5 high   input B's write side, scan ports
+east strip               40.0 wide    east of the third macros
 =======================  ===========  ==================================================
 
-A trial global route of the placed design, with a 30 % margin on every layer's
-capacity, leaves no overflow in the gaps and 83 overflow tracks in all, none
-above the full capacity (``make congestion``).
+Soft placement blockages cover the four gaps and the west mouth of the
+central channel. The gaps carry the wires to ``csb1`` and ``addr1`` on the
+macros' east edges and the pixel clock trunk, not cells. The mouth keep-out
+runs from 20 um west of bank 0 to 40 um into the channel, over the channel's
+whole height (60 by 638.8 um), because every wire between the west region and
+the channel passes there (run record Routing, section Global route at the
+mouth of the central channel).
 
-Every macro sits on the placement grid, with its lower edge on a row boundary,
-so rows are cut cleanly and the short rows beside a macro still get taps. Its
-top edge lies 1.34 um (row A) or 1.46 um (row B) above a multiple of 6.9 um,
-where the notes on these SRAMs found routing to their pins clean. Soft
-placement blockages cover the four gaps, which carry the wires to ``csb1`` and
-``addr1`` on the macros' east edges and the pixel clock trunk, not cells, and
-the west mouth of the central channel, 40 um deep, which carries the wires
-between the west region and the channel.
+Region hints
+~~~~~~~~~~~~
 
-Region hints (inclusive regions) keep each link's logic in its half of the
-west region, its FIFO in a 150 um strip at the east end of that half, and each
-macro's 32 read capture flops in a 16 um strip along the macro's read face,
-under the ``dout1`` pins. A 20 um lane is left free between the FIFO strips
-and the macro rows, whose write ports have their address and control pins on
-the west face. The capture path has only half a pixel clock, so the strips
-matter most there. Without the hints the capture flops lay 561 um from their
-pins on average (up to 1,083 um), with them 109 um (up to 292 um), and the
-worst read path gained 0.8 ns of slack. The run record ``runs/placement.rst``
-has the figures.
+Global placement works inside inclusive regions, which ``scripts/floorplan.py``
+fills by instance name. Sizes are again those of the layout built from
+commit 662175c:
 
-The register file is left to the placer, which puts it in the west half of
-the central channel, between the link receivers whose status it snapshots and
-the pixel units that take its settings. A region holding it in the north
-channel, next to its pins, as first planned, cost 22 % of wire length, thirty
-times the routing overflow and a recovery failure on link A's reset tree, so
-it was dropped. Only its 76 port wires run to the north edge.
+===============  ===============  ==========================================================
+region           size (um)        cells
+===============  ===============  ==========================================================
+``link_a``       307.7 x 873.8    link A receiver and its reset synchronizer, upper half of
+                                  the west region
+``link_b``       307.7 x 875.1    the same for link B, lower half
+``fifo_a``       100.1 x 873.8    FIFO A, at the east end of link A's half
+``fifo_b``       100.1 x 875.1    FIFO B, at the east end of link B's half
+``status_a``     150.0 x 340.7    the link A halves of the register file's status and
+                                  settings transfers and the link A status flop, in the
+                                  central channel just east of the mouth keep-out, upper half
+``status_b``     150.0 x 298.1    the same for link B, lower half
+``write_a``      743.4 x 116.6    line buffer A's write registers, north channel over bank 0
+                                  and gap 0
+``write_b``      743.4 x 160.5    line buffer B's write registers, south channel over bank 0
+                                  and gap 0
+``capture_XN``   387.3 x 16.3     the 32 read capture flops of bank N of row X, along the
+                                  read face under the ``dout1`` pins (six strips)
+===============  ===============  ==========================================================
+
+A 20 um lane stays free between the FIFO strips and bank 0, whose write ports
+have their address and control pins on the west face. The capture path has
+only half a pixel clock, so the capture strips matter most. In the first
+placement they took the capture flops from 561 um to 109 um from their pins on
+average (run record First placement of the full RTL). Each write side stands at
+the west end of its channel, beside bank 0's write port and next to its FIFO.
+
+The status strips hold about 225 flops a link. They run on the link clock, so
+they stay in their own link's half, but held inside the west region they raised
+the global route's overflow there from 1,261 to 6,693 tracks. The rest of the
+register file is left to the placer, which puts it in the west half of the
+central channel, between the link receivers and the pixel units that take its
+settings. Held in the north channel, next to its pins, as first planned, it
+added 22 % to the wire length, about thirty times the routing overflow and a
+recovery failure on link A's reset tree. Only the register port's wires run to
+the north edge.
+
+The hints are removed at the start of detailed placement
+(``flow/detail_place.tcl``). The legalizer keeps a cell that belongs to no
+region out of every region, and the cells added after global placement belong
+to none: port and repair buffers, the ``scan_en`` and ``test_mode`` trees, the
+clock roots and later the clock tree cells. With the hints kept, the leaves of
+the link trees stood up to 430 um from their registers. Once the hints are
+gone the detailed placer keeps each cell near where global placement put it.
+The floorplan check still holds every link register to its own half, west of
+bank 0 plus 200 um.
+
+Pins
+~~~~
 
 Pins are placed by interface. ``pix_clk`` and ``scan_clk`` are placed by hand
-on the north edge above the first gap of row A, where the pixel clock trunk
-will run down into the central channel. The others are placed by the pin
-placer inside these ranges:
+on the north edge, about 3 um either side of the middle of gap 0 of row A,
+where the pixel clock trunk runs down into the central channel. The others are
+placed by the pin placer inside these ranges:
 
 ===============================================  =======  ===============================
 ports                                            edge     range
@@ -185,8 +289,9 @@ strap is 2,658 um long, 47 ohm end to end at 0.0285 ohm per square. Taking
 the clock trees, plus 5 mW per macro), each VDD strap carries 0.68 mA spread
 along its length, and the drop at its middle is 0.68 mA x 47 ohm / 8, about
 4 mV or 0.25 % of 1.6 V. That is well inside the 1.5 % planned for met5, and
-leaves most of the 2 % limit to met4 and the rails. The figure is an estimate
-until the sign-off drop analysis runs on the routed block.
+leaves most of the 2 % limit to met4 and the rails. Sign-off's drop analysis
+of the first routed layout gave 0.37 % (5.9 mV). It rests on 5 mW per macro,
+so it is an estimate too (run record Sign-off runs on the routed layout).
 
 Taps
 ----
@@ -194,25 +299,42 @@ Taps
 ``sky130_fd_sc_hd__tapvpwrvgnd_1`` cells go into every row at 14 um steps, so
 no cell is more than 7 um from a tap, inside the kit's 15 um. Rows are cut
 2.76 um beside and 2.72 um above and below each macro. The narrowest rows
-beside a macro are those in the gaps, 54.7 um wide, so every row piece gets
-taps.
+beside a macro are those of the east strip, 37.3 um wide, and of the gaps,
+54.7 um, so every row piece gets taps.
+
+Placement padding
+-----------------
+
+Some cells draw their NPC layer close to their left or right edge, and two of
+them side by side can break the kit's rule ``npc.2`` (0.27 um between NPC
+shapes) although each cell is clean alone. The first full sign-off found two
+such markers. ``scripts/npc_padding.py`` reads the kit's cell layouts and LEF,
+abuts every pair of cells in each mirror position that a row allows, and lists
+the pairs that break the rule. It then picks cells until every such pair holds
+one of them, and gives those one site of padding on each side. For sky130hd
+they are ``and2_0`` and ``conb_1``. The low-power and probe cells, which
+synthesis may not use, are left out. The padding goes into
+``npc_padding.tcl`` in the build folder, and every stage that legalizes cells,
+from detailed placement to the ECO, reads it.
 
 Scan
 ----
 
 After the floorplan every flop is swapped for its scan twin (``dfrtp`` to
 ``sdfrtp`` and so on), except the synchronizer stages ahead of the last. The
-synchronizers are found by name (``SYNC_STAGE_PATTERN``: a ``stage`` register
+synchronizers are found by name (``SYNC_STAGE_PATTERN``, a ``stage`` register
 inside an instance whose name holds ``sync``), which covers every
 ``sync_cell``, the ``reset_sync`` wrappers included. Their first stages must
 feed only the next stage, so they stay plain flops and no chain can end on one.
 
 After global placement the flops are stitched by location. Each flop's domain
 is found by tracing its clock pin back to its ``clock_mux``, through the clock
-gates. The chains are divided among the domains so that the longest chain is as short as it
-can be, then each domain's flops are walked in 40 um bands, west to east and
-back, and cut into equal chains. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``; the tie cell that held ``scan_out`` low in the RTL goes.
+gates. The chains are divided among the domains so that the longest chain is
+as short as it can be, then each domain's flops are walked in 40 um bands, west
+to east and back, and cut into equal chains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and the tie cell that held ``scan_out`` low in the RTL goes.
+Every scan flop's ``SCE`` is joined to ``scan_en`` directly, and the placement
+stage builds the tree.
 
 =====  ========  =====
 chain  domain    flops
@@ -227,63 +349,128 @@ chain  domain    flops
 7      config    936
 =====  ========  =====
 
-``scan_en`` drives a tree of its own: a ``buf_4`` for every 24 flops along the
-chains, then ``buf_8`` for every 8 buffers, three levels in all. The scan
-inputs and ``scan_en`` are held in functional mode, so the last stage frees
-them before repair, and their long wires and the ``scan_en`` tree get repaired
-too. The same stage puts a buffer at every input port.
+Trees of the test ports
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Placed results
---------------
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so
+timing repair leaves their nets alone. They still switch when the tester
+changes mode, and sign-off holds every pin to the slew limit.
+``flow/static_trees.tcl`` therefore builds a tree for each by location. It
+first takes out the buffers that synthesis and the port buffering left on the
+net. Where synthesis inverted the port through a chain of inverters, pairs of
+them go, and an odd one left becomes an ``inv_16`` at the pin. A ``buf_16`` at
+the pin drives the tree. The loads are grouped on square grids of growing
+pitch, at most 40 to a group (``STATIC_TREE_FANOUT``), and a buffer at the
+middle of each group drives it. The buffers of one level are the loads of the
+next (``STATIC_TREE_PITCHES``):
 
-At the slow corner (ss, 1.60 V, 100 C) with 5 % derates, 10 % on the SRAMs and
-the specification's uncertainties, with ideal clocks and estimated wires, for
-the netlist at a deskew depth of 16:
+=====  ==========  ===========
+level  pitch (um)  cell
+=====  ==========  ===========
+0      150         ``buf_8``
+1      600         ``buf_12``
+2      1,400       ``buf_16``
+3      4,000       ``buf_16``
+=====  ==========  ===========
 
-==============  ================  ===============
-clock           setup slack (ns)  hold slack (ns)
-==============  ================  ===============
-``link_a_clk``  3.323             0.731
-``link_b_clk``  3.851             0.745
-``pix_clk``     1.021             0.614
-``cfg_clk``     10.550            0.584
-``scan_clk``    15.642            0.614
-==============  ================  ===============
+A level whose groups would hold fewer than two loads on average is left out,
+so a sparse net gets a few large buffers. The last pitch spans the die, so the
+pin's buffer drives a single buffer in the middle. An inverter among the loads
+that drives more than one load is made an ``inv_8`` and gets a tree of its own
+behind it. On the layout built from commit 662175c, ``scan_en`` has 10,546
+loads on four levels, and ``test_mode`` has 18 loads on three levels, with an
+inverted branch of 14 loads on three levels of its own.
 
-The resets' recovery and removal checks in ``func`` have 6.152 and 0.439 ns,
-and the bounded crossings 8.171 ns.
-
-The placed block holds 36,725 cells (10,599 flops among them, the buffers of
-timing-driven placement and repair, the port buffers and the ``scan_en``
-tree), 38,267 taps and the six macros, at 49.1 % of the core. No slew, load or
-fanout limit is broken in either mode. The SRAM read paths rest on the SRAMs'
-typical view and are estimates.
+The scan inputs and ``scan_en`` are held in functional mode, so the placement
+stage frees them while it repairs slews and loads, and buffers ports under case
+analysis (``test_mode``) too. The same stage puts a buffer at every input port.
 
 Clock trees
 -----------
 
-Each functional clock gets its own tree, from its port through its
-``clock_mux`` and, for the line buffers, through the per-input gates
-``u_clock_gate_a`` and ``u_clock_gate_b`` and the capture gates
-``u_capture_gate0`` to ``u_capture_gate2``. The tree builder balances the gated
-branches against the free ones, SRAM clock pins included, within
-``-max_skew 0.3``, and copies no gate (``-no_gate_clones``), so that every
-domain keeps one mux at its root. As soon as the trees stand, the clock ports'
-nets, the muxes, the gates and every tree cell are ``dont_touch``, because
-timing repair would otherwise size them down. Trunk nets, which reach no
-register, are routed on met3 and met4. The constraints are then read again
-with ``clock_tree_built`` set, so that the port budgets count from the
-registers' mean clock arrival, and setup is repaired at the slow corner and
-hold at the fast one, with a 0.12 ns hold margin.
+Clock roots
+~~~~~~~~~~~
 
-``scan_clk`` is no clock in ``func``, where the flow repairs, so its trunk is
-built by the placement stage itself: the port's input buffer is made a
-``clkbuf_16`` at the pin, a second one beside it drives the trunk west, and a
-``clkbuf_16`` beside each mux gives the mux a sharp edge. The trunk is
-``dont_touch`` from then on. In ``shift`` every domain runs from
-``scan_clk``, so the crossings become timed paths between trees of different
-delay. A stage of its own repairs hold in ``shift``, with a margin of 0.25 ns,
-because sign-off timed these paths 0.17 ns worse than the flow did.
+``flow/clock_roots.tcl`` builds the roots at detailed placement, before
+repair, and fixes each cell it places on the row and site grid:
+
+========================  ==============  ====================================================
+cell                      type            place
+========================  ==============  ====================================================
+each ``clock_mux``        ``mux2_8``      20 um inside the core, level with its clock's pin
+                                          (link muxes on the west edge, pixel and config
+                                          muxes on the north edge)
+``u_clock_gate_a``,       ``sdlclkp_4``   two rows below the pixel mux, 15 um west and east
+``u_clock_gate_b``
+``pixel_clock_free_pad``  ``clkbuf_16``   between the two gates, on the free pixel branch
+``scan_clock_pixel``      ``clkbuf_8``    12 um east of the pixel mux, drives its scan input
+``scan_clock_port``       ``clkbuf_16``   just inside the core below the ``scan_clk`` pin,
+                                          drives the config mux and the trunk
+``scan_clock_trunk_N``    ``clkbuf_16``   every 900 um along the trunk (``CLOCK_TRUNK_STEP``)
+========================  ==============  ====================================================
+
+The free branch of the pixel clock feeds the timing generator, loop, switch
+control, video output and the FIFOs' read sides. Its loads are moved onto the
+pad, so the pixel mux drives the two gates and the pad alone, and the three
+pixel trees start together beside the pin.
+
+``scan_clk`` is no clock in ``func``, where the flow repairs, so repair would
+buffer it as data and later stages would size it down. The script takes out
+whatever synthesis and placement put between the ``scan_clk`` port and the
+muxes and builds the trunk itself. Both ``scan_clock_pixel`` and
+``scan_clock_port`` take ``scan_clk`` from the pin, so the pixel mux, which
+has the longest tree behind it, gets a lightly loaded driver of its own. The
+trunk runs west along the north channel to 60 um inside the core's west edge
+and down to a point between the two link muxes, where the last repeater drives
+both. A ``clkbuf_16`` takes 0.3 to 0.4 ns at ss even unloaded, and the trunk's
+wire costs little, so the repeaters stand far apart. The trunk nets are typed
+as clock nets, so they are routed on met3 and met4
+(``CLOCK_ROUTING_LAYERS``). The roots, the trunk and their nets are
+``dont_touch`` from then on.
+
+Tree building
+~~~~~~~~~~~~~
+
+``flow/cts.tcl`` builds one tree per functional clock, from its port through
+its ``clock_mux`` and, for the line buffers, through the per-input gates and
+the capture gates ``u_capture_gate0`` to ``u_capture_gate2``. The settings:
+
+=======================  ================================================  =======================
+setting                  value                                             in ``flow/config.mk``
+=======================  ================================================  =======================
+tree cells               ``clkinv_4``, ``clkinv_8``, ``clkinv_16``,        ``CTS_CELLS``
+                         ``inv_12``, ``inv_16`` (inverters only)
+distance between cells   at most 800 um                                    ``CTS_BUFFER_DISTANCE``
+slew aim at the sinks    0.16 ns                                           ``CTS_SINK_SLEW``
+sinks per leaf cell      at most 16                                        ``CTS_CLUSTER_SIZE``
+skew bound               0.3 ns                                            ``CTS_MAX_SKEW``
+=======================  ================================================  =======================
+
+The trees are built of inverters alone because at ss an inverter stage takes
+0.13 to 0.2 ns and a buffer stage 0.3 to 0.4 ns. Left to choose, the tree
+builder took buffers on some floorplans and reached 2.2 ns on the link trees
+instead of 1.6 ns. It copies no gate or mux, so every domain keeps one mux at
+its root. The pixel mux's output net is made ``dont_touch`` before the trees
+are built, so the builder adds nothing between the mux and the gates and pad
+beside it. Left free, it put an inverter pair in front of the gates on some
+placements and built the gated trees 0.5 ns later. The run record Clock trees
+holds the experiments behind these settings.
+
+As soon as the trees stand, the clock ports' nets, the muxes, the gates and
+every tree cell are ``dont_touch``, because timing repair would otherwise size
+them down and put inverter pairs between a port and its mux. The constraints
+are then read again with ``clock_tree_built`` set, so that the port budgets
+count from the registers' mean clock arrival. Setup is repaired at the slow
+corner with a 0.05 ns margin (``SETUP_MARGIN``), and hold at the fast corner
+with 0.12 ns (``HOLD_MARGIN``).
+
+In ``shift`` every domain runs from ``scan_clk``, so the paths between domains
+meet trees of different delay. The shift stage repairs hold there with the
+same 0.12 ns margin (``SHIFT_HOLD_MARGIN``), and setup only where it misses.
+With the scan flops' D pins false in ``shift``, few such paths remain, and on
+the layout built from commit 662175c the stage added 20 hold cells. The flow's
+extraction now agrees with sign-off's (see Extraction below), so one margin
+serves both modes.
 
 ``scripts/clock_report.tcl`` measures each domain on the routed layout with its
 slow-corner parasitics, in both modes, from the clock port (or ``scan_clk``) to
@@ -295,22 +482,60 @@ Routing and ECO
 ---------------
 
 The global router works on met1 to met4 with 30, 25, 5 and 5 % of each layer
-held back, then timing is repaired on its wires inside an incremental route,
-and antennas are repaired with a 30 % margin on the ratios. The flow places
-and routes with a run-time copy of the SRAM LEF that gives each input pin a
-gate area of 0.06 um\ :sup:`2`, which the kit's LEF lacks, so that the nets into
-the macros are judged too. A soft keep-out covers the west mouth of the central
-channel, through which every wire between the west region and the channel
-runs (``runs/route.rst``). The detailed router runs on eight threads, and
-fill cells and the supply connections follow.
+held back (``GLOBAL_ROUTE_ADJUSTMENT``). Timing is then repaired on its wires
+inside an incremental route, and antennas are repaired with a 30 % margin on
+the ratios. The flow places and routes with a run-time copy of the SRAM LEF
+that gives each input pin a gate area of 0.06 um\ :sup:`2`, which the kit's
+LEF lacks, so that the nets into the macros are judged too. The detailed
+router runs on the flow's thread count (eight unless ``THREADS`` says
+otherwise), and fill cells and the supply connections follow.
 
-The ECO script reads the routed database with parasitics extracted by the
-kit's rules (maximum RC for ss, minimum RC for ff) and repairs only what
-misses: slews and loads (judged with ``scan_en`` and the scan inputs free, as
-sign-off judges them), setup, and hold below the mode's margin. It runs once
-in ``func`` and once in ``shift``. A round that changes cells removes the
-fill, updates the global route incrementally, repairs antennas, routes in
-detail and fills again.
+Extraction
+~~~~~~~~~~
+
+``flow/extract.tcl`` extracts parasitics in OpenROAD from the DEF of each
+routed stage (``11_routed``, ``12_eco_func`` and ``final``), as sign-off does,
+with the kit's OpenRCX rules:
+
+======  ==============  ==========================
+corner  kit's rules     parasitics
+======  ==============  ==========================
+ss      maximum RC      ``STAGE_slow.spef``
+tt      nominal RC      ``STAGE_typical.spef``
+ff      minimum RC      ``STAGE_fast.spef``
+======  ==============  ==========================
+
+The technology LEF gives the cuts no resistance, so the script first sets each
+cut layer to the kit's typical resistance per cut (``VIA_RESISTANCE``):
+
+=====  ===========
+cut    ohm per cut
+=====  ===========
+mcon   9.3
+via    4.5
+via2   3.41
+via3   3.41
+via4   0.38
+=====  ===========
+
+Without them the flow's hold slack was 36 ps better than sign-off's on the same
+layout. The layout tool's own extraction, with the same rules, gave 4 to 9 %
+more capacitance than sign-off's (run record Routing, section Hold cells in
+shift mode).
+
+ECO
+~~~
+
+The ECO script reads the routed database with the parasitics of the stage
+before at both corners and repairs only what misses: slews and loads (judged
+with ``scan_en`` and the scan inputs free, as sign-off judges them), setup, and
+hold below 0.12 ns. It runs once in ``func`` and once in ``shift``. A round
+that changes cells reads the placement padding, removes the fill and updates
+the global route incrementally. Hold repair can leave a delay cell driving a
+whole net, so slews and loads are repaired again after it. The round then
+repairs antennas, routes in detail and fills again. On the layout built from
+commit 662175c the ``func`` round found hold at 0.106 ns and added 109 hold
+cells, and the ``shift`` round found 0.117 ns and added 37.
 
 GDS and hand-off views
 ----------------------
@@ -330,32 +555,100 @@ file                       contents
 ``dprx.gds``               the final GDS
 ``dprx.lef``               abstract, every used layer blocked over the die
 ``dprx.v``                 routed netlist, fill cells left out
-``dprx_CORNER.lib``        timing view at ss, tt and ff, each written in a session with
-                           that corner alone, from constraints without the port drivers
-``dprx_CORNER.spef``       parasitics at ss (maximum RC), tt (nominal) and ff (minimum)
-``dprx_MODE.sdc``          the constraints of ``func`` and ``shift`` as read behind the tree
+``dprx_CORNER.lib``        timing view at ss, tt and ff, written in sessions that load
+                           that corner alone, from constraints without the port drivers.
+                           The ``shift`` model's ``scan_clk`` arcs are copied into the
+                           ``func`` model, so one view serves both modes.
+``dprx_CORNER.spef``       the final layout's parasitics at ss (maximum RC), tt
+                           (nominal) and ff (minimum RC)
+``dprx_MODE.sdc``          the constraints of ``func`` and ``shift`` as read behind the
+                           tree, with the port budgets naming their reference registers
 =========================  ==============================================================
 
-Routed results
---------------
+``handoff.mk`` checks the views as the chip's top level reads them. The checks
+take the views as they stand and rebuild nothing, so a missing view fails:
 
-The final layout has 42,389 cells besides 38,267 taps and the fill, 50.1 % of
-the core with the macros, and 2.89 m of signal wire. It routes with no
-violation. Setup and hold are met in both modes at both corners in the flow's
-own timing, with 1.10 ns of setup slack at ss (reset recovery) and 0.17 ns of
-hold at ff. The pixel tree misses its skew and insertion delay targets, and in
-``shift`` every domain misses the insertion delay target. ``runs/cts.rst``,
-``runs/route.rst`` and ``runs/signoff.rst`` have the figures and the sign-off
-run's results.
+=========================  ==============================================================
+target                     what it checks
+=========================  ==============================================================
+``check-lef``              pins, supply straps and obstructions of the LEF, and a route
+                           from a top-level port to every pin
+``check-liberty``          the ports timed through each corner's model and on the routed
+                           block, in both modes, which must agree within 15 ps
+``check-sdc``              each mode's SDC at each corner in a fresh session, read
+                           without a warning, against sign-off's worst slacks within
+                           10 ps (needs a sign-off run of the same layout in
+                           ``SIGNOFF_OUT``)
+``check-views``            the three above
+``check-*-fault``          each check on a spoiled copy of its view, which it must refuse
+=========================  ==============================================================
+
+The run record Checks of the hand-off views gives their results.
+
+Results
+-------
+
+The figures below come from the flow's own reports on the layout built from
+commit 662175c. Placed timing (``make timing``) was not kept for this layout.
+The run record First placement of the full RTL gives the placed timing of the
+first netlist, and the run record Sign-off runs on the routed layout gives
+sign-off's own figures.
+
+The placement stage put 207 buffers at the input ports and 528 repair buffers
+in, and the legalizer found 49.3 % of the core filled by cells, taps and
+macros. The clock tree stage built 1,375 inverters for 10,611 sinks. The
+routed layout has 38,945 cells besides the taps and the fill, 49.7 % of the
+core with the taps and macros (run record Routing), 2.43 m of signal wire and
+about 381,000 vias. It routes with no violation. Its global route ends with
+1,125 overflow tracks, most of them in gap 0 of row A, and that miss stays open.
+
+Timing with extracted parasitics (ss with maximum RC, ff with minimum RC),
+worst slack in ns (``make final-timing``). The resets row holds the recovery
+and removal checks, and the bounds rows the crossings and the other paths
+that the constraints bound rather than budget:
+
+=======================  ========  =======  ========  =======
+group                    setup ss  hold ss  setup ff  hold ff
+=======================  ========  =======  ========  =======
+``link_a_clk``           4.060     0.676    6.314     0.168
+``link_b_clk``           4.052     0.589    6.290     0.151
+``pix_clk``              1.842     0.626    5.243     0.156
+``cfg_clk``              11.922    0.745    19.544    0.175
+resets                   4.163     0.555    9.466     0.179
+bounds in ``func``       7.964     n/a      10.838    n/a
+``scan_clk``             14.389    0.626    17.287    0.156
+bounds in ``shift``      16.946    n/a      18.985    n/a
+=======================  ========  =======  ========  =======
+
+Skew and insertion delay per domain at ss (``make clock-report``):
+
+==========  =====  ===========  =========  ============  ==========
+domain      sinks  func latest  func skew  shift latest  shift skew
+==========  =====  ===========  =========  ============  ==========
+``link_a``  3,950  1.633        0.066      2.729         0.065
+``link_b``  3,950  1.829        0.058      2.940         0.058
+``pix``     1,765  2.911        0.325      3.174         0.325
+``cfg``     946    1.811        0.039      2.321         0.039
+==========  =====  ===========  =========  ============  ==========
+
+Every domain meets 0.6 ns of skew and 3.5 ns of insertion delay in both
+modes. The pixel domain's latest sink is the ``clk0`` pin of bank 2 of line
+buffer B, and its skew is the capture flops behind the capture gates against
+the rest. Figures that touch the SRAMs rest on their typical view and are
+estimates.
 
 Checks
 ------
 
-``make ci`` runs these, and ``.ci/run`` runs each as a step and counts them.
+``make ci`` runs these in this order, each even when one before it fails, and
+ends with the count of steps passed and failed. ``.ci/run`` installs pytest and
+calls it.
 
 =========================  =============================================================
 target                     fails when
 =========================  =============================================================
+``model-test``             a test of the reference model fails
+``function``               sign-off's lock, design, bench, coverage or mutant check fails
 ``synth``                  synthesis fails, or a constraint matches nothing
 ``place``                  a stage fails, a constraint matches nothing, an endpoint is
                            unconstrained, a macro is loose, outside the core or
@@ -369,7 +662,9 @@ target                     fails when
 =========================  =============================================================
 
 ``make signoff`` rebuilds every result to the GDS, ECO included, and then runs
-``signoff run signoff/dprx.toml`` and the project's own checks:
+``signoff run signoff/dprx.toml`` and the project's own checks, each even when
+one before it fails. The scan and power checks take the hand-off netlist, and
+the power check the final slow-corner parasitics.
 
 =========================  =============================================================
 target                     fails when
@@ -377,13 +672,24 @@ target                     fails when
 ``clock-report``           a domain's skew is over 0.6 ns or its insertion delay over
                            3.5 ns, in either mode (limits given by ``CLOCK_MAX_SKEW``
                            and ``CLOCK_MAX_LATENCY``)
-``clock-report-fault``     the clock check passes the layout under a 50 ps skew limit
 ``utilization``            the placed core cannot be measured (it prints cells, taps,
                            macros and fill, and the utilization)
+``scan-sim``               a chain of the routed netlist does not shift, with the raw
+                           resets toggling
+``fourstate``              a pixel-side register is unknown in the four-state runs of
+                           the RTL
+``idle-power``             idle standard-cell power with both link clocks stopped is
+                           over 15 % of full load
 =========================  =============================================================
 
+Each of these but ``utilization`` has a ``-fault`` target that runs it on a
+spoiled input, which it must refuse. ``clock-report-fault``, for example, runs
+the clock check under a 50 ps skew limit. The ``-fault`` targets are not part
+of ``make signoff``.
+
 ``scripts/check_floorplan.py`` holds the placed DEF to the targets above:
-utilization, macro rows, orientation, grid and gaps, the channels, the
-keep-outs, the pin edges, met5 supply pins reaching both edges and every macro,
-routing layers, every flop a scan flop but the early synchronizer stages, eight
-chains each inside one domain and balanced, and ``scan_en`` buffered.
+utilization between 44 and 57 %, macro rows, orientation, grid and gaps, the
+channels, the keep-outs, the pin edges, met5 supply pins reaching both edges
+and every macro, routing layers, every link register in its own half west of
+bank 0 plus 200 um, every flop a scan flop but the early synchronizer stages,
+eight chains each inside one domain and balanced, and ``scan_en`` buffered.

@@ -13,8 +13,9 @@ or in the picture. A phase loop trims the PLL so that the active input stays
 at half fill.
 
 The block is built flat as one level, top module ``dprx``, in sky130hd. It is
-about 31,000 standard cells at synthesis and six ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros. Its ports and registers are specified in the interface specification
+about 29,000 standard cells at synthesis (31,000 before the register file gated
+its held copies) and six ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its
+ports and registers are specified in the interface specification
 (Dushanbe-DPRX interface), and the ports between its units in the unit
 interfaces (Unit interfaces). This document settles the open cases of the
 architecture plan (Dushanbe-DPRX architecture) and of its design review, which
@@ -176,12 +177,14 @@ The cell figures are estimates for one copy, or for all four copies in one
 link where a unit is repeated a lane.
 
 These estimates add up to about 29,000 cells at a deskew depth of 8. The
-parameter ``DESKEW_DEPTH`` sizes the block, and 6 to 16 is accepted. The
-first synthesis counted 28,402 cells at a depth of 8 and 30,770 at 16, about
-148 cells a step, not the 330 estimated. No depth in the range comes near the
-36,000 of the plan, so ``DESKEW_DEPTH`` is set to 16, the nearest, and the
-planned size is corrected to about 31,000 cells. The design is neither padded
-nor cut. The deeper deskew also takes a lane skew of up to 28 symbols.
+parameter ``DESKEW_DEPTH`` sizes the block, and 6 to 16 is accepted.
+Synthesis counts 28,357 cells at a depth of 6, 28,301 at 8 and 30,548 at 16,
+about 280 cells a step between 8 and 16 (run record Synthesis by deskew
+depth). No depth in the range comes near the 36,000 of the plan, so
+``DESKEW_DEPTH`` is set to 16, the nearest, and the planned size is corrected
+to about 31,000 cells. The design is neither padded nor cut. The deeper deskew
+also takes a lane skew of up to 28 symbols. Since the register file gates its
+held copies (section Clock trees) the block synthesizes to 28,929 cells.
 
 The link pipeline has these stages on the link clock: input register, decode,
 deskew write, deskew read, descramble, control parse, byte steering, pair
@@ -617,18 +620,29 @@ vertical room beside the macro rows    1,750 - 2 x 416.54 = about 917 um
 At 45% a 4.55 mm² outline holds the macros and about 0.34 mm² of cells, which
 is 36,000 cells at 9.4 um² each. Sky130hd logic with many scan flops averages
 nearer 12 um², which gives 0.43 mm² and an outline of about 2.7 x 1.8 mm. The
-first synthesis measures the cell area and the outline is set from it, keeping
-the ratio and the utilization.
+die was set from the depth-8 netlist at 45% to 2,658 by 1,772 um, and the
+depth-16 netlist starts at 45.8% on it. A 45% outline at depth 16 would be
+1.8% larger than the die area that the locked limits hold, so the die stays.
 
 The six macros stand in two rows of three with 60 um gaps inside each row.
 Input A's row is in the upper half, mirrored (MX) so that its read port faces
 down. Input B's row is in the lower half, unmirrored, so its read port faces
 up. Between the rows is the central channel, with both inputs' read capture,
-the output mux, the timing generator and the phase tracker, opening onto the
-video pins in the middle of the east edge. Above row A the north channel
-carries input A's write side and the PLL trim. Below row B
-the south channel carries input B's write side and the scan ports. The three
-channels share the 917 um of height left beside the macros.
+the register file, the output mux, the timing generator and the phase tracker,
+opening onto the video pins in the middle of the east edge. Above row A the
+north channel carries input A's write side, the clock roots and the PLL trim.
+Below row B the south channel carries input B's write side and the scan ports.
+Each write side stands at the west end of its channel, beside its first
+macro's write port and next to its FIFO.
+
+The three channels share the 917 um of height left beside the macros in the
+proportions 0.16 (south), 0.70 (central) and 0.14 (north). As first planned
+(0.28, 0.38 and 0.34), the north and south channels held under 1% of their
+area in cells while the central channel, with the register file, held 12,000
+cells, and every wire between the west region and the central channel crossed
+its 342 um mouth. The taller channel doubles the tracks across the mouth.
+After snapping the rows to the macros' grid, the south channel is 160 um, the
+central 639 um and the north 117 um.
 
 The register file sits in the central channel, not in the north channel as
 the architecture plan first placed it. Its settings fan out to both link
@@ -636,19 +650,30 @@ regions and to the pixel units in the central channel, and held in the north
 it added 22% to the wire length, about 30 times the global-route overflow and
 a recovery miss of 4.67 ns on link A's reset tree at placement. The register
 port's pins stay on the north edge, 13 ns of budget covers the route to them.
+The link-side halves of its status and settings transfers (225 flops a link)
+stand in strips just inside the central channel's mouth, each in its own
+link's half. Held inside the west region they raised the global route's
+overflow there from 1,261 to 6,693 tracks.
 
 The west region holds link A's receiver in its upper half and link B's in its
-lower half, each with its FIFO at its east end. A link is about 9,000 cells
-(decoder, deskew, descrambler, unpacker, monitor and FIFO), about 0.1 mm²,
-so the two fill a 300 um by 1,750 um region at 30 to 40% local density. A
-strip of at least 40 um is kept east of the third macros. Data flows from west
+lower half, each with its FIFO in a 100 um strip at its east end. A link is
+about 8,600 cells and 0.13 mm², which fills its part of the region at about
+50%. A strip of 40 um is kept east of the third macros. Data flows from west
 to east in both halves, and the two link domains do not mix.
+
+The floorplan gives these groups region hints for global placement. The
+hints are taken off once global placement is done, because the legalizer
+keeps every cell that belongs to no region out of them, and the cells that
+repair, the clock trees and the ``scan_en`` tree add belong to none. With the
+hints kept, the link trees' leaf cells stood up to 430 um from their
+registers, outside the link regions.
 
 The pins follow the data flow. Link A is on the west edge's upper half and
 link B on its lower half, the video outputs in the middle of the east edge,
 the register port, ``pll_trim`` and ``rst_n`` on the north edge with
-``pix_clk`` and ``scan_clk`` above a gap of row A, and the test ports on the
-south edge. The interface specification gives each port's edge and budget.
+``pix_clk`` and ``scan_clk`` above the first gap of row A, and the test ports
+on the south edge. The interface specification gives each port's edge and
+budget.
 
 Clock trees
 -----------
@@ -658,40 +683,58 @@ under 3.5 ns, SRAM clock pins included, in both modes. Both are measured per
 domain from its clock port (or from ``scan_clk`` in ``shift``) to every sink
 of that domain's tree at the slow corner.
 
-The pixel tree spans most of the die, with sinks up to about 2.6 mm from its
-pin, so it is planned stage by stage:
+Every ``clock_mux`` stands inside the core beside its clock's pin: the link
+muxes on the west edge, the pixel and config muxes on the north edge. Both
+per-input ``clock_gate`` cells stand two rows below the pixel mux, and a
+``clkbuf_16`` between them pads the branch without a gate, which feeds the
+timing generator, loop, switch control, video output and the FIFOs' read
+sides. The pixel mux then drives the two gates and the pad alone, and the
+three pixel trees start together beside the pin. The per-input gates stop a
+lost input's buffer logic and macros near the root, so idle power with both
+link clocks stopped is at most 15% of full load. A gate is open while its
+input is not lost.
+
+The register file's programmed registers and both copies of every settings
+transfer and status snapshot, 1,601 flops in all, are clocked through 13
+``clock_gate`` cells of their own on the config, pixel and link clocks. Each
+gate opens only in the cycle its registers load, and while its side is in
+reset or ``test_mode`` is high. Clocked every cycle, these held copies were
+most of the standard cells' idle power (run record Idle power against full
+load). The reset term in each enable lets the registers take their reset in
+simulation, where a reset held from time zero gives them no edge; in silicon
+the asynchronous reset acts on its level. The term carries a loss's
+asynchronous assertion into the gate's latch untimed, so a loss just before a
+link clock edge can give a short pulse on the gated clock; the flops behind it
+are already held in reset, and the reset wins.
+
+Below the roots the trees are built of inverters, with at most 800 um between
+two of their cells and a slew aim of 0.16 ns at the registers at ss. An
+inverter stage takes 0.13 to 0.2 ns at ss against 0.3 to 0.4 ns for a buffer
+stage. The pixel tree spans the die, with sinks up to about 2.6 mm from its
+pin, and its budget at ss is:
 
 =================================================  =============
 stage                                              budget at ss
 =================================================  =============
+``clkbuf_8`` for ``scan_clk`` (``shift`` only)     0.30 ns
 ``clock_mux``                                      0.45 ns
-``clock_gate`` (padded on the free branch)         0.50 ns
-trunk of large clock buffers to the central        1.15 ns
-channel and out
-leaf levels                                        1.10 ns
-total                                              3.20 ns
+``clock_gate`` or pad                              0.45 ns
+trunk down the first gap of row A and across       1.25 ns
+the central channel
+capture gates and leaf levels                      0.90 ns
+total, ``func``                                    3.05 ns
+total, ``shift``                                   3.35 ns
 =================================================  =============
 
-That leaves 0.3 ns under the 3.5 ns limit. ``pix_clk`` and ``scan_clk`` enter
-on the north edge above one of the gaps in row A. The pixel ``clock_mux`` and
-both per-input ``clock_gate`` cells sit beside that pin, and a placed trunk
-runs down the gap to an H-tree in the central channel. The branch without a
-gate is padded to the gate's delay so that the gated and free sinks stay
-within the skew limit. The per-input gates stop a lost input's buffer logic
-and macros near the root, so idle power with both link clocks stopped is at
-most 15% of full load. A gate is open while its input is not lost.
-
-The link trees stay in their halves of the west region and the config tree
-mostly in the north channel, so they are short.
-
-The first routed layout does not follow this plan yet. The placer put the
-pixel ``clock_mux`` about 1,000 um from ``pix_clk``, in the central channel,
-and the trees are the tree builder's own, without the placed trunk. The pixel
-domain then reaches 4.11 ns of insertion delay and 0.699 ns of skew, and in
-``shift`` every domain is 3.9 to 4.5 ns from ``scan_clk``, so both clock
-targets are open. As built, the west region is 407.6 um wide and the east
-strip 60 um, on a 2,658 by 1,772 um die. The flow's run records give the
-figures.
+``scan_clk`` enters beside ``pix_clk``, because the pixel tree is the longest
+behind its mux and so the pixel mux's scan input must be reached first. A
+``clkbuf_8`` beside the pixel mux takes ``scan_clk`` from the pin for it alone.
+A ``clkbuf_16`` by the pin drives the config mux and a trunk of ``clkbuf_16``
+repeaters, 900 um apart on met3 and met4, along the north channel and down the
+west edge to a point between the two link muxes, which the last repeater
+drives. The link trees are the shortest behind their muxes, so they take the
+1.9 mm trunk and still meet the limit in ``shift``. The run record Clock trees
+gives each domain's figures on the routed layout.
 
 Power grid
 ----------
@@ -716,11 +759,19 @@ which must feed only the next stage. Eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, are each inside one functional domain (link A, link B,
 pixel, config). They are dealt to the domains in proportion to their flop
 counts, at least one each, and stitched by location after global placement.
-``scan_en`` gets a buffer tree. In ``shift`` every domain runs from
-``scan_clk``, so the crossings become timed paths between different trees.
-They are hold-clean in ``shift``, or excluded there with a written proof that
-no chain observes them. The scan ports stand in the RTL with ``scan_out`` tied
-low, and the flow stitches them.
+``scan_en`` and ``test_mode`` get buffer trees from their pins, built by
+location at placement after the clock roots stand; later repair sizes and
+rebuffers them where a slew misses. In ``shift`` every domain runs from ``scan_clk``. With
+``scan_en`` held at 1 every scan flop loads its scan input, so no scan flop's
+D pin captures in ``shift``, and the constraints of that mode make those pins
+false paths. The kit's Liberty gives the D pin's checks no condition on
+``SCE``, so without that exception the timer would ask hold on paths between
+domains that nothing captures, and the flow added 3,000 to 4,000 hold cells
+for them. The scan shift simulation on the routed netlist shifts every chain
+with ``scan_en`` held high and checks each bit at ``scan_out``, which shows
+that the chains, and not the D pins, are what the flops load. The flops
+outside the chains keep their checks. The scan ports stand in the RTL with
+``scan_out`` tied low, and the flow stitches them.
 
 Registers and ports
 -------------------

@@ -1,131 +1,129 @@
 Clock trees
 ===========
 
-These runs built the four functional trees on the placed design of the
-31,000-cell netlist (deskew depth 16) and took each layout through routing to
-judge the trees with extracted wires. They decided how the trees are kept
-after they are built, how ``scan_clk`` reaches the clock muxes, and which
-layers the trunks use. They also show the targets that are still missed.
+These runs rebuilt the clock structure of the 31,000-cell netlist (deskew
+depth 16) until every domain met 0.6 ns of skew and 3.5 ns of insertion
+delay in both modes, and the clock pins met sign-off's 150 ps slew at the
+typical corner. They started from the layout of the first full sign-off,
+where the pixel domain and every domain in ``shift`` missed, and the clock
+pins reached 231.9 ps.
 
-Skew and insertion delay are measured by ``scripts/clock_report.tcl`` on the
-routed layout at ss, 1.60 V, 100 C, with the maximum-RC parasitics and the
-constraints' 5 % late derate. Every flop clock pin and every SRAM ``clk0`` and
-``clk1`` counts, grouped by the clock mux at the root of its tree, so that
-``shift`` is judged per functional domain too. Skew is the spread of the late
-arrivals in a domain, and insertion delay the latest of them.
+Skew and insertion delay are measured by ``make clock-report`` on the routed
+layout at ss, 1.60 V, 100 C, with maximum-RC parasitics and the constraints'
+5% late derate. Every flop clock pin and every SRAM ``clk0`` and ``clk1``
+counts, grouped by the clock mux at the root of its tree. Experiments were
+judged on the placed design with estimated wires (``EXP`` figures below),
+which read 0.1 to 0.4 ns lower than the routed layout.
 
-Tree cells sized down by repair
--------------------------------
+Causes
+------
 
-The first routed layout met setup in ``func``, but the pixel tree reached
-3.97 ns and the configuration tree had 1.0 ns of skew, where the tree builder
-had reported 2.9 ns and 10 ps. Timing repair had sized the tree afterwards. It
-turned the pixel gate ``u_clock_gate_a`` into an ``sdlclkp_1``, put a pair of
-inverters between ``pix_clk`` and its mux (0.63 ns) and left an ``inv_2`` in
-the middle of the gated pixel tree:
+Reading the trees of the first layout gave four causes.
 
-::
+1. The clock muxes stood where the placer put them: the link A mux 500 um
+   from its pin, link B 770 um, config 950 um and pixel 1,000 um. The way
+   from a pin to its mux took 1.2 to 1.4 ns.
 
-     0.261    0.402 v rebuffer7659/Y (sky130_fd_sc_hd__inv_2)
-     0.366    0.769 ^ rebuffer7660/Y (sky130_fd_sc_hd__inv_4)
-     0.486    1.254 ^ clone_1_u_clock_mux_pix_u_mux/X (sky130_fd_sc_hd__mux2_4)
-     0.294   14.619 ^ u_clock_gate_a.u_gate/GCLK (sky130_fd_sc_hd__sdlclkp_1)
-     0.650    2.821 ^ clkbuf_3_0_0__1038_/Y (sky130_fd_sc_hd__inv_2)
+   ::
 
-The tree builder had also copied the pixel mux, so the pixel domain had two
-roots. Since then the trees are built with ``-no_gate_clones``, and the stage
-marks the clock port nets, the muxes, the gates and every tree cell
-``dont_touch`` as soon as the trees stand.
+      0.346    0.346 ^ link_a_clk (in)
+      0.547    0.893 ^ clkbuf_0_link_a_clk/X (sky130_fd_sc_hd__buf_6)
+      0.463    1.356 ^ u_clock_mux_link_a.u_mux/X (sky130_fd_sc_hd__mux2_8)
 
-The trunks, which reach no register pin, are routed on met3 and met4
-(``CLOCK_ROUTING_LAYERS``). Before that they ran on met1 and met2 and were
-detoured round the crowded mouth of the central channel.
+2. The region hints of the floorplan kept every cell that belongs to no region
+   out of the regions. The tree builder's leaf cells belong to none, so the
+   leaves of the link trees stood at the mouth of the central channel, up to
+   430 um from their registers, and drove 0.3 to 0.4 ns edges into them. The
+   same held for repair buffers and the ``scan_en`` tree.
 
-============================  =========================  =========================
-domain (func, ns)             first route                trees kept, met3 and met4
-============================  =========================  =========================
-``link_a`` latest / skew      2.232 / 0.349              2.663 / 0.454
-``link_b`` latest / skew      2.387 / 0.233              2.520 / 0.289
-``pix`` latest / skew         3.797 / 1.193              3.726 / 0.469
-``cfg`` latest / skew         3.471 / 1.000              2.257 / 0.274
-============================  =========================  =========================
+   ::
 
-The scan clock trunk
---------------------
+      clkbuf_leaf_528__1035_   sky130_fd_sc_hd__buf_4    442.98 1185.92
+      u_link_rx_a.u_decoder1.word\[17\]  sky130_fd_sc_hd__sdfrtp_1  12.42 1044.48
 
-``scan_clk`` is no clock in ``func``, where the flow repairs and places, so
-repair buffered its net to the four muxes as data, with small cells and
-inverter pairs. In ``shift`` the way to the link B mux took 3.8 ns, and link B's
-registers saw 5.37 ns. A ``repair_clock_nets`` in shift mode was tried next. It
-buffered 41 nets inside the functional trees as well, and the global route
-then failed (``GRT-0232``), so it was dropped.
+3. Left to choose, the builder built some trees of buffers. At ss a buffer
+   stage takes 0.3 to 0.4 ns and an inverter stage 0.13 to 0.2 ns.
 
-The trunk is now built at placement by the flow itself. The port's input
-buffer is made a ``clkbuf_16`` at the pin, one more ``clkbuf_16`` beside it
-drives the long trunk west, and one ``clkbuf_16`` stands beside each clock mux,
-so that every mux sees a sharp edge. All of it is ``dont_touch``. The way from
-``scan_clk`` to the link muxes fell from 3.8 ns to about 1.2 ns. It is still
-about 1.6 mm long, since ``scan_clk`` enters on the north edge beside
-``pix_clk`` and the link muxes sit by their own pins on the west edge.
+4. ``scan_clk`` reached the muxes through repair's data buffers, then through
+   three ``clkbuf_16``: 1.2 ns to the link muxes, and in ``shift`` every
+   domain was 0.4 to 1.1 ns later than in ``func``.
 
-Options that were tried and dropped
------------------------------------
+Fixes
+-----
 
-============================================  ============  ===================================
-tree builder options                          route         result
-============================================  ============  ===================================
-default slew aim, clusters of up to 64        overflow 48   kept
-``clkbuf_4/8/16`` alone, ``clkbuf_16`` root   failed        latency +0.4 ns, overflow 7,909
-``-max_slew 0.12``                            overflow      tree wire 65 to 110 mm, pixel skew
-                                              1,657         1.08 ns, link A 0.89 ns
-``-max_slew 0.16``, clusters of 24            overflow 658  link A 403 ps at a register
-============================================  ============  ===================================
+``flow/clock_roots.tcl`` places every mux inside the core beside its pin, both
+pixel gates two rows below the pixel mux, and a ``clkbuf_16`` between them
+that pads the pixel domain's free branch. The mux then drives the two gates
+and the pad alone, and the tree builder is kept off that net, since on some
+placements it put an inverter pair in front of the gates and built the gated
+trees on another 0.5 ns. ``scan_clk`` enters beside ``pix_clk``: a
+``clkbuf_8`` by the pixel mux feeds it alone, and a ``clkbuf_16`` by the pin
+drives the config mux and a trunk of ``clkbuf_16`` repeaters 900 um apart on
+met3 and met4 to a point between the two link muxes. The region hints are
+taken off once global placement is done. The trees are built of inverters
+(``clkinv_4`` to ``clkinv_16``, ``inv_12``, ``inv_16``) with at most 800 um
+between cells and a slew aim of 0.16 ns.
 
-Tighter slew aims made the trees longer and the routing worse. Sign-off's
-clock pin slew check was not run on these layouts, since their trees were
-worse on every other count. The tree keeps the builder's defaults with
-``-max_skew 0.3``.
+The experiments that decided these, on the placed design with estimated
+wires (latest sink, ns, ``func``/``shift``). Each ran on the placement of its
+time, which changed as the floorplan did, so neighbouring rows compare best:
 
-Hold in shift mode
-------------------
+===================================================  =========  =========  =========
+change                                               link B     pixel      config
+===================================================  =========  =========  =========
+first layout's flow (EXP B)                          2.86/3.93  3.60/4.06  3.03/4.13
+muxes at their pins, new ``scan_clk`` trunk (EXP J)  1.84/3.18  3.22/3.80  1.67/2.27
+buffers at most 800 um apart (EXP M)                 2.26/3.34  3.24/3.80  1.82/2.39
+pad on the free pixel branch (EXP S)                 2.32/3.40  2.82/3.38  1.71/2.28
+region hints taken off after global placement        1.68       2.67       1.51
+  (tree builder's own figure, run of 17:14)
+trees of inverters only (EXP X)                      1.65/2.74  2.86/3.42  1.74/2.31
+builder kept off the pixel mux's net (EXP DT)        1.68       2.82/3.08  1.66
+===================================================  =========  =========  =========
 
-In ``shift`` every domain runs from ``scan_clk``, so each crossing becomes a
-timed path between two trees. The flow's own timing met hold there by 0.03 ns
-at the fast corner while sign-off found -0.14 ns on the same paths (from the
-configuration tree to the pixel tree, ``u_pixel_settings.held_data`` to
-``destination_data``). Shift mode therefore has a hold margin of its own. At
-0.35 ns the shift stage added 10,514 delay cells, at 0.25 ns 3,175, and the
-last ECO round a further 1,217. Sign-off's slack check passed on the layout with
-0.35 ns.
+Options that were tried and dropped: clusters of 10 or 12 with or without a
+40 or 60 um diameter (slews up to 0.41 ns and the pixel skew to 0.62 ns),
+``-no_insertion_delay`` (the capture flops behind the line buffers' capture
+gates then came 1.5 ns after the rest), a skew limit of 0.5 ns (no change),
+splitting the leaves that missed their slew aim (the parents' slews rose and
+more leaves missed), and the pixel gates moved from the pin into the central
+channel (0.1 to 0.5 ns later).
 
-Result and what still fails
----------------------------
+The pixel tree stays sensitive to placement. Three layouts built with these
+settings, whose placements differ only by the test_mode tree, gave pixel
+latest sinks of 2.91, 3.03 and 3.68 ns in ``func``; the third is the one that
+led to keeping the builder off the pixel mux's net. Its longest branch runs
+from the gate by the pin through gap 0 of row A to the capture gates of
+bank 2, about 2.1 mm, and takes the builder's H-tree 0.6 to 0.8 ns a
+millimetre against about 0.5 for a chain of large inverters.
 
-Final layout, ss with maximum RC and 5 % late derate:
+Result
+------
 
-==========  =====  ===========  =========  ============  ==========  ===========
-domain      sinks  func latest  func skew  shift latest  shift skew  verdict
-==========  =====  ===========  =========  ============  ==========  ===========
-``link_a``  3,950  3.342        0.306      4.184         0.306       shift fails
-``link_b``  3,950  3.262        0.223      4.346         0.223       shift fails
-``pix``     1,765  4.106        0.699      4.492         0.699       fails
-``cfg``     946    3.130        0.203      4.088         0.203       shift fails
-==========  =====  ===========  =========  ============  ==========  ===========
+The layout of commit 24e3456, whose register file also gates its held copies
+behind 13 more clock gates (seven on the config clock and two on each of the
+others), ss with maximum
+RC and the 5% derate (``make clock-report``):
 
-Skew is met in every domain but the pixel one (0.699 ns against 0.6).
-Insertion delay is met in ``func`` by the link and configuration trees and
-missed by the pixel tree (4.11 ns against 3.5), and missed by every domain in
-``shift``, where the scan trunk adds 0.4 to 1.1 ns. Without the 5 % derate the
-pixel tree reaches 3.91 ns.
+==========  =====  ===========  =========  ============  ==========
+domain      sinks  func latest  func skew  shift latest  shift skew
+==========  =====  ===========  =========  ============  ==========
+``link_a``  3,950  2.111        0.070      3.182         0.071
+``link_b``  3,950  2.013        0.069      3.109         0.069
+``pix``     1,765  3.006        0.293      3.262         0.293
+``cfg``     946    2.119        0.077      2.639         0.077
+==========  =====  ===========  =========  ============  ==========
 
-The pixel tree is late for the reason the specification gives in its section
-Clock trees: it spans the die. The
-placer put the pixel mux in the central channel, about 1,000 um from
-``pix_clk``, so the tree first runs down to it, and the latest sinks are line
-buffer B's write side in the south channel and the FIFO read sides at the east
-end of the west region. The structure that section describes, with the mux and both
-gates by the pin and a placed trunk down gap 0 into the central channel, was
-not built.
-That, and a scan trunk routed on met4, are the next things to try. The figures
-of the earlier runs rest on another netlist (the RTL changed between runs), so
-the latencies of different rows are not strictly comparable.
+Every domain meets both limits in both modes. Against the first layout
+(3.34, 3.26, 4.11 and 3.13 ns in ``func``, 4.09 to 4.49 ns in ``shift``) the
+pixel tree is 1.1 ns shorter and its skew 0.4 ns smaller, and ``shift`` adds
+0.26 to 1.1 ns to ``func``. The link and config trees come out 0.3 to 0.5 ns
+later than on the layout of 662175c without the register file's gates (1.63,
+1.83 and 1.81 ns), since the builder balances the registers behind the new
+gates against the rest. The pixel domain's 0.29 ns of skew is the capture
+flops behind the line buffers' capture gates against the rest. The tightest
+figure is the link A tree in ``shift``, 0.32 ns under the limit.
+
+Sign-off's clock pin slew at the typical corner was 86.7 ps against 150 on
+the layout of 662175c (``--only clocks``), against 231.9 ps on the first
+layout; the full run on 24e3456 is in ``runs/signoff.rst``.

@@ -92,3 +92,49 @@ Gating the timing generator's raster copies and the phase tracker's enabled
 registers as well should reach 12 to 13%. These are estimates made on the placed
 netlist. The change is to the frozen RTL, with this record as its reason, and
 has not been made.
+
+Second layout
+-------------
+
+The second layout (commit 662175c) took out the shift-mode hold cells, built
+the clock trees anew and moved the pixel gates and mux beside their pin. On
+its routed netlist, with the parasitics that the flow extracts at ss, the
+check passes with about the same margin:
+
+::
+
+   parasitics  build/dprx/final_slow.spef, 301 of 39557 nets without
+   workload      59.997 mW standard cells (85.584 mW in all, 25.587 mW SRAM left out)
+   idle           8.062 mW standard cells (8.169 mW in all, 0.106 mW SRAM left out)
+   idle / workload 13.4%, limit 15%
+   IDLE POWER PASS
+
+Full load fell by 3.3 mW and idle by 0.36 mW against the first layout. The
+shorter link trees cut full load but not idle, since the link trees are
+stopped in idle, and the pixel and config trees, which run in idle, are about
+as large as before. The margin is 1.6 points, under the 3 points wanted, so
+the gating planned above was made (next section).
+
+Register file gated
+-------------------
+
+Commit 24e3456 put 13 clock gates in the register file: the programmed
+registers behind one on the config clock, and both copies of every settings
+transfer and status snapshot behind one a side, each open only in the cycle
+it loads. On the synthesized netlist, without a tree or parasitics, the share
+fell from 22.7% to 17.3% (idle 3.175 to 2.298 mW, full load 14.015 to
+13.295 mW). On the routed netlist of that commit, with the parasitics that
+the flow extracts at ss:
+
+::
+
+   workload      53.272 mW standard cells (78.859 mW in all, 25.587 mW SRAM left out)
+   idle           5.149 mW standard cells (5.255 mW in all, 0.106 mW SRAM left out)
+   idle / workload 9.7%, limit 15%
+   IDLE POWER PASS
+
+The margin is 5.3 points. Idle fell by 2.9 mW against the layout before,
+more than the 1.2 mW that the synthesized netlist foretold, because the leaf
+cells of the config and pixel trees behind the new gates stop too. The
+activity is the bench's ``+test=idle`` window with both link clocks stopped,
+against the ``+test=workload`` window, and the corner is ss, 1.60 V, 100 C.

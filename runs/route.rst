@@ -117,3 +117,87 @@ crossings       7.167       not timed   10.921      not timed
 Every figure is the flow's own, from one session per mode with both corners
 loaded. Those that touch the SRAMs rest on their typical view and are
 estimates. Sign-off's own timing is in ``runs/signoff.rst``.
+
+Closure layouts
+---------------
+
+The layouts of commits 662175c and 24e3456 reworked the floorplan and the
+clock trees (``runs/cts.rst``) and took the hold cells between domains out of
+``shift``. The second of them also gates the register file's held copies
+(``runs/idle_power.rst``), which took 1,600 cells out of the central channel.
+
+Hold cells in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout carried about 4,400 hold cells for ``shift`` alone (3,175
+from the shift stage at a 0.25 ns margin and 1,217 from the last ECO round).
+They sat on functional D paths between domains, such as
+``u_pixel_settings.held_data`` to ``destination_data``, which no flop captures
+while ``scan_en`` is 1. The kit's scan flops give the D pin's setup and hold
+no condition on ``SCE``, so the timer timed them. ``constraints/shift.sdc`` now
+makes the scan flops' D pins false paths in ``shift``, with the scan shift
+simulation as the check, and the flops outside the chains keep their checks.
+On the layout of 24e3456 the shift stage added 19 hold cells and the last ECO
+round 38.
+
+The flow's hold in ``shift`` had been 36 ps better than sign-off's on the same
+layout. Timing the flow's own database with sign-off's parasitics gave
+sign-off's figure to the picosecond, so the difference was extraction. The
+technology LEF gives the cuts no resistance. The flow now sets the kit's cut
+resistances and extracts in OpenROAD from the DEF, as sign-off does; the
+layout tool's own extraction, with the same rules, gave 4 to 9% more
+capacitance (``runs/handoff.rst``). With that, one hold margin serves both
+modes (0.12 ns).
+
+Congestion
+~~~~~~~~~~
+
+Pictures of cell density and of the gcells over capacity, each from a global
+route of the layout's placement with the flow's settings (``make maps``):
+``runs/first_density.png`` and ``runs/first_congestion.png`` for the first
+layout, ``runs/final_density.png`` and ``runs/final_congestion.png`` for the
+layout of 24e3456.
+
+The first layout packed the link regions to 60 to 65% (0.13 mm² of cells in
+0.21 mm²) and its overflow sat at the west mouth, where the register file's
+cells, the link trees' leaves and the repair buffers stood. The closure
+layouts take the region hints off after global placement, widen the link
+regions by 70 um (FIFO strips of 100 um, east strip of 40 um) and give the
+central channel 70% of the height. The mouth is clear. The overflow that is
+left lies in gap 0 of row A, the only way between the north and the central
+channel near the west: the register port's wires from the north edge to the
+register file, ``pll_trim``, the pixel and config trees from their roots by
+the pins, and line buffer A's SRAM clock and read side. The north channel is
+117 um high, against 323 um before. On the layout of 662175c the flow's global
+route ended with 1,125 overflow tracks, 871 of them in that gap; with the
+register file 1,600 cells smaller, the layout of 24e3456 ends with 179, at
+most 111% of what detailed routing can fill in the tightest area. Detailed
+routing closed with no violation in every layout. Moving the ``pll_trim`` pins
+east of gap 1 and spreading the register pins west is the next thing to try;
+it was not run.
+
+=====================================  ========================  ========================
+figure                                 first layout              24e3456
+=====================================  ========================  ========================
+wire length (signal nets)              2.886 m                   2.436 m
+vias                                   420,767                   362,603
+detailed route violations              0                         0
+global route overflow                  294 tracks                179 tracks
+cells (no fill, no taps)               42,389, 555,690 um2       37,121, 527,821 um2
+utilization (cells, taps, macros)      50.1 %                    49.5 %
+=====================================  ========================  ========================
+
+Timing of the layout of 24e3456 with extracted parasitics (ss with maximum
+RC, ff with minimum RC), the flow's own report:
+
+==============  ==========  ==========  ==========  ==========
+group           setup ss    hold ss     setup ff    hold ff
+==============  ==========  ==========  ==========  ==========
+``link_a_clk``  4.801       0.593       6.394       0.181
+``link_b_clk``  4.294       0.645       6.419       0.172
+``pix_clk``     1.627       0.635       5.202       0.161
+``cfg_clk``     12.903      0.693       19.803      0.182
+resets          3.931       0.730       9.513       0.262
+crossings       8.075       not timed   11.117      not timed
+``scan_clk``    15.431      0.635       17.725      0.161
+==============  ==========  ==========  ==========  ==========

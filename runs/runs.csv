@@ -13,3 +13,7 @@ route_port_buffers,ECO,1.297,0.000,0.112,388,0,2371004,signoff.rst
 cts_slew_160,ECO,0.396,0.000,0.046,658,0,,cts.rst
 final,ECO,1.098,0.000,0.174,294,0,2310801,signoff.rst
 signoff_full,sign-off,1.462,0.000,0.167,294,2,2262921,signoff.rst
+layout_regions_in_west,global route,,,,6693,,,route.rst
+layout_status_strips_fifo_110,global route,,,,3488,,,route.rst
+layout_regions_off_662175c,ECO,1.842,0.000,0.151,1125,0,2242949,route.rst
+layout_gated_24e3456,ECO,1.627,0.000,0.161,179,0,2235052,route.rst

@@ -140,3 +140,8 @@ every depth, in the line buffers' fill and ``lead`` arithmetic, and the worst
 slack moves by less than 0.15 ns between depths. Only synthesis was run. The
 depth-6 and depth-8 netlists were not placed, simulated or checked for
 equivalence.
+
+After the register file's clock gating (commit 24e3456) the block synthesizes
+to 28,929 cells at depth 16: the register file falls from 4,229 to 2,731
+cells, since its held copies no longer need a feedback mux each, and the
+registers stay at 10,599.
