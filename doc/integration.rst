@@ -1,127 +1,554 @@
 Dushanbe-DPRX integration
 =========================
 
-``dprx`` is a hard block for the scaler's top level: a 3:2 rectangle of about
-2.6 x 1.75 mm in sky130hd, routed on met1 to met4, with its supply straps on
-met5. The scaler has one instance. Its behaviour at the ports and registers is
-in the interface specification (Dushanbe-DPRX interface), and its design in
-the specification (Dushanbe-DPRX specification).
+``dprx`` is the scaler's two-input DisplayPort sink, delivered as a hard block
+in sky130hd. It is a 2,658 x 1,772 um rectangle with six SRAM macros inside,
+routed on met1 to met4, with its supply straps on met5. The scaler has one
+instance. The top level receives the GDS, the abstract, timing and netlist
+views, and the constraints of both modes, ``func`` and ``shift``. What the
+block does at its ports and registers is specified in the interface
+specification (Dushanbe-DPRX interface), and how it works in the specification
+(Dushanbe-DPRX specification).
 
-Hand-off views
---------------
+The block is signed off on the layout of commit ``24e3456`` (SIGNOFF PASS),
+and the README (Dushanbe-DPRX, section Status) lists the two project items
+that stay open. The views and every layout figure on this page come from that
+layout and its sign-off run. A later layout places the pins again and changes
+these figures, so each is quoted with its layout.
 
-The Makefile builds every view from a clean checkout and the installed tools.
+Outline and pins
+----------------
 
-==================  ============================================================
-view                content
-==================  ============================================================
-GDS                 the full layout, with the kit's cells and the six SRAM
-                    macros merged in
-LEF                 outline, signal pins on their edges, the met5 supply straps
-                    as the ``VDD`` and ``VSS`` pins, obstructions on the other
-                    routing
-Liberty             timing model of the block at the slow corner (ss, 1.60 V,
-                    100 C) and at the fast corner
-netlist             gate-level Verilog with the macros instantiated and the scan
-                    chains stitched
-SPEF                parasitics extracted from the routed block
-SDC                 one file a mode, ``func`` and ``shift``, with the clocks at
-                    their ports, the port budgets and every exception with its
-                    written reason
-==================  ============================================================
+The outline is 2,658 x 1,772 um, with the origin at its south-west corner.
+The LEF blocks all layers up to met5 over the whole die, so the top level
+routes nothing across the block and meets it only at its pins. Signal pins
+are on met3 on the west and east edges (0.3 um wide, reaching 0.8 um into the
+die) and on met2 on the north and south edges (0.14 um wide, 0.485 um deep).
 
-The SRAM macros come with a typical Liberty view only
-(``sky130_sram_2kbyte_1rw1r_32x512_8``, tt, 1.8 V, 25 C). The block derates
-their timing by 10%, and every figure that rests on them (the read capture,
-the write paths into the macros and the macro clock pins' insertion delay) is
-an estimate. The top level should treat the block's Liberty arcs the same way.
+The floorplan gives each interface a range of its edge, and the pin placer
+puts the pins inside it. Positions are pin centres along the edge, in the
+closed layout of commit ``24e3456``:
+
+=========================================  =====  =====  =========================  ==================
+ports                                      edge   layer  placed (um)                range (um)
+=========================================  =====  =====  =========================  ==================
+``link_a_symbols[79:0]``                   west   met3   y 971.4 to 1,659.5         y 896 to 1,750
+``link_a_clk``                             west   met3   y 1,301.9                  y 896 to 1,750
+``link_a_lock_lost``                       west   met3   y 1,047.5                  y 896 to 1,750
+``link_b_symbols[79:0]``                   west   met3   y 151.3 to 834.0           y 21 to 876
+``link_b_clk``                             west   met3   y 874.8                    y 21 to 876
+``link_b_lock_lost``                       west   met3   y 873.5                    y 21 to 876
+``video_data[47:0]``                       east   met3   y 1,091.1 to 1,156.3       y 588 to 1,227
+``video_de``                               east   met3   y 1,089.7                  y 588 to 1,227
+``video_hsync``, ``video_vsync``           east   met3   y 1,054.3, 1,140.0         y 588 to 1,227
+``rst_n``                                  north  met2   x 356.7                    x 20 to 1,111
+``cfg_clk``                                north  met2   x 537.1                    x 20 to 1,111
+``reg_wdata[31:0]``                        north  met2   x 20.9 to 1,095.5          x 20 to 1,111
+``reg_rdata[31:0]``                        north  met2   x 515.0 to 1,109.3         x 20 to 1,111
+``reg_addr[7:0]``                          north  met2   x 750.5 to 1,111.1         x 20 to 1,111
+``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 867.3, 865.5, 1,017.3    x 20 to 1,111
+``pix_clk``                                north  met2   x 1,147.93                 fixed
+``scan_clk``                               north  met2   x 1,153.91                 fixed
+``pll_trim[23:0]``                         north  met2   x 1,191.2 to 1,212.3       x 1,191 to 2,638
+``scan_en``                                south  met2   x 20.9                     x 20 to 2,638
+``test_mode``                              south  met2   x 881.1                    x 20 to 2,638
+``scan_in[7:0]``                           south  met2   x 21.9 to 2,637.4          x 20 to 2,638
+``scan_out[7:0]``                          south  met2   x 1,324.6 to 1,331.9       x 20 to 2,638
+``VDD``, ``VSS``                           west,  met5   every strap end            see Supply
+                                           east
+=========================================  =====  =====  =========================  ==================
+
+``pix_clk`` and ``scan_clk`` are fixed by the floorplan about 3 um either
+side of the centre of the first gap of macro row A (x 1,121.0 to 1,181.3),
+where the pixel clock trunk runs down into the block. They move only when the
+floorplan moves the macros. The other pins are placed again with every
+layout, anywhere inside their range. The pin placer orders the bits of a bus
+by the wiring inside, not by index, so each bit's position must be taken from
+the LEF. The link PHYs belong west of the block, the video consumer east of
+it, and the register master and the pixel PLL north of it.
 
 Supply
 ------
 
-The block's supply pins are its met5 straps, which run east to west across the
-whole die and also cross the macros. The chip grid must feed every strap at
-both ends, on the east and the west edge. The block's IR analysis assumes
-exactly these sources.
+The supply pins are the met5 straps, named ``VDD`` and ``VSS`` in the LEF.
+Each net has 64 straps, 1.6 um wide, which run east to west across the whole
+die and alternate with those of the other net every 13.6 um. The straps also
+cross the macros and join their ``vccd1`` and ``vssd1`` pins, and the block
+has no other supply connection.
 
-The static drop limit is 2% of the supply on each rail at the slow corner.
-In a hierarchy the drops of the levels add, so this is the block's share: the
-block keeps its own drop, from the strap ends to the cells, within 2%, and the
-top level keeps the drop up to the strap ends within its own share of the
-chip's budget. Inside the block the met5 straps are sized for 1.5% and met4
-and the rails for the rest. The macros draw 5 mW each in the analysis.
+=======  ===================================  =====
+net      strap centres, y (um)                count
+=======  ===================================  =====
+``VSS``  24.48 + 27.2 k, k = 0 to 63          64
+``VDD``  38.08 + 27.2 k, k = 0 to 63          64
+=======  ===================================  =====
 
-Pins
-----
+The chip grid must feed every strap at both ends, on the west edge (x 0 to
+1.6 um) and on the east edge (x 2,656.4 to 2,658 um). The block's IR analysis
+takes these 256 strap ends as its ideal sources. A strap fed at one end
+only is outside what we analysed.
 
-Each port's edge and budget is in the interface specification, section Ports.
-Link A's pins are on the west edge's upper half and link B's on its lower
-half, the video outputs in the middle of the east edge, the register port,
-``pll_trim``, ``rst_n``, ``pix_clk`` and ``scan_clk`` on the north edge, and
-the test ports on the south edge. The budgets assume a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF
-on each output, with minimum delays of 0 ns. The top level must meet them at
-the block's pins. The link PHYs should sit west of the block and the video
-consumer east of it.
+IR drop
+~~~~~~~
+
+Static drops add up through the levels of the hierarchy. The chip grid drops
+from the supply to the strap ends, and the block drops from the strap ends to
+its cells. The block's share of the chip budget is 2% of the supply on each
+rail at the slow corner (32 mV at 1.60 V), measured from ideal strap ends. The
+chip budget must therefore hold this 2% and the top level's own drop up to the
+strap ends. A chip budget of 5%, for example, leaves the top level 3% from the
+supply to the strap ends. Inside the block the met5 straps were sized for 1.5%
+and met4 and the rails for the rest.
+
+The sign-off run on the routed layout of commit ``24e3456`` gives these
+figures, at ss, 1.60 V, 100 C, with the activity of the testbench's workload
+run (short raster, both inputs active):
+
+===================================  ======================================
+figure                               value
+===================================  ======================================
+block power                          109 mW, about 68 mA on each rail
+of which the six SRAM macros         55.7 mW (9.28 mW each)
+current at a strap end, on average   about 0.5 mA
+worst drop on ``VDD``                0.35% (5.63 mV)
+worst drop on ``VSS``                0.32% (5.15 mV)
+===================================  ======================================
+
+The specification (section Memories) gives 5 mW per macro for IR analysis.
+The sign-off run adds these 5 mW to what the SRAM's typical view gives for the
+workload activity, so each macro drew 9.28 mW there. The figures rest on that
+view and are estimates. If the chip budget leaves the block less than 2%, the
+measured 0.35% shows how much room there is, and we can take a tighter limit.
 
 Clocks
 ------
 
-==============  ================  ===================================================
-clock           frequency         requirement on the top level
-==============  ================  ===================================================
-``link_a_clk``  81.0 MHz, 0.5%    from PHY A, stops on loss of lock and restarts
-                down-spread       glitch-free at any time
-``link_b_clk``  81.0 MHz, 0.5%    from PHY B, as link A
-                down-spread
-``pix_clk``     77.0 MHz          from the pixel PLL, never stops while powered
-``cfg_clk``     27.0 MHz          may stop in standby
-``scan_clk``    25.0 MHz          shift mode only, may be left still in functional use
-==============  ================  ===================================================
+==============  ========================  =====================  ===================================
+clock           source                    frequency              behaviour
+==============  ========================  =====================  ===================================
+``link_a_clk``  PHY A                     81.0 MHz, 0.5% down    stops on loss of lock, restarts at
+                                          spread                 any time
+``link_b_clk``  PHY B                     81.0 MHz, 0.5% down    as link A
+                                          spread
+``pix_clk``     pixel PLL                 77.0 MHz               never stops while powered
+``cfg_clk``     top level, with the       27.0 MHz               may stop in standby
+                register master
+``scan_clk``    test controller           25.0 MHz               shift only, held low otherwise
+==============  ========================  =====================  ===================================
 
 The four functional clocks are asynchronous to each other, and the block
-synchronizes every crossing itself. A stopping or restarting link clock must
-never give a pulse shorter than half its period. Each PHY must raise its
-``link_x_lock_lost`` at least four of its own clock cycles before the clock
-stops, hold it while the clock is stopped, and lower it only after the clock
-runs again at its frequency. The block's insertion delay from each clock pin
-is held to at most 3.5 ns and its skew to at most 0.6 ns, so the top level
-can balance the block's clock pins against its own registers from those
-figures.
+synchronizes all crossings itself, so the top level needs no relation
+between them. Down-spread only lowers the link frequency, so the links are
+closed at 81.0 MHz. No clock may give a pulse shorter than half its period,
+not even as it stops or starts.
 
-PLL trim
---------
+Each clock's tree starts at its pin. The project's clock report (``make
+clock-report``) measures every tree of the closed layout of commit
+``24e3456`` at ss, with maximum-RC parasitics and the 5% late derate, from
+the clock pin to every flop and SRAM clock pin of the domain. In ``shift`` all
+four trees run from ``scan_clk``, and the report still groups the sinks by the
+clock mux at the root of their tree. In ns:
 
-``pll_trim`` steers the pixel PLL. The specification defines it as 24-bit two's
-complement, with 0 (the reset value) at the PLL's centre frequency, a larger
-value giving a higher frequency, one LSB worth 2^-30 of the nominal frequency
-and saturation at -2^23 and 2^23 - 1 (about +-0.78%). It changes on one edge
-of ``pix_clk`` at most once a frame.
+==============  =====  ============  ==========  =============  ===========
+domain          sinks  latest sink,  skew,       latest sink,   skew,
+                       ``func``      ``func``    ``shift``      ``shift``
+==============  =====  ============  ==========  =============  ===========
+``link_a_clk``  3,950  2.11          0.07        3.18           0.07
+``link_b_clk``  3,950  2.01          0.07        3.11           0.07
+``pix_clk``     1,765  3.01          0.29        3.26           0.29
+``cfg_clk``     946    2.12          0.08        2.64           0.08
+==============  =====  ============  ==========  =============  ===========
 
-The PLL's owner must confirm this format before the block is integrated: the
-polarity, the centre, the LSB weight and a range of at least +-0.78%. A PLL
-that reads the word on another clock must take two equal samples before using
-it. If the PLL's format differs, the conversion belongs at the top level, and
-the polarity must be kept, or the phase loop will run away from its target.
+The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
+domain, and every domain meets both in both modes (run record Clock trees).
+The latest pixel sink is the read clock of bank 0 in row A, an SRAM pin, so
+that figure is an estimate (section SRAM estimates).
+
+The top level balances its own registers that exchange data with the block
+against the clock arrival at the block's port registers, which the Liberty
+views also carry. The mean arrival there is a sign-off figure; the largest
+offset of a port register from its clock's mean, over all clocks and corners,
+is 0.43 ns. These come from the sign-off run on the routed layout of commit
+``24e3456``, in ns:
+
+==============  =====  =====  =====  =====
+clock           mode   ss     tt     ff
+==============  =====  =====  =====  =====
+``link_a_clk``  func   1.96   1.11   0.76
+``link_b_clk``  func   1.89   1.07   0.73
+``pix_clk``     func   2.71   1.51   1.03
+``cfg_clk``     func   2.00   1.10   0.75
+``scan_clk``    shift  2.92   1.64   1.11
+==============  =====  =====  =====  =====
+
+Port budgets
+------------
+
+Each synchronous port has a budget, the external delay that the constraints
+take. An input budget is the latest arrival after the clock edge, and an
+output budget is the time the receiver outside needs before the next edge.
+The budgets count from the mean arrival of the clock at that interface's port
+registers inside the block (the table above), not from the clock pin, so the
+block's tree delay lies outside them. Minimum delays are 0 ns. The block was
+closed with a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on each
+output.
+
+==========  ============================================  ==============  =======  =======  =======
+interface   ports                                         clock           mode     input    output
+==========  ============================================  ==============  =======  =======  =======
+link A      ``link_a_symbols[79:0]``                      ``link_a_clk``  func     5.0 ns
+link B      ``link_b_symbols[79:0]``                      ``link_b_clk``  func     5.0 ns
+video       ``video_data[47:0]``, ``video_hsync``,        ``pix_clk``     func              6.5 ns
+            ``video_vsync``, ``video_de``
+PLL         ``pll_trim[23:0]``                            ``pix_clk``     func              5.8 ns
+registers   ``reg_req``, ``reg_write``, ``reg_addr``,     ``cfg_clk``     func     13.0 ns
+            ``reg_wdata``
+registers   ``reg_ack``, ``reg_rdata``                    ``cfg_clk``     func              13.0 ns
+scan        ``scan_in[7:0]``                              ``scan_clk``    shift    20.0 ns
+scan        ``scan_out[7:0]``                             ``scan_clk``    shift             20.0 ns
+==========  ============================================  ==============  =======  =======  =======
+
+For example, a PHY word launched by an edge of ``link_a_clk`` must reach the
+``link_a_symbols`` pins within 5.0 ns of that edge's arrival at the input
+registers, about 7.0 ns after the edge at the pin at ss. It must also stay
+stable until that arrival, which at ff is only 0.76 ns after the pin. The top
+level times these paths with the Liberty views, whose arcs include the tree
+delays, so the budgets are the split we designed to and the views are the
+check.
+
+``rst_n`` and ``link_x_lock_lost`` have no clock. Inside the block the paths
+from them are bounded to 12.345 ns, with no hold check. ``test_mode`` is
+static. ``scan_en`` is constant in both modes (0 in ``func``, 1 in ``shift``)
+and is never timed, which is why it changes only while ``scan_clk`` is
+stopped. In ``func`` the constraints take ``scan_in`` as 0, so the top level
+holds it there. ``scan_out`` then shows the last flop of each chain and has no
+budget, and the top level must not use it. In ``shift`` the functional inputs
+are taken as constant and the tester holds them still, and the functional
+outputs toggle with the shifted data.
 
 Reset
 -----
 
-``rst_n`` is active low and asynchronous in assertion. The block synchronizes
-its release in every domain, so the top level may release it at any time. A
-low pulse of at least 74 ns (two ``cfg_clk`` cycles) gives every flop a clean
-reset. ``pix_clk`` must run
-during and after the reset. While the block is in reset the register port
-gives no acknowledge, the video outputs are 0 and ``pll_trim`` is 0. After
-reset the output starts a frame at once and shows the fill colour until it
-has acquired an input. ``test_mode`` must be 0 in functional use, because it
-gates every reset off.
+``rst_n`` is active low. It asserts the reset of all domains at once, and each
+domain releases it through two flops on its own clock, so the top level may
+release it at any time. A domain leaves reset at the second rising edge of its
+clock after the release, so ``pix_clk`` and ``cfg_clk`` must run then, and a
+link whose clock is stopped stays in reset until the clock runs. ``rst_n``
+must stay low for at least four ``cfg_clk`` periods (148 ns) with ``pix_clk``
+and ``cfg_clk`` running. The testbench holds it for three to four periods,
+and shorter pulses have not been simulated.
+
+While the block is in reset the video outputs and ``pll_trim`` are 0, and the
+register port ignores requests and gives no ``reg_ack``. After the release the
+output starts a frame at once, with the reset raster (1920 x 1200), and shows
+the fill colour until it has acquired an input.
+
+``test_mode`` must be 0 in functional use. It gates the resets off, forces
+the clock gates open and deselects the SRAMs. The block also needs a reset
+after each scan shift (section Scan).
+
+PLL trim
+--------
+
+``pll_trim`` steers the pixel PLL. It comes from flops on ``pix_clk``:
+
+=================  ===============================================================
+property           value
+=================  ===============================================================
+format             24-bit two's complement
+reset value        0, which asks for the PLL's centre frequency
+sense              a larger value asks for a higher ``pix_clk`` frequency
+weight             one LSB is 2^-30 of the nominal frequency (0.93 ppb)
+range              -2^23 to 2^23 - 1 (about +-0.78%), saturating at both ends
+update             all 24 bits on one ``pix_clk`` edge, at most once a frame,
+                   within 64 pixel clocks of the output's frame start
+=================  ===============================================================
+
+The PLL's owner has not confirmed this format yet, and must do so before the
+block is integrated: the sense, the centre at 0, the LSB weight and a range
+of at least +-0.78%. If the PLL differs, the conversion belongs at the top
+level. A different LSB weight can also be met by scaling ``LOOP_GAIN_P`` and
+``LOOP_GAIN_I``, but the gains are unsigned, so a PLL of the opposite sense
+needs the word inverted at the top level, or the loop runs away from its
+target. A PLL that samples the word on another clock must take two equal
+samples before using it, because the bits are not Gray-coded.
+
+The PLL must change frequency without runt pulses on ``pix_clk``. At full
+positive trim the period is 12.886 ns, 0.10 ns below the 12.987 ns at which
+the block is timed. The sign-off run on the routed layout of commit
+``24e3456`` has 1.63 ns of setup slack in ``func`` at ss, on ``pix_clk``,
+which covers it.
+
+Link clock loss and restart
+---------------------------
+
+Each PHY owns its link clock and its loss flag, and must keep this contract:
+
+#. It raises ``link_x_lock_lost`` at least four cycles of its own clock before
+   the clock stops.
+#. The clock stops and restarts without a pulse shorter than half its period.
+#. The flag stays high while the clock is stopped and falls only once the
+   clock runs again at its frequency.
+#. The flag is a clean level from a flop, high for at least two ``pix_clk``
+   periods (26 ns) each time it rises.
+
+Each PHY must also deliver symbol-aligned words, with at most 28 symbols of
+skew between lanes (``2 * DESKEW_DEPTH - 4`` at the depth of 16).
+
+With the contract kept, the flag resets the link's domain at once, whether
+the clock runs or not, and the pixel side sees it through a two-flop
+synchronizer within three pixel clocks. That input's pixel clock gate closes,
+its buffer is no longer trusted, and if it was active, the fill colour
+replaces its pixels within eight pixel clocks of the flag. A flag that rises
+at least four pixel clocks before the decision sample switches to an eligible
+standby in that blanking. After the flag falls, the link leaves reset at the
+second edge of its clock and relocks, and the input is eligible again within
+512 lines plus one frame (1.4 frames at full size) once its fill is inside
+the window. The flag may also rise and fall while the clock keeps running,
+and the input is then treated as a stopped one.
+
+The four cycles of warning put the whole link domain in reset before the last,
+possibly uneven, pulses of a stopping clock, and the flag held through the
+restart keeps it there while the clock settles. The cases below show what the
+block does when the contract is broken. They are worked out from the RTL. The
+testbench keeps the contract (flag raised four to twelve cycles ahead,
+glitch-free clocks), so none of them has been simulated.
+
+Flag late, clean stop
+   The reset acts when the flag rises, so a late flag only delays the loss.
+   Until it rises the block behaves as for a stop without a flag.
+
+Stop without a flag
+   The link domain freezes with its state, and the pixel side is not told.
+   The FIFO drains and the input's writer stops, while the output keeps
+   reading that buffer until it reaches a row that was not written, within
+   about one fill of active pixels (1,104 pixels at the target, about half
+   an active line). That read gives the input a read fault, so it is no longer
+   eligible. The fill colour replaces its pixels, with at most one pair of
+   older buffer contents reaching the port first, and the input fails over
+   at the next decision. The same read fault keeps it ineligible in each
+   later frame. Its pixel clock gate stays open, and its link status and
+   link registers keep their last values, so software sees only that the
+   input is no longer eligible and that ``LINK_x_FRAMES`` stands still.
+
+Restart without a flag
+   The link domain goes on from the state it froze in, while the source has
+   moved on. The descrambler keeps its old key until the link's next SR, which
+   comes every 512 lines, so until then that input's pixels, VB-ID and frame
+   starts are wrong, and nothing in the block marks them as wrong. The input
+   can become eligible and be shown in that time. A loss flag or ``rst_n``
+   ends it.
+
+Runt pulses on a link clock
+   While the flag is high a runt is harmless, because the whole link domain,
+   its reset synchronizer included, is held in reset. Without the flag a runt
+   can leave any register of the link domain wrong, the FIFO's write pointer
+   and its Gray copy included, and the block does not detect every such
+   fault. The input's pixels are then not guaranteed until its next loss or
+   ``rst_n``. The same holds for a flag that falls before the clock runs
+   cleanly, since the domain then leaves reset on uneven pulses.
+
+Flag pulse shorter than two pixel clocks
+   The link domain is reset, but the pixel side may miss the pulse. It then
+   learns of the loss only through the link's status, which the reset clears,
+   so an active input still gives way to the fill colour and fails over, a
+   few pixel clocks later. The buffer's trust and the FIFO's read side are not
+   cleared as for a loss, so the input's pixels after it returns are not
+   guaranteed until its next full loss or ``rst_n``.
+
+A PHY that cannot promise the four cycles of warning needs help from the top
+level. A monitor that raises the flag soon after the clock stops, and holds
+it until the clock has run cleanly again, gives the late-flag behaviour,
+which is safe as long as the stop itself gives no runt.
+
+Config clock in standby
+-----------------------
+
+``cfg_clk`` may stop while the scaler is in standby. It must stop and start
+without a runt pulse, because a runt can corrupt any register, and a
+corrupted setting travels to the pixel and link domains like a write. All
+testbench runs but one spend their first frame with ``cfg_clk`` stopped.
+
+While ``cfg_clk`` is stopped, these freeze:
+
+* the register port, where a request waits without ``reg_ack`` and is
+  accepted at the first edge after the restart,
+* the status registers (``STATUS``, the fills, ``PLL_TRIM``, the counts and
+  the link registers), which keep their last snapshot,
+* a settings transfer that had not started, such as one waiting for the
+  acknowledge of the transfer before it, with any raster commit or counter
+  clear that rides along.
+
+Everything else runs on. Both links, the buffers, the timing generator,
+switching, failover, acquisition and the phase loop with ``pll_trim`` use the
+settings they last received. A transfer that started before the stop still
+lands in the pixel or link domain, which needs only its own clock, and only
+its acknowledge waits. A link that restarts during standby loads the held
+settings from the config side as it leaves reset, so it runs on the
+programmed values.
+
+The register file clocks its programmed registers and both copies of every
+transfer and snapshot through 13 clock gates of its own (specification,
+section Clock trees). The seven on ``cfg_clk`` close with the clock, because
+a stopped clock gives them no edge to pass. The six on the pixel and link
+clocks open in the cycle their side loads and while that side is in reset,
+so a transfer still on its way and a restarting link load as described
+above. The top level therefore needs no gating of its own for standby, only
+the clean stop and start of ``cfg_clk``.
+
+``rst_n`` during standby resets all domains at once. The pixel and link
+domains leave reset on their own clocks and load the reset values, since
+``rst_n`` clears the held settings too, so the output returns to the reset
+raster. The config domain stays in reset until ``cfg_clk`` runs again.
 
 Scan
 ----
 
-``test_mode`` and ``scan_en`` select scan shift, in which ``scan_clk`` clocks
-every register. Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-each inside one functional domain. The netlist view carries the stitched
-order, and the top level connects the ports to its test controller. Capture is
-not a mode of this block. In functional use ``test_mode`` and ``scan_en`` must
-be tied or driven to 0.
+The block has two modes. Capture is not one of them. No constraints time the
+block with ``test_mode`` at 1 and ``scan_en`` at 0, so the chains serve for
+shift tests only (chain integrity and flush), not for capture patterns.
+
+=========  =============  ===========  ===============================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ===============================================
+``func``   0              0            ``link_a_clk``, ``link_b_clk``, ``pix_clk``,
+                                       ``cfg_clk``, each through its clock mux
+``shift``  1              1            ``scan_clk`` to every register through the muxes
+=========  =============  ===========  ===============================================
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
+functional domain. All flops are in a chain except the first stages of the
+synchronizers (53 flops), which feed only their next stage. Within a domain
+the flow walks the flops in 40 um bands from the south, west to east in one
+band and back in the next, and cuts the walk into that domain's chains in
+turn. Chain 0 therefore holds link A's southern flops and chain 2 its
+northern ones. The netlist views carry the exact order, from each flop's scan
+input back to the one before it. Lengths in the closed layout of commit
+``24e3456``:
+
+=====  ========  =====  =================================
+chain  domain    flops  part of the domain
+=====  ========  =====  =================================
+0      link A    1,314  southern third
+1      link A    1,314  middle third
+2      link A    1,314  northern third
+3      link B    1,314  southern third
+4      link B    1,314  middle third
+5      link B    1,314  northern third
+6      pixel     1,726  whole domain
+7      config    936    whole domain
+=====  ========  =====  =================================
+
+The scan flops shift on the rising edge of ``scan_clk``, so a bit that
+enters ``scan_in[i]`` leaves ``scan_out[i]`` after as many edges as the chain
+has flops. A full load takes 1,726 edges, 69 us at 25 MHz. The project's
+shift simulation on the routed netlist passes through all eight chains, with
+``rst_n`` and both loss flags toggling during the shift.
+
+The clock muxes at the domain roots are plain multiplexers, not glitch-free
+ones, and ``test_mode`` and ``scan_en`` are not timed. Both therefore change
+only while ``scan_clk`` is held low, in this order.
+
+Entering ``shift``:
+
+#. Hold ``scan_clk`` low. The functional clocks may keep running.
+#. Raise ``test_mode``. The clock roots switch to the low ``scan_clk`` and
+   see at most a falling edge. ``test_mode`` also gates the raw resets off,
+   which releases all domains from reset, opens the clock gates and
+   deselects the SRAMs.
+#. Raise ``scan_en``.
+#. Wait at least one ``scan_clk`` period (40 ns), then shift.
+
+Leaving ``shift``:
+
+#. Stop ``scan_clk`` low and lower ``scan_en``.
+#. Pull ``rst_n`` low. It has no effect yet, because ``test_mode`` gates it
+   off.
+#. Lower ``test_mode``. The roots return to the functional clocks, which can
+   give a runt pulse there, but the reset now reaches all domains, and all
+   flops of the block have an asynchronous reset, so none keeps what the
+   runt did.
+#. Release ``rst_n`` after at least four ``cfg_clk`` periods, as for any
+   block reset.
+
+The registers hold shifted data after a shift, so this reset is needed in any
+case. Lowering ``test_mode`` without it leaves the block in an unknown state.
+
+SRAM estimates
+--------------
+
+The six macros (``sky130_sram_2kbyte_1rw1r_32x512_8``) have one timing view,
+typical (tt, 1.8 V, 25 C). The block uses it at all corners with twice the
+derate of the cells (0.90 early, 1.10 late). Any figure that rests on the
+SRAMs is therefore an estimate: the read capture paths, which have half a
+pixel clock, the write paths into the macros, the macro clock pins in the
+skew and insertion figures, and the SRAM power with the IR drop that follows
+from it.
+
+The view's tables stop at 40 ps of input transition, and the view limits its
+inputs to 40 ps, which no cell can drive over these distances. The flow reads
+a copy without that limit and holds the SRAM inputs to the block's 1.0 ns
+limit instead. In the closed layout of commit ``24e3456`` the SRAM input
+slews reach 0.78 ns at ss, on a write data pin of bank 1 in row B, and
+0.42 ns at tt, with the read address pins of bank 0 in row A close behind
+(0.72 ns at ss). The SRAM delays and checks there are therefore extrapolated
+far beyond the table. These slews were read in the layout tool from the final
+database with its extracted parasitics of each corner, under the functional
+constraints.
+
+None of this reaches the top level directly. No path from or to a port of the
+block passes through an SRAM, so no arc of the block's Liberty views rests on
+the SRAM view, and the risk stays in the block's own read and write timing.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set into ``build/dprx/handoff`` from the
+final database, building the layout first if needed (the ``HANDOFF`` rules of
+the Makefile, with the views' checks in ``handoff.mk``). The set is written
+from the closed layout of commit ``24e3456``.
+
+==========================  =====================  ===================================================
+view                        file                   contents
+==========================  =====================  ===================================================
+GDS                         ``dprx.gds``           full layout with the kit's cells and the SRAM macros
+                                                   merged in, pin shapes on the drawing datatype as
+                                                   well as the pin datatype
+LEF                         ``dprx.lef``           outline, signal pins, the ``VDD`` and ``VSS``
+                                                   straps, all layers to met5 blocked
+Liberty, slow               ``dprx_slow.lib``      ss, 1.60 V, 100 C, maximum RC, both modes
+Liberty, typical            ``dprx_typical.lib``   tt, 1.80 V, 25 C, nominal RC, both modes
+Liberty, fast               ``dprx_fast.lib``      ff, 1.95 V, -40 C, minimum RC, both modes
+netlist                     ``dprx.v``             routed netlist without supply pins, scan chains
+                                                   stitched, fill cells left out
+SPEF, slow                  ``dprx_slow.spef``     maximum RC
+SPEF, typical               ``dprx_typical.spef``  nominal RC
+SPEF, fast                  ``dprx_fast.spef``     minimum RC
+SDC, ``func``               ``dprx_func.sdc``      functional constraints as read on the routed layout
+SDC, ``shift``              ``dprx_shift.sdc``     shift constraints as read on the routed layout
+constraints                 ``constraints/``       ``func.sdc``, ``shift.sdc`` and ``common.sdc`` as the
+                                                   Liberty views were written from them, with the
+                                                   input drivers taken out of ``common.sdc``
+==========================  =====================  ===================================================
+
+The set holds no netlist with supply pins. The block's only supply
+connections are its met5 straps (section Supply).
+
+Each corner's Liberty view serves both modes. It is written in two sessions
+that load that corner's libraries and SPEF alone, from the mode constraints
+without the input drivers. The ``shift`` model comes first, and the ``func``
+model then takes in its ``scan_clk`` pin and every arc related to
+``scan_clk``. A view thus holds the functional ports' arcs on their own
+clocks, and the ``scan_clk`` arcs of ``scan_in``, ``scan_out`` and the
+functional outputs, which toggle with the shifted data in ``shift``. In each
+mode the top level defines that mode's clocks, and the arcs of the other
+mode's clocks time nothing. ``make check-liberty`` times every port through
+each view and on the routed block in both modes, and allows 15 ps between
+them (run record Checks of the hand-off views).
+
+The mode SDCs name, for each port budget, the internal register that stands
+for the mean clock arrival, so they apply to the block's netlist with its
+SPEF (alone, or flat at the top level), not to the Liberty views. They are
+written from the project's constraints, which the set also holds in
+``constraints/``. Those find the registers with a procedure of the sign-off
+installation, so only the written SDCs can be read without it.

@@ -225,3 +225,35 @@ port budget, only a bound), the model's pulse-width and clock-tree arcs, and
 the views of a layout built after these runs. The netlist view also holds the
 tap cells, which have no Liberty cell, so every timing session warns once about
 them while it links.
+
+Closed layout
+-------------
+
+The checks ran again on the views that ``make views`` wrote from the layout of
+commit 24e3456, with the full sign-off run of that layout (``SIGNOFF_OUT=
+build/signoff_final``) as the reference. Extraction now runs in OpenROAD as
+sign-off's does, so the hand-off SPEF equals sign-off's parasitics.
+
+==============  ======  ==============================================================
+check           result  figures
+==============  ======  ==============================================================
+LEF             pass    336 of 336 pins routed from top-level ports on all four edges,
+                        0 router violations
+Liberty         fail    ``shift`` within 15 ps at every corner (largest 4.3 ps);
+                        ``func`` within 15 ps but for ``reg_req`` input setup, where
+                        the model is pessimistic by 273 ps (ss), 147 ps (tt) and
+                        88 ps (ff)
+SDC             fail    setup, hold, recovery and removal within 10 ps of sign-off in
+                        both modes at every corner; 12 output-port figures off by 26 to
+                        240 ps, every one lower in the views than in sign-off
+==============  ======  ==============================================================
+
+``reg_req`` now also reaches the enable of the register file's write gate,
+which the gating of commit 24e3456 added. The model's setup figure for that
+input is pessimistic; the cause in the model writer was not traced, and the
+top level loses at most 273 ps of a 13 ns budget to it. The output-port
+figures of the resolved SDCs name the reference register chosen at the slow
+corner, and the layout tool's timer reads the output budgets differently from
+sign-off's, as the first run found; every difference leaves the top level less
+slack than sign-off gives, not more. Both misses stay listed, and the checks
+keep their bounds.

@@ -1,8 +1,22 @@
 name,figure,value
-dprx,cell_area_um2,555690
+dprx,bench_cycles,1.34351e+06
+dprx,bench_idle_end_ns,3.13342e+06
+dprx,bench_idle_start_ns,2.69642e+06
+dprx,bench_pixels_per_clock,2
+dprx,bench_realign_frames_worst_A,1.64
+dprx,bench_realign_frames_worst_B,1.66
+dprx,bench_workload_end_ns,1.74735e+07
+dprx,bench_workload_start_ns,1.68763e+07
+dprx,cell_area_um2,527821
 dprx,core_area_um2,4.61313e+06
 dprx,die_area_um2,4.70998e+06
-dprx,hold_slack_ns,0.16749
+dprx,excepted_endpoints,11829
+dprx,exceptions,13
+dprx,hold_slack_ns,0.16051
+dprx,max_delays_ns,45.332
 dprx,period_ns,12.345
-dprx,setup_slack_ns,1.46225
-dprx,wire_length_um,2.91296e+06
+dprx,power_mw,109.092
+dprx,setup_slack_ns,1.62762
+dprx,synth_cells,28923
+dprx,timed_endpoints,42997
+dprx,wire_length_um,2.4368e+06

@@ -128,3 +128,75 @@ FIFO words. ``--only slack,placement,routing,ir --record`` passed all four and
 wrote ``runs/signoff.csv`` with the main figures (setup 1.462 ns, hold
 0.167 ns, cell area 555,690 um2, wire length 2.913 m). DRC, clock pin slew and
 the eight slew misses were not rerun and stay open.
+
+Closure runs
+------------
+
+Between the first full run and the closed layout, runs of a few checks each
+judged the layouts as the flow changed (``--only`` with an ``--out`` of their
+own):
+
+==========================================  =========================================================
+run and layout                              result
+==========================================  =========================================================
+slack, clocks, electrical and timing        clocks, slack, sdc, constrained, exceptions and routing
+checks on the first layout without          passed; electrical failed on 22 pins of the
+region hints (17:14 build)                  ``test_mode`` tree, worst 1.371 ns
+electrical, clocks, slack (layout with the  electrical failed on 15 pins behind one ``clkinv_8``
+``scan_en`` and ``test_mode`` trees)        that synthesis put on ``test_mode``, worst 1.221 ns
+electrical, clocks, slack (``test_mode``    electrical, clocks (clock pin slew 86.7 ps at tt) and
+branch behind the inverter treed)           slack passed
+drc (layout of the same flow, before the    passed: no ``npc.2`` marker with ``and2_0`` and
+last ``test_mode`` fix)                     ``conb_1`` padded, 41 minutes
+full run on the layout of 662175c           passed every check that finished before it was stopped
+                                            but exceptions, which failed because its constraints
+                                            were edited during the run (the reason check read the
+                                            new file, the timer the old one); superseded
+==========================================  =========================================================
+
+Full run on the closed layout
+-----------------------------
+
+``signoff run signoff/dprx.toml --record --out build/signoff_final`` on the
+layout built from commit 24e3456 took 72 minutes and ended with SIGNOFF PASS:
+29 checks passed, and frozen, rebuilt, levels, faults and record had nothing
+to judge. The record check wrote ``runs/signoff.csv``. The pending list held
+only the project's own rows (``route_overflow`` and ``link_status``), which
+sign-off does not judge.
+
+::
+
+  PASS  drc          3 of 3 items passed, 3886 s
+  PASS  lvs          10 of 10 items passed, 2808 s
+  PASS  electrical   19 of 19 items passed, 989 s
+  PASS  clocks       19 of 19 items passed, 1712 s
+  PASS  mutants      2 of 2 items passed, 3093 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS dprx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ========================================
+figure                             value
+=================================  ========================================
+setup, ``func`` (ss, tt, ff)       1.628, 4.842, 5.202 ns
+hold, ``func`` (ss, tt, ff)        0.601, 0.285, 0.161 ns
+setup, ``shift`` (ss, tt, ff)      15.520, 17.100, 17.734 ns
+hold, ``shift`` (ss, tt, ff)       0.635, 0.285, 0.161 ns
+clock pin slew at tt               92.9 ps
+IR drop                            0.35% (5.6 mV)
+power (ss)                         109.1 mW, 55.7 mW of it the SRAMs
+coverage                           99.1% lines, 97.6% branches
+mutants                            96.7% all, 75.0% control
+cells                              28,923 at synthesis, 37,121 placed
+utilization                        49.5%
+wire length                        2.437 m
+die area                           4,709,976 um2
+=================================  ========================================
+
+The npc.2 markers of the first run are gone with the padding of ``and2_0``
+and ``conb_1``, the clock pin slew fell from 231.9 ps to 92.9 ps, and the
+electrical limits that failed on the ``scan_en`` and ``test_mode`` trees now
+pass. Mutants fell from 80.0% to 75.0% on control, with the new survivors in
+code that the gating did not change (the ``reg_addr`` terms of
+``pixel_write`` and a lost reset on ``u_link_b_status.acknowledge``); the
+limit is 70%.
+
