@@ -1,4 +1,4 @@
-# Checks beyond sign-off: scan shift, four-state run, idle power
+# Checks beyond sign-off: scan shift, four-state run, idle power, restarts on the netlist with delays
 
 include tools/simulate.mk
 
@@ -15,6 +15,7 @@ POWER_SPEF       ?=
 IDLE_POWER_LIMIT ?= 15
 
 .PHONY: scan-sim scan-sim-fault fourstate fourstate-fault power-reports idle-power idle-power-fault
+.PHONY: gatesim-sdf restart-gatesim restart-gatesim-fault
 
 # Inputs are taken as they stand: a missing one fails the check, and none is rebuilt.
 define need_files
@@ -81,6 +82,19 @@ fourstate-fault:
 	grep -q 'fault/files.f' $(CHECKS)/fourstate/fault/bench.f
 	! $(call fourstate_run,$(CHECKS)/fourstate/fault/bench.f,restart_a,$(CHECKS)/fourstate/fault/restart_a.log)
 	grep -q 'u_line_buffer_a.check_write_pending is unknown' $(CHECKS)/fourstate/fault/restart_a.log
+	@# A status snapshot whose acknowledge synchronizer has lost its reset (sign-off mutant 10),
+	@# which no two-state bench run can notice: the check must name that register.
+	mkdir -p $(CHECKS)/fourstate/unreset_sync
+	sed "/u_acknowledge_sync (/,/);/s/\.rst_n (source_rst_n)/.rst_n (1'b1)/" rtl/status_snapshot.sv \
+	  > $(CHECKS)/fourstate/unreset_sync/status_snapshot.sv
+	test "$$(diff rtl/status_snapshot.sv $(CHECKS)/fourstate/unreset_sync/status_snapshot.sv | grep -c '^<')" -eq 1
+	sed 's@^rtl/status_snapshot.sv$$@$(CHECKS)/fourstate/unreset_sync/status_snapshot.sv@' $(RTL_LIST) \
+	  > $(CHECKS)/fourstate/unreset_sync/files.f
+	sed 's@^-f rtl/files.f$$@-f $(CHECKS)/fourstate/unreset_sync/files.f@' tb/dprx_tb.f > $(CHECKS)/fourstate/unreset_sync/bench.f
+	grep -q 'unreset_sync/status_snapshot.sv' $(CHECKS)/fourstate/unreset_sync/files.f
+	grep -q 'unreset_sync/files.f' $(CHECKS)/fourstate/unreset_sync/bench.f
+	! $(call fourstate_run,$(CHECKS)/fourstate/unreset_sync/bench.f,registers,$(CHECKS)/fourstate/unreset_sync/registers.log)
+	grep -q 'u_register_file.u_pixel_status.u_acknowledge_sync.stage is unknown' $(CHECKS)/fourstate/unreset_sync/registers.log
 
 # Each run goes twice through the netlist: once whole for its window, then up to
 # the window's end with the activity recorded from its start.
@@ -134,3 +148,94 @@ idle-power-fault:
 	cat $(POWER)/idle_power_fault.txt
 	grep -q '^idle / workload .*, limit 1%' $(POWER)/idle_power_fault.txt
 	grep -q '^IDLE POWER FAIL' $(POWER)/idle_power_fault.txt
+
+# Restart runs on the routed netlist with the layout's delays at each corner of GATESIM_CORNERS
+GATESIM          = $(CHECKS)/gatesim
+GATESIM_TESTS   ?= restart_a restart_b
+GATESIM_CORNERS ?= slow
+GATESIM_NETLIST ?= $(BUILD)/handoff/dprx.v
+GATESIM_ODB     ?= $(BUILD)/final.odb
+slow_GATESIM_SPEF ?= $(BUILD)/final_slow.spef
+fast_GATESIM_SPEF ?= $(BUILD)/final_fast.spef
+slow_GATESIM_SDF  ?= $(BUILD)/final_slow.sdf
+fast_GATESIM_SDF  ?= $(BUILD)/final_fast.sdf
+slow_GATESIM_LIBS  = $(CELL_LIB) $(SRAM_LIB_COPY)
+fast_GATESIM_LIBS  = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
+
+# An SDF older than its layout or parasitics is written again.
+define write_sdf
+	test $($(1)_GATESIM_SDF) -nt $(GATESIM_ODB) -a $($(1)_GATESIM_SDF) -nt $($(1)_GATESIM_SPEF) || { \
+	  echo "gatesim: writing $($(1)_GATESIM_SDF)"; \
+	  SDF_LIB_FILES="$($(1)_GATESIM_LIBS)" STAGE_IN=$(GATESIM_ODB) SDC_FILE=constraints/func.sdc \
+	    SPEF_FILE=$($(1)_GATESIM_SPEF) SDF_OUT=$($(1)_GATESIM_SDF) \
+	    $(LAYOUT) scripts/write_sdf.tcl > $(GATESIM)/write_sdf_$(1).log 2>&1 \
+	    || { tail -5 $(GATESIM)/write_sdf_$(1).log; rm -f $($(1)_GATESIM_SDF); exit 1; }; }
+
+endef
+
+gatesim-sdf:
+	$(call need_files,$(GATESIM_ODB) $(foreach corner,$(GATESIM_CORNERS),$($(corner)_GATESIM_SPEF)) $(SRAM_LIB_COPY))
+	mkdir -p $(GATESIM)
+	$(foreach corner,$(GATESIM_CORNERS),$(call write_sdf,$(corner)))
+
+# The pixel clock's flops come from the layout's clock network; every register of the RTL
+# four-state check must stand among them.
+define pixel_registers
+	mkdir -p $(GATESIM)
+	LIB_FILES="$(slow_GATESIM_LIBS)" STAGE_IN=$(GATESIM_ODB) SDC_FILE=constraints/func.sdc \
+	  REGISTER_LIST=$(GATESIM)/clock_registers.txt $(LAYOUT) tests/gatesim/clock_registers.tcl \
+	  > $(GATESIM)/clock_registers.log 2>&1 || { tail -5 $(GATESIM)/clock_registers.log; exit 1; }
+	$(PYTHON) tests/gatesim/register_checks.py --registers $(GATESIM)/clock_registers.txt \
+	  --rtl-harness tests/fourstate/fourstate_tb.sv --out $(GATESIM)/pixel_registers.svh
+endef
+
+# $(call gatesim_run,NETLIST,SDF,FOLDER,TEST,PLUSARGS): one bench run, judged on its log and timing checks
+define gatesim_run
+	( $(call simulate_timed,gatesim_tb,$(2),$(3)/$(4).tchk,+incdir+$(GATESIM) -f tests/gatesim/gatesim_tb.f \
+	    $(1) +test=$(4) $(5)) > $(3)/$(4).log 2>&1; status=$$?; \
+	  $(call timing_violations,$(3)/$(4).tchk) > $(3)/$(4).violations || status=2; \
+	  $(PYTHON) tests/gatesim/restart_report.py --log $(3)/$(4).log --violations $(3)/$(4).violations \
+	    --status $$status > $(3)/$(4).report; result=$$?; cat $(3)/$(4).report; exit $$result )
+endef
+
+# The runs of each corner go side by side, one thread each.
+restart-gatesim: SIM_THREADS = 1
+restart-gatesim: gatesim-sdf
+	$(call need_files,$(GATESIM_NETLIST) $(GATESIM_ODB))
+	$(pixel_registers)
+	@status=0; for corner_sdf in $(foreach corner,$(GATESIM_CORNERS),$(corner):$($(corner)_GATESIM_SDF)); do \
+	  corner=$${corner_sdf%%:*}; sdf=$${corner_sdf#*:}; mkdir -p $(GATESIM)/$$corner; pids=""; \
+	  for test in $(GATESIM_TESTS); do \
+	    ( start=$$(date +%s); $(call gatesim_run,$(GATESIM_NETLIST),$$sdf,$(GATESIM)/$$corner,$$test) \
+	      > $(GATESIM)/$$corner/$$test.steps 2>&1; result=$$?; \
+	      echo "wall time $$(( $$(date +%s) - start )) s" >> $(GATESIM)/$$corner/$$test.steps; exit $$result ) & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for test in $(GATESIM_TESTS); do echo "restart-gatesim: $$test, $$corner corner"; \
+	    cat $(GATESIM)/$$corner/$$test.steps; done; \
+	done; exit $$status
+
+# Two bad inputs, each run only until the fault shows: a netlist whose link A reset synchronizer
+# has lost the reset of its last stage, so link A's reset is unknown until its clock first runs,
+# and a delay file whose hold limit at h_count[0] of the timing generator is 5 ns, longer than
+# any path into that flop.
+GATESIM_FAULT      = $(GATESIM)/fault
+GATESIM_FAULT_FLOP = /^ *sky130_fd_sc_hd__sdf[a-z]*_[0-9]* \\u_reset_sync_link_a\.u_sync\.stage\[1\]\$$_DFF_PP0_ /,/;$$/
+GATESIM_FAULT_HOLD = /INSTANCE u_timing_generator\\\.h_count\\\[0\\\]\\\$$_DFF_PP0_)/,/^ )/
+
+restart-gatesim-fault: SIM_THREADS = 2
+restart-gatesim-fault: gatesim-sdf
+	$(call need_files,$(GATESIM_NETLIST) $(GATESIM_ODB))
+	$(pixel_registers)
+	rm -rf $(GATESIM_FAULT) && mkdir -p $(GATESIM_FAULT)
+	sed -e '$(GATESIM_FAULT_FLOP)s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(GATESIM_NETLIST) > $(GATESIM_FAULT)/reset_lost.v
+	test "$$(diff $(GATESIM_NETLIST) $(GATESIM_FAULT)/reset_lost.v | grep -c '^>.*RESET_B(1.b1)')" -eq 1
+	! $(call gatesim_run,$(GATESIM_FAULT)/reset_lost.v,$(slow_GATESIM_SDF),$(GATESIM_FAULT),restart_a,+stop_ns=20000)
+	grep -q '^unknown: dut.u_link_ok_sync_a.stage' $(GATESIM_FAULT)/restart_a.report
+	mkdir -p $(GATESIM_FAULT)/hold
+	sed -e '$(GATESIM_FAULT_HOLD)s/(HOLD (\(pos\|neg\)edge D) (posedge CLK) ([^)]*))/(HOLD (\1edge D) (posedge CLK) (5.0::5.0))/' \
+	  $(slow_GATESIM_SDF) > $(GATESIM_FAULT)/hold/hold_broken.sdf
+	test "$$(diff $(slow_GATESIM_SDF) $(GATESIM_FAULT)/hold/hold_broken.sdf | grep -c '^>.*(5.0::5.0)')" -eq 2
+	! $(call gatesim_run,$(GATESIM_NETLIST),$(GATESIM_FAULT)/hold/hold_broken.sdf,$(GATESIM_FAULT)/hold,restart_a,+stop_ns=20000)
+	grep -q '^violation: $$hold at u_timing_generator.h_count\[0\]' $(GATESIM_FAULT)/hold/restart_a.report

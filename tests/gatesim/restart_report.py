@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Judges one restart run on the netlist with delays: the bench, the pixel-side flops and the timing checks."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+RESTARTS = 10
+REALIGN_LIMIT_FRAMES = 2.0
+
+# A synchronizer's first stage samples a signal of another clock, or an
+# asynchronous port, so its setup and hold are broken by design. The stages of
+# a reset synchronizer all take the raw reset, whose release is asynchronous.
+# Any other violation fails the run.
+FIRST_STAGE = re.compile(r"\w*sync\w*(\[\d+\])?\.(u_sync\.)?stage\[0\]\$")
+RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$")
+DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
+RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
+
+RESTART = re.compile(r"^restart (\d+) of link ([AB]): eligible after ([0-9.]+) frames$")
+LINE_40 = re.compile(r"^restart of link ([AB]) in line 40: deskew lock after ([0-9.]+) lines$")
+RESULT = re.compile(r"^RESULT (\w+): (\d+) errors, (\d+) pixel clocks, (\d+) ns")
+UNKNOWN = re.compile(r"([0-9.]+) ns: dut\.(\S+) is unknown")
+SYNC = re.compile(r"^GATESIM sync: (\d+) sync errors, output sync (kept|lost)$")
+RELEASE = re.compile(r"^GATESIM reset released at ([0-9.]+) ns$")
+LOSS = re.compile(r"^GATESIM link ([AB]) lost at ([0-9.]+) ns$")
+
+
+def expected(instance, check):
+    name = instance.split("/")[-1]
+    if check in DATA_CHECKS:
+        return bool(FIRST_STAGE.search(name)) and "reset_sync" not in name
+    if check in RESET_CHECKS:
+        return bool(RESET_STAGE.search(name))
+    return False
+
+
+def read_violations(path):
+    """Lines of instance, check and time in ps, under the bench's dut."""
+    violations = []
+    with open(path) as report:
+        for number, line in enumerate(report, 1):
+            fields = line.split()
+            if len(fields) != 3 or ".dut." not in fields[0] or not fields[2].isdigit():
+                sys.exit(f"{path}:{number}: not read: {line.rstrip()}")
+            instance = fields[0].split(".dut.", 1)[1]
+            violations.append((instance, fields[1], int(fields[2])))
+    return violations
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--violations", required=True, help="instance, check and time in ps per line")
+    parser.add_argument("--status", type=int, required=True, help="the simulator's exit status")
+    args = parser.parse_args()
+
+    faults = []
+    with open(args.log) as log:
+        lines = [line.rstrip("\n") for line in log]
+
+    if args.status != 0:
+        faults.append(f"simulator exit status {args.status}")
+    if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+        faults.append("no BENCH PASS")
+    for line in lines:
+        if line.startswith("BENCH FAIL") or line.startswith("ERROR ") or line.startswith("GATESIM STOPPED"):
+            print(line)
+    if not any(line.startswith("GATESIM PASS") for line in lines):
+        faults.append("no GATESIM PASS")
+
+    # output sync
+    sync = [SYNC.match(line) for line in lines if SYNC.match(line)]
+    if not sync:
+        faults.append("no sync figure")
+    elif sync[0].group(1) != "0" or sync[0].group(2) != "kept":
+        faults.append(f"{sync[0].group(1)} sync errors, output sync {sync[0].group(2)}")
+
+    # pixel-side flops
+    for line in lines:
+        found = UNKNOWN.search(line)
+        if found:
+            print(f"unknown: dut.{found.group(2)} at {found.group(1)} ns")
+            faults.append(f"dut.{found.group(2)} unknown")
+
+    # realignment after each restart
+    restarts = [RESTART.match(line) for line in lines if RESTART.match(line)]
+    for found in restarts:
+        frames = float(found.group(3))
+        print(f"restart {found.group(1)} of link {found.group(2)}: eligible after {frames:.2f} frames")
+        if frames > REALIGN_LIMIT_FRAMES:
+            faults.append(f"restart {found.group(1)} took {frames:.2f} frames")
+    if len(restarts) != RESTARTS:
+        faults.append(f"{len(restarts)} restarts, not {RESTARTS}")
+    else:
+        print(f"worst realignment {max(float(found.group(3)) for found in restarts):.2f} frames")
+    for line in lines:
+        if LINE_40.match(line) or line.startswith("GATESIM PASS") or line.startswith("GATESIM sync"):
+            print(line)
+    result = [RESULT.match(line) for line in lines if RESULT.match(line)]
+    if result:
+        print(f"{result[0].group(3)} pixel clocks, {int(result[0].group(4)) / 1e6:.2f} ms simulated")
+
+    # timing checks, from the first release of the block reset
+    release = [RELEASE.match(line) for line in lines if RELEASE.match(line)]
+    if not release:
+        faults.append("the block reset was never released")
+        release_ps = 0
+    else:
+        release_ps = round(float(release[0].group(1)) * 1000)
+    violations = read_violations(args.violations)
+    accepted = Counter()
+    rejected = Counter()
+    first = {}
+    start_up = 0
+    for instance, check, time in violations:
+        key = (check, instance)
+        if time < release_ps:
+            start_up += 1
+        elif expected(instance, check):
+            accepted[key] += 1
+        else:
+            rejected[key] += 1
+            first.setdefault(key, time)
+    print(f"timing checks: {start_up} violations before the reset release, not judged")
+    print(f"timing checks: {sum(accepted.values())} violations on {len(accepted)} synchronizer inputs, "
+          f"{sum(rejected.values())} elsewhere")
+    losses = sorted((float(found.group(2)), found.group(1)) for found in map(LOSS.match, lines)
+                    if found and float(found.group(2)) * 1000 >= release_ps)
+    for (check, instance), count in sorted(rejected.items()):
+        time_ns = first[(check, instance)] / 1000
+        earlier = [(loss_ns, link) for loss_ns, link in losses if loss_ns <= time_ns]
+        after = f", {time_ns - earlier[-1][0]:.1f} ns after link {earlier[-1][1]} was lost" if earlier else ""
+        print(f"violation: {check} at {instance}, {count} times, first at {time_ns:.3f} ns{after}")
+        faults.append(f"{check} at {instance}")
+
+    if faults:
+        print(f"RESTART GATESIM FAIL: {len(faults)} faults, first: {faults[0]}")
+        return 1
+    print("RESTART GATESIM PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
