@@ -132,7 +132,7 @@ check-sdc:
 	@$(call sdc_check,$(VIEW_CHECKS)/sdc_$(SDC_PARASITICS),$(HANDOFF)/dprx_func.sdc,$(HANDOFF)/dprx_shift.sdc)
 
 # The check must refuse a shift SDC whose scan_clk period is 20 ns, one that still takes its port
-# budgets from sign-off's helper, and one that names a register the netlist does not have.
+# budgets from sign-off's SDC procedures, and one that names a register the netlist does not have.
 SDC_FAULTS = $(VIEW_CHECKS)/sdc_fault
 
 check-sdc-fault:
@@ -142,9 +142,9 @@ check-sdc-fault:
 	test "$$(diff $(HANDOFF)/dprx_shift.sdc $(SDC_FAULTS)/fast_scan_clk.sdc | grep -c '^> create_clock -name scan_clk -period 20.0000')" -eq 1
 	! ( $(call sdc_check,$(SDC_FAULTS)/period,$(HANDOFF)/dprx_func.sdc,$(SDC_FAULTS)/fast_scan_clk.sdc) )
 	grep -E -q '^shift  slow     setup +-[0-9.]+ .*FAIL' $(SDC_FAULTS)/period/check.txt
-	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/helper.sdc
-	! ( $(call sdc_check,$(SDC_FAULTS)/helper,$(SDC_FAULTS)/helper.sdc,$(HANDOFF)/dprx_shift.sdc) )
-	grep -q '^FAIL  .*helper.sdc reaches outside itself: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/helper/func_slow.log
+	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/procedures.sdc
+	! ( $(call sdc_check,$(SDC_FAULTS)/procedures,$(SDC_FAULTS)/procedures.sdc,$(HANDOFF)/dprx_shift.sdc) )
+	grep -q '^FAIL  .*procedures.sdc reaches outside itself: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/procedures/func_slow.log
 	sed -e 's/\(-reference_pin \[get_pins {\)u_/\1u_renamed_/' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/renamed.sdc
 	test "$$(diff $(HANDOFF)/dprx_func.sdc $(SDC_FAULTS)/renamed.sdc | grep -c '^> .*u_renamed_')" -gt 0
 	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,$(SDC_FAULTS)/renamed.sdc,$(HANDOFF)/dprx_shift.sdc) ) > $(SDC_FAULTS)/renamed.txt

@@ -135,7 +135,7 @@ SDC
 
 Each mode's SDC is read at each corner in a session that holds only the
 hand-off netlist, the kit's Liberty and the parasitics. The SDC may name no
-file, no sign-off helper and no project variable, and no warning may come
+file, no sign-off procedure and no project variable, and no warning may come
 while it is read. The worst setup and hold slack, and the worst of outputs and
 of reset recovery and removal, are then compared with the figures and items of
 sign-off's slack check. We allow 10 ps, a fifth of the hold uncertainty. In
@@ -205,7 +205,7 @@ OpenSTA                    20 of 30 over        6 of 30 over
 =========================  ===================  ===============
 
 ``check-sdc-fault`` gives the shift SDC a ``scan_clk`` period of 20 ns (shift
-setup at ss falls to -5.39 ns), puts sign-off's helper back into the
+setup at ss falls to -5.39 ns), puts sign-off's SDC procedures back into the
 functional SDC (refused before it is read), and renames the reference
 registers in the functional SDC (a warning that the pins are not found while
 it is read). The check refuses all three.

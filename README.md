@@ -96,7 +96,7 @@ Open, each in `signoff/pending` as a project row with its cause:
 
 Weaknesses that are listed rather than failing:
 
-- The bench runs take about 131 s of CPU in all, over sign-off's 40 s aim,
+- The bench runs take about 155 s in all in the sign-off run, over its 40 s aim,
   because the reset raster is full size.
 - Mutant 10 of the first draw (a synchronizer left unreset) and others like
   it cannot be seen at the ports in two-state simulation; the four-state
