@@ -1,0 +1,224 @@
+Restart runs on the routed netlist with delays
+==============================================
+
+The exit criterion for restarts asks that each link clock be stopped and
+restarted ten times at random points while the other input stays active,
+that output sync is never lost, that no pixel-side state is unknown and that
+the standby realigns within two frames. The bench's ``restart_a`` and
+``restart_b`` runs check this on the RTL. Here both ran on the routed netlist
+in the four-state simulator, with the cell and wire delays of the layout and
+every cell's timing checks, at the slow corner and at the fast corner.
+``tests/gatesim/README.rst`` describes the harness, and
+``make restart-gatesim`` runs it.
+
+Inputs
+------
+
+The first runs used the layout of the first full sign-off run, built from
+commit ``b51aca0``: the hand-off netlist (fill cells removed), the final
+database and its extracted parasitics. ``scripts/write_sdf.tcl`` wrote one SDF
+a corner from them with the functional constraints.
+
+======  ================  ===========  ===================
+corner  cells             parasitics   SDF
+======  ================  ===========  ===================
+slow    ``ss_100C_1v60``  maximum RC   ``final_slow.sdf``
+fast    ``ff_n40C_1v95``  minimum RC   ``final_fast.sdf``
+======  ================  ===========  ===================
+
+Every one of the 42,324 cells matched its SDF entry. The simulator took
+100,648 cell delays, 180,551 timing checks and 129,905 of the 130,021 wire
+delays. The 116 it left are the wires from the output buffers to the block's
+output ports, which end at no cell input; the longest is 0.113 ns. The six
+macros take the timing checks of their typical Liberty view at both corners.
+Their read data still comes from the model, 3 ns after the falling edge at
+the clock pin, because the view's clock-to-output of 0.37 ns is the shorter
+of the two and the simulator keeps the later.
+
+The bench was used as it stands in the working tree, its restart test
+unchanged, with the reset raster's frame run at the test's own pixel period
+rather than at 2 ns (see below).
+
+Results
+-------
+
+==========  ======  =====  ======  =======  ===========  ==========  =========
+run         corner  bench  sync    unknown  worst        violations  wall time
+                           errors  flops    realignment  elsewhere
+==========  ======  =====  ======  =======  ===========  ==========  =========
+restart_a   slow    pass   0       0        1.64 frames  3           56 min
+restart_b   slow    pass   0       0        1.66 frames  5           64 min
+restart_a   fast    pass   0       0        1.64 frames  0           55 min
+restart_b   fast    pass   0       0        1.66 frames  0           66 min
+==========  ======  =====  ======  =======  ===========  ==========  =========
+
+Both fast runs pass. Both slow runs fail the check, on the violations of the
+second last column and nothing else; a second slow run of both gave the same
+figures to the picosecond. In all four runs output sync held through every
+restart, all 1,753 flops of the pixel clock stayed known from the pixel
+reset's release to the end (15.0 million value changes checked in each
+``restart_a`` run, 16.5 million in each ``restart_b`` run), and every restart
+realigned within two frames. The synchronizers' first stages took 3,846 and
+4,327 setup violations at the slow corner and 942 and 1,138 at the fast one,
+as their inputs change against their clocks.
+
+The realignment figures equal the RTL's restart by restart, at both corners.
+The RTL figures come from the bench runs of the full sign-off.
+
+=======  ======  =======  ======  =======
+restart  A, RTL  A, gate  B, RTL  B, gate
+=======  ======  =======  ======  =======
+0        0.58    0.58     1.58    1.58
+1        0.70    0.70     0.70    0.70
+2        0.82    0.82     0.82    0.82
+3        1.64    1.64     1.64    1.64
+4        0.52    0.52     1.52    1.52
+5        0.65    0.65     1.65    1.65
+6        1.51    1.51     1.51    1.51
+7        1.31    1.31     1.31    1.31
+8        1.61    1.61     0.61    0.61
+9        0.66    0.66     1.66    1.66
+=======  ======  =======  ======  =======
+
+The last restart, in line 40, showed deskew lock after 2.8 lines in every run,
+and scrambler sync waited for an SR on all lanes.
+
+Cause of the failures
+---------------------
+
+Apart from the synchronizers' first stages, the timing checks found setup
+violations at the FIFO read-data flops of the input being restarted:
+
+::
+
+   restart_a, slow
+   violation: $setup at u_fifo_a.read_data[17]$_DFFE_PP0P_, 1 times, first at 19051849.801 ns, 8.3 ns after link A was lost
+   violation: $setup at u_fifo_a.read_data[43]$_DFFE_PP0P_, 1 times, first at 18366393.283 ns, 7.9 ns after link A was lost
+   violation: $setup at u_fifo_a.read_data[46]$_DFFE_PP0P_, 1 times, first at 19051849.720 ns, 8.2 ns after link A was lost
+
+   restart_b, slow
+   violation: $setup at u_fifo_b.read_data[15]$_DFFE_PP0P_, 1 times, first at 17875768.789 ns, 10.7 ns after link B was lost
+   violation: $setup at u_fifo_b.read_data[26]$_DFFE_PP0P_, 1 times, first at 17529216.804 ns, 7.6 ns after link B was lost
+   violation: $setup at u_fifo_b.read_data[27]$_DFFE_PP0P_, 1 times, first at 17529216.659 ns, 7.4 ns after link B was lost
+   violation: $setup at u_fifo_b.read_data[33]$_DFFE_PP0P_, 1 times, first at 17529216.866 ns, 7.6 ns after link B was lost
+   violation: $setup at u_fifo_b.read_data[43]$_DFFE_PP0P_, 1 times, first at 17529216.934 ns, 7.7 ns after link B was lost
+
+Each lands 7 to 11 ns after that link's ``lock_lost`` rose, before the next
+pixel clock, and each is a falling data bit: the limits in the timing-check
+report, 0.62 to 0.66 ns, are these flops' setup for a falling input.
+
+The read-data flops load ``storage[read_pointer]`` only while the read side
+accepts an entry, so their input moves against the pixel clock only when a
+stored entry changes while it is being read. The write side's reset clears
+the whole storage, and that reset asserts asynchronously as soon as
+``link_x_lock_lost`` rises. The pixel side learns of the loss only through its
+two-flop synchronizer, so for up to three pixel clocks it goes on reading
+entries that are being cleared at an arbitrary time. In silicon a flop that
+catches such a bit can go metastable. Here the bits were pixel data, but the
+same flops hold the start-of-line and start-of-frame flags (bits 48 and 49),
+which steer the line buffer's write side. The input is marked lost a clock or
+two later and is not trusted again until its next frame start, so the output
+never shows what was read and the bench sees nothing wrong. A run without
+delays cannot show this.
+
+The pointers and their Gray copies must be cleared by the link reset, so that
+both sides restart from zero (design review, R9), but the storage need not be:
+an entry is read only after the write pointer has passed it. Taking the reset
+off ``storage`` in ``async_fifo`` keeps the entries still through a loss, so
+the reads in those clocks return the old pairs, which are never shown. That
+change is to the frozen RTL and has not been made. The check stays as it is
+and fails until then.
+
+At the fast corner neither run showed it. The same flops' setup window for a
+falling input is 0.17 ns there, about a quarter of the slow one, and the
+stops fall at other times: the synchronizers resolve some crossings a clock
+earlier or later, and the bench's register polling moves with them (link A's
+sixth loss came at 18,175,433 ns at the slow corner and 18,175,285 ns at the
+fast). The cause is the same at every corner.
+
+Bring-up with delays
+--------------------
+
+The bench runs the reset raster's first frame, 1,284,400 pixel clocks of
+1920 x 1200, with the pixel clock at 2 ns. On the netlist with the slow delays
+that start failed within 10 us: 173 bench errors, the first of them wrong
+pixels inside a fill frame, and 27,709 timing-check violations, mostly clock
+pulse widths and setup. The harness therefore runs that frame at the test's
+own period, 12.962 ns, and moves the bench's watchdog out by 14.1 ms, so a run
+simulates 19.8 to 20.3 ms instead of 5.7 to 6.2 ms. That frame takes about five
+minutes of each run.
+
+Run time
+--------
+
+The two runs of a corner go side by side on one thread each, and each took
+about an hour, twice the half hour we aimed at. Almost all of it is the link
+traffic after the bring-up. On a short run (``registers``) one thread took
+41 s with the SDF's timing checks, 16 s with the same delays but without the
+SDF's check limits, and 13 s with no timing checks. The cells' negative setup
+and hold limits make the simulator delay each flop's data and clock
+internally, which multiplies the events. Two threads took the same run from
+41 s to 29 s, so two runs on one thread each finish sooner than one after the
+other on two. We kept the checks, because they are what finds the fault above.
+
+Bad inputs
+----------
+
+``make restart-gatesim-fault`` took 9 s with the SDF already written, and
+failed both bad inputs as it must:
+
+::
+
+   reset removed from u_reset_sync_link_a.u_sync.stage[1]
+   unknown: dut.u_link_ok_sync_a.stage[0]$_DFF_PP0_/Q at 186.931 ns
+   unknown: dut.u_link_ok_sync_a.stage[1]$_DFF_PP0_/Q at 199.722 ns
+   unknown: dut.u_register_file.u_pixel_status.held_data[1]$_DFFE_PP0P_/Q at 355.027 ns
+
+   hold limit of u_timing_generator.h_count[0] set to 5 ns
+   violation: $hold at u_timing_generator.h_count[0]$_DFF_PP0_, 1531 times, first at 187.426 ns
+
+Not checked
+-----------
+
+* Each run once with seed 1 at each corner. The stop points are random, so
+  other seeds stop the links at other phases and may catch the flag bits.
+* The SDF carries no on-chip variation: sign-off's 5% derate and the clock
+  uncertainty are not in the delays, so these runs do not replace the slack
+  figures.
+* The macros' typical view serves both corners, so their timing here is an
+  estimate.
+* Unknown values are checked on the pixel side only. The link and config
+  domains, the macros' contents and their outputs are not, though the
+  pixel-side flops that capture the outputs are.
+* Timing checks before the first release of ``rst_n`` are not judged. Six
+  fall there at the slow corner and twelve at the fast, all pulse widths at
+  the macros' clock pins while the clock network settles from unknown values
+  at time zero.
+* Violations at the synchronizers' first stages are accepted without a look
+  at their number or timing.
+
+Closed layout
+-------------
+
+``make restart-gatesim`` ran again on the routed netlist of commit 24e3456,
+the signed-off layout, at the slow corner, with the SDF written from its
+final database and parasitics (both runs side by side, one thread each):
+
+==========  ======  =========  ============  ============  ==========  ==========  =======
+run         corner  bench      sync errors   unknown       worst       violations  wall
+                                             pixel flops   realignment elsewhere   time
+==========  ======  =========  ============  ============  ==========  ==========  =======
+restart_a   slow    pass       0             0             1.64        0           72 min
+restart_b   slow    pass       0             0             1.66        5           85 min
+==========  ======  =========  ============  ============  ==========  ==========  =======
+
+Output sync held through every restart, no flop of the pixel clock was
+unknown after the pixel reset's release, and every restart realigned within
+two frames. ``restart_a`` passes. ``restart_b`` fails the check on five setup
+violations at ``u_fifo_b.read_data``, 6.5 ns after link B was lost, the same
+cause as on the earlier layout: the link reset clears the FIFO's storage while
+the pixel side, which sees the loss only through its synchronizer, can still
+read it for up to three pixel clocks. The change that would cure it, taking
+the reset off ``storage``, is to the RTL and has not been made; the check
+keeps failing until it is, and the item stands open in ``signoff/pending``.
+The fast corner was not run on this layout.

@@ -23,7 +23,7 @@ Status
 **Signed off.** The full sign-off run on the layout built from commit
 `24e3456` ends with SIGNOFF PASS: 29 checks passed, and frozen, rebuilt,
 levels, faults and record had nothing to judge. The project's own checks pass
-on the same layout. Two project items stay open, each listed in
+on the same layout. Three project items stay open, each listed in
 `signoff/pending` with its cause (below).
 
 RTL freeze was declared at commit `0e4def1`. Since then the RTL changed once,
@@ -31,8 +31,9 @@ at commit `24e3456`, to gate the register file's held copies, with the
 idle-power report as its reason (`runs/idle_power.rst`).
 
 Release 1.0 has not been made. It needs a full `signoff run --release` with
-nothing open, and two items stay open: a link's registers read 0 while the
-link is in reset, against the specification (`+test=link_status`), and 179
+nothing open, and three items stay open: a link's registers read 0 while the
+link is in reset, against the specification (`+test=link_status`), the FIFO
+storage cleared under a read at a link loss (`make restart-gatesim`), and 179
 global-route overflow tracks in gap 0 of row A.
 
 Targets against measured results
@@ -69,6 +70,7 @@ layout, unless the source column says otherwise.
 | die area | <= 4,710,000 um2 | 4,709,976 um2 (2,658 x 1,772 um) | sign-off goals | met |
 | global route overflow | none, or listed with its cause | 179 tracks, gap 0 of row A | flow, `runs/route.rst` | **open**, listed |
 | registers of a link in reset | last snapshot kept | read 0 in 6 of 8 losses | bench `+test=link_status` | **open** |
+| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | sync kept, none unknown, 1.64 and 1.66 frames; 5 setup violations at `u_fifo_b.read_data` in `restart_b` | `make restart-gatesim`, slow corner | **open** |
 | utilization | 45% at the start | 45.8% at the floorplan, 49.5% final | floorplan summary, `make utilization` | as built |
 
 The block is flat, so there is no hierarchy and no flat timing across
@@ -86,6 +88,12 @@ scan chains, the die area, and the LEF check of the hand-off views.
 
 Open, each in `signoff/pending` as a project row with its cause:
 
+- `fifo_storage_reset`: on the routed netlist with the layout's delays, the
+  restart runs keep sync, keep every pixel-side flop known and realign within
+  two frames, but `restart_b` takes five setup violations at the FIFO's read
+  data just after a loss: the link reset clears the FIFO storage while the
+  pixel side may still read it for up to three pixel clocks. Taking the reset
+  off the storage would cure it; that RTL change has not been made.
 - `route_overflow`: the global route ends with 179 overflow tracks, most in
   gap 0 of row A, which carries the register port, `pll_trim` and the pixel
   and config trees between the north and the central channel. Detailed
@@ -140,6 +148,7 @@ Other targets:
 | `make check-views` | the views checked as an integrator uses them: LEF in a small top, Liberty against the block's timing, SDC in a fresh timing session |
 | `make scan-sim` | shift through every scan chain of a netlist, with the raw resets toggling |
 | `make fourstate` | four-state runs in which no pixel-side register may be unknown |
+| `make restart-gatesim` | the restart runs on the routed netlist with the layout's delays |
 | `make idle-power` | idle standard-cell power as a share of full load, limit 15% |
 | `make clock-report`, `make utilization` | skew and insertion delay per domain in both modes, and the core's utilization |
 | `make maps` | cell density and global-route overflow pictures of the routed layout |
