@@ -190,10 +190,12 @@ Not checked
 * Unknown values are checked on the pixel side only. The link and config
   domains, the macros' contents and their outputs are not, though the
   pixel-side flops that capture the outputs are.
-* Timing checks before the first release of ``rst_n`` are not judged. Six
-  fall there at the slow corner and twelve at the fast, all pulse widths at
-  the macros' clock pins while the clock network settles from unknown values
-  at time zero.
+* Timing checks before the first release of ``rst_n`` are not judged. All
+  of them come while the clock network settles from unknown values at time
+  zero: on the first layout six pulse widths at the macros' clock pins at the
+  slow corner and twelve at the fast, on the closed layout nine pulse widths
+  and six setup checks at the macros at the slow corner and one setup check
+  at a clock gate's enable at the fast.
 * Violations at the synchronizers' first stages are accepted without a look
   at their number or timing.
 
@@ -201,24 +203,45 @@ Closed layout
 -------------
 
 ``make restart-gatesim`` ran again on the routed netlist of commit 24e3456,
-the signed-off layout, at the slow corner, with the SDF written from its
-final database and parasitics (both runs side by side, one thread each):
+the signed-off layout, at both corners, with the SDF written from its final
+database and parasitics (37,015 cells, 180,668 timing checks; both runs of a
+corner side by side, one thread each):
 
-==========  ======  =========  ============  ============  ==========  ==========  =======
-run         corner  bench      sync errors   unknown       worst       violations  wall
-                                             pixel flops   realignment elsewhere   time
-==========  ======  =========  ============  ============  ==========  ==========  =======
-restart_a   slow    pass       0             0             1.64        0           72 min
-restart_b   slow    pass       0             0             1.66        5           85 min
-==========  ======  =========  ============  ============  ==========  ==========  =======
+==========  ======  =====  ======  =======  ===========  ==========  =========
+run         corner  bench  sync    unknown  worst        violations  wall time
+                           errors  flops    realignment  elsewhere
+==========  ======  =====  ======  =======  ===========  ==========  =========
+restart_a   slow    pass   0       0        1.64 frames  0           67 min
+restart_b   slow    pass   0       0        1.66 frames  5           77 min
+restart_a   fast    pass   0       0        1.64 frames  3           46 min
+restart_b   fast    pass   0       0        1.66 frames  0           52 min
+==========  ======  =====  ======  =======  ===========  ==========  =========
 
 Output sync held through every restart, no flop of the pixel clock was
 unknown after the pixel reset's release, and every restart realigned within
-two frames. ``restart_a`` passes. ``restart_b`` fails the check on five setup
-violations at ``u_fifo_b.read_data``, 6.5 ns after link B was lost, the same
-cause as on the earlier layout: the link reset clears the FIFO's storage while
-the pixel side, which sees the loss only through its synchronizer, can still
-read it for up to three pixel clocks. The change that would cure it, taking
-the reset off ``storage``, is to the RTL and has not been made; the check
-keeps failing until it is, and the item stands open in ``signoff/pending``.
-The fast corner was not run on this layout.
+two frames, with the same figures as before. Two runs fail the check.
+
+``restart_b`` at the slow corner has five setup violations at
+``u_fifo_b.read_data``, 6.5 ns after link B was lost, from the cause above:
+the link reset clears the FIFO's storage while the pixel side, which sees the
+loss only through its synchronizer, can still read it.
+
+``restart_a`` at the fast corner shows the same kind of fault in another
+crossing:
+
+::
+
+   violation: $setup at u_register_file.u_link_a_status.destination_data[154]$_DFF_PP0_, 1 times, first at 18030701.594 ns, 1.4 ns after link A was lost
+   violation: $setup at u_register_file.u_link_a_status.destination_data[156]$_DFF_PP0_, 1 times, first at 18030701.599 ns, 1.4 ns after link A was lost
+   violation: $setup at u_register_file.u_link_a_status.destination_data[170]$_DFF_PP0_, 1 times, first at 18030701.585 ns, 1.4 ns after link A was lost
+
+These are the config side's copies of link A's status snapshot. Its
+``held_data`` on the link side is cleared by the same asynchronous link reset,
+and here the loss came just before a config clock edge that loaded the copy,
+so three falling bits (limits 0.19 ns, the flops' setup for a falling input)
+reached those flops inside their setup window. The snapshot's handshake holds
+``held_data`` still while it is copied, but the reset does not wait for the
+handshake. Leaving ``held_data`` without a reset would cure it, as taking the
+reset off the FIFO's storage would there. That is a change to the RTL and has
+not been made. On the earlier layout the same loss came at the same time at
+this corner and left no violation.

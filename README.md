@@ -70,7 +70,7 @@ layout, unless the source column says otherwise.
 | die area | <= 4,710,000 um2 | 4,709,976 um2 (2,658 x 1,772 um) | sign-off goals | met |
 | global route overflow | none, or listed with its cause | 179 tracks, gap 0 of row A | flow, `runs/route.rst` | **open**, listed |
 | registers of a link in reset | last snapshot kept | read 0 in 6 of 8 losses | bench `+test=link_status` | **open** |
-| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | sync kept, none unknown, 1.64 and 1.66 frames; 5 setup violations at `u_fifo_b.read_data` in `restart_b` | `make restart-gatesim`, slow corner | **open** |
+| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | sync kept, none unknown, 1.64 and 1.66 frames; 5 setup violations at `u_fifo_b.read_data` (`restart_b`, ss) and 3 at the link A status copy (`restart_a`, ff) | `make restart-gatesim`, both corners | **open** |
 | utilization | 45% at the start | 45.8% at the floorplan, 49.5% final | floorplan summary, `make utilization` | as built |
 
 The block is flat, so there is no hierarchy and no flat timing across
@@ -90,10 +90,11 @@ Open, each in `signoff/pending` as a project row with its cause:
 
 - `fifo_storage_reset`: on the routed netlist with the layout's delays, the
   restart runs keep sync, keep every pixel-side flop known and realign within
-  two frames, but `restart_b` takes five setup violations at the FIFO's read
-  data just after a loss: the link reset clears the FIFO storage while the
-  pixel side may still read it for up to three pixel clocks. Taking the reset
-  off the storage would cure it; that RTL change has not been made.
+  two frames, but two of the four runs take setup violations just after a
+  loss: the link reset clears the FIFO storage, and the status snapshot's
+  held copy, while the pixel or config side may still sample them. Taking
+  the reset off those registers would cure it; that RTL change has not been
+  made.
 - `route_overflow`: the global route ends with 179 overflow tracks, most in
   gap 0 of row A, which carries the register port, `pll_trim` and the pixel
   and config trees between the north and the central channel. Detailed
