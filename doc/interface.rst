@@ -412,7 +412,5 @@ three of its own clock cycles of the acknowledge.
      - The count ends at 1.
      - unit testbench of the link receiver
 
-The RTL does not yet meet the row on a link in reset. In about half of the
-losses the config side copies the link side's cleared snapshot, and the
-link's registers then read 0 until the restart. ``+test=link_status`` shows
-it, and it is not among the sign-off runs until the RTL is corrected.
+``+test=link_status`` runs as a bench of its own in sign-off, because the
+sign-off bench holds twelve runs, its limit.

@@ -111,8 +111,13 @@ Block reset
 Loss of lock on link x
    The whole write side of that input is reset: decoder, deskew, descrambler,
    unpacker, monitor with its counters and status, the FIFO's write pointer
-   and its Gray copy, and the link-side copies of the settings. No register of
-   that domain is left clocking on a write enable that the reset is changing.
+   and its Gray copy, and the link-side copies of the settings. Two sets of
+   registers have no reset, because the pixel or config side may still be
+   sampling them when the loss asserts: the FIFO's storage and the held copy
+   of the link's status snapshot. A word that the FIFO writes in the cycle
+   the loss asserts may be corrupt, but it lies beyond the published write
+   pointer and is never read. The held copy's clock gate is closed while the
+   link is in reset.
    The pixel side does not use this reset. It takes ``link_x_lock_lost``
    straight from the port through a two-flop synchronizer, so it sees the loss
    within three pixel clocks. While the synchronized loss is high it holds the
@@ -122,7 +127,10 @@ Loss of lock on link x
    synchronizer has three stages, one more than the loss synchronizer, so the
    loss is seen before the pointer's clear. Both pointers restart from 0, so
    an entry that was never written is never read. The config side keeps the
-   link's last status snapshot until snapshots run again.
+   link's last status snapshot until snapshots run again. It sees the link's
+   reset through a two-stage synchronizer and the snapshot toggle through a
+   three-stage one, so the toggle that the reset causes arrives while the
+   reset is seen and is acknowledged without a copy.
 
 After a link reset the link side loads the held settings once, whatever the
 value of the request toggle, and returns that toggle as its acknowledge. An
@@ -562,7 +570,11 @@ Status comes back by a snapshot handshake per source domain (pixel, link A,
 link B) that runs continuously while both clocks run. The config-side copy
 updates all its bits in one cycle, so a read never sees a mix of two
 snapshots. A stopped clock leaves the other side's last values in place, and a
-handshake in flight when a clock stops completes after it restarts.
+handshake in flight when a clock stops completes after it restarts. The
+config side acknowledges every toggle but copies only while it sees the
+source domain out of reset (section Resets). A held copy that a link's loss
+corrupts, by asserting at the edge at which it loads, is therefore never
+copied, and the next snapshot after the restart replaces it.
 
 Realignment after a restart
 ---------------------------
@@ -695,17 +707,22 @@ link clocks stopped is at most 15% of full load. A gate is open while its
 input is not lost.
 
 The register file's programmed registers and both copies of every settings
-transfer and status snapshot, 1,601 flops in all, are clocked through 13
+transfer and status snapshot, 1,598 flops in all, are clocked through 15
 ``clock_gate`` cells of their own on the config, pixel and link clocks. Each
 gate opens only in the cycle its registers load, and while its side is in
-reset or ``test_mode`` is high. Clocked every cycle, these held copies were
+reset or ``test_mode`` is high. The two gates of the links' held status
+copies are the exception: they are closed in reset, since those copies have
+no reset (section Resets). Clocked every cycle, these held copies were
 most of the standard cells' idle power (run record Idle power against full
 load). The reset term in each enable lets the registers take their reset in
 simulation, where a reset held from time zero gives them no edge; in silicon
 the asynchronous reset acts on its level. The term carries a loss's
 asynchronous assertion into the gate's latch untimed, so a loss just before a
 link clock edge can give a short pulse on the gated clock; the flops behind it
-are already held in reset, and the reset wins.
+are already held in reset, and the reset wins. Behind the held status copies'
+gates, such a pulse can corrupt a held copy, which the config side then
+acknowledges without copying and the first snapshot after the restart
+replaces.
 
 Below the roots the trees are built of inverters, with at most 800 um between
 two of their cells and a slew aim of 0.16 ns at the registers at ss. An

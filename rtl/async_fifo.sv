@@ -59,12 +59,10 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
-      end
-    end else if (write_accept) begin
+  // The storage has no reset. A write-side reset would otherwise change words
+  // that the read side can still be reading until it sees the loss.
+  always_ff @(posedge write_clk) begin
+    if (write_accept) begin
       storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
     end
   end

@@ -411,7 +411,8 @@ module register_file (
   };
 
   status_snapshot #(
-    .WIDTH (LINK_STATUS_WIDTH)
+    .WIDTH      (LINK_STATUS_WIDTH),
+    .HELD_RESET (1'b0)
   ) u_link_a_status (
     .source_clk        (link_a_clk),
     .source_rst_n      (link_a_rst_n),
@@ -423,7 +424,8 @@ module register_file (
   );
 
   status_snapshot #(
-    .WIDTH (LINK_STATUS_WIDTH)
+    .WIDTH      (LINK_STATUS_WIDTH),
+    .HELD_RESET (1'b0)
   ) u_link_b_status (
     .source_clk        (link_b_clk),
     .source_rst_n      (link_b_rst_n),
