@@ -218,3 +218,11 @@ reason = "status snapshots held stable until acknowledged; the config side copie
 scheme = "qualified"
 from = ["u_fifo_a.storage", "u_fifo_b.storage"]
 reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+# The sign-off bench holds its limit of twelve runs, so link_status runs as a bench of its own.
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=link_status"]
