@@ -19,6 +19,7 @@ STATUS_STRIP = 150.0
 REGION_MARGIN = 20.0
 CAPTURE_STRIP = 16.32
 MOUTH_DEPTH = 40.0
+GAP_MOUTH = 60.0
 
 
 def setting(name, kind=str):
@@ -182,10 +183,12 @@ def main():
     # keep-outs: the gaps inside each row carry wires and the pixel clock trunk, not cells
     lines.append("# soft keep-outs over the gaps between macros")
     lines.append("set block [ord::get_db_block]")
+    # Each keep-out also reaches GAP_MOUTH into the north or south channel, where the wires out of
+    # the gap turn along the channel.
     keepouts = []
-    for level in (level_a, level_b):
+    for level, low, high in ((level_a, 0, GAP_MOUTH), (level_b, GAP_MOUTH, 0)):
         for k in range(2):
-            box = (columns[k] + macro_width, level, columns[k + 1], level + macro_height)
+            box = (columns[k] + macro_width, level - low, columns[k + 1], level + macro_height + high)
             keepouts.append(box)
             lines.append("[odb::dbBlockage_create $block {} {} {} {}] setSoft".format(*(round(v * unit) for v in box)))
     # The central channel's west mouth carries every wire between the west region and the
@@ -236,14 +239,19 @@ def main():
     lines.append("")
 
     # pins by interface and edge
+    # The first gap of row A also carries the pixel trunk and line buffer A's read side, so the
+    # register port comes down west of row A and pll_trim through the second gap. With both
+    # ranges beside the first gap, the pin placer put them at its edges and the global route
+    # overflowed there by 179 tracks.
     central = (level_b + macro_height, level_a)
     trunk = columns[0] + macro_width + gap / 2
+    second_gap = columns[2] - gap / 2
     edges = {
         "link_a": ("left", (middle + 10, core[3] - 10), ports(block, r"link_a_.*")),
         "link_b": ("left", (core[1] + 10, middle - 10), ports(block, r"link_b_.*")),
         "video": ("right", central, ports(block, r"video_.*")),
-        "registers": ("top", (core[0] + 10, trunk - 40), ports(block, r"cfg_clk", r"reg_.*", r"rst_n")),
-        "trim": ("top", (trunk + 40, core[2] - 10), ports(block, r"pll_trim.*")),
+        "registers": ("top", (core[0] + 10, columns[0] - 10), ports(block, r"cfg_clk", r"reg_.*", r"rst_n")),
+        "trim": ("top", (second_gap - 20, core[2] - 10), ports(block, r"pll_trim.*")),
         "test": ("bottom", (core[0] + 10, core[2] - 10), ports(block, r"scan_en", r"test_mode", r"scan_in.*", r"scan_out.*")),
     }
     lines.append("# pin regions")
