@@ -360,8 +360,11 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
 FINAL_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v POWER_NETLIST=$(HANDOFF)/dprx.v POWER_SPEF=$(BUILD)/final_slow.spef
 
+# SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds $(HANDOFF)/dprx.v
-	signoff run signoff/dprx.toml; echo $$? > $(REPORTS)/signoff.status
+	signoff run signoff/dprx.toml $(SIGNOFF_FLAGS); echo $$? > $(REPORTS)/signoff.status
 	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || status=1; done; \
 	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
 

@@ -143,9 +143,10 @@ Floorplan
 
 The die is a 3:2 rectangle of 2,658 by 1,772 um with a 10 um margin to the
 core, fixed in ``DIE_AREA``. It was sized from the depth-8 netlist so that
-cells and macros fill 45 % of the core. The depth-16 netlist fills 45.8 % of it
-at the floorplan (407,390 um\ :sup:`2` of cells and 1,707,231 um\ :sup:`2` of
-SRAM). The specification's section Floorplan derives the size.
+cells and macros fill 45 % of the core. The depth-16 netlist of commit 42c4edd
+fills 45.4 % of it at the floorplan (385,589 um\ :sup:`2` of cells and
+1,707,231 um\ :sup:`2` of SRAM). The specification's section Floorplan derives
+the size.
 
 .. image:: ../runs/placed.png
    :width: 600
@@ -169,7 +170,7 @@ pins has been found clean. Row A's top edge lies 1.06 um above that grid and
 row B's 1.40 um.
 
 The sizes below are those that ``scripts/floorplan.py`` reports for the layout
-built from commit 662175c:
+built from commit 42c4edd:
 
 =======================  ===========  ==================================================
 region                   size (um)    contents
@@ -186,18 +187,25 @@ east strip               40.0 wide    east of the third macros
 
 Soft placement blockages cover the four gaps and the west mouth of the
 central channel. The gaps carry the wires to ``csb1`` and ``addr1`` on the
-macros' east edges and the pixel clock trunk, not cells. The mouth keep-out
-runs from 20 um west of bank 0 to 40 um into the channel, over the channel's
-whole height (60 by 638.8 um), because every wire between the west region and
-the channel passes there (run record Routing, section Global route at the
-mouth of the central channel).
+macros' east edges and the pixel clock trunk, not cells. Each gap's keep-out
+also reaches 60 um (``GAP_MOUTH``) past the row's outer edge, into the north
+channel for row A and the south channel for row B, so it covers 60.3 by
+476.5 um (y 1,226.7 to 1,703.3 in row A, 111.4 to 587.9 in row B). The wires
+out of a gap turn along the channel there towards the second and third macros.
+When the keep-outs ended at the rows, the 17 overflow tracks left after the
+pins were moved all lay on those turns at gap 0 of each row (run record
+Routing, section Release layout). The mouth keep-out runs from 20 um west of
+bank 0 to 40 um into the channel, over the channel's whole height (60 by
+638.8 um), because every wire between the west region and the channel passes
+there (run record Routing, section Global route at the mouth of the central
+channel).
 
 Region hints
 ~~~~~~~~~~~~
 
 Global placement works inside inclusive regions, which ``scripts/floorplan.py``
 fills by instance name. Sizes are again those of the layout built from
-commit 662175c:
+commit 42c4edd:
 
 ===============  ===============  ==========================================================
 region           size (um)        cells
@@ -226,7 +234,7 @@ placement they took the capture flops from 561 um to 109 um from their pins on
 average (run record First placement of the full RTL). Each write side stands at
 the west end of its channel, beside bank 0's write port and next to its FIFO.
 
-The status strips hold about 225 flops a link. They run on the link clock, so
+The status strips hold 226 flops a link. They run on the link clock, so
 they stay in their own link's half, but held inside the west region they raised
 the global route's overflow there from 1,261 to 6,693 tracks. The rest of the
 register file is left to the placer, which puts it in the west half of the
@@ -252,20 +260,31 @@ Pins
 Pins are placed by interface. ``pix_clk`` and ``scan_clk`` are placed by hand
 on the north edge, about 3 um either side of the middle of gap 0 of row A,
 where the pixel clock trunk runs down into the central channel. The others are
-placed by the pin placer inside these ranges:
+placed by the pin placer inside these ranges (x in um):
 
-===============================================  =======  ===============================
+===============================================  =======  ==================================
 ports                                            edge     range
-===============================================  =======  ===============================
+===============================================  =======  ==================================
 ``link_a_*``                                     west     upper half
 ``link_b_*``                                     west     lower half
 ``video_*``                                      east     the central channel's height
-``cfg_clk``, ``reg_*``, ``rst_n``                north    west of the clock pins
-``pll_trim``                                     north    east of the clock pins
+``cfg_clk``, ``reg_*``, ``rst_n``                north    over the west region, x 20 to 428
+``pll_trim``                                     north    x 1,875 to 2,638, from 20 um west
+                                                          of the middle of gap 1 of row A
 ``pix_clk``, ``scan_clk``                        north    above gap 0 of row A
 ``scan_en``, ``test_mode``, ``scan_in``,         south    whole edge
 ``scan_out``
-===============================================  =======  ===============================
+===============================================  =======  ==================================
+
+Gap 0 of row A already carries the pixel trunk and line buffer A's read side,
+so neither range lies beside it. The register port's wires come straight down
+beside row A to the register file at the mouth of the central channel, and
+those of ``pll_trim`` go down gap 1. In the layout built from commit 42c4edd
+the pin placer put the register port's pins along the whole of their range
+(x 21 to 428) and the ``pll_trim`` pins at the west end of theirs (x 1,875 to
+1,896, over gap 1). In the layout built from commit 24e3456 both ranges still
+bordered gap 0, the placer put the pins at its edges, and the global route
+overflowed there by 179 tracks.
 
 Signal pins are on met2 (north and south) and met3 (east and west). Signals
 route on met1 to met4 only.
@@ -346,7 +365,7 @@ chain  domain    flops
 4      link B    1,314
 5      link B    1,314
 6      pixel     1,726
-7      config    936
+7      config    939
 =====  ========  =====
 
 Trees of the test ports
@@ -377,9 +396,9 @@ A level whose groups would hold fewer than two loads on average is left out,
 so a sparse net gets a few large buffers. The last pitch spans the die, so the
 pin's buffer drives a single buffer in the middle. An inverter among the loads
 that drives more than one load is made an ``inv_8`` and gets a tree of its own
-behind it. On the layout built from commit 662175c, ``scan_en`` has 10,546
-loads on four levels, and ``test_mode`` has 18 loads on three levels, with an
-inverted branch of 14 loads on three levels of its own.
+behind it. On the layout built from commit 42c4edd, ``scan_en`` has 10,549
+loads on four levels, and ``test_mode`` has 34 loads on four levels, with an
+inverted branch of 13 loads on three levels of its own.
 
 The scan inputs and ``scan_en`` are held in functional mode, so the placement
 stage frees them while it repairs slews and loads, and buffers ports under case
@@ -468,7 +487,7 @@ In ``shift`` every domain runs from ``scan_clk``, so the paths between domains
 meet trees of different delay. The shift stage repairs hold there with the
 same 0.12 ns margin (``SHIFT_HOLD_MARGIN``), and setup only where it misses.
 With the scan flops' D pins false in ``shift``, few such paths remain, and on
-the layout built from commit 662175c the stage added 20 hold cells. The flow's
+the layout built from commit 42c4edd the stage added 23 hold cells. The flow's
 extraction now agrees with sign-off's (see Extraction below), so one margin
 serves both modes.
 
@@ -534,8 +553,8 @@ that changes cells reads the placement padding, removes the fill and updates
 the global route incrementally. Hold repair can leave a delay cell driving a
 whole net, so slews and loads are repaired again after it. The round then
 repairs antennas, routes in detail and fills again. On the layout built from
-commit 662175c the ``func`` round found hold at 0.106 ns and added 109 hold
-cells, and the ``shift`` round found 0.117 ns and added 37.
+commit 42c4edd the ``func`` round found hold at 0.092 ns and added 122 hold
+cells, and the ``shift`` round found 0.078 ns and added 48.
 
 GDS and hand-off views
 ----------------------
@@ -589,18 +608,25 @@ Results
 -------
 
 The figures below come from the flow's own reports on the layout built from
-commit 662175c. Placed timing (``make timing``) was not kept for this layout.
+commit 42c4edd. Placed timing (``make timing``) was not kept for this layout.
 The run record First placement of the full RTL gives the placed timing of the
 first netlist, and the run record Sign-off runs on the routed layout gives
 sign-off's own figures.
 
-The placement stage put 207 buffers at the input ports and 528 repair buffers
-in, and the legalizer found 49.3 % of the core filled by cells, taps and
-macros. The clock tree stage built 1,375 inverters for 10,611 sinks. The
-routed layout has 38,945 cells besides the taps and the fill, 49.7 % of the
-core with the taps and macros (run record Routing), 2.43 m of signal wire and
-about 381,000 vias. It routes with no violation. Its global route ends with
-1,125 overflow tracks, most of them in gap 0 of row A, and that miss stays open.
+The placement stage put 206 buffers at the input ports and 509 repair buffers
+in, and the legalizer found 48.9 % of the core filled by cells, taps and
+macros. The clock tree stage built 1,037 inverters for 10,620 sinks. The
+final layout has 37,302 cells besides the taps and the fill, 49.1 % of the
+core with the taps and macros (run record Routing), 2.38 m of signal wire and
+about 362,000 vias.
+
+The global route leaves 13 tracks over on 13 gcell edges, and the incremental
+route after timing repair leaves 9 on 9 edges, one track each. Six of these lie
+where gap 0 meets the second macro of either row, one at the south-west corner
+of bank 0 of row A and two in the register port's path west of row A. Every
+one exceeds only the capacity left after the layer adjustments, and the router
+reports free tracks on each. Detailed routing ends with 0 violations, as does
+every ECO round.
 
 Timing with extracted parasitics (ss with maximum RC, ff with minimum RC),
 worst slack in ns (``make final-timing``). The resets row holds the recovery
@@ -610,14 +636,14 @@ that the constraints bound rather than budget:
 =======================  ========  =======  ========  =======
 group                    setup ss  hold ss  setup ff  hold ff
 =======================  ========  =======  ========  =======
-``link_a_clk``           4.060     0.676    6.314     0.168
-``link_b_clk``           4.052     0.589    6.290     0.151
-``pix_clk``              1.842     0.626    5.243     0.156
-``cfg_clk``              11.922    0.745    19.544    0.175
-resets                   4.163     0.555    9.466     0.179
-bounds in ``func``       7.964     n/a      10.838    n/a
-``scan_clk``             14.389    0.626    17.287    0.156
-bounds in ``shift``      16.946    n/a      18.985    n/a
+``link_a_clk``           4.472     0.600    6.305     0.168
+``link_b_clk``           4.240     0.628    6.286     0.174
+``pix_clk``              2.158     0.634    5.178     0.160
+``cfg_clk``              13.699    0.632    20.161    0.159
+resets                   3.875     0.647    9.499     0.228
+bounds in ``func``       7.576     n/a      10.714    n/a
+``scan_clk``             13.928    0.632    17.097    0.159
+bounds in ``shift``      16.619    n/a      18.884    n/a
 =======================  ========  =======  ========  =======
 
 Skew and insertion delay per domain at ss (``make clock-report``):
@@ -625,17 +651,18 @@ Skew and insertion delay per domain at ss (``make clock-report``):
 ==========  =====  ===========  =========  ============  ==========
 domain      sinks  func latest  func skew  shift latest  shift skew
 ==========  =====  ===========  =========  ============  ==========
-``link_a``  3,950  1.633        0.066      2.729         0.065
-``link_b``  3,950  1.829        0.058      2.940         0.058
-``pix``     1,765  2.911        0.325      3.174         0.325
-``cfg``     946    1.811        0.039      2.321         0.039
+``link_a``  3,950  1.749        0.105      2.862         0.105
+``link_b``  3,950  1.979        0.051      3.102         0.051
+``pix``     1,765  2.840        0.295      3.106         0.294
+``cfg``     955    2.368        0.113      2.888         0.113
 ==========  =====  ===========  =========  ============  ==========
 
 Every domain meets 0.6 ns of skew and 3.5 ns of insertion delay in both
-modes. The pixel domain's latest sink is the ``clk0`` pin of bank 2 of line
-buffer B, and its skew is the capture flops behind the capture gates against
-the rest. Figures that touch the SRAMs rest on their typical view and are
-estimates.
+modes. The pixel domain's earliest sinks are line buffer A's ``bank_pair``
+registers and its latest the read check flops of line buffer B (``read_fault``
+and ``trusted``). The capture flops behind the capture gates arrive between
+them (2.71 to 2.81 ns in ``func``). Figures that touch the SRAMs rest on their
+typical view and are estimates.
 
 Checks
 ------

@@ -684,7 +684,9 @@ The pins follow the data flow. Link A is on the west edge's upper half and
 link B on its lower half, the video outputs in the middle of the east edge,
 the register port, ``pll_trim`` and ``rst_n`` on the north edge with
 ``pix_clk`` and ``scan_clk`` above the first gap of row A, and the test ports
-on the south edge. The interface specification gives each port's edge and
+on the south edge. The register port's pins lie over the west region and the
+trim pins over the second gap of row A, so neither shares the first gap with
+the pixel trunk. The interface specification gives each port's edge and
 budget.
 
 Clock trees

@@ -201,3 +201,60 @@ resets          3.931       0.730       9.513       0.262
 crossings       8.075       not timed   11.117      not timed
 ``scan_clk``    15.431      0.635       17.725      0.161
 ==============  ==========  ==========  ==========  ==========
+
+Release layout
+--------------
+
+The layout of commit 42c4edd takes up the RTL change of e653006 (the FIFO
+storage and the links' held status copies without reset, 29,115 cells at
+synthesis against 28,929) and two floorplan changes aimed at gap 0 of row A.
+
+The pin placer had put the register port's pins at the east end of their
+range (x 1,080 to 1,111) and ``pll_trim`` at the west end of its own (x 1,191
+to 1,212), both beside gap 0, so their wires went down that gap together with
+the pixel trunk and line buffer A's read side. The register port now has the
+stretch of the north edge over the west region (x 20 to 428), from where its
+wires come straight down beside row A to the register file at the central
+channel's mouth, and the range of ``pll_trim`` starts in gap 1 (x 1,875 to
+2,638). The pin placer put all 24 trim pins over that gap (x 1,875 to 1,896),
+so their wires go down gap 1.
+With the pins moved alone, the overflow fell from 179 to 17 tracks, all on
+gcell edges at the outer mouths of gap 0 of each row, where the write side's
+wires turn along the north or south channel towards the second and third
+macros.
+
+Two ways of relieving those mouths were tried at global route:
+
+=====================================  ========================  ===========================
+change                                 result                    kept
+=====================================  ========================  ===========================
+write sides' regions reach the third   the tree builder          no
+macro (x 1,925)                        stopped, the config tree
+                                       did not reach its root
+write sides' regions reach the middle  158 overflow tracks       no
+of the second macro                    spread along the channel
+soft keep-outs over the gaps reach     13 tracks                 yes
+60 um into the north and south
+channels
+=====================================  ========================  ===========================
+
+The first global route ends with 13 tracks over on 13 gcell edges, and the
+route after repair with 9 on 9 edges, one track each: six at the corners
+where gap 0 meets the second macro of each row, one at the south-west corner
+of the first macro of row A, and two in the register port's corridor west of
+row A. They exceed only the capacity left after the flow's layer adjustments,
+which hold back 30% to 5% of each layer for detailed routing. The router
+reports free tracks on every one of those edges, as it did for the 179 tracks
+of 24e3456, and detailed routing ends with no violation. The log lines are in tools/README.rst.
+
+=====================================  ========================  ========================
+figure                                 24e3456                   42c4edd
+=====================================  ========================  ========================
+global route overflow                  179 tracks                13 tracks
+detailed route violations              0                         0
+cells (no fill, no taps)               37,121, 527,821 um2       37,302, 509,619 um2
+utilization (cells, taps, macros)      49.5 %                    49.1 %
+worst setup, flow, ss                  1.627 ns (``pix_clk``)    2.158 ns (``pix_clk``)
+worst hold, flow, ff                   0.161 ns                  0.159 ns (``cfg_clk``)
+pixel insertion, ``shift``             3.262 ns                  3.106 ns
+=====================================  ========================  ========================

@@ -17,3 +17,7 @@ layout_regions_in_west,global route,,,,6693,,,route.rst
 layout_status_strips_fifo_110,global route,,,,3488,,,route.rst
 layout_regions_off_662175c,ECO,1.842,0.000,0.151,1125,0,2242949,route.rst
 layout_gated_24e3456,ECO,1.627,0.000,0.161,179,0,2235052,route.rst
+layout_pins_moved,ECO,2.071,0.000,0.162,17,0,2219016,route.rst
+layout_write_regions_to_third_macro,clock tree,,,,,,,route.rst
+layout_write_regions_to_second_macro,global route,,,,158,,,route.rst
+layout_gap_mouths_42c4edd,ECO,2.158,0.000,0.159,13,0,2216850,route.rst
