@@ -921,6 +921,8 @@ task automatic test_errors();
   real period = genlocked_period(r, 269);
   int code_counts [4] = '{3, 5, 1, 7};
   int disparity_counts [4] = '{2, 0, 4, 1};
+  int active_code_counts [4] = '{2, 3, 5, 6};
+  int active_disparity_counts [4] = '{6, 5, 3, 2};
   bit [31:0] data;
   bit [31:0] frames_a_before;
   bit [31:0] frames_before;
@@ -974,7 +976,9 @@ task automatic test_errors();
   if (data[15:0] - count_before[15:0] < 3 || data[15:0] - count_before[15:0] > 5)
     fail($sformatf("FRAME_COUNT moved by %0d over four frames", data[15:0] - count_before[15:0]));
 
-  // isolated code errors on the standby
+  // Isolated code errors on the standby, both kinds on the active input.
+  // They fall on blanking dummies, at most one in 16 symbols, so input A
+  // keeps its symbol lock and stays shown.
   write_reg(LINK_B + LINK_CLEAR, 32'h1);
   repeat (200)
     @(posedge link_b_source_clk);
@@ -982,22 +986,32 @@ task automatic test_errors();
     u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
     u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, 32'h0);
     source_b.add_code_errors(l, code_counts[l]);
+    source_a.add_code_errors(l, active_code_counts[l]);
+    source_a.add_disparity_errors(l, active_disparity_counts[l]);
   end
   wait_errors_sent(1);
+  wait_errors_sent(0);
   repeat (200)
-    @(posedge link_b_source_clk);
+    @(posedge link_a_source_clk);
   for (int l = 0; l < 4; l++) begin
     u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, code_counts[l]);
     u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_A + LINK_CODE_ERR + l, active_code_counts[l]);
+    u_registers.expect_reg(LINK_A + LINK_DISP_ERR + l, active_disparity_counts[l]);
   end
   u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h7F, 32'h7F);
+  u_registers.expect_reg(LINK_A + LINK_STATUS, 32'h7F, 32'h7F);
+  expect_status(32'h0000_001E, 32'h0003_001F, "input A with isolated errors");
 
   // isolated disparity errors after a clear
   write_reg(LINK_B + LINK_CLEAR, 32'h1);
+  write_reg(LINK_A + LINK_CLEAR, 32'h1);
   repeat (200)
     @(posedge link_b_source_clk);
   for (int l = 0; l < 4; l++) begin
     u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_A + LINK_CODE_ERR + l, 32'h0);
+    u_registers.expect_reg(LINK_A + LINK_DISP_ERR + l, 32'h0);
     source_b.add_disparity_errors(l, disparity_counts[l]);
   end
   wait_errors_sent(1);
@@ -1007,7 +1021,7 @@ task automatic test_errors();
     u_registers.expect_reg(LINK_B + LINK_DISP_ERR + l, disparity_counts[l]);
     u_registers.expect_reg(LINK_B + LINK_CODE_ERR + l, 32'h0);
   end
-  $display("errors: code and disparity counts as injected on link B");
+  $display("errors: code and disparity counts as injected on both links");
 
   // symbol lock: three bad cycles in a row keep it, four lose it
   source_b.error_pattern(2, 3, 1, 4000);
@@ -1059,6 +1073,11 @@ task automatic test_errors();
   // a standby that stops sending video is not eligible
   source_b.no_video = 1'b1;
   wait_for_status(LINK_OK + 8, 1'b0, 3.0, "link B without video", taken);
+
+  // LINK_B_STATUS comes back by its own snapshot and can trail STATUS by one
+  // round trip, so it is read from the tenth config edge on
+  repeat (10)
+    @(posedge cfg_clk);
   u_registers.expect_reg(LINK_B + LINK_STATUS, 32'h3F, 32'h7F);
   expect_status(32'h0, 32'h0000_1000, "input B without video");
   source_b.no_video = 1'b0;
