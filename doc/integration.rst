@@ -27,33 +27,33 @@ die) and on met2 on the north and south edges (0.14 um wide, 0.485 um deep).
 
 The floorplan gives each interface a range of its edge, and the pin placer
 puts the pins inside it. Positions are pin centres along the edge, in the
-closed layout of commit ``24e3456``:
+closed layout of commit ``42c4edd``:
 
 =========================================  =====  =====  =========================  ==================
 ports                                      edge   layer  placed (um)                range (um)
 =========================================  =====  =====  =========================  ==================
-``link_a_symbols[79:0]``                   west   met3   y 971.4 to 1,659.5         y 896 to 1,750
-``link_a_clk``                             west   met3   y 1,301.9                  y 896 to 1,750
-``link_a_lock_lost``                       west   met3   y 1,047.5                  y 896 to 1,750
-``link_b_symbols[79:0]``                   west   met3   y 151.3 to 834.0           y 21 to 876
+``link_a_symbols[79:0]``                   west   met3   y 976.8 to 1,552.1         y 896 to 1,750
+``link_a_clk``                             west   met3   y 1,271.9                  y 896 to 1,750
+``link_a_lock_lost``                       west   met3   y 1,057.1                  y 896 to 1,750
+``link_b_symbols[79:0]``                   west   met3   y 241.1 to 839.5           y 21 to 876
 ``link_b_clk``                             west   met3   y 874.8                    y 21 to 876
 ``link_b_lock_lost``                       west   met3   y 873.5                    y 21 to 876
-``video_data[47:0]``                       east   met3   y 1,091.1 to 1,156.3       y 588 to 1,227
-``video_de``                               east   met3   y 1,089.7                  y 588 to 1,227
-``video_hsync``, ``video_vsync``           east   met3   y 1,054.3, 1,140.0         y 588 to 1,227
-``rst_n``                                  north  met2   x 356.7                    x 20 to 1,111
-``cfg_clk``                                north  met2   x 537.1                    x 20 to 1,111
-``reg_wdata[31:0]``                        north  met2   x 20.9 to 1,095.5          x 20 to 1,111
-``reg_rdata[31:0]``                        north  met2   x 515.0 to 1,109.3         x 20 to 1,111
-``reg_addr[7:0]``                          north  met2   x 750.5 to 1,111.1         x 20 to 1,111
-``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 867.3, 865.5, 1,017.3    x 20 to 1,111
+``video_data[47:0]``                       east   met3   y 1,072.0 to 1,146.8       y 588 to 1,227
+``video_de``                               east   met3   y 1,046.2                  y 588 to 1,227
+``video_hsync``, ``video_vsync``           east   met3   y 980.9, 972.7             y 588 to 1,227
+``rst_n``                                  north  met2   x 334.6                    x 20 to 428
+``cfg_clk``                                north  met2   x 418.4                    x 20 to 428
+``reg_wdata[31:0]``                        north  met2   x 20.9 to 388.0            x 20 to 428
+``reg_rdata[31:0]``                        north  met2   x 389.9 to 419.3           x 20 to 428
+``reg_addr[7:0]``                          north  met2   x 420.2 to 426.6           x 20 to 428
+``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 427.6, 388.9, 365.9      x 20 to 428
 ``pix_clk``                                north  met2   x 1,147.93                 fixed
 ``scan_clk``                               north  met2   x 1,153.91                 fixed
-``pll_trim[23:0]``                         north  met2   x 1,191.2 to 1,212.3       x 1,191 to 2,638
+``pll_trim[23:0]``                         north  met2   x 1,874.7 to 1,895.9       x 1,875 to 2,638
 ``scan_en``                                south  met2   x 20.9                     x 20 to 2,638
-``test_mode``                              south  met2   x 881.1                    x 20 to 2,638
+``test_mode``                              south  met2   x 1,294.2                  x 20 to 2,638
 ``scan_in[7:0]``                           south  met2   x 21.9 to 2,637.4          x 20 to 2,638
-``scan_out[7:0]``                          south  met2   x 1,324.6 to 1,331.9       x 20 to 2,638
+``scan_out[7:0]``                          south  met2   x 1,326.4 to 1,334.7       x 20 to 2,638
 ``VDD``, ``VSS``                           west,  met5   every strap end            see Supply
                                            east
 =========================================  =====  =====  =========================  ==================

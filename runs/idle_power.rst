@@ -138,3 +138,22 @@ more than the 1.2 mW that the synthesized netlist foretold, because the leaf
 cells of the config and pixel trees behind the new gates stop too. The
 activity is the bench's ``+test=idle`` window with both link clocks stopped,
 against the ``+test=workload`` window, and the corner is ss, 1.60 V, 100 C.
+
+Release layout
+--------------
+
+The layout of commit 42c4edd adds two gates in the register file, one for
+each link's held status copy, and keeps the FIFO storage without reset. On
+its routed netlist, with the parasitics that the flow extracts at ss, from
+``make idle-power`` on that layout:
+
+::
+
+   workload      51.835 mW standard cells (77.422 mW in all, 25.587 mW SRAM left out), 16876312 to 17473548 ns, 99.95% of pins annotated
+   idle           5.133 mW standard cells (5.239 mW in all, 0.106 mW SRAM left out), 2696417 to 3133419 ns, 99.95% of pins annotated
+   idle / workload 9.9%, limit 15%
+   IDLE POWER PASS
+
+The margin is 5.1 points. The activity is again the bench's ``+test=idle``
+window with both link clocks stopped, against the ``+test=workload`` window,
+at ss, 1.60 V, 100 C. The SRAM macros are left out of both figures, as above.
