@@ -10,10 +10,12 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-The block is signed off on the layout of commit ``24e3456`` (SIGNOFF PASS),
-and the README (Dushanbe-DPRX, section Status) lists the two project items
-that stay open. The views and every layout figure on this page come from that
-layout and its sign-off run. A later layout places the pins again and changes
+The block is signed off on the layout of commit ``42c4edd``. The full run
+``signoff run signoff/dprx.toml --record`` on that layout ends with SIGNOFF
+PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not
+applicable. The README (Dushanbe-DPRX, section Status) says what stays open
+for the project. The views and every layout figure on this page come from that
+layout and its sign-off run. Each new layout places the pins again and changes
 these figures, so each is quoted with its layout.
 
 Outline and pins
@@ -49,7 +51,7 @@ ports                                      edge   layer  placed (um)            
 ``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 427.6, 388.9, 365.9      x 20 to 428
 ``pix_clk``                                north  met2   x 1,147.93                 fixed
 ``scan_clk``                               north  met2   x 1,153.91                 fixed
-``pll_trim[23:0]``                         north  met2   x 1,874.7 to 1,895.9       x 1,875 to 2,638
+``pll_trim[23:0]``                         north  met2   x 1,874.7 to 1,895.9       x 1,874.5 to 2,638
 ``scan_en``                                south  met2   x 20.9                     x 20 to 2,638
 ``test_mode``                              south  met2   x 1,294.2                  x 20 to 2,638
 ``scan_in[7:0]``                           south  met2   x 21.9 to 2,637.4          x 20 to 2,638
@@ -100,23 +102,23 @@ strap ends. A chip budget of 5%, for example, leaves the top level 3% from the
 supply to the strap ends. Inside the block the met5 straps were sized for 1.5%
 and met4 and the rails for the rest.
 
-The sign-off run on the routed layout of commit ``24e3456`` gives these
+The sign-off run on the routed layout of commit ``42c4edd`` gives these
 figures, at ss, 1.60 V, 100 C, with the activity of the testbench's workload
 run (short raster, both inputs active):
 
 ===================================  ======================================
 figure                               value
 ===================================  ======================================
-block power                          109 mW, about 68 mA on each rail
-of which the six SRAM macros         55.7 mW (9.28 mW each)
+block power                          108 mW, about 67 mA on each rail
+of which the six SRAM macros         55.6 mW (9.27 mW each)
 current at a strap end, on average   about 0.5 mA
-worst drop on ``VDD``                0.35% (5.63 mV)
-worst drop on ``VSS``                0.32% (5.15 mV)
+worst drop on ``VDD``                0.35% (5.58 mV)
+worst drop on ``VSS``                0.32% (5.10 mV)
 ===================================  ======================================
 
 The specification (section Memories) gives 5 mW per macro for IR analysis.
 The sign-off run adds these 5 mW to what the SRAM's typical view gives for the
-workload activity, so each macro drew 9.28 mW there. The figures rest on that
+workload activity, so each macro drew 9.27 mW there. The figures rest on that
 view and are estimates. If the chip budget leaves the block less than 2%, the
 measured 0.35% shows how much room there is, and we can take a tighter limit.
 
@@ -144,7 +146,7 @@ not even as it stops or starts.
 
 Each clock's tree starts at its pin. The project's clock report (``make
 clock-report``) measures every tree of the closed layout of commit
-``24e3456`` at ss, with maximum-RC parasitics and the 5% late derate, from
+``42c4edd`` at ss, with maximum-RC parasitics and the 5% late derate, from
 the clock pin to every flop and SRAM clock pin of the domain. In ``shift`` all
 four trees run from ``scan_clk``, and the report still groups the sinks by the
 clock mux at the root of their tree. In ns:
@@ -153,32 +155,34 @@ clock mux at the root of their tree. In ns:
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  3,950  2.11          0.07        3.18           0.07
-``link_b_clk``  3,950  2.01          0.07        3.11           0.07
-``pix_clk``     1,765  3.01          0.29        3.26           0.29
-``cfg_clk``     946    2.12          0.08        2.64           0.08
+``link_a_clk``  3,950  1.75          0.10        2.86           0.10
+``link_b_clk``  3,950  1.98          0.05        3.10           0.05
+``pix_clk``     1,765  2.84          0.29        3.11           0.29
+``cfg_clk``     955    2.37          0.11        2.89           0.11
 ==============  =====  ============  ==========  =============  ===========
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
 domain, and every domain meets both in both modes (run record Clock trees).
-The latest pixel sink is the read clock of bank 0 in row A, an SRAM pin, so
-that figure is an estimate (section SRAM estimates).
+The latest pixel sink is no longer an SRAM pin but a flop of line buffer B,
+its read fault flag in ``func`` and its trust flag in ``shift``. The SRAM clock
+pins arrive between the earliest and the latest pixel sinks in both modes, so
+neither pixel figure is set by an SRAM pin.
 
 The top level balances its own registers that exchange data with the block
 against the clock arrival at the block's port registers, which the Liberty
 views also carry. The mean arrival there is a sign-off figure; the largest
 offset of a port register from its clock's mean, over all clocks and corners,
-is 0.43 ns. These come from the sign-off run on the routed layout of commit
-``24e3456``, in ns:
+is 0.15 ns. These come from the sign-off run on the routed layout of commit
+``42c4edd``, in ns:
 
 ==============  =====  =====  =====  =====
 clock           mode   ss     tt     ff
 ==============  =====  =====  =====  =====
-``link_a_clk``  func   1.96   1.11   0.76
-``link_b_clk``  func   1.89   1.07   0.73
-``pix_clk``     func   2.71   1.51   1.03
-``cfg_clk``     func   2.00   1.10   0.75
-``scan_clk``    shift  2.92   1.64   1.11
+``link_a_clk``  func   1.62   0.93   0.64
+``link_b_clk``  func   1.86   1.07   0.74
+``pix_clk``     func   2.56   1.43   0.98
+``cfg_clk``     func   2.21   1.23   0.83
+``scan_clk``    shift  2.80   1.59   1.08
 ==============  =====  =====  =====  =====
 
 Port budgets
@@ -210,8 +214,8 @@ scan        ``scan_out[7:0]``                             ``scan_clk``    shift 
 
 For example, a PHY word launched by an edge of ``link_a_clk`` must reach the
 ``link_a_symbols`` pins within 5.0 ns of that edge's arrival at the input
-registers, about 7.0 ns after the edge at the pin at ss. It must also stay
-stable until that arrival, which at ff is only 0.76 ns after the pin. The top
+registers, about 6.6 ns after the edge at the pin at ss. It must also stay
+stable until that arrival, which at ff is only 0.64 ns after the pin. The top
 level times these paths with the Liberty views, whose arcs include the tree
 delays, so the budgets are the split we designed to and the views are the
 check.
@@ -276,7 +280,7 @@ samples before using it, because the bits are not Gray-coded.
 The PLL must change frequency without runt pulses on ``pix_clk``. At full
 positive trim the period is 12.886 ns, 0.10 ns below the 12.987 ns at which
 the block is timed. The sign-off run on the routed layout of commit
-``24e3456`` has 1.63 ns of setup slack in ``func`` at ss, on ``pix_clk``,
+``42c4edd`` has 2.16 ns of setup slack in ``func`` at ss, on ``pix_clk``,
 which covers it.
 
 Link clock loss and restart
@@ -418,14 +422,14 @@ mode       ``test_mode``  ``scan_en``  clocks
 =========  =============  ===========  ===============================================
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
-functional domain. All flops are in a chain except the first stages of the
-synchronizers (53 flops), which feed only their next stage. Within a domain
+functional domain. All flops are in a chain except the synchronizer stages
+ahead of the last (59 flops), which feed only their next stage. Within a domain
 the flow walks the flops in 40 um bands from the south, west to east in one
 band and back in the next, and cuts the walk into that domain's chains in
 turn. Chain 0 therefore holds link A's southern flops and chain 2 its
 northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
-``24e3456``:
+``42c4edd``:
 
 =====  ========  =====  =================================
 chain  domain    flops  part of the domain
@@ -437,7 +441,7 @@ chain  domain    flops  part of the domain
 4      link B    1,314  middle third
 5      link B    1,314  northern third
 6      pixel     1,726  whole domain
-7      config    936    whole domain
+7      config    939    whole domain
 =====  ========  =====  =================================
 
 The scan flops shift on the rising edge of ``scan_clk``, so a bit that
@@ -489,13 +493,14 @@ from it.
 The view's tables stop at 40 ps of input transition, and the view limits its
 inputs to 40 ps, which no cell can drive over these distances. The flow reads
 a copy without that limit and holds the SRAM inputs to the block's 1.0 ns
-limit instead. In the closed layout of commit ``24e3456`` the SRAM input
-slews reach 0.78 ns at ss, on a write data pin of bank 1 in row B, and
-0.42 ns at tt, with the read address pins of bank 0 in row A close behind
-(0.72 ns at ss). The SRAM delays and checks there are therefore extrapolated
-far beyond the table. These slews were read in the layout tool from the final
-database with its extracted parasitics of each corner, under the functional
-constraints.
+limit instead. In the closed layout of commit ``42c4edd`` the SRAM input
+slews reach 0.72 ns at ss, on a write data pin of bank 0 in row B, with a
+write address pin of bank 2 in row A close behind (also 0.72 ns), and 0.47 ns
+at tt, on that address pin. The SRAM delays and checks there are therefore
+extrapolated far beyond the table. These slews were read in the layout tool
+from the final database with its extracted parasitics of each corner, under
+the functional constraints. The electrical check of the sign-off run gives the
+same address pin figures to within 1 ps.
 
 None of this reaches the top level directly. No path from or to a port of the
 block passes through an SRAM, so no arc of the block's Liberty views rests on
@@ -507,7 +512,7 @@ Hand-off views
 ``make views`` writes the hand-off set into ``build/dprx/handoff`` from the
 final database, building the layout first if needed (the ``HANDOFF`` rules of
 the Makefile, with the views' checks in ``handoff.mk``). The set is written
-from the closed layout of commit ``24e3456``.
+from the closed layout of commit ``42c4edd``.
 
 ==========================  =====================  ===================================================
 view                        file                   contents

@@ -257,3 +257,46 @@ corner, and the layout tool's timer reads the output budgets differently from
 sign-off's, as the first run found; every difference leaves the top level less
 slack than sign-off gives, not more. Both misses stay listed, and the checks
 keep their bounds.
+
+Release layout
+--------------
+
+The checks ran again on the views that ``make views`` wrote from the layout of
+commit 42c4edd, against the sign-off run of that layout with ``--record``
+(``SIGNOFF_OUT`` set to its folder).
+
+==============  ======  ==============================================================
+check           result  figures
+==============  ======  ==============================================================
+LEF             pass    336 of 336 pins routed from top-level ports on all four edges,
+                        0 router violations
+Liberty         pass    within 15 ps of the block's own timing in both modes at every
+                        corner; largest 9.6 ps (``pll_trim[19]`` output hold, ss)
+SDC             fail    in the layout tool, 17 of 30 figures over 10 ps, every one
+                        lower in the views than in sign-off (up to 280 ps, shift
+                        output setup at ss); in OpenSTA, 9 of 30 over 10 ps (below)
+==============  ======  ==============================================================
+
+The Liberty check no longer meets the ``reg_req`` setup figure of the layout
+before. The same SDC run in OpenSTA (``LAYOUT="sta -no_splash -exit"``), with
+the hand-off SPEF, which is now sign-off's extraction, gives every figure at
+ss within 2 ps of sign-off. What stays over 10 ps are port figures at tt and
+ff, for the reason found before: one SDC a mode keeps the reference register
+that the slow corner chose, while sign-off chooses one at each corner.
+
+::
+
+  func   fast     output_setup     5.2254    5.2127    +12.7 ps  FAIL  u_video_output.video_vsync$_DFF_PP0_/Q to video_vsync
+  func   fast     output_hold      0.3254    0.3369    -11.5 ps  FAIL  u_video_output.video_data[43]$_DFF_PP0_/Q to video_data[43]
+  shift  typical  output_setup    16.2837   16.3210    -37.3 ps  FAIL  u_link_rx_a.u_lane_deskew.delay_line[992]$_DFF_PP0_/Q to scan_out[2]
+  shift  typical  output_hold      1.0552    1.0216    +33.6 ps  FAIL  u_register_file.u_link_b_settings.event_seen$_DFF_PP0_/Q to scan_out[5]
+  shift  fast     output_setup    17.1779   17.2130    -35.1 ps  FAIL  u_link_rx_a.u_lane_deskew.delay_line[992]$_DFF_PP0_/Q to scan_out[2]
+  shift  fast     output_hold      0.6698    0.6376    +32.2 ps  FAIL  u_register_file.u_link_b_settings.event_seen$_DFF_PP0_/Q to scan_out[5]
+  SDC FAIL: 9 of 30 slacks not within 10 ps of sign-off
+
+Three of these leave the top level more slack than sign-off gives: up to
+33.6 ps of ``scan_out`` output hold at tt and ff, and 12.7 ps of output setup
+on ``video_vsync`` at ff, against margins of 0.67 ns and 5.2 ns. In the layout
+tool every figure is on the safe side, since that timer reads output budgets
+with a reference pin about 145 ps lower than OpenSTA does (section SDC). The
+check keeps its bound of 10 ps and stays failed.
