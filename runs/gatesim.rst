@@ -245,3 +245,41 @@ handshake. Leaving ``held_data`` without a reset would cure it, as taking the
 reset off the FIFO's storage would there. That is a change to the RTL and has
 not been made. On the earlier layout the same loss came at the same time at
 this corner and left no violation.
+
+Release layout
+--------------
+
+Commit e653006 took the reset off the FIFO storage and off the links' held
+status copies, and the config side of each status snapshot now waits while it
+sees the source domain in reset. ``make restart-gatesim`` ran on the routed
+netlist of commit 42c4edd at both corners, with SDFs written from its final
+database and parasitics (all four runs side by side, one thread each, on a
+machine shared with a sign-off run):
+
+==========  ======  =====  ======  =======  ===========  ==========  =========
+run         corner  bench  sync    unknown  worst        violations  wall time
+                           errors  flops    realignment  elsewhere
+==========  ======  =====  ======  =======  ===========  ==========  =========
+restart_a   slow    pass   0       0        1.64 frames  0           69 min
+restart_b   slow    pass   0       0        1.66 frames  0           82 min
+restart_a   fast    pass   0       0        1.64 frames  0           61 min
+restart_b   fast    pass   0       0        1.66 frames  0           69 min
+==========  ======  =====  ======  =======  ===========  ==========  =========
+
+All four runs pass. The synchronizer inputs with accepted violations rose
+from 25 to 27 at the slow corner, the first stages of the two new
+synchronizers of the link resets into the config domain.
+
+The faulting loss of link B came 74 ns later in this run than on the layout
+before, since the changed netlist shifts the bench's random stop points, so
+the passing run alone does not show that the cause is gone. The netlist does:
+the D cone of ``u_fifo_b.read_data`` holds only the storage words, which now
+have no reset and change only at a write to an entry not yet published to the
+read side, and pixel-clock registers. The snapshot copies that failed at the
+fast corner now load only while the config side sees the link out of reset,
+and the held copy they take does not change in reset.
+
+The figures come from the reports under ``build/checks/gatesim/slow`` and
+``build/checks/gatesim_fastrun/fast`` (``GATESIM`` was set to a folder of its
+own for the fast runs so that both corners could run at once). The points
+under Not checked above still hold.

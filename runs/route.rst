@@ -156,7 +156,7 @@ Pictures of cell density and of the gcells over capacity, each from a global
 route of the layout's placement with the flow's settings (``make maps``):
 ``runs/first_density.png`` and ``runs/first_congestion.png`` for the first
 layout, ``runs/final_density.png`` and ``runs/final_congestion.png`` for the
-layout of 24e3456.
+layout of 42c4edd (section Release layout).
 
 The first layout packed the link regions to 60 to 65% (0.13 mm² of cells in
 0.21 mm²) and its overflow sat at the west mouth, where the register file's

@@ -200,3 +200,78 @@ code that the gating did not change (the ``reg_addr`` terms of
 ``pixel_write`` and a lost reset on ``u_link_b_status.acknowledge``); the
 limit is 70%.
 
+
+Release layout
+--------------
+
+The layout of commit 42c4edd was signed off with ``signoff run
+signoff/dprx.toml --record`` (44 minutes on the shared machine), which also
+wrote ``runs/signoff.csv``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 13 s
+  PASS  structure    7 of 7 items passed, 45 s
+  PASS  equiv        6 of 6 items passed, 244 s
+  PASS  crossings    8 of 8 items passed, 281 s
+  PASS  antenna      1 of 1 items passed, 361 s
+  PASS  placement    4 of 4 items passed, 382 s
+  PASS  parasitics   3 of 3 items passed, 545 s
+  PASS  electrical   19 of 19 items passed, 545 s
+  PASS  slack        42 of 42 items passed, 549 s
+  PASS  corners      12 of 12 items passed, 570 s
+  PASS  bench        19 of 19 items passed, 769 s
+  PASS  routing      6 of 6 items passed, 844 s
+  PASS  grid         7 of 7 items passed, 942 s
+  PASS  macros       7 of 7 items passed, 990 s
+  PASS  rtl          6 of 6 items passed, 1002 s
+  PASS  coverage     3 of 3 items passed, 1003 s
+  PASS  gatesim      24 of 24 items passed, 1052 s
+  PASS  power        6 of 6 items passed, 1208 s
+  PASS  exceptions   3 of 3 items passed, 1218 s
+  PASS  clocks       19 of 19 items passed, 1218 s
+  PASS  sdc          24 of 24 items passed, 1219 s
+  PASS  constrained  19 of 19 items passed, 1219 s
+  PASS  ir           2 of 2 items passed, 1554 s
+  PASS  lvs          10 of 10 items passed, 1854 s
+  PASS  mutants      2 of 2 items passed, 1983 s
+  PASS  drc          3 of 3 items passed, 2618 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ========================================
+figure                             value
+=================================  ========================================
+setup, ``func`` (ss, tt, ff)       2.159, 4.743, 5.213 ns
+hold, ``func`` (ss, tt, ff)        0.589, 0.281, 0.159 ns
+setup, ``shift`` (ss, tt, ff)      14.208, 16.321, 17.213 ns
+hold, ``shift`` (ss, tt, ff)       0.632, 0.283, 0.159 ns
+clock pin slew at tt               97.5 ps
+IR drop                            0.35% (5.6 mV)
+power (ss)                         107.6 mW, 55.6 mW of it the SRAMs
+coverage                           99.1% lines, 97.6% branches
+mutants                            93.3% all, 80.0% control
+cells                              29,117 at synthesis, 37,302 placed
+utilization                        49.1%
+wire length                        2.381 m
+die area                           4,709,976 um2
+=================================  ========================================
+
+The RTL change of e653006 moved the mutant draw. Of 30 mutants over all
+modules, two survived that run: bit 120 of ``u_link_a_status.held_data``
+stuck at 0 (bit 1 of lane 3's disparity count of link A), and the unreset
+acknowledge synchronizer of the pixel status snapshot, which no port can show
+(``tb/README.rst``, section Mutants no run can catch). ``+test=errors`` now
+counts errors on link A as well and fails on the first of them; that bench
+change came after this run. Of 20 control mutants four survived: the
+``window_trusted_a & trusted_a`` term of switch control stuck at 1, an
+inverted ``lanes_valid`` branch in link B's ``vblank_previous_next``, line
+buffer A's bank 1 ``write_select_n`` stuck at 0, and the ``reg_addr == 8'h14``
+term of ``pixel_write`` inverted. These four have no better test yet.
