@@ -250,7 +250,7 @@ slow_VIEW_LIBS = $(CELL_LIB) $(SRAM_LIB_COPY)
 typical_VIEW_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_LIB_COPY)
 fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
 
-views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v \
+views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
        $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc
 
@@ -262,7 +262,7 @@ $(HANDOFF)/dprx_%.spef: $(BUILD)/final_slow.spef
 	mkdir -p $(dir $@)
 	cp $(BUILD)/final_$*.spef $@
 
-$(HANDOFF)/dprx.v $(HANDOFF)/dprx.lef &: $(BUILD)/final.odb flow/handoff.tcl
+$(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v $(HANDOFF)/dprx.lef &: $(BUILD)/final.odb flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	STAGE_IN=$< HANDOFF=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(REPORTS)/handoff.log 2>&1 || (tail -20 $(REPORTS)/handoff.log; exit 1)
 

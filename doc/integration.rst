@@ -527,6 +527,9 @@ Liberty, typical            ``dprx_typical.lib``   tt, 1.80 V, 25 C, nominal RC,
 Liberty, fast               ``dprx_fast.lib``      ff, 1.95 V, -40 C, minimum RC, both modes
 netlist                     ``dprx.v``             routed netlist without supply pins, scan chains
                                                    stitched, fill cells left out
+netlist with supplies       ``dprx_pg.v``          the same netlist with ``VDD`` and ``VSS`` as ports
+                                                   and every cell's and macro's supply pins tied to
+                                                   them, tap cells included
 SPEF, slow                  ``dprx_slow.spef``     maximum RC
 SPEF, typical               ``dprx_typical.spef``  nominal RC
 SPEF, fast                  ``dprx_fast.spef``     minimum RC
@@ -537,8 +540,12 @@ constraints                 ``constraints/``       ``func.sdc``, ``shift.sdc`` a
                                                    input drivers taken out of ``common.sdc``
 ==========================  =====================  ===================================================
 
-The set holds no netlist with supply pins. The block's only supply
-connections are its met5 straps (section Supply).
+Both netlists are written in one session from the final database. The one
+with supplies ties the cells' ``VPWR``, ``VPB``, ``VGND`` and ``VNB`` and the
+macros' ``vccd1`` and ``vssd1`` to ``VDD`` and ``VSS``, the block's only supply
+connections, which reach the chip through the met5 straps (section Supply).
+No check of our own reads it; sign-off's LVS compares the layout with the
+database it comes from.
 
 Each corner's Liberty view serves both modes. It is written in two sessions
 that load that corner's libraries and SPEF alone, from the mode constraints
