@@ -695,7 +695,7 @@ task automatic test_raster();
   raster wide_sync = new(40, 45, 60, 52, 12, 14, 20, 16, 1'b1, 1'b1);
   bit [31:0] data;
 
-  watchdog_ns = 4.6e6;
+  watchdog_ns = 5.1e6;
   bring_up(r, 118, genlocked_period(r, 118), 1'b1);
   u_video.expect_source = 2;
   u_video.allowed_stretches = 0;
@@ -877,9 +877,46 @@ task automatic check_loop_target();
     end
     $display("raster: loop target %0d on a line of 1,040 pairs, FILL_A %0d", target, fill[1]);
     check_trim_reads(long_line);
+    check_gain_p_alone(nominal);
     return;
   end
   fail("no two frames without a switch on the line of 1,040 pairs");
+endtask
+
+// LOOP_GAIN_P written alone, with no other setting after it, must reach the
+// loop at its next update. Going from GAIN_P 0 to 256 with GAIN_I 16, that
+// update adds (256 * e) >>> 4 to the step of e from the frame before.
+task automatic check_gain_p_alone(int nominal);
+  int fill [2];
+  bit [31:0] trim [2];
+  bit [31:0] switches [2];
+  int expected;
+
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    wait_frames(1);
+    settle();
+    read_fill(0, fill[0]);
+    read_reg(PLL_TRIM, trim[0]);
+    read_reg(SWITCH_COUNT, switches[0]);
+    write_reg(LOOP_GAIN_P, 32'h100);
+    wait_frames(1);
+    settle();
+    read_fill(0, fill[1]);
+    read_reg(PLL_TRIM, trim[1]);
+    read_reg(SWITCH_COUNT, switches[1]);
+    if (switches[0] != switches[1]) begin
+      write_reg(LOOP_GAIN_P, 32'h0);
+      continue;
+    end
+    expected = $signed(trim[0][23:0]) + (fill[0] - nominal) + ((256 * (fill[1] - nominal)) >>> 4);
+    if ($signed(trim[1][23:0]) != expected)
+      fail($sformatf("pll_trim %0d to %0d after LOOP_GAIN_P 256 written alone, fills %0d and %0d, expected %0d",
+                     $signed(trim[0][23:0]), $signed(trim[1][23:0]), fill[0], fill[1], expected));
+    $display("raster: LOOP_GAIN_P written alone, pll_trim %0d to %0d", $signed(trim[0][23:0]),
+             $signed(trim[1][23:0]));
+    return;
+  end
+  fail("no two frames without a switch after writing LOOP_GAIN_P");
 endtask
 
 // PLL_TRIM read back to back across four frame starts at which pll_trim
