@@ -424,5 +424,74 @@ scan chains, which shifted clean on the routed netlist.
      - On a link loss a status read can mix old, zero and unknown bits in
        one copy; older than the change.
      - minor
-     - Part of the open ``link_status`` item.
-     - ``+test=link_status``
+     - Fixed by the link-loss changes below (L1).
+     - ``+test=link_status``, restart runs with the layout's delays
+
+Review of the link-loss changes
+-------------------------------
+
+Commit e653006 took the reset off the FIFO storage and the links' held
+status copies, and made the config side copy a snapshot only while it saw
+the link out of reset. A fourth reviewer, with no part in it, worked it
+through the RTL cycle by cycle against the specification and measured the
+interface's bounds with random-phase benches of its own on the register file
+and a latch model of the clock gate (no gate-level or metastability model).
+The benches were scratch work and are not kept in the project. The findings
+and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A loss reset the link's half of the snapshot handshake while the config
+       half kept its state. After a short flag, or with ``cfg_clk`` stopping
+       for standby just after a loss, the link loaded again without a real
+       acknowledge, and a config copy could take a held copy that was
+       changing, so a read mixed two snapshots. Older than the change.
+     - major
+     - The handshake is reset by ``rst_n`` alone (a reset synchronizer of its
+       own on each link clock). The loss clears a valid flag that travels
+       with the held copy, and the config side copies only a valid capture.
+       The reviewer's benches then gave no corrupt or torn copy in 2,000
+       random losses a mode and in the directed cases.
+     - those benches (not kept); ``+test=link_status``, restart runs with
+       the layout's delays
+   * - L2
+     - A flag that falls and rises again before the link's first edge let the
+       config copy a held copy that the first loss had corrupted.
+     - minor
+     - The valid flag covers it: it is set only by a capture.
+     - as L1
+   * - L3
+     - The held gate's enable could glitch as the loss reset the request
+       toggle in flight.
+     - minor
+     - The toggle is no longer reset by a loss.
+     - as L1
+   * - L4
+     - The interface's bounds no longer held with the third request stage:
+       ``LINK_x_CLEAR`` reads 0 from edge 12, a link's registers are fresh
+       from edge 10 after a ``cfg_clk`` restart.
+     - minor
+     - The pixel snapshot keeps two stages; the interface gives the new link
+       bounds, and ``+test=errors`` checks edge 12.
+     - ``+test=errors``, ``+test=raster``
+   * - L5
+     - A flag pulse shorter than a pixel period can slip past the pixel side's
+       synchronizer, which then reads words that the restarted link has not
+       written.
+     - major, older than the change
+     - The loss contract already asks for two pixel clocks (hand-off notes,
+       section Link clock loss and restart); the specification now states it.
+     - none; outside the contract
+   * - L6
+     - Comments and the units document still said every gate opens in reset.
+     - minor
+     - Corrected.
+     -

@@ -392,11 +392,12 @@ settings from the config side as it leaves reset, so it runs on the
 programmed values.
 
 The register file clocks its programmed registers and both copies of every
-transfer and snapshot through 15 clock gates of its own (specification,
+transfer and snapshot through 13 clock gates of its own (specification,
 section Clock trees). The seven on ``cfg_clk`` close with the clock, because
-a stopped clock gives them no edge to pass. The eight on the pixel and link
-clocks open in the cycle their side loads, and all but the two of the links'
-held status copies also while that side is in reset,
+a stopped clock gives them no edge to pass. The six on the pixel and link
+clocks open in the cycle their side loads and in the block reset, and all
+but the two of the links' status snapshots also while a link alone is in
+reset,
 so a transfer still on its way and a restarting link load as described
 above. The top level therefore needs no gating of its own for standby, only
 the clean stop and start of ``cfg_clk``.

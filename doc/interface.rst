@@ -377,8 +377,9 @@ Status
 A status register reads the config side's copy of the latest snapshot,
 which can be one snapshot round trip old. The bounds below follow from the
 handshake. A toggle needs up to three edges to pass the config side's
-synchronizer and be copied, and the source takes its next snapshot within
-three of its own clock cycles of the acknowledge.
+synchronizer and be copied, four for a link's snapshot, whose synchronizer
+has a third stage (specification, section Resets), and the source takes its
+next snapshot within three of its own clock cycles of the acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -395,14 +396,15 @@ three of its own clock cycles of the acknowledge.
    * - A read of a status register after a write that changes it
      - The old value until the effect has come back. For ``LINK_x_CLEAR``
        with both clocks running and no other transfer to that link under
-       way, every read accepted from edge 10 after the edge that accepted
+       way, every read accepted from edge 12 after the edge that accepted
        the clear returns 0 for the counters. Earlier reads return the old
        counts or 0.
      - ``+test=errors``
    * - ``cfg_clk`` stops and restarts
      - The copies keep their values while the clock stands. Reads accepted
        at edges 1 to 7 after the restart may return the state at the stop,
-       and reads from edge 8 on return a snapshot taken after the restart.
+       and reads from edge 8 on return a snapshot taken after the restart
+       (from edge 10 for a link's registers).
      - ``+test=raster``
    * - A read of a link's registers while that link is in reset
      - The last values before the loss, until snapshots run again after the

@@ -116,8 +116,10 @@ Loss of lock on link x
    sampling them when the loss asserts: the FIFO's storage and the held copy
    of the link's status snapshot. A word that the FIFO writes in the cycle
    the loss asserts may be corrupt, but it lies beyond the published write
-   pointer and is never read. The held copy's clock gate is closed while the
-   link is in reset.
+   pointer and is never read. The link's half of the status snapshot's
+   handshake (its request toggle and acknowledge synchronizer) is reset by
+   ``rst_n`` alone, through a reset synchronizer of its own on the link
+   clock, so a loss never leaves the two halves of the handshake out of step.
    The pixel side does not use this reset. It takes ``link_x_lock_lost``
    straight from the port through a two-flop synchronizer, so it sees the loss
    within three pixel clocks. While the synchronized loss is high it holds the
@@ -127,10 +129,18 @@ Loss of lock on link x
    synchronizer has three stages, one more than the loss synchronizer, so the
    loss is seen before the pointer's clear. Both pointers restart from 0, so
    an entry that was never written is never read. The config side keeps the
-   link's last status snapshot until snapshots run again. It sees the link's
-   reset through a two-stage synchronizer and the snapshot toggle through a
-   three-stage one, so the toggle that the reset causes arrives while the
-   reset is seen and is acknowledged without a copy.
+   link's last status snapshot until snapshots run again. The loss clears
+   the snapshot's valid flag and stops its captures until the reset ends. The
+   config side takes the valid flag through a two-stage synchronizer and the
+   toggle through a three-stage one, so a held copy captured as the loss
+   asserted is acknowledged without a copy, and the first capture after the
+   restart replaces it.
+
+   ``link_x_lock_lost`` must stay high for at least two pixel clocks
+   (26 ns), so that the pixel side's synchronizer samples it at least once.
+   A shorter pulse resets the link's write side but can slip between those
+   samples, and the pixel side would then read FIFO words that the restarted
+   link has not written.
 
 After a link reset the link side loads the held settings once, whatever the
 value of the request toggle, and returns that toggle as its acknowledge. An
@@ -571,10 +581,11 @@ link B) that runs continuously while both clocks run. The config-side copy
 updates all its bits in one cycle, so a read never sees a mix of two
 snapshots. A stopped clock leaves the other side's last values in place, and a
 handshake in flight when a clock stops completes after it restarts. The
-config side acknowledges every toggle but copies only while it sees the
-source domain out of reset (section Resets). A held copy that a link's loss
-corrupts, by asserting at the edge at which it loads, is therefore never
-copied, and the next snapshot after the restart replaces it.
+source marks each capture valid, and a reset of its domain alone clears the
+mark. The config side acknowledges every toggle but copies only a valid
+capture (section Resets). A held copy that a link's loss corrupts, by
+asserting at the edge at which it loads, is therefore never copied, and the
+next snapshot after the restart replaces it.
 
 Realignment after a restart
 ---------------------------
@@ -709,22 +720,23 @@ link clocks stopped is at most 15% of full load. A gate is open while its
 input is not lost.
 
 The register file's programmed registers and both copies of every settings
-transfer and status snapshot, 1,598 flops in all, are clocked through 15
+transfer and status snapshot, 1,601 flops in all, are clocked through 13
 ``clock_gate`` cells of their own on the config, pixel and link clocks. Each
 gate opens only in the cycle its registers load, and while its side is in
-reset or ``test_mode`` is high. The two gates of the links' held status
-copies are the exception: they are closed in reset, since those copies have
-no reset (section Resets). Clocked every cycle, these held copies were
+reset or ``test_mode`` is high. The links' status snapshot gates are the
+exception: they open in the block reset but stay closed while the link alone
+is in reset, since the held copies behind them have no reset (section
+Resets). Clocked every cycle, these held copies were
 most of the standard cells' idle power (run record Idle power against full
 load). The reset term in each enable lets the registers take their reset in
 simulation, where a reset held from time zero gives them no edge; in silicon
 the asynchronous reset acts on its level. The term carries a loss's
 asynchronous assertion into the gate's latch untimed, so a loss just before a
 link clock edge can give a short pulse on the gated clock; the flops behind it
-are already held in reset, and the reset wins. Behind the held status copies'
-gates, such a pulse can corrupt a held copy, which the config side then
-acknowledges without copying and the first snapshot after the restart
-replaces.
+are already held in reset, and the reset wins. Behind the links' snapshot
+gates, such a pulse can corrupt a held copy, whose valid flag the same reset
+clears, so the config side acknowledges it without copying and the first
+snapshot after the restart replaces it.
 
 Below the roots the trees are built of inverters, with at most 800 um between
 two of their cells and a slew aim of 0.16 ns at the registers at ss. An

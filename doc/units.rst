@@ -320,4 +320,5 @@ Control
 handshakes with held data), so its ports are listed in its own file. Its
 programmed registers and both copies of every transfer and snapshot are
 clocked through ``clock_gate`` wrappers that open only in the cycle they load,
-in reset and in test mode.
+in reset and in test mode. The gates of the links' status snapshots open in
+the block reset but not in a link's reset alone.

@@ -52,6 +52,8 @@ module dprx #(
   logic        link_a_rst_n;
   logic        link_b_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic        link_a_block_rst_n;
+  logic        link_b_block_rst_n;
   logic        pix_rst_n;
   logic        cfg_rst_n;
 
@@ -196,11 +198,27 @@ module dprx #(
     .rst_out_n (link_a_rst_n)
   );
 
+  // The link's half of the status snapshot's handshake is reset by the block reset alone.
+  reset_sync u_block_reset_sync_link_a (
+    .clk       (link_a_root_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_a_block_rst_n)
+  );
+
   reset_sync u_reset_sync_link_b (
     .clk       (link_b_root_clk),
     .rst_in_n  (rst_n & ~link_b_lock_lost),
     .test_mode (test_mode),
     .rst_out_n (link_b_rst_n)
+  );
+
+  // The link's half of the status snapshot's handshake is reset by the block reset alone.
+  reset_sync u_block_reset_sync_link_b (
+    .clk       (link_b_root_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_b_block_rst_n)
   );
 
   reset_sync u_reset_sync_pix (
@@ -568,6 +586,7 @@ module dprx #(
     .pll_trim                 (pll_trim),
     .link_a_clk               (link_a_root_clk),
     .link_a_rst_n             (link_a_rst_n),
+    .link_a_block_rst_n       (link_a_block_rst_n),
     .link_a_descramble_enable (descramble_enable_a_link),
     .link_a_counter_clear     (counter_clear_a_link),
     .link_a_lane_symbol_lock  (lane_symbol_lock_a_link),
@@ -583,6 +602,7 @@ module dprx #(
     .link_a_frame_count       (frame_count_a_link),
     .link_b_clk               (link_b_root_clk),
     .link_b_rst_n             (link_b_rst_n),
+    .link_b_block_rst_n       (link_b_block_rst_n),
     .link_b_descramble_enable (descramble_enable_b_link),
     .link_b_counter_clear     (counter_clear_b_link),
     .link_b_lane_symbol_lock  (lane_symbol_lock_b_link),

@@ -7,7 +7,8 @@
 // snapshots, one per source domain, and the config side copies a snapshot in
 // one cycle, so a read never mixes two of them. The programmed registers, and
 // the held copies inside each transfer and snapshot, are clocked through clock
-// gates that open only when they load, in reset and in test mode.
+// gates that open only when they load, in reset and in test mode. A link's
+// snapshot gate stays closed while that link alone is in reset.
 module register_file (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -65,6 +66,7 @@ module register_file (
   // link A
   input  logic        link_a_clk,
   input  logic        link_a_rst_n,
+  input  logic        link_a_block_rst_n,
   output logic        link_a_descramble_enable,
   output logic        link_a_counter_clear,
   input  logic [3:0]  link_a_lane_symbol_lock,
@@ -81,6 +83,7 @@ module register_file (
   // link B
   input  logic        link_b_clk,
   input  logic        link_b_rst_n,
+  input  logic        link_b_block_rst_n,
   output logic        link_b_descramble_enable,
   output logic        link_b_counter_clear,
   input  logic [3:0]  link_b_lane_symbol_lock,
@@ -380,13 +383,14 @@ module register_file (
   status_snapshot #(
     .WIDTH (PIXEL_STATUS_WIDTH)
   ) u_pixel_status (
-    .source_clk        (pix_clk),
-    .source_rst_n      (pix_rst_n),
-    .source_data       (pixel_status_pix),
-    .destination_clk   (cfg_clk),
-    .destination_rst_n (cfg_rst_n),
-    .destination_data  (pixel_status),
-    .test_mode         (test_mode)
+    .source_clk         (pix_clk),
+    .source_rst_n       (pix_rst_n),
+    .source_block_rst_n (pix_rst_n),
+    .source_data        (pixel_status_pix),
+    .destination_clk    (cfg_clk),
+    .destination_rst_n  (cfg_rst_n),
+    .destination_data   (pixel_status),
+    .test_mode          (test_mode)
   );
 
   assign {
@@ -411,29 +415,33 @@ module register_file (
   };
 
   status_snapshot #(
-    .WIDTH      (LINK_STATUS_WIDTH),
-    .HELD_RESET (1'b0)
+    .WIDTH          (LINK_STATUS_WIDTH),
+    .HELD_RESET     (1'b0),
+    .REQUEST_STAGES (3)
   ) u_link_a_status (
-    .source_clk        (link_a_clk),
-    .source_rst_n      (link_a_rst_n),
-    .source_data       (link_a_status_link),
-    .destination_clk   (cfg_clk),
-    .destination_rst_n (cfg_rst_n),
-    .destination_data  (link_a_status),
-    .test_mode         (test_mode)
+    .source_clk         (link_a_clk),
+    .source_rst_n       (link_a_rst_n),
+    .source_block_rst_n (link_a_block_rst_n),
+    .source_data        (link_a_status_link),
+    .destination_clk    (cfg_clk),
+    .destination_rst_n  (cfg_rst_n),
+    .destination_data   (link_a_status),
+    .test_mode          (test_mode)
   );
 
   status_snapshot #(
-    .WIDTH      (LINK_STATUS_WIDTH),
-    .HELD_RESET (1'b0)
+    .WIDTH          (LINK_STATUS_WIDTH),
+    .HELD_RESET     (1'b0),
+    .REQUEST_STAGES (3)
   ) u_link_b_status (
-    .source_clk        (link_b_clk),
-    .source_rst_n      (link_b_rst_n),
-    .source_data       (link_b_status_link),
-    .destination_clk   (cfg_clk),
-    .destination_rst_n (cfg_rst_n),
-    .destination_data  (link_b_status),
-    .test_mode         (test_mode)
+    .source_clk         (link_b_clk),
+    .source_rst_n       (link_b_rst_n),
+    .source_block_rst_n (link_b_block_rst_n),
+    .source_data        (link_b_status_link),
+    .destination_clk    (cfg_clk),
+    .destination_rst_n  (cfg_rst_n),
+    .destination_data   (link_b_status),
+    .test_mode          (test_mode)
   );
 
   // read decode

@@ -134,7 +134,7 @@ def ports(block, *patterns):
 def link_halves(link):
     """Link-clocked flops outside the receiver: the register file's status source and settings
     destination, and the top level's link status flop."""
-    return [rf"link_ok_{link}_link", rf"u_register_file\.u_link_{link}_status\.(request|held_data|u_acknowledge_sync)",
+    return [rf"link_ok_{link}_link", rf"u_register_file\.u_link_{link}_status\.(request|held_data|held_valid|u_acknowledge_sync)",
             rf"u_register_file\.u_link_{link}_settings\.(u_request_sync|acknowledge[$]|loaded|event_seen|destination_data|destination_event)"]
 
 
@@ -207,8 +207,8 @@ def main():
     # channel, beside its macros' write ports. Held in the west region, the transfers' flops raised
     # the global route's overflow there from 1,261 to 6,693 tracks.
     regions = {
-        "link_a": ((core[0], middle, fifo_west, core[3]), [r"u_link_rx_a\.", r"u_reset_sync_link_a\."]),
-        "link_b": ((core[0], core[1], fifo_west, middle), [r"u_link_rx_b\.", r"u_reset_sync_link_b\."]),
+        "link_a": ((core[0], middle, fifo_west, core[3]), [r"u_link_rx_a\.", r"u_reset_sync_link_a\.", r"u_block_reset_sync_link_a\."]),
+        "link_b": ((core[0], core[1], fifo_west, middle), [r"u_link_rx_b\.", r"u_reset_sync_link_b\.", r"u_block_reset_sync_link_b\."]),
         "write_a": ((columns[0], level_a + macro_height, columns[1], core[3]), [write_side("a")]),
         "write_b": ((columns[0], core[1], columns[1], level_b), [write_side("b")]),
         "fifo_a": ((fifo_west, middle, columns[0] - REGION_MARGIN, core[3]), [r"u_fifo_a\."]),

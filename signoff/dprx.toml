@@ -190,13 +190,13 @@ reason = "no register has a field above bit 23, so writes ignore bits 31 to 24"
 # crossings, functional mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["link_ok_a_link", "link_ok_b_link", "u_fifo_a.read_gray", "u_fifo_a.write_gray", "u_fifo_b.read_gray", "u_fifo_b.write_gray", "u_register_file.u_link_a_settings.acknowledge", "u_register_file.u_link_a_settings.request", "u_register_file.u_link_a_status.acknowledge", "u_register_file.u_link_a_status.request", "u_register_file.u_link_b_settings.acknowledge", "u_register_file.u_link_b_settings.request", "u_register_file.u_link_b_status.acknowledge", "u_register_file.u_link_b_status.request", "u_register_file.u_pixel_settings.acknowledge", "u_register_file.u_pixel_settings.request", "u_register_file.u_pixel_status.acknowledge", "u_register_file.u_pixel_status.request"]
-reason = "link status levels, the FIFOs' Gray pointers and the handshake toggles, each bit through its own sync_cell"
+from = ["link_ok_a_link", "link_ok_b_link", "u_fifo_a.read_gray", "u_fifo_a.write_gray", "u_fifo_b.read_gray", "u_fifo_b.write_gray", "u_register_file.u_link_a_settings.acknowledge", "u_register_file.u_link_a_settings.request", "u_register_file.u_link_a_status.acknowledge", "u_register_file.u_link_a_status.held_valid", "u_register_file.u_link_a_status.request", "u_register_file.u_link_b_settings.acknowledge", "u_register_file.u_link_b_settings.request", "u_register_file.u_link_b_status.acknowledge", "u_register_file.u_link_b_status.held_valid", "u_register_file.u_link_b_status.request", "u_register_file.u_pixel_settings.acknowledge", "u_register_file.u_pixel_settings.request", "u_register_file.u_pixel_status.acknowledge", "u_register_file.u_pixel_status.held_valid", "u_register_file.u_pixel_status.request"]
+reason = "link status levels, the FIFOs' Gray pointers, the handshake toggles and the status snapshots' valid flags, each bit through its own sync_cell"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_a_lock_lost", "link_b_lock_lost"]
-to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage", "u_loss_sync_a.stage", "u_loss_sync_b.stage"]
+to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_block_reset_sync_link_a.u_sync.stage", "u_block_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage", "u_loss_sync_a.stage", "u_loss_sync_b.stage"]
 reason = "outside resets: asserted asynchronously, released through reset_sync; the loss flags also feed their two-stage loss synchronizers into the pixel domain"
 
 [[crossing]]

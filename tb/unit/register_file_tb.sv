@@ -11,6 +11,8 @@ module register_file_tb;
   logic        pix_rst_n = 1'b0;
   logic        link_a_rst_n = 1'b0;
   logic        link_b_rst_n = 1'b0;
+  logic        link_a_block_rst_n = 1'b0;
+  logic        link_b_block_rst_n = 1'b0;
   logic        test_mode = 1'b0;
   bit          link_a_running = 1'b1;
 
@@ -255,6 +257,8 @@ module register_file_tb;
     pix_rst_n = 1'b1;
     link_a_rst_n = 1'b1;
     link_b_rst_n = 1'b1;
+    link_a_block_rst_n = 1'b1;
+    link_b_block_rst_n = 1'b1;
     @(posedge cfg_clk);
     #1 check(reg_ack && reg_rdata == 32'h44505258, "ID read in the first cycle after reset");
     @(negedge cfg_clk) reg_req = 1'b0;
