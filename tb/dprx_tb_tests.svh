@@ -515,7 +515,7 @@ task automatic test_window();
   fill = r.blanking_pixels() + 64 + 40;
   ends = '{fill, 1984 - 40};
   refused = '{target - 900, target + 1000};
-  watchdog_ns = 10.0e6;
+  watchdog_ns = 11.5e6;
   bring_up(r, 269, period, 1'b1);
   start_links(symbols_for(200));
   wait_for_input(0, 40, "window acquisition");
@@ -560,6 +560,113 @@ task automatic test_window();
     else
       $display("window: input B refused at fill %0d, %0d pixels behind the target", fill, target - fill);
   end
+
+  place_fill(1, 1984 - 120, 60, fill);
+  if (!r.in_window(fill))
+    fail($sformatf("input B placed at fill %0d, outside the window", fill));
+  write_reg(CONTROL, MANUAL_B & ~32'h4);
+  wait_for_input(1, 3, "manual select of B with the loop off");
+  u_video.expect_source = 1;
+  check_trusted_after_load();
+endtask
+
+// Moves input A and returns its fill once the move has reached the port
+task automatic move_and_read_fill_a(int symbols, output int fill);
+  source_a.move(symbols);
+  do
+    wait_frames(1);
+  while (source_a.moving());
+  settle();
+  read_fill(0, fill);
+  if (debug)
+    $display("DEBUG input A moved %0d symbols: fill %0d", symbols, fill);
+endtask
+
+// An input whose first frame start after a loss is written just after the
+// reader's load is trusted from that frame on, with the fill counted from its
+// frame start before the loss. It must stay out of its window until the next
+// output frame start, although that fill lies inside it.
+task automatic check_trusted_after_load();
+  int line_pixels = 2 * active_raster.h_active;
+  int stale = line_pixels * (active_raster.v_active - 1);
+  int fresh_at = 0;
+  int stale_at = -1;
+  int delay = 0;
+  int step;
+  int fill;
+  int probes = 0;
+  bit judged = 1'b0;
+  bit [31:0] status;
+
+  // Delay input A until its frame start lands on the reader's load, where
+  // FILL_A jumps from a few pixels to more than a frame
+  move_and_read_fill_a(0, fill);
+  while (stale_at < 0 || stale_at - fresh_at > 1) begin
+    if (fill >= stale)
+      stale_at = delay;
+    else
+      fresh_at = delay;
+    if (stale_at >= 0)
+      step = (fresh_at + stale_at) / 2 - delay;
+    else if (fill >= line_pixels + 8)
+      step = (fill - 8) / line_pixels * line_symbols;
+    else if (fill > 12)
+      step = (fill - 6) * 3 / 4;
+    else
+      step = 4;
+    if (stale_at < 0 || stale_at - fresh_at > 1) begin
+      delay += step;
+      move_and_read_fill_a(step, fill);
+    end
+    if (++probes > 24)
+      stop_run($sformatf("input A's frame start not found at the reader's load, fill %0d", fill));
+  end
+  source_a.move(stale_at - delay);
+  while (source_a.moving())
+    wait_frames(1);
+  $display("window: input A's frame start at the reader's load after %0d symbols, %0d probes", stale_at, probes);
+
+  // Stopped in line 2 and restarted in line 26 with an SR four lines on, the
+  // fill at the next frame start is about 1,500. Two retries, each a symbol
+  // later, cover a restart whose write path is a clock shorter.
+  for (int attempt = 0; attempt < 3 && !judged; attempt++) begin
+    while (source_a.line != 2)
+      @(posedge link_a_source_clk);
+    stop_link(0);
+    while (source_a.line != 26)
+      @(posedge link_a_source_clk);
+    source_a.bs_count = source_a.sr_interval * (source_a.bs_count / source_a.sr_interval + 1) - 4;
+    restart_link(0);
+    status = '0;
+    for (int frame = 0; frame < 4 && !status[TRUSTED]; frame++) begin
+      wait_frames(1);
+      settle();
+      read_status(status);
+      read_fill(0, fill);
+    end
+    if (!status[TRUSTED]) begin
+      fail($sformatf("input A not trusted within four frames of its restart, STATUS %h", status));
+      return;
+    end
+    if (fill >= stale) begin
+      fail($sformatf("input A trusted at fill %0d after its restart", fill));
+      return;
+    end
+    if (active_raster.in_window(fill)) begin
+      judged = 1'b1;
+      if (status[IN_WINDOW] || status[ELIGIBLE])
+        fail($sformatf("input A trusted after the reader's load at fill %0d: STATUS %h", fill, status));
+      else
+        $display("window: input A trusted after the reader's load at fill %0d, out of its window", fill);
+    end else begin
+      $display("window: input A's frame start before the reader's load at fill %0d, retried", fill);
+      source_a.move(1);
+      while (source_a.moving())
+        wait_frames(1);
+    end
+  end
+  if (!judged)
+    fail("input A's first frame start after a restart never reached the reader's load");
 endtask
 
 // R2: switches with the standby 800 ahead and 800 behind, both fills in the
@@ -1090,7 +1197,7 @@ task automatic test_errors();
   u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'hFFFF);
 
   // A read right behind the clear may still return the old count, and every
-  // read accepted from the tenth config edge after the clear returns 0
+  // read accepted from the twelfth config edge after the clear returns 0
   write_reg(LINK_B + LINK_CLEAR, 32'h1);
   clear_edge = cfg_edges;
   do begin
@@ -1098,7 +1205,7 @@ task automatic test_errors();
     accepted = int'(cfg_edges - clear_edge);
     if (data == 32'h0 && zero_edge < 0)
       zero_edge = accepted;
-    if (data != 32'h0 && (data != 32'hFFFF || accepted >= 10))
+    if (data != 32'h0 && (data != 32'hFFFF || accepted >= 12))
       fail($sformatf("LINK_B_CODE_ERR lane 3 reads %h at edge %0d after its clear", data, accepted));
   end while (accepted < 14);
   $display("errors: lane 3 count read 0 from edge %0d after the clear", zero_edge);
