@@ -143,8 +143,8 @@ Floorplan
 
 The die is a 3:2 rectangle of 2,658 by 1,772 um with a 10 um margin to the
 core, fixed in ``DIE_AREA``. It was sized from the depth-8 netlist so that
-cells and macros fill 45 % of the core. The depth-16 netlist of commit 42c4edd
-fills 45.4 % of it at the floorplan (385,589 um\ :sup:`2` of cells and
+cells and macros fill 45 % of the core. The depth-16 netlist of commit 52178a4
+fills 45.4 % of it at the floorplan (385,113 um\ :sup:`2` of cells and
 1,707,231 um\ :sup:`2` of SRAM). The specification's section Floorplan derives
 the size.
 
@@ -170,7 +170,7 @@ pins has been found clean. Row A's top edge lies 1.06 um above that grid and
 row B's 1.40 um.
 
 The sizes below are those that ``scripts/floorplan.py`` reports for the layout
-built from commit 42c4edd:
+built from commit 52178a4:
 
 =======================  ===========  ==================================================
 region                   size (um)    contents
@@ -205,13 +205,13 @@ Region hints
 
 Global placement works inside inclusive regions, which ``scripts/floorplan.py``
 fills by instance name. Sizes are again those of the layout built from
-commit 42c4edd:
+commit 52178a4:
 
 ===============  ===============  ==========================================================
 region           size (um)        cells
 ===============  ===============  ==========================================================
-``link_a``       307.7 x 873.8    link A receiver and its reset synchronizer, upper half of
-                                  the west region
+``link_a``       307.7 x 873.8    link A receiver and its two reset synchronizers, upper
+                                  half of the west region
 ``link_b``       307.7 x 875.1    the same for link B, lower half
 ``fifo_a``       100.1 x 873.8    FIFO A, at the east end of link A's half
 ``fifo_b``       100.1 x 875.1    FIFO B, at the east end of link B's half
@@ -234,7 +234,7 @@ placement they took the capture flops from 561 um to 109 um from their pins on
 average (run record First placement of the full RTL). Each write side stands at
 the west end of its channel, beside bank 0's write port and next to its FIFO.
 
-The status strips hold 226 flops a link. They run on the link clock, so
+The status strips hold 227 flops a link. They run on the link clock, so
 they stay in their own link's half, but held inside the west region they raised
 the global route's overflow there from 1,261 to 6,693 tracks. The rest of the
 register file is left to the placer, which puts it in the west half of the
@@ -279,7 +279,7 @@ ports                                            edge     range
 Gap 0 of row A already carries the pixel trunk and line buffer A's read side,
 so neither range lies beside it. The register port's wires come straight down
 beside row A to the register file at the mouth of the central channel, and
-those of ``pll_trim`` go down gap 1. In the layout built from commit 42c4edd
+those of ``pll_trim`` go down gap 1. In the layout built from commit 52178a4
 the pin placer put the register port's pins along the whole of their range
 (x 21 to 428) and the ``pll_trim`` pins at the west end of theirs (x 1,875 to
 1,896, over gap 1). In the layout built from commit 24e3456 both ranges still
@@ -359,12 +359,12 @@ stage builds the tree.
 chain  domain    flops
 =====  ========  =====
 0      link A    1,314
-1      link A    1,314
-2      link A    1,314
+1      link A    1,315
+2      link A    1,315
 3      link B    1,314
-4      link B    1,314
-5      link B    1,314
-6      pixel     1,726
+4      link B    1,315
+5      link B    1,315
+6      pixel     1,727
 7      config    939
 =====  ========  =====
 
@@ -396,9 +396,11 @@ A level whose groups would hold fewer than two loads on average is left out,
 so a sparse net gets a few large buffers. The last pitch spans the die, so the
 pin's buffer drives a single buffer in the middle. An inverter among the loads
 that drives more than one load is made an ``inv_8`` and gets a tree of its own
-behind it. On the layout built from commit 42c4edd, ``scan_en`` has 10,549
-loads on four levels, and ``test_mode`` has 34 loads on four levels, with an
-inverted branch of 13 loads on three levels of its own.
+behind it. On the layout built from commit 52178a4, ``scan_en`` has 10,554
+loads on four levels. ``test_mode`` has 4 loads on two levels, and two of them
+are inverters with trees of their own. One drives 7 loads on one level, among
+them a further inverter with 32 loads on four levels, and the other drives 6
+loads on two levels.
 
 The scan inputs and ``scan_en`` are held in functional mode, so the placement
 stage frees them while it repairs slews and loads, and buffers ports under case
@@ -487,7 +489,7 @@ In ``shift`` every domain runs from ``scan_clk``, so the paths between domains
 meet trees of different delay. The shift stage repairs hold there with the
 same 0.12 ns margin (``SHIFT_HOLD_MARGIN``), and setup only where it misses.
 With the scan flops' D pins false in ``shift``, few such paths remain, and on
-the layout built from commit 42c4edd the stage added 23 hold cells. The flow's
+the layout built from commit 52178a4 the stage added 19 hold cells. The flow's
 extraction now agrees with sign-off's (see Extraction below), so one margin
 serves both modes.
 
@@ -553,8 +555,8 @@ that changes cells reads the placement padding, removes the fill and updates
 the global route incrementally. Hold repair can leave a delay cell driving a
 whole net, so slews and loads are repaired again after it. The round then
 repairs antennas, routes in detail and fills again. On the layout built from
-commit 42c4edd the ``func`` round found hold at 0.092 ns and added 122 hold
-cells, and the ``shift`` round found 0.078 ns and added 48.
+commit 52178a4 the ``func`` round found hold at 0.118 ns and added 233 hold
+cells, and the ``shift`` round found 0.089 ns and added 32.
 
 GDS and hand-off views
 ----------------------
@@ -608,25 +610,26 @@ Results
 -------
 
 The figures below come from the flow's own reports on the layout built from
-commit 42c4edd. Placed timing (``make timing``) was not kept for this layout.
+commit 52178a4. Placed timing (``make timing``) was not kept for this layout.
 The run record First placement of the full RTL gives the placed timing of the
 first netlist, and the run record Sign-off runs on the routed layout gives
 sign-off's own figures.
 
-The placement stage put 206 buffers at the input ports and 509 repair buffers
+The placement stage put 204 buffers at the input ports and 518 repair buffers
 in, and the legalizer found 48.9 % of the core filled by cells, taps and
-macros. The clock tree stage built 1,037 inverters for 10,620 sinks. The
-final layout has 37,302 cells besides the taps and the fill, 49.1 % of the
-core with the taps and macros (run record Routing), 2.38 m of signal wire and
-about 362,000 vias.
+macros. The clock tree stage built 1,597 inverters for 10,626 sinks. The
+final layout has 37,673 cells besides the taps and the fill, 49.3 % of the
+core with the taps and macros (``make utilization``), 2.42 m of signal wire
+and about 365,000 vias.
 
-The global route leaves 13 tracks over on 13 gcell edges, and the incremental
-route after timing repair leaves 9 on 9 edges, one track each. Six of these lie
-where gap 0 meets the second macro of either row, one at the south-west corner
-of bank 0 of row A and two in the register port's path west of row A. Every
-one exceeds only the capacity left after the layer adjustments, and the router
-reports free tracks on each. Detailed routing ends with 0 violations, as does
-every ECO round.
+The global route leaves 10 tracks over on 10 gcell edges, and the incremental
+route after timing repair leaves 12 on 12 edges, one track each. Eight of these
+lie where gap 0 of row A meets the second macro, seven above the macro's
+north-west corner and one below its south-west corner. Two lie at the
+south-west corner of bank 0 of row A, one at its north-west corner and one in
+the register port's path west of row A. Every one exceeds only the capacity
+left after the layer adjustments, and the router reports free tracks on each.
+Detailed routing ends with 0 violations, as does every ECO round.
 
 Timing with extracted parasitics (ss with maximum RC, ff with minimum RC),
 worst slack in ns (``make final-timing``). The resets row holds the recovery
@@ -636,14 +639,14 @@ that the constraints bound rather than budget:
 =======================  ========  =======  ========  =======
 group                    setup ss  hold ss  setup ff  hold ff
 =======================  ========  =======  ========  =======
-``link_a_clk``           4.472     0.600    6.305     0.168
-``link_b_clk``           4.240     0.628    6.286     0.174
-``pix_clk``              2.158     0.634    5.178     0.160
-``cfg_clk``              13.699    0.632    20.161    0.159
-resets                   3.875     0.647    9.499     0.228
-bounds in ``func``       7.576     n/a      10.714    n/a
-``scan_clk``             13.928    0.632    17.097    0.159
-bounds in ``shift``      16.619    n/a      18.884    n/a
+``link_a_clk``           4.107     0.605    6.395     0.175
+``link_b_clk``           4.073     0.644    6.303     0.178
+``pix_clk``              2.142     0.623    5.257     0.156
+``cfg_clk``              13.328    0.630    20.055    0.157
+resets                   5.472     0.658    9.896     0.231
+bounds in ``func``       7.823     n/a      10.798    n/a
+``scan_clk``             13.654    0.623    16.972    0.156
+bounds in ``shift``      16.948    n/a      18.985    n/a
 =======================  ========  =======  ========  =======
 
 Skew and insertion delay per domain at ss (``make clock-report``):
@@ -651,18 +654,19 @@ Skew and insertion delay per domain at ss (``make clock-report``):
 ==========  =====  ===========  =========  ============  ==========
 domain      sinks  func latest  func skew  shift latest  shift skew
 ==========  =====  ===========  =========  ============  ==========
-``link_a``  3,950  1.749        0.105      2.862         0.105
-``link_b``  3,950  1.979        0.051      3.102         0.051
-``pix``     1,765  2.840        0.295      3.106         0.294
-``cfg``     955    2.368        0.113      2.888         0.113
+``link_a``  3,953  2.327        0.087      3.429         0.087
+``link_b``  3,953  1.948        0.080      3.062         0.080
+``pix``     1,766  2.946        0.287      3.218         0.287
+``cfg``     954    2.099        0.099      2.621         0.099
 ==========  =====  ===========  =========  ============  ==========
 
 Every domain meets 0.6 ns of skew and 3.5 ns of insertion delay in both
-modes. The pixel domain's earliest sinks are line buffer A's ``bank_pair``
-registers and its latest the read check flops of line buffer B (``read_fault``
-and ``trusted``). The capture flops behind the capture gates arrive between
-them (2.71 to 2.81 ns in ``func``). Figures that touch the SRAMs rest on their
-typical view and are estimates.
+modes. The pixel domain's earliest sinks are the clock pins of line buffer B's
+bank 2 macro, followed by its ``read_pair`` registers, and its latest are the
+read check flops of line buffer A (``read_fault`` and ``trusted``) and the read
+clock pin of its bank 2 macro. The capture flops behind the capture gates
+arrive between them (2.79 to 2.90 ns in ``func``). Figures that touch the
+SRAMs rest on their typical view and are estimates.
 
 Checks
 ------

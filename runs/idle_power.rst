@@ -157,3 +157,16 @@ its routed netlist, with the parasitics that the flow extracts at ss, from
 The margin is 5.1 points. The activity is again the bench's ``+test=idle``
 window with both link clocks stopped, against the ``+test=workload`` window,
 at ss, 1.60 V, 100 C. The SRAM macros are left out of both figures, as above.
+
+The layout of commit 52178a4, whose register file is back to 13 gates with
+the links' snapshot gates closed in a link's reset alone, gives on its routed
+netlist at ss, with the same activity windows:
+
+::
+
+   workload      53.946 mW standard cells (79.533 mW in all, 25.587 mW SRAM left out), 16876312 to 17473548 ns, 99.96% of pins annotated
+   idle           5.296 mW standard cells (5.403 mW in all, 0.106 mW SRAM left out), 2696417 to 3133419 ns, 99.96% of pins annotated
+   idle / workload 9.8%, limit 15%
+   IDLE POWER PASS
+
+The margin is 5.2 points.

@@ -156,7 +156,7 @@ Pictures of cell density and of the gcells over capacity, each from a global
 route of the layout's placement with the flow's settings (``make maps``):
 ``runs/first_density.png`` and ``runs/first_congestion.png`` for the first
 layout, ``runs/final_density.png`` and ``runs/final_congestion.png`` for the
-layout of 42c4edd (section Release layout).
+layout of 52178a4 (section Release layout).
 
 The first layout packed the link regions to 60 to 65% (0.13 mm² of cells in
 0.21 mm²) and its overflow sat at the west mouth, where the register file's
@@ -258,3 +258,13 @@ worst setup, flow, ss                  1.627 ns (``pix_clk``)    2.158 ns (``pix
 worst hold, flow, ff                   0.161 ns                  0.159 ns (``cfg_clk``)
 pixel insertion, ``shift``             3.262 ns                  3.106 ns
 =====================================  ========================  ========================
+
+The layout of commit 52178a4, which takes up the RTL change of that commit
+(the links' snapshot handshake kept through a loss, 29,067 cells at
+synthesis), was routed with the same floorplan. Its first global route ends
+with 10 tracks over on 10 gcell edges and the route after repair with 12, one
+track each, again only over the adjusted capacity and with free tracks on
+every edge: eight at the north mouth of gap 0 of row A and the corner below
+it, four beside the first macro of row A on the register port's corridor.
+Detailed routing ends with no violation, with 37,673 cells (518,016 um2)
+and 49.3% utilization.

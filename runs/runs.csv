@@ -21,3 +21,4 @@ layout_pins_moved,ECO,2.071,0.000,0.162,17,0,2219016,route.rst
 layout_write_regions_to_third_macro,clock tree,,,,,,,route.rst
 layout_write_regions_to_second_macro,global route,,,,158,,,route.rst
 layout_gap_mouths_42c4edd,ECO,2.158,0.000,0.159,13,0,2216850,route.rst
+layout_snapshot_valid_52178a4,ECO,2.142,0.000,0.156,10,0,2225247,route.rst
