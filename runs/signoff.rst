@@ -275,3 +275,76 @@ change came after this run. Of 20 control mutants four survived: the
 inverted ``lanes_valid`` branch in link B's ``vblank_previous_next``, line
 buffer A's bank 1 ``write_select_n`` stuck at 0, and the ``reg_addr == 8'h14``
 term of ``pixel_write`` inverted. These four have no better test yet.
+
+Final layout
+------------
+
+The layout of commit 52178a4 carries the snapshot change that the fourth
+review asked for (design review, section Review of the link-loss changes),
+with the bench of 13543d0. ``signoff run signoff/dprx.toml --record`` on it
+(47 minutes, on a machine shared with the restart runs) wrote the record in
+``runs/signoff.csv``:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  rtl          6 of 6 items passed, 224 s
+  PASS  equiv        6 of 6 items passed, 235 s
+  PASS  placement    4 of 4 items passed, 271 s
+  PASS  crossings    8 of 8 items passed, 274 s
+  PASS  bench        19 of 19 items passed, 284 s
+  PASS  grid         7 of 7 items passed, 309 s
+  PASS  antenna      1 of 1 items passed, 324 s
+  PASS  coverage     3 of 3 items passed, 457 s
+  PASS  macros       7 of 7 items passed, 467 s
+  PASS  parasitics   3 of 3 items passed, 542 s
+  PASS  electrical   19 of 19 items passed, 542 s
+  PASS  corners      12 of 12 items passed, 550 s
+  PASS  slack        42 of 42 items passed, 550 s
+  PASS  routing      6 of 6 items passed, 624 s
+  PASS  exceptions   3 of 3 items passed, 1006 s
+  PASS  clocks       19 of 19 items passed, 1007 s
+  PASS  sdc          24 of 24 items passed, 1008 s
+  PASS  constrained  19 of 19 items passed, 1008 s
+  PASS  power        6 of 6 items passed, 1222 s
+  PASS  gatesim      24 of 24 items passed, 1236 s
+  PASS  ir           2 of 2 items passed, 1604 s
+  PASS  lvs          10 of 10 items passed, 1866 s
+  PASS  mutants      2 of 2 items passed, 1996 s
+  PASS  drc          3 of 3 items passed, 2837 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ========================================
+figure                             value
+=================================  ========================================
+setup, ``func`` (ss, tt, ff)       2.143, 4.905, 5.256 ns
+hold, ``func`` (ss, tt, ff)        0.601, 0.279, 0.156 ns
+setup, ``shift`` (ss, tt, ff)      13.906, 16.182, 17.128 ns
+hold, ``shift`` (ss, tt, ff)       0.623, 0.279, 0.156 ns
+clock pin slew at tt               74.7 ps
+IR drop                            0.35% (5.6 mV)
+power (ss)                         109.7 mW, 55.6 mW of it the SRAMs
+coverage                           99.1% lines, 97.6% branches
+mutants                            96.7% all, 90.0% control
+cells                              29,069 at synthesis, 37,673 placed
+utilization                        49.3%
+wire length                        2.421 m
+die area                           4,709,976 um2
+=================================  ========================================
+
+The bench now catches survivors 3, 91 and 108 of the draw above
+(``+test=errors``, ``+test=window``, ``+test=raster``). Three survive: the
+pixel status snapshot's unreset acknowledge synchronizer (all), and among the
+control mutants an inverted ``lanes_valid`` branch of link B's
+``vblank_previous_next`` and line buffer A's bank 1 ``write_select_n`` stuck at
+0. ``tb/README.rst`` (section Mutants no run can catch) gives for each why no
+sequence at the ports can show it; ``make fourstate`` reports the first.
