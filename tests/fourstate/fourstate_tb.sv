@@ -220,6 +220,7 @@ module fourstate_tb;
       `STATE(u_register_file.u_pixel_settings.destination_event)
       `STATE(u_register_file.u_pixel_status.u_acknowledge_sync.stage)
       `STATE(u_register_file.u_pixel_status.request)
+      `STATE(u_register_file.u_pixel_status.held_valid)
       `STATE(u_register_file.u_pixel_status.held_data)
     end
   end
