@@ -10,7 +10,7 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-The block is signed off on the layout of commit ``42c4edd``. The full run
+The block is signed off on the layout of commit ``52178a4``. The full run
 ``signoff run signoff/dprx.toml --record`` on that layout ends with SIGNOFF
 PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not
 applicable. The README (Dushanbe-DPRX, section Status) says what stays open
@@ -29,33 +29,33 @@ die) and on met2 on the north and south edges (0.14 um wide, 0.485 um deep).
 
 The floorplan gives each interface a range of its edge, and the pin placer
 puts the pins inside it. Positions are pin centres along the edge, in the
-closed layout of commit ``42c4edd``:
+closed layout of commit ``52178a4``:
 
 =========================================  =====  =====  =========================  ==================
 ports                                      edge   layer  placed (um)                range (um)
 =========================================  =====  =====  =========================  ==================
-``link_a_symbols[79:0]``                   west   met3   y 976.8 to 1,552.1         y 896 to 1,750
-``link_a_clk``                             west   met3   y 1,271.9                  y 896 to 1,750
-``link_a_lock_lost``                       west   met3   y 1,057.1                  y 896 to 1,750
-``link_b_symbols[79:0]``                   west   met3   y 241.1 to 839.5           y 21 to 876
+``link_a_symbols[79:0]``                   west   met3   y 978.2 to 1,522.2         y 896 to 1,750
+``link_a_clk``                             west   met3   y 1,277.4                  y 896 to 1,750
+``link_a_lock_lost``                       west   met3   y 934.7                    y 896 to 1,750
+``link_b_symbols[79:0]``                   west   met3   y 182.6 to 835.4           y 21 to 876
 ``link_b_clk``                             west   met3   y 874.8                    y 21 to 876
 ``link_b_lock_lost``                       west   met3   y 873.5                    y 21 to 876
-``video_data[47:0]``                       east   met3   y 1,072.0 to 1,146.8       y 588 to 1,227
-``video_de``                               east   met3   y 1,046.2                  y 588 to 1,227
-``video_hsync``, ``video_vsync``           east   met3   y 980.9, 972.7             y 588 to 1,227
-``rst_n``                                  north  met2   x 334.6                    x 20 to 428
-``cfg_clk``                                north  met2   x 418.4                    x 20 to 428
+``video_data[47:0]``                       east   met3   y 1,066.6 to 1,134.6       y 588 to 1,227
+``video_de``                               east   met3   y 1,063.9                  y 588 to 1,227
+``video_hsync``, ``video_vsync``           east   met3   y 968.7, 976.8             y 588 to 1,227
+``rst_n``                                  north  met2   x 317.2                    x 20 to 428
+``cfg_clk``                                north  met2   x 412.9                    x 20 to 428
 ``reg_wdata[31:0]``                        north  met2   x 20.9 to 388.0            x 20 to 428
-``reg_rdata[31:0]``                        north  met2   x 389.9 to 419.3           x 20 to 428
-``reg_addr[7:0]``                          north  met2   x 420.2 to 426.6           x 20 to 428
-``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 427.6, 388.9, 365.9      x 20 to 428
+``reg_rdata[31:0]``                        north  met2   x 389.9 to 420.2           x 20 to 428
+``reg_addr[7:0]``                          north  met2   x 421.1 to 427.6           x 20 to 428
+``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 409.2, 388.9, 365.9      x 20 to 428
 ``pix_clk``                                north  met2   x 1,147.93                 fixed
 ``scan_clk``                               north  met2   x 1,153.91                 fixed
 ``pll_trim[23:0]``                         north  met2   x 1,874.7 to 1,895.9       x 1,874.5 to 2,638
 ``scan_en``                                south  met2   x 20.9                     x 20 to 2,638
-``test_mode``                              south  met2   x 1,294.2                  x 20 to 2,638
+``test_mode``                              south  met2   x 1,127.7                  x 20 to 2,638
 ``scan_in[7:0]``                           south  met2   x 21.9 to 2,637.4          x 20 to 2,638
-``scan_out[7:0]``                          south  met2   x 1,326.4 to 1,334.7       x 20 to 2,638
+``scan_out[7:0]``                          south  met2   x 1,325.5 to 1,332.9       x 20 to 2,638
 ``VDD``, ``VSS``                           west,  met5   every strap end            see Supply
                                            east
 =========================================  =====  =====  =========================  ==================
@@ -102,18 +102,18 @@ strap ends. A chip budget of 5%, for example, leaves the top level 3% from the
 supply to the strap ends. Inside the block the met5 straps were sized for 1.5%
 and met4 and the rails for the rest.
 
-The sign-off run on the routed layout of commit ``42c4edd`` gives these
+The sign-off run on the routed layout of commit ``52178a4`` gives these
 figures, at ss, 1.60 V, 100 C, with the activity of the testbench's workload
 run (short raster, both inputs active):
 
 ===================================  ======================================
 figure                               value
 ===================================  ======================================
-block power                          108 mW, about 67 mA on each rail
+block power                          110 mW, about 69 mA on each rail
 of which the six SRAM macros         55.6 mW (9.27 mW each)
 current at a strap end, on average   about 0.5 mA
-worst drop on ``VDD``                0.35% (5.58 mV)
-worst drop on ``VSS``                0.32% (5.10 mV)
+worst drop on ``VDD``                0.35% (5.64 mV)
+worst drop on ``VSS``                0.32% (5.16 mV)
 ===================================  ======================================
 
 The specification (section Memories) gives 5 mW per macro for IR analysis.
@@ -146,7 +146,7 @@ not even as it stops or starts.
 
 Each clock's tree starts at its pin. The project's clock report (``make
 clock-report``) measures every tree of the closed layout of commit
-``42c4edd`` at ss, with maximum-RC parasitics and the 5% late derate, from
+``52178a4`` at ss, with maximum-RC parasitics and the 5% late derate, from
 the clock pin to every flop and SRAM clock pin of the domain. In ``shift`` all
 four trees run from ``scan_clk``, and the report still groups the sinks by the
 clock mux at the root of their tree. In ns:
@@ -155,34 +155,39 @@ clock mux at the root of their tree. In ns:
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  3,950  1.75          0.10        2.86           0.10
-``link_b_clk``  3,950  1.98          0.05        3.10           0.05
-``pix_clk``     1,765  2.84          0.29        3.11           0.29
-``cfg_clk``     955    2.37          0.11        2.89           0.11
+``link_a_clk``  3,953  2.33          0.09        3.43           0.09
+``link_b_clk``  3,953  1.95          0.08        3.06           0.08
+``pix_clk``     1,766  2.95          0.29        3.22           0.29
+``cfg_clk``     954    2.10          0.10        2.62           0.10
 ==============  =====  ============  ==========  =============  ===========
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
 domain, and every domain meets both in both modes (run record Clock trees).
-The latest pixel sink is no longer an SRAM pin but a flop of line buffer B,
-its read fault flag in ``func`` and its trust flag in ``shift``. The SRAM clock
-pins arrive between the earliest and the latest pixel sinks in both modes, so
-neither pixel figure is set by an SRAM pin.
+In both modes the pixel figures are set by SRAM clock pins. The latest pixel
+sink is the read clock pin (``clk1``) of bank 2 of line buffer A, and the
+earliest is that of bank 2 of line buffer B, so these two figures rest on the
+SRAM's timing view (section SRAM estimates). The pixel flops alone span
+0.21 ns, and the latest of them, line buffer A's read fault flag, arrives
+about 1 ps before that SRAM pin.
 
 The top level balances its own registers that exchange data with the block
 against the clock arrival at the block's port registers, which the Liberty
-views also carry. The mean arrival there is a sign-off figure; the largest
+views also carry. The mean arrival there is a sign-off figure. The largest
 offset of a port register from its clock's mean, over all clocks and corners,
-is 0.15 ns. These come from the sign-off run on the routed layout of commit
-``42c4edd``, in ns:
+is 0.55 ns, on ``scan_clk`` in ``shift`` at ss. There the first flop of the
+config chain, a bit of the config-side copy of link B's status, arrives
+0.55 ns before the mean. In ``func`` no port register is more than 0.06 ns
+from its clock's mean. These come from the sign-off run on the routed layout
+of commit ``52178a4``, in ns:
 
 ==============  =====  =====  =====  =====
 clock           mode   ss     tt     ff
 ==============  =====  =====  =====  =====
-``link_a_clk``  func   1.62   0.93   0.64
-``link_b_clk``  func   1.86   1.07   0.74
-``pix_clk``     func   2.56   1.43   0.98
-``cfg_clk``     func   2.21   1.23   0.83
-``scan_clk``    shift  2.80   1.59   1.08
+``link_a_clk``  func   2.18   1.25   0.87
+``link_b_clk``  func   1.82   1.05   0.72
+``pix_clk``     func   2.71   1.52   1.03
+``cfg_clk``     func   1.94   1.08   0.73
+``scan_clk``    shift  2.99   1.70   1.16
 ==============  =====  =====  =====  =====
 
 Port budgets
@@ -214,8 +219,8 @@ scan        ``scan_out[7:0]``                             ``scan_clk``    shift 
 
 For example, a PHY word launched by an edge of ``link_a_clk`` must reach the
 ``link_a_symbols`` pins within 5.0 ns of that edge's arrival at the input
-registers, about 6.6 ns after the edge at the pin at ss. It must also stay
-stable until that arrival, which at ff is only 0.64 ns after the pin. The top
+registers, about 7.2 ns after the edge at the pin at ss. It must also stay
+stable until that arrival, which at ff is only 0.87 ns after the pin. The top
 level times these paths with the Liberty views, whose arcs include the tree
 delays, so the budgets are the split we designed to and the views are the
 check.
@@ -235,12 +240,15 @@ Reset
 
 ``rst_n`` is active low. It asserts the reset of all domains at once, and each
 domain releases it through two flops on its own clock, so the top level may
-release it at any time. A domain leaves reset at the second rising edge of its
-clock after the release, so ``pix_clk`` and ``cfg_clk`` must run then, and a
-link whose clock is stopped stays in reset until the clock runs. ``rst_n``
-must stay low for at least four ``cfg_clk`` periods (148 ns) with ``pix_clk``
-and ``cfg_clk`` running. The testbench holds it for three to four periods,
-and shorter pulses have not been simulated.
+release it at any time. Each link clock drives a second synchronizer of the
+same kind, which ``rst_n`` alone resets, for the link's half of the status
+snapshot's handshake, so a loss flag never resets that handshake. A domain
+leaves reset at the second rising edge of its clock after the release, so
+``pix_clk`` and ``cfg_clk`` must run then, and a link whose clock is stopped
+stays in reset until the clock runs. ``rst_n`` must stay low for at least four
+``cfg_clk`` periods (148 ns) with ``pix_clk`` and ``cfg_clk`` running. The
+testbench holds it for three to four periods, and shorter pulses have not been
+simulated.
 
 While the block is in reset the video outputs and ``pll_trim`` are 0, and the
 register port ignores requests and gives no ``reg_ack``. After the release the
@@ -280,7 +288,7 @@ samples before using it, because the bits are not Gray-coded.
 The PLL must change frequency without runt pulses on ``pix_clk``. At full
 positive trim the period is 12.886 ns, 0.10 ns below the 12.987 ns at which
 the block is timed. The sign-off run on the routed layout of commit
-``42c4edd`` has 2.16 ns of setup slack in ``func`` at ss, on ``pix_clk``,
+``52178a4`` has 2.14 ns of setup slack in ``func`` at ss, on ``pix_clk``,
 which covers it.
 
 Link clock loss and restart
@@ -309,9 +317,12 @@ standby in that blanking. After the flag falls, the link leaves reset at the
 second edge of its clock and relocks, and the input is eligible again within
 512 lines plus one frame (1.4 frames at full size) once its fill is inside
 the window. The flag may also rise and fall while the clock keeps running,
-and the input is then treated as a stopped one.
+and the input is then treated as a stopped one. The link registers keep the
+last status snapshot taken before the loss until snapshots run again after
+the restart. The loss clears the snapshot's valid flag, and the config side
+copies only a valid snapshot.
 
-The four cycles of warning put the whole link domain in reset before the last,
+The four cycles of warning put the link domain in reset before the last,
 possibly uneven, pulses of a stopping clock, and the flag held through the
 restart keeps it there while the clock settles. The cases below show what the
 block does when the contract is broken. They are worked out from the RTL. The
@@ -344,13 +355,17 @@ Restart without a flag
    ends it.
 
 Runt pulses on a link clock
-   While the flag is high a runt is harmless, because the whole link domain,
-   its reset synchronizer included, is held in reset. Without the flag a runt
-   can leave any register of the link domain wrong, the FIFO's write pointer
-   and its Gray copy included, and the block does not detect every such
-   fault. The input's pixels are then not guaranteed until its next loss or
-   ``rst_n``. The same holds for a flag that falls before the clock runs
-   cleanly, since the domain then leaves reset on uneven pulses.
+   While the flag is high a runt is harmless. The link domain, its reset
+   synchronizer included, is held in reset, and the link's half of the
+   snapshot handshake, which only ``rst_n`` resets, is behind a clock gate
+   that stays closed until the link's reset ends. Its acknowledge synchronizer
+   sees the runt too, but the clean edges before the link leaves reset refresh
+   it. Without the flag a runt can leave any register of the link domain
+   wrong, the FIFO's write pointer and its Gray copy included, and the block
+   does not detect every such fault. The input's pixels are then not
+   guaranteed until its next loss or ``rst_n``. The same holds for a flag that
+   falls before the clock runs cleanly, since the domain then leaves reset on
+   uneven pulses.
 
 Flag pulse shorter than two pixel clocks
    The link domain is reset, but the pixel side may miss the pulse. It then
@@ -395,12 +410,12 @@ The register file clocks its programmed registers and both copies of every
 transfer and snapshot through 13 clock gates of its own (specification,
 section Clock trees). The seven on ``cfg_clk`` close with the clock, because
 a stopped clock gives them no edge to pass. The six on the pixel and link
-clocks open in the cycle their side loads and in the block reset, and all
-but the two of the links' status snapshots also while a link alone is in
-reset,
-so a transfer still on its way and a restarting link load as described
-above. The top level therefore needs no gating of its own for standby, only
-the clean stop and start of ``cfg_clk``.
+clocks open in the cycle their side loads and in the block reset, so a
+transfer still on its way lands as described above. The gates of the links'
+settings transfers also open while their link alone is in reset, so a
+restarting link loads the held settings, and those of the links' status
+snapshots stay closed then. The top level therefore needs no gating of its
+own for standby, only the clean stop and start of ``cfg_clk``.
 
 ``rst_n`` during standby resets all domains at once. The pixel and link
 domains leave reset on their own clocks and load the reset values, since
@@ -424,30 +439,30 @@ mode       ``test_mode``  ``scan_en``  clocks
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
 functional domain. All flops are in a chain except the synchronizer stages
-ahead of the last (59 flops), which feed only their next stage. Within a domain
+ahead of the last (60 flops), which feed only their next stage. Within a domain
 the flow walks the flops in 40 um bands from the south, west to east in one
 band and back in the next, and cuts the walk into that domain's chains in
 turn. Chain 0 therefore holds link A's southern flops and chain 2 its
 northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
-``42c4edd``:
+``52178a4``:
 
 =====  ========  =====  =================================
 chain  domain    flops  part of the domain
 =====  ========  =====  =================================
 0      link A    1,314  southern third
-1      link A    1,314  middle third
-2      link A    1,314  northern third
+1      link A    1,315  middle third
+2      link A    1,315  northern third
 3      link B    1,314  southern third
-4      link B    1,314  middle third
-5      link B    1,314  northern third
-6      pixel     1,726  whole domain
+4      link B    1,315  middle third
+5      link B    1,315  northern third
+6      pixel     1,727  whole domain
 7      config    939    whole domain
 =====  ========  =====  =================================
 
 The scan flops shift on the rising edge of ``scan_clk``, so a bit that
 enters ``scan_in[i]`` leaves ``scan_out[i]`` after as many edges as the chain
-has flops. A full load takes 1,726 edges, 69 us at 25 MHz. The project's
+has flops. A full load takes 1,727 edges, 69 us at 25 MHz. The project's
 shift simulation on the routed netlist passes through all eight chains, with
 ``rst_n`` and both loss flags toggling during the shift.
 
@@ -494,14 +509,14 @@ from it.
 The view's tables stop at 40 ps of input transition, and the view limits its
 inputs to 40 ps, which no cell can drive over these distances. The flow reads
 a copy without that limit and holds the SRAM inputs to the block's 1.0 ns
-limit instead. In the closed layout of commit ``42c4edd`` the SRAM input
-slews reach 0.72 ns at ss, on a write data pin of bank 0 in row B, with a
-write address pin of bank 2 in row A close behind (also 0.72 ns), and 0.47 ns
-at tt, on that address pin. The SRAM delays and checks there are therefore
-extrapolated far beyond the table. These slews were read in the layout tool
-from the final database with its extracted parasitics of each corner, under
-the functional constraints. The electrical check of the sign-off run gives the
-same address pin figures to within 1 ps.
+limit instead. In the closed layout of commit ``52178a4`` the SRAM input slews
+reach 0.81 ns at ss, on a write address pin of bank 0 in row A, with a write
+data pin of bank 1 in row A next (0.75 ns), and 0.51 ns at tt, on that address
+pin. The SRAM delays and checks there are therefore extrapolated far beyond
+the table. These slews were read in the layout tool from the final database
+with its extracted parasitics of each corner, under the functional
+constraints. The electrical check of the sign-off run gives the same address
+pin figures to within 2 ps.
 
 None of this reaches the top level directly. No path from or to a port of the
 block passes through an SRAM, so no arc of the block's Liberty views rests on
@@ -513,7 +528,7 @@ Hand-off views
 ``make views`` writes the hand-off set into ``build/dprx/handoff`` from the
 final database, building the layout first if needed (the ``HANDOFF`` rules of
 the Makefile, with the views' checks in ``handoff.mk``). The set is written
-from the closed layout of commit ``42c4edd``.
+from the closed layout of commit ``52178a4``.
 
 ==========================  =====================  ===================================================
 view                        file                   contents

@@ -300,3 +300,39 @@ on ``video_vsync`` at ff, against margins of 0.67 ns and 5.2 ns. In the layout
 tool every figure is on the safe side, since that timer reads output budgets
 with a reference pin about 145 ps lower than OpenSTA does (section SDC). The
 check keeps its bound of 10 ps and stays failed.
+
+The views of the layout of commit 52178a4, against its ``--record`` sign-off
+run:
+
+==============  ======  ==============================================================
+check           result  figures
+==============  ======  ==============================================================
+LEF             pass    336 of 336 pins routed from top-level ports on all four edges,
+                        0 router violations
+Liberty         pass    within 15 ps of the block's own timing in both modes at every
+                        corner; largest 8.3 ps (``video_data[44]`` output setup, ss)
+SDC             fail    8 of 30 figures over 10 ps in the layout tool, every one lower
+                        in the views (up to 308.5 ps, ``scan_out[2]`` output setup at
+                        ss); 8 of 30 in OpenSTA, every one a port figure at tt or ff
+==============  ======  ==============================================================
+
+In OpenSTA every figure at ss is within 10 ps of sign-off. The eight over
+the bound are, in views minus sign-off:
+
+::
+
+  func   typical  setup            4.9231    4.9046    +18.5 ps  FAIL  u_video_output.video_data[19]$_DFF_PP0_/Q to video_data[19]
+  func   typical  output_setup     4.9231    4.9046    +18.5 ps  FAIL  u_video_output.video_data[19]$_DFF_PP0_/Q to video_data[19]
+  func   fast     output_setup     5.3633    5.3430    +20.3 ps  FAIL  u_video_output.video_data[19]$_DFF_PP0_/Q to video_data[19]
+  shift  typical  output_setup    16.1911   16.2250    -33.9 ps  FAIL  u_link_rx_a.u_lane_deskew.delay_line[572]$_DFF_PP0_/Q to scan_out[2]
+  shift  typical  output_hold      0.8814    0.8507    +30.7 ps  FAIL  u_register_file.u_link_b_settings.event_seen$_DFF_PP0_/Q to scan_out[5]
+  shift  fast     setup           17.0962   17.1280    -31.8 ps  FAIL  u_link_rx_a.u_lane_deskew.delay_line[572]$_DFF_PP0_/Q to scan_out[2]
+  shift  fast     output_setup    17.0962   17.1280    -31.8 ps  FAIL  u_link_rx_a.u_lane_deskew.delay_line[572]$_DFF_PP0_/Q to scan_out[2]
+  shift  fast     output_hold      0.5387    0.5099    +28.8 ps  FAIL  u_register_file.u_link_b_settings.event_seen$_DFF_PP0_/Q to scan_out[5]
+  SDC FAIL: 8 of 30 slacks not within 10 ps of sign-off
+
+Five of them leave the top level more slack than sign-off gives: up to
+20.3 ps of output setup on ``video_data`` at tt and ff, against 4.9 ns of
+margin, and up to 30.7 ps of ``scan_out`` output hold at tt and ff, against
+0.51 ns. The cause is the one found before, the reference register that the
+slow corner chose; the check keeps its bound and stays failed.

@@ -85,7 +85,7 @@ fourstate-fault:
 	@# A status snapshot whose acknowledge synchronizer has lost its reset (sign-off mutant 10),
 	@# which no two-state bench run can notice: the check must name that register.
 	mkdir -p $(CHECKS)/fourstate/unreset_sync
-	sed "/u_acknowledge_sync (/,/);/s/\.rst_n (source_rst_n)/.rst_n (1'b1)/" rtl/status_snapshot.sv \
+	sed "/u_acknowledge_sync (/,/);/s/\.rst_n (source_block_rst_n)/.rst_n (1'b1)/" rtl/status_snapshot.sv \
 	  > $(CHECKS)/fourstate/unreset_sync/status_snapshot.sv
 	test "$$(diff rtl/status_snapshot.sv $(CHECKS)/fourstate/unreset_sync/status_snapshot.sv | grep -c '^<')" -eq 1
 	sed 's@^rtl/status_snapshot.sv$$@$(CHECKS)/fourstate/unreset_sync/status_snapshot.sv@' $(RTL_LIST) \
