@@ -283,3 +283,27 @@ The figures come from the reports under ``build/checks/gatesim/slow`` and
 ``build/checks/gatesim_fastrun/fast`` (``GATESIM`` was set to a folder of its
 own for the fast runs so that both corners could run at once). The points
 under Not checked above still hold.
+
+Final layout
+------------
+
+Commit 52178a4 keeps the status snapshot's handshake through a link loss and
+marks each capture valid (design review, section Review of the link-loss
+changes). ``make restart-gatesim`` ran again on the routed netlist of that
+commit at both corners, all four runs side by side, one thread each, on a
+machine shared with sign-off runs:
+
+==========  ======  =====  ======  =======  ===========  ==========  =========
+run         corner  bench  sync    unknown  worst        violations  wall time
+                           errors  flops    realignment  elsewhere
+==========  ======  =====  ======  =======  ===========  ==========  =========
+restart_a   slow    pass   0       0        1.64 frames  0           80 min
+restart_b   slow    pass   0       0        1.66 frames  0           87 min
+restart_a   fast    pass   0       0        1.64 frames  0           65 min
+restart_b   fast    pass   0       0        1.66 frames  0           76 min
+==========  ======  =====  ======  =======  ===========  ==========  =========
+
+All four runs pass. Violations were accepted at the first stages of 25
+synchronizers at each corner, and the few before the first release of
+``rst_n`` were not judged (six at the slow corner, three at the fast). The
+points under Not checked above still hold.
