@@ -348,3 +348,77 @@ control mutants an inverted ``lanes_valid`` branch of link B's
 ``vblank_previous_next`` and line buffer A's bank 1 ``write_select_n`` stuck at
 0. ``tb/README.rst`` (section Mutants no run can catch) gives for each why no
 sequence at the ports can show it; ``make fourstate`` reports the first.
+
+Release run
+-----------
+
+The release was checked with ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 648866b (2026-12-22, 50 minutes): synthesis, layout to
+the GDS and the views were rebuilt from the committed files, and the
+sign-off run then compared its figures with ``runs/signoff.csv``:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 10 s
+  PASS  structure    7 of 7 items passed, 45 s
+  PASS  equiv        6 of 6 items passed, 229 s
+  PASS  rtl          6 of 6 items passed, 234 s
+  PASS  antenna      1 of 1 items passed, 276 s
+  PASS  crossings    8 of 8 items passed, 280 s
+  PASS  bench        19 of 19 items passed, 360 s
+  PASS  placement    4 of 4 items passed, 387 s
+  PASS  grid         7 of 7 items passed, 461 s
+  PASS  parasitics   3 of 3 items passed, 580 s
+  PASS  electrical   19 of 19 items passed, 582 s
+  PASS  routing      6 of 6 items passed, 620 s
+  PASS  corners      12 of 12 items passed, 621 s
+  PASS  slack        42 of 42 items passed, 629 s
+  PASS  coverage     3 of 3 items passed, 687 s
+  PASS  exceptions   3 of 3 items passed, 848 s
+  PASS  clocks       19 of 19 items passed, 849 s
+  PASS  sdc          24 of 24 items passed, 850 s
+  PASS  constrained  19 of 19 items passed, 850 s
+  PASS  macros       7 of 7 items passed, 863 s
+  PASS  gatesim      24 of 24 items passed, 992 s
+  PASS  power        6 of 6 items passed, 1052 s
+  PASS  ir           2 of 2 items passed, 1323 s
+  PASS  lvs          10 of 10 items passed, 1527 s
+  PASS  mutants      2 of 2 items passed, 1599 s
+  PASS  drc          3 of 3 items passed, 2249 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS dprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks that followed in the same target passed but one: the
+clock report, utilization, scan shift and idle power passed, and the
+four-state run refused to start, because its register list did not yet name
+the pixel snapshot's new valid flag. With the list completed (commit a162ad0,
+which changes nothing that sign-off reads or the layout uses), the checks ran
+again on the same rebuilt layout (below).
+
+A first release run, from a clean clone of commit f91b232 (the layout of
+42c4edd), had passed in the same way (SIGNOFF PASS, 30 passed, and every
+project check). The review of the link-loss changes that followed found that
+a read could mix two snapshots, and the release moved to the corrected RTL.
+
+Checks on the rebuilt layout, in that clone at commit 7ebdb94:
+
+::
+
+  clock report, func:  worst skew 0.287 ns (pix), latest sink 2.946 ns (pix)      pass
+  clock report, shift: worst skew 0.287 ns (pix), latest sink 3.429 ns (link_a)   pass
+  utilization (cells, taps, macros) 49.3 %
+  SCAN PASS (8 chains, 939 to 1,727 flops, raw resets toggling)
+  FOURSTATE PASS: 1529458 pixel clocks, 243183822 register checks   (restart_a)
+  FOURSTATE PASS: 1343510 pixel clocks, 213618090 register checks   (workload)
+  idle / workload 9.8%, limit 15%
+  IDLE POWER PASS
+
+The figures equal those of the layout in the working build, whose DEF is
+byte-identical to the rebuilt one.

@@ -20,58 +20,72 @@ layout flow in `doc/flow.rst`.
 Status
 ------
 
-**Signed off.** The full sign-off run on the layout built from commit
-`24e3456` ends with SIGNOFF PASS: 29 checks passed, and frozen, rebuilt,
-levels, faults and record had nothing to judge. The project's own checks pass
-on the same layout. Three project items stay open, each listed in
-`signoff/pending` with its cause (below).
+**Signed off, release 1.0.** The full sign-off run on the layout built from
+commit `52178a4` ends with SIGNOFF PASS: 29 checks passed, and frozen,
+rebuilt, levels, faults and record had nothing to judge. The project's own
+checks pass on the same layout. `signoff/pending` is empty.
 
-RTL freeze was declared at commit `0e4def1`. Since then the RTL changed once,
-at commit `24e3456`, to gate the register file's held copies, with the
-idle-power report as its reason (`runs/idle_power.rst`).
+**Release 1.0**, 2026-12-22, is commit `648866b`. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it rebuilt synthesis, layout
+and GDS from the committed files, and `signoff run --release` ended with
+SIGNOFF PASS (30 checks passed, its figures equal to the record in
+`runs/signoff.csv`). The rebuilt DEF is byte-identical to the one the figures
+below come from, and the GDS differs only in its date records. In the same
+target the clock report, utilization, scan shift and idle power passed, and
+the four-state run refused to start for a register missing from its list;
+with the list completed (commit `a162ad0`) it passed on the same rebuilt
+layout. Commits after `648866b` change documents, run records and that list,
+none of which sign-off reads. The hand-off views were then rebuilt from that
+layout by `make views` in the same clone (`doc/integration.rst`, section
+Hand-off views). The run is recorded
+in `runs/signoff.rst`, section Release run.
 
-Release 1.0 has not been made. It needs a full `signoff run --release` with
-nothing open, and three items stay open: a link's registers read 0 while the
-link is in reset, against the specification (`+test=link_status`), the FIFO
-storage cleared under a read at a link loss (`make restart-gatesim`), and 179
-global-route overflow tracks in gap 0 of row A.
+RTL freeze was declared at commit `0e4def1`. Since then the RTL changed three
+times: at `24e3456`, to gate the register file's held copies, with the
+idle-power report as its reason (`runs/idle_power.rst`); at `e653006`, so that
+a link loss no longer clears data that another domain may still be sampling
+(the FIFO storage and the links' held status copies); and at `52178a4`, so
+that a link loss leaves the status snapshot's handshake intact and marks a
+capture it may have corrupted, after a review of the change before it found
+that a read could mix two snapshots (`doc/design_review.rst`, section Review
+of the link-loss changes).
 
 Targets against measured results
 --------------------------------
 
-All figures come from the layout built from commit `24e3456`: the full
-sign-off run `signoff run signoff/dprx.toml --record --out
-build/signoff_final` (72 minutes, 2026-12-21) and the project's own checks on the same
-layout, unless the source column says otherwise.
+All figures come from the layout built from commit `52178a4`: the full
+sign-off run `signoff run signoff/dprx.toml --record` (47 minutes,
+2026-12-22) and the project's own checks on the same layout, unless the
+source column says otherwise.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| setup, `func` (ss, tt, ff) | >= 0 ns | 1.628 ns worst (ss); 4.842 ns (tt), 5.202 ns (ff) | sign-off slack | met |
-| hold, `func` | >= 0 ns | 0.161 ns worst (ff) | sign-off slack | met |
-| setup, `shift` | >= 0 ns | 15.520 ns worst (ss) | sign-off slack | met |
-| hold, `shift` | >= 0 ns | 0.161 ns worst (ff) | sign-off slack | met |
+| setup, `func` (ss, tt, ff) | >= 0 ns | 2.143 ns worst (ss); 4.905 ns (tt), 5.256 ns (ff) | sign-off slack | met |
+| hold, `func` | >= 0 ns | 0.156 ns worst (ff) | sign-off slack | met |
+| setup, `shift` | >= 0 ns | 13.906 ns worst (ss) | sign-off slack | met |
+| hold, `shift` | >= 0 ns | 0.156 ns worst (ff) | sign-off slack | met |
 | recovery and removal | >= 0 ns | inside the slack figures above | sign-off slack | met |
-| clock skew in each domain | <= 0.6 ns | 0.293 ns worst (`pix`, both modes) | `make clock-report` | met |
-| clock insertion delay | <= 3.5 ns | 3.006 ns worst in `func` (`pix`), 3.262 ns in `shift` (`pix`) | `make clock-report` | met |
-| clock pin slew at tt | <= 150 ps | 92.9 ps worst | sign-off clocks | met |
+| clock skew in each domain | <= 0.6 ns | 0.287 ns worst (`pix`, both modes) | `make clock-report` | met |
+| clock insertion delay | <= 3.5 ns | 2.946 ns worst in `func` (`pix`), 3.429 ns in `shift` (`link_a`) | `make clock-report` | met |
+| clock pin slew at tt | <= 150 ps | 74.7 ps worst | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit (19 of 19 items) | sign-off electrical | met |
-| idle power, both links stopped | <= 15% of full load | 9.7% (5.15 of 53.27 mW, standard cells) | `make idle-power`, routed netlist, ss parasitics | met |
+| idle power, both links stopped | <= 15% of full load | 9.8% (5.30 of 53.95 mW, standard cells) | `make idle-power`, routed netlist, ss parasitics | met |
 | static IR drop per rail | <= 2% | 0.35% (5.6 mV) | sign-off ir | met, *estimate* |
 | throughput | >= 2.0 pixels a clock | 2.0 | bench `+test=workload` (sign-off bench) | met |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | bench `+test=restart_a`, `+test=restart_b` | met |
+| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | all four runs pass (slow and fast corner): sync kept, no unknown pixel-clock flop, 1.64 and 1.66 frames, no violation outside the synchronizers' first stages | `make restart-gatesim`, `runs/gatesim.rst` | met |
+| registers of a link in reset | last snapshot kept | kept in 8 of 8 losses, seeds 1 to 4 | `+test=link_status` (sign-off extra bench) | met |
 | DRC | no marker | no marker | sign-off drc | met |
 | LVS, routing, antennas | clean | clean, 0 router violations | sign-off lvs, routing, antenna | met |
 | equivalence with RTL and synthesis | proved | proved | sign-off rtl, equiv | met |
 | coverage | >= 90% lines and branches | 99.1% lines, 97.6% branches | sign-off coverage | met |
-| mutants | >= 85% all, >= 70% control | 96.7%, 75.0% | sign-off mutants | met |
+| mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants | met |
 | scan shift through every chain | all eight | pass, with the raw resets toggling | `make scan-sim`, routed netlist | met |
-| no unknown pixel-side state | none | none in 454 million register checks (`restart_a`, `workload`) | `make fourstate` | met |
-| size | about 31,000 cells (corrected from 36,000) | 28,929 at synthesis, 37,121 placed and routed | synthesis report, `make utilization` | met |
+| no unknown pixel-side state | none | none in 914 million register checks (`restart_a`, `workload`, `link_status`, `restart_b`, on the RTL) | `make fourstate` | met |
+| size | about 31,000 cells (corrected from 36,000) | 29,069 at synthesis, 37,673 placed and routed | sign-off size, `make utilization` | met |
 | die area | <= 4,710,000 um2 | 4,709,976 um2 (2,658 x 1,772 um) | sign-off goals | met |
-| global route overflow | none, or listed with its cause | 179 tracks, gap 0 of row A | flow, `runs/route.rst` | **open**, listed |
-| registers of a link in reset | last snapshot kept | read 0 in 6 of 8 losses | bench `+test=link_status` | **open** |
-| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | sync kept, none unknown, 1.64 and 1.66 frames; 5 setup violations at `u_fifo_b.read_data` (`restart_b`, ss) and 3 at the link A status copy (`restart_a`, ff) | `make restart-gatesim`, both corners | **open** |
-| utilization | 45% at the start | 45.8% at the floorplan, 49.5% final | floorplan summary, `make utilization` | as built |
+| global route overflow | none, or listed with its cause | 10 tracks at the first route, 12 after repair, one a gcell edge, each only over the capacity held back for detailed routing | flow, `runs/route.rst` | listed |
+| utilization | 45% at the start | 45.4% at the floorplan, 49.3% final | floorplan summary, `make utilization` | as built |
 
 The block is flat, so there is no hierarchy and no flat timing across
 levels to run. Figures marked *estimate* rest on the SRAM's typical-only
@@ -83,40 +97,40 @@ What is closed and what is open
 
 Closed on this layout: timing in both modes at every corner, the clock
 targets in both modes, the clock pin slew, the electrical limits, DRC, LVS,
-antennas, IR drop, idle power with a margin of 5.3 points, the
-scan chains, the die area, and the LEF check of the hand-off views.
+antennas, IR drop, idle power with a margin of 5.2 points, the scan chains,
+the die area, a link's registers through a loss, and the LEF and Liberty
+checks of the hand-off views.
 
-Open, each in `signoff/pending` as a project row with its cause:
+Nothing stands in `signoff/pending`. These are listed rather than failing:
 
-- `fifo_storage_reset`: on the routed netlist with the layout's delays, the
-  restart runs keep sync, keep every pixel-side flop known and realign within
-  two frames, but two of the four runs take setup violations just after a
-  loss: the link reset clears the FIFO storage, and the status snapshot's
-  held copy, while the pixel or config side may still sample them. Taking
-  the reset off those registers would cure it; that RTL change has not been
-  made.
-- `route_overflow`: the global route ends with 179 overflow tracks, most in
-  gap 0 of row A, which carries the register port, `pll_trim` and the pixel
-  and config trees between the north and the central channel. Detailed
-  routing closes with no violation.
-- `link_status`: a link's registers read 0 while the link is in reset in 6 of
-  8 losses, where the specification keeps the last snapshot. The run is in
-  the bench but not among the sign-off runs.
-
-Weaknesses that are listed rather than failing:
-
-- The bench runs take about 155 s in all in the sign-off run, over its 40 s aim,
-  because the reset raster is full size.
-- Mutant 10 of the first draw (a synchronizer left unreset) and others like
-  it cannot be seen at the ports in two-state simulation; the four-state
-  check sees it (`tests/README.rst`).
-- The pixel tree's insertion delay moved by 0.7 ns between placements that
-  differ only slightly; the flow keeps the tree builder off the pixel mux's
-  net, which removed the cause seen (`runs/cts.rst`).
-- Two view checks fail on bounds they keep: the Liberty model's `reg_req`
-  input setup is 273 ps pessimistic at ss, and 12 output-port figures of the
-  resolved SDCs are 26 to 240 ps below sign-off's, each on the safe side
-  (`runs/handoff.rst`). The LEF check passes.
+- The global route ends with 10 overflow tracks (12 after repair), one on
+  each of a few gcell edges at the north mouth of gap 0 of row A and beside
+  the first macro of row A. Each edge is over only the capacity that the flow
+  holds back for detailed routing and still has free tracks, and detailed
+  routing closes with no violation. It was 179 tracks before the register and
+  trim pins moved (`runs/route.rst`).
+- The SDC view check fails, since one SDC a mode keeps the reference register
+  that the slow corner chose while sign-off chooses one at each corner. In
+  OpenSTA 8 of 30 figures, all port figures at tt and ff, differ from
+  sign-off by more than its 10 ps bound. Five of them leave the top level
+  more slack than sign-off gives, at most 30.7 ps of `scan_out` output hold
+  (`runs/handoff.rst`).
+- Three mutants of the current draw survive: the pixel status snapshot's
+  unreset acknowledge synchronizer, which no port can show but
+  `make fourstate` catches, an inverted branch of link B's
+  `vblank_previous_next`, and a stuck write select of one macro; `tb/README.rst`
+  gives for each why no sequence at the ports can show it.
+- A link loss that asserts at the very edge at which the FIFO writes can
+  leave that word corrupt; the word lies beyond the published write pointer
+  and is never read (specification, section Resets). A loss flag shorter than
+  two pixel clocks breaks the PHY contract and can let the pixel side read
+  words the restarted link has not written (`doc/integration.rst`).
+- The bench runs take about 125 s in all in the sign-off run, over its 40 s
+  aim, because the reset raster is full size.
+- The latest `link_a` sink in `shift` arrives 71 ps inside the 3.5 ns limit,
+  and the tree builder's result varies with placement (`runs/cts.rst`).
+- The tree stage can resize the register file's clock gates before they are
+  held (`doc/design_review.rst`, G2); electrical limits and skew pass.
 - The PLL owner must still confirm the `pll_trim` format
   (`doc/integration.rst`).
 
@@ -145,7 +159,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout up to that stage, each stage restarting from the database before it |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner with both modes, netlist, SPEF per corner, SDC per mode |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner with both modes, netlist with and without supply pins, SPEF per corner, SDC per mode |
 | `make check-views` | the views checked as an integrator uses them: LEF in a small top, Liberty against the block's timing, SDC in a fresh timing session |
 | `make scan-sim` | shift through every scan chain of a netlist, with the raw resets toggling |
 | `make fourstate` | four-state runs in which no pixel-side register may be unknown |
@@ -153,7 +167,7 @@ Other targets:
 | `make idle-power` | idle standard-cell power as a share of full load, limit 15% |
 | `make clock-report`, `make utilization` | skew and insertion delay per domain in both modes, and the core's utilization |
 | `make maps` | cell density and global-route overflow pictures of the routed layout |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the checks above |
+| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the checks above; `SIGNOFF_FLAGS=--release` makes it the release run |
 
 Tools
 -----
