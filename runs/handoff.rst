@@ -336,3 +336,8 @@ Five of them leave the top level more slack than sign-off gives: up to
 margin, and up to 30.7 ps of ``scan_out`` output hold at tt and ff, against
 0.51 ns. The cause is the one found before, the reference register that the
 slow corner chose; the check keeps its bound and stays failed.
+
+The views that ``make views`` rebuilt in the clean clone of the release (see
+the sign-off record, section Release run) equal these: the LEF, both netlists,
+the three Liberty views and both SDCs are byte-identical, and the SPEFs and
+the GDS differ only in their date records, so the checks above hold for them.
