@@ -12,15 +12,12 @@ Global route at the mouth of the central channel
 
 The first global route overflowed by 446 tracks with the adjustments that had
 routed six SRAMs flat elsewhere (0.45, 0.35, 0.1 and 0.1 on met1 to met4). A
-later run, with more clock buffers in the same place, failed outright:
-
-::
-
-  [WARNING GRT-1285] 1505 nets must cross the edge of the area from (420.9, 262.2)
-  to (1090.2, 1021.2) um, but at these settings the router counts 1479 tracks across it
-  [INFO GRT-9011] Tightest area (400.2, 993.6) (427.8, 1021.2) um: 116% of what
-  detailed routing can fill
-  [ERROR GRT-0232] Routing congestion too high.
+later run, with more clock buffers in the same place, failed outright. The
+router found 1,505 nets that had to cross the edge of the area from (420.9,
+262.2) to (1090.2, 1021.2) um against 1,479 tracks across it at those
+settings, reported its tightest area at (400.2, 993.6) to (427.8, 1021.2) um at
+116% of what detailed routing can fill, and stopped on congestion. The log
+lines are in tools/README.rst.
 
 The congestion map put most of the overflow between x = 300 and 500 um and
 y = 600 and 1,000 um, almost all of it on the horizontal layers: the west
