@@ -61,9 +61,15 @@ The PHY raises ``link_x_lock_lost`` at least four link cycles before its clock
 stops, keeps it high while the clock is stopped and lowers it only once the
 clock runs again at its frequency. The clock stops and restarts without a
 pulse shorter than half its period. ``link_x_lock_lost`` may also rise and
-fall while the clock keeps running. While it is high, and for two link clock
-edges after it falls, the link's words are not used. The first word used is
-the one sampled at the third rising edge after it falls.
+fall while the clock keeps running or while it stands. While it is high, and
+for two link clock edges after it falls, the link's words are not used. The
+first word used is the one sampled at the third rising edge after it falls.
+
+A flag of any width counts as a loss, down to the minimum pulse width of the
+flops' reset pins in the kit's Liberty. The pixel side sees it within three
+pixel clocks of its rise and treats it exactly as a long loss. The
+specification's section Resets gives what the config side shows after a
+short flag.
 
 Video output
 ------------

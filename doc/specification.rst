@@ -120,9 +120,15 @@ Loss of lock on link x
    handshake (its request toggle and acknowledge synchronizer) is reset by
    ``rst_n`` alone, through a reset synchronizer of its own on the link
    clock, so a loss never leaves the two halves of the handshake out of step.
-   The pixel side does not use this reset. It takes ``link_x_lock_lost``
-   straight from the port through a two-flop synchronizer, so it sees the loss
-   within three pixel clocks. While the synchronized loss is high it holds the
+   The pixel side does not use this reset. The flag sets a capture flop
+   (``loss_capture``, clocked by the pixel clock) asynchronously, and a
+   two-flop synchronizer (``u_loss_sync_x``) takes the loss from that flop.
+   The capture flop clears at the first pixel clock at which the synchronized
+   loss is high and the flag is low, so a flag of any width, with the link
+   clock running or stopped, reaches the pixel side within three pixel clocks
+   of its rise, and the synchronized loss then stays high for at least three
+   pixel clocks. After a long flag it falls three pixel clocks after the flag
+   falls. While the synchronized loss is high it holds the
    FIFO's read pointer and the read side's pointer synchronizer at 0, issues
    no FIFO read, marks the input lost and treats its buffer as untrusted until
    the next frame start written from that input. The FIFO's write-pointer
@@ -136,11 +142,29 @@ Loss of lock on link x
    asserted is acknowledged without a copy, and the first capture after the
    restart replaces it.
 
-   ``link_x_lock_lost`` must stay high for at least two pixel clocks
-   (26 ns), so that the pixel side's synchronizer samples it at least once.
-   A shorter pulse resets the link's write side but can slip between those
-   samples, and the pixel side would then read FIFO words that the restarted
-   link has not written.
+   A short flag (down to the minimum pulse width of the flops' reset pins
+   in the kit's Liberty) therefore acts on the pixel side exactly as a long
+   one. With the link clock running, the link's write side leaves reset two
+   link clocks after the flag falls and may write a few words while the pixel
+   side still holds its read pointer at 0. Those words are read in order once
+   the synchronized loss falls, and no word written before the loss is read
+   after it.
+
+   What the config side shows for a short flag follows from the same resets.
+   The link's status snapshot loses its valid flag, so reads return the last
+   snapshot from before the flag until the first capture after the link
+   leaves reset (a few link clocks with the clock running). That capture
+   shows the link's counters at 0 and its lock and video bits low until the
+   link has acquired its input again. ``STATUS`` bit 0 or 8 copies the
+   synchronized loss only when a pixel status snapshot is taken while it is
+   high, so a flag shorter than one snapshot round trip (about 12 pixel
+   clocks) may not show there. The link's lock bits do show it.
+
+   In ``test_mode`` the flag is gated off at the capture flop, which then
+   only clears. The capture flop is not on a scan chain, like the
+   synchronizer stages behind it, and it has no reset of its own. While the
+   pixel domain is in reset the synchronizer holds the loss high, so the
+   capture flop is cleared at the first pixel clock of any reset.
 
 After a link reset the link side loads the held settings once, whatever the
 value of the request toggle, and returns that toggle as its acknowledge. An
@@ -160,7 +184,8 @@ Units and pipeline
 
 One module per file. Wrappers hold every cell-level element: ``sram_512x32``
 (the macro), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``clock_mux``,
-``sync_cell`` (a synchronizer of two or more flops) and ``reset_sync``. Their
+``sync_cell`` (a synchronizer of two or more flops), ``loss_capture`` (the
+flop that holds a loss flag for the pixel side) and ``reset_sync``. Their
 ports and instance names are fixed in the unit interfaces.
 
 ====================  ======  =============  ===============================================  ======
