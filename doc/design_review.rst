@@ -2,9 +2,9 @@ Design review
 =============
 
 The architecture plan (Dushanbe-DPRX architecture) was reviewed before any
-design work by reviewers who had no part in it and had only the requirements
-and the plan. They worked concrete cases through it and reported only faults
-they could show. Rows R1 to R14 are that review and rows S1 to S3 a second
+design work, independently of its writing and from the requirements and the
+plan alone. The review worked concrete cases through it and reported only
+faults it could show. Rows R1 to R14 are that review and rows S1 to S3 a second
 review of the fixed plan. Every fix is written into the specification
 (Dushanbe-DPRX specification).
 
@@ -242,7 +242,7 @@ Two changes to the plan came from synthesis and placement.
 Review of the two changes
 -------------------------
 
-A reviewer who had no part in either change worked cases through the
+An independent review of both changes worked cases through the
 requirements, the plan, the specification and the layout of the time. It
 found no requirement or target that either change misses, and six faults in
 how they were carried out and recorded.
@@ -308,7 +308,7 @@ how they were carried out and recorded.
 Review of the closure changes
 -----------------------------
 
-A second reviewer, with no part in the design, worked cases through the
+A second independent review worked cases through the
 floorplan, the clock structure, the shift-mode exception and the trees of
 ``scan_en`` and ``test_mode`` on the layout of commit 662175c. It found no
 serious fault and no requirement missed: every pin is on its edge, a loss
@@ -374,7 +374,7 @@ in a chain.
 Review of the register file's clock gates
 -----------------------------------------
 
-A third reviewer, with no part in the change, worked the 13 gates of commit
+A third independent review worked the 13 gates of commit
 24e3456 through the specification and the routed layout. With ``test_mode``
 at 0 the function is the old one; every enable comes from its own domain's
 flops, synchronizers and reset (and the register port for the write gate);
@@ -432,9 +432,9 @@ Review of the link-loss changes
 
 Commit e653006 took the reset off the FIFO storage and the links' held
 status copies, and made the config side copy a snapshot only while it saw
-the link out of reset. A fourth reviewer, with no part in it, worked it
-through the RTL cycle by cycle against the specification and measured the
-interface's bounds with random-phase benches of its own on the register file
+the link out of reset. A fourth independent review worked it through the
+RTL cycle by cycle against the specification and measured the interface's
+bounds with random-phase benches of its own on the register file
 and a latch model of the clock gate (no gate-level or metastability model).
 The benches were scratch work and are not kept in the project. The findings
 and what followed:
@@ -458,7 +458,7 @@ and what followed:
      - The handshake is reset by ``rst_n`` alone (a reset synchronizer of its
        own on each link clock). The loss clears a valid flag that travels
        with the held copy, and the config side copies only a valid capture.
-       The reviewer's benches then gave no corrupt or torn copy in 2,000
+       The review's benches then gave no corrupt or torn copy in 2,000
        random losses a mode and in the directed cases.
      - those benches (not kept); ``+test=link_status``, restart runs with
        the layout's delays

@@ -257,7 +257,7 @@ bank 0 plus 200 um.
 Pins
 ~~~~
 
-Pins are placed by interface. ``pix_clk`` and ``scan_clk`` are placed by hand
+Pins are placed by interface. ``pix_clk`` and ``scan_clk`` are placed explicitly
 on the north edge, about 3 um either side of the middle of gap 0 of row A,
 where the pixel clock trunk runs down into the central channel. The others are
 placed by the pin placer inside these ranges (x in um):
