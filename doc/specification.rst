@@ -120,15 +120,26 @@ Loss of lock on link x
    handshake (its request toggle and acknowledge synchronizer) is reset by
    ``rst_n`` alone, through a reset synchronizer of its own on the link
    clock, so a loss never leaves the two halves of the handshake out of step.
-   The pixel side does not use this reset. The flag sets a capture flop
-   (``loss_capture``, clocked by the pixel clock) asynchronously, and a
-   two-flop synchronizer (``u_loss_sync_x``) takes the loss from that flop.
-   The capture flop clears at the first pixel clock at which the synchronized
-   loss is high and the flag is low, so a flag of any width, with the link
-   clock running or stopped, reaches the pixel side within three pixel clocks
-   of its rise, and the synchronized loss then stays high for at least three
-   pixel clocks. After a long flag it falls three pixel clocks after the flag
-   falls. While the synchronized loss is high it holds the
+   The pixel side does not use this reset. The flag sets two capture flops
+   (``loss_capture``) asynchronously, one on each edge of the pixel clock,
+   and a two-flop synchronizer (``u_loss_sync_x``) takes the loss from
+   either. Each capture flop clears at the first edge of its own at which the
+   synchronized loss is high and the flag is low. Two edges are needed
+   because a flag that ends just before an edge can leave that edge's flop
+   clear: the flop loads its input before its own output has risen. The
+   opposite edge is half a clock away, so its flop keeps the flag. A flag of
+   any width, with the link clock running or stopped, therefore reaches the
+   pixel side within three pixel clocks of its rise, and the synchronized
+   loss stays high for at least two pixel clocks. After a long flag it falls
+   about three pixel clocks after the flag falls.
+
+   The link's reset synchronizer is also held in reset while either capture
+   flop is set. A flag too short to reset the synchronizer's own flops
+   cleanly, or one that ends just before a link clock edge, would otherwise
+   give the link domain a runt reset that can leave the FIFO's write pointer
+   unreset. With the hold, the link domain stays in reset until the pixel
+   side has seen the loss, and leaves it at the second link clock edge after
+   the capture flops clear. While the synchronized loss is high it holds the
    FIFO's read pointer and the read side's pointer synchronizer at 0, issues
    no FIFO read, marks the input lost and treats its buffer as untrusted until
    the next frame start written from that input. The FIFO's write-pointer
@@ -142,11 +153,11 @@ Loss of lock on link x
    asserted is acknowledged without a copy, and the first capture after the
    restart replaces it.
 
-   A short flag (down to the minimum pulse width of the flops' reset pins
-   in the kit's Liberty) therefore acts on the pixel side exactly as a long
-   one. With the link clock running, the link's write side leaves reset two
-   link clocks after the flag falls and may write a few words while the pixel
-   side still holds its read pointer at 0. Those words are read in order once
+   A short flag (down to the minimum pulse width of the flops' set and
+   reset pins in the kit's Liberty) therefore acts on the pixel side exactly
+   as a long one. With the link clock running, the link's write side leaves
+   reset two link clocks after the capture flops clear and may write a few
+   words while the pixel side still holds its read pointer at 0. Those words are read in order once
    the synchronized loss falls, and no word written before the loss is read
    after it.
 
@@ -160,11 +171,12 @@ Loss of lock on link x
    high, so a flag shorter than one snapshot round trip (about 12 pixel
    clocks) may not show there. The link's lock bits do show it.
 
-   In ``test_mode`` the flag is gated off at the capture flop, which then
-   only clears. The capture flop is not on a scan chain, like the
-   synchronizer stages behind it, and it has no reset of its own. While the
-   pixel domain is in reset the synchronizer holds the loss high, so the
-   capture flop is cleared at the first pixel clock of any reset.
+   In ``test_mode`` the flag is gated off at the capture flops, which then
+   only clear, and the link's reset synchronizer ignores its reset input as
+   before. The capture flops are not on a scan chain, and they have no reset
+   of their own. While the pixel domain is in reset the synchronizer holds
+   the loss high, so the capture flops are cleared at the first pixel clock
+   of any reset.
 
 After a link reset the link side loads the held settings once, whatever the
 value of the request toggle, and returns that toggle as its acknowledge. An
@@ -811,7 +823,9 @@ Scan
 ----
 
 Every flop is a scan flop except the synchronizer stages ahead of the last,
-which must feed only the next stage. Eight chains, ``scan_in[7:0]`` to
+which must feed only the next stage, and the four loss capture flops of
+release 1.1. The ECO that added them left the chains as they were, so their
+stuck-at faults are covered by functional tests only. Eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, are each inside one functional domain (link A, link B,
 pixel, config). They are dealt to the domains in proportion to their flop
 counts, at least one each, and stitched by location after global placement.

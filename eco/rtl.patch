@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 05:44:56.654873952 +0000
-+++ b/design.json	2026-12-22 05:45:01.725791994 +0000
+--- a/design.json	2026-12-22 05:56:34.587203360 +0000
++++ b/design.json	2026-12-22 05:56:34.590890959 +0000
 @@ -3,6 +3,7 @@
    "files": [
      "rtl/sync_cell.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/clock_gate.sv",
      "rtl/sram_512x32.sv",
 diff -ruN a/rtl/dprx.sv b/rtl/dprx.sv
---- a/rtl/dprx.sv	2026-12-22 05:44:56.653287260 +0000
-+++ b/rtl/dprx.sv	2026-12-22 05:45:01.725303596 +0000
+--- a/rtl/dprx.sv	2026-12-22 05:56:34.586554307 +0000
++++ b/rtl/dprx.sv	2026-12-22 05:56:34.590006542 +0000
 @@ -94,6 +94,8 @@
    // pixel domain
    logic        lost_a;
@@ -21,12 +21,35 @@ diff -ruN a/rtl/dprx.sv b/rtl/dprx.sv
    logic        link_ok_a;
    logic        link_ok_b;
    logic        fifo_empty_a;
-@@ -300,23 +302,42 @@
+@@ -191,9 +193,12 @@
+   );
+ 
+   // resets
++  // A link's reset is held until the pixel side has seen its loss, so a flag
++  // too short to reset the synchronizer's flops cleanly still gives the link
++  // domain a whole reset.
+   reset_sync u_reset_sync_link_a (
+     .clk       (link_a_root_clk),
+-    .rst_in_n  (rst_n & ~link_a_lock_lost),
++    .rst_in_n  (rst_n & ~link_a_lock_lost & ~loss_held_a),
+     .test_mode (test_mode),
+     .rst_out_n (link_a_rst_n)
+   );
+@@ -208,7 +213,7 @@
+ 
+   reset_sync u_reset_sync_link_b (
+     .clk       (link_b_root_clk),
+-    .rst_in_n  (rst_n & ~link_b_lock_lost),
++    .rst_in_n  (rst_n & ~link_b_lock_lost & ~loss_held_b),
+     .test_mode (test_mode),
+     .rst_out_n (link_b_rst_n)
+   );
+@@ -300,23 +305,42 @@
    end
  
    // crossings into the pixel domain
 +  // A loss flag shorter than a pixel clock could fall between the
-+  // synchronizer's samples, so each flag is first caught in a flop that it
++  // synchronizer's samples, so each flag is first caught by flops that it
 +  // sets asynchronously and that the synchronized loss clears.
 +  loss_capture u_loss_capture_a (
 +    .clk       (pix_root_clk),
@@ -67,8 +90,8 @@ diff -ruN a/rtl/dprx.sv b/rtl/dprx.sv
    );
  
 diff -ruN a/rtl/files.f b/rtl/files.f
---- a/rtl/files.f	2026-12-22 05:44:56.653357481 +0000
-+++ b/rtl/files.f	2026-12-22 05:45:01.725611286 +0000
+--- a/rtl/files.f	2026-12-22 05:56:34.586594248 +0000
++++ b/rtl/files.f	2026-12-22 05:56:34.590091875 +0000
 @@ -1,5 +1,6 @@
  rtl/sync_cell.sv
  rtl/reset_sync.sv
@@ -78,14 +101,17 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/sram_512x32.sv
 diff -ruN a/rtl/loss_capture.sv b/rtl/loss_capture.sv
 --- a/rtl/loss_capture.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/loss_capture.sv	2026-12-22 05:45:01.526374767 +0000
-@@ -0,0 +1,29 @@
++++ b/rtl/loss_capture.sv	2026-12-22 05:56:34.589790529 +0000
+@@ -0,0 +1,45 @@
 +`default_nettype none
 +
 +// Holds a loss flag of any width until the pixel side has seen it. The flag
-+// sets the flop asynchronously, and the flop clears on the first pixel clock
-+// at which the loss synchronizer behind it shows the loss. In test mode the
-+// flag is gated off, so the flop only clears.
++// sets two flops asynchronously, one on each edge of the pixel clock, and
++// both clear at the first edge of their own at which the loss synchronizer
++// behind them shows the loss and the flag is low. A flag that ends just
++// before one edge can leave that edge's flop clear, because the flop then
++// loads its input before its own output has risen. The other edge is half a
++// clock away, so its flop always keeps the flag.
 +module loss_capture (
 +  input  logic clk,
 +  input  logic lock_lost,
@@ -95,16 +121,29 @@ diff -ruN a/rtl/loss_capture.sv b/rtl/loss_capture.sv
 +);
 +
 +  logic set;
++  logic held_rise;
++  logic held_fall;
 +
++  // In test mode the flag is gated off and the flops only clear.
 +  assign set = lock_lost & ~test_mode;
 +
 +  always_ff @(posedge clk or posedge set) begin
 +    if (set) begin
-+      held <= 1'b1;
++      held_rise <= 1'b1;
 +    end else if (seen) begin
-+      held <= 1'b0;
++      held_rise <= 1'b0;
 +    end
 +  end
++
++  always_ff @(negedge clk or posedge set) begin
++    if (set) begin
++      held_fall <= 1'b1;
++    end else if (seen) begin
++      held_fall <= 1'b0;
++    end
++  end
++
++  assign held = held_rise | held_fall;
 +
 +endmodule
 +
