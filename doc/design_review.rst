@@ -487,11 +487,92 @@ and what followed:
        synchronizer, which then reads words that the restarted link has not
        written.
      - major, older than the change
-     - The loss contract already asks for two pixel clocks (hand-off notes,
-       section Link clock loss and restart); the specification now states it.
-     - none; outside the contract
+     - Release 1.0 asked the PHY for two pixel clocks of flag (hand-off notes,
+       section Link clock loss and restart). Release 1.1 removes the limit:
+       the flag is caught in capture flops that it sets asynchronously (rows
+       M1 to M7 below).
+     - ``+test=short_loss``, its runs on the routed netlist with delays, the
+       netlist sweep of short flags
    * - L6
      - Comments and the units document still said every gate opens in reset.
      - minor
      - Corrected.
      -
+
+Review of release 1.1
+---------------------
+
+Release 1.1 catches a loss flag of any width. An independent review worked
+the change through the requirements, the specification and the interface
+alone, cycle by cycle, with the kit's Liberty figures at ss for the cells on
+the path. It reviewed the first version, in which one capture flop on the
+rising pixel edge fed the loss synchronizer. The first two rows changed the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A 0.4 ns flag that ends 0.05 ns before a pixel clock edge sets the
+       capture flop, but the edge loads the flop's input, which its output
+       has not yet reached, so the flop clears again and the pixel side never
+       sees the loss. About 5% of flags of 0.34 to 1 ns are lost so. The
+       link's write pointer resets anyway, and the read side then reads words
+       written before the loss into a buffer that stays trusted.
+     - serious
+     - A second capture flop on the falling pixel edge, set by the same flag.
+       A flag can end just before one edge only, and the other edge is half a
+       clock away.
+     - netlist sweep of short flags across one pixel clock at both corners;
+       ``+test=short_loss`` on the routed netlist with delays
+   * - M2
+     - A 0.4 ns flag across a link clock edge releases the reset
+       synchronizer's flops inside their removal window, so the second flop
+       reloads 1 and the link domain gets a 0.4 ns runt reset. Parts of the
+       domain, the FIFO's write pointer among them, may keep their state.
+     - major
+     - The capture flops also hold the link's reset synchronizer in reset
+       until the pixel side has seen the loss, so the link domain always gets
+       a whole reset.
+     - netlist sweep of short flags across one link clock
+   * - M3
+     - A flag that rises while the synchronized loss of an earlier one is
+       still high can merge with it and get one clock or none of its own.
+     - minor
+     - No change: the read side is still held over the second pointer reset
+       and the buffer is still untrusted. The specification states the merge.
+     - ``+test=short_loss`` (flags a few clocks apart)
+   * - M4
+     - A link reset shorter than one config clock can fall between two config
+       edges, and the link's first load after it may take a held setting as it
+       changes. The next transfer corrects it.
+     - minor
+     - With the hold of M2 a link reset lasts at least two pixel clocks and
+       two link clocks, 38 ns, longer than a config clock. The specification
+       states the rule.
+     - ``+test=short_loss``
+   * - M5
+     - The interface said ``STATUS`` bit 0 or 8 shows every loss, which a flag
+       shorter than a snapshot round trip need not do.
+     - minor
+     - The interface row is limited to longer losses and points to the link's
+       lock bits.
+     - ``+test=link_status``
+   * - M6
+     - The Scan section allowed no flop outside the chains but early
+       synchronizer stages.
+     - minor
+     - The capture flops are listed there as outside the chains.
+     - scan shift simulation on the routed netlist
+   * - M7
+     - No written reason covered the capture flops' recovery and removal.
+     - minor
+     - The functional constraints give it beside the loss flags' bound.
+     - sign-off ``exceptions``
+

@@ -414,7 +414,10 @@ next snapshot within three of its own clock cycles of the acknowledge.
      - ``+test=raster``
    * - A read of a link's registers while that link is in reset
      - The last values before the loss, until snapshots run again after the
-       restart. ``STATUS`` bit 0 or 8 shows the loss.
+       restart. ``STATUS`` bit 0 or 8 shows a loss that lasts longer than a
+       pixel status snapshot round trip (about 12 pixel clocks). After a
+       shorter flag the first link snapshot after the restart shows the lock
+       bits low.
      - ``+test=link_status``
    * - ``LINK_x_CLEAR`` against an error in the same link cycle
      - The count ends at 1.

@@ -131,7 +131,10 @@ Loss of lock on link x
    any width, with the link clock running or stopped, therefore reaches the
    pixel side within three pixel clocks of its rise, and the synchronized
    loss stays high for at least two pixel clocks. After a long flag it falls
-   about three pixel clocks after the flag falls.
+   about three pixel clocks after the flag falls. A flag that rises while the
+   synchronized loss of an earlier one is still high may merge with it and
+   add one clock or none. That is safe, because the read side is still held
+   when the second pointer reset arrives and the buffer is still untrusted.
 
    The link's reset synchronizer is also held in reset while either capture
    flop is set. A flag too short to reset the synchronizer's own flops
@@ -139,7 +142,9 @@ Loss of lock on link x
    give the link domain a runt reset that can leave the FIFO's write pointer
    unreset. With the hold, the link domain stays in reset until the pixel
    side has seen the loss, and leaves it at the second link clock edge after
-   the capture flops clear. While the synchronized loss is high it holds the
+   the capture flops clear. A link reset therefore lasts at least two pixel
+   clocks and two link clocks (38 ns), longer than one config clock, so the
+   config side's synchronizer of that reset samples it at least once. While the synchronized loss is high it holds the
    FIFO's read pointer and the read side's pointer synchronizer at 0, issues
    no FIFO read, marks the input lost and treats its buffer as untrusted until
    the next frame start written from that input. The FIFO's write-pointer
