@@ -554,7 +554,7 @@ design.
        changes. The next transfer corrects it.
      - minor
      - With the hold of M2 a link reset lasts at least two pixel clocks and
-       two link clocks, 38 ns, longer than a config clock. The specification
+       one link clock, 38 ns, longer than a config clock. The specification
        states the rule.
      - ``+test=short_loss``
    * - M5

@@ -143,7 +143,7 @@ Loss of lock on link x
    unreset. With the hold, the link domain stays in reset until the pixel
    side has seen the loss, and leaves it at the second link clock edge after
    the capture flops clear. A link reset therefore lasts at least two pixel
-   clocks and two link clocks (38 ns), longer than one config clock, so the
+   clocks and one link clock (38 ns), longer than one config clock, so the
    config side's synchronizer of that reset samples it at least once. While the synchronized loss is high it holds the
    FIFO's read pointer and the read side's pointer synchronizer at 0, issues
    no FIFO read, marks the input lost and treats its buffer as untrusted until
