@@ -242,7 +242,7 @@ clock-report-fault: $(BUILD)/final.odb $(BUILD)/final_slow.spef scripts/clock_re
 utilization: $(BUILD)/final.odb scripts/utilization.tcl
 	STAGE_IN=$< $(LAYOUT) scripts/utilization.tcl 2>&1 | grep -v '^read \|^generated-by'
 
-# hand-off views: GDS, abstract LEF, routed netlist, Liberty and SPEF per corner, SDC per mode
+# hand-off views: GDS, abstract LEF, routed netlist, Liberty and SPEF per corner, SDC per mode and corner
 HANDOFF = $(BUILD)/handoff
 VIEW_CORNERS = slow typical fast
 TYPICAL_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -252,7 +252,7 @@ fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
 
 views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
-       $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc
+       $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(mode)_$(corner).sdc))
 
 $(HANDOFF)/dprx.gds: $(BUILD)/final.gds
 	mkdir -p $(dir $@)
@@ -266,10 +266,14 @@ $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v $(HANDOFF)/dprx.lef &: $(BUILD)/final.odb
 	mkdir -p $(HANDOFF)
 	STAGE_IN=$< HANDOFF=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(REPORTS)/handoff.log 2>&1 || (tail -20 $(REPORTS)/handoff.log; exit 1)
 
-$(HANDOFF)/dprx_%.sdc: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/mode_sdc.tcl constraints/%.sdc constraints/common.sdc
+# SDC of each mode at each corner (dprx_<mode>_<corner>.sdc), resolved by OpenROAD from the DEF as
+# sign-off resolves it. The layout tool's own version of the reference-register procedure chose
+# other registers, which left shift-mode port slacks up to 9.4 ps above sign-off's.
+$(HANDOFF)/dprx_%.sdc: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/mode_sdc.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 	mkdir -p $(HANDOFF)
-	STAGE_IN=$< SDC_FILE=constraints/$*.sdc SPEF_FILE=$(BUILD)/final_slow.spef SDC_OUT=$@ \
-	  $(LAYOUT) flow/mode_sdc.tcl > $(REPORTS)/sdc_$*.log 2>&1 || (tail -20 $(REPORTS)/sdc_$*.log; exit 1)
+	STAGE_DEF=$(BUILD)/final.def SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc SPEF_FILE=$(BUILD)/final_$(lastword $(subst _, ,$*)).spef \
+	  VIEW_LIB_FILES="$($(lastword $(subst _, ,$*))_VIEW_LIBS)" SDC_OUT=$@ \
+	  openroad -no_splash -threads $(THREADS) -exit flow/mode_sdc.tcl > $(REPORTS)/sdc_$*.log 2>&1 || (tail -20 $(REPORTS)/sdc_$*.log; exit 1)
 	$(call check_constraints_log,$(REPORTS)/sdc_$*.log)
 
 # The timing views come from constraints without the port drivers, which would count into every arc.

@@ -4,6 +4,7 @@ VIEW_CHECKS      ?= $(BUILD)/view_checks
 VIEW_MODES        = func shift
 LIBERTY_BOUND_PS ?= 15
 SDC_TOLERANCE_PS ?= 10
+SDC_OPTIMISTIC_PS ?= 2
 
 # Sign-off run whose slack check the SDCs must reproduce, on the same layout as the views.
 SIGNOFF_OUT ?= build/signoff/dprx
@@ -66,7 +67,7 @@ check-lef-fault:
 # Liberty: the ports timed through each corner's model in a small top level, and on the routed
 # block with that corner's parasitics, under the same port constraints in both modes
 define liberty_session
-	CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) VIEW_LIB=$(4) VIEW_SDC=$(HANDOFF)/dprx_$(2).sdc \
+	CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) VIEW_LIB=$(4) VIEW_SDC=$(HANDOFF)/dprx_$(2)_$(3).sdc \
 	  VIEW_LIBS="$($(3)_KIT_LIBS)" VIEW_NETLIST=$(HANDOFF)/dprx.v VIEW_SPEF=$(HANDOFF)/dprx_$(3).spef \
 	  CHECK_OUT=$(5)/$(1)_$(2)_$(3).tsv $(LAYOUT) scripts/check_liberty.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { echo "$(1) $(2) $(3) did not run:"; tail -5 $(5)/$(1)_$(2)_$(3).log; status=1; };
@@ -84,16 +85,17 @@ define liberty_check
 endef
 
 LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef)
+MODE_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(mode)_$(corner).sdc))
 
 check-liberty:
-	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc)
+	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(MODE_SDCS))
 	@$(call liberty_check,$(VIEW_CHECKS)/liberty)
 
 # The check must refuse a fast view whose video_data[0] clock-to-output arcs are 10% slower.
 LIBERTY_FAULT = $(VIEW_CHECKS)/liberty_fault
 
 check-liberty-fault:
-	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc)
+	$(call need_views,$(LIBERTY_VIEWS) $(HANDOFF)/dprx.v $(MODE_SDCS))
 	mkdir -p $(LIBERTY_FAULT)
 	awk '/^    pin\("video_data\[0\]"\)/ {pin = 1} pin && /cell_(rise|fall)\(/ {arc = 1} pin && /_transition\(/ {arc = 0} \
 	  pin && arc && /^ *(values\(|")/ {rest = $$0; out = ""; \
@@ -107,45 +109,62 @@ check-liberty-fault:
 
 # SDC: each mode at each corner in a fresh session with the netlist, the kit's Liberty and the
 # parasitics alone, no warning while it is read, and sign-off's worst slacks
+
+# The sessions run in OpenSTA, the timer of sign-off. The layout tool's timer takes a reference
+# pin's early arrival for setup and its late arrival for hold, which put output slacks 50 to 300 ps
+# below sign-off's on the same files, and it gave a few other slacks up to 3.7 ps above them.
+SDC_TIMER ?= sta -no_splash -threads $(THREADS) -exit
+
 define sdc_session
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) VIEW_SDC=$(3) VIEW_LIBS="$($(2)_KIT_LIBS)" VIEW_NETLIST=$(HANDOFF)/dprx.v \
 	  VIEW_SPEF=$(call sdc_spef,$(2)) CHECK_OUT=$(4)/$(1)_$(2).tsv \
-	  $(LAYOUT) scripts/check_sdc.tcl > $(4)/$(1)_$(2).log 2>&1 || { grep '^FAIL' $(4)/$(1)_$(2).log; tail -3 $(4)/$(1)_$(2).log; status=1; }; \
-	if sed -n '/^constraints: reading/,/^constraints: read$$/p' $(4)/$(1)_$(2).log | grep -E 'WARNING|ERROR|Error'; then \
+	  $(SDC_TIMER) scripts/check_sdc.tcl > $(4)/$(1)_$(2).log 2>&1 || { grep '^FAIL' $(4)/$(1)_$(2).log; tail -3 $(4)/$(1)_$(2).log; status=1; }; \
+	if sed -n '/^constraints: reading/,/^constraints: read$$/p' $(4)/$(1)_$(2).log | grep -E -i 'warning|error'; then \
 	  echo "FAIL  $(1) at $(2): the SDC was not read cleanly"; status=1; fi;
 endef
 
-# $(1) is the folder, $(2) the functional SDC and $(3) the shift SDC
+# the SDC of mode $(1) at corner $(2), or the file $(4) where $(1)_$(2) is the scenario $(3)
+sdc_of = $(if $(filter $(1)_$(2),$(3)),$(4),$(HANDOFF)/dprx_$(1)_$(2).sdc)
+
+# $(1) is the folder, $(2) a scenario (mode_corner) whose SDC is replaced by the file $(3)
 define sdc_check
 	status=0; rm -rf $(1) && mkdir -p $(1); \
-	$(foreach corner,$(VIEW_CORNERS),$(call sdc_session,func,$(corner),$(2),$(1)) $(call sdc_session,shift,$(corner),$(3),$(1))) \
-	$(PYTHON) scripts/check_sdc_slack.py --report $(SIGNOFF_OUT)/report.json --tolerance-ps $(SDC_TOLERANCE_PS) --modes $(VIEW_MODES) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode),$(corner),$(call sdc_of,$(mode),$(corner),$(2),$(3)),$(1)))) \
+	$(PYTHON) scripts/check_sdc_slack.py --report $(SIGNOFF_OUT)/report.json --tolerance-ps $(SDC_TOLERANCE_PS) \
+	  --optimistic-ps $(SDC_OPTIMISTIC_PS) --modes $(VIEW_MODES) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(call corner_name,$(corner))) $(1)/*.tsv \
 	  > $(1)/check.txt || status=1; cat $(1)/check.txt; exit $$status
 endef
 
-SDC_VIEWS = $(HANDOFF)/dprx.v $(HANDOFF)/dprx_func.sdc $(HANDOFF)/dprx_shift.sdc $(SIGNOFF_OUT)/report.json \
-            $(foreach corner,$(VIEW_CORNERS),$(call sdc_spef,$(corner)))
+SDC_VIEWS = $(HANDOFF)/dprx.v $(MODE_SDCS) $(SIGNOFF_OUT)/report.json $(foreach corner,$(VIEW_CORNERS),$(call sdc_spef,$(corner)))
 
 check-sdc:
 	$(call need_views,$(SDC_VIEWS))
-	@$(call sdc_check,$(VIEW_CHECKS)/sdc_$(SDC_PARASITICS),$(HANDOFF)/dprx_func.sdc,$(HANDOFF)/dprx_shift.sdc)
+	@$(call sdc_check,$(VIEW_CHECKS)/sdc_$(SDC_PARASITICS))
 
-# The check must refuse a shift SDC whose scan_clk period is 20 ns, one that still takes its port
-# budgets from sign-off's SDC procedures, and one that names a register the netlist does not have.
+# The check must refuse a shift SDC at slow whose scan_clk period is 20 ns, a functional one that
+# still takes its port budgets from sign-off's SDC procedures, one that names registers the
+# netlist does not have, and a shift SDC at fast whose scan_out hold budgets are 5 ps looser,
+# which is inside the tolerance but above sign-off.
 SDC_FAULTS = $(VIEW_CHECKS)/sdc_fault
 
 check-sdc-fault:
 	$(call need_views,$(SDC_VIEWS))
 	mkdir -p $(SDC_FAULTS)
-	sed -e 's/^\(create_clock -name scan_clk -period \)40\.0*/\120.0000/' $(HANDOFF)/dprx_shift.sdc > $(SDC_FAULTS)/fast_scan_clk.sdc
-	test "$$(diff $(HANDOFF)/dprx_shift.sdc $(SDC_FAULTS)/fast_scan_clk.sdc | grep -c '^> create_clock -name scan_clk -period 20.0000')" -eq 1
-	! ( $(call sdc_check,$(SDC_FAULTS)/period,$(HANDOFF)/dprx_func.sdc,$(SDC_FAULTS)/fast_scan_clk.sdc) )
+	sed -e 's/^\(create_clock -name scan_clk -period \)40\.0*/\120.0000/' $(HANDOFF)/dprx_shift_slow.sdc > $(SDC_FAULTS)/fast_scan_clk.sdc
+	test "$$(diff $(HANDOFF)/dprx_shift_slow.sdc $(SDC_FAULTS)/fast_scan_clk.sdc | grep -c '^> create_clock -name scan_clk -period 20.0000')" -eq 1
+	! ( $(call sdc_check,$(SDC_FAULTS)/period,shift_slow,$(SDC_FAULTS)/fast_scan_clk.sdc) )
 	grep -E -q '^shift  slow     setup +-[0-9.]+ .*FAIL' $(SDC_FAULTS)/period/check.txt
-	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/procedures.sdc
-	! ( $(call sdc_check,$(SDC_FAULTS)/procedures,$(SDC_FAULTS)/procedures.sdc,$(HANDOFF)/dprx_shift.sdc) )
+	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func_slow.sdc > $(SDC_FAULTS)/procedures.sdc
+	! ( $(call sdc_check,$(SDC_FAULTS)/procedures,func_slow,$(SDC_FAULTS)/procedures.sdc) )
 	grep -q '^FAIL  .*procedures.sdc reaches outside itself: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/procedures/func_slow.log
-	sed -e 's/\(-reference_pin \[get_pins {\)u_/\1u_renamed_/' $(HANDOFF)/dprx_func.sdc > $(SDC_FAULTS)/renamed.sdc
-	test "$$(diff $(HANDOFF)/dprx_func.sdc $(SDC_FAULTS)/renamed.sdc | grep -c '^> .*u_renamed_')" -gt 0
-	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,$(SDC_FAULTS)/renamed.sdc,$(HANDOFF)/dprx_shift.sdc) ) > $(SDC_FAULTS)/renamed.txt
-	grep -q '^FAIL  func at slow: the SDC was not read cleanly' $(SDC_FAULTS)/renamed.txt
+	sed -e 's/\(-reference_pin \[get_pins {\)u_/\1u_renamed_/' $(HANDOFF)/dprx_func_typical.sdc > $(SDC_FAULTS)/renamed.sdc
+	test "$$(diff $(HANDOFF)/dprx_func_typical.sdc $(SDC_FAULTS)/renamed.sdc | grep -c '^> .*u_renamed_')" -gt 0
+	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,func_typical,$(SDC_FAULTS)/renamed.sdc) ) > $(SDC_FAULTS)/renamed.txt
+	grep -q '^FAIL  func at typical: the SDC was not read cleanly' $(SDC_FAULTS)/renamed.txt
+	sed -e 's/^\(set_output_delay \)0\.0000\( .* -min .*\[get_ports {scan_out\[[0-9]*\]}\]\)$$/\10.0050\2/' \
+	  $(HANDOFF)/dprx_shift_fast.sdc > $(SDC_FAULTS)/loose_hold.sdc
+	test "$$(diff $(HANDOFF)/dprx_shift_fast.sdc $(SDC_FAULTS)/loose_hold.sdc | grep -c '^> set_output_delay 0.0050 .*scan_out')" -eq 8
+	! ( $(call sdc_check,$(SDC_FAULTS)/optimistic,shift_fast,$(SDC_FAULTS)/loose_hold.sdc) )
+	grep -E -q '^shift  fast     output_hold .*FAIL optimistic' $(SDC_FAULTS)/optimistic/check.txt
+	! grep -E -q '^(func|shift) +(slow|typical) .*FAIL' $(SDC_FAULTS)/optimistic/check.txt

@@ -549,8 +549,10 @@ netlist with supplies       ``dprx_pg.v``          the same netlist with ``VDD``
 SPEF, slow                  ``dprx_slow.spef``     maximum RC
 SPEF, typical               ``dprx_typical.spef``  nominal RC
 SPEF, fast                  ``dprx_fast.spef``     minimum RC
-SDC, ``func``               ``dprx_func.sdc``      functional constraints as read on the routed layout
-SDC, ``shift``              ``dprx_shift.sdc``     shift constraints as read on the routed layout
+SDC, ``func``               ``dprx_func_*.sdc``    functional constraints as read on the routed layout,
+                                                   one file for each corner (table below)
+SDC, ``shift``              ``dprx_shift_*.sdc``   shift constraints as read on the routed layout, one
+                                                   file for each corner (table below)
 constraints                 ``constraints/``       ``func.sdc``, ``shift.sdc`` and ``common.sdc`` as the
                                                    Liberty views were written from them, with the
                                                    input drivers taken out of ``common.sdc``
@@ -575,9 +577,42 @@ mode's clocks time nothing. ``make check-liberty`` times every port through
 each view and on the routed block in both modes, and allows 15 ps between
 them (run record Checks of the hand-off views).
 
-The mode SDCs name, for each port budget, the internal register that stands
-for the mean clock arrival, so they apply to the block's netlist with its
-SPEF (alone, or flat at the top level), not to the Liberty views. They are
-written from the project's constraints, which the set also holds in
-``constraints/``. Those find the registers with a procedure of the sign-off
+There is one SDC for each mode and corner. Each names, for every port budget,
+the internal register that stands for the clock's mean arrival at that
+corner, so it applies to the block's netlist with the SPEF of the same corner
+(alone, or flat at the top level), not to the Liberty views. The trees spread
+differently at each corner, and sign-off chooses the register again at each
+one. A top level with mode and corner scenarios therefore reads, in each
+scenario, the SDC of that mode and corner:
+
+=========  =======  ==========================  =====================  =================================
+mode       corner   SDC                         SPEF                   cell Liberty of the kit
+=========  =======  ==========================  =====================  =================================
+``func``   slow     ``dprx_func_slow.sdc``      ``dprx_slow.spef``     ``sky130_fd_sc_hd__ss_100C_1v60``
+``func``   typical  ``dprx_func_typical.sdc``   ``dprx_typical.spef``  ``sky130_fd_sc_hd__tt_025C_1v80``
+``func``   fast     ``dprx_func_fast.sdc``      ``dprx_fast.spef``     ``sky130_fd_sc_hd__ff_n40C_1v95``
+``shift``  slow     ``dprx_shift_slow.sdc``     ``dprx_slow.spef``     ``sky130_fd_sc_hd__ss_100C_1v60``
+``shift``  typical  ``dprx_shift_typical.sdc``  ``dprx_typical.spef``  ``sky130_fd_sc_hd__tt_025C_1v80``
+``shift``  fast     ``dprx_shift_fast.sdc``     ``dprx_fast.spef``     ``sky130_fd_sc_hd__ff_n40C_1v95``
+=========  =======  ==========================  =====================  =================================
+
+Read at another corner, an SDC gives port slacks that differ from sign-off's.
+On the layout of commit ``52178a4`` the slow corner's ``shift`` SDC read at tt
+gave 30.7 ps more ``scan_out`` hold slack than sign-off found, which is margin
+the block does not have.
+
+Each SDC is written by OpenROAD from the final DEF with that corner's Liberty
+and SPEF alone, the way sign-off reads the project's constraints. On the
+layout of commit ``52178a4`` all six files named the same registers as
+sign-off's own run, and ``make check-sdc``, which reads each one in a fresh
+OpenSTA session with only the netlist, the kit's Liberty and the SPEF, found
+every worst slack within 0.2 ps of sign-off's (run record Checks of the
+hand-off views, section SDC per mode and corner). The SRAM macros take their
+one typical view in every scenario (section SRAM estimates). A timer that
+takes the reference register's early clock arrival for setup and its late
+arrival for hold reports output slacks 50 to 300 ps lower than these with the
+same files, which is on the safe side.
+
+The SDCs are written from the project's constraints, which the set also holds
+in ``constraints/``. Those find the registers with a procedure of the sign-off
 installation, so only the written SDCs can be read without it.

@@ -3,11 +3,11 @@ Checks of the hand-off views
 
 The hand-off views are what the scaler's top level gets from us: the GDS, an
 abstract LEF, the routed netlist, a Liberty model and a SPEF per corner, and
-an SDC per mode. ``handoff.mk`` checks the LEF, the Liberty models and the
-SDCs the way the top level will use them. These runs were made on the final
-routed layout of the ECO stage and the views written from it, with sign-off's
-slack check run once on the same layout for the reference figures (setup
-1.462 ns in ``func`` at ss, hold 0.167 ns in ``func`` at ff).
+an SDC per mode and corner. ``handoff.mk`` checks the LEF, the Liberty models
+and the SDCs the way the top level will use them. These runs were made on the
+final routed layout of the ECO stage and the views written from it, with
+sign-off's slack check run once on the same layout for the reference figures
+(setup 1.462 ns in ``func`` at ss, hold 0.167 ns in ``func`` at ff).
 
 Running the checks
 ------------------
@@ -20,18 +20,22 @@ target                     what it does
                            routes a net from a top-level port to every pin
 ``check-liberty``          times the ports through each corner's model and on
                            the routed block, in both modes
-``check-sdc``              reads each mode's SDC at each corner in a fresh
-                           session and compares the slacks with sign-off's
+``check-sdc``              reads the SDC of each mode and corner in a fresh
+                           OpenSTA session and compares the slacks with
+                           sign-off's
 ``check-views``            the three above
 ``check-*-fault``          each check on a spoiled copy of its view, which it
                            must refuse
 =========================  ====================================================
 
 Every target takes ``BUILD`` and ``HANDOFF`` as make variables and writes into
-``$(BUILD)/view_checks``. ``check-sdc`` also needs a sign-off run of the same
-layout, found in ``SIGNOFF_OUT`` (by default ``build/signoff/dprx``, where a
-full run writes). Nothing is rebuilt: a missing view fails the check. With two
-threads the LEF check takes 1 s, the Liberty check 18 s and the SDC check 15 s.
+``VIEW_CHECKS`` (by default ``$(BUILD)/view_checks``). ``check-sdc`` also needs
+a sign-off run of the same layout, found in ``SIGNOFF_OUT`` (by default
+``build/signoff/dprx``, where a full run writes). Nothing is rebuilt: a missing
+view fails the check. With two threads the LEF check takes 1 s, the Liberty
+check 18 s and the SDC check 15 s.
+The SDC check now runs six OpenSTA sessions and takes 89 s with four threads
+(section SDC per mode and corner).
 
 LEF
 ---
@@ -60,9 +64,9 @@ which is where the integration notes ask the chip grid to feed them.
 
 ``check-lef-fault`` removes the pin of ``scan_out[3]``, which fails the port
 comparison, and moves the ``link_a_clk`` pin 5 um into the block, which fails
-the edge check and leaves that pin unrouted. A third copy, with one pin widened
-over its neighbour, was tried by hand: the detailed router found no way into
-the pin, and the check failed.
+the edge check and leaves that pin unrouted. A third spoiled copy, with one pin
+widened over its neighbour, was tried outside the check: the detailed router
+found no way into the pin, and the check failed.
 
 Liberty
 -------
@@ -341,3 +345,108 @@ The views that ``make views`` rebuilt in the clean clone of the release (see
 the sign-off record, section Release run) equal these: the LEF, both netlists,
 the three Liberty views and both SDCs are byte-identical, and the SPEFs and
 the GDS differ only in their date records, so the checks above hold for them.
+
+SDC per mode and corner
+-----------------------
+
+The SDC check of the release layout failed on port figures at tt and ff, for
+the cause found in the first run. ``make views`` wrote one SDC per mode from a
+session that loaded the slow corner alone, so every port budget in it counted
+from the register that sign-off's procedure chose at ss. Sign-off chooses that
+register again at each corner. Read at tt and ff, the ``pix_clk`` and
+``scan_clk`` budgets were up to 33.9 ps away from sign-off's. Eight of the 30
+figures gave the top level more than 2 ps of slack beyond sign-off's, up to
+30.7 ps of ``scan_out`` hold at tt, and two of them were at ss, for a second
+reason given below.
+
+``make views`` now writes six SDCs, ``dprx_<mode>_<corner>.sdc``, each in a
+session that loads one corner's Liberty and SPEF alone, and ``check-sdc``
+reads each scenario's own file. Written in the layout tool, the six files
+still left five ``shift`` figures 2.8 to 9.4 ps above sign-off. The layout
+tool runs its own version of the sign-off procedure, which chose
+``u_fifo_b.read_data[5]`` at ss where sign-off chose
+``u_switch_control.lead_too_low``. Both timers give these two registers the
+same clock arrival (2.83 to 3.13 ns and 2.84 to 3.14 ns), so the two versions
+must differ in how they form the mean or rank the registers. The SDCs are now
+written by OpenROAD from the final DEF, which runs the procedure the way
+sign-off does, and all six name exactly the registers of sign-off's own run.
+
+The check's sessions moved from the layout tool to OpenSTA, sign-off's timer.
+The layout tool takes a reference pin's early arrival for setup and its late
+arrival for hold, as these lines for ``scan_out[2]`` at ss show (the release
+SDC, the same files in both):
+
+::
+
+  layout tool   0.0020   42.8346 ^ u_fifo_b.read_data[5]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                        13.7125   slack (MET)
+  OpenSTA       0.0022   43.1329 ^ u_fifo_b.read_data[5]$_DFFE_PP0P_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                        14.0116   slack (MET)
+
+With the new files in the layout tool's timer, 19 of 30 figures still fail:
+every output figure is 51.8 to 300.0 ps below sign-off, and recovery at ss
+and ff and ``func`` hold at ss come out 3.6 to 3.7 ps above it. Recovery has
+no port budget, so that part is the timer's own.
+
+The check also has a bound on the optimistic side now. A figure more than
+2 ps above sign-off's fails, inside the 10 ps tolerance or not. Sign-off's
+items give slack to 1 ps (``14.021 ns``), and with the same reference
+registers the check and sign-off agreed within 0.2 ps, so the bound passes
+rounding and little else.
+
+All figures below come from OpenSTA with the hand-off SPEF, against the
+``--record`` sign-off run of the layout of commit ``52178a4``. The first
+column is the release hand-off's SDCs, each read at all three corners, the
+second the six files written in the layout tool, the third the six files
+written by OpenROAD. In views minus sign-off:
+
+==================================  ===========  ================  ===========
+figure                              one SDC a    per corner,       per corner,
+                                    mode         layout tool       OpenROAD
+==================================  ===========  ================  ===========
+``func``, tt, output setup          +18.5 ps     -0.1 ps           +0.0 ps
+``func``, ff, output setup          +20.3 ps     +0.0 ps           +0.0 ps
+``shift``, ss, setup                +9.4 ps      +9.4 ps           +0.0 ps
+``shift``, ss, output setup         -9.4 ps      -9.4 ps           +0.0 ps
+``shift``, ss, output hold          +8.4 ps      +8.4 ps           +0.0 ps
+``shift``, tt, setup                +9.0 ps      +5.2 ps           -0.0 ps
+``shift``, tt, output setup         -33.9 ps     -5.4 ps           -0.2 ps
+``shift``, tt, output hold          +30.7 ps     +4.7 ps           +0.0 ps
+``shift``, ff, output setup         -31.8 ps     -3.1 ps           +0.0 ps
+``shift``, ff, output hold          +28.8 ps     +2.8 ps           +0.0 ps
+figures failed                      11 of 30     5 of 30           0 of 30
+of them above sign-off              8            5                 0
+==================================  ===========  ================  ===========
+
+``func`` setup at tt and ``shift`` setup at ff are the same paths as the
+output setup figures on their rows. Under the old rule, 10 ps either way, the
+first column failed 8 figures and the second would have passed. With the new
+files:
+
+::
+
+  shift  typical  output_setup    16.2248   16.2250     -0.2 ps  u_link_rx_a.u_lane_deskew.delay_line[572]$_DFF_PP0_/Q to scan_out[2]
+  shift  typical  output_hold      0.8507    0.8507     +0.0 ps  u_register_file.u_link_b_settings.event_seen$_DFF_PP0_/Q to scan_out[5]
+  SDC PASS: 30 slacks within 10 ps of sign-off and at most 2 ps above it
+
+``make check-views`` passed on the same set: the LEF check as before, the
+Liberty check with its largest difference 8.3 ps (``video_data[44]`` output
+setup, ss), and the SDC check above.
+
+``check-sdc-fault`` spoils one scenario's file at a time. A 20 ns
+``scan_clk`` period in ``shift`` at ss gives a setup slack of -6.094 ns.
+Sign-off's procedures put back into ``func`` at ss are refused before the
+file is read. Renamed reference registers in ``func`` at tt stop OpenSTA
+while it reads the file, with a warning and an error that the pins are not
+found. The clean-read test now matches OpenSTA's ``Warning`` as well as the
+layout tool's ``WARNING``. The new case gives the ``scan_out`` hold budgets
+in ``shift`` at ff a minimum delay of 5 ps. That scenario's output hold then
+reads +5.0 ps against sign-off, inside the tolerance, and fails as optimistic
+while every other scenario passes. All four were refused, and
+``check-lef-fault`` and ``check-liberty-fault`` still refuse theirs.
+
+These runs used the netlists, LEF, Liberty views and SPEFs of the release
+hand-off, copied into a folder of their own, and rebuilt only the SDCs with
+``make views``. Not checked: the SDCs in a top level that times with the
+layout tool, whose output slacks come out lower as above, and the views of a
+layout built after this one.

@@ -1,6 +1,7 @@
 """Compares the slacks timed with the hand-off SDCs with those of sign-off's slack check.
 
-check_sdc_slack.py --report report.json --tolerance-ps 10 --modes func shift --corner slow ss_100C_1v60 ... FIGURES.tsv ...
+check_sdc_slack.py --report report.json --tolerance-ps 10 --optimistic-ps 2 --modes func shift
+                   --corner slow ss_100C_1v60 ... FIGURES.tsv ...
 """
 
 import argparse
@@ -32,6 +33,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--optimistic-ps", type=float, required=True)
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "SIGNOFF_NAME"))
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("figures", nargs="+")
@@ -45,7 +47,7 @@ def main():
                 mode, corner, figure, slack, start, end = line.rstrip("\n").split("\t")
                 views[(mode, corner, figure)] = (None if slack == "none" else float(slack), f"{start} to {end}")
 
-    compared = failed = 0
+    compared = failed = optimistic = 0
     print(f"{'mode':<6} {'corner':<8} {'figure':<13} {'views':>9} {'sign-off':>9} {'difference':>11}")
     for mode in args.modes:
         for corner, signoff_corner in args.corner:
@@ -60,14 +62,22 @@ def main():
                     print(f"{mode:<6} {corner:<8} {figure:<13} {view if view is not None else 'none':>9} "
                           f"{judged if judged is not None else 'none':>9} {'':>11}  FAIL  {path}")
                     continue
+                # More slack in the views than in sign-off would let the top level use up margin
+                # that the block does not have, so that side has a bound of its own.
                 difference = (view - judged) * 1000.0
-                over = abs(difference) > args.tolerance_ps
+                loose = difference > args.optimistic_ps
+                over = loose or abs(difference) > args.tolerance_ps
                 failed += over
+                optimistic += loose
+                verdict = "  FAIL optimistic" if loose else "  FAIL" if over else ""
                 print(f"{mode:<6} {corner:<8} {figure:<13} {view:9.4f} {judged:9.4f} {difference:+8.1f} ps"
-                      f"{'  FAIL' if over else ''}  {path}")
+                      f"{verdict}  {path}")
 
-    print(f"SDC FAIL: {failed} of {compared} slacks not within {args.tolerance_ps:g} ps of sign-off" if failed
-          else f"SDC PASS: {compared} slacks within {args.tolerance_ps:g} ps of sign-off")
+    bounds = f"within {args.tolerance_ps:g} ps of sign-off and at most {args.optimistic_ps:g} ps above it"
+    if failed:
+        print(f"SDC FAIL: {failed} of {compared} slacks not {bounds}, {optimistic} of them optimistic")
+    else:
+        print(f"SDC PASS: {compared} slacks {bounds}")
     sys.exit(1 if failed or not compared else 0)
 
 
