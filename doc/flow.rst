@@ -582,8 +582,9 @@ file                       contents
                            ``func`` model, so one view serves both modes.
 ``dprx_CORNER.spef``       the final layout's parasitics at ss (maximum RC), tt
                            (nominal) and ff (minimum RC)
-``dprx_MODE.sdc``          the constraints of ``func`` and ``shift`` as read behind the
-                           tree, with the port budgets naming their reference registers
+``dprx_MODE_CORNER.sdc``   the constraints of ``func`` and ``shift`` as read behind the
+                           tree at each corner, with the port budgets naming that corner's
+                           reference registers
 =========================  ==============================================================
 
 ``handoff.mk`` checks the views as the chip's top level reads them. The checks
@@ -596,10 +597,10 @@ target                     what it checks
                            from a top-level port to every pin
 ``check-liberty``          the ports timed through each corner's model and on the routed
                            block, in both modes, which must agree within 15 ps
-``check-sdc``              each mode's SDC at each corner in a fresh session, read
+``check-sdc``              each mode and corner's SDC in a fresh OpenSTA session, read
                            without a warning, against sign-off's worst slacks within
-                           10 ps (needs a sign-off run of the same layout in
-                           ``SIGNOFF_OUT``)
+                           10 ps and never more than 2 ps above them (needs a sign-off
+                           run of the same layout in ``SIGNOFF_OUT``)
 ``check-views``            the three above
 ``check-*-fault``          each check on a spoiled copy of its view, which it must refuse
 =========================  ==============================================================

@@ -159,7 +159,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout up to that stage, each stage restarting from the database before it |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner with both modes, netlist with and without supply pins, SPEF per corner, SDC per mode |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner with both modes, netlist with and without supply pins, SPEF per corner, SDC per mode and corner |
 | `make check-views` | the views checked as an integrator uses them: LEF in a small top, Liberty against the block's timing, SDC in a fresh timing session |
 | `make scan-sim` | shift through every scan chain of a netlist, with the raw resets toggling |
 | `make fourstate` | four-state runs in which no pixel-side register may be unknown |
