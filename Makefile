@@ -377,6 +377,7 @@ CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-
 include ci.mk
 include tests/checks.mk
 include handoff.mk
+include eco.mk
 
 print-ci-steps:
 	@echo $(CI_STEPS)
