@@ -511,6 +511,41 @@ LEF lacks, so that the nets into the macros are judged too. The detailed
 router runs on the flow's thread count (eight unless ``THREADS`` says
 otherwise), and fill cells and the supply connections follow.
 
+Functional ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the RTL, so it is made as a functional ECO on the routed
+database of release 1.0, and this flow, ``rtl/`` and ``constraints/`` stay
+as they built 1.0. The RTL, constraint and testbench changes of 1.1 are
+patches in ``eco/``. ``eco.mk`` applies them to a copy of the project in
+``build/dprx_eco/src``, synthesizes the copy as the base was synthesized,
+finds what differs from the 1.0 netlist (``scripts/eco_diff.py``), edits the
+1.0 database by instance and net name (``flow/eco_edit.tcl``), places the new
+cells in free sites beside their loads with every other cell locked, and
+routes only the changed nets in a scratch design in which every other net is
+held as special wiring (``flow/eco_route.tcl``, ``flow/eco_finish.tcl``).
+``scripts/compare_def.py`` then holds every other cell and net to its 1.0
+position and wiring. The run record Functional ECO of release 1.1 gives the
+footprint and the checks.
+
+=================================  ==================================================
+target                             what it builds or checks
+=================================  ==================================================
+``make eco-base``                  release 1.0 from its commit (``git archive
+                                   648866b``, run by that commit's own Makefile)
+                                   into ``build/dprx``
+``make eco-layout``                the ECO's database, DEF, GDS and SPEFs in
+                                   ``build/dprx_eco``
+``make eco-views``                 the hand-off views of 1.1
+``make eco-checks``                timing, footprint (and its fault), equivalence
+                                   with the patched RTL, the empty patch of an
+                                   unchanged RTL
+``make eco-own-checks``            the project's own sign-off checks on 1.1, run in
+                                   the patched copy
+``make eco-restart-gatesim``       the restart runs and ``short_loss`` on the
+                                   routed netlist of 1.1 at both corners
+=================================  ==================================================
+
 Extraction
 ~~~~~~~~~~
 
@@ -680,7 +715,8 @@ calls it.
 target                     fails when
 =========================  =============================================================
 ``model-test``             a test of the reference model fails
-``function``               sign-off's lock, design, bench, coverage or mutant check fails
+``function``               sign-off's lock, design, bench, coverage or mutant check of
+                           release 1.1 fails
 ``synth``                  synthesis fails, or a constraint matches nothing
 ``place``                  a stage fails, a constraint matches nothing, an endpoint is
                            unconstrained, a macro is loose, outside the core or
@@ -693,10 +729,15 @@ target                     fails when
                            R0 (``tests/cases/unmirrored_bank.sed``)
 =========================  =============================================================
 
-``make signoff`` rebuilds every result to the GDS, ECO included, and then runs
-``signoff run signoff/dprx.toml`` and the project's own checks, each even when
-one before it fails. The scan and power checks take the hand-off netlist, and
-the power check the final slow-corner parasitics.
+``make signoff`` rebuilds release 1.0 from its commit, the ECO of release 1.1
+on it and the hand-off views of 1.1, and then runs ``signoff run
+signoff/dprx_eco.toml`` and the project's own checks in the patched copy,
+each even when one before it fails. The scan and power checks take the
+hand-off netlist, the power check the final slow-corner parasitics, and the
+scan check the chain report of the base, since the ECO leaves the chains as
+they were. The restart runs on the routed netlist (``make
+eco-restart-gatesim``) take about an hour and a half a run and are run
+outside it.
 
 =========================  =============================================================
 target                     fails when

@@ -226,7 +226,12 @@ delays, so the budgets are the split we designed to and the views are the
 check.
 
 ``rst_n`` and ``link_x_lock_lost`` have no clock. Inside the block the paths
-from them are bounded to 12.345 ns, with no hold check. ``test_mode`` is
+from them are bounded to 12.345 ns, with no hold check. Since release 1.1 the
+loss flags also set the loss capture flops on ``pix_clk``, whose release may
+fall in their recovery or removal window by design, and those flops hold the
+link's reset synchronizer. That last path is a crossing from ``pix_clk`` to the
+link clock and has the bound of the other crossings between the two clocks,
+one link period. ``test_mode`` is
 static. ``scan_en`` is constant in both modes (0 in ``func``, 1 in ``shift``)
 and is never timed, which is why it changes only while ``scan_clk`` is
 stopped. In ``func`` the constraints take ``scan_in`` as 0, so the top level
@@ -301,15 +306,22 @@ Each PHY owns its link clock and its loss flag, and must keep this contract:
 #. The clock stops and restarts without a pulse shorter than half its period.
 #. The flag stays high while the clock is stopped and falls only once the
    clock runs again at its frequency.
-#. The flag is a clean level from a flop, high for at least two ``pix_clk``
-   periods (26 ns) each time it rises.
+#. The flag is a clean level from a flop. Since release 1.1 it may be of any
+   width down to the minimum pulse width of the kit flops' reset pins, 0.68 ns
+   at ss for the block's flops at a fast edge (a slower edge needs more, up
+   to 4.2 ns at a 2.5 ns transition). Release 1.0 asked for two ``pix_clk``
+   periods (26 ns).
 
 Each PHY must also deliver symbol-aligned words, with at most 28 symbols of
 skew between lanes (``2 * DESKEW_DEPTH - 4`` at the depth of 16).
 
 With the contract kept, the flag resets the link's domain at once, whether
-the clock runs or not, and the pixel side sees it through a two-flop
-synchronizer within three pixel clocks. That input's pixel clock gate closes,
+the clock runs or not. It also sets two capture flops on the pixel clock, one
+on each edge, and the pixel side sees the loss through a two-flop synchronizer
+behind them within three pixel clocks, however short the flag. The capture
+flops hold the link's reset until the pixel side has seen the loss, so even a
+flag too short to reset the link's reset synchronizer cleanly gives the link
+domain a whole reset (specification, section Resets). That input's pixel clock gate closes,
 its buffer is no longer trusted, and if it was active, the fill colour
 replaces its pixels within eight pixel clocks of the flag. A flag that rises
 at least four pixel clocks before the decision sample switches to an eligible
@@ -367,13 +379,11 @@ Runt pulses on a link clock
    falls before the clock runs cleanly, since the domain then leaves reset on
    uneven pulses.
 
-Flag pulse shorter than two pixel clocks
-   The link domain is reset, but the pixel side may miss the pulse. It then
-   learns of the loss only through the link's status, which the reset clears,
-   so an active input still gives way to the fill colour and fails over, a
-   few pixel clocks later. The buffer's trust and the FIFO's read side are not
-   cleared as for a loss, so the input's pixels after it returns are not
-   guaranteed until its next full loss or ``rst_n``.
+Flag pulse shorter than the reset pins' minimum pulse width
+   Such a pulse may set neither capture flop nor reset the link's flops, or
+   only some of them. It is outside the kit's limits, and the block does not
+   detect it. Release 1.0 had the same gap for any flag shorter than two
+   pixel clocks.
 
 A PHY that cannot promise the four cycles of warning needs help from the top
 level. A monitor that raises the flag soon after the clock stops, and holds

@@ -142,12 +142,17 @@ Loss of lock on link x
    give the link domain a runt reset that can leave the FIFO's write pointer
    unreset. With the hold, the link domain stays in reset until the pixel
    side has seen the loss, and leaves it at the second link clock edge after
-   the capture flops clear. A link reset therefore lasts at least two pixel
-   clocks and one link clock (38 ns), longer than one config clock, so the
-   config side's synchronizer of that reset samples it at least once. While the synchronized loss is high it holds the
-   FIFO's read pointer and the read side's pointer synchronizer at 0, issues
-   no FIFO read, marks the input lost and treats its buffer as untrusted until
-   the next frame start written from that input. The FIFO's write-pointer
+   the capture flops clear. That hold is a crossing from the pixel clock
+   into the link clock, and the functional constraints bound it to one link
+   period, as every crossing between the two. A link reset therefore lasts
+   at least two pixel clocks and one link clock (38 ns), longer than one
+   config clock, so the config side's synchronizer of that reset samples it
+   at least once.
+
+   While the synchronized loss is high it holds the FIFO's read pointer and
+   the read side's pointer synchronizer at 0, issues no FIFO read, marks the
+   input lost and treats its buffer as untrusted until the next frame start
+   written from that input. The FIFO's write-pointer
    synchronizer has three stages, one more than the loss synchronizer, so the
    loss is seen before the pointer's clear. Both pointers restart from 0, so
    an entry that was never written is never read. The config side keeps the
