@@ -53,11 +53,16 @@ proc domain_of {iterm} {
     return ""
 }
 
-# late arrival of the rising clock edge at a pin, derates included
+# late arrival of the rising clock edge at a pin, derates included. A falling-edge flop's pin
+# rises on the source's falling edge, through an inverter, and that edge's ideal time (half the
+# period, from the default waveform) is taken off.
 proc rise_arrival {pin} {
     with_output_to_variable text { report_arrival -digits 4 $pin }
-    if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    if {[regexp {\(\S+ \^\) r \S+:(-?[0-9]+\.[0-9]+)} $text -> late]} {
         return $late
+    }
+    if {[regexp {\((\S+) v\) r \S+:(-?[0-9]+\.[0-9]+)} $text -> clock late]} {
+        return [expr {$late - [get_property [get_clocks $clock] period] / 2.0}]
     }
     return ""
 }
