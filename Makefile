@@ -340,7 +340,7 @@ runs/routed.png runs/layout.png &: $(BUILD)/final.odb scripts/picture.tcl
 
 # sign-off's early checks: constraints in both modes and the taps, on the placed DEF
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/dprx.toml --early $(BUILD)/7_placed.def
+	signoff run signoff/dprx_base.toml --early $(BUILD)/7_placed.def
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/7_placed.odb
@@ -359,18 +359,19 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
-# Sign-off: every result rebuilt to the GDS, ECO included, then the sign-off command and the
-# project's own checks. Each runs even if one before it fails.
+# Sign-off of release 1.1: release 1.0 rebuilt from its commit, the ECO on it and its hand-off
+# views, then the sign-off command and the project's own checks, which run in the patched copy.
+# Each runs even if one before it fails.
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
-FINAL_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v POWER_NETLIST=$(HANDOFF)/dprx.v POWER_SPEF=$(BUILD)/final_slow.spef
 
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds $(HANDOFF)/dprx.v
-	signoff run signoff/dprx.toml $(SIGNOFF_FLAGS); echo $$? > $(REPORTS)/signoff.status
-	status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || status=1; done; \
-	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
+signoff: eco-base
+	$(MAKE) --no-print-directory eco-views
+	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
+	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
 
 # CI: synthesis, the flow through placement, and every check on its result
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault

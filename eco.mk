@@ -15,9 +15,6 @@ eco_content = $(patsubst %,$(ECO_STAMPS)/%.sum,$(1))
 .PHONY: eco-footprint eco-footprint-fault eco-picture
 .PHONY: eco-equivalence eco-equivalence-run eco-base eco-base-sources
 
-# The Makefile's own eco target ends the base flow, and the ECO's layout is added to it.
-eco: eco-layout
-
 eco-layout: $(ECO_BUILD)/design.json $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_slow.spef
 
 eco-checks: eco-patch-empty eco-timing eco-footprint eco-footprint-fault eco-equivalence
@@ -25,10 +22,12 @@ eco-checks: eco-patch-empty eco-timing eco-footprint eco-footprint-fault eco-equ
 $(ECO_STAMPS)/%.sum: % always
 	$(call update_stamp,sha256sum $<)
 
-# patched copy of the sources
+# Patched copy of the project: the sources, and the make files and scripts with which the
+# project's own checks and the hand-off views run in it.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_TREE    = rtl tb tests constraints
-ECO_COPIED  = $(shell find $(ECO_TREE) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort) design.json
+ECO_TREE    = rtl tb tests constraints flow scripts tools
+ECO_TOP     = Makefile ci.mk handoff.mk eco.mk design.json
+ECO_COPIED  = $(shell find $(ECO_TREE) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort) $(ECO_TOP)
 ECO_SOURCES = $(ECO_BUILD)/src/patched
 
 eco-sources: $(ECO_SOURCES) $(ECO_BUILD)/design.json $(ECO_BUILD)/files.f
@@ -39,7 +38,7 @@ $(ECO_STAMPS)/sources.sum: always
 $(ECO_SOURCES): $(ECO_STAMPS)/sources.sum
 	rm -rf $(ECO_BUILD)/src
 	mkdir -p $(ECO_BUILD)/src
-	cp -r $(ECO_TREE) design.json $(ECO_BUILD)/src/
+	cp -r $(ECO_TREE) $(ECO_TOP) $(ECO_BUILD)/src/
 	find $(ECO_BUILD)/src \( -name __pycache__ -o -name '*.pyc' \) -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD)/src < $$patch || exit 1; \
@@ -62,7 +61,12 @@ $(ECO_SRAM_LIB): $(SRAM_LIB)
 
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/files.f $(call eco_content,tools/synth.tcl) $(ECO_SRAM_LIB)
+# Synthesis is redone when the content of the copy's RTL or constraints changes, not when the
+# copy is made again for a testbench patch.
+$(ECO_STAMPS)/synthesis_inputs.sum: $(ECO_SOURCES) always
+	$(call update_stamp,(cd $(ECO_BUILD)/src && sha256sum rtl/* constraints/*))
+
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synthesis_inputs.sum $(call eco_content,tools/synth.tcl) $(ECO_SRAM_LIB) | $(ECO_BUILD)/files.f
 	mkdir -p $(ECO_REPORTS)
 	rm -rf $(ECO_BUILD)/stages
 	SYNTH_FILES=$(ECO_BUILD)/files.f SYNTH_SDC=$(ECO_BUILD)/src/constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff \
@@ -172,11 +176,11 @@ runs/eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/eco_picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
 	  || (tail -5 $(ECO_REPORTS)/picture.log; exit 1)
 
-# The base: release 1.0 rebuilt from its commit by that commit's own Makefile, into a folder of
-# its own. Run with BASE=$(BUILD_ROOT)/release-1.0/dprx to build the ECO on it.
+# The base: release 1.0 rebuilt into BASE from its commit by that commit's own Makefile, which
+# runs in an archive of the commit.
 RELEASE_COMMIT = 648866b
 RELEASE_ROOT   = $(BUILD_ROOT)/release-1.0
-RELEASE_BASE   = $(abspath $(RELEASE_ROOT)/dprx)
+RELEASE_BASE   = $(BASE_DIR)
 RELEASE_FILES  = $(addprefix $(RELEASE_BASE)/,final.odb final.def final.gds synth.v npc_padding.tcl \
                    final_slow.spef final_typical.spef final_fast.spef)
 
@@ -189,6 +193,40 @@ $(RELEASE_ROOT)/src/Makefile:
 
 eco-base: $(RELEASE_FILES)
 
-$(RELEASE_FILES) &: $(RELEASE_ROOT)/src/Makefile
+# Built only where missing: the commit does not change.
+$(RELEASE_FILES) &: | $(RELEASE_ROOT)/src/Makefile
 	$(MAKE) -C $(RELEASE_ROOT)/src BUILD=$(RELEASE_BASE) THREADS=$(THREADS) \
 	  $(RELEASE_BASE)/final.odb $(RELEASE_BASE)/final.gds $(RELEASE_BASE)/final_slow.spef
+
+# The hand-off views and the project's own checks of release 1.1 run in the patched copy, by its
+# own Makefile, on the ECO's layout. The layout's files are taken as they stand (-o), since the
+# copy's layout rules are those of the base flow.
+ECO_DIR  = $(abspath $(ECO_BUILD))
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_BUILD)/src BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks THREADS=$(THREADS) \
+           $(foreach file,synth.v final.odb final.def final.gds final_slow.spef final_typical.spef final_fast.spef,-o $(ECO_DIR)/$(file))
+
+ECO_SIGNOFF_OUT ?= build/signoff/dprx_eco
+ECO_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss
+ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(BASE_DIR)/reports/scan_chains.txt \
+                  POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
+                  FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
+
+.PHONY: eco-views eco-check-views eco-own-checks eco-restart-gatesim
+
+eco-views: eco-layout
+	$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef views
+
+eco-check-views:
+	$(ECO_MAKE) check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
+
+# Each check runs even if one before it fails.
+eco-own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "=== $$check (release 1.1)"; $(ECO_MAKE) $$check $(ECO_CHECK_FILES) || status=1; \
+	done; exit $$status
+
+# The restart runs and the short-flag run on the routed netlist with the layout's delays
+ECO_GATESIM_CORNERS ?= slow fast
+
+eco-restart-gatesim:
+	$(ECO_MAKE) restart-gatesim GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"

@@ -731,7 +731,7 @@ target                     fails when
 
 ``make signoff`` rebuilds release 1.0 from its commit, the ECO of release 1.1
 on it and the hand-off views of 1.1, and then runs ``signoff run
-signoff/dprx_eco.toml`` and the project's own checks in the patched copy,
+signoff/dprx.toml`` and the project's own checks in the patched copy,
 each even when one before it fails. The scan and power checks take the
 hand-off netlist, the power check the final slow-corner parasitics, and the
 scan check the chain report of the base, since the ECO leaves the chains as

@@ -1,3 +1,5 @@
+# The base flow: the repository's RTL (that of release 1.0) through its own layout in build/dprx.
+# CI judges its placed design with it (--early). Release 1.1 is signed off with signoff/dprx.toml.
 include = "signoff/dprx.limits.toml"
 design = "design.json"
 patience = 3
