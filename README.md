@@ -20,6 +20,45 @@ layout flow in `doc/flow.rst`.
 Status
 ------
 
+**Release 1.1, not released.** Release 1.1 catches a link loss flag of any
+width: two capture flops a link, set asynchronously by the flag on either
+pixel clock edge, feed the loss synchronizer and hold the link's reset until
+the pixel side has seen the loss (specification, section Resets). It is a
+functional ECO on the routed layout of release 1.0, with the RTL, constraint
+and testbench changes as patches in `eco/` (`runs/eco.rst`). The figures
+below for 1.1 come from the layout that `make eco-base eco-layout` built at
+commit `7574b12` (base DEF sha256 `033c7610df5a`, ECO DEF `581caa1b26bc`).
+
+- ECO footprint: 16 cells added, 3 removed, 0 moved or resized, 33 nets
+  routed again, 38,299 of 38,319 nets with their 1.0 wiring (`runs/eco.rst`,
+  picture `runs/eco.png`).
+- `signoff run signoff/dprx.toml --record` on the ECO'd layout: SIGNOFF PASS,
+  30 passed (setup 2.143 ns, hold 0.156 ns, power 109.8 mW). Equivalence of
+  the ECO netlist with the 1.1 RTL and the frozen check against 1.0 pass.
+- Own checks on that layout: clock report pass (pixel skew 0.456 ns, set by
+  the falling-edge capture flop behind its clock inverter; insertion 3.115 ns
+  in `func`, `link_a` 3.429 ns in `shift`), utilization 49.3%, scan shift
+  pass, four-state pass in five runs (`short_loss` included), idle power 9.9%.
+- Hand-off views: `make eco-check-views` passes LEF, Liberty and SDC (one SDC
+  per mode and corner, 30 slacks within 10 ps of sign-off, none more than
+  2 ps above it).
+- **Open: the restart runs on the routed netlist with delays fail for the new
+  test.** `restart_a` and `restart_b` pass at ss and ff, but `short_loss`
+  fails at both corners: at ss the FIFO monitor sees link B's FIFO read words
+  that were not written since a loss, and timing checks fail at ss and ff
+  outside the synchronizers (pulse width at the capture flops' set pins for
+  the narrowest flags, setup at link-side FIFO and unpacker flops just after
+  a loss). The cause is not yet found. The same test passes on the 1.1 RTL
+  (ten seeds) and fails on the 1.0 RTL.
+- Not done: the gate-level sweep of short flags across one pixel and one link
+  clock that the design review gives for M1 and M2; the release run
+  (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of `7574b12`)
+  was started but had not finished. In that clone the rebuilt 1.0 and 1.1
+  DEFs were byte-identical to the ones above.
+
+**Release 1.0** stands and is built by checking out commit `648866b` and
+running `make signoff`. At release 1.0 the text below described it:
+
 **Signed off, release 1.0.** The full sign-off run on the layout built from
 commit `52178a4` ends with SIGNOFF PASS: 29 checks passed, and frozen,
 rebuilt, levels, faults and record had nothing to judge. The project's own
