@@ -576,3 +576,56 @@ design.
      - The functional constraints give it beside the loss flags' bound.
      - sign-off ``exceptions``
 
+The netlist sweep of short flags and the restart runs with delays, run on the
+first layout of release 1.1, found three more cases (M8 to M10). The first
+two changed the design and the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M8
+     - The flag reached the link's reset synchronizer and the capture flops'
+       set gate by separate branches of its input path. At ss, flags of 0.6
+       to 0.8 ns reset the link domain (runts of 0.7 to 0.96 ns among them)
+       while the branch to the set gate filtered them, so the pixel side
+       never saw the loss and link B's FIFO read words that had not been
+       written since it.
+     - serious
+     - The link's reset synchronizer takes its reset from the capture flops
+       alone (with ``rst_n``). A flag that resets the link domain has set a
+       capture flop, and one that is filtered resets nothing.
+     - netlist sweep of short flags at both corners; ``+test=short_loss`` on
+       the routed netlist with delays
+   * - M9
+     - The set gate took the flag through the repair chain of the port's input
+       buffer (stages of up to 0.54 ns at ss) and drove the set pins with a
+       0.34 ns edge, for which their minimum pulse width is about 0.87 ns,
+       above the specification's floor of 0.68 ns. Flags up to about 0.75 ns
+       were filtered at ss.
+     - major
+     - The ECO gives each set gate a drive-8 buffer beside the port's input
+       buffer and drive 4; the repair cells left driving nothing go. At ss the
+       flag reaches the set pins in 0.78 ns (link A) and 0.83 ns (link B)
+       with a 0.13 ns edge.
+     - netlist sweep of short flags (every flag from 0.5 ns caught at ss)
+   * - M10
+     - A link reset asserts at any point of the link cycle, so registers and
+       clock gates of that link's clock that load from reset registers broke
+       setup at the next link edge (unpacker, monitor, held status copy,
+       settings and status clock gates). The benches' rule rejected every
+       such check outside the synchronizers.
+     - minor
+     - No design change: what those registers take at that edge is reset,
+       rewritten or marked invalid before use (specification, section
+       Resets). The judges accept setup and hold at a register or clock gate
+       of link x's clock within one link period of a rise of link x's flag,
+       and nothing later.
+     - the judges' rule and its fault case (``flag-sweep-fault``); pixel-side
+       flops known and the FIFO read monitor in the runs with delays
+

@@ -308,20 +308,21 @@ Each PHY owns its link clock and its loss flag, and must keep this contract:
    clock runs again at its frequency.
 #. The flag is a clean level from a flop. Since release 1.1 it may be of any
    width down to the minimum pulse width of the kit flops' reset pins, 0.68 ns
-   at ss for the block's flops at a fast edge (a slower edge needs more, up
-   to 4.2 ns at a 2.5 ns transition). Release 1.0 asked for two ``pix_clk``
-   periods (26 ns).
+   at ss and 0.21 ns at ff for the block's flops at a fast edge (a slower
+   edge needs more, up to 4.2 ns at a 2.5 ns transition at ss). Release 1.0
+   asked for two ``pix_clk`` periods (26 ns).
 
 Each PHY must also deliver symbol-aligned words, with at most 28 symbols of
 skew between lanes (``2 * DESKEW_DEPTH - 4`` at the depth of 16).
 
-With the contract kept, the flag resets the link's domain at once, whether
-the clock runs or not. It also sets two capture flops on the pixel clock, one
-on each edge, and the pixel side sees the loss through a two-flop synchronizer
-behind them within three pixel clocks, however short the flag. The capture
-flops hold the link's reset until the pixel side has seen the loss, so even a
-flag too short to reset the link's reset synchronizer cleanly gives the link
-domain a whole reset (specification, section Resets). That input's pixel clock gate closes,
+With the contract kept, the flag sets two capture flops on the pixel clock,
+one on each edge, and the pixel side sees the loss through a two-flop
+synchronizer behind them within three pixel clocks, however short the flag.
+The capture flops, not the flag itself, reset the link's domain at once,
+whether the clock runs or not, and hold that reset until the pixel side has
+seen the loss. So every flag that resets the link domain gives it a whole
+reset and reaches the pixel side, and a flag that the input path filters
+before the capture flops resets neither (specification, section Resets). That input's pixel clock gate closes,
 its buffer is no longer trusted, and if it was active, the fill colour
 replaces its pixels within eight pixel clocks of the flag. A flag that rises
 at least four pixel clocks before the decision sample switches to an eligible
@@ -380,9 +381,13 @@ Runt pulses on a link clock
    uneven pulses.
 
 Flag pulse shorter than the reset pins' minimum pulse width
-   Such a pulse may set neither capture flop nor reset the link's flops, or
-   only some of them. It is outside the kit's limits, and the block does not
-   detect it. Release 1.0 had the same gap for any flag shorter than two
+   Such a pulse is outside the kit's limits. On the routed netlist with
+   delays it either acted as a long flag or was filtered before the capture
+   flops and reset neither domain (netlist sweep of short flags, 0.35 and
+   0.4 ns at ss, 0.12 ns at ff). In silicon it may also leave a capture flop
+   metastable; the loss synchronizer resolves that for the pixel side, but
+   the link's reset synchronizer takes the same flop's output, so the block
+   does not promise a whole link reset for it. Release 1.0 had the same gap for any flag shorter than two
    pixel clocks.
 
 A PHY that cannot promise the four cycles of warning needs help from the top

@@ -61,13 +61,19 @@ The PHY raises ``link_x_lock_lost`` at least four link cycles before its clock
 stops, keeps it high while the clock is stopped and lowers it only once the
 clock runs again at its frequency. The clock stops and restarts without a
 pulse shorter than half its period. ``link_x_lock_lost`` may also rise and
-fall while the clock keeps running or while it stands. While it is high, and
-for two link clock edges after it falls, the link's words are not used. The
-first word used is the one sampled at the third rising edge after it falls.
+fall while the clock keeps running or while it stands. While it is high,
+and until the link leaves reset, the link's words are not used. Since
+release 1.1 the link's reset comes from the loss capture flops, which clear
+within one pixel clock of the flag's fall, and the link leaves reset at the
+second link clock edge after that. The first word used is the one sampled
+at the third to the fifth rising edge after the flag falls (the third in
+release 1.0).
 
 A flag of any width counts as a loss, down to the minimum pulse width of the
-flops' reset pins in the kit's Liberty. The pixel side sees it within three
-pixel clocks of its rise and treats it exactly as a long loss. The
+flops' reset pins in the kit's Liberty (0.68 ns at ss, 0.21 ns at ff). The
+pixel side sees it within three pixel clocks of its rise and treats it
+exactly as a long loss. A narrower flag either counts as a loss in full or
+is filtered on the way in and resets nothing. The
 specification's section Resets gives what the config side shows after a
 short flag.
 

@@ -136,15 +136,20 @@ Loss of lock on link x
    add one clock or none. That is safe, because the read side is still held
    when the second pointer reset arrives and the buffer is still untrusted.
 
-   The link's reset synchronizer is also held in reset while either capture
-   flop is set. A flag too short to reset the synchronizer's own flops
-   cleanly, or one that ends just before a link clock edge, would otherwise
-   give the link domain a runt reset that can leave the FIFO's write pointer
-   unreset. With the hold, the link domain stays in reset until the pixel
-   side has seen the loss, and leaves it at the second link clock edge after
-   the capture flops clear. That hold is a crossing from the pixel clock
-   into the link clock, and the functional constraints bound it to one link
-   period, as every crossing between the two. A link reset therefore lasts
+   The link's reset synchronizer takes its reset from the capture flops
+   (and ``rst_n``), not from the flag itself. A flag therefore resets the
+   link domain only through a capture flop that the pixel side samples, and
+   a flag that the input path filters before the capture flops leaves both
+   domains untouched. Were the flag to reach the synchronizer by a path of
+   its own, a flag near the narrowest could reset the link domain, or give
+   it a runt reset that leaves the FIFO's write pointer unreset, while
+   neither capture flop kept it. The link domain stays in reset until the
+   pixel side has seen the loss, and leaves it at the second link clock edge
+   after the capture flops clear. Its reset asserts through the set gate and
+   the capture flop rather than straight from the flag. That reset is a
+   crossing from the pixel clock into the link clock, and the functional
+   constraints bound it to one link period, as every crossing between the
+   two. A link reset therefore lasts
    at least two pixel clocks and one link clock (38 ns), longer than one
    config clock, so the config side's synchronizer of that reset samples it
    at least once.
@@ -165,7 +170,14 @@ Loss of lock on link x
 
    A short flag (down to the minimum pulse width of the flops' set and
    reset pins in the kit's Liberty) therefore acts on the pixel side exactly
-   as a long one. With the link clock running, the link's write side leaves
+   as a long one. That floor is the largest such width over the netlists'
+   flop types at the table's fastest edge: 0.680 ns at ss (``RESET_B`` of
+   ``dfrtp_4`` in ``ss_100C_1v60``) and 0.212 ns at ff. The flag reaches the
+   capture flops' set pins through the port's input buffer, a drive-8 buffer
+   beside it and a drive-4 set gate beside the flops, so the set pins see a
+   fast edge (about 0.13 ns at ss), for which their own minimum pulse width
+   is about 0.54 ns. A narrower flag may be filtered on that path; it then
+   resets neither domain. With the link clock running, the link's write side leaves
    reset two link clocks after the capture flops clear and may write a few
    words while the pixel side still holds its read pointer at 0. Those words are read in order once
    the synchronized loss falls, and no word written before the loss is read

@@ -25,13 +25,13 @@ diff -ruN a/rtl/dprx.sv b/rtl/dprx.sv
    );
  
    // resets
-+  // A link's reset is held until the pixel side has seen its loss, so a flag
-+  // too short to reset the synchronizer's flops cleanly still gives the link
-+  // domain a whole reset.
++  // A link's reset comes from its loss capture alone: every flag that resets
++  // the link domain has set a capture flop that the pixel side samples, and
++  // the reset is held until the pixel side has seen the loss.
    reset_sync u_reset_sync_link_a (
      .clk       (link_a_root_clk),
 -    .rst_in_n  (rst_n & ~link_a_lock_lost),
-+    .rst_in_n  (rst_n & ~link_a_lock_lost & ~loss_held_a),
++    .rst_in_n  (rst_n & ~loss_held_a),
      .test_mode (test_mode),
      .rst_out_n (link_a_rst_n)
    );
@@ -40,7 +40,7 @@ diff -ruN a/rtl/dprx.sv b/rtl/dprx.sv
    reset_sync u_reset_sync_link_b (
      .clk       (link_b_root_clk),
 -    .rst_in_n  (rst_n & ~link_b_lock_lost),
-+    .rst_in_n  (rst_n & ~link_b_lock_lost & ~loss_held_b),
++    .rst_in_n  (rst_n & ~loss_held_b),
      .test_mode (test_mode),
      .rst_out_n (link_b_rst_n)
    );

@@ -159,6 +159,30 @@ foreach cell [dict get $eco_patch add] {
 foreach entry [dict get $eco_patch reconnect] {
     lappend anchors [dict get $entry cell]
 }
+# The loss flags' input buffers get a new cell beside them (below), so the wires near them count
+# as well.
+set flag_ports {link_a_lock_lost link_b_lock_lost}
+proc input_buffer {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port in the database"
+    }
+    set loads [$bterm getNet]
+    set buffers {}
+    foreach iterm [$loads getITerms] {
+        if {[$iterm isInputSignal] && [llength [transparent [$iterm getInst]]] && [lindex [transparent [$iterm getInst]] 1] == 0} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1 || [llength [$loads getITerms]] != 1} {
+        error "port $port does not drive one input buffer alone"
+    }
+    return [lindex $buffers 0]
+}
+foreach port $flag_ports {
+    lappend anchors [[input_buffer $port] getName]
+}
 foreach name [lsort -unique $anchors] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -502,6 +526,90 @@ foreach inst $new_cells {
     $inst setOrient $orient
     $inst setLocation $x $y
     puts "sized [$inst getName] from $name to [$stronger getName] for [expr {$span / 1000}] um of wire"
+}
+
+# A loss flag must reach the set pins of the capture flops whole, down to the flops' minimum
+# pulse width (specification, section Resets), and the set pins must see a fast edge, since
+# their minimum pulse width grows with the edge's transition time. The base layout reaches the
+# old loads of a flag through the repair chain of its input buffer, whose slowest stages took
+# about 0.5 ns at ss and left the set gate a 0.34 ns edge. So each new gate that drives a set or
+# reset pin of a new flop takes its flag from a new drive-8 buffer beside the port's input buffer,
+# and has its function's strongest drive. The repair cells that then drive nothing go below.
+proc sized_master {master drives} {
+    global db
+    regexp {^(.*)_[0-9]+$} [$master getName] -> function
+    foreach drive $drives {
+        set stronger [$db findMaster ${function}_$drive]
+        if {$stronger ne "NULL"} {
+            return $stronger
+        }
+    }
+    return $master
+}
+proc move_new_cell {inst master} {
+    global row_cells
+    set box [$inst getBBox]
+    set stretches {}
+    foreach stretch [dict get $row_cells [$box yMin]] {
+        if {$stretch ne [list [$box xMin] [$box xMax]]} {
+            lappend stretches $stretch
+        }
+    }
+    dict set row_cells [$box yMin] $stretches
+    lassign [cell_center $inst] x y
+    lassign [free_spot $master $x $y] x y orient
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $master
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    puts "sized [$inst getName] from $old to [$master getName]"
+}
+set set_pins {SET_B RESET_B}
+foreach port $flag_ports {
+    set buffer [input_buffer $port]
+    set flag_net [[lindex [transparent $buffer] 0] getNet]
+    set carriers [signal_nets $flag_net 0]
+    set gates {}
+    foreach flop $new_cells {
+        foreach iterm [$flop getITerms] {
+            if {[[$iterm getMTerm] getName] ni $set_pins || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [$driver getInst] in $new_cells && [$driver getInst] ni $gates} {
+                    lappend gates [$driver getInst]
+                }
+            }
+        }
+    }
+    set fast ""
+    foreach gate $gates {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] ni $carriers} {
+                continue
+            }
+            if {$fast eq ""} {
+                lassign [cell_center $buffer] x y
+                set fast [place_cell eco_${port}_buffer [$db findMaster sky130_fd_sc_hd__buf_8] $x $y]
+                set fast_net [odb::dbNet_create $block eco_${port}_fast]
+                [$fast findITerm A] connect $flag_net
+                [$fast findITerm X] connect $fast_net
+                lappend changed_nets [$flag_net getName] [$fast_net getName]
+            }
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $fast_net
+            lappend changed_nets [$old getName]
+            puts "moved [$gate getName]/[[$iterm getMTerm] getName] from [$old getName] to [$fast_net getName]"
+            set stronger [sized_master [$gate getMaster] {4 2}]
+            if {$stronger ne [$gate getMaster]} {
+                move_new_cell $gate $stronger
+            }
+        }
+    }
+    if {$fast eq ""} {
+        error "no new set gate takes the flag of $port"
+    }
 }
 
 # fill under the new cells
