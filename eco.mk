@@ -211,7 +211,7 @@ ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(BASE_DIR)
                   POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
                   FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
 
-.PHONY: eco-views eco-check-views eco-own-checks eco-restart-gatesim
+.PHONY: eco-views eco-check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
 
 eco-views: eco-layout
 	$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef views
@@ -230,3 +230,7 @@ ECO_GATESIM_CORNERS ?= slow fast
 
 eco-restart-gatesim:
 	$(ECO_MAKE) restart-gatesim GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
+
+# The sweep of short loss flags on the same netlist and delays, then its judge's fault case
+eco-flag-sweep:
+	$(ECO_MAKE) flag-sweep flag-sweep-fault GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"

@@ -183,7 +183,8 @@ gatesim-sdf:
 define pixel_registers
 	mkdir -p $(GATESIM)
 	LIB_FILES="$(slow_GATESIM_LIBS)" STAGE_IN=$(GATESIM_ODB) SDC_FILE=constraints/func.sdc \
-	  REGISTER_LIST=$(GATESIM)/clock_registers.txt $(LAYOUT) tests/gatesim/clock_registers.tcl \
+	  REGISTER_LIST=$(GATESIM)/clock_registers.txt CLOCK_GATE_LIST=$(GATESIM)/clock_gates.txt \
+	  $(LAYOUT) tests/gatesim/clock_registers.tcl \
 	  > $(GATESIM)/clock_registers.log 2>&1 || { tail -5 $(GATESIM)/clock_registers.log; exit 1; }
 	$(PYTHON) tests/gatesim/register_checks.py --registers $(GATESIM)/clock_registers.txt \
 	  --rtl-harness tests/fourstate/fourstate_tb.sv --out $(GATESIM)/pixel_registers.svh
@@ -195,7 +196,8 @@ define gatesim_run
 	    $(1) +test=$(4) $(5)) > $(3)/$(4).log 2>&1; status=$$?; \
 	  $(call timing_violations,$(3)/$(4).tchk) > $(3)/$(4).violations || status=2; \
 	  $(PYTHON) tests/gatesim/restart_report.py --log $(3)/$(4).log --violations $(3)/$(4).violations \
-	    --status $$status > $(3)/$(4).report; result=$$?; cat $(3)/$(4).report; exit $$result )
+	    --status $$status --clocks $(GATESIM)/clock_registers.txt $(GATESIM)/clock_gates.txt \
+	    > $(3)/$(4).report; result=$$?; cat $(3)/$(4).report; exit $$result )
 endef
 
 # The runs of each corner go side by side, one thread each.
@@ -239,3 +241,6 @@ restart-gatesim-fault: gatesim-sdf
 	test "$$(diff $(slow_GATESIM_SDF) $(GATESIM_FAULT)/hold/hold_broken.sdf | grep -c '^>.*(5.0::5.0)')" -eq 2
 	! $(call gatesim_run,$(GATESIM_NETLIST),$(GATESIM_FAULT)/hold/hold_broken.sdf,$(GATESIM_FAULT)/hold,restart_a,+stop_ns=20000)
 	grep -q '^violation: $$hold at u_timing_generator.h_count\[0\]' $(GATESIM_FAULT)/hold/restart_a.report
+
+# Short loss flags swept on the routed netlist with delays
+include tests/gatesim/flag_sweep.mk

@@ -23,3 +23,15 @@ foreach clock [all_clocks] {
     }
 }
 close $list
+
+# Integrated clock gates by the clock at their clock pin, one line each: clock, instance, cell.
+# The judges of the runs with delays take a gate's clock from here.
+if {[info exists ::env(CLOCK_GATE_LIST)]} {
+    set list [open $::env(CLOCK_GATE_LIST) w]
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp*"] {
+        foreach clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+            puts $list "[get_name $clock] [get_full_name $gate] [get_property $gate ref_name]"
+        }
+    }
+    close $list
+}

@@ -7,13 +7,20 @@ FLAG_SWEEP = $(GATESIM)/sweep
 slow_FLAG_MIN_WIDTH ?= 0.35
 fast_FLAG_MIN_WIDTH ?= 0.12
 
+# The specification's floor (section Resets): the largest minimum pulse width of a flop's set or
+# reset pin in the kit's Liberty at the table's fastest edge, over the netlists' flop types
+# (RESET_B of dfrtp_4: 0.680 ns in ss_100C_1v60, 0.212 ns in ff_n40C_1v95). Every flag from the
+# floor up must be caught; a narrower one may instead leave both domains untouched.
+slow_FLAG_FLOOR ?= 0.680
+fast_FLAG_FLOOR ?= 0.212
+
 # +widths=N, +offsets=N or +stopped_offsets=N cut a sweep short, and +step_ns=S sets its step.
 FLAG_SWEEP_PLUSARGS ?=
 
 FLAG_SWEEP_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                     tb/sram_macro_model.sv
 
-.PHONY: flag-sweep
+.PHONY: flag-sweep flag-sweep-fault
 
 # The probes take the netlist's own flop names: every flop of the loss capture, the loss
 # synchronizers and the link and pixel reset synchronizers, and the last stages by role.
@@ -45,35 +52,24 @@ define flag_probes
 	test "$$(grep -c '^wire \(lost_[ab]\|link_[ab]_reset_n\|link_[ab]_reset_clk\|pixel_reset_n\) ' $(2))" -eq 7
 endef
 
-# Violations from the block reset's release on. Accepted are any check at the capture flops,
-# whose set pins take the raw flag and whose data pins follow the synchronized loss, setup and
-# hold at a synchronizer's first stage (the config side's copies of the link resets among them),
-# and recovery, removal and pulse width at the stages of a reset synchronizer, whose reset pins
-# take the flag. Setup or hold at a reset synchronizer's second stage means a runt reset and
-# fails. The report names no pin, so a pulse width check at those flops is taken as one at
-# their set or reset pin: the bench's clocks have no short pulses.
-define flag_violations
-	awk -v release=$(2) ' \
-	  { instance = $$1; sub(/^.*\.dut\./, "", instance) } \
-	  $$3 < release { early++; next } \
-	  instance ~ /^u_loss_capture_[ab]\./ { accepted[$$2 " at " instance]++; next } \
-	  $$2 ~ /^\$$(setup|hold|setuphold)$$/ && \
-	    instance ~ /sync[a-z0-9_]*(\[[0-9]+\])?\.(u_sync\.)?stage\[0\]\$$/ { accepted[$$2 " at " instance]++; next } \
-	  $$2 ~ /^\$$(recovery|removal|recrem|width)$$/ && \
-	    instance ~ /reset_sync[a-z0-9_]*\.(u_sync\.)?stage\[[0-9]+\]\$$/ { accepted[$$2 " at " instance]++; next } \
-	  { rejected[$$2 " at " instance]++; faults++ } \
-	  END { \
-	    printf "timing checks: %d violations before the block reset release, not judged\n", early; \
-	    for (key in accepted) print "accepted: " key ", " accepted[key] " times"; \
-	    for (key in rejected) if (shown++ < 20) print "violation: " key ", " rejected[key] " times"; \
-	    printf "timing checks: %d violations elsewhere, at %d flops and checks\n", faults, shown; \
-	    exit (faults != 0) }' $(1)
+# The layout's registers and clock gates by clock, for the timing-check judge
+define sweep_clocks
+	LIB_FILES="$(slow_GATESIM_LIBS)" STAGE_IN=$(GATESIM_ODB) SDC_FILE=constraints/func.sdc \
+	  REGISTER_LIST=$(FLAG_SWEEP)/clock_registers.txt CLOCK_GATE_LIST=$(FLAG_SWEEP)/clock_gates.txt \
+	  $(LAYOUT) tests/gatesim/clock_registers.tcl > $(FLAG_SWEEP)/clock_registers.log 2>&1 \
+	  || { tail -5 $(FLAG_SWEEP)/clock_registers.log; exit 1; }
 endef
 
-# $(call flag_sweep_run,SDF,FOLDER,MIN_WIDTH): one corner's sweep, judged on its log and timing checks
+# Violations from the block reset's release on, judged by tests/gatesim/sweep_violations.py
+define flag_violations
+	$(PYTHON) tests/gatesim/sweep_violations.py --violations $(1) --log $(2) --release $(3) \
+	  --clocks $(FLAG_SWEEP)/clock_registers.txt $(FLAG_SWEEP)/clock_gates.txt
+endef
+
+# $(call flag_sweep_run,SDF,FOLDER,MIN_WIDTH,FLOOR): one corner's sweep, judged on its log and timing checks
 define flag_sweep_run
 	( $(call simulate_timed,flag_sweep_tb,$(1),$(2)/sweep.tchk,+incdir+$(FLAG_SWEEP) $(FLAG_SWEEP_MODELS) \
-	    $(GATESIM_NETLIST) tests/gatesim/flag_sweep_tb.sv +min_width_ns=$(3) $(FLAG_SWEEP_PLUSARGS)) \
+	    $(GATESIM_NETLIST) tests/gatesim/flag_sweep_tb.sv +min_width_ns=$(3) +floor_ns=$(4) $(FLAG_SWEEP_PLUSARGS)) \
 	    > $(2)/sweep.log 2>&1; status=$$?; \
 	  echo "netlist $(GATESIM_NETLIST), delays $(1), simulator exit status $$status"; \
 	  grep -E '^(FLAG SWEEP|UNKNOWN|ERROR)' $(2)/sweep.log; \
@@ -81,7 +77,7 @@ define flag_sweep_run
 	  release=$$(sed -n 's/^FLAG SWEEP block reset released at \([0-9]*\) ps$$/\1/p' $(2)/sweep.log); \
 	  test -n "$$release" || { echo "no block reset release in $(2)/sweep.log"; status=2; }; \
 	  $(call timing_violations,$(2)/sweep.tchk) > $(2)/sweep.violations || status=2; \
-	  $(call flag_violations,$(2)/sweep.violations,$${release:-0}) || status=3; \
+	  $(call flag_violations,$(2)/sweep.violations,$(2)/sweep.log,$${release:-0}) || status=3; \
 	  test $$status -eq 0 && grep -q '^FLAG SWEEP PASS' $(2)/sweep.log )
 endef
 
@@ -91,10 +87,11 @@ flag-sweep: gatesim-sdf
 	$(call need_files,$(GATESIM_NETLIST) $(foreach corner,$(GATESIM_CORNERS),$($(corner)_GATESIM_SDF)))
 	rm -rf $(FLAG_SWEEP) && mkdir -p $(FLAG_SWEEP)
 	$(call flag_probes,$(GATESIM_NETLIST),$(FLAG_SWEEP)/flag_probes.svh)
+	$(sweep_clocks)
 	@status=0; pids=""; \
-	for run in $(foreach corner,$(GATESIM_CORNERS),$(corner):$($(corner)_GATESIM_SDF):$($(corner)_FLAG_MIN_WIDTH)); do \
-	  corner=$${run%%:*}; sdf=$${run#*:}; sdf=$${sdf%:*}; width=$${run##*:}; mkdir -p $(FLAG_SWEEP)/$$corner; \
-	  ( start=$$(date +%s); $(call flag_sweep_run,$$sdf,$(FLAG_SWEEP)/$$corner,$$width) \
+	for run in $(foreach corner,$(GATESIM_CORNERS),$(corner):$($(corner)_GATESIM_SDF):$($(corner)_FLAG_MIN_WIDTH):$($(corner)_FLAG_FLOOR)); do \
+	  corner=$${run%%:*}; sdf=$${run#*:}; sdf=$${sdf%%:*}; floor=$${run##*:}; width=$${run%:*}; width=$${width##*:}; mkdir -p $(FLAG_SWEEP)/$$corner; \
+	  ( start=$$(date +%s); $(call flag_sweep_run,$$sdf,$(FLAG_SWEEP)/$$corner,$$width,$$floor) \
 	    > $(FLAG_SWEEP)/$$corner/sweep.report 2>&1; result=$$?; \
 	    echo "wall time $$(( $$(date +%s) - start )) s" >> $(FLAG_SWEEP)/$$corner/sweep.report; exit $$result ) & \
 	  pids="$$pids $$!"; \
@@ -105,3 +102,22 @@ flag-sweep: gatesim-sdf
 	  grep -q '^FLAG SWEEP PASS' $(FLAG_SWEEP)/$$corner/sweep.log || status=1; \
 	done; \
 	echo "flag-sweep: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; exit $$status
+
+# The judge must refuse a setup violation at a link A register 20 ns after a flag of link A,
+# beyond the window of the reset's assertion: the slow corner's report with that line added.
+FLAG_SWEEP_FAULT = $(FLAG_SWEEP)/fault
+
+flag-sweep-fault:
+	$(call need_files,$(FLAG_SWEEP)/slow/sweep.violations $(FLAG_SWEEP)/slow/sweep.log $(FLAG_SWEEP)/clock_registers.txt)
+	rm -rf $(FLAG_SWEEP_FAULT) && mkdir -p $(FLAG_SWEEP_FAULT)
+	rise=$$(sed -n 's/^flag A [0-9]* at \([0-9.]*\) ns: .*: ok$$/\1/p' $(FLAG_SWEEP)/slow/sweep.log | head -1); \
+	  test -n "$$rise"; \
+	  cp $(FLAG_SWEEP)/slow/sweep.violations $(FLAG_SWEEP_FAULT)/sweep.violations; \
+	  echo "flag_sweep_tb.bench.dut.u_link_rx_a.u_stream_unpacker.parse_first[18]\$$_DFF_PP0_ \$$setup $$(awk -v t=$$rise 'BEGIN { printf "%d", t * 1000 + 20000 }')" \
+	    >> $(FLAG_SWEEP_FAULT)/sweep.violations
+	tail -1 $(FLAG_SWEEP_FAULT)/sweep.violations
+	release=$$(sed -n 's/^FLAG SWEEP block reset released at \([0-9]*\) ps$$/\1/p' $(FLAG_SWEEP)/slow/sweep.log); test -n "$$release"; \
+	  ! $(call flag_violations,$(FLAG_SWEEP_FAULT)/sweep.violations,$(FLAG_SWEEP)/slow/sweep.log,$$release) > $(FLAG_SWEEP_FAULT)/judge.txt
+	grep '^violation: ' $(FLAG_SWEEP_FAULT)/judge.txt
+	grep -q '^violation: .setup at u_link_rx_a.u_stream_unpacker.parse_first\[18\]' $(FLAG_SWEEP_FAULT)/judge.txt
+	grep -q '^timing checks: 1 violations elsewhere' $(FLAG_SWEEP_FAULT)/judge.txt

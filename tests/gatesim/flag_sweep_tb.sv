@@ -225,6 +225,8 @@ module flag_sweep_tb;
   int      flags [2];
   int      stopped_flags [2];
   int      misses [2];
+  int      filtered [2];
+  real     floor_ns;
   real     earliest_loss_clocks [2] = '{1.0e9, 1.0e9};
   real     latest_loss_clocks [2] = '{0.0, 0.0};
   realtime shortest_reset_ns [2] = '{1.0e9, 1.0e9};
@@ -249,6 +251,16 @@ module flag_sweep_tb;
     armed[link] = 1'b0;
     if (!settled)
       faults = {faults, ", not settled before the flag"};
+
+    // Below the specification's floor a flag may leave both domains untouched:
+    // the input path filters it before the capture flops, and the link domain
+    // takes its reset from those flops alone. It must not act on one side only.
+    if (width_ns < floor_ns && settled && loss_ns[link] < 0.0 && reset_fall_ns[link] < 0.0) begin
+      filtered[link]++;
+      flags_text(link, width_ns, offset_ns, stopped, rise_ns, rise_phase_ns, fall_phase_ns,
+                 "loss not seen, link reset not asserted: filtered below the floor");
+      return;
+    end
 
     // pixel side
     if (loss_ns[link] < 0.0) begin
@@ -297,10 +309,17 @@ module flag_sweep_tb;
     end
     if (faults.len() != 0)
       misses[link]++;
-    $display("flag %s %0d at %0.3f ns: width %0.3f ns, offset %0.3f ns, link clock %s: %s, %s: %s",
+    flags_text(link, width_ns, offset_ns, stopped, rise_ns, rise_phase_ns, fall_phase_ns,
+               $sformatf("%s, %s: %s", loss_text, reset_text,
+                         faults.len() == 0 ? "ok" : {"MISS", faults.substr(1, faults.len() - 1)}));
+  endtask
+
+  task automatic flags_text(int link, real width_ns, real offset_ns, bit stopped, realtime rise_ns,
+                            realtime rise_phase_ns, realtime fall_phase_ns, string outcome);
+    $display("flag %s %0d at %0.3f ns: width %0.3f ns, offset %0.3f ns, link clock %s: %s",
              link_names[link], flags[link], rise_ns, width_ns, offset_ns,
              stopped ? "stopped" : $sformatf("running, phase %0.3f to %0.3f ns", rise_phase_ns, fall_phase_ns),
-             loss_text, reset_text, faults.len() == 0 ? "ok" : {"MISS", faults.substr(1, faults.len() - 1)});
+             outcome);
   endtask
 
   // One flag, offset_ns after a rising pixel clock edge at the port. A stopped
@@ -386,6 +405,10 @@ module flag_sweep_tb;
       $error("no +min_width_ns= given");
       $finish;
     end
+    if (!$value$plusargs("floor_ns=%f", floor_ns)) begin
+      $error("no +floor_ns= given");
+      $finish;
+    end
     void'($value$plusargs("step_ns=%f", step_ns));
     void'($value$plusargs("stopped_step_ns=%f", stopped_step_ns));
     widths_ns.push_back(min_width_ns);
@@ -399,6 +422,7 @@ module flag_sweep_tb;
     stopped_offset_count = int'($ceil(PIXEL_PERIOD_NS / stopped_step_ns - 0.001));
     void'($value$plusargs("offsets=%d", offset_count));
     void'($value$plusargs("stopped_offsets=%d", stopped_offset_count));
+    $display("FLAG SWEEP floor: %0.3f ns, the specification's narrowest flag at this corner", floor_ns);
     $display("FLAG SWEEP plan: %0d widths from %0.3f to %0.3f ns, %0d offsets %0.3f ns apart with the link clock running, %0d offsets %0.3f ns apart stopped, pixel clock %0.3f ns, link clocks %0.3f and %0.3f ns",
              widths_ns.size(), widths_ns[0], widths_ns[widths_ns.size() - 1], offset_count, step_ns,
              stopped_offset_count, stopped_step_ns, PIXEL_PERIOD_NS, LINK_PERIODS_NS[0], LINK_PERIODS_NS[1]);
@@ -439,8 +463,8 @@ module flag_sweep_tb;
     worst_clocks = 0.0;
     shortest_ns = 1.0e9;
     for (int link = 0; link < 2; link++) begin
-      $display("FLAG SWEEP link %s: %0d flags (%0d with the link clock stopped), %0d misses, loss after %s pixel clocks, link reset %s ns with the clock running",
-               link_names[link], flags[link], stopped_flags[link], misses[link],
+      $display("FLAG SWEEP link %s: %0d flags (%0d with the link clock stopped), %0d misses, %0d below the floor of %0.3f ns filtered, loss after %s pixel clocks, link reset %s ns with the clock running",
+               link_names[link], flags[link], stopped_flags[link], misses[link], filtered[link], floor_ns,
                range_text(earliest_loss_clocks[link], latest_loss_clocks[link], 2),
                range_text(shortest_reset_ns[link], longest_reset_ns[link], 3));
       $display("FLAG SWEEP link %s phases: flag rise in %0d and fall in %0d of %0d bins of %0.3f ns",

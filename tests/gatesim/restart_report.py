@@ -6,13 +6,16 @@ import re
 import sys
 from collections import Counter
 
+from reset_assertion import LossWindows, read_clocks
+
 RESTARTS = 10
 REALIGN_LIMIT_FRAMES = 2.0
 
 # A synchronizer's first stage samples a signal of another clock, or an
 # asynchronous port, so its setup and hold are broken by design. The stages of
 # a reset synchronizer all take the raw reset, whose release is asynchronous.
-# Any other violation fails the run.
+# The checks that a link reset's assertion breaks are accepted as reset_assertion.py
+# gives. Any other violation fails the run.
 FIRST_STAGE = re.compile(r"\w*sync\w*(\[\d+\])?\.(u_sync\.)?stage\[0\]\$")
 RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$")
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
@@ -54,6 +57,7 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--violations", required=True, help="instance, check and time in ps per line")
     parser.add_argument("--status", type=int, required=True, help="the simulator's exit status")
+    parser.add_argument("--clocks", nargs="+", required=True, help="the layout's lists of registers and clock gates")
     args = parser.parse_args()
 
     faults = []
@@ -110,6 +114,12 @@ def main():
     else:
         release_ps = round(float(release[0].group(1)) * 1000)
     violations = read_violations(args.violations)
+    clocks = read_clocks(*args.clocks)
+    losses = sorted((float(found.group(2)), found.group(1)) for found in map(LOSS.match, lines)
+                    if found and float(found.group(2)) * 1000 >= release_ps)
+    windows = LossWindows({link: [round(loss_ns * 1000) for loss_ns, name in losses if name == link]
+                           for link in "AB"})
+    assertion = Counter()
     accepted = Counter()
     rejected = Counter()
     first = {}
@@ -120,14 +130,16 @@ def main():
             start_up += 1
         elif expected(instance, check):
             accepted[key] += 1
+        elif windows.at_assertion(instance, check, time, clocks):
+            assertion[key] += 1
         else:
             rejected[key] += 1
             first.setdefault(key, time)
     print(f"timing checks: {start_up} violations before the reset release, not judged")
     print(f"timing checks: {sum(accepted.values())} violations on {len(accepted)} synchronizer inputs, "
           f"{sum(rejected.values())} elsewhere")
-    losses = sorted((float(found.group(2)), found.group(1)) for found in map(LOSS.match, lines)
-                    if found and float(found.group(2)) * 1000 >= release_ps)
+    print(f"timing checks: {sum(assertion.values())} violations at {len(assertion)} registers and clock gates of a "
+          f"link clock within one link period of that link's loss, accepted as the reset's assertion")
     for (check, instance), count in sorted(rejected.items()):
         time_ns = first[(check, instance)] / 1000
         earlier = [(loss_ns, link) for loss_ns, link in losses if loss_ns <= time_ns]
