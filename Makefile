@@ -250,7 +250,9 @@ slow_VIEW_LIBS = $(CELL_LIB) $(SRAM_LIB_COPY)
 typical_VIEW_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_LIB_COPY)
 fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
 
-views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
+# The views of the layout in BUILD. `make views` builds release 1.1's (eco.mk), with this
+# target run in the patched copy on the ECO's layout.
+layout-views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
        $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(mode)_$(corner).sdc))
 

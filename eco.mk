@@ -211,13 +211,18 @@ ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(BASE_DIR)
                   POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
                   FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
 
-.PHONY: eco-views eco-check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
+.PHONY: views check-views eco-views eco-check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
+
+# The hand-off views are release 1.1's, in build/dprx_eco/handoff. Release 1.0's come from its
+# own commit.
+views: eco-views
+check-views: eco-check-views
 
 eco-views: eco-layout
-	$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef views
+	$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef layout-views
 
 eco-check-views:
-	$(ECO_MAKE) check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
+	$(ECO_MAKE) layout-check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
 
 # Each check runs even if one before it fails.
 eco-own-checks:

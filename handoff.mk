@@ -25,9 +25,11 @@ else
 sdc_spef = $(HANDOFF)/dprx_$(1).spef
 endif
 
-.PHONY: check-views check-lef check-liberty check-sdc check-lef-fault check-liberty-fault check-sdc-fault
+.PHONY: layout-check-views check-lef check-liberty check-sdc check-lef-fault check-liberty-fault check-sdc-fault
 
-check-views: check-lef check-liberty check-sdc
+# The checks of the views of the layout in BUILD. `make check-views` checks release 1.1's
+# (eco.mk), with this target run in the patched copy.
+layout-check-views: check-lef check-liberty check-sdc
 
 # Inputs are taken as they stand: a missing one fails the check, and none is rebuilt.
 define need_views

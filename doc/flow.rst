@@ -603,7 +603,10 @@ fill shapes mapped to each metal's fill datatype, and the kit's cell and SRAM
 GDS merged in. Pin shapes are copied from datatype 16 to 20 so that wires at the
 chip level meet them. The script fails if a cell has no layout.
 
-``make views`` writes the hand-off set to ``build/dprx/handoff``:
+``make views`` writes release 1.1's hand-off set to ``build/dprx_eco/handoff``
+(the rules below, run in the patched copy on the ECO's layout by ``eco.mk``).
+The same rules on the base layout are ``make layout-views``, into
+``build/dprx/handoff``:
 
 =========================  ==============================================================
 file                       contents
