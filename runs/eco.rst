@@ -5,24 +5,26 @@ Release 1.1 catches a short link loss flag in the pixel domain. Each link
 gets a loss capture, two flops that the flag sets asynchronously, one on each
 edge of the pixel clock, and that clear once the loss synchronizer behind
 them shows the loss. The synchronizer's input moves from the raw flag to the
-capture, and the link's reset synchronizer is also held while the capture is
-set. The change is made as an ECO on the routed layout of release 1.0: the
+capture, and the link's reset synchronizer takes its reset from the capture
+instead of the flag. The change is made as an ECO on the routed layout of release 1.0: the
 frozen RTL and scripts stay as they are, the RTL, constraint and testbench
 changes are patches in ``eco/``, and ``eco.mk`` builds the new layout from
 the release's database.
 
-The figures below come from ``make eco-layout eco-checks THREADS=4`` on the
+The figures below come from ``make eco-layout eco-checks THREADS=8`` on the
 layout of release 1.0 in ``build/dprx`` (commit 648866b), with the patches
-``rtl.patch`` (sha256 ``1e9fe4c6e696``) and ``constraints.patch``
-(``732a4dbcf898``), into ``build/dprx_eco``. Two versions of ``tb.patch``
-gave the same layout, byte for byte, since the testbench does not reach
-synthesis. A second build into another folder gave the same DEF too.
+``rtl.patch`` (sha256 ``3bcb59984889``) and ``constraints.patch``
+(``732a4dbcf898``), into ``build/dprx_eco``, at commit ``6f063aa``. On a
+fresh build folder ``make eco-base THREADS=8`` rebuilt release 1.0 from its
+commit in about ten minutes (DEF sha256 ``033c7610df5a``, as in every earlier
+rebuild), and the ECO on it gave DEF ``b7c92cd52c78``. The testbench patch
+does not reach synthesis, so changing it leaves the layout as it is.
 
-On a fresh build folder, ``make eco-base THREADS=8`` rebuilt release 1.0 from
-its commit in 20 minutes (DEF sha256 ``033c7610df5a``), and ``make
-eco-layout THREADS=8`` built the ECO on it in about three minutes (DEF
-``581caa1b26bc``). The release run of section Release checks both in a clean
-clone.
+A first layout of release 1.1 (ECO DEF ``581caa1b26bc``, commit ``7574b12``)
+kept the raw flag at the link's reset synchronizer and took the set gates'
+flag from the repair chain of the ports' input buffers. The netlist sweep of
+short flags and the restart runs with delays failed on it (design review,
+rows M8 and M9), and the present layout replaces it.
 
 How the ECO is built
 --------------------
@@ -40,7 +42,8 @@ result                     step                        what it does
 ``eco_patch.json``         ``scripts/eco_diff.py``     cells to add, cells to remove and pins to
                                                        move, from the base netlist to the new one
 ``1_edit``                 ``flow/eco_edit.tcl``       the patch applied by name to the base's
-                                                       ``final.odb``, new cells on free sites
+                                                       ``final.odb``, new cells on free sites, the
+                                                       loss flags' fast path to the set gates
 ``2_scratch.def``          ``flow/eco_route.tcl``      the changed nets routed in a scratch design,
                                                        every other net held as special wiring
 ``eco_wires.tcl``          ``scripts/eco_wires.py``    the changed nets' wiring as wire encoder steps
@@ -85,7 +88,8 @@ patched RTL afterwards (section Checks).
 patch                                        add       remove  move
 ===========================================  ========  ======  =====
 early draft, one capture flop a link         6 cells   0       2 pins
-``rtl.patch``, two flops a link              14 cells  2       6 pins
+first layout, flag also at the reset         14 cells  2       6 pins
+``rtl.patch``, reset from the capture alone  14 cells  2       6 pins
 base netlist against the unpatched tree      0         0       0
 ===========================================  ========  ======  =====
 
@@ -108,6 +112,21 @@ gets a ``clkinv_1`` on the leaf of its loss synchronizer. The two ``or2``
 cells that drive both the loss synchronizer and the far reset synchronizer
 (394 and 531 um of wire) were sized to ``or2_4``, since with ``or2_1`` they
 broke the slew limit (1.69 ns against 1.0) and one the capacitance limit.
+
+The set gates (``u_loss_capture_x._05_``) must pass a flag as short as the
+specification's floor (0.68 ns at ss) with a fast edge at the set pins, whose
+minimum pulse width grows with the edge. By the rule above they would take
+the flag from the repair chain of the port's input buffer: on link A an
+``inv_2`` and an ``inv_4`` 175 um away, on link B a ``buf_4`` 300 um away,
+stages of up to 0.54 ns at ss, and a ``nand2_1`` whose 0.34 ns edge needs
+about 0.87 ns at the set pins. So the edit gives each set gate that a port's
+flag reaches a ``buf_8`` of its own beside the port's input buffer
+(``eco_link_x_lock_lost_buffer``), on its own net, and the gate drive 4. The
+repair cells that then drive nothing are removed with the cells that the
+patch removes. At ss the flag reaches the set pins in 0.78 ns on link A and
+0.83 ns on link B, no stage above 0.35 ns, with a 0.13 ns edge (about
+0.54 ns of minimum pulse width). The windows of li1 and met1 wires that count
+as occupied include the input buffers, since the new buffers stand there.
 Every other cell is locked while the legalizer confirms the new places, and
 gets its status back afterwards.
 
@@ -116,12 +135,12 @@ Routing
 
 The router moves neighbouring wires and clock trunks even when they are
 fixed. The scratch design is read from the edited DEF, every net but the 30
-changed ones becomes special, 771,799 shapes in all, and
+changed ones becomes special, and
 the router can only route around them. Only the changed nets' wiring is taken
 back, through the database's wire encoder, since the layout tool reads no
-wiring into a loaded database from a DEF. The global router routed the 30
-nets, the detailed router ended with no violation in 5.1 s, and four antenna
-violations were cured by six metal jumpers, without cells. The antenna check
+wiring into a loaded database from a DEF. The detailed router ended with no
+violation, and four antenna violations were cured by four metal jumpers,
+without cells. The antenna check
 on the changed nets in the final database found none.
 
 Results
@@ -133,46 +152,49 @@ DEF against the ECO's):
 ::
 
   base /work/main/build/dprx/final.def: 376055 cells, 38319 nets
-  ECO  build/dprx_eco/final.def: 376075 cells, 38332 nets
-  cells added: 16
-  cells removed: 3
-  fill cells removed under the new cells: 30, added in the gaps left: 37
+  ECO  build/dprx_eco/final.def: 376076 cells, 38331 nets
+  cells added: 18
+  cells removed: 6
+  fill cells removed under the new cells: 35, added in the gaps left: 44
   cells resized: 0, moved: 0
-  nets routed again or removed: 33, of which 33 with changed pins
-  nets with their base wiring and pins: 38299 of 38319
+  nets routed again or removed: 37, of which 37 with changed pins
+  nets with their base wiring and pins: 38294 of 38319
   pins compared: 338, special nets compared: 2
   exceptions: 0
   PASS
 
 =========================================================  ==============================================
-cells added (16)                                           cells removed (3)
+cells added (18)                                           cells removed (6)
 =========================================================  ==============================================
 ``u_loss_capture_x.held_rise``, ``held_fall`` (dfstp_1)    ``u_reset_sync_link_a.u_sync._02_`` (o21ai_0)
-``u_loss_capture_x._04_``, ``_05_``, ``_06_``              ``u_reset_sync_link_b.u_sync._02_`` (o21ai_4)
-``eco__1163_``, ``eco__1164_`` (or2_4)                     ``load_slew6957`` (buf_4, left without loads)
-``eco_u_reset_sync_link_x.u_sync._02_`` (o31ai_1)
-``eco_inverter_14``, ``eco_inverter_15`` (clkinv_1)
+``u_loss_capture_x._05_`` (set gates, nand2_4)             ``u_reset_sync_link_b.u_sync._02_`` (o21ai_4)
+``u_loss_capture_x._04_``, ``_06_`` (nor2b_1, and2_1)      ``load_slew6957`` (buf_4, left without loads)
+``eco__1157_``, ``eco__1158_`` (or2_4)                     ``rebuffer5454``, ``rebuffer5455`` (inv_2,
+``eco_u_reset_sync_link_x.u_sync._02_`` (o21ai_0)          inv_4, link A's flag), ``rebuffer7590``
+``eco_inverter_14``, ``eco_inverter_15`` (clkinv_1)        (buf_4, link B's flag), left without loads
+``eco_link_x_lock_lost_buffer`` (buf_8)
 =========================================================  ==============================================
 
-Of the 33 nets, 16 are new, 3 were removed with their driver, and 14 are
+Of the 37 nets, 16 are new, 6 were removed with their driver, and 15 are
 base nets whose pins changed: the pixel clock leaves 15 and 18, ``lost_b``
-(``_0419_``) and the inverted loss outputs (``net371``, ``net372``), the
-loss flags behind their input buffers (``net5455``, ``net6383``,
-``net7590``), the inverted ``rst_n`` (``net56``, ``net9181``) and
-``test_mode`` (``net9432``, ``net9436``, ``net9439``) trees, and
-``net6933``, which lost the removed reset gate of link A. Each is routed
-anew as a whole, so a new load on a long tree net moves all of that net's
-wiring.
+(``_0417_``) and the inverted loss outputs (``net370``, ``net372``), the
+loss flags behind their input buffers (``net6302``, ``net6383``), the
+inverted ``rst_n`` (``net56``, ``net9181``) and ``test_mode`` (``net9432``,
+``net9436``, ``net9439``) trees, ``net6933``, which lost the removed reset
+gate of link A, and the reset synchronizers' inputs
+(``u_reset_sync_link_x.u_sync._01_``). Each is routed anew as a whole, so a
+new load on a long tree net moves all of that net's wiring.
 ``eco_changes.txt`` lists them all. Sign-off's frozen check on the same
-layout counted the same (cells_added 16, cells_removed 3, cells_resized 0,
-cells_moved 0, nets_rerouted 33).
+layout (record run, ``runs/signoff.rst``) passed with these cells as its
+exceptions.
 
 .. image:: eco.png
    :width: 600
 
-The picture shows the area of the new cells: the cells in green, the 33 nets
+The picture shows the area of the new cells: the cells in green, the 37 nets
 in yellow, the two links' clusters beside their loss synchronizers at
-y = 750 and 1,025 um, and the reset synchronizers at the left.
+y = 750 and 1,025 um, the reset synchronizers at x = 310 um and the flags'
+new buffers at the west edge.
 
 Timing, with the flow's own report on the extracted parasitics (ss with
 maximum RC, ff with minimum RC), worst slack in ns, release 1.0 then 1.1:
@@ -180,21 +202,17 @@ maximum RC, ff with minimum RC), worst slack in ns, release 1.0 then 1.1:
 ==============  ================  ==============  ================  ==============
 group           setup ss          hold ss         setup ff          hold ff
 ==============  ================  ==============  ================  ==============
-``link_a_clk``  4.107 / 4.110     0.605 / 0.604   6.395 / 6.395     0.175 / 0.175
+``link_a_clk``  4.107 / 4.111     0.605 / 0.605   6.395 / 6.395     0.175 / 0.175
 ``link_b_clk``  4.073 / 4.074     0.644 / 0.643   6.303 / 6.303     0.178 / 0.178
 ``pix_clk``     2.142 / 2.142     0.623 / 0.623   5.257 / 5.257     0.156 / 0.156
-``cfg_clk``     13.328 / 13.334   0.630 / 0.629   20.055 / 20.057   0.157 / 0.157
-resets          5.472 / 5.459     0.658 / 0.668   9.896 / 9.894     0.231 / 0.233
+``cfg_clk``     13.328 / 13.335   0.630 / 0.630   20.055 / 20.057   0.157 / 0.157
+resets          5.472 / 5.467     0.658 / 0.660   9.896 / 9.894     0.231 / 0.231
 crossings       7.823 / 7.822     not timed       10.798 / 10.798   not timed
-``scan_clk``    13.654 / 13.661   0.623 / 0.623   16.972 / 16.975   0.156 / 0.156
+``scan_clk``    13.654 / 13.653   0.623 / 0.623   16.972 / 16.972   0.156 / 0.156
 ==============  ================  ==============  ================  ==============
 
 ``scan_clk`` is the ``shift`` mode, all other rows ``func``. No slew, capacitance or fanout limit is broken in
-either mode. A timing session on the same database found the worst paths
-into the ECO's registers at 3.435 ns of setup at ss (the falling-edge flop
-through the ``or2`` into the loss synchronizer, half a period) and 0.191 ns
-of hold at ff (into the reset synchronizer), above the flow's 0.12 ns hold
-margin, so no hold cell was added.
+either mode, and the ECO added no hold cell.
 
 Checks
 ------
@@ -207,36 +225,25 @@ check                          result                                  seen to f
                                                                        by a site, one wire by a track, 2
                                                                        exceptions, FAIL
 ``eco-equivalence``            EQUIVALENT, ECO netlist against the     base netlist against the patched RTL:
-                               patched RTL (12 s)                      NOT-EQUIVALENT, 6 points (6 min)
+                               patched RTL                             NOT-EQUIVALENT, 6 points (6 min, on
+                                                                       the first layout)
 antenna, changed nets          0 violations                            not tried
 stage checks                   endpoints timed, macros legal, supply   not tried on the ECO
                                pins joined
 =============================  ======================================  =========================================
 
-Run times with four threads, from a clean ``build/dprx_eco``: sources and
-synthesis 12 s, diff 4 s, edit 7 s, scratch routing 9 s, finish 2 s, GDS
-12 s, extraction at three corners 86 s, timing 10 s, footprint 24 s and its
-fault case 22 s, equivalence 12 s, the empty-patch check 36 s, in all 3 min
-7 s.
+Run times with eight threads: the layout from new patches (synthesis, diff,
+edit, routing, GDS and extraction) 69 s, the checks 48 s.
 
 What is open
 ------------
 
 - The four capture flops are plain flops, in no scan chain, so the chains
   and the scan shift simulation are as in release 1.0 and these flops are
-  not tested by scan.
-- The falling-edge flops' clock comes through a ``clkinv_1`` behind a tree
-  leaf, outside the tree's balancing. Their paths meet timing, but the
-  clock report and sign-off's clock checks were not run on the ECO.
-- Sign-off was run only for its frozen check. It fails the placement item on
-  the three removed cells and the clock tree item on the four new flops and
-  two clock inverters, until the ECO's configuration lists them as
-  exceptions. The full sign-off, the testbench on the ECO and the hand-off
-  views of the ECO were not run.
+  not tested by scan (specification, section Scan).
 - ``flow/eco_edit.tcl`` stops on a patch that changes an output port's
-  driver, which this ECO does not need.
-- ECO synthesis depends on the whole patched copy, so a change to the
-  testbench alone redoes synthesis and the layout (about three minutes, with
-  the same result).
-- The release 1.0 base was not rebuilt by ``make eco-base``; the base here is
-  ``build/dprx``, the layout that the release run rebuilt byte for byte.
+  driver, which this ECO does not need. Its fast path for the loss flags
+  names the two flag ports.
+- ECO synthesis depends on the copy's RTL and constraints, so a change to a
+  comment in the constraints redoes synthesis and the layout (about a
+  minute, with the same result).
