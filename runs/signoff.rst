@@ -205,7 +205,7 @@ Release layout
 --------------
 
 The layout of commit 42c4edd was signed off with ``signoff run
-signoff/dprx.toml --record`` (44 minutes on the shared machine), which also
+signoff/dprx.toml --record`` (44 minutes, beside other runs on this machine), which also
 wrote ``runs/signoff.csv``:
 
 ::
@@ -422,3 +422,78 @@ Checks on the rebuilt layout, in that clone at commit 7ebdb94:
 
 The figures equal those of the layout in the working build, whose DEF is
 byte-identical to the rebuilt one.
+
+Release 1.1, record run
+-----------------------
+
+Release 1.1 is the functional ECO on the routed layout of release 1.0
+(``runs/eco.rst``); ``signoff/dprx.toml`` now describes it, with the frozen
+check against release 1.0's DEF. ``signoff run signoff/dprx.toml --record
+--out build/signoff/dprx_eco`` ran on the ECO's layout built at commit
+``6f063aa`` (ECO DEF sha256 ``b7c92cd52c78``), with the configuration of the
+commit that records it (19 minutes, beside the restart runs with delays on
+this machine):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 26 s
+  PASS  equiv        6 of 6 items passed, 190 s
+  PASS  grid         7 of 7 items passed, 202 s
+  PASS  crossings    10 of 10 items passed, 214 s
+  PASS  frozen       7 of 7 items passed, 220 s
+  PASS  antenna      1 of 1 items passed, 221 s
+  PASS  placement    4 of 4 items passed, 221 s
+  PASS  bench        19 of 19 items passed, 247 s
+  PASS  coverage     3 of 3 items passed, 389 s
+  PASS  rtl          6 of 6 items passed, 416 s
+  PASS  routing      6 of 6 items passed, 437 s
+  PASS  macros       7 of 7 items passed, 477 s
+  PASS  parasitics   3 of 3 items passed, 500 s
+  PASS  electrical   19 of 19 items passed, 500 s
+  PASS  corners      12 of 12 items passed, 501 s
+  PASS  slack        42 of 42 items passed, 501 s
+  PASS  clocks       19 of 19 items passed, 673 s
+  PASS  exceptions   3 of 3 items passed, 673 s
+  PASS  sdc          24 of 24 items passed, 673 s
+  PASS  constrained  19 of 19 items passed, 674 s
+  PASS  power        6 of 6 items passed, 720 s
+  PASS  gatesim      24 of 24 items passed, 778 s
+  PASS  lvs          10 of 10 items passed, 844 s
+  PASS  ir           2 of 2 items passed, 915 s
+  PASS  mutants      2 of 2 items passed, 1109 s
+  PASS  drc          3 of 3 items passed, 1454 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=================================  ========================================
+figure                             value
+=================================  ========================================
+setup, ``func`` (ss, tt, ff)       2.143, 4.756, 5.256 ns
+hold, ``func`` (ss, tt, ff)        0.602, 0.279, 0.156 ns
+setup, ``shift`` (ss, tt, ff)      13.913, 16.187, 17.128 ns
+hold, ``shift`` (ss, tt, ff)       0.623, 0.279, 0.156 ns
+clock pin slew at tt               93.9 ps
+IR drop                            0.35% (5.6 mV)
+power (ss)                         109.8 mW
+coverage                           99.1% lines, 97.6% branches
+mutants                            96.7% all, 90.0% control
+frozen                             18 cells added, 6 removed, 0 resized,
+                                   0 moved
+cells                              28,855 at synthesis
+wire length                        2.424 m
+=================================  ========================================
+
+Three first attempts of this run were stopped on a configuration fault and
+run again: the reset crossing still named the loss flags, which now reach
+the link domain only through the capture flops (crossings failed), and the
+frozen check's exceptions first lacked the three repair cells that the ECO
+removes and then named the two new buffers, which are no change to the 1.0
+layout (frozen failed). The same three mutants survive as at release 1.0.
+

@@ -15,8 +15,8 @@ gds = "build/dprx_eco/final.gds"
 [frozen]
 start = "build/dprx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["load_slew6957", "u_reset_sync_link_a.u_sync._02_", "u_reset_sync_link_b.u_sync._02_", "u_loss_capture_*", "eco_inverter_*"]
-reason = "release 1.1 is a functional ECO on the routed layout of release 1.0: it removes the two reset synchronizers' input gates and the buffer left without loads, and adds the four loss capture flops with a clock inverter for each falling-edge one"
+except = ["load_slew6957", "rebuffer5454", "rebuffer5455", "rebuffer7590", "u_reset_sync_link_a.u_sync._02_", "u_reset_sync_link_b.u_sync._02_", "u_loss_capture_*", "eco_inverter_*"]
+reason = "release 1.1 is a functional ECO on the routed layout of release 1.0: it replaces the two reset synchronizers' input gates, removes the buffer and the three repair cells of the loss flags' paths left without loads, and adds the four loss capture flops with a clock inverter for each falling-edge one, their set gates, and a buffer beside each loss flag's input buffer"
 
 [[goal]]
 figure = "cells_moved"
@@ -218,7 +218,7 @@ reason = "each loss flag sets its two capture flops asynchronously, one on each 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "link_a_lock_lost", "link_b_lock_lost"]
+from = ["rst_n"]
 to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_block_reset_sync_link_a.u_sync.stage", "u_block_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage"]
 reason = "outside resets: asserted asynchronously, released through reset_sync"
 
@@ -226,7 +226,7 @@ reason = "outside resets: asserted asynchronously, released through reset_sync"
 scheme = "reset"
 from = ["u_loss_capture_a.held_rise", "u_loss_capture_a.held_fall", "u_loss_capture_b.held_rise", "u_loss_capture_b.held_fall"]
 to = ["u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage"]
-reason = "the loss capture flops hold their link's reset synchronizer in reset until the pixel side has seen the loss; the release is synchronized to the link clock there"
+reason = "the loss capture flops reset their link's reset synchronizer, the loss flags' only way into the link domain, and hold it until the pixel side has seen the loss; the release is synchronized to the link clock there"
 
 [[crossing]]
 scheme = "reset"
