@@ -490,10 +490,10 @@ cells                              28,855 at synthesis
 wire length                        2.424 m
 =================================  ========================================
 
-Three first attempts of this run were stopped on a configuration fault and
-run again: the reset crossing still named the loss flags, which now reach
-the link domain only through the capture flops (crossings failed), and the
-frozen check's exceptions first lacked the three repair cells that the ECO
-removes and then named the two new buffers, which are no change to the 1.0
-layout (frozen failed). The same three mutants survive as at release 1.0.
+Three earlier starts of this run were stopped on faults of the
+configuration: the frozen check's exceptions lacked the three repair cells
+that the ECO removes (stopped before that check ran); the reset crossing
+still named the loss flags, which now reach the link domain only through the
+capture flops (crossings failed); and the exceptions then named the two new
+buffers, which change nothing of the 1.0 layout (frozen failed). The same three mutants survive as at release 1.0.
 
