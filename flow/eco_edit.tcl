@@ -533,8 +533,11 @@ foreach inst $new_cells {
 # their minimum pulse width grows with the edge's transition time. The base layout reaches the
 # old loads of a flag through the repair chain of its input buffer, whose slowest stages took
 # about 0.5 ns at ss and left the set gate a 0.34 ns edge. So each new gate that drives a set or
-# reset pin of a new flop takes its flag from a new drive-8 buffer beside the port's input buffer,
-# and has its function's strongest drive. The repair cells that then drive nothing go below.
+# reset pin of a new flop takes its flag from a new clkbuf_16 beside the port's input buffer, and
+# has its function's strongest drive. A clock buffer's rise and fall delays are near equal, so the
+# flag's pulse keeps its width: with a buf_8 and a nand2_4 a 0.68 ns flag on link A reached the set
+# pins 0.15 ns narrower at ss, below their minimum pulse width. The repair cells that then drive
+# nothing go below.
 proc sized_master {master drives} {
     global db
     regexp {^(.*)_[0-9]+$} [$master getName] -> function
@@ -590,7 +593,7 @@ foreach port $flag_ports {
             }
             if {$fast eq ""} {
                 lassign [cell_center $buffer] x y
-                set fast [place_cell eco_${port}_buffer [$db findMaster sky130_fd_sc_hd__buf_8] $x $y]
+                set fast [place_cell eco_${port}_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16] $x $y]
                 set fast_net [odb::dbNet_create $block eco_${port}_fast]
                 [$fast findITerm A] connect $flag_net
                 [$fast findITerm X] connect $fast_net
@@ -601,7 +604,7 @@ foreach port $flag_ports {
             $iterm connect $fast_net
             lappend changed_nets [$old getName]
             puts "moved [$gate getName]/[[$iterm getMTerm] getName] from [$old getName] to [$fast_net getName]"
-            set stronger [sized_master [$gate getMaster] {4 2}]
+            set stronger [sized_master [$gate getMaster] {8 4 2}]
             if {$stronger ne [$gate getMaster]} {
                 move_new_cell $gate $stronger
             }
