@@ -221,11 +221,11 @@ check-views: eco-check-views
 eco-views: eco-layout
 	$(ECO_MAKE) $(ECO_DIR)/views/$(SRAM).lef layout-views
 
-eco-check-views:
+eco-check-views: eco-sources
 	$(ECO_MAKE) layout-check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
 
 # Each check runs even if one before it fails.
-eco-own-checks:
+eco-own-checks: eco-sources
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check (release 1.1)"; $(ECO_MAKE) $$check $(ECO_CHECK_FILES) || status=1; \
 	done; exit $$status
@@ -233,9 +233,9 @@ eco-own-checks:
 # The restart runs and the short-flag run on the routed netlist with the layout's delays
 ECO_GATESIM_CORNERS ?= slow fast
 
-eco-restart-gatesim:
+eco-restart-gatesim: eco-sources
 	$(ECO_MAKE) restart-gatesim GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
 
 # The sweep of short loss flags on the same netlist and delays, then its judge's fault case
-eco-flag-sweep:
+eco-flag-sweep: eco-sources
 	$(ECO_MAKE) flag-sweep flag-sweep-fault GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"

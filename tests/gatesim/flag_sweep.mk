@@ -60,9 +60,10 @@ define sweep_clocks
 	  || { tail -5 $(FLAG_SWEEP)/clock_registers.log; exit 1; }
 endef
 
-# Violations from the block reset's release on, judged by tests/gatesim/sweep_violations.py
+# Violations from the block reset's release on, judged by tests/gatesim/sweep_violations.py:
+# $(call flag_violations,VIOLATIONS,LOG,RELEASE_PS,FLOOR_NS)
 define flag_violations
-	$(PYTHON) tests/gatesim/sweep_violations.py --violations $(1) --log $(2) --release $(3) \
+	$(PYTHON) tests/gatesim/sweep_violations.py --violations $(1) --log $(2) --release $(3) --floor $(4) \
 	  --clocks $(FLAG_SWEEP)/clock_registers.txt $(FLAG_SWEEP)/clock_gates.txt
 endef
 
@@ -77,7 +78,7 @@ define flag_sweep_run
 	  release=$$(sed -n 's/^FLAG SWEEP block reset released at \([0-9]*\) ps$$/\1/p' $(2)/sweep.log); \
 	  test -n "$$release" || { echo "no block reset release in $(2)/sweep.log"; status=2; }; \
 	  $(call timing_violations,$(2)/sweep.tchk) > $(2)/sweep.violations || status=2; \
-	  $(call flag_violations,$(2)/sweep.violations,$(2)/sweep.log,$${release:-0}) || status=3; \
+	  $(call flag_violations,$(2)/sweep.violations,$(2)/sweep.log,$${release:-0},$(4)) || status=3; \
 	  test $$status -eq 0 && grep -q '^FLAG SWEEP PASS' $(2)/sweep.log )
 endef
 
@@ -103,21 +104,27 @@ flag-sweep: gatesim-sdf
 	done; \
 	echo "flag-sweep: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; exit $$status
 
-# The judge must refuse a setup violation at a link A register 20 ns after a flag of link A,
-# beyond the window of the reset's assertion: the slow corner's report with that line added.
+# The judge must refuse two added lines of the slow corner's report: a setup violation at a link A
+# register 20 ns after a flag of link A, beyond the window of the reset's assertion, and a pulse
+# width violation at a capture flop 1 ns after a flag of link A as wide as the floor.
 FLAG_SWEEP_FAULT = $(FLAG_SWEEP)/fault
 
 flag-sweep-fault:
 	$(call need_files,$(FLAG_SWEEP)/slow/sweep.violations $(FLAG_SWEEP)/slow/sweep.log $(FLAG_SWEEP)/clock_registers.txt)
 	rm -rf $(FLAG_SWEEP_FAULT) && mkdir -p $(FLAG_SWEEP_FAULT)
 	rise=$$(sed -n 's/^flag A [0-9]* at \([0-9.]*\) ns: .*: ok$$/\1/p' $(FLAG_SWEEP)/slow/sweep.log | head -1); \
-	  test -n "$$rise"; \
+	  floor=$$(printf '%.3f' $(slow_FLAG_FLOOR)); \
+	  wide=$$(sed -n "s/^flag A [0-9]* at \([0-9.]*\) ns: width $$floor ns, .*: ok$$/\1/p" $(FLAG_SWEEP)/slow/sweep.log | head -1); \
+	  test -n "$$rise" -a -n "$$wide"; \
 	  cp $(FLAG_SWEEP)/slow/sweep.violations $(FLAG_SWEEP_FAULT)/sweep.violations; \
 	  echo "flag_sweep_tb.bench.dut.u_link_rx_a.u_stream_unpacker.parse_first[18]\$$_DFF_PP0_ \$$setup $$(awk -v t=$$rise 'BEGIN { printf "%d", t * 1000 + 20000 }')" \
+	    >> $(FLAG_SWEEP_FAULT)/sweep.violations; \
+	  echo "flag_sweep_tb.bench.dut.u_loss_capture_a.held_rise\$$_DFFE_PP1P_ \$$width $$(awk -v t=$$wide 'BEGIN { printf "%d", t * 1000 + 1000 }')" \
 	    >> $(FLAG_SWEEP_FAULT)/sweep.violations
-	tail -1 $(FLAG_SWEEP_FAULT)/sweep.violations
+	tail -2 $(FLAG_SWEEP_FAULT)/sweep.violations
 	release=$$(sed -n 's/^FLAG SWEEP block reset released at \([0-9]*\) ps$$/\1/p' $(FLAG_SWEEP)/slow/sweep.log); test -n "$$release"; \
-	  ! $(call flag_violations,$(FLAG_SWEEP_FAULT)/sweep.violations,$(FLAG_SWEEP)/slow/sweep.log,$$release) > $(FLAG_SWEEP_FAULT)/judge.txt
+	  ! $(call flag_violations,$(FLAG_SWEEP_FAULT)/sweep.violations,$(FLAG_SWEEP)/slow/sweep.log,$$release,$(slow_FLAG_FLOOR)) > $(FLAG_SWEEP_FAULT)/judge.txt
 	grep '^violation: ' $(FLAG_SWEEP_FAULT)/judge.txt
 	grep -q '^violation: .setup at u_link_rx_a.u_stream_unpacker.parse_first\[18\]' $(FLAG_SWEEP_FAULT)/judge.txt
-	grep -q '^timing checks: 1 violations elsewhere' $(FLAG_SWEEP_FAULT)/judge.txt
+	grep -q '^violation: .width at u_loss_capture_a.held_rise' $(FLAG_SWEEP_FAULT)/judge.txt
+	grep -q '^timing checks: 2 violations elsewhere' $(FLAG_SWEEP_FAULT)/judge.txt

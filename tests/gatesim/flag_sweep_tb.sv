@@ -411,10 +411,15 @@ module flag_sweep_tb;
     end
     void'($value$plusargs("step_ns=%f", step_ns));
     void'($value$plusargs("stopped_step_ns=%f", stopped_step_ns));
+    // the corner's shortest, the floor itself, then the fixed widths above the shortest
     widths_ns.push_back(min_width_ns);
-    foreach (WIDTHS_NS[width])
+    foreach (WIDTHS_NS[width]) begin
+      if (floor_ns > min_width_ns && floor_ns < WIDTHS_NS[width] &&
+          (width == 0 || floor_ns > WIDTHS_NS[width - 1]))
+        widths_ns.push_back(floor_ns);
       if (WIDTHS_NS[width] > min_width_ns)
         widths_ns.push_back(WIDTHS_NS[width]);
+    end
     if ($value$plusargs("widths=%d", width_limit))
       while (widths_ns.size() > width_limit)
         void'(widths_ns.pop_back());

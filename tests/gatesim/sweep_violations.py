@@ -3,7 +3,8 @@
 
 Violations before the block reset's release are counted, not judged. Accepted are any check at
 the capture flops, whose set pins take the flag and whose data pins follow the synchronized
-loss; setup and hold at a synchronizer's first stage (the config side's copies of the link
+loss, but a pulse-width check after a flag as wide as the specification's floor or wider: such a
+flag must reach the set pins at their minimum pulse width; setup and hold at a synchronizer's first stage (the config side's copies of the link
 resets among them); recovery, removal and pulse width at the stages of a reset synchronizer,
 whose reset pins take the captured loss; and the checks that a link reset's assertion breaks
 (reset_assertion.py). Setup or hold at a reset synchronizer's second stage means a runt reset
@@ -23,7 +24,7 @@ FIRST_STAGE = re.compile(r"sync[a-z0-9_]*(\[[0-9]+\])?\.(u_sync\.)?stage\[0\]\$"
 RESET_STAGE = re.compile(r"reset_sync[a-z0-9_]*\.(u_sync\.)?stage\[[0-9]+\]\$")
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem", "$width"}
-FLAG = re.compile(r"^flag ([AB]) \d+ at ([0-9.]+) ns: ")
+FLAG = re.compile(r"^flag ([AB]) \d+ at ([0-9.]+) ns: width ([0-9.]+) ns")
 
 
 def main():
@@ -32,18 +33,28 @@ def main():
     parser.add_argument("--log", required=True, help="the sweep's log, with a line for each flag")
     parser.add_argument("--release", type=int, required=True, help="the block reset's release in ps")
     parser.add_argument("--clocks", nargs="+", required=True, help="the layout's lists of registers and clock gates")
+    parser.add_argument("--floor", type=float, required=True, help="the specification's narrowest flag at this corner, ns")
     args = parser.parse_args()
 
     clocks = read_clocks(*args.clocks)
     rises = {"A": [], "B": []}
+    widths = {"A": {}, "B": {}}
     with open(args.log) as log:
         for line in log:
             found = FLAG.match(line)
             if found:
-                rises[found.group(1)].append(round(float(found.group(2)) * 1000))
+                rise = round(float(found.group(2)) * 1000)
+                rises[found.group(1)].append(rise)
+                widths[found.group(1)][rise] = float(found.group(3))
     if not rises["A"] or not rises["B"]:
         sys.exit(f"{args.log}: no flag of each link")
     windows = LossWindows(rises)
+
+    def wide_flag(instance, time):
+        """Whether the latest flag of the capture flop's link was at least the floor wide."""
+        link = instance[len("u_loss_capture_")].upper()
+        since = windows.after_rise(link, time)
+        return since is not None and widths[link][time - since] >= args.floor - 1e-6
 
     early = 0
     accepted = Counter()
@@ -60,6 +71,8 @@ def main():
             key = f"{check} at {instance}"
             if time < args.release:
                 early += 1
+            elif CAPTURE.search(instance) and check == "$width" and wide_flag(instance, time):
+                rejected[key] += 1
             elif CAPTURE.search(instance):
                 accepted[key] += 1
             elif check in DATA_CHECKS and FIRST_STAGE.search(instance):
