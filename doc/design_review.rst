@@ -609,11 +609,16 @@ two changed the design and the ECO.
        above the specification's floor of 0.68 ns. Flags up to about 0.75 ns
        were filtered at ss.
      - major
-     - The ECO gives each set gate a drive-8 buffer beside the port's input
-       buffer and drive 4; the repair cells left driving nothing go. At ss the
-       flag reaches the set pins in 0.78 ns (link A) and 0.83 ns (link B)
-       with a 0.13 ns edge.
-     - netlist sweep of short flags (every flag from 0.5 ns caught at ss)
+     - The ECO gives each set gate a ``clkbuf_16`` beside the port's input
+       buffer and drive 8; the repair cells left driving nothing go. A first
+       try with a ``buf_8`` and drive 4 still left a 0.68 ns flag on link A
+       0.15 ns narrower at the set pins, below their 0.56 ns minimum pulse
+       width, which the restart run with delays of ``short_loss`` refused at
+       ss. With the clock buffer's near-equal rise and fall the pulse loses
+       0.06 ns (0.62 ns against 0.50 ns at ss on link A).
+     - netlist sweep of short flags, which includes the floor and refuses a
+       pulse-width violation at the set pins from the floor up;
+       ``+test=short_loss`` on the routed netlist with delays
    * - M10
      - A link reset asserts at any point of the link cycle, so registers and
        clock gates of that link's clock that load from reset registers broke

@@ -173,11 +173,13 @@ Loss of lock on link x
    as a long one. That floor is the largest such width over the netlists'
    flop types at the table's fastest edge: 0.680 ns at ss (``RESET_B`` of
    ``dfrtp_4`` in ``ss_100C_1v60``) and 0.212 ns at ff. The flag reaches the
-   capture flops' set pins through the port's input buffer, a drive-8 buffer
-   beside it and a drive-4 set gate beside the flops, so the set pins see a
-   fast edge (about 0.13 ns at ss), for which their own minimum pulse width
-   is about 0.54 ns. A narrower flag may be filtered on that path; it then
-   resets neither domain. With the link clock running, the link's write side leaves
+   capture flops' set pins through the port's input buffer, a ``clkbuf_16``
+   beside it, whose rise and fall delays are near equal, and a drive-8 set
+   gate beside the flops. At ss a flag at the floor reaches the set pins
+   0.06 ns narrower on link A (0.03 ns wider on link B), with an edge of
+   about 0.11 ns, for which the pins' minimum pulse width is 0.50 ns; at ff
+   it reaches them at 0.20 ns against 0.17 ns. A narrower flag may be
+   filtered on that path; it then resets neither domain. With the link clock running, the link's write side leaves
    reset two link clocks after the capture flops clear and may write a few
    words while the pixel side still holds its read pointer at 0. Those words are read in order once
    the synchronized loss falls, and no word written before the loss is read

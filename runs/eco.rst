@@ -14,10 +14,10 @@ the release's database.
 The figures below come from ``make eco-layout eco-checks THREADS=8`` on the
 layout of release 1.0 in ``build/dprx`` (commit 648866b), with the patches
 ``rtl.patch`` (sha256 ``3bcb59984889``) and ``constraints.patch``
-(``732a4dbcf898``), into ``build/dprx_eco``, at commit ``6f063aa``. On a
+(``732a4dbcf898``), into ``build/dprx_eco``, at commit ``060f671``. On a
 fresh build folder ``make eco-base THREADS=8`` rebuilt release 1.0 from its
 commit in about ten minutes (DEF sha256 ``033c7610df5a``, as in every earlier
-rebuild), and the ECO on it gave DEF ``b7c92cd52c78``. The testbench patch
+rebuild), and the ECO on it gave DEF ``3d4971a1465c``. The testbench patch
 does not reach synthesis, so changing it leaves the layout as it is.
 
 A first layout of release 1.1 (ECO DEF ``581caa1b26bc``, commit ``7574b12``)
@@ -120,12 +120,19 @@ the flag from the repair chain of the port's input buffer: on link A an
 ``inv_2`` and an ``inv_4`` 175 um away, on link B a ``buf_4`` 300 um away,
 stages of up to 0.54 ns at ss, and a ``nand2_1`` whose 0.34 ns edge needs
 about 0.87 ns at the set pins. So the edit gives each set gate that a port's
-flag reaches a ``buf_8`` of its own beside the port's input buffer
-(``eco_link_x_lock_lost_buffer``), on its own net, and the gate drive 4. The
+flag reaches a ``clkbuf_16`` of its own beside the port's input buffer
+(``eco_link_x_lock_lost_buffer``), on its own net, and the gate drive 8. The
 repair cells that then drive nothing are removed with the cells that the
-patch removes. At ss the flag reaches the set pins in 0.78 ns on link A and
-0.83 ns on link B, no stage above 0.35 ns, with a 0.13 ns edge (about
-0.54 ns of minimum pulse width). The windows of li1 and met1 wires that count
+patch removes. A clock buffer's rise and fall delays are near equal, so the
+pulse keeps its width: a first layout with a ``buf_8`` and drive 4 (ECO DEF
+``b7c92cd52c78``, commit ``6f063aa``) reached the set pins in 0.78 ns but
+took 0.15 ns off a 0.68 ns flag on link A at ss, below the pins' 0.56 ns
+limit there, and the restart run with delays of ``short_loss`` refused it.
+With the SDF's delays at ss the flag now rises at link A's set pins after
+0.79 ns and falls after 0.73 ns, so a 0.68 ns flag arrives as 0.62 ns
+against a 0.50 ns limit (link B: 0.73 and 0.76 ns, 0.71 ns against 0.49 ns);
+at ff a flag at the 0.212 ns floor arrives as at least 0.20 ns against
+0.17 ns. The windows of li1 and met1 wires that count
 as occupied include the input buffers, since the new buffers stand there.
 Every other cell is locked while the legalizer confirms the new places, and
 gets its status back afterwards.
@@ -152,10 +159,10 @@ DEF against the ECO's):
 ::
 
   base /work/main/build/dprx/final.def: 376055 cells, 38319 nets
-  ECO  build/dprx_eco/final.def: 376076 cells, 38331 nets
+  ECO  build/dprx_eco/final.def: 376073 cells, 38331 nets
   cells added: 18
   cells removed: 6
-  fill cells removed under the new cells: 35, added in the gaps left: 44
+  fill cells removed under the new cells: 40, added in the gaps left: 46
   cells resized: 0, moved: 0
   nets routed again or removed: 37, of which 37 with changed pins
   nets with their base wiring and pins: 38294 of 38319
@@ -167,12 +174,12 @@ DEF against the ECO's):
 cells added (18)                                           cells removed (6)
 =========================================================  ==============================================
 ``u_loss_capture_x.held_rise``, ``held_fall`` (dfstp_1)    ``u_reset_sync_link_a.u_sync._02_`` (o21ai_0)
-``u_loss_capture_x._05_`` (set gates, nand2_4)             ``u_reset_sync_link_b.u_sync._02_`` (o21ai_4)
+``u_loss_capture_x._05_`` (set gates, nand2_8)             ``u_reset_sync_link_b.u_sync._02_`` (o21ai_4)
 ``u_loss_capture_x._04_``, ``_06_`` (nor2b_1, and2_1)      ``load_slew6957`` (buf_4, left without loads)
 ``eco__1157_``, ``eco__1158_`` (or2_4)                     ``rebuffer5454``, ``rebuffer5455`` (inv_2,
 ``eco_u_reset_sync_link_x.u_sync._02_`` (o21ai_0)          inv_4, link A's flag), ``rebuffer7590``
 ``eco_inverter_14``, ``eco_inverter_15`` (clkinv_1)        (buf_4, link B's flag), left without loads
-``eco_link_x_lock_lost_buffer`` (buf_8)
+``eco_link_x_lock_lost_buffer`` (clkbuf_16)
 =========================================================  ==============================================
 
 Of the 37 nets, 16 are new, 6 were removed with their driver, and 15 are
@@ -203,10 +210,10 @@ maximum RC, ff with minimum RC), worst slack in ns, release 1.0 then 1.1:
 group           setup ss          hold ss         setup ff          hold ff
 ==============  ================  ==============  ================  ==============
 ``link_a_clk``  4.107 / 4.111     0.605 / 0.605   6.395 / 6.395     0.175 / 0.175
-``link_b_clk``  4.073 / 4.074     0.644 / 0.643   6.303 / 6.303     0.178 / 0.178
+``link_b_clk``  4.073 / 4.073     0.644 / 0.642   6.303 / 6.303     0.178 / 0.178
 ``pix_clk``     2.142 / 2.142     0.623 / 0.623   5.257 / 5.257     0.156 / 0.156
 ``cfg_clk``     13.328 / 13.335   0.630 / 0.630   20.055 / 20.057   0.157 / 0.157
-resets          5.472 / 5.467     0.658 / 0.660   9.896 / 9.894     0.231 / 0.231
+resets          5.472 / 5.468     0.658 / 0.660   9.896 / 9.894     0.231 / 0.231
 crossings       7.823 / 7.822     not timed       10.798 / 10.798   not timed
 ``scan_clk``    13.654 / 13.653   0.623 / 0.623   16.972 / 16.972   0.156 / 0.156
 ==============  ================  ==============  ================  ==============
