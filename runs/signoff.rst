@@ -430,42 +430,45 @@ Release 1.1 is the functional ECO on the routed layout of release 1.0
 (``runs/eco.rst``); ``signoff/dprx.toml`` now describes it, with the frozen
 check against release 1.0's DEF. ``signoff run signoff/dprx.toml --record
 --out build/signoff/dprx_eco`` ran on the ECO's layout built at commit
-``6f063aa`` (ECO DEF sha256 ``b7c92cd52c78``), with the configuration of the
-commit that records it (19 minutes, beside the restart runs with delays on
-this machine):
+``060f671`` (ECO DEF sha256 ``3d4971a1465c``), with the configuration of
+commit ``cba4830`` (24 minutes, beside the restart runs with delays and the
+flag sweep on this machine). Its patched copy of the sources was copied
+again, with the same content, while the run read it, when a restart run
+started; no check failed or stopped, and the release run below rebuilt
+everything in a clean clone.
 
 ::
 
-  PASS  lock         2 of 2 items passed, 0 s
   N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
   PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 6 s
-  PASS  structure    7 of 7 items passed, 26 s
-  PASS  equiv        6 of 6 items passed, 190 s
-  PASS  grid         7 of 7 items passed, 202 s
-  PASS  crossings    10 of 10 items passed, 214 s
-  PASS  frozen       7 of 7 items passed, 220 s
-  PASS  antenna      1 of 1 items passed, 221 s
-  PASS  placement    4 of 4 items passed, 221 s
-  PASS  bench        19 of 19 items passed, 247 s
-  PASS  coverage     3 of 3 items passed, 389 s
-  PASS  rtl          6 of 6 items passed, 416 s
-  PASS  routing      6 of 6 items passed, 437 s
-  PASS  macros       7 of 7 items passed, 477 s
-  PASS  parasitics   3 of 3 items passed, 500 s
-  PASS  electrical   19 of 19 items passed, 500 s
-  PASS  corners      12 of 12 items passed, 501 s
-  PASS  slack        42 of 42 items passed, 501 s
-  PASS  clocks       19 of 19 items passed, 673 s
-  PASS  exceptions   3 of 3 items passed, 673 s
-  PASS  sdc          24 of 24 items passed, 673 s
-  PASS  constrained  19 of 19 items passed, 674 s
-  PASS  power        6 of 6 items passed, 720 s
-  PASS  gatesim      24 of 24 items passed, 778 s
-  PASS  lvs          10 of 10 items passed, 844 s
-  PASS  ir           2 of 2 items passed, 915 s
-  PASS  mutants      2 of 2 items passed, 1109 s
-  PASS  drc          3 of 3 items passed, 1454 s
+  PASS  size         2 of 2 items passed, 7 s
+  PASS  structure    7 of 7 items passed, 25 s
+  PASS  equiv        6 of 6 items passed, 131 s
+  PASS  placement    4 of 4 items passed, 216 s
+  PASS  grid         7 of 7 items passed, 220 s
+  PASS  bench        19 of 19 items passed, 220 s
+  PASS  antenna      1 of 1 items passed, 236 s
+  PASS  coverage     3 of 3 items passed, 261 s
+  PASS  crossings    10 of 10 items passed, 266 s
+  PASS  parasitics   3 of 3 items passed, 309 s
+  PASS  electrical   19 of 19 items passed, 310 s
+  PASS  corners      12 of 12 items passed, 324 s
+  PASS  slack        42 of 42 items passed, 329 s
+  PASS  frozen       7 of 7 items passed, 335 s
+  PASS  macros       7 of 7 items passed, 396 s
+  PASS  rtl          6 of 6 items passed, 438 s
+  PASS  clocks       19 of 19 items passed, 579 s
+  PASS  exceptions   3 of 3 items passed, 580 s
+  PASS  sdc          24 of 24 items passed, 580 s
+  PASS  constrained  19 of 19 items passed, 580 s
+  PASS  routing      6 of 6 items passed, 817 s
+  PASS  gatesim      24 of 24 items passed, 867 s
+  PASS  power        6 of 6 items passed, 895 s
+  PASS  lvs          10 of 10 items passed, 1083 s
+  PASS  ir           2 of 2 items passed, 1085 s
+  PASS  mutants      2 of 2 items passed, 1249 s
+  PASS  drc          3 of 3 items passed, 1647 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        3 of 3 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
@@ -475,13 +478,13 @@ this machine):
 =================================  ========================================
 figure                             value
 =================================  ========================================
-setup, ``func`` (ss, tt, ff)       2.143, 4.756, 5.256 ns
+setup, ``func`` (ss, tt, ff)       2.143, 4.755, 5.256 ns
 hold, ``func`` (ss, tt, ff)        0.602, 0.279, 0.156 ns
 setup, ``shift`` (ss, tt, ff)      13.913, 16.187, 17.128 ns
 hold, ``shift`` (ss, tt, ff)       0.623, 0.279, 0.156 ns
-clock pin slew at tt               93.9 ps
+clock pin slew at tt               94.8 ps
 IR drop                            0.35% (5.6 mV)
-power (ss)                         109.8 mW
+power (ss)                         109.8 mW, 55.6 mW of it the SRAMs
 coverage                           99.1% lines, 97.6% branches
 mutants                            96.7% all, 90.0% control
 frozen                             18 cells added, 6 removed, 0 resized,
@@ -490,10 +493,14 @@ cells                              28,855 at synthesis
 wire length                        2.424 m
 =================================  ========================================
 
-Three earlier starts of this run were stopped on faults of the
+The same three mutants survive as at release 1.0.
+
+A record run on the layout before it (ECO DEF ``b7c92cd52c78``, commit
+``6f063aa``, with a ``buf_8`` and a ``nand2_4`` on the flags' path) had also
+passed, 30 checks, with the same figures to within 0.05 mW and 0.3 mm of
+wire. Three earlier starts of that run were stopped on faults of the
 configuration: the frozen check's exceptions lacked the three repair cells
 that the ECO removes (stopped before that check ran); the reset crossing
 still named the loss flags, which now reach the link domain only through the
 capture flops (crossings failed); and the exceptions then named the two new
-buffers, which change nothing of the 1.0 layout (frozen failed). The same three mutants survive as at release 1.0.
-
+buffers, which change nothing of the 1.0 layout (frozen failed).
