@@ -450,3 +450,39 @@ hand-off, copied into a folder of their own, and rebuilt only the SDCs with
 ``make views``. Not checked: the SDCs in a top level that times with the
 layout tool, whose output slacks come out lower as above, and the views of a
 layout built after this one.
+
+Release 1.1
+-----------
+
+``make views`` now builds release 1.1's set, in the patched copy on the
+ECO's layout, into ``build/dprx_eco/handoff``, and ``make check-views``
+checks it (``make layout-views`` and ``make layout-check-views`` are the same
+rules on the base layout). Both ran on the layout built at commit
+``060f671`` (ECO DEF ``3d4971a1465c``), the checks against the record run of
+``runs/signoff.rst`` (section Release 1.1, record run), in 90 s:
+
+=========  ======  ======================================================================
+check      result  figures
+=========  ======  ======================================================================
+LEF        PASS    336 signal pins on their edges, both supplies as the 64 met5 straps,
+                   every layer up to met4 blocked, a small top routes to every pin
+Liberty    PASS    every corner and mode within 15 ps of the block; largest -8.3 ps
+                   (``video_data[44]`` output setup, ``func`` at ss), and +5.6 ps at ff
+                   (``pll_trim[5]`` output setup)
+SDC        PASS    30 worst slacks, one SDC per mode and corner, within 10 ps of sign-off
+                   and at most 1.4 ps above it
+=========  ======  ======================================================================
+
+The four largest differences of the SDC check:
+
+::
+
+  func   typical  setup            4.7565    4.7551     +1.4 ps  u_loss_capture_a.held_fall$_DFFE_NP1P_/Q to u_loss_sync_a.stage[0]$_DFF_PP1_/D
+  func   slow     recovery         5.4637    5.4643     -0.6 ps  u_reset_sync_pix.u_sync.stage[1]$_DFF_PP0_/Q to u_line_buffer_a.read_count[18]$_DFFE_PP
+  func   typical  recovery         8.6907    8.6911     -0.4 ps  u_reset_sync_pix.u_sync.stage[1]$_DFF_PP0_/Q to u_line_buffer_a.read_count[18]$_DFFE_PP
+  func   fast     recovery         9.8908    9.8904     +0.4 ps  u_reset_sync_link_b.u_sync.stage[1]$_DFF_PP0_/Q to u_link_rx_b.u_stream_unpacker.pair_d
+
+The worst ``func`` setup at tt is now the half-period path from the
+falling-edge capture flop of link A into its loss synchronizer (4.756 ns,
+4.905 ns at release 1.0 on another path).
+
