@@ -10,13 +10,17 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-The block is signed off on the layout of commit ``52178a4``. The full run
-``signoff run signoff/dprx.toml --record`` on that layout ends with SIGNOFF
-PASS, with 29 checks passed and frozen, rebuilt, levels, faults and record not
-applicable. The README (Dushanbe-DPRX, section Status) says what stays open
-for the project. The views and every layout figure on this page come from that
-layout and its sign-off run. Each new layout places the pins again and changes
-these figures, so each is quoted with its layout.
+Release 1.0 was signed off on the layout of commit ``52178a4``. Release 1.1
+is a functional ECO on that routed layout (the design's run record of the
+ECO): it adds 18 cells and removes 6, and keeps the pins, the outline, the
+supply grid, every other cell and 38,294 of the 38,319 nets as they were.
+Its views are written from the ECO's layout (section Hand-off views), and
+``signoff run signoff/dprx.toml --record`` on it ends with SIGNOFF PASS, 30
+checks passed. The README (Dushanbe-DPRX, section Status) says what stays
+open for the project. The layout figures on this page are release 1.0's and
+were not measured again on release 1.1, except where a figure names release
+1.1: the ECO touched no pin and no port path, and the sign-off and view
+checks of release 1.1 passed against the same limits.
 
 Outline and pins
 ----------------
@@ -159,7 +163,16 @@ domain          sinks  latest sink,  skew,       latest sink,   skew,
 ``link_b_clk``  3,953  1.95          0.08        3.06           0.08
 ``pix_clk``     1,766  2.95          0.29        3.22           0.29
 ``cfg_clk``     954    2.10          0.10        2.62           0.10
+``pix_clk``,    1,770  3.11          0.45        3.37           0.44
+release 1.1
 ==============  =====  ============  ==========  =============  ===========
+
+In release 1.1 the four capture flops hang on existing leaves of the pixel
+tree, and the two falling-edge ones behind a ``clkinv_1`` each. The
+falling-edge flop of link A is then the latest pixel sink (3.11 ns in
+``func``, measured from the clock's falling edge), and sets the pixel skew.
+The other three domains are as in release 1.0 (clock report on release
+1.1's layout, commit ``060f671``).
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
 domain, and every domain meets both in both modes (run record Clock trees).

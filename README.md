@@ -20,64 +20,55 @@ layout flow in `doc/flow.rst`.
 Status
 ------
 
-**Release 1.1, not released.** Release 1.1 catches a link loss flag of any
-width: two capture flops a link, set asynchronously by the flag on either
-pixel clock edge, feed the loss synchronizer and hold the link's reset until
-the pixel side has seen the loss (specification, section Resets). It is a
-functional ECO on the routed layout of release 1.0, with the RTL, constraint
-and testbench changes as patches in `eco/` (`runs/eco.rst`). The figures
-below for 1.1 come from the layout that `make eco-base eco-layout` built at
-commit `7574b12` (base DEF sha256 `033c7610df5a`, ECO DEF `581caa1b26bc`).
+**Release 1.1, candidate: the release run and the restart runs with delays
+on the present layout have not finished.** Release 1.1 catches a link loss
+flag of any width down to the kit's minimum pulse width. Two capture flops a
+link, set asynchronously by the flag on either pixel clock edge, feed the
+loss synchronizer, and the link's reset synchronizer takes its reset from
+them alone. So every flag that resets the link domain reaches the pixel side
+within three pixel clocks and gives the link domain a whole reset, and a
+flag that the input path filters resets neither domain (specification,
+section Resets). Release 1.0 asked the PHY for two pixel clocks of flag: a
+shorter one could fall between the pixel side's samples, and the pixel side
+then read FIFO words that the restarted link had not written. Release 1.1 is
+a functional ECO on the routed layout of release 1.0, with the RTL,
+constraint and testbench changes as patches in `eco/` (`runs/eco.rst`). The
+figures below come from the layout that `make eco-base eco-layout` built at
+commit `060f671` (base DEF sha256 `033c7610df5a`, ECO DEF `3d4971a1465c`).
 
-- ECO footprint: 16 cells added, 3 removed, 0 moved or resized, 33 nets
-  routed again, 38,299 of 38,319 nets with their 1.0 wiring (`runs/eco.rst`,
-  picture `runs/eco.png`).
-- `signoff run signoff/dprx.toml --record` on the ECO'd layout: SIGNOFF PASS,
-  30 passed (setup 2.143 ns, hold 0.156 ns, power 109.8 mW). Equivalence of
-  the ECO netlist with the 1.1 RTL and the frozen check against 1.0 pass.
-- Own checks on that layout: clock report pass (pixel skew 0.456 ns, set by
-  the falling-edge capture flop behind its clock inverter; insertion 3.115 ns
-  in `func`, `link_a` 3.429 ns in `shift`), utilization 49.3%, scan shift
-  pass, four-state pass in five runs (`short_loss` included), idle power 9.9%.
-- Hand-off views: `make eco-check-views` passes LEF, Liberty and SDC (one SDC
-  per mode and corner, 30 slacks within 10 ps of sign-off, none more than
-  2 ps above it).
-- **Open: the restart runs on the routed netlist with delays fail for the new
-  test.** `restart_a` and `restart_b` pass at ss and ff, but `short_loss`
-  fails at both corners: at ss the FIFO monitor sees link B's FIFO read words
-  that were not written since a loss, and timing checks fail at ss and ff
-  outside the synchronizers (pulse width at the capture flops' set pins for
-  the narrowest flags, setup at link-side FIFO and unpacker flops just after
-  a loss). The cause is not yet found. The same test passes on the 1.1 RTL
-  (ten seeds) and fails on the 1.0 RTL.
-- Not done: the gate-level sweep of short flags across one pixel and one link
-  clock that the design review gives for M1 and M2; the release run
-  (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of `7574b12`)
-  was started but had not finished. In that clone the rebuilt 1.0 and 1.1
-  DEFs were byte-identical to the ones above.
+- ECO footprint: 18 cells added, 6 removed, 0 moved or resized, 37 nets
+  routed again, 38,294 of 38,319 nets with their 1.0 wiring and pins, every
+  other cell at its 1.0 place (`make eco-footprint`, `runs/eco.rst`, picture
+  `runs/eco.png`). The added cells are the four capture flops with their
+  gates and two clock inverters, the two reset synchronizers' new input
+  gates, and a `clkbuf_16` beside each flag's input buffer; the removed ones
+  are the old input gates and four buffers and inverters left without loads.
+- `signoff run signoff/dprx.toml --record` on it: SIGNOFF PASS, 30 passed
+  (setup 2.143 ns, hold 0.156 ns, power 109.8 mW); `rtl`, `equiv` and the
+  frozen check against 1.0 pass (`runs/signoff.rst`, section Release 1.1,
+  record run).
+- Sweep of short flags on the routed netlist with delays, 12,012 flags a
+  corner across one pixel and one link clock, the link clock running and
+  stopped: PASS at ss and ff. Every flag from the specification's floor
+  (0.68 ns at ss, 0.21 ns at ff) up was caught within 2.25 pixel clocks and
+  gave a whole link reset, and the narrower flags that were filtered left
+  both domains untouched (`make eco-flag-sweep`, `tests/gatesim/README.rst`,
+  section Short loss flags).
+- The new bench test `short_loss` fails on the 1.0 RTL (57 of 130 flags left
+  the input trusted, and the FIFO read words that were never written) and
+  passes on the 1.1 RTL (`tb/README.rst`).
+- RESTART RUNS PENDING
+- RELEASE RUN PENDING
 
-**Release 1.0** stands and is built by checking out commit `648866b` and
-running `make signoff`. At release 1.0 the text below described it:
-
-**Signed off, release 1.0.** The full sign-off run on the layout built from
-commit `52178a4` ends with SIGNOFF PASS: 29 checks passed, and frozen,
-rebuilt, levels, faults and record had nothing to judge. The project's own
-checks pass on the same layout. `signoff/pending` is empty.
-
-**Release 1.0**, 2026-12-22, is commit `648866b`. `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of it rebuilt synthesis, layout
-and GDS from the committed files, and `signoff run --release` ended with
-SIGNOFF PASS (30 checks passed, its figures equal to the record in
-`runs/signoff.csv`). The rebuilt DEF is byte-identical to the one the figures
-below come from, and the GDS differs only in its date records. In the same
-target the clock report, utilization, scan shift and idle power passed, and
-the four-state run refused to start for a register missing from its list;
-with the list completed (commit `a162ad0`) it passed on the same rebuilt
-layout. Commits after `648866b` change documents, run records and that list,
-none of which sign-off reads. The hand-off views were then rebuilt from that
-layout by `make views` in the same clone (`doc/integration.rst`, section
-Hand-off views). The run is recorded
-in `runs/signoff.rst`, section Release run.
+**Release 1.0**, 2026-12-22, is commit `648866b`, and stays buildable from
+it: `git checkout 648866b && make signoff` rebuilds its layout and runs its
+sign-off (`make eco-base` does the same into `build/dprx` as the base of
+release 1.1). Its release run, from a clean clone of that commit, ended with
+SIGNOFF PASS, 30 checks passed and its figures equal to the record of that
+time, and its own checks passed on the same rebuilt layout (`runs/signoff.rst`,
+section Release run). At 1.0 the SDC view check failed (one SDC per mode;
+release 1.1 writes one per mode and corner), and a loss flag had to last two
+pixel clocks.
 
 RTL freeze was declared at commit `0e4def1`. Since then the RTL changed three
 times: at `24e3456`, to gate the register file's held copies, with the
@@ -92,21 +83,21 @@ of the link-loss changes).
 Targets against measured results
 --------------------------------
 
-All figures come from the layout built from commit `52178a4`: the full
-sign-off run `signoff run signoff/dprx.toml --record` (47 minutes,
-2026-12-22) and the project's own checks on the same layout, unless the
-source column says otherwise.
+All figures are release 1.1's, from its layout built at commit `060f671`
+(ECO DEF `3d4971a1465c`): the sign-off run `signoff run signoff/dprx.toml
+--record` (24 minutes, 2026-12-22) and the project's own checks on the same
+layout, unless the source column says otherwise.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| setup, `func` (ss, tt, ff) | >= 0 ns | 2.143 ns worst (ss); 4.905 ns (tt), 5.256 ns (ff) | sign-off slack | met |
+| setup, `func` (ss, tt, ff) | >= 0 ns | 2.143 ns worst (ss); 4.755 ns (tt), 5.256 ns (ff) | sign-off slack | met |
 | hold, `func` | >= 0 ns | 0.156 ns worst (ff) | sign-off slack | met |
-| setup, `shift` | >= 0 ns | 13.906 ns worst (ss) | sign-off slack | met |
+| setup, `shift` | >= 0 ns | 13.913 ns worst (ss) | sign-off slack | met |
 | hold, `shift` | >= 0 ns | 0.156 ns worst (ff) | sign-off slack | met |
 | recovery and removal | >= 0 ns | inside the slack figures above | sign-off slack | met |
 | clock skew in each domain | <= 0.6 ns | 0.287 ns worst (`pix`, both modes) | `make clock-report` | met |
 | clock insertion delay | <= 3.5 ns | 2.946 ns worst in `func` (`pix`), 3.429 ns in `shift` (`link_a`) | `make clock-report` | met |
-| clock pin slew at tt | <= 150 ps | 74.7 ps worst | sign-off clocks | met |
+| clock pin slew at tt | <= 150 ps | 94.8 ps worst | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit (19 of 19 items) | sign-off electrical | met |
 | idle power, both links stopped | <= 15% of full load | 9.8% (5.30 of 53.95 mW, standard cells) | `make idle-power`, routed netlist, ss parasitics | met |
 | static IR drop per rail | <= 2% | 0.35% (5.6 mV) | sign-off ir | met, *estimate* |
