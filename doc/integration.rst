@@ -11,16 +11,17 @@ specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
 Release 1.0 was signed off on the layout of commit ``52178a4``. Release 1.1
-is a functional ECO on that routed layout (the design's run record of the
-ECO): it adds 18 cells and removes 6, and keeps the pins, the outline, the
+is a functional ECO on that routed layout (run record Functional ECO of
+release 1.1): it adds 18 cells and removes 6, and keeps the pins, the outline, the
 supply grid, every other cell and 38,294 of the 38,319 nets as they were.
 Its views are written from the ECO's layout (section Hand-off views), and
 ``signoff run signoff/dprx.toml --record`` on it ends with SIGNOFF PASS, 30
 checks passed. The README (Dushanbe-DPRX, section Status) says what stays
 open for the project. The layout figures on this page are release 1.0's and
 were not measured again on release 1.1, except where a figure names release
-1.1: the ECO touched no pin and no port path, and the sign-off and view
-checks of release 1.1 passed against the same limits.
+1.1: the ECO moved no pin, and of the port paths it changed only those of
+the two asynchronous loss flags; the sign-off and view checks of release 1.1
+passed against the same limits.
 
 Outline and pins
 ----------------
