@@ -125,26 +125,38 @@ mode's false paths on the scan flops' D pins (`constraints/shift.sdc`).
 What is closed and what is open
 -------------------------------
 
-Closed on this layout: timing in both modes at every corner, the clock
-targets in both modes, the clock pin slew, the electrical limits, DRC, LVS,
-antennas, IR drop, idle power with a margin of 5.2 points, the scan chains,
-the die area, a link's registers through a loss, and the LEF and Liberty
-checks of the hand-off views.
+Closed on release 1.1's layout: timing in both modes at every corner, the
+clock targets in both modes, the clock pin slew, the electrical limits, DRC,
+LVS, antennas, IR drop, idle power, the scan chains, the die area, a link's
+registers through a loss, a loss flag of any width from the floor up, the
+ECO's footprint, and the LEF, Liberty and SDC checks of the hand-off views.
 
 Nothing stands in `signoff/pending`. These are listed rather than failing:
 
-- The global route ends with 10 overflow tracks (12 after repair), one on
-  each of a few gcell edges at the north mouth of gap 0 of row A and beside
-  the first macro of row A. Each edge is over only the capacity that the flow
-  holds back for detailed routing and still has free tracks, and detailed
-  routing closes with no violation. It was 179 tracks before the register and
-  trim pins moved (`runs/route.rst`).
-- The SDC view check fails, since one SDC a mode keeps the reference register
-  that the slow corner chose while sign-off chooses one at each corner. In
-  OpenSTA 8 of 30 figures, all port figures at tt and ff, differ from
-  sign-off by more than its 10 ps bound. Five of them leave the top level
-  more slack than sign-off gives, at most 30.7 ps of `scan_out` output hold
-  (`runs/handoff.rst`).
+- The loss flag's floor is the kit's largest minimum pulse width of a flop's
+  set or reset pin at its fastest edge, 0.68 ns at ss and 0.21 ns at ff. A
+  narrower flag was either caught in full or filtered on the way in and reset
+  neither domain in every netlist run; in silicon it may also leave a capture
+  flop metastable, and then the link's reset, which takes that flop's output,
+  is not promised whole (`doc/integration.rst`, section Link clock loss and
+  restart).
+- The runs with delays accept setup and hold at a register or clock gate of
+  a link's clock within one link period of that link's flag, as the checks
+  that the reset's asynchronous assertion breaks; what those registers take
+  then is reset, written again or marked invalid (`tests/gatesim/README.rst`,
+  design review M10). The window is the rule's bound, not a measured margin.
+- The four capture flops are in no scan chain, so scan does not test them
+  (specification, section Scan).
+- Since release 1.1 the first word that a link uses after a flag falls is
+  sampled at its third to fifth rising edge, as the capture flops clear
+  within one pixel clock of the fall (it was the third at 1.0;
+  `doc/interface.rst`).
+- The global route of release 1.0's layout ended with 10 overflow tracks (12
+  after repair), one on each of a few gcell edges at the north mouth of gap 0
+  of row A and beside the first macro of row A. Each edge is over only the
+  capacity that the flow holds back for detailed routing and still has free
+  tracks, and detailed routing closes with no violation (`runs/route.rst`).
+  The ECO routed its 37 nets with no violation.
 - Three mutants of the current draw survive: the pixel status snapshot's
   unreset acknowledge synchronizer, which no port can show but
   `make fourstate` catches, an inverted branch of link B's
@@ -152,10 +164,8 @@ Nothing stands in `signoff/pending`. These are listed rather than failing:
   gives for each why no sequence at the ports can show it.
 - A link loss that asserts at the very edge at which the FIFO writes can
   leave that word corrupt; the word lies beyond the published write pointer
-  and is never read (specification, section Resets). A loss flag shorter than
-  two pixel clocks breaks the PHY contract and can let the pixel side read
-  words the restarted link has not written (`doc/integration.rst`).
-- The bench runs take about 125 s in all in the sign-off run, over its 40 s
+  and is never read (specification, section Resets).
+- The bench runs take about 73 s in all in the sign-off run, over its 40 s
   aim, because the reset raster is full size.
 - The latest `link_a` sink in `shift` arrives 71 ps inside the 3.5 ns limit,
   and the tree builder's result varies with placement (`runs/cts.rst`).
@@ -189,15 +199,18 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout up to that stage, each stage restarting from the database before it |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner with both modes, netlist with and without supply pins, SPEF per corner, SDC per mode and corner |
-| `make check-views` | the views checked as an integrator uses them: LEF in a small top, Liberty against the block's timing, SDC in a fresh timing session |
+| `make views` | release 1.1's hand-off views in `build/dprx_eco/handoff`: GDS, LEF, Liberty per corner with both modes, netlist with and without supply pins, SPEF per corner, SDC per mode and corner (`make layout-views` for the layout in `build/dprx`) |
+| `make check-views` | those views checked as an integrator uses them: LEF in a small top, Liberty against the block's timing, SDC in a fresh timing session (`make layout-check-views` for `build/dprx`) |
 | `make scan-sim` | shift through every scan chain of a netlist, with the raw resets toggling |
 | `make fourstate` | four-state runs in which no pixel-side register may be unknown |
 | `make restart-gatesim` | the restart runs on the routed netlist with the layout's delays |
 | `make idle-power` | idle standard-cell power as a share of full load, limit 15% |
 | `make clock-report`, `make utilization` | skew and insertion delay per domain in both modes, and the core's utilization |
 | `make maps` | cell density and global-route overflow pictures of the routed layout |
-| `make signoff` | everything from a clean checkout to GDS, then the sign-off command and the checks above; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make eco-base`, `make eco-layout`, `make eco-checks` | release 1.0's layout rebuilt from its commit into `build/dprx`, the ECO of release 1.1 on it into `build/dprx_eco`, and the ECO's checks (empty patch on the unpatched tree, timing, footprint and its fault case, equivalence) |
+| `make eco-restart-gatesim`, `make eco-flag-sweep` | the restart runs with delays (with `short_loss`) and the sweep of short flags with its judge's fault case, on release 1.1's routed netlist |
+| `make flag-sweep` | the sweep of short loss flags on a routed netlist with its delays |
+| `make signoff` | release 1.0's layout from its commit, the ECO of release 1.1 on it, its views, the sign-off command on it and the project's checks above on it; `SIGNOFF_FLAGS=--release` makes it the release run |
 
 Tools
 -----
