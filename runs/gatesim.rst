@@ -307,3 +307,51 @@ All four runs pass. Violations were accepted at the first stages of 25
 synchronizers at each corner, and the few before the first release of
 ``rst_n`` were not judged (six at the slow corner, three at the fast). The
 points under Not checked above still hold.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``+test=short_loss`` to the runs (``tests/gatesim/README.rst``)
+and a rule for the checks that a link reset's assertion breaks: setup and
+hold at a register or clock gate of a link's clock within one link period of
+that link's flag are accepted (``tests/gatesim/reset_assertion.py``; design
+review, M10). ``make eco-restart-gatesim`` ran the three runs at each corner
+on release 1.1's routed netlist, built at commit ``060f671`` (ECO DEF
+``3d4971a1465c``), with the scripts of commit ``2f5cc40``; the two corners
+ran side by side in folders of their own, six runs on one thread each:
+
+==========  ======  =====  ======  =======  ===========  ==========  ==========  =========
+run         corner  bench  sync    unknown  worst        accepted    violations  wall time
+                           errors  flops    realignment  at a reset  elsewhere
+                                                         assertion
+==========  ======  =====  ======  =======  ===========  ==========  ==========  =========
+restart_a   slow    pass   0       0        1.64 frames  0           0           45 min
+restart_b   slow    pass   0       0        1.66 frames  0           0           47 min
+short_loss  slow    pass   0       0        1.62 frames  8           0           98 min
+restart_a   fast    pass   0       0        1.64 frames  0           0           38 min
+restart_b   fast    pass   0       0        1.66 frames  0           0           44 min
+short_loss  fast    pass   0       0        1.62 frames  5           0           80 min
+==========  ======  =====  ======  =======  ===========  ==========  ==========  =========
+
+All six runs pass. In ``short_loss`` each link took 13 flags, the narrowest
+at the specification's floor of 0.68 ns, with the link clock running,
+stopping after the flag or stopped; every flag on the shown input switched
+to the other input in that blanking, and the standby realigned within 1.00
+(link A) and 1.62 (link B) frames. The FIFO read monitor checked 187,278 and
+184,773 words at ss (187,285 and 184,766 at ff) across 14 losses a FIFO, with
+no word read that had not been written since the last loss. All 1,758 flops
+of the pixel clock stayed known (26.2 million value changes checked in each
+``short_loss`` run).
+
+Two earlier layouts of release 1.1 failed here. On the first (ECO DEF
+``581caa1b26bc``), ``short_loss`` failed at both corners: at ss link B's FIFO
+read words that had not been written since a loss, after a flag that reset
+the link domain but not the capture flops (design review, M8), and timing
+checks failed outside the synchronizers at both corners. On the second (ECO
+DEF ``b7c92cd52c78``), with the judge of the reset's assertion, ``restart_a``,
+``restart_b`` and ``short_loss`` at ff and both restart runs at ss passed,
+and ``short_loss`` at ss failed on four pulse-width violations at link A's
+capture flops, after its two flags of 0.68 ns: the ``buf_8`` and ``nand2_4``
+on the flag's path took 0.15 ns off the pulse (design review, M9). Its bench,
+FIFO and unknown checks passed.
+

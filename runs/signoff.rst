@@ -504,3 +504,79 @@ that the ECO removes (stopped before that check ran); the reset crossing
 still named the loss flags, which now reach the link domain only through the
 capture flops (crossings failed); and the exceptions then named the two new
 buffers, which change nothing of the 1.0 layout (frozen failed).
+
+Release 1.1, release run
+------------------------
+
+Release 1.1 was checked with ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` from a clean clone of commit ``97234ba``, with an empty home
+folder and no environment but the path (2026-12-22 23:32 to 2026-12-23 00:08,
+36 minutes). The target rebuilt release 1.0's layout from its commit
+(``648866b``), the ECO of release 1.1 on it and its hand-off views, all from
+committed files, and ran the sign-off command, which compared its figures
+with ``runs/signoff.csv``. The rebuilt DEFs are byte-identical to those of
+the record run: base sha256 ``033c7610df5a``, ECO ``3d4971a1465c``.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 10 s
+  PASS  structure    7 of 7 items passed, 41 s
+  PASS  placement    4 of 4 items passed, 120 s
+  PASS  crossings    10 of 10 items passed, 123 s
+  PASS  antenna      1 of 1 items passed, 134 s
+  PASS  equiv        6 of 6 items passed, 199 s
+  PASS  bench        19 of 19 items passed, 203 s
+  PASS  frozen       7 of 7 items passed, 252 s
+  PASS  rtl          6 of 6 items passed, 269 s
+  PASS  electrical   19 of 19 items passed, 276 s
+  PASS  parasitics   3 of 3 items passed, 277 s
+  PASS  corners      12 of 12 items passed, 278 s
+  PASS  slack        42 of 42 items passed, 279 s
+  PASS  grid         7 of 7 items passed, 304 s
+  PASS  coverage     3 of 3 items passed, 316 s
+  PASS  exceptions   3 of 3 items passed, 558 s
+  PASS  clocks       19 of 19 items passed, 559 s
+  PASS  sdc          24 of 24 items passed, 559 s
+  PASS  constrained  19 of 19 items passed, 560 s
+  PASS  routing      6 of 6 items passed, 593 s
+  PASS  macros       7 of 7 items passed, 600 s
+  PASS  gatesim      24 of 24 items passed, 630 s
+  PASS  power        6 of 6 items passed, 780 s
+  PASS  ir           2 of 2 items passed, 924 s
+  PASS  lvs          10 of 10 items passed, 939 s
+  PASS  mutants      2 of 2 items passed, 942 s
+  PASS  drc          3 of 3 items passed, 1452 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS dprx: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's checks that followed in the same target, on the same rebuilt
+layout, all passed:
+
+::
+
+  clock report, func:  worst skew 0.452 ns (pix), latest sink 3.110 ns (pix, the falling-edge capture flop)   pass
+  clock report, shift: worst skew 0.439 ns (pix), latest sink 3.429 ns (link_a)                             pass
+  utilization (cells, taps, macros) 49.3 %
+  SCAN PASS (8 chains, raw resets toggling)
+  FOURSTATE PASS: 1529458 pixel clocks, 249301654 register checks   (restart_a)
+  FOURSTATE PASS: 1567847 pixel clocks, 255559061 register checks   (restart_b)
+  FOURSTATE PASS: 1343510 pixel clocks, 218992130 register checks   (workload)
+  FOURSTATE PASS: 1306672 pixel clocks, 212987536 register checks   (link_status)
+  FOURSTATE PASS: 1823822 pixel clocks, 297282986 register checks   (short_loss)
+  idle / workload 9.9%, limit 15%
+  IDLE POWER PASS
+
+Two earlier release runs of this target are superseded. One, from a clean
+clone of ``cba4830`` (the ``buf_8`` layout), passed in the same way (SIGNOFF
+PASS, 30 checks, and every project check) before the restart run with delays
+of ``short_loss`` at ss failed on that layout. The other, of ``234e501``, ran
+in a folder where sign-off's lock check found no locked limits to compare
+(SIGNOFF PASS, 30 passed, lock not applicable); the run above compared them
+(lock passed).
+
