@@ -20,8 +20,13 @@ layout flow in `doc/flow.rst`.
 Status
 ------
 
-**Release 1.1, candidate: the release run and the restart runs with delays
-on the present layout have not finished.** Release 1.1 catches a link loss
+**Release 1.1**, 2026-12-23, is commit `97234ba`. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it rebuilt release 1.0's
+layout from its commit, the ECO of release 1.1 on it and its views, and
+`signoff run --release` ended with SIGNOFF PASS: 31 checks passed, its
+figures equal to the record in `runs/signoff.csv` (23 of 23), and the
+project's own checks passed on the same rebuilt layout. Commits after
+`97234ba` change documents and run records only. Release 1.1 catches a link loss
 flag of any width down to the kit's minimum pulse width. Two capture flops a
 link, set asynchronously by the flag on either pixel clock edge, feed the
 loss synchronizer, and the link's reset synchronizer takes its reset from
@@ -57,8 +62,24 @@ commit `060f671` (base DEF sha256 `033c7610df5a`, ECO DEF `3d4971a1465c`).
 - The new bench test `short_loss` fails on the 1.0 RTL (57 of 130 flags left
   the input trusted, and the FIFO read words that were never written) and
   passes on the 1.1 RTL (`tb/README.rst`).
-- RESTART RUNS PENDING
-- RELEASE RUN PENDING
+- Own checks on that layout, in the release run: clock report pass (pixel
+  skew 0.452 ns, set by the falling-edge capture flop; insertion 3.110 ns in
+  `func`, `link_a` 3.429 ns in `shift`), utilization 49.3%, scan shift pass,
+  four-state pass in five runs (`short_loss` included), idle power 9.9%
+  (`runs/signoff.rst`, section Release 1.1, release run).
+- Restart runs on the routed netlist with delays, `restart_a`, `restart_b`
+  and `short_loss`, at ss and ff: all six pass, with output sync kept, no
+  pixel-clock flop unknown, no FIFO word read that was not written since a
+  loss, and no timing check failing outside the synchronizers and the
+  reset's assertion (`runs/gatesim.rst`, section Release 1.1).
+- Hand-off views: `make check-views` passes LEF, Liberty and SDC (one SDC per
+  mode and corner, 30 slacks within 10 ps of sign-off and none more than
+  1.4 ps above it; `runs/handoff.rst`, section Release 1.1). `make views`
+  writes them into `build/dprx_eco/handoff`.
+- Two earlier layouts of 1.1 failed these runs and are recorded with their
+  causes: on the first, a flag could reset the link domain without reaching
+  the pixel side; on the second, a flag at the floor reached the capture
+  flops narrower than their minimum pulse width (design review M8, M9).
 
 **Release 1.0**, 2026-12-22, is commit `648866b`, and stays buildable from
 it: `git checkout 648866b && make signoff` rebuilds its layout and runs its
@@ -95,15 +116,17 @@ layout, unless the source column says otherwise.
 | setup, `shift` | >= 0 ns | 13.913 ns worst (ss) | sign-off slack | met |
 | hold, `shift` | >= 0 ns | 0.156 ns worst (ff) | sign-off slack | met |
 | recovery and removal | >= 0 ns | inside the slack figures above | sign-off slack | met |
-| clock skew in each domain | <= 0.6 ns | 0.287 ns worst (`pix`, both modes) | `make clock-report` | met |
-| clock insertion delay | <= 3.5 ns | 2.946 ns worst in `func` (`pix`), 3.429 ns in `shift` (`link_a`) | `make clock-report` | met |
+| clock skew in each domain | <= 0.6 ns | 0.452 ns worst (`pix`, `func`), 0.439 ns (`shift`) | `make clock-report` | met |
+| clock insertion delay | <= 3.5 ns | 3.110 ns worst in `func` (`pix`), 3.429 ns in `shift` (`link_a`) | `make clock-report` | met |
 | clock pin slew at tt | <= 150 ps | 94.8 ps worst | sign-off clocks | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit (19 of 19 items) | sign-off electrical | met |
-| idle power, both links stopped | <= 15% of full load | 9.8% (5.30 of 53.95 mW, standard cells) | `make idle-power`, routed netlist, ss parasitics | met |
+| idle power, both links stopped | <= 15% of full load | 9.9% (5.32 mW of standard cells idle) | `make idle-power`, routed netlist, ss parasitics | met |
 | static IR drop per rail | <= 2% | 0.35% (5.6 mV) | sign-off ir | met, *estimate* |
 | throughput | >= 2.0 pixels a clock | 2.0 | bench `+test=workload` (sign-off bench) | met |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | bench `+test=restart_a`, `+test=restart_b` | met |
-| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | all four runs pass (slow and fast corner): sync kept, no unknown pixel-clock flop, 1.64 and 1.66 frames, no violation outside the synchronizers' first stages | `make restart-gatesim`, `runs/gatesim.rst` | met |
+| restarts on the routed netlist with delays | sync kept, no unknown pixel state, realign within 2 frames, no timing fault | all six runs pass (`restart_a`, `restart_b`, `short_loss` at ss and ff): sync kept, no unknown pixel-clock flop, 1.64, 1.66 and 1.62 frames, no FIFO word read unwritten, no violation outside the synchronizers and a reset's assertion | `make eco-restart-gatesim`, `runs/gatesim.rst` | met |
+| a loss flag of any width from the floor reaches the pixel side | within 4 pixel clocks, whole link reset | 2.25 pixel clocks worst, 0 misses in 12,012 flags a corner; filtered narrower flags reset nothing | `make eco-flag-sweep`, routed netlist with delays at ss and ff | met |
+| ECO keeps the 1.0 layout | only the change's cells and nets | 18 cells added, 6 removed, 0 moved or resized; 38,294 of 38,319 nets with their 1.0 wiring | `make eco-footprint`, sign-off frozen | met |
 | registers of a link in reset | last snapshot kept | kept in 8 of 8 losses, seeds 1 to 4 | `+test=link_status` (sign-off extra bench) | met |
 | DRC | no marker | no marker | sign-off drc | met |
 | LVS, routing, antennas | clean | clean, 0 router violations | sign-off lvs, routing, antenna | met |
@@ -111,10 +134,10 @@ layout, unless the source column says otherwise.
 | coverage | >= 90% lines and branches | 99.1% lines, 97.6% branches | sign-off coverage | met |
 | mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants | met |
 | scan shift through every chain | all eight | pass, with the raw resets toggling | `make scan-sim`, routed netlist | met |
-| no unknown pixel-side state | none | none in 914 million register checks (`restart_a`, `workload`, `link_status`, `restart_b`, on the RTL) | `make fourstate` | met |
-| size | about 31,000 cells (corrected from 36,000) | 29,069 at synthesis, 37,673 placed and routed | sign-off size, `make utilization` | met |
+| no unknown pixel-side state | none | none in 1,234 million register checks (`restart_a`, `restart_b`, `workload`, `link_status`, `short_loss`, on the RTL) | `make fourstate` | met |
+| size | about 31,000 cells (corrected from 36,000) | 28,855 at synthesis, 37,685 placed and routed | sign-off size, `make utilization` | met |
 | die area | <= 4,710,000 um2 | 4,709,976 um2 (2,658 x 1,772 um) | sign-off goals | met |
-| global route overflow | none, or listed with its cause | 10 tracks at the first route, 12 after repair, one a gcell edge, each only over the capacity held back for detailed routing | flow, `runs/route.rst` | listed |
+| global route overflow | none, or listed with its cause | release 1.0's layout: 10 tracks at the first route, 12 after repair, one a gcell edge, each only over the capacity held back for detailed routing | flow, `runs/route.rst` | listed |
 | utilization | 45% at the start | 45.4% at the floorplan, 49.3% final | floorplan summary, `make utilization` | as built |
 
 The block is flat, so there is no hierarchy and no flat timing across
