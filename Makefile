@@ -250,8 +250,7 @@ slow_VIEW_LIBS = $(CELL_LIB) $(SRAM_LIB_COPY)
 typical_VIEW_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_LIB_COPY)
 fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
 
-# The views of the layout in BUILD. `make views` builds release 1.1's (eco.mk), with this
-# target run in the patched copy on the ECO's layout.
+# The views of the layout in BUILD. `make views` builds those of the released layout (eco.mk).
 layout-views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
        $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(mode)_$(corner).sdc))
@@ -331,18 +330,16 @@ runs/final_density.png runs/final_congestion.png &: $(BUILD)/final.odb scripts/h
 	  $(LAYOUT) scripts/heatmaps.tcl > $(REPORTS)/heatmaps.log 2>&1 || (tail -5 $(REPORTS)/heatmaps.log; exit 1)
 	$(PYTHON) scripts/heatmaps.py $(BUILD)/final.def $(REPORTS)/final_congestion.rpt runs/final $(CELL_LEF) $(SRAM_LEF_COPY)
 
-# pictures of the routed layout: one for the run records, a small one for the README
-routed-pictures: runs/routed.png runs/layout.png
+# picture of the routed layout for the run records (the README's is the released layout's, eco.mk)
+routed-pictures: runs/routed.png
 
-runs/routed.png runs/layout.png &: $(BUILD)/final.odb scripts/picture.tcl
+runs/routed.png: $(BUILD)/final.odb scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath runs/routed.png) PICTURE_RESOLUTION=3.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_routed.log 2>&1 || (tail -5 $(REPORTS)/picture_routed.log; exit 1)
-	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath runs/layout.png) PICTURE_RESOLUTION=6.6 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_layout.log 2>&1 || (tail -5 $(REPORTS)/picture_layout.log; exit 1)
 
 # sign-off's early checks: constraints in both modes and the taps, on the placed DEF
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/dprx_base.toml --early $(BUILD)/7_placed.def
+	signoff run signoff/full_flow.toml --early $(BUILD)/7_placed.def
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/7_placed.odb
@@ -361,8 +358,8 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
-# Sign-off of release 1.1: release 1.0 rebuilt from its commit, the ECO on it and its hand-off
-# views, then the sign-off command and the project's own checks, which run in the patched copy.
+# Sign-off of the released layout: release 1.0 rebuilt from its commit, the ECO of the tree's RTL
+# on it and its hand-off views, then the sign-off command and the project's own checks on them.
 # Each runs even if one before it fails.
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
 

@@ -6,8 +6,8 @@
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# testbench, coverage and mutants on the RTL of release 1.1, judged by sign-off
-function: eco-sources
+# testbench, coverage and mutants on the tree's RTL, judged by sign-off
+function:
 	signoff run signoff/dprx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 CI_ALL_STEPS = model-test function $(CI_STEPS)

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/loss_capture.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",

@@ -50,6 +50,9 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 # asynchronous inputs
 # rst_n and the loss flags assert resets asynchronously and are synchronized at every
 # receiving domain. The bound is one link period, the shortest in the block.
+# The loss flags also set the loss capture flops on the pixel clock. A flag's release may
+# fall inside those flops' recovery or removal window, and the loss synchronizer behind them
+# resolves a capture that goes metastable.
 set_max_delay -ignore_clock_latency 12.345 -from [get_ports {rst_n link_a_lock_lost link_b_lock_lost}]
 # The same inputs have no hold relation with any clock.
 set_false_path -hold -from [get_ports {rst_n link_a_lock_lost link_b_lock_lost}]

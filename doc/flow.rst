@@ -47,7 +47,11 @@ Layout settings are in ``flow/config.mk``, grouped by stage. From the clock
 trees on, every stage times the slow corner (ss, 1.60 V, 100 C) and the fast
 corner (ff, 1.95 V, -40 C) together, with the SRAM's typical view in both.
 
-All results lie in ``build/dprx``. These make targets build and report them:
+The tree's RTL goes through this full flow into ``build/dprx``. Its layout is
+what a new base-layer spin starts from, and CI runs it through placement. The
+released layout is another one: release 1.0's routed layout, rebuilt from its
+own commit, with the functional ECO of the tree's RTL on it (see Functional ECO
+below). These make targets build and report the full flow's results:
 
 ===============================================  ======================================================
 target                                           result
@@ -64,7 +68,8 @@ target                                           result
 ``make picture``, ``make routed-pictures``       pictures of the placed and the routed layout
 ``make maps``                                    cell density and global-route overflow of the final
                                                  layout, routed again globally from its placement
-``make views``, ``make check-views``             the hand-off views and their checks
+``make layout-views``, ``make layout-check-views``  the hand-off views of this layout and their
+                                                 checks
 ``make ci``, ``make signoff``                    the checks at the end of this page
 ===============================================  ======================================================
 
@@ -511,39 +516,43 @@ LEF lacks, so that the nets into the macros are judged too. The detailed
 router runs on the flow's thread count (eight unless ``THREADS`` says
 otherwise), and fill cells and the supply connections follow.
 
-Functional ECO of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Functional ECO
+~~~~~~~~~~~~~~
 
-Release 1.1 changes the RTL, so it is made as a functional ECO on the routed
-database of release 1.0, and this flow, ``rtl/`` and ``constraints/`` stay
-as they built 1.0. The RTL, constraint and testbench changes of 1.1 are
-patches in ``eco/``. ``eco.mk`` applies them to a copy of the project in
-``build/dprx_eco/src``, synthesizes the copy as the base was synthesized,
-finds what differs from the 1.0 netlist (``scripts/eco_diff.py``), edits the
-1.0 database by instance and net name (``flow/eco_edit.tcl``), places the new
-cells in free sites beside their loads with every other cell locked, and
-routes only the changed nets in a scratch design in which every other net is
-held as special wiring (``flow/eco_route.tcl``, ``flow/eco_finish.tcl``).
-``scripts/compare_def.py`` then holds every other cell and net to its 1.0
-position and wiring. The run record Functional ECO of release 1.1 gives the
-footprint and the checks.
+The released layout is made as a functional ECO on the routed database of
+release 1.0. ``eco.mk`` rebuilds that database from its commit (``git archive
+648866b``, run by that commit's own Makefile) into ``build/release-1.0/dprx``,
+so the RTL and scripts of 1.0 stay in the history exactly as they built it.
+The ECO takes the tree's synthesis as its new netlist, finds what differs from
+the 1.0 netlist (``scripts/eco_diff.py``), edits the 1.0 database by instance
+and net name (``flow/eco_edit.tcl``), places the new cells in free sites beside
+their loads with every other cell locked, and routes only the changed nets in a
+scratch design in which every other net is held as special wiring
+(``flow/eco_route.tcl``, ``flow/eco_finish.tcl``). ``scripts/compare_def.py``
+then holds every other cell and net to its 1.0 position and wiring. The run
+record Functional ECO of release 1.1 gives the footprint and the checks.
+
+The ECO's views, checks and gate-level runs are the tree's own rules, run with
+``BUILD`` set to ``build/dprx_eco`` and the layout's files taken as they stand.
 
 =================================  ==================================================
 target                             what it builds or checks
 =================================  ==================================================
-``make eco-base``                  release 1.0 from its commit (``git archive
-                                   648866b``, run by that commit's own Makefile)
-                                   into ``build/dprx``
-``make eco-layout``                the ECO's database, DEF, GDS and SPEFs in
-                                   ``build/dprx_eco``
-``make eco-views``                 the hand-off views of 1.1
-``make eco-checks``                timing, footprint (and its fault), equivalence
-                                   with the patched RTL, the empty patch of an
-                                   unchanged RTL
-``make eco-own-checks``            the project's own sign-off checks on 1.1, run in
-                                   the patched copy
+``make eco-base``                  release 1.0's layout from its commit into
+                                   ``build/release-1.0/dprx``
+``make eco-layout``                the released layout: database, DEF, GDS and SPEFs
+                                   in ``build/dprx_eco``
+``make views``                     the hand-off views of the released layout
+``make check-views``               the checks of those views
+``make eco-checks``                the ECO's timing, footprint (and its fault) and
+                                   equivalence with the tree's RTL
+``make eco-own-checks``            the project's own sign-off checks on the released
+                                   layout
 ``make eco-restart-gatesim``       the restart runs and ``short_loss`` on the
-                                   routed netlist of 1.1 at both corners
+                                   released routed netlist at both corners
+``make eco-flag-sweep``            the sweep of short loss flags on the same netlist
+``make eco-picture``,              the ECO's cells and nets, and the README's
+``make layout-picture``            picture of the released layout
 =================================  ==================================================
 
 Extraction
@@ -603,10 +612,10 @@ fill shapes mapped to each metal's fill datatype, and the kit's cell and SRAM
 GDS merged in. Pin shapes are copied from datatype 16 to 20 so that wires at the
 chip level meet them. The script fails if a cell has no layout.
 
-``make views`` writes release 1.1's hand-off set to ``build/dprx_eco/handoff``
-(the rules below, run in the patched copy on the ECO's layout by ``eco.mk``).
-The same rules on the base layout are ``make layout-views``, into
-``build/dprx/handoff``:
+``make views`` writes the released layout's hand-off set to
+``build/dprx_eco/handoff`` (the rules below, run by ``eco.mk`` on the ECO's
+layout). The same rules on the full flow's layout are ``make layout-views``,
+into ``build/dprx/handoff``:
 
 =========================  ==============================================================
 file                       contents
@@ -719,7 +728,7 @@ target                     fails when
 =========================  =============================================================
 ``model-test``             a test of the reference model fails
 ``function``               sign-off's lock, design, bench, coverage or mutant check of
-                           release 1.1 fails
+                           the tree's RTL and testbench fails
 ``synth``                  synthesis fails, or a constraint matches nothing
 ``place``                  a stage fails, a constraint matches nothing, an endpoint is
                            unconstrained, a macro is loose, outside the core or
@@ -732,10 +741,14 @@ target                     fails when
                            R0 (``tests/cases/unmirrored_bank.sed``)
 =========================  =============================================================
 
-``make signoff`` rebuilds release 1.0 from its commit, the ECO of release 1.1
-on it and the hand-off views of 1.1, and then runs ``signoff run
-signoff/dprx.toml`` and the project's own checks in the patched copy,
-each even when one before it fails. The scan and power checks take the
+CI judges the full flow's placed design with ``signoff/full_flow.toml``,
+which shares the design's settings (``signoff/dprx.design.toml``) with the
+released layout's configuration, ``signoff/dprx.toml``.
+
+``make signoff`` rebuilds release 1.0 from its commit, the ECO of the tree's
+RTL on it and the released layout's hand-off views, and then runs ``signoff
+run signoff/dprx.toml`` and the project's own checks on that layout, each even
+when one before it fails. The scan and power checks take the
 hand-off netlist, the power check the final slow-corner parasitics, and the
 scan check the chain report of the base, since the ECO leaves the chains as
 they were. The restart runs on the routed netlist (``make

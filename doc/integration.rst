@@ -554,10 +554,10 @@ the SRAM view, and the risk stays in the block's own read and write timing.
 Hand-off views
 --------------
 
-``make views`` writes release 1.1's hand-off set into
+``make views`` writes the released layout's hand-off set into
 ``build/dprx_eco/handoff`` from the ECO's final database, building release
 1.0's layout from its commit and the ECO on it first if needed (the
-``HANDOFF`` rules of the Makefile, run in the patched copy by ``eco.mk``, with
+``HANDOFF`` rules of the Makefile, run on the ECO's folder by ``eco.mk``, with
 the views' checks in ``handoff.mk``; ``make check-views`` runs those checks on
 that set). Release 1.0's set is built by ``make views`` at its own commit,
 ``648866b``.

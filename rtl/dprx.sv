@@ -94,6 +94,8 @@ module dprx #(
   // pixel domain
   logic        lost_a;
   logic        lost_b;
+  logic        loss_held_a;
+  logic        loss_held_b;
   logic        link_ok_a;
   logic        link_ok_b;
   logic        fifo_empty_a;
@@ -191,9 +193,12 @@ module dprx #(
   );
 
   // resets
+  // A link's reset comes from its loss capture alone: every flag that resets
+  // the link domain has set a capture flop that the pixel side samples, and
+  // the reset is held until the pixel side has seen the loss.
   reset_sync u_reset_sync_link_a (
     .clk       (link_a_root_clk),
-    .rst_in_n  (rst_n & ~link_a_lock_lost),
+    .rst_in_n  (rst_n & ~loss_held_a),
     .test_mode (test_mode),
     .rst_out_n (link_a_rst_n)
   );
@@ -208,7 +213,7 @@ module dprx #(
 
   reset_sync u_reset_sync_link_b (
     .clk       (link_b_root_clk),
-    .rst_in_n  (rst_n & ~link_b_lock_lost),
+    .rst_in_n  (rst_n & ~loss_held_b),
     .test_mode (test_mode),
     .rst_out_n (link_b_rst_n)
   );
@@ -300,14 +305,33 @@ module dprx #(
   end
 
   // crossings into the pixel domain
+  // A loss flag shorter than a pixel clock could fall between the
+  // synchronizer's samples, so each flag is first caught by flops that it
+  // sets asynchronously and that the synchronized loss clears.
+  loss_capture u_loss_capture_a (
+    .clk       (pix_root_clk),
+    .lock_lost (link_a_lock_lost),
+    .test_mode (test_mode),
+    .seen      (lost_a),
+    .held      (loss_held_a)
+  );
+
   sync_cell #(
     .STAGES      (2),
     .RESET_VALUE (1'b1)
   ) u_loss_sync_a (
     .clk   (pix_root_clk),
     .rst_n (pix_rst_n),
-    .d     (link_a_lock_lost),
+    .d     (loss_held_a),
     .q     (lost_a)
+  );
+
+  loss_capture u_loss_capture_b (
+    .clk       (pix_root_clk),
+    .lock_lost (link_b_lock_lost),
+    .test_mode (test_mode),
+    .seen      (lost_b),
+    .held      (loss_held_b)
   );
 
   sync_cell #(
@@ -316,7 +340,7 @@ module dprx #(
   ) u_loss_sync_b (
     .clk   (pix_root_clk),
     .rst_n (pix_rst_n),
-    .d     (link_b_lock_lost),
+    .d     (loss_held_b),
     .q     (lost_b)
   );
 

@@ -1,5 +1,6 @@
 rtl/sync_cell.sv
 rtl/reset_sync.sv
+rtl/loss_capture.sv
 rtl/clock_mux.sv
 rtl/clock_gate.sv
 rtl/sram_512x32.sv

@@ -1,6 +1,10 @@
 Functional ECO of release 1.1
 =============================
 
+This record describes the ECO as release 1.1 built it, from patches applied to
+a copy of the tree. From release 1.1.1 on the changes stand in the tree itself
+and the ECO takes the tree's synthesis; the layout is the same (Release 1.1.1).
+
 Release 1.1 catches a short link loss flag in the pixel domain. Each link
 gets a loss capture, two flops that the flag sets asynchronously, one on each
 edge of the pixel clock, and that clear once the loss synchronizer behind

@@ -525,7 +525,7 @@ module dprx_tb;
   // port. The checker's alarm comes half a clock after the edge one more
   // clock before, and the loss rises 1 ns before the next edge, so it leads
   // the decision by the given clocks and 1 ns.
-  task automatic lose_before_decision(int source, int clocks);
+  task automatic wait_before_decision(int clocks);
     int cycle = (active_raster.v_total - 1) * active_raster.h_total - clocks - 1;
     longint deadline;
     wait_locked();
@@ -538,6 +538,10 @@ module dprx_tb;
         stop_run("decision line not reached");
     end
     #(u_pll.period_ns / 2.0 - 1.0);
+  endtask
+
+  task automatic lose_before_decision(int source, int clocks);
+    wait_before_decision(clocks);
     if (source) begin
       u_video.allow_fill_after[1] = 1'b1;
       u_link_b.stop(random_range(4, 8));

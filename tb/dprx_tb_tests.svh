@@ -15,6 +15,7 @@ task automatic run_test();
     "registers":  test_registers();
     "model_case": test_model_case();
     "link_status": test_link_status();
+    "short_loss": test_short_loss();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -1352,3 +1353,285 @@ task automatic test_registers();
 endtask
 
 `include "dprx_tb_model_case.svh"
+
+// Narrowest loss flag: the largest min_pulse_width of a flop's RESET_B or SET_B
+// in the kit's Liberty, over the flop types of the netlists, at the table's
+// fastest edge (0.01 ns). sky130_fd_sc_hd__dfrtp_4, RESET_B, 0.680 ns in
+// sky130_fd_sc_hd__ss_100C_1v60.lib (0.212 ns in ff_n40C_1v95).
+localparam real FLAG_MIN_NS = 0.680;
+
+// flag being judged
+realtime flag_time;
+longint flag_cycles;
+int flag_frame;
+
+// The first flag of each link at the narrowest width, the others up to three pixel clocks
+function automatic real flag_width(int number);
+  if (number == 0)
+    return FLAG_MIN_NS;
+  case (random_range(0, 3))
+    0: return FLAG_MIN_NS + 0.001 * random_range(0, 1320);
+    1: return 2.0 + 0.001 * random_range(0, 10900);
+    2: return 13.0 + 0.001 * random_range(0, 13000);
+    default: return 26.0 + 0.001 * random_range(0, 13000);
+  endcase
+endfunction
+
+// A random point of the frame, at any phase of the clocks
+task automatic random_point();
+  repeat (random_range(0, int'(frame_ns() / LINK_PERIOD_NS / 2.0)))
+    @(posedge link_a_source_clk);
+  #(0.001 * random_range(0, 12344));
+endtask
+
+task automatic raise_flag(int source, int number, real width, string clock, string role);
+  dp_source stream = source ? source_b : source_a;
+  flag_time = $realtime;
+  flag_cycles = pixel_cycles;
+  flag_frame = stream.frame;
+  $display("short_loss: flag %0d of link %s at %0.3f ns, %0.3f ns wide, link clock %s, %s", number,
+           source ? "B" : "A", flag_time, width, clock, role);
+  if (source)
+    u_link_b.flag(width);
+  else
+    u_link_a.flag(width);
+endtask
+
+// The clock stops at least four link cycles after the flag rose
+task automatic halt_after_flag(int source);
+  repeat (random_range(4, 12))
+    @(posedge link_a_source_clk);
+  if (source)
+    u_link_b.halt();
+  else
+    u_link_a.halt();
+endtask
+
+task automatic resume_link(int source);
+  if (source)
+    u_link_b.resume();
+  else
+    u_link_a.resume();
+endtask
+
+// Well after a snapshot round trip the input must be neither eligible nor,
+// unless its source has begun a frame since, trusted
+task automatic expect_flag_seen(int source, int number);
+  dp_source stream = source ? source_b : source_a;
+  bit [31:0] status;
+  repeat (64)
+    @(posedge pix_clk);
+  read_status(status);
+  if (stream.frame != flag_frame) begin
+    $display("short_loss: flag %0d of link %s: a frame began before STATUS was read, trust not judged", number,
+             source ? "B" : "A");
+    return;
+  end
+  if (status[TRUSTED + 8 * source])
+    fail($sformatf("flag %0d of link %s: input still trusted before its next frame start, STATUS %h", number,
+                   source ? "B" : "A", status));
+  else if (status[ELIGIBLE + 8 * source])
+    fail($sformatf("flag %0d of link %s: input still eligible, STATUS %h", number, source ? "B" : "A", status));
+endtask
+
+task automatic expect_realigned(int source, int number, realtime started, inout real worst);
+  real taken;
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 2.5, $sformatf("flag %0d of link %s", number, source ? "B" : "A"),
+                  taken);
+  taken = ($realtime - started) / frame_ns();
+  $display("flag %0d of link %s: eligible after %0.2f frames", number, source ? "B" : "A", taken);
+  if (taken > worst)
+    worst = taken;
+  if (taken > 2.0)
+    fail($sformatf("flag %0d of link %s: input eligible after %0.2f frames", number, source ? "B" : "A", taken));
+endtask
+
+// From the eighth pixel clock after the flag to the end of the frame, every
+// active pair on the port is the fill colour. The port is read just after
+// the falling edge, once the checker has counted it.
+task automatic expect_fill_shown(int source, int number);
+  int frame = u_video.frames;
+  longint last_input = -1;
+  forever begin
+    @(negedge pix_clk);
+    #0.01;
+    if (u_video.frames != frame)
+      break;
+    if (video_de !== 1'b1 || video_data === {2{u_video.fill_colour}})
+      continue;
+    last_input = pixel_cycles - flag_cycles;
+    if (last_input >= 8) begin
+      fail($sformatf("flag %0d of link %s: pair %h at line %0d pair %0d, %0d pixel clocks after the flag, not the fill colour",
+                     number, source ? "B" : "A", video_data, u_video.v, u_video.h, last_input));
+      break;
+    end
+  end
+  if (last_input >= 0)
+    $display("flag %0d of link %s: last pair of the input on the port %0d pixel clocks after the flag", number,
+             source ? "B" : "A", last_input);
+endtask
+
+// Rising edges of the pixel clock from the flag to the next decision, that one included
+task automatic count_to_decision(output int edges, output int frames_then);
+  forever begin
+    @(negedge pix_clk);
+    #0.01;
+    if (u_video.locked && u_video.v == active_raster.v_total - 1 && u_video.h == 0)
+      break;
+  end
+  edges = int'(pixel_cycles - flag_cycles);
+  frames_then = u_video.frames;
+endtask
+
+// Ten flags on the standby link while the other input is shown. Some come
+// with the clock running, and the others in pairs: the clock stops at least
+// four cycles after the first, and the second comes while it stands.
+task automatic standby_flags(int source, inout real worst);
+  int other = 1 - source;
+  string name = source ? "B" : "A";
+  int stops = random_range(2, 3);
+  bit stop_first [];
+  int number = 0;
+  realtime started;
+  real taken;
+
+  // the events in random order
+  stop_first = new[10 - stops];
+  for (int i = 0; i < stops; i++)
+    stop_first[i] = 1'b1;
+  for (int i = stop_first.size() - 1; i > 0; i--) begin
+    int j = random_range(0, i);
+    bit kept = stop_first[i];
+    stop_first[i] = stop_first[j];
+    stop_first[j] = kept;
+  end
+
+  write_reg(CONTROL, other ? MANUAL_B : MANUAL_A);
+  wait_for_input(other, 4, $sformatf("input %s shown", other ? "B" : "A"));
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 4.0, $sformatf("input %s eligible before its flags", name), taken);
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = other;
+
+  foreach (stop_first[i]) begin
+    random_point();
+    if (!stop_first[i]) begin
+      raise_flag(source, number, flag_width(number), "running", "standby");
+      started = $realtime;
+      expect_flag_seen(source, number);
+    end else begin
+      fork
+        raise_flag(source, number, flag_width(number), "running, stopped after it", "standby");
+        halt_after_flag(source);
+      join
+      expect_flag_seen(source, number);
+      number++;
+      repeat (random_range(10, 2000))
+        @(posedge link_a_source_clk);
+      #(0.001 * random_range(0, 12344));
+      raise_flag(source, number, flag_width(number), "stopped", "standby");
+      expect_flag_seen(source, number);
+      repeat (random_range(10, 2000))
+        @(posedge link_a_source_clk);
+      resume_link(source);
+      started = $realtime;
+    end
+    expect_realigned(source, number, started, worst);
+    number++;
+  end
+  u_video.expect_source = -1;
+endtask
+
+// Flags on the shown input, the first 4 clocks and 1 ns before the decision
+// at the narrowest width, which must switch in that blanking. A flag less
+// than four clocks before may switch then or a frame later. The input's
+// realignment is timed while the frames after the decision are judged.
+task automatic active_flags(int source, int first_number, inout real worst);
+  int other = 1 - source;
+  string name = source ? "B" : "A";
+  string shown;
+  realtime started;
+  int edges;
+  int frames_then;
+  bit stop;
+  bit halted;
+  real taken;
+
+  for (int number = first_number; number < first_number + 3; number++) begin
+    write_reg(CONTROL, source ? MANUAL_B : MANUAL_A);
+    wait_for_input(source, 4, $sformatf("input %s shown", name));
+    wait_for_status(ELIGIBLE + 8 * other, 1'b1, 4.0, $sformatf("input %s eligible", other ? "B" : "A"), taken);
+    u_video.allow_fill_frames = 1'b1;
+    u_video.allow_fill_after[source] = 1'b1;
+    stop = number != first_number && random_range(0, 1) == 1;
+    halted = 1'b0;
+    if (number == first_number)
+      wait_before_decision(4);
+    else
+      random_point();
+    fork
+      begin
+        raise_flag(source, number, number == first_number ? FLAG_MIN_NS : flag_width(number),
+                   stop ? "running, stopped after it" : "running", "shown");
+        started = $realtime;
+        expect_flag_seen(source, number);
+        if (stop) begin
+          wait (halted);
+          repeat (random_range(10, 2000))
+            @(posedge link_a_source_clk);
+          resume_link(source);
+          started = $realtime;
+        end
+        expect_realigned(source, number, started, worst);
+      end
+      if (stop) begin
+        halt_after_flag(source);
+        halted = 1'b1;
+      end
+      expect_fill_shown(source, number);
+      begin
+        count_to_decision(edges, frames_then);
+        if (frames_then + 2 > u_video.frames)
+          wait_frames(frames_then + 2 - u_video.frames);
+        shown = u_video.last_kind == other ? "the other input" : u_video.last_kind == 2 ? "the fill colour" :
+                {"input ", name};
+        $display("flag %0d of link %s: %0d clocks before the decision, the next frame shows %s", number, name,
+                 edges - 1, shown);
+        if (u_video.last_kind != other && (edges - 1 >= 4 || u_video.last_kind != 2))
+          fail($sformatf("flag %0d of link %s, %0d clocks before the decision: the next frame shows %s", number,
+                         name, edges - 1, shown));
+        if (u_video.last_kind == 2) begin
+          wait_frames(1);
+          if (u_video.last_kind != other)
+            fail($sformatf("flag %0d of link %s: no failover a frame later", number, name));
+        end
+        u_video.allow_fill_frames = 1'b0;
+      end
+    join
+    wait_for_input(source, 3, $sformatf("input %s shown again after flag %0d", name, number));
+    u_video.allow_fill_after[source] = 1'b0;
+  end
+endtask
+
+// Short loss flags on each link while the other input is shown, then on the
+// shown input itself
+task automatic test_short_loss();
+  raster r = tall_raster();
+  real period = genlocked_period(r, 42);
+  real worst [2] = '{0.0, 0.0};
+
+  watchdog_ns = 14.0e6;
+  bring_up(r, 42, period, 1'b1);
+  write_reg(CONTROL, MANUAL_B);
+  start_links(symbols_for(-300));
+  wait_for_input(1, 6, "short loss acquisition");
+  u_video.allowed_stretches = 0;
+
+  for (int source = 0; source < 2; source++) begin
+    standby_flags(source, worst[source]);
+    active_flags(source, 10, worst[source]);
+  end
+  $display("FIGURE realign_frames_worst_A %0.2f", worst[0]);
+  $display("FIGURE realign_frames_worst_B %0.2f", worst[1]);
+  $display("short_loss: %0d frames of input A, %0d of input B, %0d fill frames", u_video.source_frames[0],
+           u_video.source_frames[1], u_video.fill_frames);
+endtask

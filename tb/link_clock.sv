@@ -35,6 +35,24 @@ module link_clock (
     enable = 1'b0;
   endtask
 
+  // A short loss flag, the clock left as it is
+  task automatic flag(real width_ns);
+    lock_lost = 1'b1;
+    #(width_ns);
+    lock_lost = 1'b0;
+  endtask
+
+  // Stop or restart the clock alone, the flag left as it is
+  task automatic halt();
+    @(negedge source_clk);
+    enable = 1'b0;
+  endtask
+
+  task automatic resume();
+    @(negedge source_clk);
+    enable = 1'b1;
+  endtask
+
   task automatic start(int release_cycles);
     @(negedge source_clk);
     enable = 1'b1;

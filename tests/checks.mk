@@ -9,7 +9,7 @@ SRAM_MODEL  = $(KIT)/sky130_sram_macros/verilog/$(SRAM).v
 
 SCAN_NETLIST     ?= $(BUILD)/7_placed.v
 SCAN_REPORT      ?= $(REPORTS)/scan_chains.txt
-FOURSTATE_TESTS  ?= restart_a workload
+FOURSTATE_TESTS  ?= restart_a workload short_loss
 POWER_NETLIST    ?= $(BUILD)/7_placed.v
 POWER_SPEF       ?=
 IDLE_POWER_LIMIT ?= 15
@@ -56,10 +56,13 @@ scan-sim-fault:
 	! $(call scan_shift,$(CHECKS)/scan/raw_reset.v,$(CHECKS)/scan/raw_reset.log)
 	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS)/scan/raw_reset.log
 
-# bench runs in four states, every pixel-side register checked at each pixel clock
+# bench runs in four states, every pixel-side register checked at each pixel clock and every
+# word through the crossing FIFOs checked against those written
+FIFO_MONITOR = +incdir+tests/fifo tests/fifo/fifo_monitor.sv
+
 define fourstate_run
-	( $(call simulate,fourstate_tb,-f $(1) tests/fourstate/fourstate_tb.sv +test=$(2)) > $(3) 2>&1; status=$$?; \
-	  grep -E '^(ERROR|RESULT|BENCH|FOURSTATE)' $(3); \
+	( $(call simulate,fourstate_tb,-f $(1) $(FIFO_MONITOR) tests/fourstate/fourstate_tb.sv +test=$(2)) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(ERROR|RESULT|BENCH|FOURSTATE|FIFO)' $(3); \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(3) && ! grep -q '^BENCH FAIL' $(3) && grep -q '^FOURSTATE PASS' $(3) )
 endef
 
@@ -151,7 +154,7 @@ idle-power-fault:
 
 # Restart runs on the routed netlist with the layout's delays at each corner of GATESIM_CORNERS
 GATESIM          = $(CHECKS)/gatesim
-GATESIM_TESTS   ?= restart_a restart_b
+GATESIM_TESTS   ?= restart_a restart_b short_loss
 GATESIM_CORNERS ?= slow
 GATESIM_NETLIST ?= $(BUILD)/handoff/dprx.v
 GATESIM_ODB     ?= $(BUILD)/final.odb
@@ -188,6 +191,7 @@ define pixel_registers
 	  > $(GATESIM)/clock_registers.log 2>&1 || { tail -5 $(GATESIM)/clock_registers.log; exit 1; }
 	$(PYTHON) tests/gatesim/register_checks.py --registers $(GATESIM)/clock_registers.txt \
 	  --rtl-harness tests/fourstate/fourstate_tb.sv --out $(GATESIM)/pixel_registers.svh
+	$(PYTHON) tests/gatesim/fifo_probes.py --registers $(GATESIM)/clock_registers.txt --out $(GATESIM)/fifo_probes.svh
 endef
 
 # $(call gatesim_run,NETLIST,SDF,FOLDER,TEST,PLUSARGS): one bench run, judged on its log and timing checks

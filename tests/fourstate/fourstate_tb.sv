@@ -50,6 +50,10 @@ module fourstate_tb;
 
       // pixel clock crossings and reset
       `STATE(u_reset_sync_pix.u_sync.stage)
+      `STATE(u_loss_capture_a.held_rise)
+      `STATE(u_loss_capture_a.held_fall)
+      `STATE(u_loss_capture_b.held_rise)
+      `STATE(u_loss_capture_b.held_fall)
       `STATE(u_loss_sync_a.stage)
       `STATE(u_loss_sync_b.stage)
       `STATE(u_link_ok_sync_a.stage)
@@ -224,6 +228,8 @@ module fourstate_tb;
       `STATE(u_register_file.u_pixel_status.held_data)
     end
   end
+
+  `include "rtl_probes.svh"
 
   final begin
     if (unknown_registers == 0)

@@ -15,12 +15,13 @@ PIXEL_SIDE = [
     ("phase_tracker", "clk", ["u_phase_tracker"]),
     ("video_output", "clk", ["u_video_output"]),
     ("async_fifo", "read_clk", ["u_fifo_a", "u_fifo_b"]),
+    ("loss_capture", "clk", ["u_loss_capture_a", "u_loss_capture_b"]),
     ("register_file", "pix_clk", ["u_register_file"]),
     ("settings_transfer", "destination_clk|destination_gated_clk", ["u_register_file.u_pixel_settings"]),
     ("status_snapshot", "source_gated_clk", ["u_register_file.u_pixel_status"]),
 ]
 
-PROCESS = re.compile(r"always_ff\s*@\(\s*posedge\s+(\w+)")
+PROCESS = re.compile(r"always_ff\s*@\(\s*(?:posedge|negedge)\s+(\w+)")
 TARGET = re.compile(r"^\s*(\w+)(?:\[[^\]]*\])*\s*<=", re.MULTILINE)
 
 

@@ -10,4 +10,6 @@ tb/pll_model.sv
 tb/reg_master.sv
 tb/video_checker.sv
 tb/dprx_tb.sv
+tests/fifo/fifo_monitor.sv
+tests/gatesim/fifo_netlist_probe.sv
 tests/gatesim/gatesim_tb.sv

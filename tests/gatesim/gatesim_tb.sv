@@ -60,6 +60,15 @@ module gatesim_tb;
     $display("GATESIM reset released at %0.3f ns", $realtime);
   end
 
+  // Every word through the crossing FIFOs, checked at their flops
+  `include "fifo_probes.svh"
+
+  always @(fifo_a.monitor.failed)
+    bench.fail({"fifo A: ", fifo_a.monitor.last_error});
+
+  always @(fifo_b.monitor.failed)
+    bench.fail({"fifo B: ", fifo_b.monitor.last_error});
+
   // loss times, to place a violation against them
   always @(posedge bench.link_a_lock_lost)
     $display("GATESIM link A lost at %0.3f ns", $realtime);

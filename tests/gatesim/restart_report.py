@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judges one restart run on the netlist with delays: the bench, the pixel-side flops and the timing checks."""
+"""Judges one restart or short-loss run on the netlist with delays: the bench, the pixel-side flops and the timing checks."""
 
 import argparse
 import re
@@ -11,17 +11,30 @@ from reset_assertion import LossWindows, read_clocks
 RESTARTS = 10
 REALIGN_LIMIT_FRAMES = 2.0
 
+# short_loss: ten flags a link on the standby and three on the shown input, a
+# realignment after each flag or pair of flags (at least seven of the ten on
+# the standby), and the failover of each flag on the shown input
+FLAGS_PER_LINK = 13
+REALIGNS_PER_LINK = 10
+FAILOVERS_PER_LINK = 3
+
 # A synchronizer's first stage samples a signal of another clock, or an
 # asynchronous port, so its setup and hold are broken by design. The stages of
-# a reset synchronizer all take the raw reset, whose release is asynchronous.
-# The checks that a link reset's assertion breaks are accepted as reset_assertion.py
+# a reset synchronizer all take the raw reset, whose release is asynchronous,
+# and so do the loss capture flops, which the raw loss flag sets. The checks
+# that a link reset's assertion breaks are accepted as reset_assertion.py
 # gives. Any other violation fails the run.
 FIRST_STAGE = re.compile(r"\w*sync\w*(\[\d+\])?\.(u_sync\.)?stage\[0\]\$")
-RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$")
+RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$|\w*loss_capture\w*\.held_(rise|fall)\$")
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
+TEST = re.compile(r"^dprx_tb (\w+) seed (\d+)$")
 RESTART = re.compile(r"^restart (\d+) of link ([AB]): eligible after ([0-9.]+) frames$")
+FLAG = re.compile(r"^short_loss: flag (\d+) of link ([AB]) at ([0-9.]+) ns, ([0-9.]+) ns wide, link clock ([a-z ,]+), "
+                  r"(standby|shown)$")
+REALIGN = re.compile(r"^flag (\d+) of link ([AB]): eligible after ([0-9.]+) frames$")
+FAILOVER = re.compile(r"^flag (\d+) of link ([AB]): (\d+) clocks before the decision, the next frame shows (.*)$")
 LINE_40 = re.compile(r"^restart of link ([AB]) in line 40: deskew lock after ([0-9.]+) lines$")
 RESULT = re.compile(r"^RESULT (\w+): (\d+) errors, (\d+) pixel clocks, (\d+) ns")
 UNKNOWN = re.compile(r"([0-9.]+) ns: dut\.(\S+) is unknown")
@@ -37,6 +50,53 @@ def expected(instance, check):
     if check in RESET_CHECKS:
         return bool(RESET_STAGE.search(name))
     return False
+
+
+def judge_restarts(lines):
+    faults = []
+    restarts = [RESTART.match(line) for line in lines if RESTART.match(line)]
+    for found in restarts:
+        frames = float(found.group(3))
+        print(f"restart {found.group(1)} of link {found.group(2)}: eligible after {frames:.2f} frames")
+        if frames > REALIGN_LIMIT_FRAMES:
+            faults.append(f"restart {found.group(1)} took {frames:.2f} frames")
+    if len(restarts) != RESTARTS:
+        faults.append(f"{len(restarts)} restarts, not {RESTARTS}")
+    else:
+        print(f"worst realignment {max(float(found.group(3)) for found in restarts):.2f} frames")
+    for line in lines:
+        if LINE_40.match(line):
+            print(line)
+    return faults
+
+
+def judge_flags(lines):
+    faults = []
+    for link in "AB":
+        flags = [found for found in map(FLAG.match, lines) if found and found.group(2) == link]
+        realigns = [found for found in map(REALIGN.match, lines) if found and found.group(2) == link]
+        failovers = [found for found in map(FAILOVER.match, lines) if found and found.group(2) == link]
+        for found in flags:
+            print(f"flag {found.group(1)} of link {link}: {found.group(4)} ns wide, link clock {found.group(5)}, "
+                  f"{found.group(6)}")
+        for found in failovers:
+            print(f"flag {found.group(1)} of link {link}: {found.group(3)} clocks before the decision, "
+                  f"next frame shows {found.group(4)}")
+        for found in realigns:
+            if float(found.group(3)) > REALIGN_LIMIT_FRAMES:
+                faults.append(f"flag {found.group(1)} of link {link}: eligible after {found.group(3)} frames")
+        if len(flags) != FLAGS_PER_LINK:
+            faults.append(f"{len(flags)} flags on link {link}, not {FLAGS_PER_LINK}")
+        if len(realigns) < REALIGNS_PER_LINK:
+            faults.append(f"{len(realigns)} realignments of link {link}, fewer than {REALIGNS_PER_LINK}")
+        else:
+            print(f"link {link}: worst realignment {max(float(found.group(3)) for found in realigns):.2f} frames")
+        if len(failovers) != FAILOVERS_PER_LINK:
+            faults.append(f"{len(failovers)} failovers of link {link}, not {FAILOVERS_PER_LINK}")
+    for line in lines:
+        if line.startswith("FIFO "):
+            print(line)
+    return faults
 
 
 def read_violations(path):
@@ -88,19 +148,17 @@ def main():
             print(f"unknown: dut.{found.group(2)} at {found.group(1)} ns")
             faults.append(f"dut.{found.group(2)} unknown")
 
-    # realignment after each restart
-    restarts = [RESTART.match(line) for line in lines if RESTART.match(line)]
-    for found in restarts:
-        frames = float(found.group(3))
-        print(f"restart {found.group(1)} of link {found.group(2)}: eligible after {frames:.2f} frames")
-        if frames > REALIGN_LIMIT_FRAMES:
-            faults.append(f"restart {found.group(1)} took {frames:.2f} frames")
-    if len(restarts) != RESTARTS:
-        faults.append(f"{len(restarts)} restarts, not {RESTARTS}")
+    # realignment after each restart or flag
+    test = [TEST.match(line) for line in lines if TEST.match(line)]
+    if not test:
+        faults.append("no test name in the log")
+    elif test[0].group(1) == "short_loss":
+        print(f"seed {test[0].group(2)}")
+        faults += judge_flags(lines)
     else:
-        print(f"worst realignment {max(float(found.group(3)) for found in restarts):.2f} frames")
+        faults += judge_restarts(lines)
     for line in lines:
-        if LINE_40.match(line) or line.startswith("GATESIM PASS") or line.startswith("GATESIM sync"):
+        if line.startswith("GATESIM PASS") or line.startswith("GATESIM sync"):
             print(line)
     result = [RESULT.match(line) for line in lines if RESULT.match(line)]
     if result:

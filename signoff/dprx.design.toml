@@ -1,13 +1,8 @@
-# The base flow: the repository's RTL (that of release 1.0) through its own layout in build/dprx.
-# CI judges its placed design with it (--early). Release 1.1 is signed off with signoff/dprx.toml.
+# The design's sign-off settings, which every layout of it is judged with: modes, ports,
+# crossings, power and the benches. The limits are the specification's.
 include = "signoff/dprx.limits.toml"
 design = "design.json"
 patience = 3
-
-[files]
-synth = "build/dprx/synth.v"
-def = "build/dprx/final.def"
-gds = "build/dprx/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,13 +11,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# The kit's LEF gives the SRAM's inputs no gate area. The flow's copy adds one, so that antenna
-# repair and the check see the nets into the macros.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/sram_macro_model.sv"]
-lef = "build/dprx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -195,11 +183,25 @@ scheme = "synchroniser"
 from = ["link_ok_a_link", "link_ok_b_link", "u_fifo_a.read_gray", "u_fifo_a.write_gray", "u_fifo_b.read_gray", "u_fifo_b.write_gray", "u_register_file.u_link_a_settings.acknowledge", "u_register_file.u_link_a_settings.request", "u_register_file.u_link_a_status.acknowledge", "u_register_file.u_link_a_status.held_valid", "u_register_file.u_link_a_status.request", "u_register_file.u_link_b_settings.acknowledge", "u_register_file.u_link_b_settings.request", "u_register_file.u_link_b_status.acknowledge", "u_register_file.u_link_b_status.held_valid", "u_register_file.u_link_b_status.request", "u_register_file.u_pixel_settings.acknowledge", "u_register_file.u_pixel_settings.request", "u_register_file.u_pixel_status.acknowledge", "u_register_file.u_pixel_status.held_valid", "u_register_file.u_pixel_status.request"]
 reason = "link status levels, the FIFOs' Gray pointers, the handshake toggles and the status snapshots' valid flags, each bit through its own sync_cell"
 
+# A pulse capture, which the reset scheme's structure does not describe: sign-off takes it on its
+# reason, and the short-flag bench run and the netlist sweep of short flags test it.
+[[crossing]]
+scheme = "other"
+from = ["link_a_lock_lost", "link_b_lock_lost"]
+to = ["u_loss_capture_a.held_rise", "u_loss_capture_a.held_fall", "u_loss_capture_b.held_rise", "u_loss_capture_b.held_fall"]
+reason = "each loss flag sets its two capture flops asynchronously, one on each pixel clock edge; the pixel side takes them through the two-stage loss synchronizer u_loss_sync_x, and each flop clears on its own edge once that synchronizer shows the loss and the flag is low"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "link_a_lock_lost", "link_b_lock_lost"]
-to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_block_reset_sync_link_a.u_sync.stage", "u_block_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage", "u_loss_sync_a.stage", "u_loss_sync_b.stage"]
-reason = "outside resets: asserted asynchronously, released through reset_sync; the loss flags also feed their two-stage loss synchronizers into the pixel domain"
+from = ["rst_n"]
+to = ["u_reset_sync_cfg.u_sync.stage", "u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage", "u_block_reset_sync_link_a.u_sync.stage", "u_block_reset_sync_link_b.u_sync.stage", "u_reset_sync_pix.u_sync.stage"]
+reason = "outside resets: asserted asynchronously, released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_loss_capture_a.held_rise", "u_loss_capture_a.held_fall", "u_loss_capture_b.held_rise", "u_loss_capture_b.held_fall"]
+to = ["u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage"]
+reason = "the loss capture flops reset their link's reset synchronizer, the loss flags' only way into the link domain, and hold it until the pixel side has seen the loss; the release is synchronized to the link clock there"
 
 [[crossing]]
 scheme = "reset"
@@ -228,3 +230,10 @@ files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_cloc
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=link_status"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_loss"]
