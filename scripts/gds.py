@@ -69,7 +69,11 @@ def main():
     output.dbu = layout.dbu
     copy = output.create_cell(TOP)
     copy.copy_tree(top)
-    output.write(OUTPUT)
+
+    # no write date in the headers, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(OUTPUT, options)
 
     cells = sum(1 for _ in output.each_cell())
     print(f"wrote {OUTPUT}: {cells} cells, {via_cells} via cells, top {TOP}")
