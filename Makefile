@@ -367,7 +367,7 @@ OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
 SIGNOFF_FLAGS ?=
 
 signoff: eco-base
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory views
 	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
 	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
@@ -378,9 +378,6 @@ include ci.mk
 include tests/checks.mk
 include handoff.mk
 include eco.mk
-
-print-ci-steps:
-	@echo $(CI_STEPS)
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.guide $(BUILD)/*.gds $(BUILD)/floorplan.tcl

@@ -1,6 +1,6 @@
 # Checks that run on every landing, in CI order
 
-.PHONY: model-test function ci ci-steps
+.PHONY: model-test function ci
 
 # reference model and its generated link cases
 model-test:

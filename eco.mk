@@ -175,16 +175,13 @@ ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(BASE_DIR)
                   POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
                   FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
 
-.PHONY: views check-views eco-views eco-check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
+.PHONY: views check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
 
 # The hand-off views are those of the released layout, in build/dprx_eco/handoff.
-views: eco-views
-check-views: eco-check-views
-
-eco-views: eco-layout
+views: eco-layout
 	$(ECO_MAKE) layout-views
 
-eco-check-views:
+check-views:
 	$(ECO_MAKE) layout-check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
 
 # Each check runs even if one before it fails.
