@@ -535,6 +535,13 @@ record Functional ECO of release 1.1 gives the footprint and the checks.
 The ECO's views, checks and gate-level runs are the tree's own rules, run with
 ``BUILD`` set to ``build/dprx_eco`` and the layout's files taken as they stand.
 
+The full flow places the 1.1 RTL (CI runs it that far) but stops at the clock
+tree stage with CTS-0900. The capture flops' falling-edge flops take the pixel
+clock through an inverter on the free branch, and the tree builder does not
+reach ``pix_clk``'s root past it; with the inverter taken off in a trial,
+``cfg_clk`` stopped the same way. The ECO hangs its inverters on leaves of the
+built tree instead. A new base-layer spin has to mend this stage first.
+
 =================================  ==================================================
 target                             what it builds or checks
 =================================  ==================================================

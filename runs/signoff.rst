@@ -580,3 +580,28 @@ in a folder where sign-off's lock check found no locked limits to compare
 (SIGNOFF PASS, 30 passed, lock not applicable); the run above compared them
 (lock passed).
 
+
+Release 1.1.1, record run
+-------------------------
+
+Release 1.1.1 moves release 1.1's sources into the tree and keeps its layout.
+``signoff run signoff/dprx.toml --record`` ran on the released layout built
+by ``make eco-layout THREADS=8`` at commit ``e310e7f`` (base DEF
+``033c7610df5a``, ECO DEF ``3d4971a1465c``, GDS ``258434f9e2db``), now with
+the tree's ``design.json``, SDC and testbench, in 26 minutes:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 306 s
+  PASS  rtl          6 of 6 items passed, 345 s
+  PASS  slack        42 of 42 items passed, 624 s
+  PASS  lvs          10 of 10 items passed, 1087 s
+  PASS  mutants      2 of 2 items passed, 1250 s
+  PASS  drc          3 of 3 items passed, 1561 s
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+It wrote the same 21 figures as release 1.1's record run, so
+``runs/signoff.csv`` did not change: setup 2.143 ns, hold 0.156 ns, power
+109.8 mW, 28,855 cells at synthesis, 96.7 % of mutants killed (90.0 % of
+control mutants), 99.1 % of lines and 97.6 % of branches covered.
