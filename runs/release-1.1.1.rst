@@ -1,9 +1,10 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 (2026-12-23) has the layout of release 1.1, and the tree now
-holds the sources of that layout. It is rebuilt by ``make signoff`` at its
-commit.
+Release 1.1.1 is commit ``8b96aa7`` (2026-12-23). It has the layout of
+release 1.1, and the tree now holds the sources of that layout. To rebuild it::
+
+   git checkout 8b96aa7 && make signoff SIGNOFF_FLAGS=--release
 
 What changed
 ------------
@@ -62,7 +63,20 @@ Runs
   48.9 % utilization with placed timing met in both modes (worst setup slack
   1.812 ns in ``func``, ideal clocks), and the placed netlist was proved equal
   to the RTL.
-* The release run, from a clean clone of the release commit, follows.
+* The release run: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a
+  clean clone of ``8b96aa7``, with an empty home folder and no environment but
+  the path, in 31 minutes. It rebuilt release 1.0 from ``648866b``, the ECO on
+  it and the views. The rebuilt base DEF is ``033c7610df5a``, the ECO DEF
+  ``3d4971a1465c``, the GDS ``258434f9e2db`` and the netlist ``c6d52901b809``,
+  as above. Sign-off ended with SIGNOFF PASS, 31 passed (lock and frozen
+  included), record 23 of 23 equal. The own checks passed on the same layout::
+
+    clock report, func:  worst skew 0.452 ns (pix), latest sink 3.110 ns (pix)      pass
+    clock report, shift: worst skew 0.439 ns (pix), latest sink 3.429 ns (link_a)   pass
+    utilization (cells, taps, macros) 49.3 %
+    SCAN PASS
+    FOURSTATE PASS in five runs (restart_a, restart_b, workload, link_status, short_loss)
+    idle / workload 9.9%, limit 15%
 
 Listed misses
 -------------

@@ -15,14 +15,15 @@ about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 Status
 ------
 
-**Release 1.1.1**, 2026-12-23, has the layout of release 1.1 (base DEF
-sha256 `033c7610df5a`, ECO DEF `3d4971a1465c`), and the tree now holds its
-sources. The record run on it ended in SIGNOFF PASS, 30 passed; the release
-run from a clean clone is recorded in `runs/release-1.1.1.rst`.
+**Release 1.1.1**, 2026-12-23, is commit `8b96aa7`. It has the layout of
+release 1.1 (base DEF sha256 `033c7610df5a`, ECO DEF `3d4971a1465c`), and the
+tree now holds its sources. `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone ended in SIGNOFF PASS (31 passed, record equal), and the own checks
+passed (`runs/release-1.1.1.rst`).
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
-| 1.1.1 | this tree | 2026-12-23 | `make signoff` | `runs/release-1.1.1.rst` |
+| 1.1.1 | `8b96aa7` | 2026-12-23 | `git checkout 8b96aa7 && make signoff` | `runs/release-1.1.1.rst` |
 | 1.1 | `97234ba` | 2026-12-23 | `git checkout 97234ba && make signoff` | `runs/release-1.1.rst` |
 | 1.0 | `648866b` | 2026-12-22 | `git checkout 648866b && make signoff`, or `make eco-base` | `runs/release-1.0.rst` |
 
@@ -31,7 +32,7 @@ with a functional ECO of the tree's RTL on it (`make eco-layout`). The tree's
 full flow (`make floorplan` to `make route`) lays out the same RTL from the
 start into `build/dprx`: a new base-layer spin starts from it, and CI runs it
 through placement (`doc/flow.rst`). On the 1.1 RTL it stops at the clock tree
-stage (see What is open).
+stage.
 
 Targets against measured results
 --------------------------------
@@ -98,7 +99,7 @@ its fault case, and prints the count of steps passed and failed.
 | `make eco-layout`, `make eco-checks` | the released layout in `build/dprx_eco`, and its timing, footprint and equivalence |
 | `make views`, `make check-views` | the released layout's hand-off views and their checks |
 | `make eco-restart-gatesim`, `make eco-flag-sweep` | restart runs and the short-flag sweep on the routed netlist with delays |
-| `make place`, `make route`, `make gds` | the tree's full flow in `build/dprx` |
+| `make place`, `make route` | the tree's full flow in `build/dprx` |
 
 Tools
 -----
