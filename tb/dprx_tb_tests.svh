@@ -16,6 +16,7 @@ task automatic run_test();
     "model_case": test_model_case();
     "link_status": test_link_status();
     "short_loss": test_short_loss();
+    "msa_read":   test_msa_read();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -500,6 +501,231 @@ task automatic test_link_status();
     restart_link(1);
     wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, $sformatf("input B eligible after loss %0d", loss), taken);
   end
+endtask
+
+// MSA registers read back to back while one link at a time restarts and its
+// source changes mode every frame. Each read must be the whole value of one
+// MSA of that link, never older than an earlier read, and each MSA_H, MSA_V
+// pair must come from one MSA or the next. The fields cleared by a restart
+// count as an MSA of 0 that the next snapshot may skip.
+//
+// The source cycles through three modes, so that a read two MSAs late is
+// not taken for the current one. Every field differs in both bytes between
+// any two of them and from the cleared fields, but for the low byte of the
+// third mode's Hwidth, which is 0.
+localparam bit [63:0] MSA_MODES [3] = '{{16'd2080, 16'd1920, 16'd1235, 16'd1200},
+                                        {16'd1600, 16'd1440, 16'd926, 16'd900},
+                                        {16'd2720, 16'd2560, 16'd1481, 16'd1440}};
+
+// {MSA_H, MSA_V} of each MSA a link was sent since its phase began
+bit [63:0] msa_history [2][$];
+int msa_floor [2];
+int msa_reads [2][2];
+int msa_torn [2][2];
+int msa_stale [2][2];
+int msa_apart [2];
+int msa_changes [2];
+int msa_restarts [2];
+int msa_reported;
+bit [31:0] msa_last_read [2][2];
+bit msa_shift [2];
+
+function automatic bit [63:0] msa_sent(int source);
+  dp_source stream = source ? source_b : source_a;
+  return {stream.msa_htotal, stream.msa_hwidth, stream.msa_vtotal, stream.msa_vheight};
+endfunction
+
+function automatic void msa_set(int source, bit [63:0] mode);
+  dp_source stream = source ? source_b : source_a;
+  stream.msa_htotal = mode[63:48];
+  stream.msa_hwidth = mode[47:32];
+  stream.msa_vtotal = mode[31:16];
+  stream.msa_vheight = mode[15:0];
+  msa_history[source].push_back(mode);
+  msa_changes[source]++;
+endfunction
+
+function automatic bit [63:0] msa_next_mode(int source);
+  for (int i = 0; i < 2; i++)
+    if (msa_sent(source) == MSA_MODES[i])
+      return MSA_MODES[i + 1];
+  return MSA_MODES[0];
+endfunction
+
+function automatic int msa_match(int source, bit vertical, bit [31:0] value, int from);
+  for (int i = from; i < msa_history[source].size(); i++) begin
+    bit [63:0] state = msa_history[source][i];
+    if ((vertical ? state[31:0] : state[63:32]) == value)
+      return i;
+  end
+  return -1;
+endfunction
+
+function automatic void msa_report(string text);
+  if (msa_reported < 10)
+    fail(text);
+  msa_reported++;
+endfunction
+
+// Index of the MSA that a read returned, or -1
+function automatic int msa_check(int source, bit vertical, bit [31:0] value);
+  string name = $sformatf("LINK_%s_MSA_%s", source ? "B" : "A", vertical ? "V" : "H");
+  int floor = msa_floor[source];
+  int index = msa_match(source, vertical, value, floor);
+  bit [63:0] last = msa_history[source][floor];
+
+  msa_reads[source][vertical]++;
+  if (debug && value != msa_last_read[source][vertical])
+    $display("DEBUG %s %h: MSA %0d of %0d, earlier reads up to %0d", name, value, index,
+             msa_history[source].size(), floor);
+  msa_last_read[source][vertical] = value;
+  if (index >= 0) begin
+    msa_floor[source] = index;
+    return index;
+  end
+  if (msa_match(source, vertical, value, 0) >= 0) begin
+    msa_stale[source][vertical]++;
+    msa_report($sformatf("%s reads %h, an MSA older than an earlier read", name, value));
+  end else begin
+    msa_torn[source][vertical]++;
+    msa_report($sformatf("%s reads %h, no whole MSA of the link (the last read's MSA has %h)", name, value,
+                         vertical ? last[31:0] : last[63:32]));
+  end
+  return -1;
+endfunction
+
+task automatic msa_read_pair(int source);
+  bit [7:0] link = source ? LINK_B : LINK_A;
+  bit [31:0] horizontal;
+  bit [31:0] vertical;
+  int first;
+  int second;
+
+  read_reg(link + LINK_MSA_H, horizontal);
+  first = msa_check(source, 1'b0, horizontal);
+  read_reg(link + LINK_MSA_V, vertical);
+  second = msa_check(source, 1'b1, vertical);
+  if (first >= 0 && second - first > 1 && !(second - first == 2 && msa_history[source][first + 1] == 64'h0)) begin
+    msa_apart[source]++;
+    msa_report($sformatf("LINK_%s_MSA_H %h and LINK_%s_MSA_V %h read back to back come from MSAs %0d apart",
+                         source ? "B" : "A", horizontal, source ? "B" : "A", vertical, second - first));
+  end
+endtask
+
+task automatic msa_source_cycles(int source, int cycles);
+  repeat (cycles) begin
+    if (source)
+      @(posedge link_b_source_clk);
+    else
+      @(posedge link_a_source_clk);
+  end
+endtask
+
+task automatic msa_next_frame(int source);
+  dp_source stream = source ? source_b : source_a;
+  int frame = stream.frame;
+  while (stream.frame == frame)
+    msa_source_cycles(source, 1);
+endtask
+
+// New mode from the next frame on. A symbol more or less in that frame's
+// first blanking line moves the next frame's MSA to the other slot of the
+// link word, so the MSAs of a phase alternate between SS in slots 0 and 1
+// of one word and SS split across two words.
+task automatic msa_mode_change(int source);
+  dp_source stream = source ? source_b : source_a;
+  msa_next_frame(source);
+  msa_set(source, msa_next_mode(source));
+  msa_shift[source] = !msa_shift[source];
+  stream.move(msa_shift[source] ? 1 : -1);
+  while (stream.line <= stream.v_active)
+    msa_source_cycles(source, 1);
+endtask
+
+// Stop at a random point, with or without a mode change while stopped. The
+// SR is brought forward to eight lines after the restart so that the link
+// parses its MSA again within a frame.
+task automatic msa_restart(int source, bit change);
+  dp_source stream = source ? source_b : source_a;
+  msa_source_cycles(source, random_range(0, active_raster.v_total * line_symbols / 2));
+  msa_history[source].push_back(64'h0);
+  stop_link(source);
+  if (change)
+    msa_set(source, msa_next_mode(source));
+  else
+    msa_history[source].push_back(msa_sent(source));
+  msa_source_cycles(source, random_range(10, 400));
+  stream.bs_count = stream.sr_interval * (stream.bs_count / stream.sr_interval + 1) - 8;
+  restart_link(source);
+  msa_restarts[source]++;
+  repeat (3)
+    msa_next_frame(source);
+endtask
+
+task automatic msa_phase(int source, int changes, int restart_every);
+  bit done = 1'b0;
+  msa_history[source].delete();
+  msa_history[source].push_back(msa_sent(source));
+  msa_floor[source] = 0;
+  fork
+    begin
+      for (int step = 1; step <= changes; step++) begin
+        msa_mode_change(source);
+        if (step % restart_every == 0)
+          msa_restart(source, step % (2 * restart_every) == 0);
+      end
+      done = 1'b1;
+    end
+    while (!done)
+      msa_read_pair(source);
+  join
+endtask
+
+task automatic test_msa_read();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  bit [31:0] version;
+  real taken;
+  int reads;
+  int torn;
+  int stale;
+  int apart;
+
+  watchdog_ns = 9.0e6;
+  bring_up(r, 118, period, 1'b1);
+  read_reg(VERSION, version);
+  if (version != 32'h0001_0002)
+    fail($sformatf("VERSION reads %h, expected 00010002 (release 1.2)", version));
+
+  start_links(symbols_for(120));
+  wait_for_input(0, 40, "MSA read acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.expect_source = 0;
+  u_video.allow_fill_frames = 1'b0;
+  u_video.allowed_stretches = 0;
+  msa_phase(1, 96, 12);
+
+  wait_for_status(ELIGIBLE + 8, 1'b1, 4.0, "input B eligible after its restarts", taken);
+  u_video.expect_source = -1;
+  write_reg(CONTROL, MANUAL_B);
+  wait_for_input(1, 6, "manual select of input B");
+  u_video.expect_source = 1;
+  msa_phase(0, 96, 12);
+
+  for (int source = 0; source < 2; source++) begin
+    $display("msa_read: link %s, %0d mode changes, %0d restarts, MSA_H %0d reads %0d torn, MSA_V %0d reads %0d torn, %0d older than an earlier read, %0d pairs from MSAs apart",
+             source ? "B" : "A", msa_changes[source], msa_restarts[source], msa_reads[source][0],
+             msa_torn[source][0], msa_reads[source][1], msa_torn[source][1],
+             msa_stale[source][0] + msa_stale[source][1], msa_apart[source]);
+    reads += msa_reads[source][0] + msa_reads[source][1];
+    torn += msa_torn[source][0] + msa_torn[source][1];
+    stale += msa_stale[source][0] + msa_stale[source][1];
+    apart += msa_apart[source];
+  end
+  $display("msa_read: %0d reads, %0d torn", reads, torn);
+  if (torn + stale + apart != 0)
+    fail($sformatf("%0d torn reads, %0d older than an earlier read, %0d pairs apart, of %0d reads", torn, stale, apart,
+                   reads));
 endtask
 
 // R1: a short raster with the standby near each end of the window, every
@@ -1198,7 +1424,7 @@ task automatic test_errors();
   u_registers.expect_reg(LINK_B + LINK_CODE_ERR + 3, 32'hFFFF);
 
   // A read right behind the clear may still return the old count, and every
-  // read accepted from the twelfth config edge after the clear returns 0
+  // read accepted from the thirteenth config edge after the clear returns 0
   write_reg(LINK_B + LINK_CLEAR, 32'h1);
   clear_edge = cfg_edges;
   do begin
@@ -1206,7 +1432,7 @@ task automatic test_errors();
     accepted = int'(cfg_edges - clear_edge);
     if (data == 32'h0 && zero_edge < 0)
       zero_edge = accepted;
-    if (data != 32'h0 && (data != 32'hFFFF || accepted >= 12))
+    if (data != 32'h0 && (data != 32'hFFFF || accepted >= 13))
       fail($sformatf("LINK_B_CODE_ERR lane 3 reads %h at edge %0d after its clear", data, accepted));
   end while (accepted < 14);
   $display("errors: lane 3 count read 0 from edge %0d after the clear", zero_edge);
@@ -1280,7 +1506,7 @@ task automatic test_registers();
   rst_n = 1'b1;
 
   u_registers.expect_reg(ID, 32'h4450_5258);
-  u_registers.expect_reg(VERSION, 32'h0001_0000);
+  u_registers.expect_reg(VERSION, 32'h0001_0002);
   foreach (writable[i])
     u_registers.expect_reg(writable[i].address, writable[i].reset);
   u_registers.expect_reg(RASTER_COMMIT, 32'h0);

@@ -154,7 +154,7 @@ idle-power-fault:
 
 # Restart runs on the routed netlist with the layout's delays at each corner of GATESIM_CORNERS
 GATESIM          = $(CHECKS)/gatesim
-GATESIM_TESTS   ?= restart_a restart_b short_loss
+GATESIM_TESTS   ?= restart_a restart_b short_loss msa_read
 GATESIM_CORNERS ?= slow
 GATESIM_NETLIST ?= $(BUILD)/handoff/dprx.v
 GATESIM_ODB     ?= $(BUILD)/final.odb

@@ -33,6 +33,7 @@ TEST = re.compile(r"^dprx_tb (\w+) seed (\d+)$")
 RESTART = re.compile(r"^restart (\d+) of link ([AB]): eligible after ([0-9.]+) frames$")
 FLAG = re.compile(r"^short_loss: flag (\d+) of link ([AB]) at ([0-9.]+) ns, ([0-9.]+) ns wide, link clock ([a-z ,]+), "
                   r"(standby|shown)$")
+MSA_READS = re.compile(r"^msa_read: (\d+) reads, (\d+) torn$")
 REALIGN = re.compile(r"^flag (\d+) of link ([AB]): eligible after ([0-9.]+) frames$")
 FAILOVER = re.compile(r"^flag (\d+) of link ([AB]): (\d+) clocks before the decision, the next frame shows (.*)$")
 LINE_40 = re.compile(r"^restart of link ([AB]) in line 40: deskew lock after ([0-9.]+) lines$")
@@ -67,6 +68,23 @@ def judge_restarts(lines):
     for line in lines:
         if LINE_40.match(line):
             print(line)
+    return faults
+
+
+def judge_msa_reads(lines):
+    """msa_read: reads of the MSA registers across restarts and mode changes, none torn."""
+    faults = []
+    totals = [found for found in map(MSA_READS.match, lines) if found]
+    for line in lines:
+        if line.startswith("msa_read: link "):
+            print(line)
+    if len(totals) != 1:
+        faults.append(f"{len(totals)} msa_read totals in the log, not one")
+    else:
+        reads, torn = int(totals[0].group(1)), int(totals[0].group(2))
+        print(f"msa_read: {reads} reads, {torn} torn")
+        if reads == 0 or torn:
+            faults.append(f"{torn} torn MSA reads of {reads}")
     return faults
 
 
@@ -155,6 +173,8 @@ def main():
     elif test[0].group(1) == "short_loss":
         print(f"seed {test[0].group(2)}")
         faults += judge_flags(lines)
+    elif test[0].group(1) == "msa_read":
+        faults += judge_msa_reads(lines)
     else:
         faults += judge_restarts(lines)
     for line in lines:
