@@ -634,3 +634,66 @@ two changed the design and the ECO.
      - the judges' rule and its fault case (``flag-sweep-fault``); pixel-side
        flops known and the FIFO read monitor in the runs with delays
 
+
+Review of release 1.1.1
+-----------------------
+
+A review of release 1.1.1 read the requirements, the documents and all the
+RTL. It found one serious fault, at the MSA registers, and four smaller
+points. Release 1.2 fixes them as a functional ECO on the routed layout of
+release 1.1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``stream_unpacker`` wrote each MSA field a byte at a time. With SS SS in
+       slots 0 and 1, byte 3 sits in slot 1 of one link cycle and byte 4 in
+       slot 0 of the next, so for one cycle ``msa_htotal`` held the new high
+       byte with the old low byte, and ``LINK_x_MSA_V`` could pair a new
+       Vtotal with the old Vheight. After a restart a read of
+       ``LINK_A_MSA_H`` for a 2080 x 1920 source could return Htotal 0x0800
+       and Hwidth 0x0700.
+     - serious
+     - The field bytes are staged, and all four fields load in the link cycle
+       after Vheight's low byte (interface, section Registers). On release
+       1.1.1's RTL the unit check finds 48 violations and ``+test=msa_read``
+       37 torn reads of 50,690 (seed 1).
+     - unit check ``stream_unpacker_msa_tb``; ``+test=msa_read`` in the
+       sign-off benches and on the routed netlist with delays
+   * - F2
+     - ``VERSION`` read 1.0 on release 1.1, so software could not tell the
+       releases apart.
+     - minor
+     - ``VERSION`` reads 0x00010002 at release 1.2; the interface lists what
+       each release reads.
+     - ``+test=msa_read`` and ``+test=registers`` read it
+   * - F3
+     - The interface bounded a ``LINK_x_CLEAR`` read at edge 12. At 81.0 MHz
+       the fresh link snapshot lands at edge 7 exactly, and one metastable
+       resolution on the last crossing gives edge 13.
+     - minor
+     - The interface states edge 13, the bound with one resolution cycle.
+     - ``+test=errors`` (from edge 13)
+   * - F4
+     - The phase tracker loads ``gain_p`` and ``gain_i`` about 19 cycles
+       apart, so a transfer that lands between the two loads gives one loop
+       update with mixed gains.
+     - minor
+     - No design change: the interface says so, and that the next update uses
+       both new gains.
+     - none (a documented outcome)
+   * - F5
+     - ``FILL_x`` keeps, while its input is lost, the fill from before the
+       loss, not the fill at the last output frame start, and one update can
+       land mid-frame when the input returns.
+     - minor
+     - No design change: the interface says what the register reads while the
+       input is lost and after it returns.
+     - none (a documented outcome)

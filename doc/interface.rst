@@ -181,7 +181,7 @@ reads 0 from reset until the first status snapshot arrives.
 address   name                 type  reset       fields
 ========  ===================  ====  ==========  ====================================================
 0x00      ``ID``               RO    0x44505258  [31:0] ``DPRX`` in ASCII
-0x01      ``VERSION``          RO    0x00010000  [31:0] version 1.0
+0x01      ``VERSION``          RO    0x00010002  [31:16] major, [15:0] minor: 1.2
 0x04      ``CONTROL``          RW    0x00000005  [0] automatic failover, [1] manual enable,
                                                  [2] loop enable, [3] manual select B
 0x05      ``FILL_COLOUR``      RW    0x00000000  [23:0] RGB, red in 23:16
@@ -205,7 +205,8 @@ address   name                 type  reset       fields
                                                  [16] active input is B, [17] showing fill,
                                                  [18] acquiring
 0x21      ``FILL_A``           RO    0           [15:0] signed fill at the last output frame start
-0x22      ``FILL_B``           RO    0           [15:0] signed fill at the last output frame start
+                                                 (see below while the input is lost)
+0x22      ``FILL_B``           RO    0           [15:0] as ``FILL_A``, for input B
 0x23      ``FRAME_COUNT``      RO    0           [15:0] output frame starts, wrapping
 0x24      ``SWITCH_COUNT``     RO    0           [15:0] switches, wrapping
 0x40      ``LINK_A_CONTROL``   RW    0x00000001  [0] descramble enable
@@ -214,8 +215,8 @@ address   name                 type  reset       fields
                                                  [5] scrambler sync, [6] video present
 0x44-47   ``LINK_A_CODE_ERR``  RO    0           [15:0] code errors of lane 0 to 3, saturating
 0x48-4B   ``LINK_A_DISP_ERR``  RO    0           [15:0] disparity errors of lane 0 to 3, saturating
-0x4C      ``LINK_A_MSA_H``     RO    0           [31:16] Htotal, [15:0] Hwidth of the last MSA
-0x4D      ``LINK_A_MSA_V``     RO    0           [31:16] Vtotal, [15:0] Vheight of the last MSA
+0x4C      ``LINK_A_MSA_H``     RO    0           [31:16] Htotal, [15:0] Hwidth of the last whole MSA
+0x4D      ``LINK_A_MSA_V``     RO    0           [31:16] Vtotal, [15:0] Vheight of the last whole MSA
 0x4E      ``LINK_A_FRAMES``    RO    0           [15:0] input frame starts seen, wrapping
 0x60      ``LINK_B_CONTROL``   RW    0x00000001  as ``LINK_A_CONTROL``, for link B
 0x61      ``LINK_B_CLEAR``     W1P   0           as ``LINK_A_CLEAR``
@@ -234,13 +235,33 @@ RW1S
 W1P
    Writing 1 gives one counter clear in the link domain. The bit reads 0.
 
+``VERSION`` reads 0x00010000 at releases 1.0, 1.1 and 1.1.1, and 0x00010002 at
+release 1.2.
+
+The four MSA fields of a link load together, in the link cycle after the one
+that carries the MSA's last field byte (Vheight's low byte), and an MSA that
+ends early loads nothing. So ``LINK_x_MSA_H`` and ``LINK_x_MSA_V`` each hold
+the fields of one whole MSA, and the two registers hold the same MSA except
+across a snapshot that falls between their reads. Up to release 1.1.1 each
+field loaded a byte at a time, and a read could for one link cycle pair a new
+high byte with an old low byte.
+
+While an input is lost (``STATUS`` bit 0 or 8), ``FILL_x`` keeps the fill
+sampled at the last output frame start before the loss. When the input
+returns, the first new value can arrive in mid-frame, at the first status
+snapshot after the restart, and from the next output frame start on the
+register again holds the fill at that frame start.
+
 ``CONTROL``, ``FILL_COLOUR``, the raster set, ``SYNC_POLARITY`` and the loop
 settings travel to the pixel domain, and ``LINK_x_CONTROL`` and the clears to
 their link, by the settings transfer of the specification (section Settings
 and status). A value takes effect a few cycles of both clocks after its write:
 the fill colour at once, the selection bits at the next decision, the loop
 settings at the next loop update, and the raster set only at the frame start
-after a commit. ``STATUS``, the fills, ``PLL_TRIM``, the counts and the link
+after a commit. The loop takes ``LOOP_GAIN_P`` and ``LOOP_GAIN_I`` at two
+points of its update, about 19 pixel clocks apart, so a transfer of new gains
+that lands between them gives one update with the new integral gain and the
+old proportional gain. The next update uses both new gains. ``STATUS``, the fills, ``PLL_TRIM``, the counts and the link
 registers are copies that the status snapshots refresh continuously while both
 clocks run. A link register keeps its last value while that link's clock is
 stopped, and ``STATUS`` bit 0 or 8 shows the loss.
@@ -408,9 +429,11 @@ next snapshot within three of its own clock cycles of the acknowledge.
    * - A read of a status register after a write that changes it
      - The old value until the effect has come back. For ``LINK_x_CLEAR``
        with both clocks running and no other transfer to that link under
-       way, every read accepted from edge 12 after the edge that accepted
+       way, every read accepted from edge 13 after the edge that accepted
        the clear returns 0 for the counters. Earlier reads return the old
-       counts or 0.
+       counts or 0. At 81.0 MHz the fresh link snapshot can land at edge 7
+       exactly, and one metastable resolution on the last crossing then
+       moves it to edge 13; without one it is edge 12.
      - ``+test=errors``
    * - ``cfg_clk`` stops and restarts
      - The copies keep their values while the clock stands. Reads accepted

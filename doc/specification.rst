@@ -378,7 +378,9 @@ lane  symbols
 ====  ==========================================================
 
 The block captures Htotal, Vtotal, Hwidth and Vheight for the registers and
-uses none of them itself.
+uses none of them itself. The field bytes arrive over two or three link
+cycles, so they are staged and all four fields load together in the link
+cycle after Vheight's low byte (release 1.2).
 
 Link status
 -----------

@@ -72,6 +72,14 @@ module stream_unpacker (
   logic [15:0] msa_vtotal_next;
   logic [15:0] msa_hwidth_next;
   logic [15:0] msa_vheight_next;
+  logic [15:0] msa_stage_htotal;
+  logic [15:0] msa_stage_vtotal;
+  logic [15:0] msa_stage_hwidth;
+  logic [7:0]  msa_stage_vheight;
+  logic [15:0] msa_stage_htotal_next;
+  logic [15:0] msa_stage_vtotal_next;
+  logic [15:0] msa_stage_hwidth_next;
+  logic [7:0]  msa_stage_vheight_next;
   logic [1:0]  slot_pixel;
   logic        line_begin_next;
   logic        frame_begin_next;
@@ -95,6 +103,10 @@ module stream_unpacker (
     msa_vtotal_next = msa_vtotal;
     msa_hwidth_next = msa_hwidth;
     msa_vheight_next = msa_vheight;
+    msa_stage_htotal_next = msa_stage_htotal;
+    msa_stage_vtotal_next = msa_stage_vtotal;
+    msa_stage_hwidth_next = msa_stage_hwidth;
+    msa_stage_vheight_next = msa_stage_vheight;
     slot_pixel = 2'b00;
     line_begin_next = 1'b0;
     frame_begin_next = 1'b0;
@@ -148,19 +160,27 @@ module stream_unpacker (
           vblank_line_next = slot_data[s][0];
           no_video_next = slot_data[s][3];
         end else if (in_secondary_next) begin
+          // The field bytes span two or three link cycles, so they are staged
+          // and all four fields load together with the last byte. A status
+          // snapshot then never sees half of two MSAs.
           case (msa_index_next)
             3'd3: begin
-              msa_htotal_next[15:8] = slot_data[s][7:0];
-              msa_vtotal_next[15:8] = slot_data[s][15:8];
-              msa_hwidth_next[15:8] = slot_data[s][23:16];
+              msa_stage_htotal_next[15:8] = slot_data[s][7:0];
+              msa_stage_vtotal_next[15:8] = slot_data[s][15:8];
+              msa_stage_hwidth_next[15:8] = slot_data[s][23:16];
             end
             3'd4: begin
-              msa_htotal_next[7:0] = slot_data[s][7:0];
-              msa_vtotal_next[7:0] = slot_data[s][15:8];
-              msa_hwidth_next[7:0] = slot_data[s][23:16];
+              msa_stage_htotal_next[7:0] = slot_data[s][7:0];
+              msa_stage_vtotal_next[7:0] = slot_data[s][15:8];
+              msa_stage_hwidth_next[7:0] = slot_data[s][23:16];
             end
-            3'd5: msa_vheight_next[15:8] = slot_data[s][23:16];
-            3'd6: msa_vheight_next[7:0] = slot_data[s][23:16];
+            3'd5: msa_stage_vheight_next = slot_data[s][23:16];
+            3'd6: begin
+              msa_htotal_next = msa_stage_htotal_next;
+              msa_vtotal_next = msa_stage_vtotal_next;
+              msa_hwidth_next = msa_stage_hwidth_next;
+              msa_vheight_next = {msa_stage_vheight_next, slot_data[s][23:16]};
+            end
             default: ;
           endcase
           msa_index_next = msa_index_next + 3'd1;
@@ -196,6 +216,10 @@ module stream_unpacker (
       msa_vtotal <= 16'd0;
       msa_hwidth <= 16'd0;
       msa_vheight <= 16'd0;
+      msa_stage_htotal <= 16'd0;
+      msa_stage_vtotal <= 16'd0;
+      msa_stage_hwidth <= 16'd0;
+      msa_stage_vheight <= 8'd0;
       parse_count <= 2'd0;
       parse_first <= 32'd0;
       parse_second <= 32'd0;
@@ -220,6 +244,10 @@ module stream_unpacker (
       msa_vtotal <= msa_vtotal_next;
       msa_hwidth <= msa_hwidth_next;
       msa_vheight <= msa_vheight_next;
+      msa_stage_htotal <= msa_stage_htotal_next;
+      msa_stage_vtotal <= msa_stage_vtotal_next;
+      msa_stage_hwidth <= msa_stage_hwidth_next;
+      msa_stage_vheight <= msa_stage_vheight_next;
       parse_count <= {1'b0, slot_pixel[0]} + {1'b0, slot_pixel[1]};
       parse_first <= slot_pixel[0] ? slot_data[0] : slot_data[1];
       parse_second <= slot_data[1];
