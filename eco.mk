@@ -1,14 +1,26 @@
-# Release 1.1: a functional ECO of the tree's RTL on the routed layout of release 1.0
+# Release 1.2: a functional ECO of the tree's RTL on the routed layout of release 1.1.1
 
 ECO_BUILD ?= build/dprx_eco
 BUILD_ROOT ?= build
 
-# Release 1.0's layout is rebuilt into BASE from its own commit. It is named by its absolute
-# path, so that no rule of the tree's own flow can rebuild it on the way to the ECO.
+# The base is release 1.1.1's layout, itself release 1.0's with an ECO, each rebuilt from its
+# own commit by that commit's Makefile in an archive of it. The folders are named by absolute
+# paths, so that no rule of the tree's own flow can rebuild them on the way to the ECO.
 RELEASE_COMMIT = 648866b
 RELEASE_ROOT   = $(BUILD_ROOT)/release-1.0
-BASE ?= $(RELEASE_ROOT)/dprx
+RELEASE_DIR    = $(abspath $(RELEASE_ROOT)/dprx)
+BASE_COMMIT    = 8b96aa7
+BASE_ROOT      = $(BUILD_ROOT)/release-1.1.1
+BASE ?= $(BASE_ROOT)/dprx_eco
 BASE_DIR = $(abspath $(BASE))
+
+# Flops that the ECO keeps out of scan, by a pattern of their names
+ECO_SCAN_EXCLUDE ?=
+# Most new clock sinks on one leaf of a tree
+ECO_LEAF_CAP ?= 2
+# Reach, in database units, round the cells that the patch touches within which the li1 and met1
+# wires of other nets count as taken sites
+ECO_OBSTACLE_MARGIN ?= 300000
 ECO_REPORTS = $(ECO_BUILD)/reports
 ECO_STAMPS  = $(ECO_BUILD)/stamps
 eco_content = $(patsubst %,$(ECO_STAMPS)/%.sum,$(1))
@@ -42,8 +54,11 @@ $(ECO_SRAM_LEF): $(SRAM_LEF)
 # The new netlist is the tree's synthesis.
 eco-synth: $(ECO_BUILD)/synth.v
 
+# Its stages go with it, as the equivalence check's hints.
 $(ECO_BUILD)/synth.v: $(BUILD)/synth.v
 	mkdir -p $(dir $@)
+	rm -rf $(ECO_BUILD)/stages
+	cp -r $(BUILD)/stages $(ECO_BUILD)/stages
 	cp $< $@
 
 # the patch between the base netlist and the new one
@@ -51,29 +66,51 @@ ECO_LEFS = $(CELL_LEF) $(SRAM_LEF)
 
 eco-patch: $(ECO_BUILD)/eco_patch.json
 
-$(ECO_BUILD)/eco_patch.json $(ECO_BUILD)/eco_patch.tcl &: $(BASE_DIR)/synth.v $(ECO_BUILD)/synth.v scripts/eco_diff.py
+# The base is itself an ECO, so its synthesized netlist no longer names its cells: the patch is
+# taken against the netlist of its routed database.
+ECO_PREFIX ?= eco12_
+# fill that the ECO places, named apart from the base's own
+ECO_FILL_PREFIX ?= ECO12_FILLER_
+
+$(ECO_BUILD)/base.v: $(BASE_DIR)/final.odb flow/eco_base_netlist.tcl
 	mkdir -p $(ECO_REPORTS)
-	$(PYTHON) scripts/eco_diff.py $(BASE_DIR)/synth.v $(ECO_BUILD)/synth.v $@ $(addprefix --lef ,$(ECO_LEFS)) \
-	  --liberty $(CELL_LIB) > $(ECO_REPORTS)/eco_diff.log 2>&1 || (cat $(ECO_REPORTS)/eco_diff.log; rm -f $@; exit 1)
+	STAGE_IN=$< ECO_BASE_NETLIST=$@ $(LAYOUT) flow/eco_base_netlist.tcl > $(ECO_REPORTS)/base_netlist.log 2>&1 \
+	  || (tail -20 $(ECO_REPORTS)/base_netlist.log; rm -f $@; exit 1)
+
+$(ECO_BUILD)/eco_patch.json $(ECO_BUILD)/eco_patch.tcl &: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v scripts/eco_diff.py
+	mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_diff.py $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v $@ $(addprefix --lef ,$(ECO_LEFS)) \
+	  --prefix $(ECO_PREFIX) --ignore-port 'scan_out*' --liberty $(CELL_LIB) > $(ECO_REPORTS)/eco_diff.log 2>&1 || (cat $(ECO_REPORTS)/eco_diff.log; rm -f $@; exit 1)
 	cat $(ECO_REPORTS)/eco_diff.log
 
 # the patch applied to the base database, new cells placed
-$(ECO_BUILD)/1_edit.odb: $(BASE_DIR)/final.odb $(ECO_BUILD)/eco_patch.json $(call eco_content,flow/eco_edit.tcl $(COMMON_SCRIPTS)) $(BASE_DIR)/npc_padding.tcl | $(ECO_VIEWS)
-	$(ECO_ENV) STAGE_IN=$(BASE_DIR)/final.odb STAGE_OUT=$@ NPC_PADDING=$(BASE_DIR)/npc_padding.tcl ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+$(ECO_BUILD)/1_edit.odb: $(BASE_DIR)/final.odb $(ECO_BUILD)/eco_patch.json $(call eco_content,flow/eco_edit.tcl $(COMMON_SCRIPTS)) $(RELEASE_DIR)/npc_padding.tcl | $(ECO_VIEWS)
+	$(ECO_ENV) STAGE_IN=$(BASE_DIR)/final.odb STAGE_OUT=$@ NPC_PADDING=$(RELEASE_DIR)/npc_padding.tcl ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  ECO_FILL_PREFIX=$(ECO_FILL_PREFIX) ECO_SCAN_EXCLUDE='$(ECO_SCAN_EXCLUDE)' ECO_LEAF_CAP=$(ECO_LEAF_CAP) ECO_OBSTACLE_MARGIN=$(ECO_OBSTACLE_MARGIN) ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
 	  ECO_CHANGES=$(ECO_BUILD)/eco_changes.txt REPORTS=$(ECO_REPORTS) $(LAYOUT) flow/eco_edit.tcl > $(ECO_REPORTS)/1_edit.log 2>&1 || (tail -20 $(ECO_REPORTS)/1_edit.log; rm -f $@; exit 1)
 	$(call check_constraints_log,$(ECO_REPORTS)/1_edit.log)
 
 # the changed nets routed in a scratch design from the DEF, every other net held as special wiring
-$(ECO_BUILD)/2_scratch.def: $(ECO_BUILD)/1_edit.odb $(call eco_content,flow/eco_route.tcl) | $(ECO_VIEWS)
-	$(ECO_ENV) STAGE_DEF=$(ECO_BUILD)/1_edit.def STAGE_OUT=$@ ECO_NETS=$(ECO_BUILD)/eco_nets.txt REPORTS=$(ECO_REPORTS) \
-	  $(LAYOUT) flow/eco_route.tcl > $(ECO_REPORTS)/2_scratch.log 2>&1 || (tail -20 $(ECO_REPORTS)/2_scratch.log; rm -f $@; exit 1)
+# slew, load and timing repair of the changed nets, with every other cell and net held
+$(ECO_BUILD)/1_repair.odb: $(ECO_BUILD)/1_edit.odb $(call eco_content,flow/eco_repair.tcl $(COMMON_SCRIPTS)) | $(ECO_VIEWS)
+	$(ECO_ENV) STAGE_IN=$(ECO_BUILD)/1_edit.odb STAGE_OUT=$@ NPC_PADDING=$(RELEASE_DIR)/npc_padding.tcl ECO_FILL_PREFIX=$(ECO_FILL_PREFIX) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	  SDC_FILE=constraints/func.sdc ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_CHANGES=$(ECO_BUILD)/eco_changes.txt \
+	  ECO_NETS_OUT=$(ECO_BUILD)/eco_nets_repair.txt ECO_CHANGES_OUT=$(ECO_BUILD)/eco_changes_repair.txt REPORTS=$(ECO_REPORTS) \
+	  $(LAYOUT) flow/eco_repair.tcl > $(ECO_REPORTS)/1_repair.log 2>&1 || (tail -20 $(ECO_REPORTS)/1_repair.log; rm -f $@; exit 1)
+	$(call check_constraints_log,$(ECO_REPORTS)/1_repair.log)
+
+$(ECO_BUILD)/2_scratch.def $(ECO_BUILD)/eco_router_cells.tcl &: $(ECO_BUILD)/1_repair.odb $(call eco_content,flow/eco_route.tcl) | $(ECO_VIEWS)
+	$(ECO_ENV) STAGE_DEF=$(ECO_BUILD)/1_repair.def STAGE_OUT=$(ECO_BUILD)/2_scratch.def ECO_NETS=$(ECO_BUILD)/eco_nets_repair.txt REPORTS=$(ECO_REPORTS) \
+	  ECO_ROUTER_CELLS=$(ECO_BUILD)/eco_router_cells.tcl \
+	  $(LAYOUT) flow/eco_route.tcl > $(ECO_REPORTS)/2_scratch.log 2>&1 || (tail -20 $(ECO_REPORTS)/2_scratch.log; rm -f $(ECO_BUILD)/2_scratch.def; exit 1)
 
 $(ECO_BUILD)/eco_wires.tcl: $(ECO_BUILD)/2_scratch.def scripts/eco_wires.py
-	$(PYTHON) scripts/eco_wires.py $< $(ECO_BUILD)/eco_nets.txt $@
+	$(PYTHON) scripts/eco_wires.py $< $(ECO_BUILD)/eco_nets_repair.txt $@
 
 # their wiring put into the edited database, the antenna rules checked on them, the stage checks
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/1_edit.odb $(ECO_BUILD)/eco_wires.tcl $(call eco_content,flow/eco_finish.tcl $(COMMON_SCRIPTS)) | $(ECO_VIEWS)
-	$(ECO_ENV) STAGE_IN=$(ECO_BUILD)/1_edit.odb STAGE_OUT=$@ ECO_WIRES=$(ECO_BUILD)/eco_wires.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/1_repair.odb $(ECO_BUILD)/eco_wires.tcl $(ECO_BUILD)/eco_router_cells.tcl $(call eco_content,flow/eco_finish.tcl $(COMMON_SCRIPTS)) | $(ECO_VIEWS)
+	$(ECO_ENV) STAGE_IN=$(ECO_BUILD)/1_repair.odb STAGE_OUT=$@ ECO_WIRES=$(ECO_BUILD)/eco_wires.tcl ECO_NETS=$(ECO_BUILD)/eco_nets_repair.txt \
+	  ECO_ROUTER_CELLS=$(ECO_BUILD)/eco_router_cells.tcl ECO_CHANGES=$(ECO_BUILD)/eco_changes_repair.txt ECO_CHANGES_FINAL=$(ECO_BUILD)/eco_changes_final.txt \
 	  REPORTS=$(ECO_REPORTS) $(LAYOUT) flow/eco_finish.tcl > $(ECO_REPORTS)/final.log 2>&1 || (tail -20 $(ECO_REPORTS)/final.log; rm -f $@; exit 1)
 	$(call check_constraints_log,$(ECO_REPORTS)/final.log)
 
@@ -101,7 +138,7 @@ $(ECO_REPORTS)/final_%.txt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final_slow.spef 
 
 # footprint: every cell and net but the ECO's as the base has them
 ECO_FOOTPRINT = $(PYTHON) scripts/compare_def.py $(BASE_DIR)/final.def $(1) --patch $(ECO_BUILD)/eco_patch.json \
-  --changes $(ECO_BUILD)/eco_changes.txt --widths $(CELL_LEF),$(SRAM_LEF) --report $(2)
+  --changes $(ECO_BUILD)/eco_changes_final.txt --widths $(CELL_LEF),$(SRAM_LEF) --report $(2)
 
 eco-footprint: $(ECO_BUILD)/final.odb scripts/compare_def.py
 	$(call ECO_FOOTPRINT,$(ECO_BUILD)/final.def,$(ECO_REPORTS)/footprint.txt)
@@ -110,7 +147,7 @@ eco-footprint: $(ECO_BUILD)/final.odb scripts/compare_def.py
 # outside the ECO: the thousandth placed cell that is not fill, and the first routed net that
 # the ECO left alone.
 eco-footprint-fault: $(ECO_BUILD)/final.odb scripts/compare_def.py
-	awk -v skip="$$(tr '\n' ' ' < $(ECO_BUILD)/eco_nets.txt)" ' \
+	awk -v skip="$$(tr '\n' ' ' < $(ECO_BUILD)/eco_nets_repair.txt)" ' \
 	  BEGIN { split(skip, names, " "); for (i in names) { gsub(/[][]/, "\\\\&", names[i]); held[names[i]] = 1 } } \
 	  /^COMPONENTS/ { cells = 1 } /^END COMPONENTS/ { cells = 0 } /^NETS/ { nets = 1 } \
 	  cells && / \+ PLACED \( / && !/__fill_/ && ++placed == 1000 { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
@@ -130,6 +167,21 @@ eco-equivalence: $(ECO_BUILD)/final.odb
 eco-equivalence-run:
 	$(call equivalence_check,$(realpath $(BUILD))/equivalence,$(BUILD)/final.v)
 
+# sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the committed file,
+# and `make eco-frozen-check` fails when it no longer matches the layout's record.
+ECO_FROZEN = signoff/dprx.frozen.toml
+ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops with their load logic, the buffers that repair put on the changed nets, and one antenna diode, and removes the old field-load logic that they replace
+ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --output $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --output $(ECO_BUILD)/frozen.toml
+	diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
+
 # picture of the ECO's cells and nets
 eco-picture: runs/eco.png
 
@@ -145,9 +197,8 @@ runs/layout.png: $(ECO_BUILD)/final.odb scripts/picture.tcl | $(ECO_VIEWS)
 	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=6.6 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(ECO_REPORTS)/picture_layout.log 2>&1 || (tail -5 $(ECO_REPORTS)/picture_layout.log; exit 1)
 
-# The base: release 1.0 rebuilt into BASE from its commit by that commit's own Makefile, which
-# runs in an archive of the commit.
-RELEASE_FILES = $(addprefix $(BASE_DIR)/,final.odb final.def final.gds synth.v npc_padding.tcl \
+# Release 1.0 rebuilt from its commit by that commit's own Makefile, in an archive of the commit
+RELEASE_FILES = $(addprefix $(RELEASE_DIR)/,final.odb final.def final.gds synth.v npc_padding.tcl \
                   final_slow.spef final_typical.spef final_fast.spef)
 
 $(RELEASE_ROOT)/src/Makefile:
@@ -155,12 +206,25 @@ $(RELEASE_ROOT)/src/Makefile:
 	mkdir -p $(RELEASE_ROOT)/src
 	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_ROOT)/src
 
-eco-base: $(RELEASE_FILES)
-
 # Built only where missing: the commit does not change.
 $(RELEASE_FILES) &: | $(RELEASE_ROOT)/src/Makefile
-	$(MAKE) -C $(RELEASE_ROOT)/src BUILD=$(BASE_DIR) THREADS=$(THREADS) \
-	  $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds $(BASE_DIR)/final_slow.spef
+	$(MAKE) -C $(RELEASE_ROOT)/src BUILD=$(RELEASE_DIR) THREADS=$(THREADS) \
+	  $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final_slow.spef
+
+# Release 1.1.1 rebuilt from its commit on that base, which its Makefile finds under BUILD_ROOT
+BASE_FILES = $(addprefix $(BASE_DIR)/,final.odb final.def final.gds synth.v \
+               final_slow.spef final_typical.spef final_fast.spef)
+
+$(BASE_ROOT)/src/Makefile:
+	rm -rf $(BASE_ROOT)/src
+	mkdir -p $(BASE_ROOT)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)/src
+
+eco-base: $(BASE_FILES)
+
+$(BASE_FILES) &: | $(RELEASE_FILES) $(BASE_ROOT)/src/Makefile
+	$(MAKE) -C $(BASE_ROOT)/src BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD=$(abspath $(BASE_ROOT)/dprx) \
+	  ECO_BUILD=$(BASE_DIR) THREADS=$(THREADS) eco-layout
 
 # The hand-off views and the project's own checks of the released layout are the tree's rules,
 # run with BUILD set to the ECO's folder. The layout's files are taken as they stand (-o), since
@@ -170,15 +234,17 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/check
            $(foreach file,synth.v final.odb final.def final.gds final_slow.spef final_typical.spef final_fast.spef,-o $(ECO_DIR)/$(file))
 
 ECO_SIGNOFF_OUT ?= build/signoff/dprx_eco
-ECO_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss
-ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(BASE_DIR)/reports/scan_chains.txt \
+ECO_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss msa_read
+ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt \
                   POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
                   FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
 
 .PHONY: views check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
 
 # The hand-off views are those of the released layout, in build/dprx_eco/handoff.
+# The layout's files are taken as they stand, so make would not see views older than them.
 views: eco-layout
+	test $(ECO_DIR)/handoff/dprx.v -nt $(ECO_DIR)/final.odb || rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/views/dprx_*.lib
 	$(ECO_MAKE) layout-views
 
 check-views:

@@ -9,6 +9,29 @@ set changed_nets {}
 set new_cells {}
 set new_nets [dict create]
 set clock_pins {CLK CLK_N GATE GATE_N}
+set scan_cells {}
+set leaf_loads [dict create]
+set patch_removes [dict create]
+foreach name [dict get $eco_patch remove] {
+    dict set patch_removes $name 1
+}
+
+# The database keeps the brackets of bus bits in names escaped, as it read them from the
+# netlist; the patch names them plain. New cells and nets take the database's form.
+proc db_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc find_cell {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $name]
+    }
+    return $inst
+}
 
 proc cell_center {inst} {
     set box [$inst getBBox]
@@ -29,14 +52,23 @@ proc is_sequential {inst} {
     return [[$inst getMaster] isBlock]
 }
 
+# A leaf of a clock tree: a net that clocks registers and feeds no tree cell or clock gate
 proc is_leaf_net {net} {
     global clock_pins
+    set sinks 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $clock_pins} {
-            return 1
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[llength [transparent [$iterm getInst]]] || [regexp {dlclkp} $master]} {
+            return 0
+        }
+        if {[[$iterm getMTerm] getName] in $clock_pins} {
+            incr sinks
         }
     }
-    return 0
+    return [expr {$sinks > 0}]
 }
 
 proc overlaps {a b} {
@@ -98,6 +130,17 @@ proc net_distance {net x y} {
     return $best
 }
 
+# distance to a net's driver, where a clock leaf's delay to a new sink grows
+proc driver_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [cell_center [$iterm getInst]] px py
+            return [expr {abs($px - $x) + abs($py - $y)}]
+        }
+    }
+    return [net_distance $net $x $y]
+}
+
 # The nearest candidate. A clock takes the leaf net of a neighbour, and only where no
 # neighbour is on the clock at all the nearest leaf.
 proc nearest_net {candidates x y clock near {beside_only 0}} {
@@ -107,13 +150,17 @@ proc nearest_net {candidates x y clock near {beside_only 0}} {
         set beside {}
         set near_cells {}
         foreach name $near {
-            set inst [$block findInst $name]
+            set inst [find_cell $name]
             if {$inst ne "NULL"} {
                 lappend near_cells $inst
             }
         }
+        global leaf_loads
         foreach net $candidates {
             if {![is_leaf_net $net]} {
+                continue
+            }
+            if {[dict exists $leaf_loads [$net getName]] && [dict get $leaf_loads [$net getName]] >= $::env(ECO_LEAF_CAP)} {
                 continue
             }
             lappend leaves $net
@@ -127,7 +174,7 @@ proc nearest_net {candidates x y clock near {beside_only 0}} {
     }
     set best ""
     foreach net $candidates {
-        set distance [net_distance $net $x $y]
+        set distance [expr {$clock ? [driver_distance $net $x $y] : [net_distance $net $x $y]}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -149,7 +196,7 @@ foreach inst [$block getInsts] {
 }
 
 set windows {}
-set margin 80000
+set margin $::env(ECO_OBSTACLE_MARGIN)
 set anchors {}
 foreach cell [dict get $eco_patch add] {
     foreach entry [dict get $cell near] {
@@ -184,7 +231,7 @@ foreach port $flag_ports {
     lappend anchors [[input_buffer $port] getName]
 }
 foreach name [lsort -unique $anchors] {
-    set inst [$block findInst $name]
+    set inst [find_cell $name]
     if {$inst ne "NULL"} {
         lassign [cell_center $inst] x y
         lappend windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
@@ -229,14 +276,14 @@ foreach row [$block getRows] {
 }
 puts "[llength $obstacles] li1 and met1 shapes of other nets near the patch"
 
-# the free sites nearest to x y for a master, in the rows within 20 um
+# the free sites nearest to x y for a master, in the rows within 150 um
 proc free_spot {master x y} {
     global block row_cells
     set width [$master getWidth]
     set best ""
     foreach row [$block getRows] {
         lassign [$row getOrigin] origin_x row_y
-        if {abs($row_y - $y) > 20000} {
+        if {abs($row_y - $y) > 150000} {
             continue
         }
         set site [[$row getSite] getWidth]
@@ -270,11 +317,11 @@ proc free_spot {master x y} {
 
 proc place_cell {name master x y} {
     global block new_cells
-    if {[$block findInst $name] ne "NULL"} {
+    if {[find_cell $name] ne "NULL"} {
         error "cell $name is already in the database"
     }
     lassign [free_spot $master $x $y] x y orient
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -296,6 +343,9 @@ proc resolve {reference x y clock near} {
     set other {}
     foreach driver [dict get $reference drivers] {
         lassign $driver name pin parity
+        if {[dict exists $::patch_removes $name]} {
+            continue
+        }
         set root NULL
         if {$name eq "port"} {
             set bterm [$block findBTerm $pin]
@@ -303,7 +353,7 @@ proc resolve {reference x y clock near} {
                 set root [$bterm getNet]
             }
         } else {
-            set inst [$block findInst $name]
+            set inst [find_cell $name]
             if {$inst ne "NULL"} {
                 set root [[$inst findITerm $pin] getNet]
             }
@@ -330,7 +380,7 @@ proc resolve {reference x y clock near} {
         error "no net carries [dict get $reference net] in the database"
     }
     set index [llength $new_cells]
-    while {[$block findInst eco_inverter_$index] ne "NULL"} {
+    while {[find_cell eco_inverter_$index] ne "NULL"} {
         incr index
     }
     set master [$db findMaster [expr {$clock ? "sky130_fd_sc_hd__clkinv_1" : "sky130_fd_sc_hd__inv_1"}]]
@@ -352,10 +402,10 @@ foreach cell [dict get $eco_patch add] {
             continue
         }
         set name [dict get $target net]
-        if {[$block findNet $name] ne "NULL"} {
+        if {[$block findNet [db_name $name]] ne "NULL"} {
             error "net $name of the patch is already in the database"
         }
-        dict set new_nets $name [odb::dbNet_create $block $name]
+        dict set new_nets $name [odb::dbNet_create $block [db_name $name]]
         lappend changed_nets $name
     }
 }
@@ -371,7 +421,7 @@ proc neighbour_point {cell} {
     foreach entry [dict get $cell near] {
         lassign $entry alternatives weight
         foreach name $alternatives {
-            set inst [$block findInst $name]
+            set inst [find_cell $name]
             if {$inst ne "NULL" && [$inst isPlaced]} {
                 lassign [cell_center $inst] x y
                 set sum_x [expr {$sum_x + $weight * $x}]
@@ -383,7 +433,7 @@ proc neighbour_point {cell} {
     }
     foreach entry [dict get $cell partners] {
         lassign $entry name weight
-        set inst [$block findInst $name]
+        set inst [find_cell $name]
         if {$inst ne "NULL"} {
             lassign [cell_center $inst] x y
             set sum_x [expr {$sum_x + $weight * $x}]
@@ -419,13 +469,29 @@ while {[llength $waiting]} {
     if {$master eq "NULL"} {
         error "no master [dict get $cell master]"
     }
+
+    # New flops take their scan twins, as the flow's own flops do, unless the ECO keeps them out
+    # of scan by name. They are stitched into a chain below.
+    set name [dict get $cell name]
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> flop]} {
+        if {$::env(ECO_SCAN_EXCLUDE) ne "" && [regexp $::env(ECO_SCAN_EXCLUDE) $name]} {
+            puts "kept out of scan: $name"
+        } else {
+            set twin [$db findMaster sky130_fd_sc_hd__s$flop]
+            if {$twin eq "NULL"} {
+                error "$name: [$master getName] has no scan twin"
+            }
+            set master $twin
+            lappend scan_cells $name
+        }
+    }
     lassign [neighbour_point $cell] x y
     place_cell [dict get $cell name] $master $x $y
 }
 
 # pins of the new cells
 foreach cell [dict get $eco_patch add] {
-    set inst [$block findInst [dict get $cell name]]
+    set inst [find_cell [dict get $cell name]]
     lassign [cell_center $inst] x y
     set neighbours {}
     foreach entry [dict get $cell near] {
@@ -452,6 +518,9 @@ foreach cell [dict get $eco_patch add] {
         }
         $iterm connect $net
         lappend changed_nets [$net getName]
+        if {$pin in $clock_pins} {
+            dict incr leaf_loads [$net getName]
+        }
     }
 }
 
@@ -460,7 +529,7 @@ foreach entry [dict get $eco_patch reconnect] {
     if {[dict exists $entry port]} {
         error "output port [dict get $entry port] changes driver, which this script does not handle"
     }
-    set inst [$block findInst [dict get $entry cell]]
+    set inst [find_cell [dict get $entry cell]]
     if {$inst eq "NULL"} {
         error "cell [dict get $entry cell] is not in the database"
     }
@@ -473,6 +542,314 @@ foreach entry [dict get $eco_patch reconnect] {
     lappend changed_nets [$old getName] [$net getName]
     puts "moved [dict get $entry cell]/[dict get $entry pin] from [$old getName] to [$net getName]"
 }
+
+# The first places follow the patch's neighbours alone. Each new cell then moves, in a few
+# rounds, to free sites by the centre of the cells that share its small nets, which shortens the
+# new wires by the registers that the patch feeds.
+proc small_net_centre {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lassign [cell_center [$other getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    if {!$count} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach inst $new_cells {
+        set centre [small_net_centre $inst]
+        if {![llength $centre]} {
+            continue
+        }
+        lassign $centre x y
+        lassign [cell_center $inst] cx cy
+        if {abs($cx - $x) + abs($cy - $y) < 10000} {
+            continue
+        }
+        set box [$inst getBBox]
+        set stretches {}
+        foreach stretch [dict get $row_cells [$box yMin]] {
+            if {$stretch ne [list [$box xMin] [$box xMax]]} {
+                lappend stretches $stretch
+            }
+        }
+        dict set row_cells [$box yMin] $stretches
+        lassign [free_spot [$inst getMaster] $x $y] nx ny orient
+        $inst setOrient $orient
+        $inst setLocation $nx $ny
+        incr moved
+    }
+    puts "placement round $round: $moved new cells moved"
+}
+
+# Clock pins were joined where the cells first stood; they take the leaf by their final place.
+foreach cell [dict get $eco_patch add] {
+    set inst [find_cell [dict get $cell name]]
+    lassign [cell_center $inst] x y
+    foreach {pin target} [dict get $cell pins] {
+        if {$pin ni $clock_pins || ![dict exists $target drivers]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        dict incr leaf_loads [$old getName] -1
+        set net [resolve $target $x $y 1 {}]
+        $iterm connect $net
+        dict incr leaf_loads [$net getName]
+        lappend changed_nets [$net getName]
+    }
+}
+
+# Scan: the chains are traced from their scan_in ports, and each domain's new scan flops join
+# the chain of that domain whose flop stands nearest to them, as one run after that flop, in
+# nearest-neighbour order. Their enable comes from the nearest net of the scan_en tree.
+proc clock_domain {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_clock_mux_(\w+)\.} [$inst getName] -> domain]} {
+            return $domain
+        }
+        set iterm NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK A0}} {
+                set iterm $input
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The flop whose scan input a net reaches, through the buffers and delay cells that shift-mode
+# hold repair put on the way
+proc scan_successor {net {direct 0}} {
+    set nets [list $net]
+    if {!$direct} {
+        lappend nets {*}[signal_nets $net 0]
+    }
+    foreach candidate $nets {
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return NULL
+}
+
+set chains {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set members {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while {[set next [scan_successor $net]] ne "NULL"} {
+        lappend members $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {![llength $members]} {
+        error "scan chain $chain has no flop"
+    }
+    lappend chains [list [clock_domain [[lindex $members 0] findITerm CLK]] $members]
+}
+
+set scan_by_domain [dict create]
+foreach name $scan_cells {
+    set inst [find_cell $name]
+    set domain [clock_domain [$inst findITerm CLK]]
+    if {$domain eq ""} {
+        error "$name: its clock comes from no clock mux"
+    }
+    dict lappend scan_by_domain $domain $inst
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_nets [signal_nets $enable_net 0]
+set stitched {}
+dict for {domain flops} $scan_by_domain {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+        lassign [cell_center $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $flops]}]
+    set y [expr {$sum_y / [llength $flops]}]
+    set best ""
+    set chain_index 0
+    foreach entry $chains {
+        lassign $entry chain_domain members
+        if {$chain_domain eq $domain} {
+            foreach member $members {
+                if {$member in $flops} {
+                    continue
+                }
+                set member_net [[$member findITerm Q] getNet]
+                if {[scan_successor $member_net 1] eq "NULL" && ![llength [$member_net getBTerms]]} {
+                    continue
+                }
+                lassign [cell_center $member] mx my
+                set distance [expr {abs($mx - $x) + abs($my - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $chain_index $member]
+                }
+            }
+        }
+        incr chain_index
+    }
+    if {$best eq ""} {
+        error "no scan chain of domain $domain"
+    }
+    lassign $best distance chain_index after
+
+    # nearest-neighbour run from the flop they follow
+    set run {}
+    set left $flops
+    lassign [cell_center $after] px py
+    while {[llength $left]} {
+        set nearest ""
+        foreach inst $left {
+            lassign [cell_center $inst] fx fy
+            set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $inst
+                set nearest_distance $distance
+            }
+        }
+        lappend run $nearest
+        set left [lsearch -all -inline -not -exact $left $nearest]
+        lassign [cell_center $nearest] px py
+    }
+
+    set tail_net [[$after findITerm Q] getNet]
+    set follower [scan_successor $tail_net 1]
+    set out_port NULL
+    if {$follower eq "NULL"} {
+        foreach bterm [$tail_net getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} {
+                set out_port $bterm
+            }
+        }
+        if {$out_port eq "NULL"} {
+            error "[$after getName] is followed by no flop and no scan_out"
+        }
+    }
+    set previous $tail_net
+    foreach inst $run {
+        [$inst findITerm SCD] connect $previous
+        lappend changed_nets [$previous getName]
+        lassign [cell_center $inst] fx fy
+        set enable [nearest_net $enable_nets $fx $fy 0 {}]
+        if {$enable eq ""} {
+            error "no scan_en net for [$inst getName]"
+        }
+        [$inst findITerm SCE] connect $enable
+        lappend changed_nets [$enable getName]
+        set previous [[$inst findITerm Q] getNet]
+    }
+    if {$follower ne "NULL"} {
+        set iterm [$follower findITerm SCD]
+        $iterm disconnect
+        $iterm connect $previous
+    } else {
+        $out_port disconnect
+        $out_port connect $previous
+    }
+    lappend changed_nets [$previous getName]
+    set members [lindex $chains $chain_index 1]
+    set position [lsearch -exact $members $after]
+    lset chains $chain_index 1 [linsert $members [expr {$position + 1}] {*}$run]
+    puts "scan: [llength $run] $domain flops after [$after getName] in chain $chain_index"
+}
+
+# chain lengths for the scan check
+set handle [open $::env(ECO_SCAN_REPORT) w]
+set chain 0
+foreach entry $chains {
+    lassign $entry domain members
+    set line [format "chain %d  %-7s %5d flops" $chain $domain [llength $members]]
+    puts $handle $line
+    puts $line
+    incr chain
+}
+close $handle
+
+# New loads on a kept net go behind one buf_4 by their centre, two of them or more, so that
+# the kept gate, sized for its old loads, sees one more pin. The unpacker's decode gates drive
+# the old field registers and the new ones, and left alone took edges over 1 ns at ss.
+set load_buffers 0
+foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [is_leaf_net $net] || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver NULL
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [$iterm getInst] in $new_cells} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || $driver in $new_cells || [llength $new_loads] < 2} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_loads {
+        lassign [cell_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set index $load_buffers
+    while {[find_cell eco_load_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [place_cell eco_load_$index [$db findMaster sky130_fd_sc_hd__buf_4] \
+        [expr {$sum_x / [llength $new_loads]}] [expr {$sum_y / [llength $new_loads]}]]
+    set output [odb::dbNet_create $block eco_load_${index}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend changed_nets [$output getName]
+    incr load_buffers
+}
+puts "$load_buffers kept nets give their new loads a buffer"
 
 # A new cell whose output net spans more than 150 um gets its function's strongest drive, since
 # the new cells stand by the registers they feed and reach loads elsewhere by wire alone.
@@ -610,9 +987,6 @@ foreach port $flag_ports {
             }
         }
     }
-    if {$fast eq ""} {
-        error "no new set gate takes the flag of $port"
-    }
 }
 
 # fill under the new cells
@@ -642,9 +1016,16 @@ puts "removed $fill_removed fill cells under the new cells"
 set sweep {}
 set removed {}
 foreach name [dict get $eco_patch remove] {
-    set inst [$block findInst $name]
+    set inst [find_cell $name]
     if {$inst eq "NULL"} {
         puts "removed cell $name is not in the database"
+        continue
+    }
+
+    # A buffer or inverter that the patch drops may still carry a signal that a new pin took
+    # from it. It goes in the sweep below, only once nothing loads it.
+    if {[llength [transparent $inst]]} {
+        lappend changed_nets [[[lindex [transparent $inst] 0] getNet] getName]
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -744,7 +1125,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
 global_connect
 
 # the changed nets lose their wires, to be routed again
@@ -758,8 +1139,9 @@ foreach name [lsort -unique $changed_nets] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend changed $name
+    lappend changed [$net getName]
 }
+set changed [lsort -unique $changed]
 set handle [open $::env(ECO_NETS) w]
 puts $handle [join $changed "\n"]
 close $handle
@@ -772,6 +1154,11 @@ foreach inst $new_cells {
 }
 foreach name $removed {
     puts $handle "removed cell $name"
+}
+foreach name [dict keys $patch_removes] {
+    if {[find_cell $name] ne "NULL"} {
+        puts $handle "kept cell $name"
+    }
 }
 foreach name $changed {
     puts $handle "routed net $name"

@@ -22,7 +22,7 @@ proc eco_wire {name rule steps} {
             path {
                 lassign $step kind layer type taper
                 if {$ndr ne "NULL" && !$taper} {
-                    $encoder newPath [$tech findLayer $layer] $type $ndr
+                    $encoder newPath [$tech findLayer $layer] $type [$ndr getLayerRule [$tech findLayer $layer]]
                 } else {
                     $encoder newPath [$tech findLayer $layer] $type
                 }
@@ -45,6 +45,30 @@ proc eco_wire {name rule steps} {
     }
     $encoder end
 }
+
+# the cells that antenna repair added or took out in the scratch routing
+set router_changes {}
+proc eco_router_add {name master x y orient pins} {
+    global block router_changes
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect [$block findNet $net]
+    }
+    lappend router_changes "added cell $name"
+}
+proc eco_router_remove {name} {
+    global block router_changes
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+    }
+    odb::dbInst_destroy $inst
+    lappend router_changes "removed cell $name"
+}
+source $::env(ECO_ROUTER_CELLS)
 
 source $::env(ECO_WIRES)
 
@@ -69,6 +93,14 @@ puts "antenna violations on the changed nets: $antennas"
 if {$problems || $antennas} {
     error "[expr {$problems + $antennas}] changed nets are unrouted or break the antenna rules"
 }
+
+# the edit's record with the router's cells, for the footprint check
+set handle [open $::env(ECO_CHANGES)]
+set lines [split [string trim [read $handle]] "\n"]
+close $handle
+set handle [open $::env(ECO_CHANGES_FINAL) w]
+puts $handle [join [concat $lines $router_changes] "\n"]
+close $handle
 
 global_connect
 set ::env(SCAN_STITCHED) 1

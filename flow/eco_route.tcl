@@ -55,12 +55,44 @@ puts "held $held nets as $shapes special shapes"
 
 # route what is left
 set cells_before [llength [$block getInsts]]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
 global_route -allow_congestion -verbose
 detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-if {[llength [$block getInsts]] != $cells_before} {
-    error "the router added [expr {[llength [$block getInsts]] - $cells_before}] cells, which the ECO does not take over"
+# Antenna repair inside the router can put a diode on a changed net and split a filler for it.
+# Those cells are handed to the finishing stage, which makes the same change; any other cell
+# that the router adds stops the ECO.
+set names_after [dict create]
+set handle [open $::env(ECO_ROUTER_CELLS) w]
+foreach inst [$block getInsts] {
+    dict set names_after [$inst getName] 1
+    if {[dict exists $names_before [$inst getName]]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(diode|fill)_[0-9]+$} $master]} {
+        error "the router added [$inst getName] ($master), which the ECO does not take over"
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+        }
+    }
+    lassign [$inst getLocation] x y
+    puts $handle [list eco_router_add [$inst getName] $master $x $y [$inst getOrient] $pins]
+    puts "added by the router: [$inst getName] ($master) $pins"
 }
+dict for {name present} $names_before {
+    if {![dict exists $names_after $name]} {
+        puts $handle [list eco_router_remove $name]
+        puts "removed by the router: $name"
+    }
+}
+close $handle
 
 # the held nets go back without wires, since only the changed nets' wiring is taken over
 foreach net [$block getNets] {

@@ -83,14 +83,16 @@ def main():
                     widths[macro] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
     with open(arguments.patch) as handle:
         patch = json.load(handle)
-    record = {"added cell": set(), "removed cell": set(), "routed net": set(), "removed net": set()}
+    record = {"added cell": set(), "removed cell": set(), "routed net": set(), "removed net": set(),
+              "kept cell": set(), "dropped cell": set()}
     with open(arguments.changes) as handle:
         for line in handle:
             kind, name = line.rsplit(" ", 1) if " " in line.strip() else (line.strip(), "")
             kind = " ".join(kind.split())
             if kind not in record:
                 sys.exit(f"{arguments.changes}: cannot read {line.strip()!r}")
-            record[kind].add(name.strip())
+            # The database keeps some names escaped (bus bits of registers); the DEF's are read unescaped.
+            record[kind].add(re.sub(r"\\(.)", r"\1", name.strip()))
     base = read_def(arguments.base)
     eco = read_def(arguments.eco)
 
@@ -99,11 +101,14 @@ def main():
     changed_nets = record["routed net"] | record["removed net"]
     exceptions = []
     lines = []
+    # The edit keeps a buffer or inverter of the patch's removals that a new pin still uses, and
+    # the repair after it can take out a cell that the edit added.
+    kept, dropped = record["kept cell"], record["dropped cell"]
     for cell in patch["add"]:
-        if cell["name"] not in added_by_patch:
+        if cell["name"] not in added_by_patch and cell["name"] not in dropped:
             exceptions.append(f"cell {cell['name']} of the patch was not added")
     for name in patch["remove"]:
-        if name not in removed_by_patch:
+        if name not in removed_by_patch and name not in kept:
             exceptions.append(f"cell {name} of the patch was not removed")
 
     def box(cell):
@@ -132,9 +137,15 @@ def main():
             continue
         if name in fill_removed and any(overlaps(box(base["cells"][name]), other) for other in new_boxes):
             continue
+        # fill under a new cell that the repair then made smaller, filled again
+        if name in fill_removed and any(overlaps(box(base["cells"][name]), box(eco["cells"][other])) for other in fill_added):
+            continue
         exceptions.append(f"cell {name} ({base['cells'][name][0]}) is removed but not by the patch")
     for name in sorted(added_by_patch - set(added)):
         exceptions.append(f"cell {name} of the patch is missing")
+    for name in sorted(kept):
+        if name not in eco["cells"]:
+            exceptions.append(f"cell {name} is recorded as kept but is missing")
     resized = []
     moved = []
     for name in sorted(set(base["cells"]) & set(eco["cells"])):
@@ -191,6 +202,7 @@ def main():
     for name in removed:
         if name in removed_by_patch:
             lines.append(f"  {name} {base['cells'][name][0]}")
+    lines.append(f"cells of the patch kept in use: {len(kept)}, added and taken out again by the repair: {len(dropped)}")
     lines.append(f"fill cells removed under the new cells: {len(fill_removed)}, added in the gaps left: {len(fill_added)}")
     lines.append(f"cells resized: {len(resized)}, moved: {len(moved)}")
     lines.append(f"nets routed again or removed: {len(rerouted)}, of which {len(repinned)} with changed pins")

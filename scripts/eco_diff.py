@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import fnmatch
 import json
 import random
 import re
@@ -10,6 +11,7 @@ import sys
 COMMENT = re.compile(r"/\*.*?\*/|//[^\n]*", re.S)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}.,;:\[\]]")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+SCAN_TWIN = re.compile(r"__s(?=d[fl])")
 SMALL_NET = 8
 
 # Random leaf values: half unbiased, the rest biased towards 0 or 1, so that wide AND and OR
@@ -146,6 +148,7 @@ class Netlist:
         self.outputs = []
         self.cells = {}
         self.pins = {}
+        self.alias = {}
         with open(path) as handle:
             text = COMMENT.sub(" ", handle.read())
         self.parse(TOKEN.findall(text))
@@ -158,7 +161,13 @@ class Netlist:
         while position < count:
             word = tokens[position]
             if word == "assign":
-                raise SystemExit(f"{self.path}: assign statements are not handled")
+                # an output port driven by an inner net, as a layout tool writes it
+                left, right = tokens[position + 1].lstrip("\\"), tokens[position + 2].lstrip("\\")
+                if tokens[position + 3] != ";":
+                    raise SystemExit(f"{self.path}: only plain assign statements are handled")
+                self.alias[left] = right
+                position += 4
+                continue
             if word in ("module", "wire"):
                 while tokens[position] != ";":
                     position += 1
@@ -236,7 +245,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
                     self.inputs_of[name][pin] = net
         for net in self.outputs:
-            self.loads[net].append(("port", net))
+            self.loads[self.alias.get(net, net)].append(("port", net))
 
     def is_leaf(self, name):
         """Registers, clock gates and macros keep their names through synthesis."""
@@ -279,6 +288,11 @@ class Netlist:
 
 def leaf_key(name):
     return REGISTER_SUFFIX.sub("", name)
+
+
+def leaf_kind(master):
+    """A flop or clock gate and its scan twin are one kind: a routed base has the twins."""
+    return SCAN_TWIN.sub("__", master).rsplit("_", 1)[0]
 
 
 def leaf_value(key):
@@ -346,7 +360,7 @@ def endpoints(netlist):
             for pin, net in netlist.inputs_of[name].items():
                 found.append((name, pin, net))
     for port in netlist.outputs:
-        found.append(("port", port, port))
+        found.append(("port", port, netlist.alias.get(port, port)))
     return found
 
 
@@ -354,7 +368,7 @@ def endpoints(netlist):
 # shared random leaf values, since synthesis rebuilds gates well outside a change. A leaf input
 # or output port whose value changed is an endpoint, and its new fan-in is copied down to the
 # first nets that the base has.
-def diff(base, new, functions):
+def diff(base, new, functions, prefix, ignored_ports):
     base_value = simulate(base, functions)
     new_value = simulate(new, functions)
 
@@ -368,7 +382,7 @@ def diff(base, new, functions):
     for name in new.cells:
         if new.is_leaf(name):
             old = base_leaves.get(leaf_key(name))
-            if old is not None and base.cells[old].rsplit("_", 1)[0] == new.cells[name].rsplit("_", 1)[0]:
+            if old is not None and leaf_kind(base.cells[old]) == leaf_kind(new.cells[name]):
                 match[name] = old
     removed_leaves = set(base_leaves.values()) - set(match.values())
 
@@ -412,12 +426,12 @@ def diff(base, new, functions):
     def build(name):
         if name in new_names:
             return
-        new_names[name] = name if name not in base.cells else f"eco_{name}"
+        new_names[name] = name if name not in base.cells else f"{prefix}{name}"
         cell = {"name": new_names[name], "master": new.cells[name], "register": new.is_leaf(name), "pins": {}}
         added[new_names[name]] = cell
         for pin, net in sorted(new.outputs_of[name].items()):
             taken = net in base.driver or net in base.loads
-            cell["pins"][pin] = {"net": f"eco_{net}" if taken else net}
+            cell["pins"][pin] = {"net": f"{prefix}{net}" if taken else net}
         for pin, net in sorted(new.inputs_of[name].items()):
             cell["pins"][pin] = reference(net)
         order.append(new_names[name])
@@ -430,7 +444,9 @@ def diff(base, new, functions):
             build(name)
             continue
         old = match.get(name, "port")
-        base_net = base.inputs_of[old].get(pin) if old != "port" else pin
+        if old == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in ignored_ports):
+            continue
+        base_net = base.inputs_of[old].get(pin) if old != "port" else base.alias.get(pin, pin)
         if base_net is None:
             raise SystemExit(f"{old} has no pin {pin} in the base netlist")
         if base_value.get(base_net) == new_value.get(net):
@@ -449,7 +465,8 @@ def diff(base, new, functions):
             if "drivers" in target:
                 loads.setdefault(target["net"], set()).add((cell["name"], pin))
     removed = set()
-    queue = list(removed_leaves) + [name for name in base.cells if not base.is_leaf(name)]
+    # Cells without outputs (taps, antenna diodes, decaps of a routed base) are not logic.
+    queue = list(removed_leaves) + [name for name in base.cells if not base.is_leaf(name) and base.outputs_of[name]]
     while queue:
         name = queue.pop()
         if name in removed:
@@ -516,13 +533,16 @@ def main():
     parser.add_argument("patch")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--ignore-port", action="append", default=[],
+                        help="output ports, by pattern, that the layout drives otherwise (scan outputs)")
+    parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets whose names the base has")
     arguments = parser.parse_args()
 
     lef_pins = read_lef_pins(arguments.lef)
     functions, sequential = read_liberty_functions(arguments.liberty)
     base = Netlist(arguments.base, lef_pins, sequential)
     new = Netlist(arguments.new, lef_pins, sequential)
-    patch = diff(base, new, functions)
+    patch = diff(base, new, functions, arguments.prefix, arguments.ignore_port)
     with open(arguments.patch, "w") as handle:
         json.dump(patch, handle, indent=2)
         handle.write("\n")

@@ -7,7 +7,7 @@ TOKEN = re.compile(r"\(|\)|;|[^\s()]+")
 
 
 def read_nets(path, wanted):
-    """The statements of the wanted nets in the NETS section, by unescaped name."""
+    """The statements of the wanted nets in the NETS section, by the database's name."""
     nets = {}
     with open(path) as handle:
         section = False
@@ -22,9 +22,13 @@ def read_nets(path, wanted):
                 continue
             statement.append(line)
             if line.rstrip().endswith(";"):
-                name = re.sub(r"\\(.)", r"\1", statement[0].split()[1])
-                if name in wanted:
-                    nets[name] = "".join(statement)
+                # The database keeps some names with their escapes (bus bits of registers), so
+                # a net is looked up both as written and unescaped.
+                raw = statement[0].split()[1]
+                for name in (raw, re.sub(r"\\(.)", r"\1", raw)):
+                    if name in wanted:
+                        nets[name] = "".join(statement)
+                        break
                 statement = []
     return nets
 

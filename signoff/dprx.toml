@@ -1,19 +1,14 @@
-# The released layout: release 1.0's routed layout, rebuilt from its commit, with the functional
-# ECO of the tree's RTL (release 1.1) on it.
-include = "signoff/dprx.design.toml"
+# The released layout: release 1.1.1's routed layout (release 1.0's with the ECO of release 1.1),
+# rebuilt from its commit, with the functional ECO of the tree's RTL (release 1.2) on it.
+include = ["signoff/dprx.design.toml", "signoff/dprx.frozen.toml"]
 
 [files]
 synth = "build/dprx_eco/synth.v"
 def = "build/dprx_eco/final.def"
 gds = "build/dprx_eco/final.gds"
 
-# Everything but the ECO's own cells and nets stays as release 1.0 placed it.
-[frozen]
-start = "build/release-1.0/dprx/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["load_slew6957", "rebuffer5454", "rebuffer5455", "rebuffer7590", "u_reset_sync_link_a.u_sync._02_", "u_reset_sync_link_b.u_sync._02_", "u_loss_capture_*", "eco_inverter_*"]
-reason = "release 1.1 is a functional ECO on the routed layout of release 1.0: it replaces the two reset synchronizers' input gates, removes the buffer and the three repair cells of the loss flags' paths left without loads, and adds the four loss capture flops with a clock inverter for each falling-edge one, their set gates, and a buffer beside each loss flag's input buffer"
-
+# Everything but the ECO's own cells and nets stays as release 1.1.1 placed it: the table is
+# the ECO's own record (signoff/dprx.frozen.toml).
 [[goal]]
 figure = "cells_moved"
 max = 0
