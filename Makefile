@@ -369,7 +369,8 @@ SIGNOFF_FLAGS ?=
 signoff: eco-base
 	$(MAKE) --no-print-directory views
 	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
-	status=0; $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	status=0; $(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
 
 # CI: synthesis, the flow through placement, and every check on its result

@@ -170,7 +170,7 @@ eco-equivalence-run:
 # sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the committed file,
 # and `make eco-frozen-check` fails when it no longer matches the layout's record.
 ECO_FROZEN = signoff/dprx.frozen.toml
-ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops with their load logic, the buffers that repair put on the changed nets, and one antenna diode, and removes the old field-load logic that they replace
+ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops with their load logic and the buffers that the repair puts on the changed nets, and removes the old field-load logic that they replace
 ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
 
 .PHONY: eco-frozen eco-frozen-check
@@ -183,10 +183,10 @@ eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
 	diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
 
 # picture of the ECO's cells and nets
-eco-picture: runs/eco.png
+eco-picture: runs/eco-1.2.png
 
-runs/eco.png: $(ECO_BUILD)/final.odb flow/eco_picture.tcl
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.5 ECO_CHANGES=$(ECO_BUILD)/eco_changes.txt \
+runs/eco-1.2.png: $(ECO_BUILD)/final.odb flow/eco_picture.tcl | $(ECO_VIEWS)
+	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.5 ECO_CHANGES=$(ECO_BUILD)/eco_changes_final.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/eco_picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
 	  || (tail -5 $(ECO_REPORTS)/picture.log; exit 1)
 

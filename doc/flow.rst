@@ -519,23 +519,52 @@ otherwise), and fill cells and the supply connections follow.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-The released layout is made as a functional ECO on the routed database of
-release 1.0. ``eco.mk`` rebuilds that database from its commit (``git archive
-648866b``, run by that commit's own Makefile) into ``build/release-1.0/dprx``,
-so the RTL and scripts of 1.0 stay in the history exactly as they built it.
-The ECO takes the tree's synthesis as its new netlist, finds what differs from
-the 1.0 netlist (``scripts/eco_diff.py``), edits the 1.0 database by instance
-and net name (``flow/eco_edit.tcl``), places the new cells in free sites beside
-their loads with every other cell locked, and routes only the changed nets in a
-scratch design in which every other net is held as special wiring
-(``flow/eco_route.tcl``, ``flow/eco_finish.tcl``). ``scripts/compare_def.py``
-then holds every other cell and net to its 1.0 position and wiring. The run
-record Functional ECO of release 1.1 gives the footprint and the checks.
+Each release after 1.0 is a functional ECO on the routed database of the
+release before it. Release 1.2's base is release 1.1.1's layout, which is
+itself release 1.0's with the ECO of release 1.1. ``eco.mk`` rebuilds both from
+their commits, each by that commit's own Makefile in an archive of it:
+``648866b`` into ``build/release-1.0/dprx`` and ``8b96aa7``, on that base, into
+``build/release-1.1.1/dprx_eco``. The RTL and scripts of every release so stay
+in the history exactly as they built its layout.
+
+The ECO takes the tree's synthesis as its new netlist and the netlist of the
+base's routed database as the old one, since the base's cell names are those
+of 1.0's synthesis and of the ECO before. ``scripts/eco_diff.py`` pairs
+registers, clock gates and macros by name (a scan flop with its plain twin)
+and other nets by their values on shared random leaf values, and writes what
+to add, remove and reconnect. The ECO then runs in four steps.
+
+* ``flow/eco_edit.tcl`` edits the base by instance and net name. New cells go
+  to free sites by their neighbours, then move for three rounds to the centre
+  of the cells on their small nets. Sites under li1 or met1 wiring of other
+  nets within 300 um count as taken. New flops take their scan twins and are
+  stitched as one run into the nearest chain of their domain, after a flop
+  whose scan output drives the next scan input directly, and the chain lengths
+  go to ``reports/scan_chains.txt``. A new clock pin takes the leaf net whose
+  driver is nearest to the flop's final place, two new sinks a leaf at most. New
+  loads of a kept net go behind one ``buf_4``.
+* ``flow/eco_repair.tcl`` repairs slew, load, setup and hold on the changed
+  nets, with every other cell and net marked do-not-touch and locked in place.
+  Fill round the patch makes room and, where no new cell covers it, goes back
+  under its own name. Kept nets whose li1 or met1 wiring crosses a new cell,
+  or passes within 1.5 um of one, are routed again (clock nets only where they
+  cross a cell).
+* ``flow/eco_route.tcl`` routes the changed nets in a scratch design from the
+  DEF, every other net held as special wiring. Cells that the router's antenna
+  repair adds (a diode and its fill) are handed to the last step.
+* ``flow/eco_finish.tcl`` puts the new wiring and those cells into the
+  repaired database and runs the stage checks.
+
+``scripts/compare_def.py`` then holds every other cell and net to the base's
+position and wiring (``make eco-footprint``), and ``make eco-frozen`` writes
+sign-off's frozen table from the same record. The run records Functional ECO
+of release 1.1 and Functional ECO of release 1.2 give the footprints and the
+checks.
 
 The ECO's views, checks and gate-level runs are the tree's own rules, run with
 ``BUILD`` set to ``build/dprx_eco`` and the layout's files taken as they stand.
 
-The full flow places the 1.1 RTL (CI runs it that far) but stops at the clock
+The full flow places the tree's RTL (CI runs it that far) but stops at the clock
 tree stage with CTS-0900. The capture flops' falling-edge flops take the pixel
 clock through an inverter on the free branch, and the tree builder does not
 reach ``pix_clk``'s root past it; with the inverter taken off in a trial,
@@ -545,8 +574,8 @@ built tree instead. A new base-layer spin has to mend this stage first.
 =================================  ==================================================
 target                             what it builds or checks
 =================================  ==================================================
-``make eco-base``                  release 1.0's layout from its commit into
-                                   ``build/release-1.0/dprx``
+``make eco-base``                  the base: release 1.0 and release 1.1.1 from their
+                                   commits
 ``make eco-layout``                the released layout: database, DEF, GDS and SPEFs
                                    in ``build/dprx_eco``
 ``make views``                     the hand-off views of the released layout
@@ -555,8 +584,10 @@ target                             what it builds or checks
                                    equivalence with the tree's RTL
 ``make eco-own-checks``            the project's own sign-off checks on the released
                                    layout
-``make eco-restart-gatesim``       the restart runs and ``short_loss`` on the
-                                   released routed netlist at both corners
+``make eco-restart-gatesim``       the restart runs, ``short_loss`` and ``msa_read``
+                                   on the released routed netlist at both corners
+``make eco-frozen``,               sign-off's frozen table from the ECO's record,
+``make eco-frozen-check``          and its check against the layout
 ``make eco-flag-sweep``            the sweep of short loss flags on the same netlist
 ``make eco-picture``,              the ECO's cells and nets, and the README's
 ``make layout-picture``            picture of the released layout
@@ -736,6 +767,10 @@ target                     fails when
 ``model-test``             a test of the reference model fails
 ``function``               sign-off's lock, design, bench, coverage or mutant check of
                            the tree's RTL and testbench fails
+``unit-msa``               an MSA field of ``stream_unpacker`` changes twice in one
+                           MSA, to a partial value or apart from the others
+``unit-msa-fault``         the same check passes release 1.1.1's unpacker
+                           (``tests/cases/stream_unpacker_1_1_1.sv``)
 ``synth``                  synthesis fails, or a constraint matches nothing
 ``place``                  a stage fails, a constraint matches nothing, an endpoint is
                            unconstrained, a macro is loose, outside the core or
@@ -752,15 +787,14 @@ CI judges the full flow's placed design with ``signoff/full_flow.toml``,
 which shares the design's settings (``signoff/dprx.design.toml``) with the
 released layout's configuration, ``signoff/dprx.toml``.
 
-``make signoff`` rebuilds release 1.0 from its commit, the ECO of the tree's
-RTL on it and the released layout's hand-off views, and then runs ``signoff
-run signoff/dprx.toml`` and the project's own checks on that layout, each even
-when one before it fails. The scan and power checks take the
-hand-off netlist, the power check the final slow-corner parasitics, and the
-scan check the chain report of the base, since the ECO leaves the chains as
-they were. The restart runs on the routed netlist (``make
-eco-restart-gatesim``) take about an hour and a half a run and are run
-outside it.
+``make signoff`` rebuilds releases 1.0 and 1.1.1 from their commits, the ECO
+of the tree's RTL on them and the released layout's hand-off views, and then
+runs ``signoff run signoff/dprx.toml``, the frozen table's check and the
+project's own checks on that layout, each even when one before it fails. The
+scan and power checks take the hand-off netlist, the power check the final
+slow-corner parasitics, and the scan check the ECO's chain report. The
+restart runs on the routed netlist (``make eco-restart-gatesim``) run outside
+it.
 
 =========================  =============================================================
 target                     fails when
