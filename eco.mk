@@ -170,8 +170,8 @@ eco-equivalence-run:
 # sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the committed file,
 # and `make eco-frozen-check` fails when it no longer matches the layout's record.
 ECO_FROZEN = signoff/dprx.frozen.toml
-ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops with their load logic and the buffers that the repair puts on the changed nets, and removes the old field-load logic that they replace
-ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
+ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops on existing leaves of their trees, with their load logic, and removes the old field-load logic, six gates of the register read multiplexer and six repair buffers left without loads
+ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --patch $(ECO_BUILD)/eco_patch.json --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
 
 .PHONY: eco-frozen eco-frozen-check
 

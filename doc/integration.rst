@@ -23,6 +23,14 @@ were not measured again on release 1.1, except where a figure names release
 the two asynchronous loss flags; the sign-off and view checks of release 1.1
 passed against the same limits.
 
+Release 1.2 is a functional ECO on release 1.1.1's routed layout, which is
+release 1.1's (run record Functional ECO of release 1.2). It adds 666 cells
+and removes 260 inside both links' unpackers and the register file, moves
+none, and keeps the pins, the outline and the supply grid. Its MSA registers
+change once per MSA and ``VERSION`` reads 0x00010002 (interface, section
+Registers). It adds 56 scan flops to one chain of each link, and ``link_a``'s
+latest sink in ``shift`` moves to 3.48 ns (table below).
+
 Outline and pins
 ----------------
 
@@ -166,6 +174,10 @@ domain          sinks  latest sink,  skew,       latest sink,   skew,
 ``cfg_clk``     954    2.10          0.10        2.62           0.10
 ``pix_clk``,    1,770  3.11          0.45        3.37           0.44
 release 1.1
+``link_a_clk``, 4,009  2.38          0.12        3.48           0.12
+release 1.2
+``link_b_clk``, 4,009  2.05          0.15        3.17           0.15
+release 1.2
 ==============  =====  ============  ==========  =============  ===========
 
 In release 1.1 the four capture flops hang on existing leaves of the pixel
@@ -474,20 +486,21 @@ band and back in the next, and cuts the walk into that domain's chains in
 turn. Chain 0 therefore holds link A's southern flops and chain 2 its
 northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
-``52178a4``:
+``52178a4`` (releases 1.0 to 1.1.1) and at release 1.2, whose ECO adds each
+link's 56 MSA staging flops as one run to one chain of that link:
 
-=====  ========  =====  =================================
-chain  domain    flops  part of the domain
-=====  ========  =====  =================================
-0      link A    1,314  southern third
-1      link A    1,315  middle third
-2      link A    1,315  northern third
-3      link B    1,314  southern third
-4      link B    1,315  middle third
-5      link B    1,315  northern third
-6      pixel     1,727  whole domain
-7      config    939    whole domain
-=====  ========  =====  =================================
+=====  ========  =====  =====  =================================
+chain  domain    1.0    1.2    part of the domain
+=====  ========  =====  =====  =================================
+0      link A    1,314  1,370  southern third
+1      link A    1,315  1,315  middle third
+2      link A    1,315  1,315  northern third
+3      link B    1,314  1,314  southern third
+4      link B    1,315  1,315  middle third
+5      link B    1,315  1,371  northern third
+6      pixel     1,727  1,727  whole domain
+7      config    939    939    whole domain
+=====  ========  =====  =====  =================================
 
 The scan flops shift on the rising edge of ``scan_clk``, so a bit that
 enters ``scan_in[i]`` leaves ``scan_out[i]`` after as many edges as the chain
