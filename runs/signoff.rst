@@ -605,3 +605,43 @@ It wrote the same 21 figures as release 1.1's record run, so
 ``runs/signoff.csv`` did not change: setup 2.143 ns, hold 0.156 ns, power
 109.8 mW, 28,855 cells at synthesis, 96.7 % of mutants killed (90.0 % of
 control mutants), 99.1 % of lines and 97.6 % of branches covered.
+
+Release 1.2, record run
+-----------------------
+
+``signoff run signoff/dprx.toml --record`` on release 1.2's layout, built by
+``make eco-layout THREADS=8`` at commit ``5b23fa1`` (ECO of the 1.2 RTL on
+release 1.1.1, rebuilt from ``8b96aa7``), took 27 minutes:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 197 s
+  PASS  bench        19 of 19 items passed, 434 s
+  PASS  slack        42 of 42 items passed, 706 s
+  PASS  lvs          10 of 10 items passed, 1050 s
+  PASS  mutants      2 of 2 items passed, 1556 s
+  PASS  drc          3 of 3 items passed, 1603 s
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 30 passed; not applicable: rebuilt, levels, faults, record
+
+===========================  ==============  ==============
+figure                       release 1.1.1   release 1.2
+===========================  ==============  ==============
+setup slack (ss)             2.143 ns        2.143 ns
+hold slack (ff)              0.156 ns        0.156 ns
+setup slack, ``shift`` (ss)  13.913 ns       13.909 ns
+power                        109.8 mW        110.4 mW
+IR drop                      0.35 %          0.35 %
+clock pin slew (tt)          94.8 ps         121.9 ps
+cells at synthesis           28,855          29,044
+placed and routed cells      37,685          38,091
+cells moved, resized         0, 0            0, 0
+lines, branches covered      99.1 %, 97.6 %  99.1 %, 97.6 %
+mutants killed (control)     96.7 % (90.0)   96.7 % (90.0)
+bench run time               68 s            81 s
+===========================  ==============  ==============
+
+A first start of this run stopped on ``frozen``, because the table named every
+new cell and 554 of them matched no change. Sign-off counts kept cells that
+move or go, and registers that join a tree, so the table now names the 260
+removed cells and the new registers.
