@@ -15,55 +15,57 @@ about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 Status
 ------
 
-**Release 1.1.1**, 2026-12-23, is commit `8b96aa7`. It has the layout of
-release 1.1 (base DEF sha256 `033c7610df5a`, ECO DEF `3d4971a1465c`), and the
-tree now holds its sources. `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone ended in SIGNOFF PASS (31 passed, record equal), and the own checks
-passed (`runs/release-1.1.1.rst`).
+**Release 1.2**, 2026-12-23: the MSA registers load each MSA whole, so a read
+never mixes two MSAs, and `VERSION` reads 1.2. It is a functional ECO on
+release 1.1.1's routed layout: 666 cells added, 260 removed, none moved or
+resized, 2,179 nets routed again (`runs/eco-1.2.rst`). The record run on it
+ended in SIGNOFF PASS, 30 passed; the release run from a clean clone is
+recorded in `runs/release-1.2.rst`.
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
+| 1.2 | this tree | 2026-12-23 | `make signoff` | `runs/release-1.2.rst` |
 | 1.1.1 | `8b96aa7` | 2026-12-23 | `git checkout 8b96aa7 && make signoff` | `runs/release-1.1.1.rst` |
 | 1.1 | `97234ba` | 2026-12-23 | `git checkout 97234ba && make signoff` | `runs/release-1.1.rst` |
-| 1.0 | `648866b` | 2026-12-22 | `git checkout 648866b && make signoff`, or `make eco-base` | `runs/release-1.0.rst` |
+| 1.0 | `648866b` | 2026-12-22 | `git checkout 648866b && make signoff` | `runs/release-1.0.rst` |
 
-The released layout is release 1.0's routed layout, rebuilt from its commit,
-with a functional ECO of the tree's RTL on it (`make eco-layout`). The tree's
-full flow (`make floorplan` to `make route`) lays out the same RTL from the
-start into `build/dprx`: a new base-layer spin starts from it, and CI runs it
-through placement (`doc/flow.rst`). On the 1.1 RTL it stops at the clock tree
-stage.
+The released layout is release 1.1.1's, itself release 1.0's with an ECO, each
+rebuilt from its commit, with a functional ECO of the tree's RTL on it (`make
+eco-layout`). The tree's full flow (`make floorplan` to `make route`) lays
+out the same RTL from the start into `build/dprx`: a new base-layer spin
+starts from it, and CI runs it through placement (`doc/flow.rst`). It stops at
+the clock tree stage.
 
 Targets against measured results
 --------------------------------
 
 Figures are from the record run `signoff run signoff/dprx.toml --record` on
-the released layout at commit `e310e7f` (`runs/signoff.rst`, section
-Release 1.1.1, record run), unless the row names another run.
+the released layout at commit `5b23fa1` (`runs/signoff.rst`, section Release
+1.2, record run), unless the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | setup, `func` | >= 0 ns | 2.143 ns (ss) | sign-off slack |
 | hold, `func` and `shift` | >= 0 ns | 0.156 ns (ff) | sign-off slack |
-| setup, `shift` | >= 0 ns | 13.913 ns (ss) | sign-off slack |
-| clock skew per domain | <= 0.6 ns | 0.452 ns (`pix`, `func`) | `make eco-own-checks`, release run |
-| clock insertion delay | <= 3.5 ns | 3.110 ns `func`, 3.429 ns `shift` (`link_a`) | `make eco-own-checks`, release run |
-| clock pin slew at tt | <= 150 ps | 94.8 ps | sign-off clocks |
+| setup, `shift` | >= 0 ns | 13.909 ns (ss) | sign-off slack |
+| clock skew per domain | <= 0.6 ns | 0.451 ns (`pix`, `func`) | `make eco-own-checks` |
+| clock insertion delay | <= 3.5 ns | 3.110 ns `func`, 3.480 ns `shift` (`link_a`) | `make eco-own-checks` |
+| clock pin slew at tt | <= 150 ps | 121.9 ps | sign-off clocks |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit | sign-off electrical |
-| idle power, both links stopped | <= 15% of full load | 9.9% | `make eco-own-checks`, release run |
+| idle power, both links stopped | <= 15% of full load | 9.8% | `make eco-own-checks` |
 | static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
 | throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| restarts with delays | sync kept, no unknown state | 6 of 6 runs pass, ss and ff | `make eco-restart-gatesim`, `runs/gatesim.rst` (release 1.1) |
-| loss flag from the floor up | caught within 4 pixel clocks | 2.25 pixel clocks, 0 misses in 12,012 flags a corner | `make eco-flag-sweep`, `tests/gatesim/README.rst` (release 1.1) |
+| MSA reads | old or new whole MSA | 0 torn of 50,690 (37 on 1.1.1) | sign-off bench, `+test=msa_read` |
+| restarts with delays | sync kept, no unknown state | in `runs/release-1.2.rst` | `make eco-restart-gatesim` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
 | coverage | >= 90% lines and branches | 99.1%, 97.6% | sign-off coverage |
 | mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| scan shift, every chain | 8 chains | pass | `make eco-own-checks`, release run |
-| size | about 31,000 cells | 28,845 at synthesis | sign-off size |
+| scan shift, every chain | 8 chains | pass | `make eco-own-checks` |
+| size | about 31,000 cells | 29,044 at synthesis | sign-off size |
 | die area | <= 4,710,000 um2 | 4,709,976 um2 | sign-off goals |
-| ECO keeps release 1.0's layout | only the change | 0 cells moved | sign-off frozen, goals |
+| ECO keeps release 1.1.1's layout | only the change | 0 cells moved | sign-off frozen, goals |
 
 What is open
 ------------
@@ -75,10 +77,10 @@ Nothing stands in `signoff/pending`. Listed, each explained where named:
 - The four loss capture flops are in no scan chain (specification, Scan).
 - A link uses its first word from the third to the fifth edge after a flag falls (`doc/interface.rst`).
 - Three mutants survive (`tb/README.rst`).
-- The bench runs take 73 s, over the 40 s aim (`runs/release-1.1.rst`).
-- `link_a`'s shift insertion has 71 ps of margin (`runs/cts.rst`).
-- Release 1.0's global route left 10 overflow tracks over held-back capacity; detailed routing is clean (`runs/route.rst`).
-- The full flow stops at the clock tree stage on the 1.1 RTL (`doc/flow.rst`, Functional ECO).
+- The bench runs take 81 s, over the 40 s aim (`runs/signoff.rst`).
+- `link_a`'s shift insertion has 20 ps of margin, set by a new staging flop (`runs/eco-1.2.rst`).
+- Release 1.0's global route left 10 overflow tracks over held-back capacity (`runs/route.rst`).
+- The full flow stops at the clock tree stage (`doc/flow.rst`, Functional ECO).
 - The PLL owner must still confirm the `pll_trim` format (`doc/integration.rst`).
 
 Building and testing
