@@ -486,3 +486,27 @@ The worst ``func`` setup at tt is now the half-period path from the
 falling-edge capture flop of link A into its loss synchronizer (4.756 ns,
 4.905 ns at release 1.0 on another path).
 
+
+Release 1.2
+-----------
+
+``make views`` and ``make check-views`` ran on release 1.2's layout, built at
+commit ``5b23fa1``, the checks against the record run of ``runs/signoff.rst``
+(section Release 1.2, record run), in 72 s:
+
+=========  ======  ======================================================================
+check      result  figures
+=========  ======  ======================================================================
+LEF        PASS    336 signal pins, both supplies as the 64 met5 straps, a small top
+                   routes to every pin
+Liberty    PASS    every corner and mode within 15 ps of the block; largest -8.3 ps
+                   (``video_data[44]`` output setup, ``func`` at ss); the model is on the
+                   optimistic side by more than 1 ps in 35 figures, at most +5.6 ps
+                   (``pll_trim[5]`` output setup, ``func`` at ff), as at release 1.1
+SDC        PASS    30 worst slacks, one SDC per mode and corner, within 10 ps of sign-off;
+                   one is above it, by 0.3 ps (``scan_out[2]`` output setup, ``shift``
+                   at tt)
+=========  ======  ======================================================================
+
+The worst recovery figure at every corner is now that of a new staging flop of
+link A (``msa_stage_vtotal[11]``), 5.244 ns at ss.
