@@ -26,6 +26,10 @@ FAILOVERS_PER_LINK = 3
 # gives. Any other violation fails the run.
 FIRST_STAGE = re.compile(r"\w*sync\w*(\[\d+\])?\.(u_sync\.)?stage\[0\]\$")
 RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$|\w*loss_capture\w*\.held_(rise|fall)\$")
+# A reset synchronizer's stages take a constant 1, so a data check there is a fault. A
+# sync_cell that carries a domain's reset level as data (u_destination_reset_sync of a settings
+# transfer) is an ordinary synchronizer.
+RESET_SYNCHRONIZER = re.compile(r"reset_sync\w*\.u_sync\.stage\[\d+\]\$")
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
@@ -47,7 +51,7 @@ LOSS = re.compile(r"^GATESIM link ([AB]) lost at ([0-9.]+) ns$")
 def expected(instance, check):
     name = instance.split("/")[-1]
     if check in DATA_CHECKS:
-        return bool(FIRST_STAGE.search(name)) and "reset_sync" not in name
+        return bool(FIRST_STAGE.search(name)) and not RESET_SYNCHRONIZER.search(name)
     if check in RESET_CHECKS:
         return bool(RESET_STAGE.search(name))
     return False
