@@ -6,8 +6,9 @@ loads the four fields together (design review, F1), and sets ``VERSION`` to
 1.2 (F2). The change is made as an ECO on the routed layout of release 1.1.1,
 rebuilt from commit ``8b96aa7`` on release 1.0 rebuilt from ``648866b``. The
 base DEF has sha256 ``3d4971a1465c``, as at its release. The figures below
-come from ``make eco-layout eco-checks eco-own-checks THREADS=8`` in a fresh
-build folder.
+come from ``make eco-layout eco-checks eco-own-checks THREADS=8`` at commit
+``5b23fa1`` (ECO DEF sha256 ``dfec8a1c1913``). The release run rebuilt the same
+DEF from a clean clone.
 
 The patch
 ---------

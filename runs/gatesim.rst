@@ -355,3 +355,40 @@ capture flops, after its two flags of 0.68 ns: the ``buf_8`` and ``nand2_4``
 on the flag's path took 0.15 ns off the pulse (design review, M9). Its bench,
 FIFO and unknown checks passed.
 
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``+test=msa_read`` to the runs. All eight ran on release
+1.2's routed netlist with its delays, both corners side by side, one thread a
+run (``make eco-restart-gatesim``, layout of commit ``5b23fa1``, ECO DEF
+``dfec8a1c1913``).
+
+===============  ===============================================  ===============================================
+run              ss                                               ff
+===============  ===============================================  ===============================================
+``restart_a``    pass, realign 1.64 frames, 43 min                pass, 1.64 frames, 37 min
+``restart_b``    pass, realign 1.66 frames, 46 min                pass, 1.66 frames, 43 min
+``short_loss``   pass, realign 1.62 frames, 0 FIFO errors, 96 min pass, 1.62 frames, 0 FIFO errors, 80 min
+``msa_read``     fail, then pass judged again (below), 0 torn     pass, 0 torn of 50,690 reads, 51 min
+                 of 50,690 reads, 55 min
+===============  ===============================================  ===============================================
+
+Every run kept output sync and left no pixel-clock flop unknown. ``msa_read``
+at ss first failed on one timing check:
+
+::
+
+  violation: $setup at u_register_file.u_link_a_settings.u_destination_reset_sync.stage[0]$_DFF_PP0_, 1 times, first at 19324249.558 ns, 4683.0 ns after link A was lost
+  RESTART GATESIM FAIL: 1 faults, first: $setup at u_register_file.u_link_a_settings.u_destination_reset_sync.stage[0]$_DFF_PP0_
+
+That flop is the first stage of the ``sync_cell`` that brings link A's reset
+level into the config domain, an asynchronous input by design. The judge
+excluded every name with ``reset_sync`` from the synchronizer inputs, where it
+meant the ``reset_sync`` modules, whose stages take a constant 1. It now
+excludes only those, and still refuses a data check at
+``u_reset_sync_link_a.u_sync.stage[0]`` or
+``u_block_reset_sync_link_b.u_sync.stage[0]``. Judged again from the same log
+and timing checks, the run passes (8,699 violations on 28 synchronizer inputs,
+0 elsewhere). The other seven runs were judged before the fix and passed; the
+fix only accepts more.

@@ -1,9 +1,12 @@
 Release 1.2
 ===========
 
-Release 1.2 (2026-12-23) is a functional ECO on the routed layout of release
-1.1.1. It is rebuilt by ``make signoff`` at its commit, which rebuilds release
-1.0 from ``648866b`` and release 1.1.1 from ``8b96aa7`` first.
+Release 1.2 is commit ``8be2037`` (2026-12-23), a functional ECO on the routed
+layout of release 1.1.1. ECO DEF sha256 ``dfec8a1c1913``, GDS ``43cf7fa149ea``.
+To rebuild it (release 1.0 from ``648866b`` and release 1.1.1 from ``8b96aa7``
+are rebuilt first)::
+
+   git checkout 8be2037 && make signoff SIGNOFF_FLAGS=--release
 
 What changed and why
 --------------------
@@ -84,6 +87,30 @@ cfg        954    0.106 / 2.127 ns        0.106 / 2.649 ns
 Runs
 ----
 
+* Release run: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean
+  clone of ``8be2037``, with an empty home folder and no environment but the
+  path, in 38 minutes. It rebuilt release 1.0 (base DEF ``033c7610df5a``),
+  release 1.1.1 on it (``3d4971a1465c``), the ECO of 1.2 and its views. The
+  ECO DEF, GDS and netlist are byte-identical to those of the record run.
+  Sign-off ended with SIGNOFF PASS, 31 passed (lock and frozen included),
+  record 23 of 23 equal, and the frozen table's check passed. The own checks
+  passed on the same layout::
+
+    clock report, func:  worst skew 0.451 ns (pix), latest sink 3.110 ns (pix)      pass
+    clock report, shift: worst skew 0.438 ns (pix), latest sink 3.480 ns (link_a)   pass
+    utilization (cells, taps, macros) 49.4 %
+    SCAN PASS (chains of 1,370, 1,315, 1,315, 1,314, 1,315, 1,371, 1,727 and 939 flops)
+    FOURSTATE PASS in six runs (restart_a, restart_b, workload, link_status, short_loss, msa_read)
+    idle / workload 9.8%, limit 15%
+
+* Restart runs with delays on the routed netlist, at ss and ff:
+  ``restart_a``, ``restart_b``, ``short_loss`` and ``msa_read`` pass, all
+  eight, with output sync kept, no unknown pixel-clock flop, realignment
+  within 1.66 frames, 0 FIFO errors in ``short_loss`` and 0 torn MSA reads.
+  ``msa_read`` at ss passed only once the judge's name rule for reset levels
+  was corrected (Restart runs, section Release 1.2).
+* ``.ci/run`` in a clean clone of ``8a597fd`` (the release commit with later
+  notes and the restart judge's fix): 11 passed, 0 failed, in 17 minutes.
 * Record run (Sign-off runs, section Release 1.2, record run): SIGNOFF PASS,
   30 passed. ``frozen`` passed against 1.1.1's DEF, ``rtl`` and ``equiv``
   against the 1.2 RTL.
@@ -107,3 +134,5 @@ bench now takes 81 s. New with this release:
   (``pll_trim[5]`` output setup), within the check's 15 ps bound, as at
   release 1.1.
 * The tree's full flow still stops at the clock tree stage.
+* The commits after ``8be2037`` change documents, run records and the restart
+  runs' judge, none of which sign-off or the layout reads.

@@ -22,3 +22,5 @@ layout_write_regions_to_third_macro,clock tree,,,,,,,route.rst
 layout_write_regions_to_second_macro,global route,,,,158,,,route.rst
 layout_gap_mouths_42c4edd,ECO,2.158,0.000,0.159,13,0,2216850,route.rst
 layout_snapshot_valid_52178a4,ECO,2.142,0.000,0.156,10,0,2225247,route.rst
+eco_1_2_first_edit,functional ECO,-10.318,-754.288,0.143,,,,eco-1.2.rst
+eco_1_2_release_8be2037,functional ECO,2.143,0.000,0.156,,0,2231331,eco-1.2.rst

@@ -15,16 +15,16 @@ about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 Status
 ------
 
-**Release 1.2**, 2026-12-23: the MSA registers load each MSA whole, so a read
-never mixes two MSAs, and `VERSION` reads 1.2. It is a functional ECO on
-release 1.1.1's routed layout: 666 cells added, 260 removed, none moved or
-resized, 2,179 nets routed again (`runs/eco-1.2.rst`). The record run on it
-ended in SIGNOFF PASS, 30 passed; the release run from a clean clone is
-recorded in `runs/release-1.2.rst`.
+**Release 1.2**, 2026-12-23, is commit `8be2037`: the MSA registers load each
+MSA whole, so a read never mixes two MSAs, and `VERSION` reads 1.2. It is a
+functional ECO on release 1.1.1's routed layout: 666 cells added, 260 removed,
+none moved or resized, 2,179 nets routed again (`runs/eco-1.2.rst`). `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone ended in SIGNOFF PASS (31
+passed, record equal), and the own checks passed (`runs/release-1.2.rst`).
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
-| 1.2 | this tree | 2026-12-23 | `make signoff` | `runs/release-1.2.rst` |
+| 1.2 | `8be2037` | 2026-12-23 | `git checkout 8be2037 && make signoff` | `runs/release-1.2.rst` |
 | 1.1.1 | `8b96aa7` | 2026-12-23 | `git checkout 8b96aa7 && make signoff` | `runs/release-1.1.1.rst` |
 | 1.1 | `97234ba` | 2026-12-23 | `git checkout 97234ba && make signoff` | `runs/release-1.1.rst` |
 | 1.0 | `648866b` | 2026-12-22 | `git checkout 648866b && make signoff` | `runs/release-1.0.rst` |
@@ -56,8 +56,8 @@ the released layout at commit `5b23fa1` (`runs/signoff.rst`, section Release
 | static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
 | throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| MSA reads | old or new whole MSA | 0 torn of 50,690 (37 on 1.1.1) | sign-off bench, `+test=msa_read` |
-| restarts with delays | sync kept, no unknown state | in `runs/release-1.2.rst` | `make eco-restart-gatesim` |
+| MSA reads | old or new whole MSA | 0 torn of 50,690 (37 on 1.1) | sign-off bench, `+test=msa_read` |
+| restarts with delays | sync kept, no unknown state | 8 of 8 pass, ss and ff | `make eco-restart-gatesim`, `runs/gatesim.rst` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
 | coverage | >= 90% lines and branches | 99.1%, 97.6% | sign-off coverage |
@@ -79,7 +79,7 @@ Nothing stands in `signoff/pending`. Listed, each explained where named:
 - Three mutants survive (`tb/README.rst`).
 - The bench runs take 81 s, over the 40 s aim (`runs/signoff.rst`).
 - `link_a`'s shift insertion has 20 ps of margin, set by a new staging flop (`runs/eco-1.2.rst`).
-- Release 1.0's global route left 10 overflow tracks over held-back capacity (`runs/route.rst`).
+- Release 1.0's global route left 10 overflow tracks (`runs/route.rst`).
 - The full flow stops at the clock tree stage (`doc/flow.rst`, Functional ECO).
 - The PLL owner must still confirm the `pll_trim` format (`doc/integration.rst`).
 
