@@ -67,6 +67,12 @@ foreach net [expr {$::env(SCAN_STITCHED) ? {VDD VSS} : {}}] {
     }
 }
 
+# behind the clock tree stage: every register and macro clock pin on a leaf of a built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source flow/check_trees.tcl
+    lappend problems {*}[check_trees]
+}
+
 if {[llength $problems]} {
     puts [join $problems "\n"]
     error "[llength $problems] stage checks failed"
