@@ -20,6 +20,40 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_be
     -buf_list $::env(CTS_CELLS) {*}$::tree_options
 report_cts -out_file $::env(REPORTS)/cts.txt
 
+# A lock-up latch samples the flop ahead of it in its chain, on the closing (rising) edge of its
+# gate, and the tree builder balances it by its opening (falling) edge, which left its closing
+# edge 0.22 ns ahead of the rising-edge registers. It takes the leaf of the flop ahead of it
+# instead, so that the two share their clock edge; its opening edge then comes later, which only
+# widens the falling-edge flop's hold window behind it.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__dlxtn_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    # back from the latch's data pin, through any buffers that repair put in, to its driver
+    set data [[$inst findITerm D] getNet]
+    set source NULL
+    for {set depth 0} {$depth < 8 && $data ne "NULL"} {incr depth} {
+        set source NULL
+        foreach iterm [$data getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL" || ![regexp {__(clk)?buf_[0-9]+$} [[$source getMaster] getName]]} {
+            break
+        }
+        set data [[$source findITerm A] getNet]
+    }
+    if {$source eq "NULL" || [$source findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set gate [$inst findITerm GATE_N]
+    $gate disconnect
+    $gate connect [[$source findITerm CLK] getNet]
+    puts "lock-up latch [$inst getName] takes the leaf of [$source getName]"
+}
+
 # The clock ports, muxes, gates and tree cells stay as built: repair would otherwise size gates and
 # tree cells down and put inverter pairs between a port and its mux.
 foreach port {link_a_clk link_b_clk pix_clk cfg_clk} {

@@ -59,6 +59,19 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock pin of a scan flop, CLK_N on the falling-edge ones
+proc clock_pin {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm CLK_N]
+    }
+    return $pin
+}
+
+proc falling {inst} {
+    expr {[[[clock_pin $inst] getMTerm] getName] eq "CLK_N"}
+}
+
 # scan flops by domain
 foreach domain $domains {
     set flops($domain) {}
@@ -67,7 +80,7 @@ foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
         continue
     }
-    set domain [domain_of [$inst findITerm CLK]]
+    set domain [domain_of [clock_pin $inst]]
     if {$domain ni $domains} {
         error "[$inst getName]: its clock comes from no clock mux"
     }
@@ -90,6 +103,9 @@ for {set given [llength $domains]} {$given < $chain_count} {incr given} {
     }
     incr chains($longest)
 }
+
+set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set lockups 0
 
 # Each domain is walked in rows of band height, west to east and back, then cut into equal chains.
 set band [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -119,9 +135,34 @@ foreach domain $domains {
         set last [expr {$total * ($part + 1) / $chains($domain) - 1}]
         set members [lrange $walk $first $last]
 
+        # A falling-edge flop does not end a chain: scan_out's budget counts from the rising edge.
+        # It changes places with the rising-edge flop before it.
+        set end [expr {[llength $members] - 1}]
+        while {$end > 0 && [falling [lindex $members $end 2]]} {
+            set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
+            incr end -1
+        }
+
+        # The tester launches scan_in on the rising edge. Where a falling-edge flop follows a
+        # rising-edge one, or the port, it would load in the same cycle the bit that the rising
+        # edge has just launched, and the chain would shift one stage short. A lock-up latch,
+        # open while the clock is low, holds the bit over the high phase in front of it.
         set previous [port_net $block "scan_in\[$chain\]"]
+        set previous_falls 0
         foreach flop $members {
             set inst [lindex $flop 2]
+            if {[falling $inst] && !$previous_falls} {
+                set latch [odb::dbInst_create $block $lockup_master "[$inst getName]_lockup"]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm GATE_N] connect [[clock_pin $inst] getNet]
+                set previous [odb::dbNet_create $block "[$inst getName]_lockup_q"]
+                [$latch findITerm Q] connect $previous
+                lassign [$inst getLocation] x y
+                $latch setLocation $x $y
+                $latch setPlacementStatus PLACED
+                incr lockups
+            }
+            set previous_falls [falling $inst]
             [$inst findITerm SCD] connect $previous
             set previous [[$inst findITerm Q] getNet]
             if {$previous eq "NULL"} {
@@ -162,6 +203,8 @@ foreach inst $order {
     [$inst findITerm SCE] connect $enable
 }
 global_connect
+
+lappend report "lock-up latches: $lockups"
 
 set handle [open $::env(SCAN_REPORT) w]
 puts $handle [join $report "\n"]

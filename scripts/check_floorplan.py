@@ -92,6 +92,11 @@ def domain_of(iterm):
     return None
 
 
+def clock_pin(inst):
+    """A flop's clock pin: CLK, or CLK_N on a falling-edge flop."""
+    return inst.findITerm("CLK") or inst.findITerm("CLK_N")
+
+
 def check_outline(block, core):
     die = box_of(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
@@ -261,15 +266,30 @@ def check_scan(block):
     check("every flop is a scan flop but the synchronizer stages ahead of the last", not plain,
           f"{len(scan_flops)} scan flops" + (f", plain: {' '.join(plain[:3])}" if plain else ""))
 
+    # Each chain is followed from its scan_in through buffers and lock-up latches (dlxtn, open
+    # while the clock is low) to its scan_out. The tester launches scan_in on the rising edge, so
+    # a falling-edge flop right behind the port or a rising-edge flop, with no lock-up between,
+    # would load the bit just launched and the chain would shift one stage short.
     count = setting("SCAN_CHAINS", int)
     seen, lengths, ends = set(), {}, {}
+    lockups = falling_flops = 0
     for chain in range(count):
         bterm = block.findBTerm(f"scan_in[{chain}]")
         net = bterm.getNet() if bterm else None
         members, domains, out = [], set(), []
+        edge, latched, bad_edges, last_falls = "rise", False, [], False
         while net is not None:
             pins, out = through_buffers(net)
+            latches = [iterm for iterm in pins if iterm.getMTerm().getName() == "D"
+                       and re.match(r"sky130_fd_sc_hd__dlxtn_\d+$", iterm.getInst().getMaster().getName())]
             loads = [iterm for iterm in pins if iterm.getMTerm().getName() == "SCD"]
+            if len(latches) == 1 and not loads:
+                latch = latches[0].getInst()
+                latched = True
+                lockups += 1
+                domains.add(domain_of(latch.findITerm("GATE_N")))
+                net = latch.findITerm("Q").getNet()
+                continue
             if len(loads) != 1:
                 break
             inst = loads[0].getInst()
@@ -277,7 +297,13 @@ def check_scan(block):
                 break
             seen.add(inst.getName())
             members.append(inst.getName())
-            domains.add(domain_of(inst.findITerm("CLK")))
+            pin = clock_pin(inst)
+            domains.add(domain_of(pin))
+            falls = pin.getMTerm().getName() == "CLK_N"
+            falling_flops += falls
+            if falls and edge == "rise" and not latched:
+                bad_edges.append(inst.getName())
+            edge, latched, last_falls = ("fall" if falls else "rise"), False, falls
             net = inst.findITerm("Q").getNet()
         out = [name for name in out if name.startswith("scan_out")]
         ends[chain] = out
@@ -285,11 +311,15 @@ def check_scan(block):
         check(f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] inside one domain",
               out == [f"scan_out[{chain}]"] and len(domains) == 1 and None not in domains,
               f"{len(members)} flops, {' '.join(sorted(str(d) for d in domains))}")
+        check(f"chain {chain} has a lock-up latch wherever its clock edge changes from rise to fall", not bad_edges,
+              f"no lock-up ahead of {' '.join(bad_edges[:3])}" if bad_edges else "")
+        check(f"chain {chain} does not end on a falling-edge flop", not last_falls)
         if members:
             found = sync.match(members[-1])
             check(f"chain {chain} does not end on a synchronizer stage ahead of the last",
                   not found or int(found.group(2)) == last_stage[found.group(1)])
     check("every scan flop is in exactly one chain", seen == scan_flops, f"{len(seen)} of {len(scan_flops)}")
+    print(f"note  {falling_flops} falling-edge scan flops, {lockups} lock-up latches in the chains")
 
     # balance: no chain longer than the best split of each domain's flops allows
     per_domain = collections.Counter()
@@ -323,7 +353,7 @@ def check_link_regions(block, die):
         flops = outside = 0
         example = ""
         for inst in block.getInsts():
-            clock = inst.findITerm("CLK")
+            clock = clock_pin(inst)
             if clock is None or not re.match(r"sky130_fd_sc_hd__s?df", inst.getMaster().getName()):
                 continue
             if domain_of(clock) != link:

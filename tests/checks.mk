@@ -44,6 +44,11 @@ scan-sim:
 # as its reset: each time exactly one chain must fail.
 SCAN_FAULT_FLOP = /^ *sky130_fd_sc_hd__sdf[a-z]*_[0-9]* \\u_timing_generator\.v_count\[5\]\$$/,/;/
 
+# Then the lock-up latch ahead of link A's falling-edge capture flop becomes a plain buffer, as if
+# the chain went from the rising-edge flop ahead of it straight into the falling-edge flop: that
+# chain shifts one stage short and must fail.
+SCAN_FAULT_LOCKUP = s/sky130_fd_sc_hd__dlxtn_1 (\\u_loss_capture_a\S+_lockup)\s+\(\.D\(([^)]*)\),\s*\.Q\(([^)]*)\),\s*\.GATE_N\([^)]*\)\);/sky130_fd_sc_hd__buf_1 $$1 (.A($$2), .X($$3));/
+
 scan-sim-fault:
 	$(call need_files,$(SCAN_NETLIST) $(SCAN_REPORT))
 	$(scan_lengths)
@@ -55,6 +60,10 @@ scan-sim-fault:
 	test "$$(diff $(SCAN_NETLIST) $(CHECKS)/scan/raw_reset.v | grep -c '^>.*RESET_B(rst_n)')" -eq 1
 	! $(call scan_shift,$(CHECKS)/scan/raw_reset.v,$(CHECKS)/scan/raw_reset.log)
 	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS)/scan/raw_reset.log
+	perl -0pe '$(SCAN_FAULT_LOCKUP)' $(SCAN_NETLIST) > $(CHECKS)/scan/no_lockup.v
+	test "$$(diff $(SCAN_NETLIST) $(CHECKS)/scan/no_lockup.v | grep -c '^>.*buf_1 .*lockup')" -eq 1
+	! $(call scan_shift,$(CHECKS)/scan/no_lockup.v,$(CHECKS)/scan/no_lockup.log)
+	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS)/scan/no_lockup.log
 
 # bench runs in four states, every pixel-side register checked at each pixel clock and every
 # word through the crossing FIFOs checked against those written

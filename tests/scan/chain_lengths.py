@@ -7,6 +7,7 @@ import sys
 
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+)\s+flops\s*$")
 TREE_LINE = re.compile(r"^scan_en tree: \d+ levels?\s*$")
+LOCKUP_LINE = re.compile(r"^lock-up latches: \d+\s*$")
 
 
 def main():
@@ -20,7 +21,7 @@ def main():
     domains = {}
     with open(arguments.report) as report:
         for number, line in enumerate(report, 1):
-            if not line.strip() or TREE_LINE.match(line):
+            if not line.strip() or TREE_LINE.match(line) or LOCKUP_LINE.match(line):
                 continue
             match = CHAIN_LINE.match(line)
             if not match:
