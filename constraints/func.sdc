@@ -5,12 +5,25 @@ source /opt/signoff/sdc.tcl
 # clocks at their ports
 create_clock -name link_a_clk -period 12.345 [get_ports link_a_clk]
 create_clock -name link_b_clk -period 12.345 [get_ports link_b_clk]
-create_clock -name pix_clk -period 12.987 [get_ports pix_clk]
+# pix_clk at its fastest: full positive trim asks the PLL for 0.78% above the 77.0 MHz centre
+# (12.987 ns), which is 12.886 ns.
+create_clock -name pix_clk -period 12.886 [get_ports pix_clk]
 create_clock -name cfg_clk -period 37.037 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.371 [get_clocks {link_a_clk link_b_clk}]
 set_clock_uncertainty -setup 0.390 [get_clocks pix_clk]
 set_clock_uncertainty -setup 1.112 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 0.050 [all_clocks]
+# Duty cycle: each clock's high phase may last 45% to 55% of its period (the assumption stated in
+# the integration notes for each clock's owner to confirm). A path from one edge to the other,
+# such as an SRAM read or a falling-edge flop's, then has 45% of the period at worst: the 5% that
+# the waveform's half period does not show is added to its setup uncertainty.
+foreach {clock base period} {link_a_clk 0.371 12.345 link_b_clk 0.371 12.345 pix_clk 0.390 12.886 cfg_clk 1.112 37.037} {
+    set half_cycle [format %.3f [expr {$base + 0.05 * $period}]]
+    set_clock_uncertainty -rise_from [get_clocks $clock] -fall_to [get_clocks $clock] -setup $half_cycle
+    set_clock_uncertainty -fall_from [get_clocks $clock] -rise_to [get_clocks $clock] -setup $half_cycle
+    set_clock_uncertainty -rise_from [get_clocks $clock] -fall_to [get_clocks $clock] -hold 0.050
+    set_clock_uncertainty -fall_from [get_clocks $clock] -rise_to [get_clocks $clock] -hold 0.050
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -76,8 +89,8 @@ foreach {from to bound} {
     cfg_clk    link_a_clk 12.345
     link_b_clk cfg_clk    12.345
     cfg_clk    link_b_clk 12.345
-    pix_clk    cfg_clk    12.987
-    cfg_clk    pix_clk    12.987
+    pix_clk    cfg_clk    12.886
+    cfg_clk    pix_clk    12.886
 } {
     set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]

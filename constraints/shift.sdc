@@ -6,6 +6,14 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
+# Duty cycle: the tester's scan_clk is high for 45% to 55% of its period (as the integration notes
+# state), so a path from one edge to the other, into or out of a falling-edge flop or a lock-up
+# latch or from an SRAM read, has 45% of the period at worst: the 5% that the waveform's half
+# period does not show is added to its setup uncertainty.
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -setup 3.200
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -setup 3.200
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -hold 0.050
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -hold 0.050
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
