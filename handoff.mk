@@ -3,6 +3,7 @@
 VIEW_CHECKS      ?= $(BUILD)/view_checks
 VIEW_MODES        = func shift
 LIBERTY_BOUND_PS ?= 15
+LIBERTY_OPTIMISTIC_PS ?= 0.1
 SDC_TOLERANCE_PS ?= 10
 SDC_OPTIMISTIC_PS ?= 2
 
@@ -80,7 +81,7 @@ define liberty_check
 	status=0; rm -rf $(1) && mkdir -p $(1); \
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(foreach side,block model,\
 	  $(call liberty_session,$(side),$(mode),$(corner),$(if $(filter $(corner),$(2)),$(3),$(HANDOFF)/dprx_$(corner).lib),$(1))))) \
-	$(PYTHON) scripts/check_liberty.py --netlist $(HANDOFF)/dprx.v --figures $(1) --bound-ps $(LIBERTY_BOUND_PS) \
+	$(PYTHON) scripts/check_liberty.py --netlist $(HANDOFF)/dprx.v --figures $(1) --bound-ps $(LIBERTY_BOUND_PS) --optimistic-ps $(LIBERTY_OPTIMISTIC_PS) \
 	  --modes $(VIEW_MODES) --differences $(1)/differences.tsv \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(if $(filter $(corner),$(2)),$(3),$(HANDOFF)/dprx_$(corner).lib) $(firstword $($(corner)_KIT_LIBS))) \
 	  > $(1)/check.txt || status=1; cat $(1)/check.txt; exit $$status

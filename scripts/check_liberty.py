@@ -1,10 +1,12 @@
 """Holds each corner's Liberty view of dprx to the routed block's own port timing.
 
-check_liberty.py --netlist dprx.v --figures DIR --bound-ps 15 --modes func shift
+check_liberty.py --netlist dprx.v --figures DIR --bound-ps 15 --optimistic-ps 0.1 --modes func shift
                  --corner slow VIEW.lib KIT.lib [--corner ...] [--differences OUT.tsv]
 
-DIR holds the block_MODE_CORNER.tsv and model_MODE_CORNER.tsv of check_liberty.tcl. Prints one
-line per check and exits 1 if any fails.
+DIR holds the block_MODE_CORNER.tsv and model_MODE_CORNER.tsv of check_liberty.tcl: the worst
+slack of each port check on each side, to 0.1 ps. Where the model's slack is the larger, the view
+is optimistic: it may be so by no more than --optimistic-ps (the rounding of the two figures), and
+pessimistic by no more than --bound-ps. Prints one line per check and exits 1 if any fails.
 """
 
 import argparse
@@ -70,6 +72,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--figures", required=True)
     parser.add_argument("--bound-ps", type=float, required=True)
+    parser.add_argument("--optimistic-ps", type=float, required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "VIEW", "KIT"))
     parser.add_argument("--differences")
@@ -107,6 +110,7 @@ def main():
             unmatched = []
             untimed = set()
             over = []
+            optimistic = []
             kinds = collections.Counter()
             for key in sorted(block):
                 clock, flat = block[key]
@@ -123,6 +127,8 @@ def main():
                 rows.append((mode, corner, key[0], clock, key[1], flat, modelled, difference))
                 if abs(difference) > args.bound_ps:
                     over.append(f"{key[0]} {key[1]} {difference:+.1f} ps")
+                if difference > args.optimistic_ps:
+                    optimistic.append((difference, f"{key[0]} {key[1]} {difference:+.1f} ps"))
                 if abs(difference) > abs(largest.get((mode, corner), (0, "", ""))[0]):
                     largest[(mode, corner)] = (difference, key[0], key[1])
             check(f"{mode} at {corner}: every port figure timed on both sides or on neither", block and not unmatched,
@@ -133,6 +139,10 @@ def main():
             check(f"{mode} at {corner}: model within {args.bound_ps:g} ps of the block", kinds and not over,
                   (f"largest {worst[0]:+.1f} ps at {worst[1]} {worst[2]}" if worst else "no figure")
                   + (f", over the bound: {'; '.join(over[:4])}" + (f" and {len(over) - 4} more" if len(over) > 4 else "") if over else ""))
+            optimistic.sort(reverse=True)
+            check(f"{mode} at {corner}: model nowhere optimistic by more than {args.optimistic_ps:g} ps", kinds and not optimistic,
+                  f"{len(optimistic)} figures optimistic: {'; '.join(text for _, text in optimistic[:4])}"
+                  + (f" and {len(optimistic) - 4} more" if len(optimistic) > 4 else "") if optimistic else "")
 
     if args.differences:
         with open(args.differences, "w") as table:
