@@ -50,7 +50,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_LAYER_AD
 export STATIC_TREE_PITCHES STATIC_TREE_FANOUT CLOCK_TRUNK_STEP CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_CELLS NPC_PADDING VIA_RESISTANCE
 export CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN GLOBAL_ROUTE_ADJUSTMENT FILL_CELLS
 
-.PHONY: all synth floorplan place cts route eco gds views maps routed-pictures signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
+.PHONY: all synth floorplan place cts route eco gds maps routed-pictures layout-picture check-trees check-trees-fault check-floorplan-lockup-fault signoff final-timing clock-report clock-report-fault utilization routed-timing timing congestion picture early equivalence check-floorplan check-floorplan-fault ci clean-layout
 
 all: place
 
@@ -87,7 +87,7 @@ $(STAMPS)/%.sum: % always
 STAGE_SCRIPTS_floorplan_script = scripts/floorplan.py
 STAGE_SCRIPTS_1_floorplan = flow/floorplan.tcl flow/save.tcl
 STAGE_SCRIPTS_extract = flow/extract.tcl
-COMMON_SCRIPTS = flow/open.tcl flow/save.tcl flow/checks.tcl
+COMMON_SCRIPTS = flow/open.tcl flow/save.tcl flow/checks.tcl flow/check_trees.tcl
 
 $(STAMPS)/settings_%.sum: always
 	$(call update_stamp,printf '%s\n' $(foreach name,$(sort $(call settings_of,$(STAGE_SCRIPTS_$*)) $(STAGE_SETTINGS_$*)),'$(name)=$($(name))'))
@@ -337,9 +337,36 @@ runs/routed.png: $(BUILD)/final.odb scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath runs/routed.png) PICTURE_RESOLUTION=3.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_routed.log 2>&1 || (tail -5 $(REPORTS)/picture_routed.log; exit 1)
 
+# the clock tree stage's check, on its database, and refusing the placed database, which has no tree
+check-trees: $(BUILD)/8_cts.odb flow/check_trees.tcl scripts/check_trees.tcl
+	STAGE_IN=$< $(LAYOUT) scripts/check_trees.tcl > $(REPORTS)/check_trees.txt 2>&1; status=$$?; \
+	  grep -v '^read \|^generated-by' $(REPORTS)/check_trees.txt; exit $$status
+
+check-trees-fault: $(BUILD)/7_placed.odb flow/check_trees.tcl scripts/check_trees.tcl
+	! STAGE_IN=$< $(LAYOUT) scripts/check_trees.tcl > $(REPORTS)/check_trees_fault.txt 2>&1
+	grep '^FAIL  clock pin .* is not on a built tree' $(REPORTS)/check_trees_fault.txt | head -3
+
+# picture of the released layout for the README, about 800 pixels wide
+layout-picture: runs/layout.png
+
+runs/layout.png: $(BUILD)/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=3.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(REPORTS)/picture_layout.log 2>&1 || (tail -5 $(REPORTS)/picture_layout.log; exit 1)
+
+# the check must refuse a layout whose falling-edge capture flop takes its scan input straight from
+# the rising-edge flop ahead of it, its lock-up latch passed by
+check-floorplan-lockup-fault: $(BUILD)/7_placed.odb tests/cases/bypass_lockup.py
+	$(OPENROAD_PYTHON) tests/cases/bypass_lockup.py $(BUILD)/7_placed.def $(BUILD)/no_lockup.def > $(REPORTS)/no_lockup.log 2>&1 \
+	  || (cat $(REPORTS)/no_lockup.log; exit 1)
+	grep '^passed by' $(REPORTS)/no_lockup.log
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/no_lockup.def > $(REPORTS)/check_floorplan_lockup_fault.txt 2>&1
+	grep '^FAIL' $(REPORTS)/check_floorplan_lockup_fault.txt
+	test "$$(grep -c '^FAIL' $(REPORTS)/check_floorplan_lockup_fault.txt)" -eq 1
+	grep -q '^FAIL  chain [0-9] has a lock-up latch wherever its clock edge changes from rise to fall: no lock-up ahead of' $(REPORTS)/check_floorplan_lockup_fault.txt
+
 # sign-off's early checks: constraints in both modes and the taps, on the placed DEF
 early: $(BUILD)/7_placed.odb
-	signoff run signoff/full_flow.toml --early $(BUILD)/7_placed.def
+	signoff run signoff/dprx.toml --early $(BUILD)/7_placed.def
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/7_placed.odb
@@ -358,23 +385,43 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
-# Sign-off of the released layout: release 1.0 rebuilt from its commit, the ECO of the tree's RTL
-# on it and its hand-off views, then the sign-off command and the project's own checks on them.
-# Each runs even if one before it fails.
+# Sign-off of the released layout: the tree's full flow from synthesis to the GDS and its hand-off
+# views, then the sign-off command and the project's own checks on them. Each runs even if one
+# before it fails.
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
+OWN_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss msa_read
+OWN_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v SCAN_REPORT=$(REPORTS)/scan_chains.txt \
+                  POWER_NETLIST=$(HANDOFF)/dprx.v POWER_SPEF=$(BUILD)/final_slow.spef \
+                  FOURSTATE_TESTS="$(OWN_FOURSTATE_TESTS)"
 
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-base
-	$(MAKE) --no-print-directory views
-	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
-	status=0; $(MAKE) --no-print-directory eco-frozen-check || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
+.PHONY: layout views check-views own-checks
 
-# CI: synthesis, the flow through placement, and every check on its result
-CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault
+layout: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final_slow.spef
+
+views: layout
+	$(MAKE) --no-print-directory layout-views
+
+check-views:
+	$(MAKE) --no-print-directory layout-check-views
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) || status=1; \
+	done; exit $$status
+
+signoff:
+	$(MAKE) --no-print-directory views
+	mkdir -p $(REPORTS)
+	signoff run signoff/dprx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(REPORTS)/signoff.status
+	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
+
+# CI: synthesis, the flow through placement and the clock tree stage, and every check on their results
+CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault check-floorplan-lockup-fault \
+           cts check-trees check-trees-fault
 include ci.mk
 include tests/checks.mk
 include handoff.mk

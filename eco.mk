@@ -1,17 +1,10 @@
-# Release 1.2: a functional ECO of the tree's RTL on the routed layout of release 1.1.1
+# Functional ECO on the released layout. The base is the tree's routed database ($(BUILD), release
+# 2.0 by the full flow), and the new netlist the tree's synthesis of changed RTL: with the RTL of the
+# base the patch is empty. The ECO builds in its own folder, named by an absolute path so that no
+# rule of the tree's own flow rebuilds it on the way.
 
 ECO_BUILD ?= build/dprx_eco
-BUILD_ROOT ?= build
-
-# The base is release 1.1.1's layout, itself release 1.0's with an ECO, each rebuilt from its
-# own commit by that commit's Makefile in an archive of it. The folders are named by absolute
-# paths, so that no rule of the tree's own flow can rebuild them on the way to the ECO.
-RELEASE_COMMIT = 648866b
-RELEASE_ROOT   = $(BUILD_ROOT)/release-1.0
-RELEASE_DIR    = $(abspath $(RELEASE_ROOT)/dprx)
-BASE_COMMIT    = 8b96aa7
-BASE_ROOT      = $(BUILD_ROOT)/release-1.1.1
-BASE ?= $(BASE_ROOT)/dprx_eco
+BASE ?= $(BUILD)
 BASE_DIR = $(abspath $(BASE))
 
 # Flops that the ECO keeps out of scan, by a pattern of their names
@@ -26,8 +19,8 @@ ECO_STAMPS  = $(ECO_BUILD)/stamps
 eco_content = $(patsubst %,$(ECO_STAMPS)/%.sum,$(1))
 
 .PHONY: eco-synth eco-patch eco-layout eco-checks eco-timing
-.PHONY: eco-footprint eco-footprint-fault eco-picture layout-picture
-.PHONY: eco-equivalence eco-equivalence-run eco-base
+.PHONY: eco-footprint eco-footprint-fault eco-picture
+.PHONY: eco-equivalence eco-equivalence-run
 
 eco-layout: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_slow.spef
 
@@ -66,11 +59,11 @@ ECO_LEFS = $(CELL_LEF) $(SRAM_LEF)
 
 eco-patch: $(ECO_BUILD)/eco_patch.json
 
-# The base is itself an ECO, so its synthesized netlist no longer names its cells: the patch is
-# taken against the netlist of its routed database.
-ECO_PREFIX ?= eco12_
+# The base's synthesized netlist no longer names the cells that repair added: the patch is taken
+# against the netlist of its routed database.
+ECO_PREFIX ?= eco_
 # fill that the ECO places, named apart from the base's own
-ECO_FILL_PREFIX ?= ECO12_FILLER_
+ECO_FILL_PREFIX ?= ECO_FILLER_
 
 $(ECO_BUILD)/base.v: $(BASE_DIR)/final.odb flow/eco_base_netlist.tcl
 	mkdir -p $(ECO_REPORTS)
@@ -84,8 +77,8 @@ $(ECO_BUILD)/eco_patch.json $(ECO_BUILD)/eco_patch.tcl &: $(ECO_BUILD)/base.v $(
 	cat $(ECO_REPORTS)/eco_diff.log
 
 # the patch applied to the base database, new cells placed
-$(ECO_BUILD)/1_edit.odb: $(BASE_DIR)/final.odb $(ECO_BUILD)/eco_patch.json $(call eco_content,flow/eco_edit.tcl $(COMMON_SCRIPTS)) $(RELEASE_DIR)/npc_padding.tcl | $(ECO_VIEWS)
-	$(ECO_ENV) STAGE_IN=$(BASE_DIR)/final.odb STAGE_OUT=$@ NPC_PADDING=$(RELEASE_DIR)/npc_padding.tcl ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+$(ECO_BUILD)/1_edit.odb: $(BASE_DIR)/final.odb $(ECO_BUILD)/eco_patch.json $(call eco_content,flow/eco_edit.tcl $(COMMON_SCRIPTS)) $(BASE_DIR)/npc_padding.tcl | $(ECO_VIEWS)
+	$(ECO_ENV) STAGE_IN=$(BASE_DIR)/final.odb STAGE_OUT=$@ NPC_PADDING=$(BASE_DIR)/npc_padding.tcl ECO_PATCH=$(ECO_BUILD)/eco_patch.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
 	  ECO_FILL_PREFIX=$(ECO_FILL_PREFIX) ECO_SCAN_EXCLUDE='$(ECO_SCAN_EXCLUDE)' ECO_LEAF_CAP=$(ECO_LEAF_CAP) ECO_OBSTACLE_MARGIN=$(ECO_OBSTACLE_MARGIN) ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.txt \
 	  ECO_CHANGES=$(ECO_BUILD)/eco_changes.txt REPORTS=$(ECO_REPORTS) $(LAYOUT) flow/eco_edit.tcl > $(ECO_REPORTS)/1_edit.log 2>&1 || (tail -20 $(ECO_REPORTS)/1_edit.log; rm -f $@; exit 1)
 	$(call check_constraints_log,$(ECO_REPORTS)/1_edit.log)
@@ -93,7 +86,7 @@ $(ECO_BUILD)/1_edit.odb: $(BASE_DIR)/final.odb $(ECO_BUILD)/eco_patch.json $(cal
 # the changed nets routed in a scratch design from the DEF, every other net held as special wiring
 # slew, load and timing repair of the changed nets, with every other cell and net held
 $(ECO_BUILD)/1_repair.odb: $(ECO_BUILD)/1_edit.odb $(call eco_content,flow/eco_repair.tcl $(COMMON_SCRIPTS)) | $(ECO_VIEWS)
-	$(ECO_ENV) STAGE_IN=$(ECO_BUILD)/1_edit.odb STAGE_OUT=$@ NPC_PADDING=$(RELEASE_DIR)/npc_padding.tcl ECO_FILL_PREFIX=$(ECO_FILL_PREFIX) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
+	$(ECO_ENV) STAGE_IN=$(ECO_BUILD)/1_edit.odb STAGE_OUT=$@ NPC_PADDING=$(BASE_DIR)/npc_padding.tcl ECO_FILL_PREFIX=$(ECO_FILL_PREFIX) CORNERS="slow fast" CLOCK_TREE_BUILT=1 \
 	  SDC_FILE=constraints/func.sdc ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_CHANGES=$(ECO_BUILD)/eco_changes.txt \
 	  ECO_NETS_OUT=$(ECO_BUILD)/eco_nets_repair.txt ECO_CHANGES_OUT=$(ECO_BUILD)/eco_changes_repair.txt REPORTS=$(ECO_REPORTS) \
 	  $(LAYOUT) flow/eco_repair.tcl > $(ECO_REPORTS)/1_repair.log 2>&1 || (tail -20 $(ECO_REPORTS)/1_repair.log; rm -f $@; exit 1)
@@ -167,15 +160,18 @@ eco-equivalence: $(ECO_BUILD)/final.odb
 eco-equivalence-run:
 	$(call equivalence_check,$(realpath $(BUILD))/equivalence,$(BUILD)/final.v)
 
-# sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the committed file,
-# and `make eco-frozen-check` fails when it no longer matches the layout's record.
+# sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the file that an ECO
+# release's sign-off configuration includes, and `make eco-frozen-check` fails when it no longer
+# matches the layout's record. A full spin, such as release 2.0, has none.
 ECO_FROZEN = signoff/dprx.frozen.toml
-ECO_FROZEN_REASON = release 1.2 is a functional ECO on the routed layout of release 1.1.1: it adds the MSA staging registers of both links as scan flops on existing leaves of their trees, with their load logic, and removes the old field-load logic, six gates of the register read multiplexer and six repair buffers left without loads
+# what the ECO changes, in a sentence, for the table's reason (required by make eco-frozen)
+ECO_FROZEN_REASON ?=
 ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --patch $(ECO_BUILD)/eco_patch.json --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
 
 .PHONY: eco-frozen eco-frozen-check
 
 eco-frozen: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
+	test -n "$(ECO_FROZEN_REASON)" || { echo "eco-frozen: give ECO_FROZEN_REASON"; exit 1; }
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --output $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
@@ -183,85 +179,11 @@ eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
 	diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
 
 # picture of the ECO's cells and nets
-eco-picture: runs/eco-1.2.png
+ECO_PICTURE ?= $(ECO_BUILD)/eco.png
 
-runs/eco-1.2.png: $(ECO_BUILD)/final.odb flow/eco_picture.tcl | $(ECO_VIEWS)
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_BUILD)/final.odb flow/eco_picture.tcl | $(ECO_VIEWS)
 	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.5 ECO_CHANGES=$(ECO_BUILD)/eco_changes_final.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/eco_picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
 	  || (tail -5 $(ECO_REPORTS)/picture.log; exit 1)
-
-# picture of the released layout for the README
-layout-picture: runs/layout.png
-
-runs/layout.png: $(ECO_BUILD)/final.odb scripts/picture.tcl | $(ECO_VIEWS)
-	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=6.6 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/picture.tcl > $(ECO_REPORTS)/picture_layout.log 2>&1 || (tail -5 $(ECO_REPORTS)/picture_layout.log; exit 1)
-
-# Release 1.0 rebuilt from its commit by that commit's own Makefile, in an archive of the commit
-RELEASE_FILES = $(addprefix $(RELEASE_DIR)/,final.odb final.def final.gds synth.v npc_padding.tcl \
-                  final_slow.spef final_typical.spef final_fast.spef)
-
-$(RELEASE_ROOT)/src/Makefile:
-	rm -rf $(RELEASE_ROOT)/src
-	mkdir -p $(RELEASE_ROOT)/src
-	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_ROOT)/src
-
-# Built only where missing: the commit does not change.
-$(RELEASE_FILES) &: | $(RELEASE_ROOT)/src/Makefile
-	$(MAKE) -C $(RELEASE_ROOT)/src BUILD=$(RELEASE_DIR) THREADS=$(THREADS) \
-	  $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds $(RELEASE_DIR)/final_slow.spef
-
-# Release 1.1.1 rebuilt from its commit on that base, which its Makefile finds under BUILD_ROOT
-BASE_FILES = $(addprefix $(BASE_DIR)/,final.odb final.def final.gds synth.v \
-               final_slow.spef final_typical.spef final_fast.spef)
-
-$(BASE_ROOT)/src/Makefile:
-	rm -rf $(BASE_ROOT)/src
-	mkdir -p $(BASE_ROOT)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)/src
-
-eco-base: $(BASE_FILES)
-
-$(BASE_FILES) &: | $(RELEASE_FILES) $(BASE_ROOT)/src/Makefile
-	$(MAKE) -C $(BASE_ROOT)/src BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD=$(abspath $(BASE_ROOT)/dprx) \
-	  ECO_BUILD=$(BASE_DIR) THREADS=$(THREADS) eco-layout
-
-# The hand-off views and the project's own checks of the released layout are the tree's rules,
-# run with BUILD set to the ECO's folder. The layout's files are taken as they stand (-o), since
-# the tree's layout rules would build them by the full flow.
-ECO_DIR  = $(abspath $(ECO_BUILD))
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks THREADS=$(THREADS) \
-           $(foreach file,synth.v final.odb final.def final.gds final_slow.spef final_typical.spef final_fast.spef,-o $(ECO_DIR)/$(file))
-
-ECO_SIGNOFF_OUT ?= build/signoff/dprx_eco
-ECO_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss msa_read
-ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt \
-                  POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
-                  FOURSTATE_TESTS="$(ECO_FOURSTATE_TESTS)"
-
-.PHONY: views check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
-
-# The hand-off views are those of the released layout, in build/dprx_eco/handoff.
-# The layout's files are taken as they stand, so make would not see views older than them.
-views: eco-layout
-	test $(ECO_DIR)/handoff/dprx.v -nt $(ECO_DIR)/final.odb || rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/views/dprx_*.lib
-	$(ECO_MAKE) layout-views
-
-check-views:
-	$(ECO_MAKE) layout-check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
-
-# Each check runs even if one before it fails.
-eco-own-checks:
-	@status=0; for check in $(OWN_CHECKS); do \
-	  echo "=== $$check (released layout)"; $(ECO_MAKE) $$check $(ECO_CHECK_FILES) || status=1; \
-	done; exit $$status
-
-# The restart runs and the short-flag run on the routed netlist with the layout's delays
-ECO_GATESIM_CORNERS ?= slow fast
-
-eco-restart-gatesim:
-	$(ECO_MAKE) restart-gatesim GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
-
-# The sweep of short loss flags on the same netlist and delays, then its judge's fault case
-eco-flag-sweep:
-	$(ECO_MAKE) flag-sweep flag-sweep-fault GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
