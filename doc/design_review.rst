@@ -697,3 +697,73 @@ release 1.1.1.
      - No design change: the interface says what the register reads while the
        input is lost and after it returns.
      - none (a documented outcome)
+
+A review of the hand-off of release 1.2 read the constraints, the clocking,
+the flow and the scan scripts. It found two serious faults and three minor
+points. Release 2.0, a full-layer spin laid out by the tree's own flow, fixes
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The clock report took skew as the latest late arrival less the
+       earliest late arrival, so the 5% derates dropped out, while the
+       targets hold with on-chip variation. Measured as late against early,
+       release 1.2's ``pix`` skew is 0.668 ns in ``func``, over the 0.6 ns
+       limit.
+     - serious
+     - Skew per domain and mode is the latest late arrival less the earliest
+       early arrival, with the common path's pessimism removed for each pair,
+       over every register and macro clock pin with its active edge
+       (specification, section Clocks). The report prints the old measure
+       beside it.
+     - ``make clock-report`` and its fault case ``make clock-report-fault``
+   * - G2
+     - ``flow/scan_swap.tcl`` made the falling-edge loss capture flops scan
+       flops, and the stitching walked through their clock inverter, so each
+       landed between rising-edge flops of a pixel chain with no lock-up
+       latch and the chain shifted one stage short. The floorplan check
+       demanded a scan flop there, so CI passed the broken chain.
+     - serious
+     - The falling-edge flops become the library's falling-edge scan flop,
+       and a lock-up latch, open while the clock is low, stands ahead of a
+       falling-edge flop wherever its chain changes from rise to fall. No
+       chain ends on one. The stage check refuses a chain without the latch.
+     - ``make check-floorplan`` and ``make check-floorplan-lockup-fault``
+       (CI); ``make scan-sim`` and ``make scan-sim-fault``
+   * - G3
+     - The Liberty check allowed 15 ps on the optimistic side; release 1.2's
+       model was optimistic by up to 5.6 ps at ff (``pll_trim[5]`` output
+       setup), and one SDC slack by 0.3 ps.
+     - minor
+     - The Liberty check refuses any figure optimistic by more than the
+       rounding of its two slacks (0.1 ps), the SDC check any above sign-off's
+       by more than the rounding of sign-off's figures. The views are mended
+       where a figure fails, not the bound.
+     - ``make check-views`` and the fault cases of the view checks
+   * - G4
+     - At full positive trim the block asks for a 12.886 ns ``pix_clk``
+       period, while the constraints and the hand-off SDC gave 12.987 ns.
+     - minor
+     - ``pix_clk`` is constrained at 12.886 ns, the fastest period the block
+       can command, in the constraints and so in the hand-off SDC; the
+       crossing bounds of ``pix_clk`` follow it. The specification and the
+       integration notes say so.
+     - sign-off timing and sdc; ``make check-views``
+   * - G5
+     - The SRAM read and the falling-edge flops get half a pixel clock,
+       timed with an ideal 50% waveform, and the integration notes asked for
+       an exact 50% duty cycle, which no PLL gives.
+     - minor
+     - Each clock may be high for 45% to 55% of its period, an assumption
+       stated in the integration notes for its owner to confirm. A path from
+       one edge to the other gets the missing 5% of the period as setup
+       uncertainty, so it is timed at the worst end.
+     - sign-off timing; the constraints' half-cycle uncertainties

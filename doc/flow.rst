@@ -351,6 +351,13 @@ inside an instance whose name holds ``sync``), which covers every
 ``sync_cell``, the ``reset_sync`` wrappers included. Their first stages must
 feed only the next stage, so they stay plain flops and no chain can end on one.
 
+Synthesis builds each falling-edge flop, the two falling-edge loss capture
+flops, as a rising-edge flop behind a clock inverter of its own. The swap
+gives such a flop the library's falling-edge scan flop instead (``sdfstp``
+behind an inverter becomes ``sdfbbn``, clocked straight from the inverter's
+input, its unused reset held off by a tie cell), and the inverter goes. Any
+other falling-edge flop stops the stage, since the flow has no twin for it.
+
 After global placement the flops are stitched by location. Each flop's domain
 is found by tracing its clock pin back to its ``clock_mux``, through the clock
 gates. The chains are divided among the domains so that the longest chain is
@@ -359,6 +366,20 @@ to east and back, and cut into equal chains. Chain ``i`` runs from ``scan_in[i]`
 ``scan_out[i]``, and the tie cell that held ``scan_out`` low in the RTL goes.
 Every scan flop's ``SCE`` is joined to ``scan_en`` directly, and the placement
 stage builds the tree.
+
+The tester launches ``scan_in`` on the rising edge. A falling-edge flop right
+behind a rising-edge flop, or behind ``scan_in``, would load the bit launched
+at the edge just before and the chain would shift one stage short. The
+stitching puts a lock-up latch (``dlxtn``, open while the clock is low) there,
+which holds the bit over the high phase, and it moves a falling-edge flop off
+a chain's end, since ``scan_out``'s budget counts from the rising edge. Both
+falling-edge flops stand in chain 6 behind a latch each, after the rising-edge
+capture flop of their link. The floorplan and scan check
+(``scripts/check_floorplan.py``) follows every chain through buffers and
+latches and refuses a change from rise to fall without a latch; ``make
+check-floorplan-lockup-fault`` shows it refusing a copy of the placed layout
+with the first latch passed by. The scan shift simulation's fault case turns
+the same latch into a buffer, and that chain fails one bit short.
 
 =====  ========  =====
 chain  domain    flops
@@ -500,9 +521,59 @@ serves both modes.
 
 ``scripts/clock_report.tcl`` measures each domain on the routed layout with its
 slow-corner parasitics, in both modes, from the clock port (or ``scan_clk``) to
-every flop and SRAM clock pin, with the constraints' 5 % late derate. Skew is
-the spread of the late arrivals within a domain and insertion delay the latest
-of them. ``make clock-report`` fails when a domain is over 0.6 ns or 3.5 ns.
+every register clock pin, with its active edge, and both clock pins of every
+SRAM, with the constraints' 5 % early and late derates. It walks each tree
+from its clock mux. Insertion delay is the latest late arrival. Skew is the
+largest, over every pair of sinks, of the late arrival at one less the early
+arrival at the other, less the late less the early arrival at the last pin the
+two ways share: for each net the report keeps, per branch below it, the
+latest late and earliest early arrival, and compares branches. It prints the
+late arrivals' spread beside it, the measure up to release 1.2, in which the
+derates drop out. ``make clock-report`` fails when a domain is over 0.6 ns or
+3.5 ns, or when a sink has no arrival, and ``make clock-report-fault`` shows it
+failing under a 50 ps skew limit.
+
+Clock tree stop and its fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2 the full flow stopped here on the tree's RTL: the tree
+builder reported that the pixel clock's tree did not reach its root, and said
+no more (its lines are in the tools notes, section Messages). The cause came
+from the netlist and from trials on the placed database:
+
+* ``pix_clk``. Synthesis built each falling-edge loss capture flop as a
+  rising-edge flop behind an ``inv_1`` that takes the free pixel branch as its
+  input. That inverter is no tree cell and no clock gate, and the builder,
+  which balances the trees against the data paths' timing, did not take it
+  into the tree. Built without regard to timing, every tree was built, the
+  inverter included.
+* ``cfg_clk``. In the trial of release 1.2 the inverter was taken off and the
+  two flops clocked on the rising edge, a netlist with the wrong function. The
+  builder then stopped the same way on ``cfg_clk``, also from a fresh session
+  of the saved database, with skew on purpose barred and with inverters
+  barred; built without regard to timing, every tree was built. ``cfg_clk``'s
+  network is the same as release 1.0's (mux, 72 direct sinks, seven gates), so
+  the stop follows the data paths that the builder weighs, not the clock
+  network. Which path makes it stop was not found. On the netlist with the
+  library's falling-edge flop the builder builds all four trees with timing,
+  ``cfg_clk`` included.
+
+The fix is at the first cause: the scan swap gives those flops ``sdfbbn`` (see
+Scan), so no cell but tree cells and gates stands in any clock network. The
+other fix considered, an inverter that the builder takes into the tree, would
+leave the flop on an inverted copy of a leaf, whose delay the builder does not
+balance against the rest. The stage checks now fail when a register or macro
+clock pin is not on a built tree (``flow/check_trees.tcl``): the net at the pin
+must be driven by a tree cell or a clock gate, and the way back to the clock
+mux may pass only tree cells, gates, the free-branch pad and the mux. On the
+stopped build's placed database it fails on all 10,630 pins (``make
+check-trees-fault`` shows the same on the placed database of every build), and
+on release 1.2's layout on the two ``clkinv_1`` that the ECO hung the
+falling-edge flops on.
+
+After the tree the lock-up latches take the leaf of the flop ahead of them.
+The builder balances a latch by its opening (falling) edge, which left its
+closing edge 0.22 ns ahead of the pixel registers and set the pixel skew.
 
 Routing and ECO
 ---------------
@@ -519,13 +590,11 @@ otherwise), and fill cells and the supply connections follow.
 Functional ECO
 ~~~~~~~~~~~~~~
 
-Each release after 1.0 is a functional ECO on the routed database of the
-release before it. Release 1.2's base is release 1.1.1's layout, which is
-itself release 1.0's with the ECO of release 1.1. ``eco.mk`` rebuilds both from
-their commits, each by that commit's own Makefile in an archive of it:
-``648866b`` into ``build/release-1.0/dprx`` and ``8b96aa7``, on that base, into
-``build/release-1.1.1/dprx_eco``. The RTL and scripts of every release so stay
-in the history exactly as they built its layout.
+Releases 1.1 to 1.2 were functional ECOs on the routed database of the
+release before them. Release 2.0 is a full-layer spin by the flow above, and
+its routed database in ``build/dprx`` is the base of the next functional ECO
+(``eco.mk``, into ``build/dprx_eco``). Each earlier release builds from its own
+commit (README, Status). With the tree's RTL unchanged the patch is empty.
 
 The ECO takes the tree's synthesis as its new netlist and the netlist of the
 base's routed database as the old one, since the base's cell names are those
@@ -561,36 +630,20 @@ sign-off's frozen table from the same record. The run records Functional ECO
 of release 1.1 and Functional ECO of release 1.2 give the footprints and the
 checks.
 
-The ECO's views, checks and gate-level runs are the tree's own rules, run with
-``BUILD`` set to ``build/dprx_eco`` and the layout's files taken as they stand.
-
-The full flow places the tree's RTL (CI runs it that far) but stops at the clock
-tree stage with CTS-0900. The capture flops' falling-edge flops take the pixel
-clock through an inverter on the free branch, and the tree builder does not
-reach ``pix_clk``'s root past it; with the inverter taken off in a trial,
-``cfg_clk`` stopped the same way. The ECO hangs its inverters on leaves of the
-built tree instead. A new base-layer spin has to mend this stage first.
+The frozen table belongs to an ECO release's sign-off configuration; a full
+spin has none.
 
 =================================  ==================================================
 target                             what it builds or checks
 =================================  ==================================================
-``make eco-base``                  the base: release 1.0 and release 1.1.1 from their
-                                   commits
-``make eco-layout``                the released layout: database, DEF, GDS and SPEFs
-                                   in ``build/dprx_eco``
-``make views``                     the hand-off views of the released layout
-``make check-views``               the checks of those views
+``make eco-layout``                an ECO's layout: database, DEF, GDS and SPEFs in
+                                   ``build/dprx_eco``, on the tree's routed database
 ``make eco-checks``                the ECO's timing, footprint (and its fault) and
                                    equivalence with the tree's RTL
-``make eco-own-checks``            the project's own sign-off checks on the released
-                                   layout
-``make eco-restart-gatesim``       the restart runs, ``short_loss`` and ``msa_read``
-                                   on the released routed netlist at both corners
-``make eco-frozen``,               sign-off's frozen table from the ECO's record,
-``make eco-frozen-check``          and its check against the layout
-``make eco-flag-sweep``            the sweep of short loss flags on the same netlist
-``make eco-picture``,              the ECO's cells and nets, and the README's
-``make layout-picture``            picture of the released layout
+``make eco-frozen``,               sign-off's frozen table from the ECO's record
+``make eco-frozen-check``          (``ECO_FROZEN_REASON`` says what it changes), and
+                                   its check against the layout
+``make eco-picture``               the ECO's cells and nets
 =================================  ==================================================
 
 Extraction
@@ -651,9 +704,7 @@ GDS merged in. Pin shapes are copied from datatype 16 to 20 so that wires at the
 chip level meet them. The script fails if a cell has no layout.
 
 ``make views`` writes the released layout's hand-off set to
-``build/dprx_eco/handoff`` (the rules below, run by ``eco.mk`` on the ECO's
-layout). The same rules on the full flow's layout are ``make layout-views``,
-into ``build/dprx/handoff``:
+``build/dprx/handoff`` (``make layout-views`` in any ``BUILD``):
 
 =========================  ==============================================================
 file                       contents
@@ -781,19 +832,25 @@ target                     fails when
 ``check-floorplan``        the placed design breaks a floorplan or scan target
 ``check-floorplan-fault``  the floorplan check passes a layout with bank 0 of row A in
                            R0 (``tests/cases/unmirrored_bank.sed``)
+``check-floorplan-lockup-  the floorplan check passes a layout whose first lock-up latch
+fault``                    is passed by (``tests/cases/bypass_lockup.py``)
+``cts``                    the clock tree or shift stage fails, the tree check included
+``check-trees``            a register or macro clock pin of the tree stage's database is
+                           not on a built tree
+``check-trees-fault``      the tree check passes the placed database, which has no tree
 =========================  =============================================================
 
-CI judges the full flow's placed design with ``signoff/full_flow.toml``,
-which shares the design's settings (``signoff/dprx.design.toml``) with the
-released layout's configuration, ``signoff/dprx.toml``.
+CI judges the full flow's placed design with ``signoff/dprx.toml``
+(``--early``), the released layout's configuration, which takes the design's
+settings from ``signoff/dprx.design.toml``.
 
-``make signoff`` rebuilds releases 1.0 and 1.1.1 from their commits, the ECO
-of the tree's RTL on them and the released layout's hand-off views, and then
-runs ``signoff run signoff/dprx.toml``, the frozen table's check and the
-project's own checks on that layout, each even when one before it fails. The
-scan and power checks take the hand-off netlist, the power check the final
-slow-corner parasitics, and the scan check the ECO's chain report. The
-restart runs on the routed netlist (``make eco-restart-gatesim``) run outside
+``make signoff`` builds the release by the full flow, synthesis to the GDS,
+and its hand-off views, and then runs ``signoff run signoff/dprx.toml`` and the
+project's own checks (``make own-checks``) on that layout, each even when one
+before it fails. The scan and power checks take the hand-off netlist, the
+power check the final slow-corner parasitics, and the scan check the flow's
+chain report. The restart runs on the routed netlist (``make
+restart-gatesim``) and the short-flag sweep (``make flag-sweep``) run outside
 it.
 
 =========================  =============================================================

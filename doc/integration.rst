@@ -154,8 +154,17 @@ clock           source                    frequency              behaviour
 The four functional clocks are asynchronous to each other, and the block
 synchronizes all crossings itself, so the top level needs no relation
 between them. Down-spread only lowers the link frequency, so the links are
-closed at 81.0 MHz. No clock may give a pulse shorter than half its period,
-not even as it stops or starts.
+closed at 81.0 MHz.
+
+Each clock's high phase must last 45% to 55% of its period, and no clock may
+give a pulse shorter than 45% of its period, not even as it stops or starts.
+This range is an assumption of the block, for each clock's owner (the PHYs,
+the pixel PLL, the top level and the test controller) to confirm. The block
+times every path from one edge of a clock to the other (SRAM reads, the
+falling-edge loss capture flops, the scan lock-up latches) at 45% of the
+period: the constraints add the 5% that the ideal waveform's half period does
+not show to the setup uncertainty of those paths, in both modes and in the
+hand-off SDC. A clock outside the range must be timed again.
 
 Each clock's tree starts at its pin. The project's clock report (``make
 clock-report``) measures every tree of the closed layout of commit
@@ -317,10 +326,10 @@ target. A PLL that samples the word on another clock must take two equal
 samples before using it, because the bits are not Gray-coded.
 
 The PLL must change frequency without runt pulses on ``pix_clk``. At full
-positive trim the period is 12.886 ns, 0.10 ns below the 12.987 ns at which
-the block is timed. The sign-off run on the routed layout of commit
-``52178a4`` has 2.14 ns of setup slack in ``func`` at ss, on ``pix_clk``,
-which covers it.
+positive trim the period is 12.886 ns, and since release 2.0 the block, its
+constraints and the hand-off SDC time ``pix_clk`` at that period, the fastest
+the block can command (up to release 1.2 they gave the centre's 12.987 ns).
+The top level closes its side of ``pix_clk`` at 12.886 ns too.
 
 Link clock loss and restart
 ---------------------------
@@ -329,7 +338,8 @@ Each PHY owns its link clock and its loss flag, and must keep this contract:
 
 #. It raises ``link_x_lock_lost`` at least four cycles of its own clock before
    the clock stops.
-#. The clock stops and restarts without a pulse shorter than half its period.
+#. The clock stops and restarts without a pulse shorter than 45% of its
+   period (section Clocks).
 #. The flag stays high while the clock is stopped and falls only once the
    clock runs again at its frequency.
 #. The flag is a clean level from a flop. Since release 1.1 it may be of any

@@ -181,7 +181,7 @@ reads 0 from reset until the first status snapshot arrives.
 address   name                 type  reset       fields
 ========  ===================  ====  ==========  ====================================================
 0x00      ``ID``               RO    0x44505258  [31:0] ``DPRX`` in ASCII
-0x01      ``VERSION``          RO    0x00010002  [31:16] major, [15:0] minor: 1.2
+0x01      ``VERSION``          RO    0x00020000  [31:16] major, [15:0] minor: 2.0
 0x04      ``CONTROL``          RW    0x00000005  [0] automatic failover, [1] manual enable,
                                                  [2] loop enable, [3] manual select B
 0x05      ``FILL_COLOUR``      RW    0x00000000  [23:0] RGB, red in 23:16
@@ -235,8 +235,8 @@ RW1S
 W1P
    Writing 1 gives one counter clear in the link domain. The bit reads 0.
 
-``VERSION`` reads 0x00010000 at releases 1.0, 1.1 and 1.1.1, and 0x00010002 at
-release 1.2.
+``VERSION`` reads 0x00010000 at releases 1.0, 1.1 and 1.1.1, 0x00010002 at
+release 1.2 and 0x00020000 at release 2.0.
 
 The four MSA fields of a link load together, in the link cycle after the one
 that carries the MSA's last field byte (Vheight's low byte), and an MSA that

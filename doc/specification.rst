@@ -60,12 +60,21 @@ clock    port            frequency            period     setup uncertainty  hold
 =======  ==============  ===================  =========  =================  ================
 link A   ``link_a_clk``  81.0 MHz, 0.5% down  12.345 ns  0.371 ns           0.05 ns
 link B   ``link_b_clk``  81.0 MHz, 0.5% down  12.345 ns  0.371 ns           0.05 ns
-pixel    ``pix_clk``     77.0 MHz             12.987 ns  0.390 ns           0.05 ns
+pixel    ``pix_clk``     77.0 MHz, +-0.78%    12.886 ns  0.390 ns           0.05 ns
 config   ``cfg_clk``     27.0 MHz             37.037 ns  1.112 ns           0.05 ns
 scan     ``scan_clk``    25.0 MHz             40.000 ns  1.200 ns           0.05 ns
 =======  ==============  ===================  =========  =================  ================
 
 The link clocks come from the PHYs and the pixel clock from the pixel PLL.
+The pixel clock's centre is 77.0 MHz (12.987 ns). At full positive trim the
+block asks the PLL for 0.78% more, a period of 12.886 ns, and the block is
+timed there, the fastest period it can command.
+
+Each clock may be high for 45% to 55% of its period. This is an assumption
+for each clock's owner to confirm (integration notes, section Clocks). A path
+from one edge of a clock to the other (an SRAM read, a falling-edge capture
+flop, a lock-up latch) then has 45% of the period at worst, and the
+constraints add the missing 5% of the period to its setup uncertainty.
 
 The four functional clocks are mutually asynchronous. Down-spread only lowers
 the link frequency, so the 81.0 MHz period is the one we close. Setup
@@ -197,8 +206,8 @@ Loss of lock on link x
 
    In ``test_mode`` the flag is gated off at the capture flops, which then
    only clear, and the link's reset synchronizer ignores its reset input as
-   before. The capture flops are not on a scan chain, and they have no reset
-   of their own. While the pixel domain is in reset the synchronizer holds
+   before. The capture flops are on the pixel scan chain (section Scan), and
+   they have no reset of their own. While the pixel domain is in reset the synchronizer holds
    the loss high, so the capture flops are cleared at the first pixel clock
    of any reset.
 
@@ -275,7 +284,7 @@ or XOR stage.
 On the pixel side a buffer row is read every second pixel clock. The macro
 drives ``dout1`` about 0.4 to 0.5 ns after the falling edge that follows the
 rising edge sampling the address (typical view), so each read gets half a
-pixel clock, 6.49 ns. The capture flops sit at each macro's ``dout1`` pins and
+pixel clock: 6.44 ns at the 12.886 ns period, 5.80 ns at the worst duty cycle. The capture flops sit at each macro's ``dout1`` pins and
 take the data at the next rising edge with nothing in between. Pixel
 selection and the output mux follow in the next full cycle. The timing
 generator runs ahead of the video port by the read pipeline's latency, which
@@ -769,7 +778,21 @@ Clock trees
 Skew within each functional domain must stay under 0.6 ns and insertion delay
 under 3.5 ns, SRAM clock pins included, in both modes. Both are measured per
 domain from its clock port (or from ``scan_clk`` in ``shift``) to every sink
-of that domain's tree at the slow corner.
+of that domain's tree at the slow corner, with the constraints' on-chip
+variation (5% early and late derates):
+
+* The sinks are every register clock pin, with its active edge (a
+  falling-edge flop's ``CLK_N`` from the clock's falling edge, counted from
+  half the period; a lock-up latch's gate at its closing edge), and both
+  clock pins of every SRAM.
+* Insertion delay is the latest late arrival at a sink.
+* Skew is the largest, over every pair of sinks, of the late arrival at one
+  less the early arrival at the other, less the pessimism of the path that
+  the two share (the late less the early arrival at the last pin common to
+  both ways).
+
+Up to release 1.2 skew was taken as the latest late arrival less the earliest
+late arrival, in which the derates drop out (design review, row G1).
 
 Every ``clock_mux`` stands inside the core beside its clock's pin: the link
 muxes on the west edge, the pixel and config muxes on the north edge. Both
@@ -849,9 +872,15 @@ Scan
 ----
 
 Every flop is a scan flop except the synchronizer stages ahead of the last,
-which must feed only the next stage, and the four loss capture flops of
-release 1.1. The ECO that added them left the chains as they were, so their
-stuck-at faults are covered by functional tests only. Eight chains, ``scan_in[7:0]`` to
+which must feed only the next stage. The four loss capture flops are in the
+pixel chain. Their two falling-edge flops are the library's falling-edge scan
+flop (``sdfbbn``, its reset tied off). Wherever a chain goes from a
+rising-edge flop, or from ``scan_in``, to a falling-edge one, a lock-up latch
+(``dlxtn``, open while the clock is low) stands between them and holds the bit
+over the high phase, so the falling-edge flop takes the bit of the cycle
+before and the chain shifts one stage a cycle. The latch shares the clock leaf
+of the flop ahead of it. No chain ends on a falling-edge flop, since
+``scan_out``'s budget counts from the rising edge. Eight chains, ``scan_in[7:0]`` to
 ``scan_out[7:0]``, are each inside one functional domain (link A, link B,
 pixel, config). They are dealt to the domains in proportion to their flop
 counts, at least one each, and stitched by location after global placement.

@@ -171,6 +171,12 @@ output_ns = [0.0, 20.0]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these inputs to 40 ps, which no cell meets; the SDC's 1.0 ns max transition holds them"
 
+# lock-up latches of the scan chains, one ahead of each falling-edge loss capture flop
+[[allow]]
+what = "latch"
+names = ["u_loss_capture_a.held_fall*_lockup", "u_loss_capture_b.held_fall*_lockup"]
+reason = "scan lock-up latches (dlxtn, open while the clock is low) that the stitching puts where a chain goes from a rising-edge flop to a falling-edge one; in functional mode they feed only the scan input of the flop behind them"
+
 # the register map's widest field is 24 bits
 [[allow]]
 what = "unread_input"
