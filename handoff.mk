@@ -2,10 +2,13 @@
 
 VIEW_CHECKS      ?= $(BUILD)/view_checks
 VIEW_MODES        = func shift
+# Bounds in ps. A view may be pessimistic by the first of each pair, and optimistic only by the
+# rounding of the two figures compared: the Liberty check's slacks are written to 0.1 ps on both
+# sides; sign-off gives five significant digits, 0.5 ps for a slack of 10 ns or more.
 LIBERTY_BOUND_PS ?= 15
 LIBERTY_OPTIMISTIC_PS ?= 0.1
 SDC_TOLERANCE_PS ?= 10
-SDC_OPTIMISTIC_PS ?= 2
+SDC_OPTIMISTIC_PS ?= 0.5
 
 # Sign-off run whose slack check the SDCs must reproduce, on the same layout as the views.
 SIGNOFF_OUT ?= build/signoff/dprx
