@@ -265,3 +265,39 @@ every edge: eight at the north mouth of gap 0 of row A and the corner below
 it, four beside the first macro of row A on the register port's corridor.
 Detailed routing ends with no violation, with 37,673 cells (518,016 um2)
 and 49.3% utilization.
+
+Release 2.0: global route of the full flow
+------------------------------------------
+
+The full flow's first global route of release 2.0 (at the layout kept) ended
+with 22 tracks over the adjusted capacity on 22 gcell edges, and 11 on 11
+after the repair inside the incremental route, each one track over and all
+inside the capacity held back for detailed routing. The detailed router ended
+with no violation. The edges lie at macro corners: below the west and east
+ends of bank 0 of row A (y 1,221 um), along the lane west of that bank, where
+the register port's wires come down from the north edge (x 345 to 441 um),
+and by the first gap's mouths. The congestion map is
+``runs/final_congestion.png``. Trials, each from the floorplan (first route,
+then after repair; ``GRT`` the router's count):
+
+=====================================================  ============  =================================
+trial                                                  overflow      effect
+=====================================================  ============  =================================
+as kept (halo 2.76 x 2.72 um, adjustments 0.3, 0.25,   22, then 11
+0.05, 0.05)
+met1 and met2 held back 0.25 and 0.2                   11, then 8    first detailed pass 1,895
+                                                                     violations against 1,837
+macro halo 5.52 x 5.44 um                              10, then 7    ``pix`` skew 0.600 ns (limit 0.6)
+both                                                   5, then 4     not routed on
+halo 8.28 x 8.16 um                                    6, then 6
+halo 11.04 x 10.88 um                                  6, then 5
+halo 5.52, register pins 4 tracks apart                36, then 21   the pins' wires crowd the region
+halo 5.52, register pins 8 tracks apart                20, then 18
+more congestion rounds (50, 150)                       unchanged     the router stops after 6 rounds
+=====================================================  ============  =================================
+
+A wider halo halves the overflow but moves the pixel tree's SRAM clock pins
+apart (the trees are built again on the new placement), and the register
+pins spread along the north edge make it worse. The layout keeps release 1.0's
+floorplan, and global route overflow stays open: 11 tracks, one on each
+edge.

@@ -24,3 +24,8 @@ layout_gap_mouths_42c4edd,ECO,2.158,0.000,0.159,13,0,2216850,route.rst
 layout_snapshot_valid_52178a4,ECO,2.142,0.000,0.156,10,0,2225247,route.rst
 eco_1_2_first_edit,functional ECO,-10.318,-754.288,0.143,,,,eco-1.2.rst
 eco_1_2_release_8be2037,functional ECO,2.143,0.000,0.156,,0,2231331,eco-1.2.rst
+full_flow_2_0_latches_own_leaves,clock tree,2.032,0.000,0.158,25,0,,cts.rst
+full_flow_2_0_kept,ECO,2.044,0.000,0.158,11,0,,cts.rst
+full_flow_2_0_skew_bound_0_2,clock tree,1.968,0.000,0.160,,0,,cts.rst
+full_flow_2_0_halo_5_52,global route,,,,7,,,route.rst
+full_flow_2_0_pixel_hub,clock tree,,,,,,,cts.rst
