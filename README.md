@@ -10,17 +10,16 @@ is kept aligned to the output raster, so a switch in vertical blanking shows no
 break in sync or picture. The block is one flat level, `dprx`, in sky130hd:
 about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 
-![Released layout](runs/layout.png)
+![Release 2.0 layout: six SRAM macros in two rows; link pins west, video east, register port, clocks and PLL trim north, test pins south](runs/layout.png)
 
 Status
 ------
 
-**Release 1.2**, 2026-12-23, is commit `8be2037`: the MSA registers load each
-MSA whole, so a read never mixes two MSAs, and `VERSION` reads 1.2. It is a
-functional ECO on release 1.1.1's routed layout: 666 cells added, 260 removed,
-none moved or resized, 2,179 nets routed again (`runs/eco-1.2.rst`). `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone ended in SIGNOFF PASS (31
-passed, record equal), and the own checks passed (`runs/release-1.2.rst`).
+**Release 2.0 is not released yet.** It is a full-layer spin of release 1.2,
+laid out by the tree's own flow from synthesis to the GDS (`make signoff`),
+with the hand-off review's fixes (design review, rows G1 to G5). The record
+run on its layout ended in SIGNOFF PASS (29 passed); the release run from a
+clean clone is still to come. **Release 1.2 stays the release** until then.
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
@@ -29,59 +28,57 @@ passed, record equal), and the own checks passed (`runs/release-1.2.rst`).
 | 1.1 | `97234ba` | 2026-12-23 | `git checkout 97234ba && make signoff` | `runs/release-1.1.rst` |
 | 1.0 | `648866b` | 2026-12-22 | `git checkout 648866b && make signoff` | `runs/release-1.0.rst` |
 
-The released layout is release 1.1.1's, itself release 1.0's with an ECO, each
-rebuilt from its commit, with a functional ECO of the tree's RTL on it (`make
-eco-layout`). The tree's full flow (`make floorplan` to `make route`) lays
-out the same RTL from the start into `build/dprx`: a new base-layer spin
-starts from it, and CI runs it through placement (`doc/flow.rst`). It stops at
-the clock tree stage.
+Releases 1.1 to 1.2 are functional ECOs on release 1.0's routed layout, each
+rebuilt by its own commit. Measured with the skew of the specification (late
+against early arrival, design review row G1), release 1.2's pixel skew is
+0.668 ns in `func` and 0.655 ns in `shift`, over the 0.6 ns limit; its own
+clock report, which left the derates out, gave 0.451 ns.
 
 Targets against measured results
 --------------------------------
 
-Figures are from the record run `signoff run signoff/dprx.toml --record` on
-the released layout at commit `5b23fa1` (`runs/signoff.rst`, section Release
-1.2, record run), unless the row names another run.
+Figures are release 2.0's, from the record run `signoff run signoff/dprx.toml
+--record` on the layout of commit `8d69531` (`runs/release-2.0.rst`), unless
+the row names another run. The margin targets of the clock rows are 3.35 ns
+and 0.45 ns.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `func` | >= 0 ns | 2.143 ns (ss) | sign-off slack |
-| hold, `func` and `shift` | >= 0 ns | 0.156 ns (ff) | sign-off slack |
-| setup, `shift` | >= 0 ns | 13.909 ns (ss) | sign-off slack |
-| clock skew per domain | <= 0.6 ns | 0.451 ns (`pix`, `func`) | `make eco-own-checks` |
-| clock insertion delay | <= 3.5 ns | 3.110 ns `func`, 3.480 ns `shift` (`link_a`) | `make eco-own-checks` |
-| clock pin slew at tt | <= 150 ps | 121.9 ps | sign-off clocks |
+| setup, `func` | >= 0 ns | 2.045 ns (ss) | sign-off slack |
+| hold, `func` and `shift` | >= 0 ns | 0.158 ns (ff) | sign-off slack |
+| setup, `shift` | >= 0 ns | 14.152 ns (ss) | sign-off slack |
+| clock skew per domain | <= 0.6 ns | 0.423 ns (`pix`, both modes) | `make clock-report` |
+| clock insertion delay | <= 3.5 ns | 2.820 ns `func` (`pix`), 3.083 ns `shift` (`pix`) | `make clock-report` |
+| clock pin slew at tt | <= 150 ps | 91.9 ps | sign-off clocks |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit | sign-off electrical |
-| idle power, both links stopped | <= 15% of full load | 9.8% | `make eco-own-checks` |
+| idle power, both links stopped | <= 15% of full load | 10.1% | `make own-checks` |
 | static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
 | throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| MSA reads | old or new whole MSA | 0 torn of 50,690 (37 on 1.1) | sign-off bench, `+test=msa_read` |
-| restarts with delays | sync kept, no unknown state | 8 of 8 pass, ss and ff | `make eco-restart-gatesim`, `runs/gatesim.rst` |
+| restarts with delays | sync kept, no unknown state | GATESIM | `make restart-gatesim`, `runs/gatesim.rst` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
 | coverage | >= 90% lines and branches | 99.1%, 97.6% | sign-off coverage |
 | mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| scan shift, every chain | 8 chains | pass | `make eco-own-checks` |
-| size | about 31,000 cells | 29,044 at synthesis | sign-off size |
+| scan shift, every chain | 8 chains | pass, lock-ups in chain 6 | `make scan-sim` |
+| size | about 31,000 cells | 29,138 at synthesis | sign-off size |
 | die area | <= 4,710,000 um2 | 4,709,976 um2 | sign-off goals |
-| ECO keeps release 1.1.1's layout | only the change | 0 cells moved | sign-off frozen, goals |
 
 What is open
 ------------
 
 Nothing stands in `signoff/pending`. Listed, each explained where named:
 
-- Below the loss flag's floor, a capture flop may go metastable and a whole link reset is not promised (`doc/integration.rst`, Link clock loss and restart).
+- Release 2.0 awaits its release run from a clean clone.
+- The Liberty views fail the view check's tightened bound: up to 8.5 ps optimistic at output ports, and `reg_req`'s setup 36 ps pessimistic (`runs/release-2.0.rst`).
+- Global route ends 11 tracks over the adjusted capacity, one on each of 11 edges (`runs/route.rst`).
+- Setup slack in `func` is 98 ps below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
+- The duty-cycle range and the `pll_trim` format await their owners' confirmation (`doc/integration.rst`).
+- Below the loss flag's floor, a capture flop may go metastable and a whole link reset is not promised (`doc/integration.rst`).
 - The runs with delays accept a link reset's assertion window by a rule's bound, not a measured margin (`tests/gatesim/README.rst`).
-- The four loss capture flops are in no scan chain (specification, Scan).
 - A link uses its first word from the third to the fifth edge after a flag falls (`doc/interface.rst`).
 - Three mutants survive (`tb/README.rst`).
-- The bench runs take 81 s, over the 40 s aim (`runs/signoff.rst`).
-- `link_a`'s shift insertion has 20 ps of margin, set by a new staging flop (`runs/eco-1.2.rst`).
-- Release 1.0's global route left 10 overflow tracks (`runs/route.rst`).
-- The full flow stops at the clock tree stage (`doc/flow.rst`, Functional ECO).
-- The PLL owner must still confirm the `pll_trim` format (`doc/integration.rst`).
+- The bench runs take 99 s, over the 40 s aim (`runs/release-2.0.rst`).
 
 Building and testing
 --------------------
@@ -91,17 +88,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, sign-off's lock, design, bench, coverage and mutant
-checks, synthesis, the full flow through placement with its stage checks,
-placed timing, equivalence, `signoff run --early` and the floorplan check with
-its fault case, and prints the count of steps passed and failed.
+checks, the MSA unit check and its fault case, synthesis, the full flow
+through placement and the clock tree stage with their stage checks, placed
+timing, equivalence, `signoff run --early`, the floorplan and scan check with
+its two fault cases and the clock tree check with its fault case, and prints
+the count of steps passed and failed.
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 1.0 from its commit, the ECO, the views, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make eco-layout`, `make eco-checks` | the released layout in `build/dprx_eco`, and its timing, footprint and equivalence |
-| `make views`, `make check-views` | the released layout's hand-off views and their checks |
-| `make eco-restart-gatesim`, `make eco-flag-sweep` | restart runs and the short-flag sweep on the routed netlist with delays |
-| `make place`, `make route` | the tree's full flow in `build/dprx` |
+| `make signoff` | the full flow to the GDS, the views, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make place`, `make cts`, `make route`, `make layout` | the full flow in `build/dprx` |
+| `make views`, `make check-views` | the hand-off views and their checks |
+| `make restart-gatesim`, `make flag-sweep` | restart runs and the short-flag sweep on the routed netlist with delays |
+| `make eco-layout` | a functional ECO on the routed layout, in `build/dprx_eco` |
 
 Tools
 -----
