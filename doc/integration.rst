@@ -10,26 +10,17 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-Release 1.0 was signed off on the layout of commit ``52178a4``. Release 1.1
-is a functional ECO on that routed layout (run record Functional ECO of
-release 1.1): it adds 18 cells and removes 6, and keeps the pins, the outline, the
-supply grid, every other cell and 38,294 of the 38,319 nets as they were.
-Its views are written from the ECO's layout (section Hand-off views), and
-``signoff run signoff/dprx.toml --record`` on it ends with SIGNOFF PASS, 30
-checks passed. The README (Dushanbe-DPRX, section Status) says what stays
-open for the project. The layout figures on this page are release 1.0's and
-were not measured again on release 1.1, except where a figure names release
-1.1: the ECO moved no pin, and of the port paths it changed only those of
-the two asynchronous loss flags; the sign-off and view checks of release 1.1
-passed against the same limits.
-
-Release 1.2 is a functional ECO on release 1.1.1's routed layout, which is
-release 1.1's (run record Functional ECO of release 1.2). It adds 666 cells
-and removes 260 inside both links' unpackers and the register file, moves
-none, and keeps the pins, the outline and the supply grid. Its MSA registers
-change once per MSA and ``VERSION`` reads 0x00010002 (interface, section
-Registers). It adds 56 scan flops to one chain of each link, and ``link_a``'s
-latest sink in ``shift`` moves to 3.48 ns (table below).
+Release 2.0 is a full-layer spin of release 1.2, laid out by the project's
+own flow from synthesis to the GDS (run record Release 2.0). Its function is
+release 1.2's, ``VERSION`` reads 0x00020000, and it keeps release 1.0's
+outline, pin sides and ranges, macro rows and supply grid. The pins are placed
+again inside their ranges (table below). Its views are written from its own
+layout (section Hand-off views). Since 2.0 the block is timed with
+``pix_clk`` at 12.886 ns, its period at full positive trim, and with each
+clock's duty cycle anywhere from 45% to 55% (section Clocks). Unless a
+figure names another release, the layout figures on this page are release
+2.0's, from the record run on the layout of commit ``863ca96``. The README
+(Dushanbe-DPRX, section Status) says what stays open for the project.
 
 Outline and pins
 ----------------
@@ -42,33 +33,33 @@ die) and on met2 on the north and south edges (0.14 um wide, 0.485 um deep).
 
 The floorplan gives each interface a range of its edge, and the pin placer
 puts the pins inside it. Positions are pin centres along the edge, in the
-closed layout of commit ``52178a4``:
+layout of commit ``863ca96``:
 
 =========================================  =====  =====  =========================  ==================
 ports                                      edge   layer  placed (um)                range (um)
 =========================================  =====  =====  =========================  ==================
-``link_a_symbols[79:0]``                   west   met3   y 978.2 to 1,522.2         y 896 to 1,750
-``link_a_clk``                             west   met3   y 1,277.4                  y 896 to 1,750
-``link_a_lock_lost``                       west   met3   y 934.7                    y 896 to 1,750
-``link_b_symbols[79:0]``                   west   met3   y 182.6 to 835.4           y 21 to 876
+``link_a_symbols[79:0]``                   west   met3   y 972.7 to 1,575.2         y 896 to 1,750
+``link_a_clk``                             west   met3   y 1,274.7                  y 896 to 1,750
+``link_a_lock_lost``                       west   met3   y 1,027.1                  y 896 to 1,750
+``link_b_symbols[79:0]``                   west   met3   y 294.1 to 834.0           y 21 to 876
 ``link_b_clk``                             west   met3   y 874.8                    y 21 to 876
 ``link_b_lock_lost``                       west   met3   y 873.5                    y 21 to 876
-``video_data[47:0]``                       east   met3   y 1,066.6 to 1,134.6       y 588 to 1,227
-``video_de``                               east   met3   y 1,063.9                  y 588 to 1,227
-``video_hsync``, ``video_vsync``           east   met3   y 968.7, 976.8             y 588 to 1,227
+``video_data[47:0]``                       east   met3   y 1,055.7 to 1,127.8       y 588 to 1,227
+``video_de``                               east   met3   y 1,051.6                  y 588 to 1,227
+``video_hsync``, ``video_vsync``           east   met3   y 990.4, 1,096.5           y 588 to 1,227
 ``rst_n``                                  north  met2   x 317.2                    x 20 to 428
-``cfg_clk``                                north  met2   x 412.9                    x 20 to 428
+``cfg_clk``                                north  met2   x 413.8                    x 20 to 428
 ``reg_wdata[31:0]``                        north  met2   x 20.9 to 388.0            x 20 to 428
 ``reg_rdata[31:0]``                        north  met2   x 389.9 to 420.2           x 20 to 428
 ``reg_addr[7:0]``                          north  met2   x 421.1 to 427.6           x 20 to 428
-``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 409.2, 388.9, 365.9      x 20 to 428
+``reg_ack``, ``reg_req``, ``reg_write``    north  met2   x 412.9, 388.9, 365.9      x 20 to 428
 ``pix_clk``                                north  met2   x 1,147.93                 fixed
 ``scan_clk``                               north  met2   x 1,153.91                 fixed
 ``pll_trim[23:0]``                         north  met2   x 1,874.7 to 1,895.9       x 1,874.5 to 2,638
 ``scan_en``                                south  met2   x 20.9                     x 20 to 2,638
-``test_mode``                              south  met2   x 1,127.7                  x 20 to 2,638
+``test_mode``                              south  met2   x 392.6                    x 20 to 2,638
 ``scan_in[7:0]``                           south  met2   x 21.9 to 2,637.4          x 20 to 2,638
-``scan_out[7:0]``                          south  met2   x 1,325.5 to 1,332.9       x 20 to 2,638
+``scan_out[7:0]``                          south  met2   x 1,328.2 to 1,335.6       x 20 to 2,638
 ``VDD``, ``VSS``                           west,  met5   every strap end            see Supply
                                            east
 =========================================  =====  =====  =========================  ==================
@@ -115,18 +106,17 @@ strap ends. A chip budget of 5%, for example, leaves the top level 3% from the
 supply to the strap ends. Inside the block the met5 straps were sized for 1.5%
 and met4 and the rails for the rest.
 
-The sign-off run on the routed layout of commit ``52178a4`` gives these
-figures, at ss, 1.60 V, 100 C, with the activity of the testbench's workload
-run (short raster, both inputs active):
+The sign-off run on the layout of commit ``863ca96`` gives these figures, at
+ss, 1.60 V, 100 C, with the activity of the testbench's workload run (short
+raster, both inputs active):
 
 ===================================  ======================================
 figure                               value
 ===================================  ======================================
-block power                          110 mW, about 69 mA on each rail
+block power                          108 mW, about 67 mA on each rail
 of which the six SRAM macros         55.6 mW (9.27 mW each)
 current at a strap end, on average   about 0.5 mA
-worst drop on ``VDD``                0.35% (5.64 mV)
-worst drop on ``VSS``                0.32% (5.16 mV)
+worst drop on ``VDD``                0.35% (5.60 mV)
 ===================================  ======================================
 
 The specification (section Memories) gives 5 mW per macro for IR analysis.
@@ -167,62 +157,51 @@ not show to the setup uncertainty of those paths, in both modes and in the
 hand-off SDC. A clock outside the range must be timed again.
 
 Each clock's tree starts at its pin. The project's clock report (``make
-clock-report``) measures every tree of the closed layout of commit
-``52178a4`` at ss, with maximum-RC parasitics and the 5% late derate, from
-the clock pin to every flop and SRAM clock pin of the domain. In ``shift`` all
-four trees run from ``scan_clk``, and the report still groups the sinks by the
-clock mux at the root of their tree. In ns:
+clock-report``) measures every tree of the layout of commit ``863ca96`` at
+ss, with maximum-RC parasitics and the 5% early and late derates, from the
+clock pin to every register clock pin with its active edge and both clock pins
+of every SRAM. Skew is the specification's: the late arrival at one sink less
+the early arrival at another, less the pessimism of their common path, over
+every pair (specification, section Clock trees). In ``shift`` all four trees
+run from ``scan_clk``, and the report still groups the sinks by the clock mux
+at the root of their tree. In ns:
 
 ==============  =====  ============  ==========  =============  ===========
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  3,953  2.33          0.09        3.43           0.09
-``link_b_clk``  3,953  1.95          0.08        3.06           0.08
-``pix_clk``     1,766  2.95          0.29        3.22           0.29
-``cfg_clk``     954    2.10          0.10        2.62           0.10
-``pix_clk``,    1,770  3.11          0.45        3.37           0.44
-release 1.1
-``link_a_clk``, 4,009  2.38          0.12        3.48           0.12
-release 1.2
-``link_b_clk``, 4,009  2.05          0.15        3.17           0.15
-release 1.2
+``link_a_clk``  4,009  1.88          0.19        2.95           0.19
+``link_b_clk``  4,009  1.87          0.16        2.96           0.16
+``pix_clk``     1,772  2.82          0.42        3.08           0.42
+``cfg_clk``     954    2.43          0.21        2.94           0.21
 ==============  =====  ============  ==========  =============  ===========
 
-In release 1.1 the four capture flops hang on existing leaves of the pixel
-tree, and the two falling-edge ones behind a ``clkinv_1`` each. The
-falling-edge flop of link A is then the latest pixel sink (3.11 ns in
-``func``, measured from the clock's falling edge), and sets the pixel skew.
-The other three domains are as in release 1.0 (clock report on release
-1.1's layout, commit ``060f671``).
-
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
-domain, and every domain meets both in both modes (run record Clock trees).
-In both modes the pixel figures are set by SRAM clock pins. The latest pixel
-sink is the read clock pin (``clk1``) of bank 2 of line buffer A, and the
-earliest is that of bank 2 of line buffer B, so these two figures rest on the
-SRAM's timing view (section SRAM estimates). The pixel flops alone span
-0.21 ns, and the latest of them, line buffer A's read fault flag, arrives
-about 1 ps before that SRAM pin.
+domain, and release 2.0 keeps 150 ps of margin to both everywhere (3.35 ns and
+0.45 ns). The pixel skew is set by two SRAM clock pins, bank 2 of line buffer
+B late and bank 2 of line buffer A early, so it rests on the SRAM's timing
+view (section SRAM estimates). The two falling-edge loss capture flops are the
+library's falling-edge flops on leaves of the pixel tree, counted from the
+clock's falling edge, and the lock-up latches ahead of them share the leaves
+of the flops ahead. Measured so, release 1.2's pixel skew was 0.67 ns, over
+the limit; its report of then, which left the derates out, gave 0.45 ns
+(design review, row G1).
 
 The top level balances its own registers that exchange data with the block
 against the clock arrival at the block's port registers, which the Liberty
 views also carry. The mean arrival there is a sign-off figure. The largest
 offset of a port register from its clock's mean, over all clocks and corners,
-is 0.55 ns, on ``scan_clk`` in ``shift`` at ss. There the first flop of the
-config chain, a bit of the config-side copy of link B's status, arrives
-0.55 ns before the mean. In ``func`` no port register is more than 0.06 ns
-from its clock's mean. These come from the sign-off run on the routed layout
-of commit ``52178a4``, in ns:
+is 0.09 ns, on ``pix_clk`` in ``func`` at ss (a bit of ``video_data``). These
+come from the sign-off run on the layout of commit ``863ca96``, in ns:
 
 ==============  =====  =====  =====  =====
 clock           mode   ss     tt     ff
 ==============  =====  =====  =====  =====
-``link_a_clk``  func   2.18   1.25   0.87
-``link_b_clk``  func   1.82   1.05   0.72
-``pix_clk``     func   2.71   1.52   1.03
-``cfg_clk``     func   1.94   1.08   0.73
-``scan_clk``    shift  2.99   1.70   1.16
+``link_a_clk``  func   1.74   0.98   0.67
+``link_b_clk``  func   1.75   1.00   0.69
+``pix_clk``     func   2.58   1.45   0.99
+``cfg_clk``     func   2.26   1.22   0.81
+``scan_clk``    shift  2.78   1.57   1.07
 ==============  =====  =====  =====  =====
 
 Port budgets
@@ -490,31 +469,37 @@ mode       ``test_mode``  ``scan_en``  clocks
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, each inside one
 functional domain. All flops are in a chain except the synchronizer stages
-ahead of the last (60 flops), which feed only their next stage. Within a domain
+ahead of the last (60 flops), which feed only their next stage. Since release
+2.0 the four loss capture flops are in chain 6. Its two falling-edge flops
+load on the falling edge of ``scan_clk``, each behind a lock-up latch that
+holds the bit of the rising-edge flop ahead over the high phase, so the chain
+still moves one stage a cycle. Within a domain
 the flow walks the flops in 40 um bands from the south, west to east in one
 band and back in the next, and cuts the walk into that domain's chains in
 turn. Chain 0 therefore holds link A's southern flops and chain 2 its
 northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
-``52178a4`` (releases 1.0 to 1.1.1) and at release 1.2, whose ECO adds each
-link's 56 MSA staging flops as one run to one chain of that link:
+``52178a4`` (releases 1.0 to 1.1.1), at release 1.2, whose ECO added each
+link's 56 MSA staging flops as one run to one chain of that link, and at
+release 2.0, stitched anew:
 
-=====  ========  =====  =====  =================================
-chain  domain    1.0    1.2    part of the domain
-=====  ========  =====  =====  =================================
-0      link A    1,314  1,370  southern third
-1      link A    1,315  1,315  middle third
-2      link A    1,315  1,315  northern third
-3      link B    1,314  1,314  southern third
-4      link B    1,315  1,315  middle third
-5      link B    1,315  1,371  northern third
-6      pixel     1,727  1,727  whole domain
-7      config    939    939    whole domain
-=====  ========  =====  =====  =================================
+=====  ========  =====  =====  =====  =================================
+chain  domain    1.0    1.2    2.0    part of the domain
+=====  ========  =====  =====  =====  =================================
+0      link A    1,314  1,370  1,333  southern third
+1      link A    1,315  1,315  1,333  middle third
+2      link A    1,315  1,315  1,334  northern third
+3      link B    1,314  1,314  1,333  southern third
+4      link B    1,315  1,315  1,333  middle third
+5      link B    1,315  1,371  1,334  northern third
+6      pixel     1,727  1,727  1,731  whole domain, two lock-up latches
+7      config    939    939    939    whole domain
+=====  ========  =====  =====  =====  =================================
 
-The scan flops shift on the rising edge of ``scan_clk``, so a bit that
-enters ``scan_in[i]`` leaves ``scan_out[i]`` after as many edges as the chain
-has flops. A full load takes 1,727 edges, 69 us at 25 MHz. The project's
+The scan flops shift on the rising edge of ``scan_clk`` (the two falling-edge
+flops behind their lock-up latches), so a bit that enters ``scan_in[i]``
+leaves ``scan_out[i]`` after as many rising edges as the chain has flops. A
+full load takes 1,731 edges, 69 us at 25 MHz. The project's
 shift simulation on the routed netlist passes through all eight chains, with
 ``rst_n`` and both loss flags toggling during the shift.
 
@@ -578,12 +563,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the released layout's hand-off set into
-``build/dprx_eco/handoff`` from the ECO's final database, building release
-1.0's layout from its commit and the ECO on it first if needed (the
-``HANDOFF`` rules of the Makefile, run on the ECO's folder by ``eco.mk``, with
-the views' checks in ``handoff.mk``; ``make check-views`` runs those checks on
-that set). Release 1.0's set is built by ``make views`` at its own commit,
-``648866b``.
+``build/dprx/handoff`` from the full flow's final database, building the
+layout first if needed (the ``HANDOFF`` rules of the Makefile, with the views'
+checks in ``handoff.mk``; ``make check-views`` runs those checks on that set).
+An earlier release's set is built by ``make views`` at its own commit.
 
 ==========================  =====================  ===================================================
 view                        file                   contents
@@ -629,8 +612,15 @@ clocks, and the ``scan_clk`` arcs of ``scan_in``, ``scan_out`` and the
 functional outputs, which toggle with the shifted data in ``shift``. In each
 mode the top level defines that mode's clocks, and the arcs of the other
 mode's clocks time nothing. ``make check-liberty`` times every port through
-each view and on the routed block in both modes, and allows 15 ps between
-them (run record Checks of the hand-off views).
+each view and on the routed block in both modes. Since release 2.0 it allows
+a view to be pessimistic by 15 ps and optimistic only by the figures' rounding
+(0.1 ps). Release 2.0's views fail it: 133 of 1,236 port figures are
+optimistic, by up to 8.5 ps at output ports (``video_data[26]`` setup at ss),
+where the model interpolates between its first two load points, and
+``reg_req``'s input setup is 36 ps pessimistic at ss, on a path with 31 ns of
+slack (run record Release 2.0). Until the views are mended, a top level that
+times the block by its Liberty view should keep 9 ps of setup margin at the
+block's outputs.
 
 There is one SDC for each mode and corner. Each names, for every port budget,
 the internal register that stands for the clock's mean arrival at that
@@ -658,11 +648,12 @@ the block does not have.
 
 Each SDC is written by OpenROAD from the final DEF with that corner's Liberty
 and SPEF alone, the way sign-off reads the project's constraints. On the
-layout of commit ``52178a4`` all six files named the same registers as
-sign-off's own run, and ``make check-sdc``, which reads each one in a fresh
-OpenSTA session with only the netlist, the kit's Liberty and the SPEF, found
-every worst slack within 0.2 ps of sign-off's (run record Checks of the
-hand-off views, section SDC per mode and corner). The SRAM macros take their
+layout of commit ``863ca96`` ``make check-sdc``, which reads each one in a
+fresh OpenSTA session with only the netlist, the kit's Liberty and the SPEF,
+found every worst slack within 10 ps of sign-off's and none more than 0.5 ps
+above it, the rounding of sign-off's figures (on release 1.0's layout, all
+within 0.2 ps; run record Checks of the hand-off views, section SDC per mode
+and corner). The SRAM macros take their
 one typical view in every scenario (section SRAM estimates). A timer that
 takes the reference register's early clock arrival for setup and its late
 arrival for hold reports output slacks 50 to 300 ps lower than these with the
