@@ -139,7 +139,7 @@ $(eval $(call stage,3_pdn,2_taps,pdn))
 $(eval $(call stage,4_scan,3_pdn,scan_swap))
 $(eval $(call stage,5_global,4_scan,global_place))
 $(eval $(call stage,6_stitch,5_global,scan_stitch))
-STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl $(LAYOUT_OPTIONS)
+STAGE_SCRIPTS_7_placed = flow/clock_roots.tcl flow/static_trees.tcl flow/loss_flags.tcl $(LAYOUT_OPTIONS)
 $(eval $(call stage,7_placed,6_stitch,detail_place))
 $(BUILD)/7_placed.odb: $(NPC_PADDING)
 

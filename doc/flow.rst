@@ -432,6 +432,20 @@ The scan inputs and ``scan_en`` are held in functional mode, so the placement
 stage frees them while it repairs slews and loads, and buffers ports under case
 analysis (``test_mode``) too. The same stage puts a buffer at every input port.
 
+Each loss flag then takes a fixed path to its capture flops' set pins
+(``flow/loss_flags.tcl``): the port's input buffer drives a ``clkbuf_16``
+beside it, whose rise and fall delays are near equal, and that drives the wire
+to the set gate, sized to drive 8 where placement put it, beside the flops.
+The three cells and their nets are ``dont_touch`` from then on. The
+specification (section Resets) asks this, so that a flag down to the floor
+keeps its width to the set pins and they see a fast edge. The ECO of release
+1.1 built it on its layout; the full flow did not, and on the first 2.0
+layout the port's ``buf_4`` drove the whole wire to a ``nand2_1`` and left the
+set pins a 0.19 ns edge at ss. The short-flag sweep then found pulse-width
+violations at the set pins for every flag up to 1.0 ns at ss and at the floor
+at ff, and 25 link resets shorter than its bound (Restart runs, section
+Release 2.0). With the fast path the edge is 0.07 ns.
+
 Clock trees
 -----------
 

@@ -17,6 +17,9 @@ foreach region [[ord::get_db_block] getRegions] {
 # a buffer at every input port, so that no port meets logic directly
 buffer_ports -inputs
 
+# the loss flags' fast path to the capture flops' set pins
+source flow/loss_flags.tcl
+
 # The clock roots stand first, so that the test_mode tree reaches the muxes and gates where they
 # stay. Built before them, its buffers drove wires of up to 2.7 mm to them.
 source flow/clock_roots.tcl
@@ -27,6 +30,8 @@ source flow/static_trees.tcl
 # slew limit less the stage's margin.
 set_dont_touch [get_nets [lmap net $::clock_trunk_nets {$net getName}]]
 set_dont_touch [get_cells {scan_clock_* pixel_clock_free_pad u_clock_mux_*.u_mux u_clock_gate_a.u_gate u_clock_gate_b.u_gate}]
+set_dont_touch [get_cells $::loss_flag_cells]
+set_dont_touch [get_nets $::loss_flag_nets]
 
 # Cells whose NPC shapes meet across an abutment keep a site free on either side (npc.2).
 source $::env(NPC_PADDING)
