@@ -433,18 +433,27 @@ stage frees them while it repairs slews and loads, and buffers ports under case
 analysis (``test_mode``) too. The same stage puts a buffer at every input port.
 
 Each loss flag then takes a fixed path to its capture flops' set pins
-(``flow/loss_flags.tcl``): the port's input buffer drives a ``clkbuf_16``
-beside it, whose rise and fall delays are near equal, and that drives the wire
-to the set gate, sized to drive 8 where placement put it, beside the flops.
-The three cells and their nets are ``dont_touch`` from then on. The
-specification (section Resets) asks this, so that a flag down to the floor
-keeps its width to the set pins and they see a fast edge. The ECO of release
-1.1 built it on its layout; the full flow did not, and on the first 2.0
-layout the port's ``buf_4`` drove the whole wire to a ``nand2_1`` and left the
-set pins a 0.19 ns edge at ss. The short-flag sweep then found pulse-width
-violations at the set pins for every flag up to 1.0 ns at ss and at the floor
-at ff, and 25 link resets shorter than its bound (Restart runs, section
-Release 2.0). With the fast path the edge is 0.07 ns.
+(``flow/loss_flags.tcl``): the port's input buffer becomes a ``clkbuf_16``,
+whose rise and fall delays are near equal, and drives the wire to the set gate,
+sized to drive 8 where placement put it, beside the flops. The two cells and
+their nets are ``dont_touch`` from then on. The specification (section Resets)
+asks this, so that a flag down to the floor keeps its width to the set pins and
+they see a fast edge. The ECO of release 1.1 built it on its layout; the full
+flow did not, and on the first 2.0 layout the port's ``buf_4`` drove the whole
+wire to a ``nand2_1`` and left the set pins a 0.19 ns edge at ss. The
+short-flag sweep then found pulse-width violations at the set pins for every
+flag from 0.6 to 1.0 ns at ss and at the floor at ff, and 25 link resets
+shorter than its bound (Restart runs, section Release 2.0). A first fix kept
+a ``buf_1`` input buffer ahead of a ``clkbuf_16``: the two rose 58 ps slower
+than they fell at ss, and a flag at the 0.68 ns floor reached the falling-edge
+flop's set pin at 0.62 ns, under its 0.63 ns minimum pulse width (572
+violations in the sweep at ss, none at ff). With the input buffer itself a
+``clkbuf_16`` the floor reaches the set pins at 0.67 ns on link A, and the
+edge there is 0.07 ns. The sweep of that layout still failed at ss on link B,
+where setup repair after the tree had sized the falling-edge flop up to
+``sdfbbn_2``, whose set pin needs 0.74 ns at that edge, against 0.64 ns for
+``sdfbbn_1``. The clock tree stage now keeps the four capture flops as built,
+once the tree stands (the tree builder stops on a ``dont_touch`` flop).
 
 Clock trees
 -----------

@@ -182,12 +182,13 @@ Loss of lock on link x
    as a long one. That floor is the largest such width over the netlists'
    flop types at the table's fastest edge: 0.680 ns at ss (``RESET_B`` of
    ``dfrtp_4`` in ``ss_100C_1v60``) and 0.212 ns at ff. The flag reaches the
-   capture flops' set pins through the port's input buffer, a ``clkbuf_16``
-   beside it, whose rise and fall delays are near equal, and a drive-8 set
-   gate beside the flops. At ss a flag at the floor reaches the set pins
-   0.06 ns narrower on link A (0.03 ns wider on link B), with an edge of
-   about 0.11 ns, for which the pins' minimum pulse width is 0.50 ns; at ff
-   it reaches them at 0.20 ns against 0.17 ns. A narrower flag may be
+   capture flops' set pins through the port's input buffer, which is a
+   ``clkbuf_16``, whose rise and fall delays are near equal, and a drive-8
+   set gate beside the flops. At ss a flag at the floor reaches the set pins
+   0.01 ns narrower on link A (as wide on link B), with an edge of about
+   0.07 ns, for which the falling-edge flop's set pin (``sdfbbn_1``) needs
+   0.64 ns and the rising-edge flops' (``sdfstp``) 0.47 ns; at ff it
+   reaches them at 0.23 ns against 0.18 ns. A narrower flag may be
    filtered on that path; it then resets neither domain. With the link clock running, the link's write side leaves
    reset two link clocks after the capture flops clear and may write a few
    words while the pixel side still holds its read pointer at 0. Those words are read in order once

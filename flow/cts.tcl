@@ -63,6 +63,14 @@ foreach inst [get_cells {u_clock_mux_*.u_mux u_clock_gate_*.u_gate *u_capture_ga
     set_dont_touch $inst
 }
 
+# The loss capture flops keep drive 1. The set pin's minimum pulse width grows with the drive, and
+# an sdfbbn_2 that setup repair once chose needed 0.74 ns at ss behind the flag's fast path, above
+# the specification's 0.68 ns floor (sdfbbn_1 needs 0.64 ns). They are left free until the tree
+# is built, since the tree builder stops on a dont_touch flop.
+foreach inst [get_cells u_loss_capture_*.held_*] {
+    set_dont_touch $inst
+}
+
 # The port budgets count from the registers' mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -5,12 +5,12 @@
 # width (specification, section Resets), and the set pins must see a fast edge, since their
 # minimum pulse width grows with the edge's transition time. Left to repair, the port's input
 # buffer (a buf_4) drove the whole wire to the set gate (a nand2_1), which gave the set pins a
-# 0.19 ns edge at ss, and every flag up to 1.0 ns wide broke their minimum pulse width there. So
-# the port's input buffer drives a clkbuf_16 beside it, whose rise and fall delays are near equal,
-# so the pulse keeps its width along the wire, and the set gate takes its strongest drive, 8. The
-# three stay as built: repair would size them down and put buffers of unequal edges on the wire.
-# The buffer and its net take different names, since a parasitics file would read a node of the
-# net as a pin of a cell of the same name.
+# 0.19 ns edge at ss, and every flag from 0.6 to 1.0 ns broke their minimum pulse width there. So
+# the port's input buffer is a clkbuf_16, whose rise and fall delays are close, and it drives the
+# wire to the set gate, which takes its strongest drive, 8. With a buf_1 port buffer ahead of the
+# clkbuf_16, the two rose 58 ps slower than they fell at ss, and a flag at the 0.68 ns floor
+# reached the falling-edge flop's set pin under its 0.63 ns minimum. The two stay as built:
+# repair would size them down and put buffers of unequal edges on the wire.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -58,23 +58,15 @@ foreach port {link_a_lock_lost link_b_lock_lost} {
         error "the flag of $port does not go from its input buffer to the set gate [$gate getName] alone"
     }
 
-    # the clkbuf_16 beside the input buffer, and the set gate at drive 8 where it stands
-    lassign [$input_buffer getLocation] x y
-    set fast [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] ${port}_fast_buffer]
-    $fast setLocation $x $y
-    $fast setPlacementStatus PLACED
-    set fast_net [odb::dbNet_create $block ${port}_fast_flag]
-    [$fast findITerm A] connect $flag_net
-    [$fast findITerm X] connect $fast_net
-    $gate_input disconnect
-    $gate_input connect $fast_net
+    # the port's input buffer as a clkbuf_16, and the set gate at drive 8 where it stands
+    $input_buffer swapMaster [$db findMaster sky130_fd_sc_hd__clkbuf_16]
     regexp {^(.*)_[0-9]+$} [[$gate getMaster] getName] -> function
     set strong [$db findMaster ${function}_8]
     if {$strong eq "NULL"} {
         error "[$gate getName]: no drive-8 [$gate getMaster]"
     }
     $gate swapMaster $strong
-    lappend ::loss_flag_cells [$input_buffer getName] [$fast getName] [$gate getName]
-    lappend ::loss_flag_nets [$flag_net getName] [$fast_net getName] [[[$gate findITerm Y] getNet] getName]
-    puts "loss flag $port: [$input_buffer getName] -> [$fast getName] (clkbuf_16) -> [$gate getName] ([$strong getName])"
+    lappend ::loss_flag_cells [$input_buffer getName] [$gate getName]
+    lappend ::loss_flag_nets [$flag_net getName] [[[$gate findITerm Y] getNet] getName]
+    puts "loss flag $port: [$input_buffer getName] (clkbuf_16) -> [$gate getName] ([$strong getName])"
 }
