@@ -287,7 +287,7 @@ $(VIEW_CONSTRAINTS) &: constraints/func.sdc constraints/shift.sdc constraints/co
 
 # Each corner's view takes two sessions of its own: the shift mode's model first, then the
 # functional model, into which the scan_clk arcs of the first are copied.
-$(HANDOFF)/dprx_%.lib: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/timing_view.tcl $(VIEW_CONSTRAINTS)
+$(HANDOFF)/dprx_%.lib: $(BUILD)/final.odb $(BUILD)/final_slow.spef flow/timing_view.tcl flow/view_tables.tcl $(VIEW_CONSTRAINTS)
 	STAGE_IN=$< SDC_FILE=$(HANDOFF)/constraints/shift.sdc SPEF_FILE=$(BUILD)/final_$*.spef VIEW_CORNER=$* \
 	  VIEW_LIB_FILES="$($*_VIEW_LIBS)" VIEW_OUT=$(BUILD)/views/dprx_$*_shift.lib \
 	  $(LAYOUT) flow/timing_view.tcl > $(REPORTS)/view_$*_shift.log 2>&1 || (tail -20 $(REPORTS)/view_$*_shift.log; exit 1)

@@ -99,6 +99,8 @@ proc add_arcs {clock} {
     puts "added the arcs of $clock to [dict size $pins] pins of $::env(VIEW_OUT)"
 }
 
+source [file join [file dirname [info script]] view_tables.tcl]
+
 # The model of each mode has only the arcs of that mode's clocks. VIEW_ADD names the model of
 # another mode, written by an earlier session at the same corner, whose arcs of VIEW_ADD_CLOCK
 # are copied into this one, so that one view serves the top level in both modes.
