@@ -746,7 +746,9 @@ them.
      - The Liberty check refuses any figure optimistic by more than the
        rounding of its two slacks (0.1 ps), the SDC check any above sign-off's
        by more than the rounding of sign-off's figures. The views are mended
-       where a figure fails, not the bound.
+       where a figure fails, not the bound: each output is timed again at a
+       top level's loads and each input check takes the block's own figure,
+       in the session that writes the view.
      - ``make check-views`` and the fault cases of the view checks
    * - G4
      - At full positive trim the block asks for a 12.886 ns ``pix_clk``

@@ -53,25 +53,25 @@ released layout is another one: release 1.0's routed layout, rebuilt from its
 own commit, with the functional ECO of the tree's RTL on it (see Functional ECO
 below). These make targets build and report the full flow's results:
 
-===============================================  ======================================================
-target                                           result
-===============================================  ======================================================
-``make synth``                                   the synthesized netlist
-``make place``                                   the placed design (``7_placed``)
-``make cts``                                     the clock trees, with hold repaired in ``shift``
-``make route``                                   the routed design (``11_routed``)
-``make eco``                                     the final database
-``make gds``                                     the GDS
-``make timing``                                  placed timing in both modes
-``make routed-timing``, ``make final-timing``    routed and final timing in both modes at both corners
-``make congestion``                              a trial global route of the placed design
-``make picture``, ``make routed-pictures``       pictures of the placed and the routed layout
-``make maps``                                    cell density and global-route overflow of the final
-                                                 layout, routed again globally from its placement
-``make layout-views``, ``make layout-check-views``  the hand-off views of this layout and their
-                                                 checks
-``make ci``, ``make signoff``                    the checks at the end of this page
-===============================================  ======================================================
+===================================================  ======================================================
+target                                               result
+===================================================  ======================================================
+``make synth``                                       the synthesized netlist
+``make place``                                       the placed design (``7_placed``)
+``make cts``                                         the clock trees, with hold repaired in ``shift``
+``make route``                                       the routed design (``11_routed``)
+``make eco``                                         the final database
+``make gds``                                         the GDS
+``make timing``                                      placed timing in both modes
+``make routed-timing``, ``make final-timing``        routed and final timing in both modes at both corners
+``make congestion``                                  a trial global route of the placed design
+``make picture``, ``make routed-pictures``           pictures of the placed and the routed layout
+``make maps``                                        cell density and global-route overflow of the final
+                                                     layout, routed again globally from its placement
+``make layout-views``, ``make layout-check-views``   the hand-off views of this layout and their
+                                                     checks
+``make ci``, ``make signoff``                        the checks at the end of this page
+===================================================  ======================================================
 
 Rebuilding
 ~~~~~~~~~~
@@ -453,7 +453,11 @@ edge there is 0.07 ns. The sweep of that layout still failed at ss on link B,
 where setup repair after the tree had sized the falling-edge flop up to
 ``sdfbbn_2``, whose set pin needs 0.74 ns at that edge, against 0.64 ns for
 ``sdfbbn_1``. The clock tree stage now keeps the four capture flops as built,
-once the tree stands (the tree builder stops on a ``dont_touch`` flop).
+once the tree stands (the tree builder stops on a ``dont_touch`` flop). On
+the layout so built the sweep finds no pulse-width violation at either corner;
+it still fails on link resets shorter than the specification's minimum, from
+a hazard of the RTL that no layout removes (release record 2.0, section Short
+loss flags).
 
 Clock trees
 -----------

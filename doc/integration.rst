@@ -19,7 +19,7 @@ layout (section Hand-off views). Since 2.0 the block is timed with
 ``pix_clk`` at 12.886 ns, its period at full positive trim, and with each
 clock's duty cycle anywhere from 45% to 55% (section Clocks). Unless a
 figure names another release, the layout figures on this page are release
-2.0's, from the record run on the layout of commit ``863ca96``. The README
+2.0's, from the record run on the layout of commit ``ab90eaa``. The README
 (Dushanbe-DPRX, section Status) says what stays open for the project.
 
 Outline and pins
@@ -33,7 +33,7 @@ die) and on met2 on the north and south edges (0.14 um wide, 0.485 um deep).
 
 The floorplan gives each interface a range of its edge, and the pin placer
 puts the pins inside it. Positions are pin centres along the edge, in the
-layout of commit ``863ca96``:
+layout of commit ``ab90eaa``:
 
 =========================================  =====  =====  =========================  ==================
 ports                                      edge   layer  placed (um)                range (um)
@@ -106,7 +106,7 @@ strap ends. A chip budget of 5%, for example, leaves the top level 3% from the
 supply to the strap ends. Inside the block the met5 straps were sized for 1.5%
 and met4 and the rails for the rest.
 
-The sign-off run on the layout of commit ``863ca96`` gives these figures, at
+The sign-off run on the layout of commit ``ab90eaa`` gives these figures, at
 ss, 1.60 V, 100 C, with the activity of the testbench's workload run (short
 raster, both inputs active):
 
@@ -157,7 +157,7 @@ not show to the setup uncertainty of those paths, in both modes and in the
 hand-off SDC. A clock outside the range must be timed again.
 
 Each clock's tree starts at its pin. The project's clock report (``make
-clock-report``) measures every tree of the layout of commit ``863ca96`` at
+clock-report``) measures every tree of the layout of commit ``ab90eaa`` at
 ss, with maximum-RC parasitics and the 5% early and late derates, from the
 clock pin to every register clock pin with its active edge and both clock pins
 of every SRAM. Skew is the specification's: the late arrival at one sink less
@@ -170,17 +170,17 @@ at the root of their tree. In ns:
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  4,009  1.88          0.19        2.95           0.19
-``link_b_clk``  4,009  1.87          0.16        2.96           0.16
-``pix_clk``     1,772  2.82          0.42        3.08           0.42
-``cfg_clk``     954    2.43          0.21        2.94           0.21
+``link_a_clk``  4,009  1.88          0.20        2.95           0.20
+``link_b_clk``  4,009  1.88          0.17        2.96           0.17
+``pix_clk``     1,772  2.81          0.43        3.08           0.43
+``cfg_clk``     954    2.42          0.22        2.92           0.22
 ==============  =====  ============  ==========  =============  ===========
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
 domain, and release 2.0 keeps 150 ps of margin to both everywhere (3.35 ns and
-0.45 ns). The pixel skew is set by two SRAM clock pins, bank 2 of line buffer
-B late and bank 2 of line buffer A early, so it rests on the SRAM's timing
-view (section SRAM estimates). The two falling-edge loss capture flops are the
+0.45 ns). The pixel skew is set by a register of line buffer A late against
+the second clock pin of bank 0 of line buffer B early, so it rests on the
+SRAM's timing view (section SRAM estimates). The two falling-edge loss capture flops are the
 library's falling-edge flops on leaves of the pixel tree, counted from the
 clock's falling edge, and the lock-up latches ahead of them share the leaves
 of the flops ahead. Measured so, release 1.2's pixel skew was 0.67 ns, over
@@ -191,16 +191,16 @@ The top level balances its own registers that exchange data with the block
 against the clock arrival at the block's port registers, which the Liberty
 views also carry. The mean arrival there is a sign-off figure. The largest
 offset of a port register from its clock's mean, over all clocks and corners,
-is 0.09 ns, on ``pix_clk`` in ``func`` at ss (a bit of ``video_data``). These
-come from the sign-off run on the layout of commit ``863ca96``, in ns:
+is 0.08 ns, on ``pix_clk`` in ``func`` at ss (a bit of ``video_data``). These
+come from the sign-off run on the layout of commit ``ab90eaa``, in ns:
 
 ==============  =====  =====  =====  =====
 clock           mode   ss     tt     ff
 ==============  =====  =====  =====  =====
-``link_a_clk``  func   1.74   0.98   0.67
+``link_a_clk``  func   1.75   0.99   0.68
 ``link_b_clk``  func   1.75   1.00   0.69
 ``pix_clk``     func   2.58   1.45   0.99
-``cfg_clk``     func   2.26   1.22   0.81
+``cfg_clk``     func   2.25   1.21   0.80
 ``scan_clk``    shift  2.78   1.57   1.07
 ==============  =====  =====  =====  =====
 
@@ -614,13 +614,14 @@ mode the top level defines that mode's clocks, and the arcs of the other
 mode's clocks time nothing. ``make check-liberty`` times every port through
 each view and on the routed block in both modes. Since release 2.0 it allows
 a view to be pessimistic by 15 ps and optimistic only by the figures' rounding
-(0.1 ps). Release 2.0's views fail it: 133 of 1,236 port figures are
-optimistic, by up to 8.5 ps at output ports (``video_data[26]`` setup at ss),
-where the model interpolates between its first two load points, and
-``reg_req``'s input setup is 36 ps pessimistic at ss, on a path with 31 ns of
-slack (run record Release 2.0). Until the views are mended, a top level that
-times the block by its Liberty view should keep 9 ps of setup margin at the
-block's outputs.
+(0.1 ps). The timing-model writer's output tables jump from the port's own
+wire to loads far beyond a top level's, and it times the input checks with
+every output heavily loaded, so each view is mended in the session that
+writes it: every budgeted output is timed again at the constraints' load and
+its doublings, and every budgeted input's setup and hold take the block's own
+figure. Release 2.0's views pass, nowhere optimistic and at most 0.4 ps
+pessimistic (run record Release 2.0, section Liberty views). Arcs of ports
+without a budget keep the writer's tables.
 
 There is one SDC for each mode and corner. Each names, for every port budget,
 the internal register that stands for the clock's mean arrival at that
@@ -648,7 +649,7 @@ the block does not have.
 
 Each SDC is written by OpenROAD from the final DEF with that corner's Liberty
 and SPEF alone, the way sign-off reads the project's constraints. On the
-layout of commit ``863ca96`` ``make check-sdc``, which reads each one in a
+layout of commit ``ab90eaa`` ``make check-sdc``, which reads each one in a
 fresh OpenSTA session with only the netlist, the kit's Liberty and the SPEF,
 found every worst slack within 10 ps of sign-off's and none more than 0.5 ps
 above it, the rounding of sign-off's figures (on release 1.0's layout, all

@@ -140,21 +140,21 @@ or with the routed layout's parasitics (``ROUTED``). Skew is the specification's
 measure since release 2.0: the latest late arrival against the earliest
 early one, common path pessimism removed per pair.
 
-===============================================  ====================================================
-trial, on the 1.2 RTL's placed database          result
-===============================================  ====================================================
-as built (falling-edge flops behind an ``inv_1``)  stop on ``pix_clk``
-the inverter as ``clkinv_2``                     stop on ``pix_clk``
-tree built without regard to timing              all four trees built
-inverter taken off, flops on the rising edge     stop on ``cfg_clk``; the same from a fresh
-                                                 session of the saved database, with skew on
-                                                 purpose barred, with inverters barred, and
-                                                 without the no-gate-copies option
-inverter taken off, built without regard to      all four trees built
+==================================================  ====================================================
+trial, on the 1.2 RTL's placed database             result
+==================================================  ====================================================
+as built (falling-edge flops behind an ``inv_1``)   stop on ``pix_clk``
+the inverter as ``clkinv_2``                        stop on ``pix_clk``
+tree built without regard to timing                 all four trees built
+inverter taken off, flops on the rising edge        stop on ``cfg_clk``; the same from a fresh
+                                                    session of the saved database, with skew on
+                                                    purpose barred, with inverters barred, and
+                                                    without the no-gate-copies option
+inverter taken off, built without regard to         all four trees built
 timing
-the falling-edge flops as ``sdfbbn``, clocked    all four trees built with timing: ``pix_clk``
-straight from the inverter's input               2.74 to 2.80 ns
-===============================================  ====================================================
+the falling-edge flops as ``sdfbbn``, clocked       all four trees built with timing: ``pix_clk``
+straight from the inverter's input                  2.74 to 2.80 ns
+==================================================  ====================================================
 
 The last is the fix (scan swap). On the 2.0 RTL the tree stage then built
 1,401 inverters for 10,744 clock pins, and the tree check found every pin on a
@@ -167,19 +167,19 @@ leaf of the flop ahead of it the skew fell to 0.423 ns, set by two SRAM clock
 pins (bank 2 of line buffer B late, bank 2 of line buffer A early). The other
 trials, each through routing:
 
-===================================  ===========  ==============  =============  =========================
-trial                                ``pix``      ``pix``         ``link_a``     verdict
+===================================  ===========  ==============  ==============  =========================
+trial                                ``pix``      ``pix``         ``link_a``      verdict
                                      skew (ns)    insertion,      insertion,
                                                   ``shift`` (ns)  ``shift`` (ns)
-===================================  ===========  ==============  =============  =========================
-latches on their own leaves          0.503        3.100           2.945          latch closing edge early
-latches on the leaf ahead (kept)     0.423        3.083           2.948          kept
-the same, skew bound 0.2 ns          0.556        3.408           3.405          deeper trees, later
-the same, skew bound 0.15 ns         0.556        3.408           3.405          the same trees as 0.2
-non-default rules on the root only   not judged   not judged      not judged     no gain in overflow (22)
-macro halo 5.52 x 5.44 um            0.600        3.437           3.175          SRAM clock pins apart
-pixel trees from a hub mid-channel   0.472        3.758           3.038          insertion over 3.5 ns
-===================================  ===========  ==============  =============  =========================
+===================================  ===========  ==============  ==============  =========================
+latches on their own leaves          0.503        3.100           2.945           latch closing edge early
+latches on the leaf ahead (kept)     0.423        3.083           2.948           kept
+the same, skew bound 0.2 ns          0.556        3.408           3.405           deeper trees, later
+the same, skew bound 0.15 ns         0.556        3.408           3.405           the same trees as 0.2
+non-default rules on the root only   not judged   not judged      not judged      no gain in overflow (22)
+macro halo 5.52 x 5.44 um            0.600        3.437           3.175           SRAM clock pins apart
+pixel trees from a hub mid-channel   0.472        3.758           3.038           insertion over 3.5 ns
+===================================  ===========  ==============  ==============  =========================
 
 The hub trial put one ``clkbuf_16`` in the middle of the central channel below
 the first gap, fed from the pixel mux, with both gates and the pad beside it,
@@ -193,3 +193,10 @@ wires in the south channel, by the congested mouth of the first gap of row B,
 add 0.1 to 0.16 ns to row B's (trace of bank 1 of line buffer B against bank
 2 of line buffer A). Re-balancing the routed trees changed no cell: the
 builder's own measure of the routed pixel tree was within its bound.
+
+On the layout of the release the pixel skew is 0.432 ns in both modes, set by
+``u_line_buffer_a.half_delay[1]`` late against the second clock pin of bank 0
+of line buffer B early. Layouts of the same floorplan that differed only in
+the loss flags' path gave 0.423 to 0.454 ns, the last 4 ps over the margin
+target; the trees are built again on each placement, and the SRAM clock pins'
+leaves land differently each time.

@@ -364,15 +364,15 @@ Release 1.2 adds ``+test=msa_read`` to the runs. All eight ran on release
 run (``make eco-restart-gatesim``, layout of commit ``5b23fa1``, ECO DEF
 ``dfec8a1c1913``).
 
-===============  ===============================================  ===============================================
-run              ss                                               ff
-===============  ===============================================  ===============================================
-``restart_a``    pass, realign 1.64 frames, 43 min                pass, 1.64 frames, 37 min
-``restart_b``    pass, realign 1.66 frames, 46 min                pass, 1.66 frames, 43 min
-``short_loss``   pass, realign 1.62 frames, 0 FIFO errors, 96 min pass, 1.62 frames, 0 FIFO errors, 80 min
-``msa_read``     fail, then pass judged again (below), 0 torn     pass, 0 torn of 50,690 reads, 51 min
+===============  =================================================  ===============================================
+run              ss                                                 ff
+===============  =================================================  ===============================================
+``restart_a``    pass, realign 1.64 frames, 43 min                  pass, 1.64 frames, 37 min
+``restart_b``    pass, realign 1.66 frames, 46 min                  pass, 1.66 frames, 43 min
+``short_loss``   pass, realign 1.62 frames, 0 FIFO errors, 96 min   pass, 1.62 frames, 0 FIFO errors, 80 min
+``msa_read``     fail, then pass judged again (below), 0 torn       pass, 0 torn of 50,690 reads, 51 min
                  of 50,690 reads, 55 min
-===============  ===============================================  ===============================================
+===============  =================================================  ===============================================
 
 Every run kept output sync and left no pixel-clock flop unknown. ``msa_read``
 at ss first failed on one timing check:
@@ -392,3 +392,33 @@ excludes only those, and still refuses a data check at
 and timing checks, the run passes (8,699 violations on 28 synchronizer inputs,
 0 elsewhere). The other seven runs were judged before the fix and passed; the
 fix only accepts more.
+
+Release 2.0
+-----------
+
+Release 2.0 is laid out by the full flow, so its delays differ from release
+1.2's throughout. The short-flag sweep ran on each layout that changed the
+loss flag's path, both corners side by side:
+
+==================================================  ================================  ================================
+layout                                              ss                                ff
+==================================================  ================================  ================================
+first: ``buf_4`` port buffer, ``nand2_1`` set gate  pulse-width violations at the     pulse width at the floor, 1 short
+                                                    set pins for flags of 0.6 to      link reset
+                                                    1.0 ns, 24 short link resets
+``buf_1`` port buffer ahead of a ``clkbuf_16``      572 pulse-width violations at a   pass
+                                                    falling-edge flop (0.62 against
+                                                    0.63 ns)
+``clkbuf_16`` port buffer, flop sized up to         572 pulse-width violations at     stopped unread
+``sdfbbn_2`` by repair                              ``sdfbbn_2`` (0.69 against
+                                                    0.74 ns)
+``clkbuf_16`` port buffer, capture flops kept at    40 short link resets              1 short link reset
+drive 1 (commit ``ab90eaa``)
+==================================================  ================================  ================================
+
+On the last layout no timing check fails outside what the judge accepts, and
+every flag from the floor up is caught. The short link resets (1.5 pixel
+clocks and one link clock, down to 33.8 ns against 38.4 ns) come from a
+hazard of the capture flops' RTL, not from the layout: the release record of
+2.0, section Short loss flags, and ``tests/gatesim/README.rst``, section
+Results, give the cause.

@@ -299,5 +299,13 @@ more congestion rounds (50, 150)                       unchanged     the router 
 A wider halo halves the overflow but moves the pixel tree's SRAM clock pins
 apart (the trees are built again on the new placement), and the register
 pins spread along the north edge make it worse. The layout keeps release 1.0's
-floorplan, and global route overflow stays open: 11 tracks, one on each
-edge.
+floorplan, and global route overflow stays open.
+
+The layout of the release, which differs from the first only in the loss
+flags' path, the capture flops' drive and what follows from them in the tree
+and repair, ends its first global route with 20 tracks over on 20 gcell edges
+and its route after repair with 17 on 16, each again with free tracks and
+inside the capacity held back; detailed routing ends with no violation. The
+edges lie where the first layout's did: the mouths of the first gap of each
+row (the pixel trunk and the pixel tree's root nets), the corners below bank
+0 of row A and the register port's lane west of it.

@@ -7,16 +7,16 @@ dprx,bench_realign_frames_worst_A,1.64
 dprx,bench_realign_frames_worst_B,1.66
 dprx,bench_workload_end_ns,1.74735e+07
 dprx,bench_workload_start_ns,1.68763e+07
-dprx,cell_area_um2,513553
+dprx,cell_area_um2,514328
 dprx,core_area_um2,4.61313e+06
 dprx,die_area_um2,4.70998e+06
-dprx,excepted_endpoints,11978
+dprx,excepted_endpoints,11976
 dprx,exceptions,13
-dprx,hold_slack_ns,0.158008
+dprx,hold_slack_ns,0.157842
 dprx,max_delays_ns,45.231
 dprx,period_ns,12.345
-dprx,power_mw,107.667
-dprx,setup_slack_ns,2.04496
+dprx,power_mw,107.726
+dprx,setup_slack_ns,1.90433
 dprx,synth_cells,29138
-dprx,timed_endpoints,41486
-dprx,wire_length_um,2.38886e+06
+dprx,timed_endpoints,41485
+dprx,wire_length_um,2.38749e+06

@@ -645,3 +645,67 @@ A first start of this run stopped on ``frozen``, because the table named every
 new cell and 554 of them matched no change. Sign-off counts kept cells that
 move or go, and registers that join a tree, so the table now names the 260
 removed cells and the new registers.
+
+
+Release 2.0, record run
+-----------------------
+
+``signoff run signoff/dprx.toml --record --out build/signoff/dprx`` on the
+full flow's layout of commit ``ab90eaa`` (final DEF ``fb64276018f7``), on a
+machine shared with eight gate-level runs and the short-flag sweep::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 8 s
+  PASS  structure    7 of 7 items passed, 30 s
+  PASS  grid         7 of 7 items passed, 317 s
+  PASS  antenna      1 of 1 items passed, 339 s
+  PASS  placement    4 of 4 items passed, 365 s
+  PASS  macros       7 of 7 items passed, 407 s
+  PASS  crossings    10 of 10 items passed, 431 s
+  PASS  equiv        6 of 6 items passed, 434 s
+  PASS  rtl          6 of 6 items passed, 621 s
+  PASS  electrical   19 of 19 items passed, 730 s
+  PASS  parasitics   3 of 3 items passed, 731 s
+  PASS  corners      12 of 12 items passed, 732 s
+  PASS  slack        42 of 42 items passed, 732 s
+  PASS  routing      6 of 6 items passed, 767 s
+  PASS  bench        19 of 19 items passed, 885 s
+  PASS  coverage     3 of 3 items passed, 890 s
+  PASS  gatesim      24 of 24 items passed, 998 s
+  PASS  exceptions   3 of 3 items passed, 1049 s
+  PASS  clocks       19 of 19 items passed, 1049 s
+  PASS  sdc          24 of 24 items passed, 1049 s
+  PASS  constrained  19 of 19 items passed, 1050 s
+  PASS  lvs          10 of 10 items passed, 1080 s
+  PASS  power        6 of 6 items passed, 1111 s
+  PASS  ir           2 of 2 items passed, 1271 s
+  PASS  mutants      2 of 2 items passed, 1385 s
+  PASS  drc          3 of 3 items passed, 1407 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dprx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote ``runs/signoff.csv`` anew. The frozen check does not apply to a full
+spin: the configuration freezes nothing. Release 1.2 against 2.0 is in the
+release record, section Release 1.2 against release 2.0; the main figures:
+
+===========================  ==============  ==============
+figure                       release 1.2     release 2.0
+===========================  ==============  ==============
+setup slack (ss)             2.143 ns        1.904 ns
+hold slack (ff)              0.156 ns        0.158 ns
+setup slack, ``shift`` (ss)  13.909 ns       14.449 ns
+power                        110.4 mW        107.7 mW
+IR drop                      0.35 %          0.35 %
+clock pin slew (tt)          121.9 ps        90.0 ps
+cells at synthesis           29,044          29,138
+placed and routed cells      38,091          37,388
+lines, branches covered      99.1 %, 97.6 %  99.1 %, 97.6 %
+mutants killed (control)     96.7 % (90.0)   96.7 % (90.0)
+bench run time               81 s            102 s
+===========================  ==============  ==============

@@ -18,8 +18,9 @@ Status
 **Release 2.0 is not released yet.** It is a full-layer spin of release 1.2,
 laid out by the tree's own flow from synthesis to the GDS (`make signoff`),
 with the hand-off review's fixes (design review, rows G1 to G5). The record
-run on its layout ended in SIGNOFF PASS (29 passed); the release run from a
-clean clone is still to come. **Release 1.2 stays the release** until then.
+run on the layout of commit `ab90eaa` ended in SIGNOFF PASS (29 passed); the
+release run from a clean clone is still to come. **Release 1.2 stays the
+release** until then.
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
@@ -38,29 +39,31 @@ Targets against measured results
 --------------------------------
 
 Figures are release 2.0's, from the record run `signoff run signoff/dprx.toml
---record` on the layout of commit `8d69531` (`runs/release-2.0.rst`), unless
-the row names another run. The margin targets of the clock rows are 3.35 ns
-and 0.45 ns.
+--record` and the own checks on the layout of commit `ab90eaa`
+(`runs/release-2.0.rst`), unless the row names another run. The margin
+targets of the clock rows are 3.35 ns and 0.45 ns.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `func` | >= 0 ns | 2.045 ns (ss) | sign-off slack |
+| setup, `func` | >= 0 ns | 1.904 ns (ss) | sign-off slack |
 | hold, `func` and `shift` | >= 0 ns | 0.158 ns (ff) | sign-off slack |
-| setup, `shift` | >= 0 ns | 14.152 ns (ss) | sign-off slack |
-| clock skew per domain | <= 0.6 ns | 0.423 ns (`pix`, both modes) | `make clock-report` |
-| clock insertion delay | <= 3.5 ns | 2.820 ns `func` (`pix`), 3.083 ns `shift` (`pix`) | `make clock-report` |
-| clock pin slew at tt | <= 150 ps | 91.9 ps | sign-off clocks |
+| setup, `shift` | >= 0 ns | 14.332 ns (ss, at `scan_out[2]`) | sign-off slack |
+| clock skew per domain | <= 0.6 ns | 0.432 ns (`pix`, both modes) | `make clock-report` |
+| clock insertion delay | <= 3.5 ns | 2.814 ns `func` (`pix`), 3.077 ns `shift` (`pix`) | `make clock-report` |
+| clock pin slew at tt | <= 150 ps | 90.0 ps | sign-off clocks |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit | sign-off electrical |
 | idle power, both links stopped | <= 15% of full load | 10.1% | `make own-checks` |
 | static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
 | throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| restarts with delays | sync kept, no unknown state | GATESIM | `make restart-gatesim`, `runs/gatesim.rst` |
+| restarts with delays | sync kept, no unknown state | running at this commit | `make restart-gatesim`, `runs/gatesim.rst` |
+| short loss flags with delays | every flag from the floor up caught, link reset >= 38 ns | **miss**: 40 link resets of 33.8 to 38.4 ns at ss, 1 at ff | `make flag-sweep`, `runs/gatesim.rst` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
 | coverage | >= 90% lines and branches | 99.1%, 97.6% | sign-off coverage |
 | mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants |
 | scan shift, every chain | 8 chains | pass, lock-ups in chain 6 | `make scan-sim` |
+| hand-off views | LEF, Liberty, SDC checks | pass | `make check-views` |
 | size | about 31,000 cells | 29,138 at synthesis | sign-off size |
 | die area | <= 4,710,000 um2 | 4,709,976 um2 | sign-off goals |
 
@@ -70,15 +73,15 @@ What is open
 Nothing stands in `signoff/pending`. Listed, each explained where named:
 
 - Release 2.0 awaits its release run from a clean clone.
-- The Liberty views fail the view check's tightened bound: up to 8.5 ps optimistic at output ports, and `reg_req`'s setup 36 ps pessimistic (`runs/release-2.0.rst`).
-- Global route ends 11 tracks over the adjusted capacity, one on each of 11 edges (`runs/route.rst`).
-- Setup slack in `func` is 98 ps below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
+- Short loss flags: when a flag ends within about 1.5 ns of a pixel clock edge, the rising-edge capture flop can lose it, and the link reset then lasts 1.5 pixel clocks and one link clock, under the specification's 38 ns and shorter than a config clock (`runs/gatesim.rst`, section Release 2.0). This holds for releases up to 1.2 as well.
+- Global route ends 17 tracks over the adjusted capacity on 16 gcell edges, with free tracks on each (`runs/route.rst`).
+- Setup slack in `func` is 0.24 ns below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
 - The duty-cycle range and the `pll_trim` format await their owners' confirmation (`doc/integration.rst`).
 - Below the loss flag's floor, a capture flop may go metastable and a whole link reset is not promised (`doc/integration.rst`).
 - The runs with delays accept a link reset's assertion window by a rule's bound, not a measured margin (`tests/gatesim/README.rst`).
 - A link uses its first word from the third to the fifth edge after a flag falls (`doc/interface.rst`).
 - Three mutants survive (`tb/README.rst`).
-- The bench runs take 99 s, over the 40 s aim (`runs/release-2.0.rst`).
+- The bench runs take 102 s in the record run, over the 40 s aim (`runs/release-2.0.rst`).
 
 Building and testing
 --------------------
