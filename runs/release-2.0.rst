@@ -152,11 +152,7 @@ Worse than release 1.2, and why:
 * Global route overflow, 17 tracks against 10 (Routing, section Release 2.0).
 * The idle share, 10.1% against 9.8%: the idle power fell by 2% (5.219
   against 5.332 mW of standard cells), the workload's by 5% (51.932 against
-  54.628 mW), with shorter wires (2.387 against 2.485 m) and a lighter clock
-  network.
-* The bench's run time, 102 s in this record run against 81 s. The benches
-  are release 1.2's but for ``VERSION``; the record run shared the machine
-  with eight gate-level runs and the short-flag sweep.
+  54.628 mW), with shorter wires (2.387 against 2.485 m).
 
 Runs
 ----
@@ -261,4 +257,4 @@ Listed misses
   confirmation.
 * The misses of release 1.2 that stand: the loss flag's floor, the reset
   window's rule bound in the runs with delays, the first-word window, three
-  surviving mutants, and the bench at 102 s against the 40 s aim.
+  surviving mutants, and the bench at 67 s against the 40 s aim.

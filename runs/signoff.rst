@@ -707,5 +707,5 @@ cells at synthesis           29,044          29,138
 placed and routed cells      38,091          37,388
 lines, branches covered      99.1 %, 97.6 %  99.1 %, 97.6 %
 mutants killed (control)     96.7 % (90.0)   96.7 % (90.0)
-bench run time               81 s            102 s
+bench run time               81 s            67 s
 ===========================  ==============  ==============

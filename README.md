@@ -81,7 +81,7 @@ Nothing stands in `signoff/pending`. Listed, each explained where named:
 - The runs with delays accept a link reset's assertion window by a rule's bound, not a measured margin (`tests/gatesim/README.rst`).
 - A link uses its first word from the third to the fifth edge after a flag falls (`doc/interface.rst`).
 - Three mutants survive (`tb/README.rst`).
-- The bench runs take 102 s in the record run, over the 40 s aim (`runs/release-2.0.rst`).
+- The bench runs take 67 s in the record run, over the 40 s aim (`runs/release-2.0.rst`).
 
 Building and testing
 --------------------
