@@ -30,6 +30,11 @@ RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$|\w*loss_c
 # sync_cell that carries a domain's reset level as data (u_destination_reset_sync of a settings
 # transfer) is an ordinary synchronizer.
 RESET_SYNCHRONIZER = re.compile(r"reset_sync\w*\.u_sync\.stage\[\d+\]\$")
+# The lock-up latch ahead of a falling-edge capture flop is open while the pixel clock is low and
+# takes the rising-edge capture flop's output, which the raw flag sets. Its output reaches only
+# the scan input of the falling-edge flop, and the flag is gated off in test mode, so in these
+# runs its data checks are broken by design and unread.
+LOCKUP = re.compile(r"\w*loss_capture\w*\.held_fall\$\w*_lockup$")
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
@@ -51,6 +56,8 @@ LOSS = re.compile(r"^GATESIM link ([AB]) lost at ([0-9.]+) ns$")
 def expected(instance, check):
     name = instance.split("/")[-1]
     if check in DATA_CHECKS:
+        if LOCKUP.search(name):
+            return True
         return bool(FIRST_STAGE.search(name)) and not RESET_SYNCHRONIZER.search(name)
     if check in RESET_CHECKS:
         return bool(RESET_STAGE.search(name))
