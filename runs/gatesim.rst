@@ -422,3 +422,37 @@ clocks and one link clock, down to 33.8 ns against 38.4 ns) come from a
 hazard of the capture flops' RTL, not from the layout: the release record of
 2.0, section Short loss flags, and ``tests/gatesim/README.rst``, section
 Results, give the cause.
+
+The eight restart runs ran on the routed netlist of commit ``ab90eaa`` with
+its delays, both corners side by side in folders of their own, one thread a
+run (``make restart-gatesim GATESIM_CORNERS=slow`` and ``fast``, on a machine
+shared with the record run and the sweep):
+
+===============  =================================================  ===============================================
+run              ss                                                 ff
+===============  =================================================  ===============================================
+``restart_a``    pass, realign 1.64 frames, 34 min                  pass, 1.64 frames, 31 min
+``restart_b``    pass, realign 1.66 frames, 41 min                  pass, 1.66 frames, 37 min
+``short_loss``   pass, realign 1.62 frames, 0 FIFO errors, 79 min   pass, 1.62 frames, 0 FIFO errors, 70 min
+``msa_read``     fail, then pass judged again (below), 0 torn       pass, 0 torn of 50,690 reads, 48 min
+                 of 50,690 reads, 50 min
+===============  =================================================  ===============================================
+
+Every run kept output sync and left no pixel-clock flop unknown. ``msa_read``
+at ss failed on one timing check at a lock-up latch that release 2.0 adds:
+
+::
+
+  violation: $setup at u_loss_capture_b.held_fall$_DFFE_NP1P__lockup, 1 times, first at 17190527.648 ns, 1.3 ns after link B was lost
+  RESTART GATESIM FAIL: 1 faults, first: $setup at u_loss_capture_b.held_fall$_DFFE_NP1P__lockup
+
+The latch is open while the pixel clock is low and takes the rising-edge
+capture flop's output, which the raw flag sets at any time, so its data
+checks break by design. Its output reaches only the falling-edge flop's scan
+input, and the flag is gated off in test mode. The judge now accepts data
+checks at that latch alone (``tests/gatesim/restart_report.py``). Judged again
+from the same log and timing checks, the run passes (8,749 violations on 28
+synchronizer inputs, 0 elsewhere); the same check renamed to the capture flop
+itself, or to a latch of another name, is still refused. The other seven runs
+had no violation there and passed before the change.
+

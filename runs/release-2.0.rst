@@ -1,9 +1,9 @@
 Release 2.0
 ===========
 
-Release 2.0 is a full-layer spin of release 1.2: the tree's RTL laid out by
-the tree's own flow, from synthesis to the GDS, with the fixes of the hand-off
-review (design review, rows G1 to G5). Its function is release 1.2's. To build
+Release 2.0 is commit ``c18cf6b``, released on 2026-12-23, a full-layer spin
+of release 1.2: the tree's RTL laid out by the tree's own flow, from synthesis
+to the GDS, with the fixes of the hand-off review (design review, rows G1 to G5). Its function is release 1.2's. To build
 it::
 
    make signoff SIGNOFF_FLAGS=--release
@@ -175,8 +175,11 @@ Runs
   10 ps of sign-off and at most 0.5 ps above it. The Liberty fault case
   (a fast view with ``video_data[0]`` 10% slower) is refused.
 * Restart runs with delays at ss and ff (``make restart-gatesim``, four runs a
-  corner): were still running when this record was written; their results go
-  into ``runs/gatesim.rst``, section Release 2.0.
+  corner): all pass, every restart realigned within 1.66 frames, no
+  pixel-clock flop unknown, 0 torn MSA reads. ``msa_read`` at ss first failed
+  on a setup check at a lock-up latch, asynchronous by design, and passes
+  judged again after the judge accepts that latch (``runs/gatesim.rst``,
+  section Release 2.0).
 * Short-flag sweep (``make flag-sweep GATESIM_CORNERS="slow fast"``): FAIL at
   both corners on link reset length, with no timing-check violation outside
   what its judge accepts (below). Its judge's fault case is refused.
@@ -246,6 +249,21 @@ flag's path put no sweep point inside the window. A fix needs an RTL change
 (the link reset held until both capture flops' domains have seen the loss,
 or the config side's copy of the link reset asserted asynchronously), which
 this release does not make.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone of
+``c18cf6b``, with an empty ``HOME``, took 43 minutes. The full flow rebuilt the
+layout byte for byte (final DEF ``fb64276018f7``, GDS ``3c5bed76a540``,
+hand-off netlist ``814a3ea85562``, slow Liberty view ``240d47477fdd``)::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS dprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks that followed in the same target passed: both clock reports,
+utilization 49.2%, scan shift on all eight chains, the six four-state runs
+and idle power at 10.1%.
 
 Listed misses
 -------------

@@ -709,3 +709,50 @@ lines, branches covered      99.1 %, 97.6 %  99.1 %, 97.6 %
 mutants killed (control)     96.7 % (90.0)   96.7 % (90.0)
 bench run time               81 s            67 s
 ===========================  ==============  ==============
+
+Release 2.0, release run
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone of
+``c18cf6b`` with an empty ``HOME`` (43 minutes, beside the restart runs with
+delays). The full flow rebuilt the record run's layout byte for byte (final
+DEF ``fb64276018f7``)::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 7 s
+  PASS  structure    7 of 7 items passed, 26 s
+  PASS  crossings    10 of 10 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 102 s
+  PASS  parasitics   3 of 3 items passed, 106 s
+  PASS  electrical   19 of 19 items passed, 109 s
+  PASS  corners      12 of 12 items passed, 109 s
+  PASS  slack        42 of 42 items passed, 110 s
+  PASS  antenna      1 of 1 items passed, 134 s
+  PASS  rtl          6 of 6 items passed, 148 s
+  PASS  grid         7 of 7 items passed, 161 s
+  PASS  placement    4 of 4 items passed, 199 s
+  PASS  macros       7 of 7 items passed, 290 s
+  PASS  routing      6 of 6 items passed, 357 s
+  PASS  clocks       19 of 19 items passed, 368 s
+  PASS  exceptions   3 of 3 items passed, 368 s
+  PASS  sdc          24 of 24 items passed, 369 s
+  PASS  constrained  19 of 19 items passed, 369 s
+  PASS  bench        19 of 19 items passed, 380 s
+  PASS  coverage     3 of 3 items passed, 412 s
+  PASS  power        6 of 6 items passed, 556 s
+  PASS  gatesim      24 of 24 items passed, 580 s
+  PASS  ir           2 of 2 items passed, 687 s
+  PASS  lvs          10 of 10 items passed, 791 s
+  PASS  mutants      2 of 2 items passed, 866 s
+  PASS  drc          3 of 3 items passed, 1220 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS dprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found all 23 figures of ``runs/signoff.csv`` again, and the
+own checks in the same target passed.

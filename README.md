@@ -15,15 +15,16 @@ about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 Status
 ------
 
-**Release 2.0 is not released yet.** It is a full-layer spin of release 1.2,
-laid out by the tree's own flow from synthesis to the GDS (`make signoff`),
-with the hand-off review's fixes (design review, rows G1 to G5). The record
-run on the layout of commit `ab90eaa` ended in SIGNOFF PASS (29 passed); the
-release run from a clean clone is still to come. **Release 1.2 stays the
-release** until then.
+**Release 2.0 is the release**, commit `c18cf6b`: a full-layer spin of
+release 1.2, laid out by the tree's own flow from synthesis to the GDS
+(`make signoff`), with the hand-off review's fixes (design review, rows G1 to
+G5). Its release run from a clean clone ended in SIGNOFF PASS (30 passed,
+record 23 of 23), and the own checks passed. The short-flag sweep is a listed
+miss (below).
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
+| 2.0 | `c18cf6b` | 2026-12-23 | `git checkout c18cf6b && make signoff` | `runs/release-2.0.rst` |
 | 1.2 | `8be2037` | 2026-12-23 | `git checkout 8be2037 && make signoff` | `runs/release-1.2.rst` |
 | 1.1.1 | `8b96aa7` | 2026-12-23 | `git checkout 8b96aa7 && make signoff` | `runs/release-1.1.1.rst` |
 | 1.1 | `97234ba` | 2026-12-23 | `git checkout 97234ba && make signoff` | `runs/release-1.1.rst` |
@@ -56,7 +57,7 @@ targets of the clock rows are 3.35 ns and 0.45 ns.
 | static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
 | throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
 | restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| restarts with delays | sync kept, no unknown state | running at this commit | `make restart-gatesim`, `runs/gatesim.rst` |
+| restarts with delays | sync kept, no unknown state | pass, 8 runs at ss and ff (msa_read at ss after the judge fix) | `make restart-gatesim`, `runs/gatesim.rst` |
 | short loss flags with delays | every flag from the floor up caught, link reset >= 38 ns | **miss**: 40 link resets of 33.8 to 38.4 ns at ss, 1 at ff | `make flag-sweep`, `runs/gatesim.rst` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
@@ -72,7 +73,6 @@ What is open
 
 Nothing stands in `signoff/pending`. Listed, each explained where named:
 
-- Release 2.0 awaits its release run from a clean clone.
 - Short loss flags: when a flag ends within about 1.5 ns of a pixel clock edge, the rising-edge capture flop can lose it, and the link reset then lasts 1.5 pixel clocks and one link clock, under the specification's 38 ns and shorter than a config clock (`runs/gatesim.rst`, section Release 2.0). This holds for releases up to 1.2 as well.
 - Global route ends 17 tracks over the adjusted capacity on 16 gcell edges, with free tracks on each (`runs/route.rst`).
 - Setup slack in `func` is 0.24 ns below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
