@@ -3,8 +3,8 @@ Release 2.0
 
 Release 2.0 is commit ``c18cf6b``, released on 2026-12-23, a full-layer spin
 of release 1.2: the tree's RTL laid out by the tree's own flow, from synthesis
-to the GDS, with the fixes of the hand-off review (design review, rows G1 to G5). Its function is release 1.2's. To build
-it::
+to the GDS, with the fixes of the hand-off review (design review, rows G1 to
+G5). Its function is release 1.2's. To build it::
 
    make signoff SIGNOFF_FLAGS=--release
 

@@ -73,7 +73,7 @@ What is open
 
 Nothing stands in `signoff/pending`. Listed, each explained where named:
 
-- Short loss flags: when a flag ends within about 1.5 ns of a pixel clock edge, the rising-edge capture flop can lose it, and the link reset then lasts 1.5 pixel clocks and one link clock, under the specification's 38 ns and shorter than a config clock (`runs/gatesim.rst`, section Release 2.0). This holds for releases up to 1.2 as well.
+- Short loss flags: when a flag sets the capture flops about 1.2 ns before a rising pixel clock edge reaches them, the rising-edge flop can lose it, and the link reset then lasts 1.5 pixel clocks and one link clock, under the specification's 38 ns and shorter than a config clock (`runs/gatesim.rst`, section Release 2.0). This holds for releases up to 1.2 as well.
 - Global route ends 17 tracks over the adjusted capacity on 16 gcell edges, with free tracks on each (`runs/route.rst`).
 - Setup slack in `func` is 0.24 ns below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
 - The duty-cycle range and the `pll_trim` format await their owners' confirmation (`doc/integration.rst`).
