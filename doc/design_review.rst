@@ -551,12 +551,13 @@ design.
    * - M4
      - A link reset shorter than one config clock can fall between two config
        edges, and the link's first load after it may take a held setting as it
-       changes. The next transfer corrects it.
-     - minor
-     - With the hold of M2 a link reset lasts at least two pixel clocks and
-       one link clock, 38 ns, longer than a config clock. The specification
-       states the rule.
-     - ``+test=short_loss``
+       changes. (Corrected by row H1: the next transfer does not correct it,
+       since no transfer may follow, and the counter clear is lost.)
+     - serious (was minor)
+     - Replaced by row H1's fix. The hold of M2 gave at least two pixel clocks
+       and one link clock (38 ns), which did not protect the first load, and
+       the short-flag sweep later measured 33.8 ns.
+     - as row H1
    * - M5
      - The interface said ``STATUS`` bit 0 or 8 shows every loss, which a flag
        shorter than a snapshot round trip need not do.
@@ -769,3 +770,55 @@ them.
        one edge to the other gets the missing 5% of the period as setup
        uncertainty, so it is timed at the worst end.
      - sign-off timing; the constraints' half-cycle uncertainties
+
+A review of release 2.0 read the RTL of the link resets and the settings
+transfer, and the judges of the netlist runs. It found one serious fault and
+two minor ones. Release 2.1, a functional ECO on release 2.0's routed layout,
+fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The settings transfer keeps its held copy still during a link's first
+       load after a reset only if the config side's two-flop synchronizer of
+       the link reset has seen the reset in time, which needs a reset of
+       about 64 ns. Short flags with the link clock running give link resets
+       of 34 to 63 ns. A 1 ns flag gives a 40 ns reset, software writes the
+       link's control (0x40) and counter clear (0x41), and the config edge
+       that starts the transfer lands on the first load: the descramble
+       enable is loaded as it changes, and the clear is taken without a
+       pulse and lost. The sweep accepted data checks at that synchronizer's
+       first stage and measured only the reset's length, and
+       ``+test=short_loss`` wrote no link register.
+     - serious
+     - The link reset clears the synchronizer's first stage asynchronously,
+       its second stage stays on the config reset, and every link reset is
+       held until the synchronized loss falls (at least 51.0 ns). The
+       specification's first-load rule and link reset rule, section Resets,
+       give the derivation.
+     - ``+test=short_flag_writes``; the unit checks of the settings transfer
+       and of the link reset, each failing on release 2.0's RTL; the
+       short-flag sweep on the routed netlist, asserting the rule at every
+       first load
+   * - H2
+     - The SDC view check compared each path group's worst slack, which is a
+       full-cycle path, so it would pass a hand-off SDC without the
+       duty-cycle uncertainty on half-cycle paths.
+     - minor
+     - The check also compares half-cycle paths: an SRAM read and a
+       falling-edge capture flop.
+     - ``make check-views``; its fault case without the duty-cycle lines
+   * - H3
+     - The restart judge accepted data checks at the capture flops' lock-up
+       latches at any time, where their only cause is a flag inside the
+       latch's open phase.
+     - minor
+     - They are accepted only within one pixel clock after a flag's edge.
+     - ``make restart-gatesim-fault``, with a check outside that window

@@ -153,15 +153,31 @@ Loss of lock on link x
    its own, a flag near the narrowest could reset the link domain, or give
    it a runt reset that leaves the FIFO's write pointer unreset, while
    neither capture flop kept it. The link domain stays in reset until the
-   pixel side has seen the loss, and leaves it at the second link clock edge
-   after the capture flops clear. Its reset asserts through the set gate and
-   the capture flop rather than straight from the flag. That reset is a
-   crossing from the pixel clock into the link clock, and the functional
-   constraints bound it to one link period, as every crossing between the
-   two. A link reset therefore lasts
-   at least two pixel clocks and one link clock (38 ns), longer than one
-   config clock, so the config side's synchronizer of that reset samples it
-   at least once.
+   synchronized loss has fallen again (its reset input is ``held | lost``,
+   with ``rst_n``), and leaves it at the second link clock edge after that.
+   Its reset asserts through the set gate and the capture flop rather than
+   straight from the flag. That reset, and the synchronized loss that holds
+   it, are crossings from the pixel clock into the link clock, and the
+   functional constraints bound them to one link period, as every crossing
+   between the two.
+
+   Link reset rule. Every link reset lasts at least three pixel clocks and
+   one link clock, 3 x 12.886 + 12.345 = 51.0 ns at the shortest periods,
+   whatever the flag's width from the floor up and whatever the capture
+   flops do. Derivation: the reset input falls when a capture flop sets, at
+   least a setup time before the pixel edge P1 at which the loss
+   synchronizer's first stage takes the flag. The synchronized loss rises at
+   P2. The falling-edge capture flop clears at P2.5 at the earliest, and the
+   rising-edge one at P3, so the first stage takes the cleared flag at P3 at
+   the earliest and the synchronized loss falls at P4. The reset input is
+   therefore low for at least three pixel clocks, and the reset synchronizer
+   releases at the second link edge after it rises, at least one link clock
+   later. A flag that the rising-edge flop loses (its own output has not
+   risen when it loads its input) ends the capture at P2.5 rather than P3,
+   which no longer shortens the reset, since the synchronized loss still
+   holds it. Releases up to 2.0 took the reset from the capture flops alone,
+   whose shortest reset was 1.5 pixel clocks and one link clock (33.8 ns was
+   measured at ss), shorter than one config clock.
 
    While the synchronized loss is high it holds the FIFO's read pointer and
    the read side's pointer synchronizer at 0, issues no FIFO read, marks the
@@ -217,6 +233,51 @@ value of the request toggle, and returns that toggle as its acknowledge. An
 even number of earlier transfers therefore cannot leave the link on its reset
 defaults while the registers read back programmed values. The section Settings
 and status describes the handshake.
+
+First-load rule. The config side's held copy of a link's settings (request
+toggle, data and event toggle) does not change from 13.0 ns before that link's
+first load after a reset (the first link edge after the reset releases) until
+1.0 ns after it: 13.0 ns is the functional constraints' 12.345 ns bound on a
+crossing from the config clock into a link clock, with an allowance for the
+two trees' insertion delays, and 1.0 ns covers hold. The guard is the config
+side's two-flop synchronizer of the link reset (``u_destination_reset_sync``
+in each link's ``settings_transfer``). The link reset clears its first stage
+asynchronously; its second stage is on the config reset alone, so a transfer
+starts only on registers of the config clock. Derivation, with the link reset
+asserting at time A and releasing at the link edge E0, and the first load at
+E1 = E0 + one link clock:
+
+* Last change before the first load: the first stage clears by A + d, where d
+  is the reset's way from the link's reset synchronizer to that flop. The
+  second stage takes the clear at the first config edge at least its setup
+  time later, so the last start leaves at a config edge no later than
+  A + d + t_su + 37.037 ns. The margin to the rule's 13.0 ns is at least
+  51.0 + 12.345 - 37.037 - 13.0 - (d + t_su) = 13.3 ns - (d + t_su).
+  The layout's d + t_su is below 3 ns at ss (see the netlist sweep's
+  figures in the integration notes), so the margin is above 10 ns at ss and
+  larger at ff, where the delays are shorter.
+* First change after the first load: the first stage leaves its clear when
+  the link reset releases, at E0 + d, and may take a 1 at the next config
+  edge. The second stage takes it one config clock later and the first start
+  leaves at the edge after that, so no change comes before
+  E0 + 2 x 37.037 ns - t_rec, more than 60 ns after the first load.
+* The guard rests on the link reset's width, not on what the config side
+  samples, so it holds at any phase of the pixel, link and config clocks.
+  Without the rule's 51.0 ns the config period would have to be shorter than
+  the reset by 13.0 ns less a link clock. A plain synchronizer, as in
+  releases up to 2.0, needed a reset of about 64 ns.
+* The config clock stopped (standby): the first stage is cleared whatever
+  the config clock does, and the first config edge after the restart moves
+  the clear into the second stage, so no transfer that becomes ready after
+  the restart can start until two config edges after the link has left
+  reset. A transfer that is already ready to start at the last config edge
+  before the stop (its write made at that edge, or its wait for an
+  acknowledge ended there) leaves at the first edge after the restart, and
+  that edge can meet a first load of a link that restarted during the stop.
+  A top level therefore stops ``cfg_clk`` no sooner than eight config clocks
+  after the last register write (section Config clock in standby of the
+  integration notes), by when every transfer has either started or waits for
+  a link that is in reset.
 
 No port accepts a transfer while the logic behind it is in reset. The
 register port gives no ``reg_ack`` while the config domain is in reset and
@@ -643,7 +704,10 @@ toggle. The config side starts no transfer to a domain while it sees that
 domain in reset, taken from the domain's synchronized reset through a
 synchronizer in the config domain. That synchronizer releases at least one
 config clock after the domain itself, so the held copy is stable when the
-domain loads it.
+domain loads it. For a link, the link's reset also clears the synchronizer's
+first stage at once, so a link reset of any width is seen (section Resets,
+first-load rule); the pixel domain's reset is ``rst_n``'s alone, which resets
+the config side too, and its synchronizer is a plain one.
 
 Events travel with the settings as toggles of their own: the raster commit to
 the pixel domain and the counter clear to a link, each giving a one-cycle

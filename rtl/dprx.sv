@@ -195,10 +195,12 @@ module dprx #(
   // resets
   // A link's reset comes from its loss capture alone: every flag that resets
   // the link domain has set a capture flop that the pixel side samples, and
-  // the reset is held until the pixel side has seen the loss.
+  // the reset is held until the synchronized loss has fallen again, so that it
+  // lasts at least three pixel clocks and one link clock whatever the capture
+  // flops do.
   reset_sync u_reset_sync_link_a (
     .clk       (link_a_root_clk),
-    .rst_in_n  (rst_n & ~loss_held_a),
+    .rst_in_n  (rst_n & ~(loss_held_a | lost_a)),
     .test_mode (test_mode),
     .rst_out_n (link_a_rst_n)
   );
@@ -213,7 +215,7 @@ module dprx #(
 
   reset_sync u_reset_sync_link_b (
     .clk       (link_b_root_clk),
-    .rst_in_n  (rst_n & ~loss_held_b),
+    .rst_in_n  (rst_n & ~(loss_held_b | lost_b)),
     .test_mode (test_mode),
     .rst_out_n (link_b_rst_n)
   );
