@@ -385,9 +385,7 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
-# Sign-off of the released layout: the tree's full flow from synthesis to the GDS and its hand-off
-# views, then the sign-off command and the project's own checks on them. Each runs even if one
-# before it fails.
+# the project's own checks of a layout
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
 OWN_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss msa_read
 OWN_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v SCAN_REPORT=$(REPORTS)/scan_chains.txt \
@@ -397,27 +395,26 @@ OWN_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v SCAN_REPORT=$(REPORTS)/scan_cha
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: layout views check-views own-checks
+.PHONY: layout own-checks
 
 layout: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final_slow.spef
 
-views: layout
-	$(MAKE) --no-print-directory layout-views
-
-check-views:
-	$(MAKE) --no-print-directory layout-check-views
-
+# the own checks of the tree's full-flow layout in BUILD (its views by `make layout-views`)
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) || status=1; \
 	done; exit $$status
 
-signoff:
+# Sign-off of the released layout: release 2.0 rebuilt from its commit, the ECO of the tree's RTL
+# on it and its hand-off views, then the sign-off command and the project's own checks on them.
+# Each runs even if one before it fails.
+signoff: eco-base
 	$(MAKE) --no-print-directory views
-	mkdir -p $(REPORTS)
-	signoff run signoff/dprx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(REPORTS)/signoff.status
-	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
+	mkdir -p $(ECO_REPORTS)
+	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
+	status=0; $(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
 
 # CI: synthesis, the flow through placement and the clock tree stage, and every check on their results
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault check-floorplan-lockup-fault \

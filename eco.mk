@@ -1,10 +1,13 @@
-# Functional ECO on the released layout. The base is the tree's routed database ($(BUILD), release
-# 2.0 by the full flow), and the new netlist the tree's synthesis of changed RTL: with the RTL of the
-# base the patch is empty. The ECO builds in its own folder, named by an absolute path so that no
-# rule of the tree's own flow rebuilds it on the way.
+# Release 2.1: a functional ECO of the tree's RTL on the routed layout of release 2.0. The base is
+# release 2.0 rebuilt from its commit by that commit's own Makefile, in an archive of it, and the
+# new netlist the tree's synthesis: with release 2.0's RTL the patch is empty. The folders are
+# named by absolute paths, so that no rule of the tree's own flow rebuilds them on the way.
 
 ECO_BUILD ?= build/dprx_eco
-BASE ?= $(BUILD)
+BUILD_ROOT ?= build
+BASE_COMMIT = c18cf6b
+BASE_ROOT   = $(BUILD_ROOT)/release-2.0
+BASE ?= $(BASE_ROOT)/dprx
 BASE_DIR = $(abspath $(BASE))
 
 # Flops that the ECO keeps out of scan, by a pattern of their names
@@ -20,11 +23,11 @@ eco_content = $(patsubst %,$(ECO_STAMPS)/%.sum,$(1))
 
 .PHONY: eco-synth eco-patch eco-layout eco-checks eco-timing
 .PHONY: eco-footprint eco-footprint-fault eco-picture
-.PHONY: eco-equivalence eco-equivalence-run
+.PHONY: eco-equivalence eco-equivalence-run eco-base
 
 eco-layout: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final_slow.spef
 
-eco-checks: eco-timing eco-footprint eco-footprint-fault eco-equivalence
+eco-checks: eco-timing eco-footprint eco-footprint-fault eco-equivalence eco-overflow eco-overflow-fault
 
 $(ECO_STAMPS)/%.sum: % always
 	$(call update_stamp,sha256sum $<)
@@ -59,11 +62,11 @@ ECO_LEFS = $(CELL_LEF) $(SRAM_LEF)
 
 eco-patch: $(ECO_BUILD)/eco_patch.json
 
-# The base's synthesized netlist no longer names the cells that repair added: the patch is taken
+# The base's synthesized netlist does not name the cells that repair added: the patch is taken
 # against the netlist of its routed database.
-ECO_PREFIX ?= eco_
+ECO_PREFIX ?= eco21_
 # fill that the ECO places, named apart from the base's own
-ECO_FILL_PREFIX ?= ECO_FILLER_
+ECO_FILL_PREFIX ?= ECO21_FILLER_
 
 $(ECO_BUILD)/base.v: $(BASE_DIR)/final.odb flow/eco_base_netlist.tcl
 	mkdir -p $(ECO_REPORTS)
@@ -73,7 +76,7 @@ $(ECO_BUILD)/base.v: $(BASE_DIR)/final.odb flow/eco_base_netlist.tcl
 $(ECO_BUILD)/eco_patch.json $(ECO_BUILD)/eco_patch.tcl &: $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v scripts/eco_diff.py
 	mkdir -p $(ECO_REPORTS)
 	$(PYTHON) scripts/eco_diff.py $(ECO_BUILD)/base.v $(ECO_BUILD)/synth.v $@ $(addprefix --lef ,$(ECO_LEFS)) \
-	  --prefix $(ECO_PREFIX) --ignore-port 'scan_out*' --liberty $(CELL_LIB) > $(ECO_REPORTS)/eco_diff.log 2>&1 || (cat $(ECO_REPORTS)/eco_diff.log; rm -f $@; exit 1)
+	  --prefix $(ECO_PREFIX) --ignore-port 'scan_out*' --layout-leaf '*_lockup' --liberty $(CELL_LIB) > $(ECO_REPORTS)/eco_diff.log 2>&1 || (cat $(ECO_REPORTS)/eco_diff.log; rm -f $@; exit 1)
 	cat $(ECO_REPORTS)/eco_diff.log
 
 # the patch applied to the base database, new cells placed
@@ -162,7 +165,7 @@ eco-equivalence-run:
 
 # sign-off's [frozen] table, from the ECO's record: `make eco-frozen` writes the file that an ECO
 # release's sign-off configuration includes, and `make eco-frozen-check` fails when it no longer
-# matches the layout's record. A full spin, such as release 2.0, has none.
+# matches the layout's record.
 ECO_FROZEN = signoff/dprx.frozen.toml
 # what the ECO changes, in a sentence, for the table's reason (required by make eco-frozen)
 ECO_FROZEN_REASON ?=
@@ -179,7 +182,7 @@ eco-frozen-check: $(ECO_BUILD)/final.odb scripts/eco_frozen.py
 	diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml
 
 # picture of the ECO's cells and nets
-ECO_PICTURE ?= $(ECO_BUILD)/eco.png
+ECO_PICTURE ?= runs/eco-2.1.png
 
 eco-picture: $(ECO_PICTURE)
 
@@ -187,3 +190,92 @@ $(ECO_PICTURE): $(ECO_BUILD)/final.odb flow/eco_picture.tcl | $(ECO_VIEWS)
 	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.5 ECO_CHANGES=$(ECO_BUILD)/eco_changes_final.txt \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/eco_picture.tcl > $(ECO_REPORTS)/picture.log 2>&1 \
 	  || (tail -5 $(ECO_REPORTS)/picture.log; exit 1)
+
+# picture of the released layout for the README
+released-picture: $(ECO_BUILD)/final.odb scripts/picture.tcl | $(ECO_VIEWS)
+	$(ECO_ENV) PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE=$(abspath runs/layout.png) PICTURE_RESOLUTION=3.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(ECO_REPORTS)/picture_layout.log 2>&1 || (tail -5 $(ECO_REPORTS)/picture_layout.log; exit 1)
+
+# Release 2.0 rebuilt from its commit by that commit's own Makefile, in an archive of the commit
+BASE_FILES = $(addprefix $(BASE_DIR)/,final.odb final.def final.gds synth.v npc_padding.tcl \
+               final_slow.spef final_typical.spef final_fast.spef)
+
+$(BASE_ROOT)/src/Makefile:
+	rm -rf $(BASE_ROOT)/src
+	mkdir -p $(BASE_ROOT)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)/src
+
+eco-base: $(BASE_FILES)
+
+# Built only where missing: the commit does not change.
+$(BASE_FILES) &: | $(BASE_ROOT)/src/Makefile
+	$(MAKE) -C $(BASE_ROOT)/src BUILD=$(BASE_DIR) THREADS=$(THREADS) layout
+
+# The hand-off views and the project's own checks of the released layout are the tree's rules,
+# run with BUILD set to the ECO's folder. The layout's files are taken as they stand (-o), since
+# the tree's layout rules would build them by the full flow.
+ECO_DIR  = $(abspath $(ECO_BUILD))
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) CHECKS=$(ECO_DIR)/checks THREADS=$(THREADS) \
+           $(foreach file,synth.v final.odb final.def final.gds final_slow.spef final_typical.spef final_fast.spef,-o $(ECO_DIR)/$(file))
+ECO_SIGNOFF_OUT ?= build/signoff/dprx_eco
+ECO_CHECK_FILES = SCAN_NETLIST=$(ECO_DIR)/handoff/dprx.v SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt \
+                  POWER_NETLIST=$(ECO_DIR)/handoff/dprx.v POWER_SPEF=$(ECO_DIR)/final_slow.spef \
+                  FOURSTATE_TESTS="$(OWN_FOURSTATE_TESTS)"
+
+.PHONY: released-picture views check-views eco-own-checks eco-restart-gatesim eco-flag-sweep
+
+# The hand-off views are those of the released layout, in build/dprx_eco/handoff.
+# The layout's files are taken as they stand, so make would not see views older than them.
+views: eco-layout
+	test $(ECO_DIR)/handoff/dprx.v -nt $(ECO_DIR)/final.odb || rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/views/dprx_*.lib
+	$(ECO_MAKE) layout-views
+
+check-views:
+	$(ECO_MAKE) layout-check-views SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT))
+
+# Each check runs even if one before it fails.
+eco-own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  echo "=== $$check (released layout)"; $(ECO_MAKE) $$check $(ECO_CHECK_FILES) || status=1; \
+	done; exit $$status
+
+# The restart runs and the short-flag sweep on the routed netlist with the layout's delays
+ECO_GATESIM_CORNERS ?= slow fast
+
+eco-restart-gatesim:
+	$(ECO_MAKE) restart-gatesim GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
+
+eco-flag-sweep:
+	$(ECO_MAKE) flag-sweep flag-sweep-fault GATESIM_CORNERS="$(ECO_GATESIM_CORNERS)"
+
+# Global route overflow of the released layout against its base's: each layout routed again
+# globally from its placement, by the same script and settings as the congestion map. The ECO's
+# total may not exceed the base's. The fault case takes the base's total as one track below the
+# ECO's and must be refused.
+ECO_OVERFLOW = $(ECO_REPORTS)/overflow
+
+define overflow_of
+	$(ECO_ENV) PICTURE_DEF=$(1) PICTURE_REPORT=$(ECO_OVERFLOW)/$(2)_congestion.rpt \
+	  $(LAYOUT) scripts/heatmaps.tcl > $(ECO_OVERFLOW)/$(2).log 2>&1 || { tail -5 $(ECO_OVERFLOW)/$(2).log; exit 1; }
+	grep 'GRT-9038' $(ECO_OVERFLOW)/$(2).log | tail -1 | sed -n 's/.*Overflow: \([0-9]*\) tracks on \([0-9]*\) gcell edges.*/\1 \2/p' > $(ECO_OVERFLOW)/$(2).txt
+	test -s $(ECO_OVERFLOW)/$(2).txt || { echo "no overflow line in $(ECO_OVERFLOW)/$(2).log"; exit 1; }
+endef
+
+# $(call overflow_judge,BASE_TRACKS,ECO_TRACKS)
+overflow_judge = awk -v base=$(1) -v eco=$(2) 'BEGIN { printf "global route overflow: base %d tracks, ECO %d tracks: %s\n", base, eco, (eco <= base ? "PASS" : "FAIL"); exit !(eco <= base) }'
+
+.PHONY: eco-overflow eco-overflow-fault
+
+eco-overflow: $(ECO_BUILD)/final.odb scripts/heatmaps.tcl | $(ECO_VIEWS)
+	rm -rf $(ECO_OVERFLOW) && mkdir -p $(ECO_OVERFLOW)
+	$(call overflow_of,$(BASE_DIR)/final.def,base)
+	$(call overflow_of,$(ECO_BUILD)/final.def,eco)
+	echo "base: $$(cat $(ECO_OVERFLOW)/base.txt | awk '{print $$1 " tracks on " $$2 " gcell edges"}')"
+	echo "ECO:  $$(cat $(ECO_OVERFLOW)/eco.txt | awk '{print $$1 " tracks on " $$2 " gcell edges"}')"
+	$(call overflow_judge,$$(cut -d' ' -f1 $(ECO_OVERFLOW)/base.txt),$$(cut -d' ' -f1 $(ECO_OVERFLOW)/eco.txt))
+
+eco-overflow-fault:
+	test -s $(ECO_OVERFLOW)/eco.txt
+	! $(call overflow_judge,$$(( $$(cut -d' ' -f1 $(ECO_OVERFLOW)/eco.txt) - 1 )),$$(cut -d' ' -f1 $(ECO_OVERFLOW)/eco.txt)) > $(ECO_OVERFLOW)/fault.txt
+	cat $(ECO_OVERFLOW)/fault.txt
+	grep -q 'FAIL$$' $(ECO_OVERFLOW)/fault.txt

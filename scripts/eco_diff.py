@@ -12,6 +12,10 @@ COMMENT = re.compile(r"/\*.*?\*/|//[^\n]*", re.S)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[sS]?[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}.,;:\[\]]")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SCAN_TWIN = re.compile(r"__s(?=d[fl])")
+# The scan swap gives a falling-edge set flop, which synthesis builds as a rising-edge set flop
+# behind an inverter on its clock, the library's falling-edge scan flop with its reset tied off.
+FALLING_TWINS = {"sky130_fd_sc_hd__dfstp": "sky130_fd_sc_hd__sdfbbn"}
+FALLING_CLOCK = ("CLK", "CLK_N")
 SMALL_NET = 8
 
 # Random leaf values: half unbiased, the rest biased towards 0 or 1, so that wide AND and OR
@@ -295,6 +299,11 @@ def leaf_kind(master):
     return SCAN_TWIN.sub("__", master).rsplit("_", 1)[0]
 
 
+def falling_twin(base_master, new_master):
+    """True where the base holds the scan swap's falling-edge flop in place of the new one."""
+    return FALLING_TWINS.get(new_master.rsplit("_", 1)[0]) == base_master.rsplit("_", 1)[0]
+
+
 def leaf_value(key):
     """The same random value for a leaf in both netlists, seeded by its name."""
     generator = random.Random(key)
@@ -368,7 +377,7 @@ def endpoints(netlist):
 # shared random leaf values, since synthesis rebuilds gates well outside a change. A leaf input
 # or output port whose value changed is an endpoint, and its new fan-in is copied down to the
 # first nets that the base has.
-def diff(base, new, functions, prefix, ignored_ports):
+def diff(base, new, functions, prefix, ignored_ports, layout_leaves=()):
     base_value = simulate(base, functions)
     new_value = simulate(new, functions)
 
@@ -382,9 +391,13 @@ def diff(base, new, functions, prefix, ignored_ports):
     for name in new.cells:
         if new.is_leaf(name):
             old = base_leaves.get(leaf_key(name))
-            if old is not None and leaf_kind(base.cells[old]) == leaf_kind(new.cells[name]):
+            if old is not None and (leaf_kind(base.cells[old]) == leaf_kind(new.cells[name])
+                                    or falling_twin(base.cells[old], new.cells[name])):
                 match[name] = old
-    removed_leaves = set(base_leaves.values()) - set(match.values())
+    # Leaves that the layout adds (the scan chains' lock-up latches) stay, as the scan ports do.
+    kept = {name for name in base_leaves.values()
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in layout_leaves)}
+    removed_leaves = set(base_leaves.values()) - set(match.values()) - kept
 
     # base nets by value; the root of a buffered net, leaves and ports first
     by_value = collections.defaultdict(list)
@@ -430,7 +443,8 @@ def diff(base, new, functions, prefix, ignored_ports):
         cell = {"name": new_names[name], "master": new.cells[name], "register": new.is_leaf(name), "pins": {}}
         added[new_names[name]] = cell
         for pin, net in sorted(new.outputs_of[name].items()):
-            taken = net in base.driver or net in base.loads
+            # a net named as a base cell would read as that cell's pin in the parasitics
+            taken = net in base.driver or net in base.loads or net in base.cells
             cell["pins"][pin] = {"net": f"{prefix}{net}" if taken else net}
         for pin, net in sorted(new.inputs_of[name].items()):
             cell["pins"][pin] = reference(net)
@@ -446,11 +460,18 @@ def diff(base, new, functions, prefix, ignored_ports):
         old = match.get(name, "port")
         if old == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in ignored_ports):
             continue
-        base_net = base.inputs_of[old].get(pin) if old != "port" else base.alias.get(pin, pin)
+        twin = old != "port" and falling_twin(base.cells[old], new.cells[name])
+        base_pin = FALLING_CLOCK[1] if twin and pin == FALLING_CLOCK[0] else pin
+        base_net = base.inputs_of[old].get(base_pin) if old != "port" else base.alias.get(pin, pin)
         if base_net is None:
-            raise SystemExit(f"{old} has no pin {pin} in the base netlist")
+            raise SystemExit(f"{old} has no pin {base_pin} in the base netlist")
         if base_value.get(base_net) == new_value.get(net):
             continue
+        if twin and pin == FALLING_CLOCK[0]:
+            # the twin's own clock pin takes the clock that the new flop's inverter gives
+            if base_value.get(base_net) == new_value.get(net, 0) ^ MASK:
+                continue
+            raise SystemExit(f"{old}: its clock is not the inverse of the new flop's")
         entry = {"cell": old, "pin": pin} if old != "port" else {"port": pin}
         entry.update({"from": base_net, "to": reference(net)})
         reconnect.append(entry)
@@ -535,6 +556,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--ignore-port", action="append", default=[],
                         help="output ports, by pattern, that the layout drives otherwise (scan outputs)")
+    parser.add_argument("--layout-leaf", action="append", default=[],
+                        help="registers and latches of the base, by pattern, that the layout added (scan lock-ups)")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cells and nets whose names the base has")
     arguments = parser.parse_args()
 
@@ -542,7 +565,7 @@ def main():
     functions, sequential = read_liberty_functions(arguments.liberty)
     base = Netlist(arguments.base, lef_pins, sequential)
     new = Netlist(arguments.new, lef_pins, sequential)
-    patch = diff(base, new, functions, arguments.prefix, arguments.ignore_port)
+    patch = diff(base, new, functions, arguments.prefix, arguments.ignore_port, arguments.layout_leaf)
     with open(arguments.patch, "w") as handle:
         json.dump(patch, handle, indent=2)
         handle.write("\n")

@@ -205,14 +205,14 @@ reason = "outside resets: asserted asynchronously, released through reset_sync"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_loss_capture_a.held_rise", "u_loss_capture_a.held_fall", "u_loss_capture_b.held_rise", "u_loss_capture_b.held_fall"]
+from = ["u_loss_capture_a.held_rise", "u_loss_capture_a.held_fall", "u_loss_capture_b.held_rise", "u_loss_capture_b.held_fall", "u_loss_sync_a.stage[1]", "u_loss_sync_b.stage[1]"]
 to = ["u_reset_sync_link_a.u_sync.stage", "u_reset_sync_link_b.u_sync.stage"]
-reason = "the loss capture flops reset their link's reset synchronizer, the loss flags' only way into the link domain, and hold it until the pixel side has seen the loss; the release is synchronized to the link clock there"
+reason = "the loss capture flops reset their link's reset synchronizer, the loss flags' only way into the link domain, and the synchronized loss holds it until it has fallen again; the release is synchronized to the link clock there"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_link_a.u_sync.stage[1]", "u_reset_sync_link_b.u_sync.stage[1]", "u_reset_sync_pix.u_sync.stage[1]"]
-reason = "each domain's synchronized reset goes through a sync_cell into the config domain, which starts no settings transfer to a domain it sees in reset"
+reason = "each domain's synchronized reset goes through a two-flop synchronizer into the config domain, which starts no settings transfer to a domain it sees in reset; a link's reset also clears the first stage of its synchronizer asynchronously, and the second stage, on the config reset alone, takes the clear at the next config edge"
 
 [[crossing]]
 scheme = "qualified"
