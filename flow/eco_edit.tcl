@@ -833,14 +833,29 @@ foreach name [lsort -unique $changed_nets] {
         incr sum_x $x
         incr sum_y $y
     }
+    set x [expr {$sum_x / [llength $new_loads]}]
+    set y [expr {$sum_y / [llength $new_loads]}]
     set index $load_buffers
     while {[find_cell eco_load_$index] ne "NULL"} {
         incr index
     }
-    set buffer [place_cell eco_load_$index [$db findMaster sky130_fd_sc_hd__buf_4] \
-        [expr {$sum_x / [llength $new_loads]}] [expr {$sum_y / [llength $new_loads]}]]
+    # Loads far from the kept gate get a second buf_4 by the gate, so that the gate sees a short
+    # wire and a buffer drives the long one into the first buffer's input: the reset input's
+    # clkbuf_1 at the north edge, left with 660 um to the buffer by the link resets' gates, gave
+    # edges of 3 ns at ss.
+    set input $net
+    lassign [cell_center $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * [$block getDbUnitsPerMicron]} {
+        set near [place_cell eco_load_${index}_near [$db findMaster sky130_fd_sc_hd__buf_4] $driver_x $driver_y]
+        set input [odb::dbNet_create $block eco_load_${index}_near_out]
+        [$near findITerm A] connect $net
+        [$near findITerm X] connect $input
+        lappend changed_nets [$input getName]
+        puts "added [$near getName] by [$driver getName] for loads [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um away"
+    }
+    set buffer [place_cell eco_load_$index [$db findMaster sky130_fd_sc_hd__buf_4] $x $y]
     set output [odb::dbNet_create $block eco_load_${index}_out]
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
     foreach iterm $new_loads {
         $iterm disconnect
@@ -877,11 +892,11 @@ foreach inst $new_cells {
         continue
     }
     set name [[$inst getMaster] getName]
-    regexp {^(.*)_[0-9]+$} $name -> function
+    regexp {^(.*)_([0-9]+)$} $name -> function own_drive
     set stronger ""
     foreach drive {4 2} {
         set master [$db findMaster ${function}_$drive]
-        if {$master ne "NULL" && $master ne [$inst getMaster]} {
+        if {$master ne "NULL" && $drive > $own_drive} {
             set stronger $master
             break
         }
