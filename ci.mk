@@ -34,7 +34,53 @@ unit-msa-fault:
 	$(call msa_unit,msa_fault,tests/cases/stream_unpacker_1_1_1.sv)
 	grep -q '^UNIT FAIL' $(UNIT_BUILD)/msa_fault.log
 
-CI_ALL_STEPS = model-test function unit-msa unit-msa-fault $(CI_STEPS)
+# Unit benches with the cell models, run on the tree's RTL or on a fault case: the build
+# folder, the bench's top, the files, and the lines that the log shows
+CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+define cell_unit
+	rm -rf $(UNIT_BUILD)/$(1) && mkdir -p $(UNIT_BUILD)/$(1)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top $(2) -DFUNCTIONAL -DUNIT_DELAY= \
+	  -Mdir $(UNIT_BUILD)/$(1) $(CELL_MODELS) $(3) > $(UNIT_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/$(1)/build.log; exit 1; }
+	$(UNIT_BUILD)/$(1)/V$(2) > $(UNIT_BUILD)/$(1).log 2>&1; echo $$? > $(UNIT_BUILD)/$(1).status
+	grep -E '^($(4)|ERROR|[0-9]+ more|UNIT)' $(UNIT_BUILD)/$(1).log
+endef
+
+# The settings transfer's held copy around the destination's first load, and the same check
+# refusing release 2.0's transfer, whose plain synchronizer misses a short destination reset
+SETTINGS_UNIT_FILES = rtl/sync_cell.sv rtl/clock_gate.sv
+
+.PHONY: unit-settings-transfer unit-settings-transfer-fault
+
+unit-settings-transfer:
+	$(call cell_unit,settings_transfer,settings_transfer_tb,$(SETTINGS_UNIT_FILES) rtl/settings_transfer.sv tb/unit/settings_transfer_tb.sv,resets|source|NOTE (source|held))
+	grep -qx 0 $(UNIT_BUILD)/settings_transfer.status
+	grep -q '^UNIT PASS' $(UNIT_BUILD)/settings_transfer.log
+
+unit-settings-transfer-fault:
+	$(call cell_unit,settings_transfer_fault,settings_transfer_tb,$(SETTINGS_UNIT_FILES) tests/cases/settings_transfer_2_0.sv tb/unit/settings_transfer_tb.sv,resets|source|NOTE (source|held))
+	grep -q '^UNIT FAIL: [1-9][0-9]* violations' $(UNIT_BUILD)/settings_transfer_fault.log
+	grep -q '^ERROR .*held copy changes' $(UNIT_BUILD)/settings_transfer_fault.log
+
+# Link resets from loss flags at the top level, and the same check refusing release 2.0's top
+# level, whose link reset ends with the capture flops
+LINK_RESET_UNIT_FILES = tb/sram_macro_model.sv $(filter-out rtl/dprx.sv,$(shell cat rtl/files.f))
+
+.PHONY: unit-link-reset unit-link-reset-fault
+
+unit-link-reset:
+	$(call cell_unit,link_reset,link_reset_tb,$(LINK_RESET_UNIT_FILES) rtl/dprx.sv tb/unit/link_reset_tb.sv,link)
+	grep -qx 0 $(UNIT_BUILD)/link_reset.status
+	grep -q '^UNIT PASS' $(UNIT_BUILD)/link_reset.log
+
+unit-link-reset-fault:
+	$(call cell_unit,link_reset_fault,link_reset_tb,$(LINK_RESET_UNIT_FILES) tests/cases/dprx_2_0.sv tb/unit/link_reset_tb.sv,link)
+	grep -q '^UNIT FAIL: [1-9][0-9]* violations' $(UNIT_BUILD)/link_reset_fault.log
+	grep -q '^ERROR .*reset .* shorter than' $(UNIT_BUILD)/link_reset_fault.log
+
+CI_ALL_STEPS = model-test function unit-msa unit-msa-fault unit-settings-transfer unit-settings-transfer-fault \
+  unit-link-reset unit-link-reset-fault $(CI_STEPS)
 
 # Every step runs even after one fails, and the last line counts them.
 ci:

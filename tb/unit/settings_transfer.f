@@ -1,0 +1,9 @@
+--timescale 1ns/1ps
+-DFUNCTIONAL
+-DUNIT_DELAY=
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+rtl/sync_cell.sv
+rtl/clock_gate.sv
+rtl/settings_transfer.sv
+tb/unit/settings_transfer_tb.sv
