@@ -114,35 +114,48 @@ check-liberty-fault:
 	! grep -q '^FAIL  .* at \(slow\|typical\)' $(LIBERTY_FAULT)/run/check.txt
 
 # SDC: each mode at each corner in a fresh session with the netlist, the kit's Liberty and the
-# parasitics alone, no warning while it is read, and sign-off's worst slacks
+# parasitics alone, no warning while it is read, sign-off's worst slacks, and the half-cycle paths
+# (SRAM reads, falling-edge flops) as the project's constraints time them in the same session
 
 # The sessions run in OpenSTA, the timer of sign-off. The layout tool's timer takes a reference
 # pin's early arrival for setup and its late arrival for hold, which put output slacks 50 to 300 ps
 # below sign-off's on the same files, and it gave a few other slacks up to 3.7 ps above them.
 SDC_TIMER ?= sta -no_splash -threads $(THREADS) -exit
 
+# $(5) is set for the project's own constraints
 define sdc_session
-	CHECK_MODE=$(1) CHECK_CORNER=$(2) VIEW_SDC=$(3) VIEW_LIBS="$($(2)_KIT_LIBS)" VIEW_NETLIST=$(HANDOFF)/dprx.v \
-	  VIEW_SPEF=$(call sdc_spef,$(2)) CHECK_OUT=$(4)/$(1)_$(2).tsv \
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) VIEW_SDC=$(3) CHECK_PROJECT=$(if $(5),1,0) VIEW_LIBS="$($(2)_KIT_LIBS)" \
+	  VIEW_NETLIST=$(HANDOFF)/dprx.v VIEW_SPEF=$(call sdc_spef,$(2)) CHECK_OUT=$(4)/$(1)_$(2).tsv \
 	  $(SDC_TIMER) scripts/check_sdc.tcl > $(4)/$(1)_$(2).log 2>&1 || { grep '^FAIL' $(4)/$(1)_$(2).log; tail -3 $(4)/$(1)_$(2).log; status=1; }; \
 	if sed -n '/^constraints: reading/,/^constraints: read$$/p' $(4)/$(1)_$(2).log | grep -E -i 'warning|error'; then \
-	  echo "FAIL  $(1) at $(2): the SDC was not read cleanly"; status=1; fi;
+	  echo "FAIL  $(1) at $(2): $(if $(5),the project's constraints were,the SDC was) not read cleanly"; status=1; fi;
+endef
+
+# The reference for the half-cycle paths: the project's constraints, which sign-off reads, in the
+# folder $(1)
+PROJECT_SDCS = $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) constraints/common.sdc
+
+define sdc_project
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode),$(corner),constraints/$(mode).sdc,$(1),project)))
 endef
 
 # the SDC of mode $(1) at corner $(2), or the file $(4) where $(1)_$(2) is the scenario $(3)
 sdc_of = $(if $(filter $(1)_$(2),$(3)),$(4),$(HANDOFF)/dprx_$(1)_$(2).sdc)
 
-# $(1) is the folder, $(2) a scenario (mode_corner) whose SDC is replaced by the file $(3)
+# $(1) is the folder, $(2) a scenario (mode_corner) whose SDC is replaced by the file $(3), and $(4)
+# a folder with the project's sessions, which otherwise run into $(1)/project
 define sdc_check
 	status=0; rm -rf $(1) && mkdir -p $(1); \
+	$(if $(4),,mkdir -p $(1)/project; $(call sdc_project,$(1)/project)) \
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call sdc_session,$(mode),$(corner),$(call sdc_of,$(mode),$(corner),$(2),$(3)),$(1)))) \
-	$(PYTHON) scripts/check_sdc_slack.py --report $(SIGNOFF_OUT)/report.json --tolerance-ps $(SDC_TOLERANCE_PS) \
+	$(PYTHON) scripts/check_sdc_slack.py --report $(SIGNOFF_OUT)/report.json --project $(or $(4),$(1)/project) --tolerance-ps $(SDC_TOLERANCE_PS) \
 	  --optimistic-ps $(SDC_OPTIMISTIC_PS) --modes $(VIEW_MODES) \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(call corner_name,$(corner))) $(1)/*.tsv \
 	  > $(1)/check.txt || status=1; cat $(1)/check.txt; exit $$status
 endef
 
-SDC_VIEWS = $(HANDOFF)/dprx.v $(MODE_SDCS) $(SIGNOFF_OUT)/report.json $(foreach corner,$(VIEW_CORNERS),$(call sdc_spef,$(corner)))
+SDC_VIEWS = $(HANDOFF)/dprx.v $(MODE_SDCS) $(SIGNOFF_OUT)/report.json $(foreach corner,$(VIEW_CORNERS),$(call sdc_spef,$(corner))) \
+            $(PROJECT_SDCS)
 
 check-sdc:
 	$(call need_views,$(SDC_VIEWS))
@@ -150,27 +163,36 @@ check-sdc:
 
 # The check must refuse a shift SDC at slow whose scan_clk period is 20 ns, a functional one that
 # still takes its port budgets from sign-off's SDC procedures, one that names registers the
-# netlist does not have, and a shift SDC at fast whose scan_out hold budgets are 5 ps looser,
-# which is inside the tolerance but above sign-off.
+# netlist does not have, a shift SDC at fast whose scan_out hold budgets are 5 ps looser, which is
+# inside the tolerance but above sign-off, and a functional one at slow without the duty-cycle
+# allowance, whose worst slacks are those of full-cycle paths and do not change.
 SDC_FAULTS = $(VIEW_CHECKS)/sdc_fault
+SDC_FAULT_PROJECT = $(SDC_FAULTS)/project
 
 check-sdc-fault:
 	$(call need_views,$(SDC_VIEWS))
 	mkdir -p $(SDC_FAULTS)
+	@status=0; rm -rf $(SDC_FAULT_PROJECT) && mkdir -p $(SDC_FAULT_PROJECT); $(call sdc_project,$(SDC_FAULT_PROJECT)) exit $$status
 	sed -e 's/^\(create_clock -name scan_clk -period \)40\.0*/\120.0000/' $(HANDOFF)/dprx_shift_slow.sdc > $(SDC_FAULTS)/fast_scan_clk.sdc
 	test "$$(diff $(HANDOFF)/dprx_shift_slow.sdc $(SDC_FAULTS)/fast_scan_clk.sdc | grep -c '^> create_clock -name scan_clk -period 20.0000')" -eq 1
-	! ( $(call sdc_check,$(SDC_FAULTS)/period,shift_slow,$(SDC_FAULTS)/fast_scan_clk.sdc) )
+	! ( $(call sdc_check,$(SDC_FAULTS)/period,shift_slow,$(SDC_FAULTS)/fast_scan_clk.sdc,$(SDC_FAULT_PROJECT)) )
 	grep -E -q '^shift  slow     setup +-[0-9.]+ .*FAIL' $(SDC_FAULTS)/period/check.txt
 	sed -e '1i source /opt/signoff/sdc.tcl' $(HANDOFF)/dprx_func_slow.sdc > $(SDC_FAULTS)/procedures.sdc
-	! ( $(call sdc_check,$(SDC_FAULTS)/procedures,func_slow,$(SDC_FAULTS)/procedures.sdc) )
+	! ( $(call sdc_check,$(SDC_FAULTS)/procedures,func_slow,$(SDC_FAULTS)/procedures.sdc,$(SDC_FAULT_PROJECT)) )
 	grep -q '^FAIL  .*procedures.sdc reaches outside itself: source /opt/signoff/sdc.tcl' $(SDC_FAULTS)/procedures/func_slow.log
 	sed -e 's/\(-reference_pin \[get_pins {\)u_/\1u_renamed_/' $(HANDOFF)/dprx_func_typical.sdc > $(SDC_FAULTS)/renamed.sdc
 	test "$$(diff $(HANDOFF)/dprx_func_typical.sdc $(SDC_FAULTS)/renamed.sdc | grep -c '^> .*u_renamed_')" -gt 0
-	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,func_typical,$(SDC_FAULTS)/renamed.sdc) ) > $(SDC_FAULTS)/renamed.txt
+	! ( $(call sdc_check,$(SDC_FAULTS)/renamed,func_typical,$(SDC_FAULTS)/renamed.sdc,$(SDC_FAULT_PROJECT)) ) > $(SDC_FAULTS)/renamed.txt
 	grep -q '^FAIL  func at typical: the SDC was not read cleanly' $(SDC_FAULTS)/renamed.txt
 	sed -e 's/^\(set_output_delay \)0\.0000\( .* -min .*\[get_ports {scan_out\[[0-9]*\]}\]\)$$/\10.0050\2/' \
 	  $(HANDOFF)/dprx_shift_fast.sdc > $(SDC_FAULTS)/loose_hold.sdc
 	test "$$(diff $(HANDOFF)/dprx_shift_fast.sdc $(SDC_FAULTS)/loose_hold.sdc | grep -c '^> set_output_delay 0.0050 .*scan_out')" -eq 8
-	! ( $(call sdc_check,$(SDC_FAULTS)/optimistic,shift_fast,$(SDC_FAULTS)/loose_hold.sdc) )
+	! ( $(call sdc_check,$(SDC_FAULTS)/optimistic,shift_fast,$(SDC_FAULTS)/loose_hold.sdc,$(SDC_FAULT_PROJECT)) )
 	grep -E -q '^shift  fast     output_hold .*FAIL optimistic' $(SDC_FAULTS)/optimistic/check.txt
 	! grep -E -q '^(func|shift) +(slow|typical) .*FAIL' $(SDC_FAULTS)/optimistic/check.txt
+	sed -e '/^set_clock_uncertainty -\(rise\|fall\)_from .* -setup /d' $(HANDOFF)/dprx_func_slow.sdc > $(SDC_FAULTS)/no_duty_cycle.sdc
+	test "$$(diff $(HANDOFF)/dprx_func_slow.sdc $(SDC_FAULTS)/no_duty_cycle.sdc | grep -c '^< set_clock_uncertainty -.*_from .* -setup ')" -eq 8
+	! ( $(call sdc_check,$(SDC_FAULTS)/duty_cycle,func_slow,$(SDC_FAULTS)/no_duty_cycle.sdc,$(SDC_FAULT_PROJECT)) )
+	grep -E -q '^func   slow     sram_read .*FAIL optimistic' $(SDC_FAULTS)/duty_cycle/check.txt
+	grep -E -q '^func   slow     falling_edge .*FAIL optimistic' $(SDC_FAULTS)/duty_cycle/check.txt
+	test "$$(grep -E -c '^(func|shift) .*FAIL' $(SDC_FAULTS)/duty_cycle/check.txt)" -eq 2

@@ -761,8 +761,9 @@ target                     what it checks
 ``check-liberty``          the ports timed through each corner's model and on the routed
                            block, in both modes, which must agree within 15 ps
 ``check-sdc``              each mode and corner's SDC in a fresh OpenSTA session, read
-                           without a warning, against sign-off's worst slacks within
-                           10 ps and never more than 2 ps above them (needs a sign-off
+                           without a warning, against sign-off's worst slacks and its
+                           half-cycle paths against the project's constraints, within
+                           10 ps and never more than 0.5 ps above them (needs a sign-off
                            run of the same layout in ``SIGNOFF_OUT``)
 ``check-views``            the three above
 ``check-*-fault``          each check on a spoiled copy of its view, which it must refuse

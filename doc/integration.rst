@@ -10,17 +10,26 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
+Release 2.1 is a functional ECO on release 2.0's routed layout (run record
+Release 2.1). It holds each link reset until the synchronized loss falls and
+clears the config side's synchronizer of each link reset with that reset, so
+that a settings transfer never lands on a link's first load after a short
+loss (specification, section Resets, link reset rule and first-load rule).
+Its function is otherwise release 2.0's, and ``VERSION`` reads 0x00020100.
+Outline, pins, macros, supply grid and every cell and wire outside the ECO
+are release 2.0's.
+
 Release 2.0 is a full-layer spin of release 1.2, laid out by the project's
-own flow from synthesis to the GDS (run record Release 2.0). Its function is
-release 1.2's, ``VERSION`` reads 0x00020000, and it keeps release 1.0's
-outline, pin sides and ranges, macro rows and supply grid. The pins are placed
-again inside their ranges (table below). Its views are written from its own
-layout (section Hand-off views). Since 2.0 the block is timed with
-``pix_clk`` at 12.886 ns, its period at full positive trim, and with each
-clock's duty cycle anywhere from 45% to 55% (section Clocks). Unless a
-figure names another release, the layout figures on this page are release
-2.0's, from the record run on the layout of commit ``ab90eaa``. The README
-(Dushanbe-DPRX, section Status) says what stays open for the project.
+own flow from synthesis to the GDS (run record Release 2.0). It keeps release
+1.0's outline, pin sides and ranges, macro rows and supply grid. The pins are
+placed again inside their ranges (table below). Since 2.0 the block is timed
+with ``pix_clk`` at 12.886 ns, its period at full positive trim, and with each
+clock's duty cycle anywhere from 45% to 55% (section Clocks). Unless a figure
+names another release, the layout figures on this page are release 2.0's,
+from the record run on the layout of commit ``ab90eaa``, and release 2.1's
+ECO keeps them; the run record Release 2.1 gives 2.1's own timing, clock and
+power figures. The README (Dushanbe-DPRX, section Status) says what stays
+open for the project.
 
 Outline and pins
 ----------------
@@ -334,8 +343,9 @@ With the contract kept, the flag sets two capture flops on the pixel clock,
 one on each edge, and the pixel side sees the loss through a two-flop
 synchronizer behind them within three pixel clocks, however short the flag.
 The capture flops, not the flag itself, reset the link's domain at once,
-whether the clock runs or not, and hold that reset until the pixel side has
-seen the loss. So every flag that resets the link domain gives it a whole
+whether the clock runs or not, and hold that reset until the synchronized
+loss has fallen again, at least three pixel clocks and one link clock
+(51.0 ns). So every flag that resets the link domain gives it a whole
 reset and reaches the pixel side, and a flag that the input path filters
 before the capture flops resets neither (specification, section Resets). That input's pixel clock gate closes,
 its buffer is no longer trusted, and if it was active, the fill colour
@@ -435,6 +445,14 @@ lands in the pixel or link domain, which needs only its own clock, and only
 its acknowledge waits. A link that restarts during standby loads the held
 settings from the config side as it leaves reset, so it runs on the
 programmed values.
+
+Stop ``cfg_clk`` no sooner than eight config clocks after the last register
+write. By then every transfer has started or waits for a link in reset, so
+none is ready to leave at the first edge after the restart. A transfer that
+is ready when the clock stops leaves at that first edge, which may meet the
+first load of a link that lost lock and restarted during the stop, and the
+link may then load a setting as it changes (specification, section Resets,
+first-load rule). The block does not detect a stop that breaks this rule.
 
 The register file clocks its programmed registers and both copies of every
 transfer and snapshot through 13 clock gates of its own (specification,
@@ -659,6 +677,35 @@ one typical view in every scenario (section SRAM estimates). A timer that
 takes the reference register's early clock arrival for setup and its late
 arrival for hold reports output slacks 50 to 300 ps lower than these with the
 same files, which is on the safe side.
+
+Worst slacks alone would pass an SDC without the duty-cycle allowance (section
+Clocks), because at ss the worst ``func`` setup path is a full-cycle one. The
+check therefore also times, in each scenario, the worst path from one edge of
+a clock to the other in two places: an SRAM read, whose data leaves the macro
+after the falling edge, and a path into or out of a falling-edge loss capture
+flop (``held_fall`` in ``u_loss_capture_a`` and ``u_loss_capture_b``).
+Sign-off's report gives only the worst path of each kind, so these are
+compared with the same paths timed with the project's constraints
+(``func.sdc`` or ``shift.sdc`` with ``common.sdc``, read as sign-off reads
+them) in a session that is otherwise the same, within the same bounds.
+``shift`` times no SRAM read, so there the falling-edge flop is the only
+half-cycle figure.
+
+The worst half-cycle slacks of release 2.0, in ns:
+
+=========  ==================  ======  =======  ======
+mode       path                ss      tt       ff
+=========  ==================  ======  =======  ======
+``func``   SRAM read           3.494   4.211    4.530
+``func``   falling-edge flop   3.050   4.249    4.729
+``shift``  falling-edge flop   14.449  15.641   16.131
+=========  ==================  ======  =======  ======
+
+Release 2.0's SDCs give the same slacks and paths as the project's constraints.
+The ``func`` SDC at ss without its eight duty-cycle lines (the
+``set_clock_uncertainty -setup`` lines between the two edges of each clock)
+gives both ``func`` paths 644 ps more slack, 5% of the pixel clock period, and
+is refused while every worst slack still agrees with sign-off.
 
 The SDCs are written from the project's constraints, which the set also holds
 in ``constraints/``. Those find the registers with a procedure of the sign-off
