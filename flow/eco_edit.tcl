@@ -664,17 +664,31 @@ proc scan_successor {net {direct 0}} {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
                 return [$iterm getInst]
             }
+            # a lock-up latch of the stitching, ahead of a falling-edge flop
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+                && [string match *__dlxtn_* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
         }
     }
     return NULL
 }
 
+proc is_lockup {inst} {
+    return [string match *__dlxtn_* [[$inst getMaster] getName]]
+}
+
 set chains {}
+set lockups 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set members {}
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while {[set next [scan_successor $net]] ne "NULL"} {
-        lappend members $next
+        if {[is_lockup $next]} {
+            incr lockups
+        } else {
+            lappend members $next
+        }
         set net [[$next findITerm Q] getNet]
     }
     if {![llength $members]} {
@@ -803,6 +817,8 @@ foreach entry $chains {
     puts $line
     incr chain
 }
+puts $handle "lock-up latches: $lockups"
+puts "lock-up latches: $lockups"
 close $handle
 
 # New loads on a kept net go behind one buf_4 by their centre, two of them or more, so that
