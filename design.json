@@ -2,6 +2,7 @@
   "top": "dprx",
   "files": [
     "rtl/sync_cell.sv",
+    "rtl/sync_cell_clear.sv",
     "rtl/reset_sync.sv",
     "rtl/loss_capture.sv",
     "rtl/clock_mux.sv",

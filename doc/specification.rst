@@ -291,7 +291,8 @@ Units and pipeline
 
 One module per file. Wrappers hold every cell-level element: ``sram_512x32``
 (the macro), ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``clock_mux``,
-``sync_cell`` (a synchronizer of two or more flops), ``loss_capture`` (the
+``sync_cell`` (a synchronizer of two or more flops), ``sync_cell_clear`` (a
+two-flop synchronizer whose first stage has a clear of its own), ``loss_capture`` (the
 flop that holds a loss flag for the pixel side) and ``reset_sync``. Their
 ports and instance names are fixed in the unit interfaces.
 

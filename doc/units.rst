@@ -98,6 +98,13 @@ Wrappers
                     (input logic clk, input logic rst_n,
                      input logic d, output logic q);
 
+   // two flops; the first also clears on clear_n, the second on rst_n
+   // alone, so q changes only at clock edges (the settings transfers'
+   // synchronizers of their destination's reset)
+   module sync_cell_clear (input logic clk, input logic rst_n,
+                           input logic clear_n, input logic d,
+                           output logic q);
+
    // asynchronous assert, two-flop synchronized release; in test mode the
    // raw reset is gated off at the input and the output is held inactive
    module reset_sync (input logic clk, input logic rst_in_n,

@@ -1,4 +1,5 @@
 rtl/sync_cell.sv
+rtl/sync_cell_clear.sv
 rtl/reset_sync.sv
 rtl/loss_capture.sv
 rtl/clock_mux.sv

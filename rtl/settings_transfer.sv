@@ -13,10 +13,11 @@
 //
 // With CLEAR_ON_DESTINATION_RESET set (the default), the destination's reset
 // also clears the first stage of the source side's synchronizer of that reset
-// asynchronously, while the second stage stays on the source reset alone. A destination reset
-// of any width then stops every start from the first source edge after it
-// asserts until two source edges after it ends, and the start stays a
-// function of registers on the source clock.
+// asynchronously, while the second stage stays on the source reset alone. A
+// destination reset of any width then lets no start leave after the first
+// source edge that follows its assertion (a start can still leave at that
+// edge) until two source edges after it ends, and the start stays a function
+// of registers on the source clock.
 module settings_transfer #(
   parameter int               WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
@@ -58,34 +59,15 @@ module settings_transfer #(
 
   // The destination's reset reaches this side two clocks late on release, so
   // the held copy cannot change while the destination makes its first load.
-  // Its assertion reaches the second stage at the first source edge, or, with
-  // CLEAR_ON_DESTINATION_RESET, through the first stage's clear whatever the
-  // reset's width.
-  logic destination_sync_clear_n;
-
-  assign destination_sync_clear_n = source_rst_n & (destination_rst_n | ~CLEAR_ON_DESTINATION_RESET);
-
-  if (1) begin : u_destination_reset_sync
-    logic [1:0] stage;
-
-    always_ff @(posedge source_clk or negedge destination_sync_clear_n) begin
-      if (!destination_sync_clear_n) begin
-        stage[0] <= 1'b0;
-      end else begin
-        stage[0] <= destination_rst_n;
-      end
-    end
-
-    always_ff @(posedge source_clk or negedge source_rst_n) begin
-      if (!source_rst_n) begin
-        stage[1] <= 1'b0;
-      end else begin
-        stage[1] <= stage[0];
-      end
-    end
-  end
-
-  assign destination_running = u_destination_reset_sync.stage[1];
+  // With CLEAR_ON_DESTINATION_RESET its assertion clears the first stage at
+  // once, whatever the reset's width.
+  sync_cell_clear u_destination_reset_sync (
+    .clk     (source_clk),
+    .rst_n   (source_rst_n),
+    .clear_n (source_rst_n & (destination_rst_n | ~CLEAR_ON_DESTINATION_RESET)),
+    .d       (destination_rst_n),
+    .q       (destination_running)
+  );
 
   assign source_start = source_pending & destination_running & (acknowledge_sync == request);
 

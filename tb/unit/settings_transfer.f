@@ -4,6 +4,7 @@
 ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 rtl/sync_cell.sv
+rtl/sync_cell_clear.sv
 rtl/clock_gate.sv
 rtl/settings_transfer.sv
 tb/unit/settings_transfer_tb.sv
