@@ -49,7 +49,7 @@ endef
 
 # The settings transfer's held copy around the destination's first load, and the same check
 # refusing release 2.0's transfer, whose plain synchronizer misses a short destination reset
-SETTINGS_UNIT_FILES = rtl/sync_cell.sv rtl/clock_gate.sv
+SETTINGS_UNIT_FILES = rtl/sync_cell.sv rtl/sync_cell_clear.sv rtl/clock_gate.sv
 
 .PHONY: unit-settings-transfer unit-settings-transfer-fault
 
@@ -80,7 +80,7 @@ unit-link-reset-fault:
 	grep -q '^ERROR .*reset .* shorter than' $(UNIT_BUILD)/link_reset_fault.log
 
 CI_ALL_STEPS = model-test function unit-msa unit-msa-fault unit-settings-transfer unit-settings-transfer-fault \
-  unit-link-reset unit-link-reset-fault $(CI_STEPS)
+  unit-link-reset unit-link-reset-fault settings-probes settings-probes-fault $(CI_STEPS)
 
 # Every step runs even after one fails, and the last line counts them.
 ci:

@@ -17,6 +17,7 @@ task automatic run_test();
     "link_status": test_link_status();
     "short_loss": test_short_loss();
     "msa_read":   test_msa_read();
+    "short_flag_writes": test_short_flag_writes();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -694,8 +695,8 @@ task automatic test_msa_read();
   watchdog_ns = 9.0e6;
   bring_up(r, 118, period, 1'b1);
   read_reg(VERSION, version);
-  if (version != 32'h0002_0000)
-    fail($sformatf("VERSION reads %h, expected 00020000 (release 2.0)", version));
+  if (version != 32'h0002_0100)
+    fail($sformatf("VERSION reads %h, expected 00020100 (release 2.1)", version));
 
   start_links(symbols_for(120));
   wait_for_input(0, 40, "MSA read acquisition");
@@ -1506,7 +1507,7 @@ task automatic test_registers();
   rst_n = 1'b1;
 
   u_registers.expect_reg(ID, 32'h4450_5258);
-  u_registers.expect_reg(VERSION, 32'h0002_0000);
+  u_registers.expect_reg(VERSION, 32'h0002_0100);
   foreach (writable[i])
     u_registers.expect_reg(writable[i].address, writable[i].reset);
   u_registers.expect_reg(RASTER_COMMIT, 32'h0);
@@ -1860,4 +1861,291 @@ task automatic test_short_loss();
   $display("FIGURE realign_frames_worst_B %0.2f", worst[1]);
   $display("short_loss: %0d frames of input A, %0d of input B, %0d fill frames", u_video.source_frames[0],
            u_video.source_frames[1], u_video.fill_frames);
+endtask
+
+// Settings transfers to the links as the harness of tests/settings sees them
+// inside the design. A held copy must stand still from 13.0 ns before a
+// link's first load after its reset to 1.0 ns after it: the functional
+// constraints' bound of one link period on the crossing, with an allowance
+// for clock insertion, and the hold. Without the harness only the ports are
+// judged.
+localparam real LOAD_SETUP_NS = 13.0;
+localparam real LOAD_HOLD_NS = 1.0;
+
+bit settings_probed;
+realtime held_change_ns [2] = '{-1.0e6, -1.0e6};
+realtime first_load_ns [2] = '{-1.0e6, -1.0e6};
+realtime reported_load_ns [2] = '{-1.0e6, -1.0e6};
+int first_loads [2];
+int load_misses [2];
+int counter_clears [2];
+bit link_descramble [2];
+
+// One line for each first load that a change meets
+function automatic void load_miss(int source, realtime changed, realtime loaded);
+  if (loaded == reported_load_ns[source])
+    return;
+  reported_load_ns[source] = loaded;
+  load_misses[source]++;
+  fail($sformatf("MISS link %s held copy changed at %0.3f ns, first load at %0.3f ns", source ? "B" : "A", changed,
+                 loaded));
+endfunction
+
+function automatic void held_copy_changed(int source);
+  held_change_ns[source] = $realtime;
+  if (first_loads[source] > 0 && $realtime - first_load_ns[source] <= LOAD_HOLD_NS)
+    load_miss(source, $realtime, first_load_ns[source]);
+endfunction
+
+function automatic void first_load(int source);
+  first_load_ns[source] = $realtime;
+  first_loads[source]++;
+  if ($realtime - held_change_ns[source] <= LOAD_SETUP_NS)
+    load_miss(source, held_change_ns[source], $realtime);
+endfunction
+
+function automatic void counter_clear_seen(int source);
+  counter_clears[source]++;
+endfunction
+
+// Short loss flags with the link clock running, and LINK_x_CONTROL and
+// LINK_x_CLEAR written in the config cycles around the end of each flag's
+// link reset. The flag's phase steps across one config period, so the edge
+// that may start a transfer moves across the link's first load.
+localparam int FLAG_WRITE_WIDTHS = 4;
+localparam real FLAG_WRITE_WIDTHS_NS [FLAG_WRITE_WIDTHS] = '{1.0, FLAG_MIN_NS, 2.2, 4.6};
+localparam int FLAG_WRITE_PHASES = 24;
+localparam int RESTART_STEPS = 30;
+localparam real RESTART_STEP_NS = 3.0;
+
+int flag_writes [2];
+int stopped_writes [2];
+int acknowledged_flags [2];
+
+// Code errors on lane 0 in three link words from about 70 ns after the flag.
+// Those after the link leaves reset are counted, and a clear written after
+// the flag reaches the link only once the config side has seen the link
+// running again, at least one config clock after its reset ends and later
+// than all of them. A clear that arrives therefore leaves the count at 0,
+// and one taken by the first load without a pulse leaves it above 0.
+task automatic flag_with_errors(int source, real width);
+  dp_source stream = source ? source_b : source_a;
+  if (source)
+    u_link_b.flag(width);
+  else
+    u_link_a.flag(width);
+  #(66.0 - width);
+  stream.error_pattern(0, 1, 0, 3);
+endtask
+
+// The writes of one flag: the enable and the clear in either order, both
+// accepted after the flag rose
+task automatic write_link_settings(int source, bit enable, bit clear_first);
+  bit [7:0] base = source ? LINK_B : LINK_A;
+  if (clear_first) begin
+    write_reg(base + LINK_CLEAR, 32'h1);
+    write_reg(base + LINK_CONTROL, {31'b0, enable});
+  end else begin
+    write_reg(base + LINK_CONTROL, {31'b0, enable});
+    write_reg(base + LINK_CLEAR, 32'h1);
+  end
+endtask
+
+function automatic string write_order(bit clear_first);
+  if (clear_first)
+    return "clear first";
+  return "enable first";
+endfunction
+
+// Once the transfers are done the link runs on the written enable and, where
+// a clear was written (clears_before not negative), its counters read 0 and
+// the clear reached it exactly once
+task automatic expect_link_settings(int source, bit enable, int clears_before, string what);
+  bit [7:0] base = source ? LINK_B : LINK_A;
+  string name = source ? "B" : "A";
+  bit [31:0] data;
+  repeat (30)
+    @(posedge cfg_clk);
+  read_reg(base + LINK_CONTROL, data);
+  if (data !== {31'b0, enable})
+    fail($sformatf("%s: LINK_%s_CONTROL reads %h, written %0d", what, name, data, enable));
+  if (clears_before >= 0) begin
+    read_reg(base + LINK_CODE_ERR, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: LINK_%s_CODE_ERR lane 0 reads %0d after the clear", what, name, data));
+  end
+  if (!settings_probed)
+    return;
+  if (link_descramble[source] !== enable)
+    fail($sformatf("%s: link %s descramble enable %0d, written %0d", what, name, link_descramble[source], enable));
+  if (clears_before >= 0 && counter_clears[source] - clears_before != 1)
+    fail($sformatf("%s: %0d counter clears reached link %s, expected 1", what, counter_clears[source] - clears_before,
+                   name));
+endtask
+
+// The flag rises phase_ns after a config edge, and the first write waits
+// for lead config edges after that
+task automatic running_flag(int source, real width, real phase_ns, int lead, bit clear_first, bit enable);
+  int clears_before = counter_clears[source];
+  string what = $sformatf("flag %0d of link %s, %0.3f ns, %0.3f ns after a config edge, lead %0d, %s",
+                          flag_writes[source], source ? "B" : "A", width, phase_ns, lead,
+                          write_order(clear_first));
+  @(posedge cfg_clk);
+  #(phase_ns);
+  fork
+    flag_with_errors(source, width);
+  join_none
+  repeat (lead)
+    @(posedge cfg_clk);
+  write_link_settings(source, enable, clear_first);
+  expect_link_settings(source, enable, clears_before, what);
+  flag_writes[source]++;
+endtask
+
+// The flag comes a few link cycles into a stop of the config clock, and the
+// clock restarts restart_ns after the flag. Its first edge comes half a
+// period after that.
+task automatic flag_while_stopped(int source, real width, real restart_ns);
+  wait (reg_req === 1'b1 || reg_ack === 1'b1);
+  cfg_running = 1'b0;
+  repeat (random_range(4, 12))
+    @(posedge link_a_source_clk);
+  #(0.001 * random_range(0, 12344));
+  fork
+    flag_with_errors(source, width);
+  join_none
+  #(restart_ns);
+  cfg_running = 1'b1;
+endtask
+
+// The config clock stops with the first write waiting for its accepting
+// edge, so the first edge after the restart accepts it
+task automatic stopped_clock_flag(int source, real width, real restart_ns, bit clear_first, bit enable);
+  bit [7:0] base = source ? LINK_B : LINK_A;
+  int clears_before = counter_clears[source];
+  string what = $sformatf("flag %0d of link %s with the config clock stopped, %0.3f ns, restart %0.1f ns after it, %s",
+                          stopped_writes[source], source ? "B" : "A", width, restart_ns,
+                          write_order(clear_first));
+  bit [31:0] data;
+  int cycles;
+
+  // The port must be idle, or the waiting write would be accepted an edge late
+  repeat (2)
+    @(negedge cfg_clk);
+  fork
+    begin
+      if (clear_first)
+        u_registers.transfer(1'b1, base + LINK_CLEAR, 32'h1, data, cycles);
+      else
+        u_registers.transfer(1'b1, base + LINK_CONTROL, {31'b0, enable}, data, cycles);
+      if (cycles != 1)
+        fail($sformatf("%s: the waiting write accepted at edge %0d after the restart", what, cycles));
+      if (clear_first)
+        write_reg(base + LINK_CONTROL, {31'b0, enable});
+      else
+        write_reg(base + LINK_CLEAR, 32'h1);
+    end
+    flag_while_stopped(source, width, restart_ns);
+  join
+  expect_link_settings(source, enable, clears_before, what);
+  stopped_writes[source]++;
+endtask
+
+// The config clock stops while reg_ack of a LINK_x_CONTROL write is high,
+// so that write's transfer is due at the first edge after the restart
+task automatic acknowledged_stop_flag(int source, real width, real restart_ns, bit enable);
+  bit [7:0] base = source ? LINK_B : LINK_A;
+  string what = $sformatf("flag %0d of link %s with the config clock stopped after a write, %0.3f ns, restart %0.1f ns after it",
+                          acknowledged_flags[source], source ? "B" : "A", width, restart_ns);
+  repeat (2)
+    @(negedge cfg_clk);
+  write_reg(base + LINK_CONTROL, {31'b0, enable});
+  flag_while_stopped(source, width, restart_ns);
+  expect_link_settings(source, enable, -1, what);
+  acknowledged_flags[source]++;
+endtask
+
+// Every flag of one link while the other input is shown. The enable changes
+// with each flag and ends at 0, as the unscrambled source needs, and the
+// link's picture must then come back.
+task automatic sweep_link_flags(int source, bit acknowledged_stops);
+  int other = 1 - source;
+  string name = source ? "B" : "A";
+  int total = FLAG_WRITE_WIDTHS * FLAG_WRITE_PHASES * 4 + 2 * RESTART_STEPS * (acknowledged_stops ? 3 : 2);
+  bit enable = total % 2 == 0;
+  int running_misses;
+  int stopped_misses;
+  int acknowledged_misses;
+  int misses_then;
+  real taken;
+
+  write_reg(CONTROL, other ? MANUAL_B : MANUAL_A);
+  wait_for_input(other, 4, $sformatf("input %s shown", other ? "B" : "A"));
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = other;
+
+  // link clock and config clock running
+  running_misses = load_misses[source];
+  for (int w = 0; w < FLAG_WRITE_WIDTHS; w++)
+    for (int phase = 0; phase < FLAG_WRITE_PHASES; phase++)
+      for (int order = 0; order < 4; order++) begin
+        running_flag(source, FLAG_WRITE_WIDTHS_NS[w], CFG_PERIOD_NS * phase / FLAG_WRITE_PHASES, order / 2,
+                     order % 2 == 1, enable);
+        enable = !enable;
+      end
+  running_misses = load_misses[source] - running_misses;
+
+  // config clock stopped across the flag
+  stopped_misses = load_misses[source];
+  for (int w = 0; w < 2; w++)
+    for (int step = 0; step < RESTART_STEPS; step++) begin
+      for (int order = 0; order < 2; order++) begin
+        stopped_clock_flag(source, FLAG_WRITE_WIDTHS_NS[w], RESTART_STEP_NS * step, order == 1, enable);
+        enable = !enable;
+      end
+      if (acknowledged_stops) begin
+        misses_then = load_misses[source];
+        acknowledged_stop_flag(source, FLAG_WRITE_WIDTHS_NS[w], RESTART_STEP_NS * step, enable);
+        acknowledged_misses += load_misses[source] - misses_then;
+        enable = !enable;
+      end
+    end
+  stopped_misses = load_misses[source] - stopped_misses - acknowledged_misses;
+
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 4.0, $sformatf("input %s eligible after its flags", name), taken);
+  u_video.expect_source = -1;
+  write_reg(CONTROL, source ? MANUAL_B : MANUAL_A);
+  wait_for_input(source, 4, $sformatf("input %s shown after its flags", name));
+  u_video.expect_source = source;
+  wait_frames(2);
+  u_video.expect_source = -1;
+  $display("short_flag_writes: link %s, %0d flags with the config clock running, %0d first loads missed, %0d with it stopped, %0d missed, %0d first loads in all",
+           name, flag_writes[source], running_misses, stopped_writes[source], stopped_misses, first_loads[source]);
+  if (acknowledged_stops)
+    $display("short_flag_writes: link %s, %0d flags with the config clock stopped after a write, %0d first loads missed",
+             name, acknowledged_flags[source], acknowledged_misses);
+endtask
+
+// Both sources unscrambled with descrambling off, so that a link is back
+// within a few lines after its flags. +acknowledged_stop adds flags with
+// the config clock stopped while a write's reg_ack is high.
+task automatic test_short_flag_writes();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  bit acknowledged_stops = $test$plusargs("acknowledged_stop");
+
+  watchdog_ns = 5.5e6;
+  bring_up(r, 118, period, 1'b1);
+  write_reg(LINK_A + LINK_CONTROL, 32'h0);
+  write_reg(LINK_B + LINK_CONTROL, 32'h0);
+  source_a.scramble = 1'b0;
+  source_b.scramble = 1'b0;
+  start_links(symbols_for(120));
+  wait_for_input(0, 40, "short flag writes acquisition");
+  u_video.allowed_stretches = 0;
+
+  if (!settings_probed)
+    $display("short_flag_writes: the settings transfers are not probed, only the ports are judged");
+  sweep_link_flags(1, acknowledged_stops);
+  sweep_link_flags(0, acknowledged_stops);
 endtask

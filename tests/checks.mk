@@ -234,10 +234,13 @@ restart-gatesim: gatesim-sdf
 # Two bad inputs, each run only until the fault shows: a netlist whose link A reset synchronizer
 # has lost the reset of its last stage, so link A's reset is unknown until its clock first runs,
 # and a delay file whose hold limit at h_count[0] of the timing generator is 5 ns, longer than
-# any path into that flop.
+# any path into that flop. The judge then takes the second run's outputs again with link A's flag
+# falling 1 us after the reset's release and two data checks at link A's lock-up latch, 0.5 and
+# 1.5 pixel clocks after that edge: the first is accepted and the second refused.
 GATESIM_FAULT      = $(GATESIM)/fault
 GATESIM_FAULT_FLOP = /^ *sky130_fd_sc_hd__sdf[a-z]*_[0-9]* \\u_reset_sync_link_a\.u_sync\.stage\[1\]\$$_DFF_PP0_ /,/;$$/
 GATESIM_FAULT_HOLD = /INSTANCE u_timing_generator\\\.h_count\\\[0\\\]\\\$$_DFF_PP0_)/,/^ )/
+GATESIM_FAULT_LATCH = u_loss_capture_a.held_fall$$_DFFE_NP1P__lockup
 
 restart-gatesim-fault: SIM_THREADS = 2
 restart-gatesim-fault: gatesim-sdf
@@ -254,6 +257,67 @@ restart-gatesim-fault: gatesim-sdf
 	test "$$(diff $(slow_GATESIM_SDF) $(GATESIM_FAULT)/hold/hold_broken.sdf | grep -c '^>.*(5.0::5.0)')" -eq 2
 	! $(call gatesim_run,$(GATESIM_NETLIST),$(GATESIM_FAULT)/hold/hold_broken.sdf,$(GATESIM_FAULT)/hold,restart_a,+stop_ns=20000)
 	grep -q '^violation: $$hold at u_timing_generator.h_count\[0\]' $(GATESIM_FAULT)/hold/restart_a.report
+	grep -qF '\$(GATESIM_FAULT_LATCH) ' $(GATESIM_NETLIST)
+	rm -rf $(GATESIM_FAULT)/lockup && mkdir -p $(GATESIM_FAULT)/lockup
+	set -e; latch='$(GATESIM_FAULT_LATCH)'; folder=$(GATESIM_FAULT)/lockup; \
+	  release=$$(sed -n 's/^GATESIM reset released at \([0-9.]*\) ns$$/\1/p' $(GATESIM_FAULT)/hold/restart_a.log); \
+	  test -n "$$release"; fall=$$(awk -v t=$$release 'BEGIN { printf "%.3f", t + 1000 }'); \
+	  { cat $(GATESIM_FAULT)/hold/restart_a.log; echo "GATESIM link A lock regained at $$fall ns"; } > $$folder/restart_a.log; \
+	  cp $(GATESIM_FAULT)/hold/restart_a.violations $$folder/restart_a.violations; \
+	  for offset in 6.494 19.481; do \
+	    awk -v name="gatesim_tb.bench.dut.$$latch" -v t=$$fall -v d=$$offset \
+	      'BEGIN { printf "%s %s %.0f\n", name, "$$setup", (t + d) * 1000 }'; \
+	  done >> $$folder/restart_a.violations; \
+	  tail -2 $$folder/restart_a.violations; \
+	  if $(PYTHON) tests/gatesim/restart_report.py --log $$folder/restart_a.log --violations $$folder/restart_a.violations \
+	    --status 0 --clocks $(GATESIM)/clock_registers.txt $(GATESIM)/clock_gates.txt > $$folder/restart_a.report; then \
+	    echo "$@: the judge passed $$folder"; exit 1; fi; \
+	  grep 'lock-up\|_lockup' $$folder/restart_a.report; \
+	  refused=$$(awk -v t=$$fall 'BEGIN { printf "%.3f", t + 19.481 }'); \
+	  grep -qxF "violation: \$$setup at $$latch, 1 times, first at $$refused ns, 19.5 ns after link A regained lock" \
+	    $$folder/restart_a.report; \
+	  grep -q "^timing checks: 1 violations at the capture flops' lock-up latches within" $$folder/restart_a.report
 
 # Short loss flags swept on the routed netlist with delays
 include tests/gatesim/flag_sweep.mk
+
+# The short-flag writes run with the settings transfers to both links watched inside the design,
+# and the same run refusing copies of the RTL with release 2.0's behaviour: the config side's
+# synchronizer of each link reset without its clear from that reset, and the link reset ending
+# when the capture flops clear
+SETTINGS_PROBES = $(CHECKS)/settings
+
+define settings_probes_run
+	rm -rf $(SETTINGS_PROBES)/$(1) && mkdir -p $(SETTINGS_PROBES)/$(1)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -f $(2) tests/settings/settings_probes_tb.sv \
+	  --top settings_probes_tb -Mdir $(SETTINGS_PROBES)/$(1) > $(SETTINGS_PROBES)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(SETTINGS_PROBES)/$(1)/build.log; exit 1; }
+	$(SETTINGS_PROBES)/$(1)/Vsettings_probes_tb +test=short_flag_writes > $(SETTINGS_PROBES)/$(1).log 2>&1; \
+	  echo $$? > $(SETTINGS_PROBES)/$(1).status
+	grep -E '^(ERROR|short_flag_writes|RESULT|BENCH)' $(SETTINGS_PROBES)/$(1).log | head -30
+endef
+
+.PHONY: settings-probes settings-probes-fault
+
+settings-probes:
+	$(call settings_probes_run,rtl,tb/dprx_tb.f)
+	grep -qx 0 $(SETTINGS_PROBES)/rtl.status
+	grep -q '^BENCH PASS' $(SETTINGS_PROBES)/rtl.log
+	! grep -q '^BENCH FAIL' $(SETTINGS_PROBES)/rtl.log
+
+settings-probes-fault:
+	rm -rf $(SETTINGS_PROBES)/release_2_0 && mkdir -p $(SETTINGS_PROBES)/release_2_0
+	sed "s/CLEAR_ON_DESTINATION_RESET = 1'b1/CLEAR_ON_DESTINATION_RESET = 1'b0/" rtl/settings_transfer.sv \
+	  > $(SETTINGS_PROBES)/release_2_0/settings_transfer.sv
+	test "$$(diff rtl/settings_transfer.sv $(SETTINGS_PROBES)/release_2_0/settings_transfer.sv | grep -c '^<')" -eq 1
+	sed 's/~(loss_held_\([ab]\) | lost_[ab])/~loss_held_\1/' rtl/dprx.sv > $(SETTINGS_PROBES)/release_2_0/dprx.sv
+	test "$$(diff rtl/dprx.sv $(SETTINGS_PROBES)/release_2_0/dprx.sv | grep -c '^>.*rst_n & ~loss_held_[ab])')" -eq 2
+	sed -e 's@^rtl/settings_transfer.sv$$@$(SETTINGS_PROBES)/release_2_0/settings_transfer.sv@' \
+	  -e 's@^rtl/dprx.sv$$@$(SETTINGS_PROBES)/release_2_0/dprx.sv@' $(RTL_LIST) > $(SETTINGS_PROBES)/release_2_0/files.f
+	sed 's@^-f rtl/files.f$$@-f $(SETTINGS_PROBES)/release_2_0/files.f@' tb/dprx_tb.f > $(SETTINGS_PROBES)/release_2_0/bench.f
+	test "$$(grep -c 'release_2_0/' $(SETTINGS_PROBES)/release_2_0/files.f)" -eq 2
+	grep -q 'release_2_0/files.f' $(SETTINGS_PROBES)/release_2_0/bench.f
+	$(call settings_probes_run,fault,$(SETTINGS_PROBES)/release_2_0/bench.f)
+	grep -q '^BENCH FAIL' $(SETTINGS_PROBES)/fault.log
+	grep -q '^ERROR .* short_flag_writes: MISS link [AB] held copy changed at [0-9.]* ns, first load at [0-9.]* ns$$' \
+	  $(SETTINGS_PROBES)/fault.log
