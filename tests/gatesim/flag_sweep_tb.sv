@@ -6,14 +6,18 @@ module flag_sweep_bench (
   input wire link_b_lock_lost,
   input wire pix_clk,
   input wire cfg_clk,
-  input wire rst_n
+  input wire rst_n,
+  input wire reg_req,
+  input wire reg_write,
+  input wire [7:0] reg_addr,
+  input wire [31:0] reg_wdata,
+  output wire reg_ack
 );
   wire [47:0] video_data;
   wire        video_hsync;
   wire        video_vsync;
   wire        video_de;
   wire [23:0] pll_trim;
-  wire        reg_ack;
   wire [31:0] reg_rdata;
   wire [7:0]  scan_out;
 
@@ -32,10 +36,10 @@ module flag_sweep_bench (
     .video_de         (video_de),
     .pll_trim         (pll_trim),
     .cfg_clk          (cfg_clk),
-    .reg_req          (1'b0),
-    .reg_write        (1'b0),
-    .reg_addr         (8'h00),
-    .reg_wdata        (32'h0),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .rst_n            (rst_n),
@@ -54,7 +58,17 @@ module flag_sweep_tb;
   localparam int RUNNING_SLOT_CLOCKS = 40;
   localparam int STOPPED_SLOT_CLOCKS = 64;
   localparam int STOPPED_CLOCKS = 24;
+  localparam int SETTLE_CLOCKS = 40;
   localparam int PHASE_BINS = 125;
+
+  // The held copy must stay still from 13 ns before a first load to 1 ns after:
+  // the functional constraints bound a crossing from the config clock into a
+  // link clock to 12.345 ns, plus an allowance.
+  localparam real BEFORE_LOAD_NS = 13.0;
+  localparam real AFTER_LOAD_NS = 1.0;
+  localparam real LOAD_GROUP_NS = 5.0;
+  localparam bit [7:0] CONTROL_ADDRESSES [2] = '{8'h40, 8'h60};
+  localparam bit [7:0] CLEAR_ADDRESSES [2] = '{8'h41, 8'h61};
 
   // Flag widths above the corner's shortest, up to three pixel clocks
   localparam int WIDTH_COUNT = 19;
@@ -72,6 +86,11 @@ module flag_sweep_tb;
   logic [1:0] link_enable = 2'b11;
   logic [1:0] lock_lost = 2'b00;
   wire  [1:0] link_clk = source_clk & link_enable;
+  logic       reg_req = 1'b0;
+  logic       reg_write = 1'b0;
+  logic [7:0] reg_addr = 8'h00;
+  logic [31:0] reg_wdata = 32'h0;
+  wire        reg_ack;
 
   flag_sweep_bench bench (
     .link_a_clk       (link_clk[0]),
@@ -80,7 +99,12 @@ module flag_sweep_tb;
     .link_b_lock_lost (lock_lost[1]),
     .pix_clk          (pix_clk),
     .cfg_clk          (cfg_clk),
-    .rst_n            (rst_n)
+    .rst_n            (rst_n),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack)
   );
 
   // The rule writes the probes from the netlist's own flop names: lost_x,
@@ -88,8 +112,15 @@ module flag_sweep_tb;
   // capture and of the loss and reset synchronizers in probes.
   `include "flag_probes.svh"
 
+  // The rule writes the link settings' flops in settings_probes.svh: the held
+  // copies' outputs in held_q, the clock and reset pins of the flops that load
+  // them in load_clk and load_reset_n, each link's descramble enable, and the
+  // reset pin of the first stage of each link's guard in guard_clear_x.
+  `include "settings_probes.svh"
+
   wire [1:0] lost = {lost_b, lost_a};
   wire [1:0] link_reset_n = {link_b_reset_n, link_a_reset_n};
+  wire [1:0] guard_clear_n = {guard_clear_b, guard_clear_a};
 
   // clocks
   initial begin
@@ -141,6 +172,8 @@ module flag_sweep_tb;
   always @(posedge link_clk[1])
     link_edge_ns[1] = $realtime;
 
+  string   link_names [2] = '{"A", "B"};
+
   // events of the flag under judgement
   bit      armed [2];
   realtime loss_ns [2];
@@ -148,14 +181,26 @@ module flag_sweep_tb;
   realtime reset_rise_ns [2];
   int      reset_pulses [2];
   int      reset_edges [2];
+  realtime first_load_ns [2];
+  realtime guard_fall_ns [2];
+  realtime guard_rise_ns [2];
+  int      guard_pulses [2];
+  int      held_faults [2];
+  string   load_cause [2] = '{"the block reset", "the block reset"};
 
-  function automatic void arm(int link);
+  function automatic void arm(int link, int number, realtime rise_ns);
     armed[link] = 1'b1;
     loss_ns[link] = -1.0;
     reset_fall_ns[link] = -1.0;
     reset_rise_ns[link] = -1.0;
     reset_pulses[link] = 0;
     reset_edges[link] = 0;
+    first_load_ns[link] = -1.0;
+    guard_fall_ns[link] = -1.0;
+    guard_rise_ns[link] = -1.0;
+    guard_pulses[link] = 0;
+    held_faults[link] = 0;
+    load_cause[link] = $sformatf("flag %s %0d at %0.3f ns", link_names[link], number, rise_ns);
   endfunction
 
   function automatic void note_loss(int link);
@@ -182,6 +227,27 @@ module flag_sweep_tb;
       reset_edges[link]++;
   endfunction
 
+  // The judge of the timing checks places those at the guards' first stages
+  // against the edges of their clears, taken at the pins.
+  for (genvar link = 0; link < 2; link++) begin : g_guard
+    initial begin
+      wait (rst_n === 1'b1);
+      wait (guard_clear_n[link] === 1'b1);
+      $display("FLAG SWEEP link %s guard clear released at %0.3f ns", link ? "B" : "A", $realtime);
+    end
+
+    always @(guard_clear_n[link]) begin
+      if (armed[link] && guard_clear_n[link] === 1'b0) begin
+        guard_pulses[link]++;
+        if (guard_fall_ns[link] < 0.0)
+          guard_fall_ns[link] = $realtime;
+      end else if (armed[link] && guard_clear_n[link] === 1'b1 && guard_fall_ns[link] >= 0.0 &&
+                   guard_rise_ns[link] < 0.0) begin
+        guard_rise_ns[link] = $realtime;
+      end
+    end
+  end
+
   always @(posedge lost_a)
     note_loss(0);
 
@@ -199,6 +265,170 @@ module flag_sweep_tb;
 
   always @(posedge link_b_reset_clk)
     note_reset_edge(1, link_b_reset_n);
+
+  // First loads after a link reset, taken at the pins of the flops that load:
+  // the first rising clock edge with the reset pin high after it was low. The
+  // edges of one load lie within a few picoseconds, so edges of a link within
+  // LOAD_GROUP_NS of its latest load are the same load.
+  bit      watching;
+  bit      load_pending [LOAD_FLOPS];
+  realtime held_change_ns [HELD_FLOPS];
+  realtime load_start_ns [2] = '{-1.0e9, -1.0e9};
+  realtime load_end_ns [2] = '{-1.0e9, -1.0e9};
+  bit      change_seen [2];
+  int      first_loads [2];
+  int      exposed_loads [2];
+  int      held_misses [2];
+  real     margin_before_ns [2] = '{1.0e9, 1.0e9};
+  real     margin_after_ns [2] = '{1.0e9, 1.0e9};
+  realtime accepted_ns [2][2] = '{'{-1.0e9, -1.0e9}, '{-1.0e9, -1.0e9}};
+
+  initial begin
+    foreach (load_pending[index])
+      load_pending[index] = 1'b1;
+    foreach (held_change_ns[index])
+      held_change_ns[index] = -1.0e9;
+  end
+
+  function automatic void held_miss(int index, realtime change_ns, realtime load_ns);
+    int link = held_links[index];
+    held_misses[link]++;
+    if (armed[link])
+      held_faults[link]++;
+    $display("first load of link %s at %0.3f ns after %s: dut.%s changed at %0.3f ns, %0.3f ns %s: MISS held copy changed from %0.1f ns before to %0.1f ns after the load",
+             link_names[link], load_ns, load_cause[link], held_names[index], change_ns,
+             change_ns < load_ns ? load_ns - change_ns : change_ns - load_ns,
+             change_ns < load_ns ? "before" : "after", BEFORE_LOAD_NS, AFTER_LOAD_NS);
+  endfunction
+
+  function automatic void note_load(int index);
+    int link = load_links[index];
+    realtime now = $realtime;
+    realtime latest_ns = -1.0e9;
+    if (!watching)
+      return;
+    if (now - load_start_ns[link] < LOAD_GROUP_NS) begin
+      load_end_ns[link] = now;
+      return;
+    end
+    load_start_ns[link] = now;
+    load_end_ns[link] = now;
+    change_seen[link] = 1'b0;
+    first_loads[link]++;
+    if (armed[link] && first_load_ns[link] < 0.0)
+      first_load_ns[link] = now;
+
+    // A write accepted one config clock before the window would start a
+    // transfer inside it, unless the link's reset holds it off.
+    for (int slot = 0; slot < 2; slot++) begin
+      if (accepted_ns[link][slot] + CFG_PERIOD_NS >= now - BEFORE_LOAD_NS &&
+          accepted_ns[link][slot] + CFG_PERIOD_NS <= now + AFTER_LOAD_NS) begin
+        exposed_loads[link]++;
+        break;
+      end
+    end
+
+    for (int held = 0; held < HELD_FLOPS; held++) begin
+      if (held_links[held] != link)
+        continue;
+      if (held_change_ns[held] >= now - BEFORE_LOAD_NS)
+        held_miss(held, held_change_ns[held], now);
+      if (held_change_ns[held] > latest_ns)
+        latest_ns = held_change_ns[held];
+    end
+    if (latest_ns > -1.0e8 && now - BEFORE_LOAD_NS - latest_ns < margin_before_ns[link])
+      margin_before_ns[link] = now - BEFORE_LOAD_NS - latest_ns;
+  endfunction
+
+  function automatic void note_held(int index);
+    int link = held_links[index];
+    realtime now = $realtime;
+    if (!watching)
+      return;
+    held_change_ns[index] = now;
+    if (now >= load_start_ns[link] && now <= load_end_ns[link] + AFTER_LOAD_NS)
+      held_miss(index, now, load_start_ns[link]);
+    if (!change_seen[link] && load_start_ns[link] > -1.0e8) begin
+      change_seen[link] = 1'b1;
+      if (now - load_end_ns[link] - AFTER_LOAD_NS < margin_after_ns[link])
+        margin_after_ns[link] = now - load_end_ns[link] - AFTER_LOAD_NS;
+    end
+  endfunction
+
+  for (genvar index = 0; index < LOAD_FLOPS; index++) begin : g_load
+    always @(load_reset_n[index])
+      if (load_reset_n[index] !== 1'b1)
+        load_pending[index] = 1'b1;
+
+    always @(posedge load_clk[index]) begin
+      if (load_pending[index] && load_reset_n[index] === 1'b1) begin
+        load_pending[index] = 1'b0;
+        note_load(index);
+      end
+    end
+  end
+
+  for (genvar index = 0; index < HELD_FLOPS; index++) begin : g_held
+    always @(held_q[index])
+      note_held(index);
+  end
+
+  // Register writes around a first load. Both links share the port, and each
+  // write is presented on a falling config edge and held until reg_ack.
+  semaphore port = new(1);
+  realtime  cfg_edge_ns;
+  bit       descramble_written [2] = '{1'b1, 1'b1};
+  int       descramble_writes [2];
+  int       clear_writes [2];
+  int       port_errors;
+
+  always @(posedge cfg_clk)
+    cfg_edge_ns = $realtime;
+
+  task automatic write_register(int link, bit [7:0] address, bit [31:0] data);
+    int cycles = 0;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 8);
+    if (reg_ack !== 1'b1) begin
+      port_errors++;
+      $display("ERROR %0.3f ns: no reg_ack for a write to %h", $realtime, address);
+      return;
+    end
+    accepted_ns[link][1] = accepted_ns[link][0];
+    accepted_ns[link][0] = cfg_edge_ns;
+  endtask
+
+  // The first write is accepted at the config edge nearest one config clock
+  // before start_ns, so that its transfer starts at the edge nearest start_ns,
+  // and the second two edges later. Where the flag leaves too little time, the
+  // first is presented at once. A new descramble enable is written each time,
+  // so that the held data changes with every transfer that carries one.
+  task automatic write_around_load(int link, realtime start_ns, bit control_first);
+    realtime present_ns = start_ns - 2.0 * CFG_PERIOD_NS;
+    if (present_ns > $realtime)
+      #(present_ns - $realtime);
+    port.get(1);
+    @(negedge cfg_clk);
+    for (int write = 0; write < 2; write++) begin
+      if ((write == 0) == control_first) begin
+        descramble_written[link] = !descramble_written[link];
+        descramble_writes[link]++;
+        write_register(link, CONTROL_ADDRESSES[link], {31'd0, descramble_written[link]});
+      end else begin
+        clear_writes[link]++;
+        write_register(link, CLEAR_ADDRESSES[link], 32'd1);
+      end
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    port.put(1);
+  endtask
 
   // unknown probes, each reported once, from the pixel reset's release
   bit checking;
@@ -221,7 +451,6 @@ module flag_sweep_tb;
     check_probes();
 
   // results
-  string   link_names [2] = '{"A", "B"};
   int      flags [2];
   int      stopped_flags [2];
   int      misses [2];
@@ -286,7 +515,8 @@ module flag_sweep_tb;
       faults = {faults, ", link reset not released"};
     end else begin
       reset_ns = reset_rise_ns[link] - reset_fall_ns[link];
-      reset_text = $sformatf("link reset %0.3f ns over %0d link edges", reset_ns, reset_edges[link]);
+      reset_text = $sformatf("link reset %0.3f ns over %0d link edges, released at %0.3f ns", reset_ns,
+                             reset_edges[link], reset_rise_ns[link]);
       if (reset_pulses[link] != 1)
         faults = {faults, $sformatf(", link reset in %0d pulses", reset_pulses[link])};
       if (reset_edges[link] < 2)
@@ -302,6 +532,17 @@ module flag_sweep_tb;
           longest_reset_ns[link] = reset_ns;
       end
     end
+
+    if (guard_fall_ns[link] < 0.0)
+      reset_text = {reset_text, ", guard clear still"};
+    else if (guard_rise_ns[link] < 0.0 || guard_pulses[link] != 1)
+      reset_text = {reset_text, $sformatf(", guard clear from %0.3f ns in %0d pulses", guard_fall_ns[link],
+                                          guard_pulses[link])};
+    else
+      reset_text = {reset_text, $sformatf(", guard clear %0.3f to %0.3f ns", guard_fall_ns[link],
+                                          guard_rise_ns[link])};
+    if (held_faults[link] != 0)
+      faults = {faults, $sformatf(", held copy changed %0d times at the first load", held_faults[link])};
 
     if (!stopped) begin
       rise_bins[link][phase_bin(link, rise_phase_ns)] = 1'b1;
@@ -322,9 +563,29 @@ module flag_sweep_tb;
              outcome);
   endtask
 
+  // The first load's delay after the flag is taken from the link's previous
+  // flag of the same width and kind, and estimated for the first of each.
+  realtime load_delay_ns [2][2] = '{'{-1.0, -1.0}, '{-1.0, -1.0}};
+  real     load_delay_width_ns [2][2];
+
+  function automatic realtime expected_load_delay(int link, real width_ns, bit stopped);
+    if (load_delay_ns[link][stopped] > 0.0 && load_delay_width_ns[link][stopped] == width_ns)
+      return load_delay_ns[link][stopped];
+    return width_ns + (stopped ? STOPPED_CLOCKS : 4) * PIXEL_PERIOD_NS + 3.0 * LINK_PERIODS_NS[link];
+  endfunction
+
+  task automatic plan_writes(int link, realtime rise_ns, real width_ns, bit stopped);
+    realtime load_ns = rise_ns + expected_load_delay(link, width_ns, stopped);
+    fork
+      write_around_load(link, load_ns - (BEFORE_LOAD_NS - AFTER_LOAD_NS) / 2.0, flags[link] % 2 == 0);
+    join_none
+  endtask
+
   // One flag, offset_ns after a rising pixel clock edge at the port. A stopped
   // link clock stops before the flag and starts again once the pixel side has
-  // had ample time to see the loss.
+  // had ample time to see the loss. The link's two registers are written so
+  // that a transfer would start at the config edge nearest the middle of the
+  // first load's window.
   task automatic issue(int link, real width_ns, real offset_ns, bit stopped);
     bit      settled;
     realtime rise_ns;
@@ -332,18 +593,25 @@ module flag_sweep_tb;
     realtime fall_phase_ns;
     realtime start_ns;
 
+    // With the link clock running the flag rises one pixel clock and offset_ns
+    // from here, each slot ending on a rising pixel edge, so that its writes
+    // can come before it when the link reset is short.
     settled = lost[link] === 1'b0 && link_reset_n[link] === 1'b1;
     if (stopped) begin
       stop_link(link);
       repeat (4)
         @(posedge pix_clk);
+    end else begin
+      plan_writes(link, $realtime + PIXEL_PERIOD_NS + offset_ns, width_ns, stopped);
     end
     @(posedge pix_clk);
     #(offset_ns);
-    arm(link);
+    arm(link, flags[link] + 1, $realtime);
     lock_lost[link] = 1'b1;
     rise_ns = $realtime;
     rise_phase_ns = rise_ns - link_edge_ns[link];
+    if (stopped)
+      plan_writes(link, rise_ns, width_ns, stopped);
     #(width_ns);
     lock_lost[link] = 1'b0;
     fall_phase_ns = $realtime - link_edge_ns[link];
@@ -359,6 +627,10 @@ module flag_sweep_tb;
         @(posedge pix_clk);
     end
     flags[link]++;
+    if (first_load_ns[link] >= 0.0) begin
+      load_delay_ns[link][stopped] = first_load_ns[link] - rise_ns;
+      load_delay_width_ns[link][stopped] = width_ns;
+    end
     judge(link, width_ns, offset_ns, stopped, settled, rise_ns, rise_phase_ns, fall_phase_ns, start_ns);
   endtask
 
@@ -384,6 +656,10 @@ module flag_sweep_tb;
     return $sformatf(digits == 2 ? "%0.2f to %0.2f" : "%0.3f to %0.3f", low, high);
   endfunction
 
+  function automatic string margin_text(real margin_ns);
+    return margin_ns > 1.0e8 ? "none" : $sformatf("%0.3f", margin_ns);
+  endfunction
+
   function automatic int covered(bit seen [PHASE_BINS]);
     int count = 0;
     foreach (seen[bin])
@@ -396,6 +672,11 @@ module flag_sweep_tb;
     int  width_limit;
     int  total;
     int  total_misses;
+    int  total_loads;
+    int  total_held_misses;
+    int  enable_misses;
+    logic enable;
+    real closest_ns;
     real worst_clocks;
     realtime shortest_ns;
     realtime watchdog_ns;
@@ -437,6 +718,7 @@ module flag_sweep_tb;
     // reset
     #(200.0);
     rst_n = 1'b1;
+    watching = 1'b1;
     $display("FLAG SWEEP block reset released at %0d ps", longint'($realtime * 1000.0));
     wait (pixel_reset_n === 1'b1);
     checking = 1'b1;
@@ -460,11 +742,18 @@ module flag_sweep_tb;
       end
     join_any
     wait (flags[0] == flags[1] && flags[1] == widths_ns.size() * (offset_count + stopped_offset_count));
+    port.get(1);
+    repeat (SETTLE_CLOCKS)
+      @(posedge cfg_clk);
     disable fork;
 
     // summary
     total = 0;
     total_misses = 0;
+    total_loads = 0;
+    total_held_misses = 0;
+    enable_misses = 0;
+    closest_ns = 1.0e9;
     worst_clocks = 0.0;
     shortest_ns = 1.0e9;
     for (int link = 0; link < 2; link++) begin
@@ -475,6 +764,21 @@ module flag_sweep_tb;
       $display("FLAG SWEEP link %s phases: flag rise in %0d and fall in %0d of %0d bins of %0.3f ns",
                link_names[link], covered(rise_bins[link]), covered(fall_bins[link]), PHASE_BINS,
                LINK_PERIODS_NS[link] / PHASE_BINS);
+      enable = link == 0 ? descramble_a : descramble_b;
+      $display("FLAG SWEEP link %s first loads: %0d checked, %0d with a write accepted one config clock before the window, %0d held-copy changes from %0.1f ns before to %0.1f ns after a load, smallest margin to the window %s ns before a load and %s ns after one",
+               link_names[link], first_loads[link], exposed_loads[link], held_misses[link], BEFORE_LOAD_NS,
+               AFTER_LOAD_NS, margin_text(margin_before_ns[link]), margin_text(margin_after_ns[link]));
+      $display("FLAG SWEEP link %s settings: %0d descramble enable and %0d counter clear writes, descramble enable %b, last written %b%s",
+               link_names[link], descramble_writes[link], clear_writes[link], enable, descramble_written[link],
+               enable === descramble_written[link] ? "" : ": MISS");
+      if (enable !== descramble_written[link])
+        enable_misses++;
+      total_held_misses += held_misses[link];
+      total_loads += first_loads[link];
+      if (margin_before_ns[link] < closest_ns)
+        closest_ns = margin_before_ns[link];
+      if (margin_after_ns[link] < closest_ns)
+        closest_ns = margin_after_ns[link];
       total += flags[link];
       total_misses += misses[link];
       if (latest_loss_clocks[link] > worst_clocks)
@@ -482,12 +786,14 @@ module flag_sweep_tb;
       if (shortest_reset_ns[link] < shortest_ns)
         shortest_ns = shortest_reset_ns[link];
     end
-    if (total_misses != 0 || unknown_probes != 0 || total == 0)
-      $error("FLAG SWEEP FAIL: %0d flags, %0d misses, %0d unknown probes, worst %0.2f pixel clocks to the loss, shortest link reset %s ns",
-             total, total_misses, unknown_probes, worst_clocks, shortest_ns > 1.0e8 ? "none" : $sformatf("%0.3f", shortest_ns));
+    if (total_misses != 0 || unknown_probes != 0 || total == 0 || total_loads == 0 || total_held_misses != 0 ||
+        enable_misses != 0 || port_errors != 0)
+      $error("FLAG SWEEP FAIL: %0d flags, %0d misses, %0d unknown probes, worst %0.2f pixel clocks to the loss, shortest link reset %s ns, %0d first loads, %0d held-copy changes at them, %0d descramble enables not as written, %0d register port errors",
+             total, total_misses, unknown_probes, worst_clocks, shortest_ns > 1.0e8 ? "none" : $sformatf("%0.3f", shortest_ns),
+             total_loads, total_held_misses, enable_misses, port_errors);
     else
-      $display("FLAG SWEEP PASS: %0d flags, 0 misses, %0d probes known, worst %0.2f pixel clocks to the loss, shortest link reset %0.3f ns",
-               total, PROBES, worst_clocks, shortest_ns);
+      $display("FLAG SWEEP PASS: %0d flags, 0 misses, %0d probes known, worst %0.2f pixel clocks to the loss, shortest link reset %0.3f ns, %0d first loads with the held copy still, smallest margin to the window %s ns",
+               total, PROBES, worst_clocks, shortest_ns, total_loads, margin_text(closest_ns));
     $finish;
   end
 endmodule

@@ -69,12 +69,18 @@ module gatesim_tb;
   always @(fifo_b.monitor.failed)
     bench.fail({"fifo B: ", fifo_b.monitor.last_error});
 
-  // loss times, to place a violation against them
+  // flag edges, to place a violation against them
   always @(posedge bench.link_a_lock_lost)
     $display("GATESIM link A lost at %0.3f ns", $realtime);
 
   always @(posedge bench.link_b_lock_lost)
     $display("GATESIM link B lost at %0.3f ns", $realtime);
+
+  always @(negedge bench.link_a_lock_lost)
+    $display("GATESIM link A lock regained at %0.3f ns", $realtime);
+
+  always @(negedge bench.link_b_lock_lost)
+    $display("GATESIM link B lock regained at %0.3f ns", $realtime);
 
   // Every flop is checked once when the pixel domain leaves reset, and then at
   // each change of its output, whenever that falls.

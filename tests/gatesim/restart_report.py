@@ -2,6 +2,7 @@
 """Judges one restart or short-loss run on the netlist with delays: the bench, the pixel-side flops and the timing checks."""
 
 import argparse
+import bisect
 import re
 import sys
 from collections import Counter
@@ -32,9 +33,11 @@ RESET_STAGE = re.compile(r"\w*reset_sync\w*\.(u_sync\.)?stage\[\d+\]\$|\w*loss_c
 RESET_SYNCHRONIZER = re.compile(r"reset_sync\w*\.u_sync\.stage\[\d+\]\$")
 # The lock-up latch ahead of a falling-edge capture flop is open while the pixel clock is low and
 # takes the rising-edge capture flop's output, which the raw flag sets. Its output reaches only
-# the scan input of the falling-edge flop, and the flag is gated off in test mode, so in these
-# runs its data checks are broken by design and unread.
-LOCKUP = re.compile(r"\w*loss_capture\w*\.held_fall\$\w*_lockup$")
+# the scan input of the falling-edge flop, and the flag is gated off in test mode, so its data
+# checks are unread. They are accepted only within one pixel clock after an edge of that link's
+# flag: the latch's input changes asynchronously only while the flag acts on the capture flops.
+LOCKUP = re.compile(r"\w*loss_capture_([ab])\.held_fall\$\w*_lockup$")
+LOCKUP_WINDOW_PS = 12987
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
@@ -51,13 +54,12 @@ UNKNOWN = re.compile(r"([0-9.]+) ns: dut\.(\S+) is unknown")
 SYNC = re.compile(r"^GATESIM sync: (\d+) sync errors, output sync (kept|lost)$")
 RELEASE = re.compile(r"^GATESIM reset released at ([0-9.]+) ns$")
 LOSS = re.compile(r"^GATESIM link ([AB]) lost at ([0-9.]+) ns$")
+REGAINED = re.compile(r"^GATESIM link ([AB]) lock regained at ([0-9.]+) ns$")
 
 
 def expected(instance, check):
     name = instance.split("/")[-1]
     if check in DATA_CHECKS:
-        if LOCKUP.search(name):
-            return True
         return bool(FIRST_STAGE.search(name)) and not RESET_SYNCHRONIZER.search(name)
     if check in RESET_CHECKS:
         return bool(RESET_STAGE.search(name))
@@ -208,15 +210,35 @@ def main():
                     if found and float(found.group(2)) * 1000 >= release_ps)
     windows = LossWindows({link: [round(loss_ns * 1000) for loss_ns, name in losses if name == link]
                            for link in "AB"})
+
+    # every edge of each link's flag, for the lock-up latches
+    edges = sorted([(float(found.group(2)), found.group(1), "was lost") for found in map(LOSS.match, lines) if found] +
+                   [(float(found.group(2)), found.group(1), "regained lock")
+                    for found in map(REGAINED.match, lines) if found])
+    edge_ps = {link: [round(edge_ns * 1000) for edge_ns, name, kind in edges if name == link] for link in "AB"}
+
+    def after_edge(link, time_ps):
+        index = bisect.bisect_right(edge_ps[link], time_ps) - 1
+        return time_ps - edge_ps[link][index] if index >= 0 else None
+
     assertion = Counter()
     accepted = Counter()
+    lockup = Counter()
     rejected = Counter()
     first = {}
     start_up = 0
     for instance, check, time in violations:
         key = (check, instance)
+        latch = LOCKUP.search(instance.split("/")[-1])
         if time < release_ps:
             start_up += 1
+        elif latch and check in DATA_CHECKS:
+            since = after_edge(latch.group(1).upper(), time)
+            if since is not None and since <= LOCKUP_WINDOW_PS:
+                lockup[key] += 1
+            else:
+                rejected[key] += 1
+                first.setdefault(key, time)
         elif expected(instance, check):
             accepted[key] += 1
         elif windows.at_assertion(instance, check, time, clocks):
@@ -229,10 +251,14 @@ def main():
           f"{sum(rejected.values())} elsewhere")
     print(f"timing checks: {sum(assertion.values())} violations at {len(assertion)} registers and clock gates of a "
           f"link clock within one link period of that link's loss, accepted as the reset's assertion")
+    print(f"timing checks: {sum(lockup.values())} violations at the capture flops' lock-up latches within "
+          f"{LOCKUP_WINDOW_PS / 1000:.3f} ns after an edge of that link's flag, accepted")
     for (check, instance), count in sorted(rejected.items()):
         time_ns = first[(check, instance)] / 1000
-        earlier = [(loss_ns, link) for loss_ns, link in losses if loss_ns <= time_ns]
-        after = f", {time_ns - earlier[-1][0]:.1f} ns after link {earlier[-1][1]} was lost" if earlier else ""
+        latch = LOCKUP.search(instance.split("/")[-1])
+        earlier = [(edge_ns, link, kind) for edge_ns, link, kind in edges
+                   if edge_ns <= time_ns and (not latch or link == latch.group(1).upper())]
+        after = f", {time_ns - earlier[-1][0]:.1f} ns after link {earlier[-1][1]} {earlier[-1][2]}" if earlier else ""
         print(f"violation: {check} at {instance}, {count} times, first at {time_ns:.3f} ns{after}")
         faults.append(f"{check} at {instance}")
 
