@@ -64,10 +64,12 @@ pulse shorter than half its period. ``link_x_lock_lost`` may also rise and
 fall while the clock keeps running or while it stands. While it is high,
 and until the link leaves reset, the link's words are not used. Since
 release 1.1 the link's reset comes from the loss capture flops, which clear
-within one pixel clock of the flag's fall, and the link leaves reset at the
-second link clock edge after that. The first word used is the one sampled
-at the third to the fifth rising edge after the flag falls (the third in
-release 1.0).
+within one pixel clock of the flag's fall. Since release 2.1 it is held until
+the synchronized loss has fallen too, two pixel clocks after the capture
+flops clear, and the link leaves reset at the second link clock edge after
+that. The first word used is the one sampled at about the fifth to the eighth
+rising edge after the flag falls (the third to the fifth in releases 1.1 to
+2.0, the third in release 1.0), and every link reset lasts at least 51.0 ns.
 
 A flag of any width counts as a loss, down to the minimum pulse width of the
 flops' reset pins in the kit's Liberty (0.68 ns at ss, 0.21 ns at ff). The
@@ -181,7 +183,7 @@ reads 0 from reset until the first status snapshot arrives.
 address   name                 type  reset       fields
 ========  ===================  ====  ==========  ====================================================
 0x00      ``ID``               RO    0x44505258  [31:0] ``DPRX`` in ASCII
-0x01      ``VERSION``          RO    0x00020000  [31:16] major, [15:0] minor: 2.0
+0x01      ``VERSION``          RO    0x00020100  [31:16] major, [15:8] minor, [7:0] 0: 2.1
 0x04      ``CONTROL``          RW    0x00000005  [0] automatic failover, [1] manual enable,
                                                  [2] loop enable, [3] manual select B
 0x05      ``FILL_COLOUR``      RW    0x00000000  [23:0] RGB, red in 23:16
@@ -236,7 +238,9 @@ W1P
    Writing 1 gives one counter clear in the link domain. The bit reads 0.
 
 ``VERSION`` reads 0x00010000 at releases 1.0, 1.1 and 1.1.1, 0x00010002 at
-release 1.2 and 0x00020000 at release 2.0.
+release 1.2, 0x00020000 at release 2.0 and 0x00020100 at release 2.1. Up to
+release 2.0 bits [15:0] held the minor number; since 2.1 the minor number is
+in bits [15:8].
 
 The four MSA fields of a link load together, in the link cycle after the one
 that carries the MSA's last field byte (Vheight's low byte), and an MSA that
