@@ -60,10 +60,11 @@ foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
 global_route -allow_congestion -verbose
-# Antennas on the changed nets are cured with metal bridges: the router's own cure may otherwise
-# hang a load gate with an open output on a net, which the ECO does not take over.
+# The router's own options for this route (the layout tool's include): its antenna cure may
+# otherwise hang a load gate with an open output on a changed net, which the ECO does not take over.
+source $::env(LAYOUT_OPTIONS)
 detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -bridge_antennas -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$::eco_route_options -verbose 1
 # Antenna repair inside the router can put a diode on a changed net and split a filler for it.
 # Those cells are handed to the finishing stage, which makes the same change; any other cell
 # that the router adds stops the ECO.
