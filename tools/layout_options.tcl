@@ -6,3 +6,8 @@ set ::tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CT
 
 # repair buffers the nets of ports under case analysis too (test_mode)
 set ::case_port_repair [list -case_ports]
+
+# the functional ECO's scratch route: antennas on the changed nets cured with metal bridges alone,
+# since the router's default cure may add a load gate with an open output (seen on the 760 um
+# reset net of release 2.1's ECO), which the ECO does not take over
+set ::eco_route_options [list -bridge_antennas]
