@@ -475,7 +475,8 @@ module flag_sweep_tb;
     string reset_text;
     real   loss_clocks;
     realtime reset_ns;
-    realtime shortest_ns = 2.0 * PIXEL_PERIOD_NS + LINK_PERIODS_NS[link];
+    // the specification's link reset rule (section Resets): three pixel clocks and one link clock
+    realtime shortest_ns = 3.0 * PIXEL_PERIOD_NS + LINK_PERIODS_NS[link];
 
     armed[link] = 1'b0;
     if (!settled)
