@@ -7,16 +7,16 @@ dprx,bench_realign_frames_worst_A,1.64
 dprx,bench_realign_frames_worst_B,1.66
 dprx,bench_workload_end_ns,1.74735e+07
 dprx,bench_workload_start_ns,1.68763e+07
-dprx,cell_area_um2,514328
+dprx,cell_area_um2,514431
 dprx,core_area_um2,4.61313e+06
 dprx,die_area_um2,4.70998e+06
-dprx,excepted_endpoints,11976
+dprx,excepted_endpoints,11980
 dprx,exceptions,13
 dprx,hold_slack_ns,0.157842
 dprx,max_delays_ns,45.231
 dprx,period_ns,12.345
-dprx,power_mw,107.726
-dprx,setup_slack_ns,1.90433
-dprx,synth_cells,29138
+dprx,power_mw,107.734
+dprx,setup_slack_ns,1.90432
+dprx,synth_cells,29407
 dprx,timed_endpoints,41485
-dprx,wire_length_um,2.38749e+06
+dprx,wire_length_um,2.39152e+06
