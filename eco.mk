@@ -167,8 +167,8 @@ eco-equivalence-run:
 # release's sign-off configuration includes, and `make eco-frozen-check` fails when it no longer
 # matches the layout's record.
 ECO_FROZEN = signoff/dprx.frozen.toml
-# what the ECO changes, in a sentence, for the table's reason (required by make eco-frozen)
-ECO_FROZEN_REASON ?=
+# what the ECO changes, in a sentence, for the table's reason
+ECO_FROZEN_REASON ?= release 2.1's functional ECO: the link resets held until the synchronized loss falls, the link settings' reset synchronizers cleared by the link reset, and VERSION 0x00020100
 ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_changes_final.txt --patch $(ECO_BUILD)/eco_patch.json --start $(patsubst $(abspath .)/%,%,$(BASE_DIR))/final.def --reason "$(ECO_FROZEN_REASON)"
 
 .PHONY: eco-frozen eco-frozen-check
