@@ -49,7 +49,7 @@ corner (ff, 1.95 V, -40 C) together, with the SRAM's typical view in both.
 
 The tree's RTL goes through this full flow into ``build/dprx``. Its layout is
 what a new base-layer spin starts from, and CI runs it through placement. The
-released layout is another one: release 1.0's routed layout, rebuilt from its
+released layout is another one: release 2.0's routed layout, rebuilt from its
 own commit, with the functional ECO of the tree's RTL on it (see Functional ECO
 below). These make targets build and report the full flow's results:
 
@@ -618,17 +618,20 @@ Functional ECO
 ~~~~~~~~~~~~~~
 
 Releases 1.1 to 1.2 were functional ECOs on the routed database of the
-release before them. Release 2.0 is a full-layer spin by the flow above, and
-its routed database in ``build/dprx`` is the base of the next functional ECO
-(``eco.mk``, into ``build/dprx_eco``). Each earlier release builds from its own
-commit (README, Status). With the tree's RTL unchanged the patch is empty.
+release before them. Release 2.0 is a full-layer spin by the flow above.
+Release 2.1 is a functional ECO on it: ``make eco-base`` rebuilds release 2.0
+from ``c18cf6b`` by that commit's Makefile in ``build/release-2.0``, and the
+ECO goes into ``build/dprx_eco`` (``eco.mk``). Each earlier release builds from
+its own commit (README, Status). With release 2.0's RTL the patch is empty.
 
 The ECO takes the tree's synthesis as its new netlist and the netlist of the
 base's routed database as the old one, since the base's cell names are those
 of 1.0's synthesis and of the ECO before. ``scripts/eco_diff.py`` pairs
-registers, clock gates and macros by name (a scan flop with its plain twin)
-and other nets by their values on shared random leaf values, and writes what
-to add, remove and reconnect. The ECO then runs in four steps.
+registers, clock gates and macros by name (a scan flop with its plain twin,
+and the scan swap's falling-edge ``sdfbbn`` with synthesis's rising-edge set
+flop behind an inverter), keeps the stitching's lock-up latches, and pairs
+other nets by their values on shared random leaf values. It writes what to
+add, remove and reconnect, and names no new net after a base cell. The ECO then runs in four steps.
 
 * ``flow/eco_edit.tcl`` edits the base by instance and net name. New cells go
   to free sites by their neighbours, then move for three rounds to the centre
@@ -636,9 +639,12 @@ to add, remove and reconnect. The ECO then runs in four steps.
   nets within 300 um count as taken. New flops take their scan twins and are
   stitched as one run into the nearest chain of their domain, after a flop
   whose scan output drives the next scan input directly, and the chain lengths
-  go to ``reports/scan_chains.txt``. A new clock pin takes the leaf net whose
-  driver is nearest to the flop's final place, two new sinks a leaf at most. New
-  loads of a kept net go behind one ``buf_4``.
+  go to ``reports/scan_chains.txt``, traced through the lock-up latches. A new
+  clock pin takes the leaf net whose driver is nearest to the flop's final
+  place, two new sinks a leaf at most. New loads of a kept net go behind one
+  ``buf_4`` by their centre, and loads more than 150 um from the kept gate get
+  a second ``buf_4`` by the gate. A new cell is sized up, never down, for a
+  long net.
 * ``flow/eco_repair.tcl`` repairs slew, load, setup and hold on the changed
   nets, with every other cell and net marked do-not-touch and locked in place.
   Fill round the patch makes room and, where no new cell covers it, goes back
@@ -646,16 +652,19 @@ to add, remove and reconnect. The ECO then runs in four steps.
   or passes within 1.5 um of one, are routed again (clock nets only where they
   cross a cell).
 * ``flow/eco_route.tcl`` routes the changed nets in a scratch design from the
-  DEF, every other net held as special wiring. Cells that the router's antenna
-  repair adds (a diode and its fill) are handed to the last step.
+  DEF, every other net held as special wiring. The router cures antennas on
+  them with metal bridges; cells that antenna repair adds (a diode and its
+  fill) are handed to the last step, and any other cell stops the ECO.
 * ``flow/eco_finish.tcl`` puts the new wiring and those cells into the
   repaired database and runs the stage checks.
 
 ``scripts/compare_def.py`` then holds every other cell and net to the base's
 position and wiring (``make eco-footprint``), and ``make eco-frozen`` writes
 sign-off's frozen table from the same record. The run records Functional ECO
-of release 1.1 and Functional ECO of release 1.2 give the footprints and the
-checks.
+of release 1.1 and Functional ECO of release 1.2, and the release record of
+2.1, give the footprints and the checks. ``make eco-overflow`` routes the base
+and the ECO globally again with the same settings and refuses an ECO with
+more overflow than its base.
 
 The frozen table belongs to an ECO release's sign-off configuration; a full
 spin has none.

@@ -638,8 +638,12 @@ every output heavily loaded, so each view is mended in the session that
 writes it: every budgeted output is timed again at the constraints' load and
 its doublings, and every budgeted input's setup and hold take the block's own
 figure. Release 2.0's views pass, nowhere optimistic and at most 0.4 ps
-pessimistic (run record Release 2.0, section Liberty views). Arcs of ports
-without a budget keep the writer's tables.
+pessimistic (run record Release 2.0, section Liberty views). Release 2.1's
+views fail the check on one figure of 1,908: ``reg_rdata[27]`` output setup in
+``func`` at ss is 0.1 ps optimistic, at the check's rounding; every other
+figure is nowhere optimistic and at most 0.5 ps pessimistic (run record
+Release 2.1, section Runs). Arcs of ports without a budget keep the writer's
+tables.
 
 There is one SDC for each mode and corner. Each names, for every port budget,
 the internal register that stands for the clock's mean arrival at that

@@ -456,3 +456,55 @@ synchronizer inputs, 0 elsewhere); the same check renamed to the capture flop
 itself, or to a latch of another name, is still refused. The other seven runs
 had no violation there and passed before the change.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with the functional ECO of the
+link resets and the settings transfers (design review, row H1). The sweep now
+writes the link registers around the end of every link reset and asserts the
+specification's first-load rule at each first load, and judges every link
+reset against the link reset rule (three pixel clocks and one link clock).
+Both corners ran side by side on the ECO layout (DEF ``5d7b9d124444``) and on
+release 2.0's, rebuilt from ``c18cf6b``:
+
+====================================  ============================  ============================
+figure                                2.1, ss / ff                  2.0, ss / ff
+====================================  ============================  ============================
+flags, not caught                     12,012, 0 / 12,012, 0         12,012, 0 / 12,012, 0
+shortest link reset                   52.495 / 54.337 ns            34.0 / 39.2 ns
+first loads checked                   11,728 / 11,442               11,728 / 11,442
+held-copy changes in the window       0 / 0                         7,743 / 7,549
+nearest change after a first load     64.4 / 62.0 ns                inside the window
+timing-check violations elsewhere     0 / 0                         157 / 20
+wall time                             547 / 564 s                   900 / 456 s
+====================================  ============================  ============================
+
+Release 2.0's runs used the judge of this release, which refuses its data
+checks at the config side's synchronizer of the link reset (61 at ss, 9 at
+ff) and setup checks at the destination flops. The sweep's fault cases are
+refused, among them a netlist whose link A first stage has lost its clear
+(46 held-copy changes on link A, none on link B).
+
+The restart runs ran on the ECO's netlist with its delays at ss, one thread a
+run, on a machine shared with the record run and the sweep
+(``make eco-restart-gatesim``):
+
+===============  ====================================================
+run              ss
+===============  ====================================================
+``restart_a``    pass, realign 1.64 frames, 48 min
+``restart_b``    pass, realign 1.66 frames, 54 min
+``short_loss``   pass, realign 1.62 frames, 104 min
+``msa_read``     pass, 0 torn of 50,690 reads, 61 min
+===============  ====================================================
+
+Every run kept output sync and left no pixel-clock flop unknown.
+
+The ff runs did not run in this release's session: at about 70 minutes a
+run beside the release run they would not have ended in it. Release 2.0's
+eight runs passed at both corners on the same cells outside the ECO. The
+restart judge's new fault case, a lock-up latch check 1.5 pixel clocks after
+a flag's fall, is refused, and one 0.5 pixel clocks after it is accepted
+(``make restart-gatesim-fault``); judged again by this judge, release 2.0's
+eight logs keep their verdicts.
