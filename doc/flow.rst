@@ -515,7 +515,7 @@ setting                  value                                             in ``
 tree cells               ``clkinv_4``, ``clkinv_8``, ``clkinv_16``,        ``CTS_CELLS``
                          ``inv_12``, ``inv_16`` (inverters only)
 distance between cells   at most 800 um                                    ``CTS_BUFFER_DISTANCE``
-slew aim at the sinks    0.16 ns                                           ``CTS_SINK_SLEW``
+slew aim at the sinks    0.18 ns                                           ``CTS_SINK_SLEW``
 sinks per leaf cell      at most 16                                        ``CTS_CLUSTER_SIZE``
 skew bound               0.3 ns                                            ``CTS_MAX_SKEW``
 =======================  ================================================  =======================

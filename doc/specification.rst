@@ -891,7 +891,7 @@ clears, so the config side acknowledges it without copying and the first
 snapshot after the restart replaces it.
 
 Below the roots the trees are built of inverters, with at most 800 um between
-two of their cells and a slew aim of 0.16 ns at the registers at ss. An
+two of their cells and a slew aim of 0.18 ns at the registers at ss. An
 inverter stage takes 0.13 to 0.2 ns at ss against 0.3 to 0.4 ns for a buffer
 stage. The pixel tree spans the die, with sinks up to about 2.6 mm from its
 pin, and its budget at ss is:

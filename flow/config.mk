@@ -48,7 +48,9 @@ SYNC_STAGE_PATTERN = ^(.*sync[^.]*)\.(?:g_)?stage\\?\[([0-9]+)\\?\]
 # clock trees and repair
 CLOCK_TRUNK_STEP  = 900
 CTS_MAX_SKEW      = 0.3
-CTS_SINK_SLEW     = 0.16
+# Slew aim at the clock pins at ss, above sign-off's 150 ps at tt by the corners' ratio. At 0.16 the
+# tree builder found no pixel tree on one placement (CTS-0900); 2.0's trees read 90 ps at tt.
+CTS_SINK_SLEW     = 0.18
 CTS_BUFFER_DISTANCE = 800
 CTS_CELLS         = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
 CTS_CLUSTER_SIZE  = 16

@@ -200,3 +200,30 @@ of line buffer B early. Layouts of the same floorplan that differed only in
 the loss flags' path gave 0.423 to 0.454 ns, the last 4 ps over the margin
 target; the trees are built again on each placement, and the SRAM clock pins'
 leaves land differently each time.
+
+Slew aim after release 2.1
+--------------------------
+
+With the 2.1 RTL the tree stage stopped on ``pix_clk`` (CTS-0900, the tree
+does not reach its root), on a placement that differed from 2.0's only in the
+netlist. The clock structure behind the ports was the same cell for cell:
+muxes, gates, the pad and every sink's path traced back to its port matched
+2.0's. The mux output's ``dont_touch`` was not the cause, since the stage
+stopped the same way without it. The aim on the sinks' slew was: at 0.16 ns
+(128 ps at the leaves) the stage stopped, at 0.18 and 0.20 ns and with no aim
+it built every tree. The aim is now 0.18 ns at ss. The limit it serves is
+150 ps at the clock pins at tt, where release 2.0's trees read 90 ps.
+
+On the 2.1 RTL with that aim, the full flow reached the GDS with every clock
+pin on a built tree. ``make clock-report`` on that layout (not released):
+
+=============  =====  ==============  ==========  ==============
+domain         sinks  insertion func  skew        insertion shift
+=============  =====  ==============  ==========  ==============
+``link_a``     4,009  2.004           0.186       3.048
+``link_b``     4,009  2.163           0.169       3.233
+``pix``        1,772  2.866           0.512       3.129
+``cfg``          954  2.352           0.180       2.864
+=============  =====  ==============  ==========  ==============
+
+The pixel skew passes the 0.6 ns limit but not the 0.45 ns margin target.
