@@ -250,7 +250,7 @@ slow_VIEW_LIBS = $(CELL_LIB) $(SRAM_LIB_COPY)
 typical_VIEW_LIBS = $(TYPICAL_CELL_LIB) $(SRAM_LIB_COPY)
 fast_VIEW_LIBS = $(FAST_CELL_LIB) $(SRAM_LIB_COPY)
 
-# The views of the layout in BUILD. `make views` builds those of the released layout (eco.mk).
+# the views of the layout in BUILD
 layout-views: $(HANDOFF)/dprx.gds $(HANDOFF)/dprx.lef $(HANDOFF)/dprx.v $(HANDOFF)/dprx_pg.v \
        $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(corner).lib $(HANDOFF)/dprx_$(corner).spef) \
        $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dprx_$(mode)_$(corner).sdc))
@@ -330,7 +330,7 @@ runs/final_density.png runs/final_congestion.png &: $(BUILD)/final.odb scripts/h
 	  $(LAYOUT) scripts/heatmaps.tcl > $(REPORTS)/heatmaps.log 2>&1 || (tail -5 $(REPORTS)/heatmaps.log; exit 1)
 	$(PYTHON) scripts/heatmaps.py $(BUILD)/final.def $(REPORTS)/final_congestion.rpt runs/final $(CELL_LEF) $(SRAM_LEF_COPY)
 
-# picture of the routed layout for the run records (the README's is the released layout's, eco.mk)
+# picture of the routed layout for the run records
 routed-pictures: runs/routed.png
 
 runs/routed.png: $(BUILD)/final.odb scripts/picture.tcl
@@ -385,7 +385,9 @@ check-floorplan-fault: $(BUILD)/7_placed.odb
 	grep '^FAIL' $(REPORTS)/check_floorplan_fault.txt
 	grep -q '^FAIL  row A is MX' $(REPORTS)/check_floorplan_fault.txt
 
-# the project's own checks of a layout
+# Sign-off of the released layout: the tree's full flow from synthesis to the GDS and its hand-off
+# views, then the sign-off command and the project's own checks on them. Each runs even if one
+# before it fails.
 OWN_CHECKS = clock-report utilization scan-sim fourstate idle-power
 OWN_FOURSTATE_TESTS ?= restart_a restart_b workload link_status short_loss msa_read
 OWN_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v SCAN_REPORT=$(REPORTS)/scan_chains.txt \
@@ -395,36 +397,34 @@ OWN_CHECK_FILES = SCAN_NETLIST=$(HANDOFF)/dprx.v SCAN_REPORT=$(REPORTS)/scan_cha
 # SIGNOFF_FLAGS=--release makes it the release run, which compares its figures with runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: layout own-checks
+.PHONY: layout views check-views own-checks
 
 layout: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final_slow.spef
 
-# the own checks of the tree's full-flow layout in BUILD (its views by `make layout-views`)
+views: layout
+	$(MAKE) --no-print-directory layout-views
+
+check-views:
+	$(MAKE) --no-print-directory layout-check-views
+
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) || status=1; \
 	done; exit $$status
 
-# Sign-off of the released layout: release 2.0 rebuilt from its commit, the ECO of the tree's RTL
-# on it and its hand-off views, then the sign-off command and the project's own checks on them.
-# Each runs even if one before it fails.
-signoff: eco-base
+signoff:
 	$(MAKE) --no-print-directory views
-	mkdir -p $(ECO_REPORTS)
-	signoff run signoff/dprx.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(ECO_REPORTS)/signoff.status
-	status=0; $(MAKE) --no-print-directory eco-frozen-check || status=1; \
-	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
-	  grep -qx 0 $(ECO_REPORTS)/signoff.status && exit $$status; exit 1
+	mkdir -p $(REPORTS)
+	signoff run signoff/dprx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(REPORTS)/signoff.status
+	status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	  grep -qx 0 $(REPORTS)/signoff.status && exit $$status; exit 1
 
 # CI: synthesis, the flow through placement and the clock tree stage, and every check on their results
-# The tree stage of the full flow stops on the 2.1 RTL (CTS-0900 on pix_clk, README, What is open),
-# so CI leaves out cts and check-trees until that is mended; check-trees-fault needs only placement.
 CI_STEPS = synth place timing equivalence early check-floorplan check-floorplan-fault check-floorplan-lockup-fault \
-           check-trees-fault
+           cts check-trees check-trees-fault
 include ci.mk
 include tests/checks.mk
 include handoff.mk
-include eco.mk
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.spef $(BUILD)/*.guide $(BUILD)/*.gds $(BUILD)/floorplan.tcl

@@ -1,3 +1,6 @@
+# Release 2.1's functional ECO on release 2.0's layout. It runs at commit 0c5068a, where the Makefile
+# includes it; the Makefile of later releases, which are full-flow layouts, does not.
+
 # Release 2.1: a functional ECO of the tree's RTL on the routed layout of release 2.0. The base is
 # release 2.0 rebuilt from its commit by that commit's own Makefile, in an archive of it, and the
 # new netlist the tree's synthesis: with release 2.0's RTL the patch is empty. The folders are

@@ -31,8 +31,7 @@ endif
 
 .PHONY: layout-check-views check-lef check-liberty check-sdc check-lef-fault check-liberty-fault check-sdc-fault
 
-# The checks of the views of the layout in BUILD. `make check-views` checks release 1.1's
-# (eco.mk), with this target run in the patched copy.
+# the checks of the views of the layout in BUILD
 layout-check-views: check-lef check-liberty check-sdc
 
 # Inputs are taken as they stand: a missing one fails the check, and none is rebuilt.
