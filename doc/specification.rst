@@ -408,9 +408,25 @@ Scrambling
    itself, so the symbol after the SR is scrambled with ``0xFFFF``. Every other
    symbol, control or data, advances the LFSR by eight steps. Control symbols
    are never scrambled. From the state ``0xFFFF`` a run of zero bytes scrambles
-   to ``FF 17 C0 14 B2 E7 02 82``. The descrambler is in sync once it has seen
-   an SR since its reset. With ``descramble_enable`` at 0 data bytes pass
-   unchanged.
+   to ``FF 17 C0 14 B2 E7 02 82``. With ``descramble_enable`` at 0 data bytes
+   pass unchanged.
+
+   The LFSRs are set only by an SR seen on all four lanes in one aligned
+   symbol time. An SR on some lanes only is a line error (Deskew lock).
+
+   The deskew passes one word a lane in every link cycle, so the receiver's
+   LFSRs advance sixteen steps in every cycle, also while the lanes realign.
+   The descramblers are in sync (scrambler sync) from an SR on all four lanes
+   until one of these clears it:
+
+   - a new alignment that reads some lane at another word or half-word than
+     the last alignment did, or the first alignment after the link reset
+   - an SR on two or three lanes in one symbol time, which is most likely the
+     source's SR with lanes corrupted, so the source's LFSR was set and ours
+     were not
+
+   An SR on one lane alone leaves sync as it is. While descrambling is on
+   and the descramblers are out of sync, the unpacker parses nothing.
 
 Line structure
    A line begins with BS (or SR) on every lane. The next three symbols are
@@ -465,7 +481,18 @@ Deskew lock
    Every lane has shown BS or SR at a consistent alignment on two successive
    lines, with lane skew up to ``2 * DESKEW_DEPTH - 4`` symbols (28 at the depth
    of 16). Lock is lost when a BS or SR is seen on some lanes but not on all in
-   the aligned symbol time, and the next lines align again.
+   the aligned symbol time, and the next lines align again. An SR on some lanes
+   with BS on the others counts as such a mismatch.
+
+   From the word after the mismatch until the word that holds the BS or SR
+   that aligns the lanes again, the lanes are read at the last alignment and
+   the words are marked not valid. The descramblers take them as they take
+   valid words, SR included. The unpacker parses none of them and drops
+   the line state, so a line cut by the error gives no pixels after the error
+   and a frame start whose blanking line was cut is not found. The aligning
+   word is valid, and decoding resumes with the line it starts. When the new
+   alignment reads every lane where the last one did, the lanes' symbol
+   streams are unchanged and the descramblers stay in sync (Scrambling).
 
 Video present
    VB-ID bit 3 was clear in the last line and a frame start has been seen

@@ -1,9 +1,11 @@
 `default_nettype none
 
 // Descrambles the two symbols of one aligned lane word per link cycle. The
-// LFSR moves sixteen steps a cycle through a precomputed matrix, so its
+// LFSR moves sixteen steps in every cycle through a precomputed matrix, so its
 // loop is one level of XOR trees and a mux for SR. The key bits of both
-// bytes come from the same cycle's state through a second matrix.
+// bytes come from the same cycle's state through a second matrix. The SR
+// flags come from all four lanes, and the LFSR moves in cycles without valid
+// data as well, because the deskew passes one word a cycle in any case.
 
 module descrambler (
   input  logic        clk,
@@ -11,6 +13,9 @@ module descrambler (
   input  logic        enable,
   input  logic [17:0] lane_in,
   input  logic        in_valid,
+  input  logic        reset_first,
+  input  logic        reset_second,
+  input  logic        sync_drop,
   output logic [17:0] lane_out,
   output logic        out_valid,
   output logic        synced
@@ -76,17 +81,11 @@ module descrambler (
   localparam logic [7:0]        SEED_KEY = seed_key();
 
   logic [15:0] lfsr;
-  logic        reset_first;
-  logic        reset_second;
   logic [15:0] key;
   logic [7:0]  key_second;
   logic [7:0]  mask_first;
   logic [7:0]  mask_second;
   logic [15:0] lfsr_next;
-
-  // SR (K28.0)
-  assign reset_first = lane_in[8] && (lane_in[7:0] == 8'h1C);
-  assign reset_second = lane_in[17] && (lane_in[16:9] == 8'h1C);
 
   // Key bits
   assign key = multiply(KEY, lfsr);
@@ -104,10 +103,8 @@ module descrambler (
       lane_out <= '0;
       out_valid <= 1'b0;
     end else begin
-      if (in_valid) begin
-        lfsr <= lfsr_next;
-        synced <= synced || reset_first || reset_second;
-      end
+      lfsr <= lfsr_next;
+      synced <= reset_first || reset_second || (synced && !sync_drop);
       lane_out <= {lane_in[17], lane_in[16:9] ^ mask_second, lane_in[8], lane_in[7:0] ^ mask_first};
       out_valid <= in_valid;
     end

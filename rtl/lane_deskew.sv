@@ -6,7 +6,10 @@
 // next, so that the BS or SR symbols of one line leave all lanes together.
 // The taps are set from the arrival of one line's markers on all lanes and
 // are checked at every later marker; a marker missing on some lanes drops
-// the alignment and the next line sets the taps again.
+// the alignment and the next line sets the taps again. The lanes are read at
+// the last alignment until the new one is loaded, so a realignment that finds
+// every tap where it was leaves the output stream as it was, and
+// alignment_moved tells the descramblers when it did not.
 
 module lane_deskew #(
   parameter int DESKEW_DEPTH = 8
@@ -16,6 +19,7 @@ module lane_deskew #(
   input  logic [71:0] lanes_in,
   output logic [71:0] lanes_out,
   output logic        aligned_valid,
+  output logic        alignment_moved,
   output logic        deskew_lock
 );
 
@@ -26,6 +30,10 @@ module lane_deskew #(
   // BS (K28.5) or SR (K28.0), {k, byte}
   function automatic logic is_marker(input logic [8:0] symbol);
     is_marker = symbol[8] && ((symbol[7:0] == 8'hBC) || (symbol[7:0] == 8'h1C));
+  endfunction
+
+  function automatic logic is_reset(input logic [8:0] symbol);
+    is_reset = symbol[8] && (symbol[7:0] == 8'h1C);
   endfunction
 
   logic [DESKEW_DEPTH-1:0][71:0] delay_line;
@@ -40,6 +48,11 @@ module lane_deskew #(
   logic                          collecting_next;
   logic [3:0][TAP_WIDTH-1:0]     tap;
   logic [3:0]                    odd;
+  logic [3:0][TAP_WIDTH-1:0]     tap_next;
+  logic [3:0]                    odd_next;
+  logic [3:0][TAP_WIDTH-1:0]     read_tap;
+  logic [3:0]                    read_odd;
+  logic                          moved;
   logic                          aligned;
   logic                          reading;
   logic                          confirmed;
@@ -48,6 +61,8 @@ module lane_deskew #(
   logic [3:0][17:0]              word;
   logic [3:0]                    marker_first_out;
   logic [3:0]                    marker_second_out;
+  logic [3:0]                    reset_first_out;
+  logic [3:0]                    reset_second_out;
   logic                          mismatch;
   logic                          all_marked;
   logic                          fail;
@@ -91,27 +106,49 @@ module lane_deskew #(
   // Taps. A tap starts at the marker's arrival and counts the cycles until
   // the last lane's marker arrives, so that it points at the marker's word
   // the whole time. A lane whose marker is in slot 0 reads one word later.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      tap_next[l] = tap[l];
+      odd_next[l] = odd[l];
+      if (arriving[l]) begin
+        tap_next[l] = TAP_WIDTH'(marker_first_in[l]);
+        odd_next[l] = !marker_first_in[l];
+      end else if (!aligned) begin
+        tap_next[l] = tap[l] + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap <= '0;
       odd <= '0;
     end else begin
-      for (int l = 0; l < 4; l++) begin
-        if (arriving[l]) begin
-          tap[l] <= TAP_WIDTH'(marker_first_in[l]);
-          odd[l] <= !marker_first_in[l];
-        end else if (!aligned) begin
-          tap[l] <= tap[l] + 1'b1;
-        end
-      end
+      tap <= tap_next;
+      odd <= odd_next;
+    end
+  end
+
+  // Read taps, loaded with a new alignment. A loaded tap of 0 always reads an
+  // odd lane, so the reset value differs from every alignment and the first
+  // one after reset counts as moved.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_tap <= '0;
+      read_odd <= '0;
+      moved <= 1'b0;
+    end else if (load) begin
+      read_tap <= tap_next;
+      read_odd <= odd_next;
+      moved <= (tap_next != read_tap) || (odd_next != read_odd);
     end
   end
 
   // Tap read and half-word shift
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      current[l] = delay_line[tap[l]][18*l +: 18];
-      word[l] = odd[l] ? {current[l][8:0], held[l]} : current[l];
+      current[l] = delay_line[read_tap[l]][18*l +: 18];
+      word[l] = read_odd[l] ? {current[l][8:0], held[l]} : current[l];
     end
   end
 
@@ -122,10 +159,14 @@ module lane_deskew #(
     for (int l = 0; l < 4; l++) begin
       marker_first_out[l] = is_marker(lanes_out[18*l +: 9]);
       marker_second_out[l] = is_marker(lanes_out[18*l+9 +: 9]);
+      reset_first_out[l] = is_reset(lanes_out[18*l +: 9]);
+      reset_second_out[l] = is_reset(lanes_out[18*l+9 +: 9]);
     end
   end
 
-  assign mismatch = ((|marker_first_out) && !(&marker_first_out)) || ((|marker_second_out) && !(&marker_second_out));
+  // An SR on some lanes is a mismatch even where the others show BS
+  assign mismatch = ((|marker_first_out) && !(&marker_first_out)) || ((|marker_second_out) && !(&marker_second_out)) ||
+                    ((|reset_first_out) && !(&reset_first_out)) || ((|reset_second_out) && !(&reset_second_out));
   assign all_marked = (&marker_first_out) || (&marker_second_out);
   assign fail = aligned_valid && mismatch;
   assign good = aligned_valid && all_marked && !mismatch;
@@ -138,12 +179,14 @@ module lane_deskew #(
       confirmed <= 1'b0;
       deskew_lock <= 1'b0;
       aligned_valid <= 1'b0;
+      alignment_moved <= 1'b0;
     end else begin
       aligned <= load || (aligned && !fail);
       reading <= aligned && !fail;
       confirmed <= aligned && !fail && (confirmed || good);
       deskew_lock <= aligned && !fail && (deskew_lock || (confirmed && good));
       aligned_valid <= reading && !fail;
+      alignment_moved <= reading && !aligned_valid && !fail && moved;
     end
   end
 
@@ -163,7 +206,7 @@ module lane_deskew #(
   // A tap beyond the delay line would read a word that is not there
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      assert (!aligned || int'(tap[l]) < DESKEW_DEPTH);
+      assert (int'(read_tap[l]) < DESKEW_DEPTH);
     end
   end
 

@@ -27,17 +27,22 @@ module link_rx #(
   output logic [15:0] frame_count
 );
 
-  logic [71:0] decoded;
-  logic [7:0]  code_error;
-  logic [7:0]  disparity_error;
-  logic [71:0] aligned;
-  logic        aligned_valid;
-  logic [71:0] descrambled;
-  // The lanes share one valid, so only lane 0's is read
+  logic [71:0]     decoded;
+  logic [7:0]      code_error;
+  logic [7:0]      disparity_error;
+  logic [71:0]     aligned;
+  logic            aligned_valid;
+  logic            alignment_moved;
+  logic [1:0][3:0] slot_reset;
+  logic [1:0]      reset_all;
+  logic [1:0]      reset_several;
+  logic            sync_drop;
+  logic [71:0]     descrambled;
+  // The lanes share one valid and one sync, so the unpacker reads lane 0's
   // verilator lint_off UNUSEDSIGNAL
-  logic [3:0]  descrambled_valid;
+  logic [3:0]      descrambled_valid;
   // verilator lint_on UNUSEDSIGNAL
-  logic [3:0]  synced;
+  logic [3:0]      synced;
 
   // Decode
   symbol_decoder u_decoder0 (
@@ -80,57 +85,87 @@ module link_rx #(
   lane_deskew #(
     .DESKEW_DEPTH(DESKEW_DEPTH)
   ) u_lane_deskew (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .lanes_in     (decoded),
-    .lanes_out    (aligned),
-    .aligned_valid(aligned_valid),
-    .deskew_lock  (deskew_lock)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lanes_in       (decoded),
+    .lanes_out      (aligned),
+    .aligned_valid  (aligned_valid),
+    .alignment_moved(alignment_moved),
+    .deskew_lock    (deskew_lock)
   );
+
+  // SR on all four lanes sets the LFSRs. SR on two or three lanes is taken as
+  // the source's SR with lanes lost, after which the LFSRs are out of step, so
+  // it drops sync. SR on one lane alone is a stray symbol and leaves both.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        slot_reset[s][l] = aligned[18*l + 9*s + 8] && (aligned[18*l + 9*s +: 8] == 8'h1C);
+      end
+      reset_all[s] = &slot_reset[s];
+      reset_several[s] = !reset_all[s] && ((slot_reset[s][0] && (|slot_reset[s][3:1])) ||
+                                           (slot_reset[s][1] && (|slot_reset[s][3:2])) ||
+                                           (slot_reset[s][2] && slot_reset[s][3]));
+    end
+  end
+
+  assign sync_drop = alignment_moved || (|reset_several);
 
   // Descramble
   descrambler u_descrambler0 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .enable   (descramble_enable),
-    .lane_in  (aligned[17:0]),
-    .in_valid (aligned_valid),
-    .lane_out (descrambled[17:0]),
-    .out_valid(descrambled_valid[0]),
-    .synced   (synced[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (descramble_enable),
+    .lane_in     (aligned[17:0]),
+    .in_valid    (aligned_valid),
+    .reset_first (reset_all[0]),
+    .reset_second(reset_all[1]),
+    .sync_drop   (sync_drop),
+    .lane_out    (descrambled[17:0]),
+    .out_valid   (descrambled_valid[0]),
+    .synced      (synced[0])
   );
 
   descrambler u_descrambler1 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .enable   (descramble_enable),
-    .lane_in  (aligned[35:18]),
-    .in_valid (aligned_valid),
-    .lane_out (descrambled[35:18]),
-    .out_valid(descrambled_valid[1]),
-    .synced   (synced[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (descramble_enable),
+    .lane_in     (aligned[35:18]),
+    .in_valid    (aligned_valid),
+    .reset_first (reset_all[0]),
+    .reset_second(reset_all[1]),
+    .sync_drop   (sync_drop),
+    .lane_out    (descrambled[35:18]),
+    .out_valid   (descrambled_valid[1]),
+    .synced      (synced[1])
   );
 
   descrambler u_descrambler2 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .enable   (descramble_enable),
-    .lane_in  (aligned[53:36]),
-    .in_valid (aligned_valid),
-    .lane_out (descrambled[53:36]),
-    .out_valid(descrambled_valid[2]),
-    .synced   (synced[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (descramble_enable),
+    .lane_in     (aligned[53:36]),
+    .in_valid    (aligned_valid),
+    .reset_first (reset_all[0]),
+    .reset_second(reset_all[1]),
+    .sync_drop   (sync_drop),
+    .lane_out    (descrambled[53:36]),
+    .out_valid   (descrambled_valid[2]),
+    .synced      (synced[2])
   );
 
   descrambler u_descrambler3 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .enable   (descramble_enable),
-    .lane_in  (aligned[71:54]),
-    .in_valid (aligned_valid),
-    .lane_out (descrambled[71:54]),
-    .out_valid(descrambled_valid[3]),
-    .synced   (synced[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (descramble_enable),
+    .lane_in     (aligned[71:54]),
+    .in_valid    (aligned_valid),
+    .reset_first (reset_all[0]),
+    .reset_second(reset_all[1]),
+    .sync_drop   (sync_drop),
+    .lane_out    (descrambled[71:54]),
+    .out_valid   (descrambled_valid[3]),
+    .synced      (synced[3])
   );
 
   // Unpack
@@ -140,6 +175,7 @@ module link_rx #(
     .descramble_enable(descramble_enable),
     .lanes            (descrambled),
     .lanes_valid      (descrambled_valid[0]),
+    .sync_lost        (!synced[0]),
     .pair_valid       (pair_valid),
     .pair_data        (pair_data),
     .video_present    (video_present),

@@ -13,6 +13,7 @@ module stream_unpacker (
   input  logic        descramble_enable,
   input  logic [71:0] lanes,
   input  logic        lanes_valid,
+  input  logic        sync_lost,
   output logic        pair_valid,
   output logic [49:0] pair_data,
   output logic        video_present,
@@ -35,13 +36,16 @@ module stream_unpacker (
   logic [1:0]       slot_control;
   logic [1:0][7:0]  slot_code;
   logic [1:0][31:0] slot_data;
+  logic [1:0]       slot_reset;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_control[s] = lanes[9 * s + 8];
       slot_code[s] = lanes[9 * s +: 8];
+      slot_reset[s] = 1'b1;
       for (int l = 0; l < 4; l++) begin
         slot_data[s][8 * l +: 8] = lanes[18 * l + 9 * s +: 8];
+        slot_reset[s] &= lanes[18 * l + 9 * s + 8] && (lanes[18 * l + 9 * s +: 8] == CODE_SR);
       end
     end
   end
@@ -85,11 +89,13 @@ module stream_unpacker (
   logic        frame_begin_next;
 
   // Both slots in order, slot 0 first. While descrambling is on, nothing is
-  // parsed from an input loss until the next SR, because the descrambler
-  // only gives clean data from there and a garbled VB-ID would fake a frame
-  // start. The loss also forgets the line state, for the same reason.
+  // parsed while the descramblers are out of sync, because a garbled VB-ID
+  // would fake a frame start. sync_lost comes with the word that lost it,
+  // and an SR on all four lanes locks from its own slot on, as it sets the
+  // descramblers. Words without lanes_valid are not parsed and forget the
+  // line state, because the line around them is cut short.
   always_comb begin
-    stream_locked_next = stream_locked;
+    stream_locked_next = stream_locked && !sync_lost;
     in_active_next = in_active;
     in_fill_next = in_fill;
     in_secondary_next = in_secondary;
@@ -112,16 +118,17 @@ module stream_unpacker (
     frame_begin_next = 1'b0;
 
     for (int s = 0; s < 2; s++) begin
+      if (slot_reset[s]) begin
+        stream_locked_next = 1'b1;
+      end
       if (!lanes_valid) begin
-        stream_locked_next = 1'b0;
         in_active_next = 1'b0;
         in_fill_next = 1'b0;
         in_secondary_next = 1'b0;
         expect_vbid_next = 1'b0;
         vblank_line_next = 1'b0;
         vblank_previous_next = 1'b0;
-      end else if (slot_control[s] && slot_code[s] == CODE_SR) begin
-        stream_locked_next = 1'b1;
+      end else if (slot_reset[s]) begin
         in_active_next = 1'b0;
         in_fill_next = 1'b0;
         in_secondary_next = 1'b0;
@@ -129,7 +136,7 @@ module stream_unpacker (
       end else if (stream_locked_next || !descramble_enable) begin
         if (slot_control[s]) begin
           case (slot_code[s])
-            CODE_BS: begin
+            CODE_BS, CODE_SR: begin
               in_active_next = 1'b0;
               in_fill_next = 1'b0;
               in_secondary_next = 1'b0;
@@ -385,10 +392,8 @@ module stream_unpacker (
       buffer_count <= 5'd0;
     end else begin
       // A group that finds no room is dropped whole, so the pointers stay
-      // consistent. The source's transfer units must never let that happen.
-      if (group_valid) begin
-        assert (buffer_room);
-      end
+      // consistent. A garbled stream can do that, a well-formed one never.
+      assert (buffer_count <= 5'd16);
       if (buffer_write) begin
         buffer_entry[write_group] <= {group_sof, group_sol, group_pixels};
         write_group <= write_group + 3'd1;
