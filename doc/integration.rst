@@ -377,8 +377,8 @@ Stop without a flag
    reading that buffer until it reaches a row that was not written, within
    about one fill of active pixels (1,104 pixels at the target, about half
    an active line). That read gives the input a read fault, so it is no longer
-   eligible. The fill colour replaces its pixels, with at most one pair of
-   older buffer contents reaching the port first, and the input fails over
+   eligible. The fill colour replaces its pixels from the first pair of that
+   row, so no older buffer contents reach the port, and the input fails over
    at the next decision. The same read fault keeps it ineligible in each
    later frame. Its pixel clock gate stays open, and its link status and
    link registers keep their last values, so software sees only that the

@@ -569,7 +569,10 @@ The input is then failed over like a lost one. A frame whose active input is
 not eligible at its start shows the fill colour from its first pixel. The
 window result is ready before the frame's first pair is selected, so an input
 that leaves its window at a frame start never shows a pixel of that frame,
-whose rows the writer may already have overwritten.
+whose rows the writer may already have overwritten. In the same way a read
+fault is ready before the first pair of its row is selected, so the fill
+colour starts with that pair and no pixel of a row that was not written, or
+was overwritten, reaches the port.
 
 Switching
 ---------
@@ -656,7 +659,10 @@ H_ACTIVE)`` after reset. At the first frame start after a switch it is set to
 the new input's fill, so that frame's error is 0. After each frame's update it
 moves toward the nominal target by at most ``LOOP_SLEW`` pixels and stops on
 it. The raster therefore moves without overshoot and the old input stays
-inside its window.
+inside its window. The difference ``H_TOTAL - H_ACTIVE`` is signed, so a
+raster whose active width exceeds its total has a nominal target below 1,024
+(``H_ACTIVE`` 2400 and ``H_TOTAL`` 1200 give -176), and acquisition takes the
+same target.
 
 ``pll_trim`` is 24-bit two's complement with reset value 0, which is the
 PLL's centre frequency. A larger value raises the pixel clock frequency. One

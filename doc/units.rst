@@ -302,8 +302,8 @@ Control
      input  logic clk, input logic rst_n,
      input  logic frame_start, switched, enable,
      input  logic signed [15:0] fill_active,
-     input  logic [11:0] nominal_offset,    // h_total minus h_active, pairs, so
-                                            // half the blanking in pixels
+     input  logic signed [12:0] nominal_offset, // h_total minus h_active, pairs,
+                                                // so half the blanking in pixels
      input  logic [15:0] gain_p, gain_i,
      input  logic [11:0] slew,
      output logic [23:0] pll_trim);

@@ -127,7 +127,7 @@ module dprx #(
   logic [11:0] loaded_h_active;
   logic [11:0] loaded_h_total;
   logic [11:0] loaded_v_total;
-  logic [11:0] nominal_offset;
+  logic signed [12:0] nominal_offset;
   logic        hsync_high;
   logic        vsync_high;
   logic        raster_commit;
@@ -525,7 +525,7 @@ module dprx #(
   // phase loop, run while the selected input is trusted and not lost
   assign fill_active = select_b ? fill_b : fill_a;
   assign loop_run = loop_enable & (select_b ? trusted_b & ~lost_b : trusted_a & ~lost_a);
-  assign nominal_offset = loaded_h_total - loaded_h_active;
+  assign nominal_offset = $signed({1'b0, loaded_h_total}) - $signed({1'b0, loaded_h_active});
 
   phase_tracker u_phase_tracker (
     .clk            (pix_root_clk),

@@ -13,7 +13,7 @@ module phase_tracker (
   input  logic               switched,
   input  logic               enable,
   input  logic signed [15:0] fill_active,
-  input  logic [11:0]        nominal_offset,
+  input  logic signed [12:0] nominal_offset,
   input  logic [15:0]        gain_p,
   input  logic [15:0]        gain_i,
   input  logic [11:0]        slew,
@@ -38,7 +38,7 @@ module phase_tracker (
   logic               retarget;
   logic               run_loop;
   logic               second_product;
-  logic [11:0]        offset;
+  logic signed [12:0] offset;
   logic signed [13:0] nominal;
   logic signed [15:0] target;
   logic signed [16:0] error_wide;
@@ -135,7 +135,7 @@ module phase_tracker (
   // error and working target
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset <= 12'd80;
+      offset <= 13'sd80;
       nominal <= 14'sd1104;
       retarget <= 1'b0;
       run_loop <= 1'b0;
@@ -147,7 +147,7 @@ module phase_tracker (
       slew_down <= 1'b0;
     end else begin
       offset <= nominal_offset;
-      nominal <= 14'sd1024 + $signed({2'b00, offset});
+      nominal <= 14'sd1024 + 14'(offset);
       retarget <= switched | (retarget & step != CAPTURE);
 
       if (step == CAPTURE) begin

@@ -1,12 +1,12 @@
 `default_nettype none
 
 // Chooses the active input once a frame, at the decision strobe, and runs the
-// acquisition that brings a returning input near the target fill. Each input's
-// health is registered every cycle and the synchronized loss joins it directly
-// at the decision, so a loss raised a few clocks before the strobe still
-// switches in that blanking. While no input is eligible the fill colour is
-// shown and the last blanking line is repeated until the candidate's lead is
-// within half a line of the target.
+// acquisition that brings a returning input near the target fill. Eligibility
+// is formed from the loss, link OK, trust, window and read fault as they stand,
+// so a loss raised a few clocks before the strobe still switches in that
+// blanking. While no input is eligible the fill colour is shown and the last
+// blanking line is repeated until the candidate's lead is within half a line of
+// the target.
 module switch_control (
   input  logic               clk,
   input  logic               rst_n,
@@ -128,15 +128,12 @@ module switch_control (
   end
 
   // input health
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      healthy_a <= 1'b0;
-      healthy_b <= 1'b0;
-    end else begin
-      healthy_a <= link_ok_a & trusted_a & ~read_fault_a;
-      healthy_b <= link_ok_b & trusted_b & ~read_fault_b;
-    end
-  end
+  // Eligibility takes no register stage of its own. A read fault stands two
+  // clocks after its row's read, so show_fill rises together with that row's
+  // first pair at video_output, and a status snapshot takes eligible with the
+  // same link OK and trust that it shows.
+  assign healthy_a = link_ok_a & trusted_a & ~read_fault_a;
+  assign healthy_b = link_ok_b & trusted_b & ~read_fault_b;
 
   assign eligible_a = ~lost_a & healthy_a & in_window_a;
   assign eligible_b = ~lost_b & healthy_b & in_window_b;
