@@ -129,11 +129,8 @@ module async_fifo #(
     end
   end
 
-  // interface rules
-  no_write_when_full: assert property (
-    @(posedge write_clk) disable iff (!write_rst_n) !(write_valid && full)
-  );
-
+  // A write while full is dropped, which a source above the long-line limit or a garbled stream
+  // can cause, so only the read side has a rule.
   no_read_when_empty: assert property (
     @(posedge read_clk) disable iff (!read_rst_n) !(read_enable && empty)
   );

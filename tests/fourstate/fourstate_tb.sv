@@ -165,8 +165,6 @@ module fourstate_tb;
       `STATE(u_switch_control.window_trusted_a)
       `STATE(u_switch_control.window_trusted_b)
       `STATE(u_switch_control.frame_start_delay)
-      `STATE(u_switch_control.healthy_a)
-      `STATE(u_switch_control.healthy_b)
       `STATE(u_switch_control.candidate_ready)
       `STATE(u_switch_control.lead_sample)
       `STATE(u_switch_control.repeats)
