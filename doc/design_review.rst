@@ -198,11 +198,14 @@ have had no independent review yet.
      - The lead is taken in the last eight clocks of the line against the
        target plus or minus half a line, and the loop tracks the candidate.
      - model tests of acquisition from five phases, ``+test=acquire``
-   * - Transfer units with more than 48 data symbols deliver more than one
-       pair a link cycle, which the FIFO cannot take over a long line.
+   * - Transfer units whose pair rate, ``V/48`` of the link clock, exceeds
+       the pixel clock deliver more pairs than the FIFO's reader takes, which
+       the FIFO cannot hold over a long line.
      - minor
-     - The block sustains ``V`` up to 48, and the specification states how far
-       the elastic buffer carries larger ``V``.
+     - The specification gives the limit, a surplus of about 9 pairs a line
+       (1% above the pixel clock on a 960-pair line), beyond which the FIFO
+       drops pairs, and states how far the elastic buffer carries ``V`` above
+       48. A source locked to the output (``V`` about 45.6) stays inside it.
      - model case ``unscrambled`` (``V`` = 62)
    * - The load of the held settings after a link reset could sample the held
        copy while a transfer changes it.

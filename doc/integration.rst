@@ -337,7 +337,9 @@ Each PHY owns its link clock and its loss flag, and must keep this contract:
    asked for two ``pix_clk`` periods (26 ns).
 
 Each PHY must also deliver symbol-aligned words, with at most 28 symbols of
-skew between lanes (``2 * DESKEW_DEPTH - 4`` at the depth of 16).
+skew between lanes (``2 * DESKEW_DEPTH - 4`` at the depth of 16). The skew
+between lanes stays constant while ``link_x_lock_lost`` is low, and a PHY
+whose skew changes raises the flag.
 
 With the contract kept, the flag sets two capture flops on the pixel clock,
 one on each edge, and the pixel side sees the loss through a two-flop
@@ -391,6 +393,11 @@ Restart without a flag
    starts are wrong, and nothing in the block marks them as wrong. The input
    can become eligible and be shown in that time. A loss flag or ``rst_n``
    ends it.
+
+Skew change without a flag
+   The lanes realign on the next lines, but the descramblers may then be out
+   of step until the next SR. That input's data, VB-ID and frame starts may
+   be wrong until then.
 
 Runt pulses on a link clock
    While the flag is high a runt is harmless. The link domain, its reset

@@ -54,8 +54,10 @@ Each link clock cycle carries one 80-bit word. Lane ``l`` occupies
 ``link_x_symbols[20l+19:20l]``, its earlier symbol (slot 0) in the low ten
 bits, and bit 0 of a symbol is ``a``. The PHY delivers symbol-aligned words,
 with any whole-symbol skew between lanes up to ``2 * DESKEW_DEPTH - 4``
-symbols (28 at the depth of 16). The symbol stream itself is given in
-the specification, section Main link format.
+symbols (28 at the depth of 16). The skew between lanes stays constant while
+``link_x_lock_lost`` is low, and a PHY whose skew changes raises the flag. The
+symbol stream itself is given in the specification, section Main link
+format.
 
 The PHY raises ``link_x_lock_lost`` at least four link cycles before its clock
 stops, keeps it high while the clock is stopped and lowers it only once the
@@ -115,9 +117,10 @@ frame shows the input frame whose frame start was written latest before the
 output's frame start.
 
 During acquisition line ``V_TOTAL - 1`` may be repeated up to ``V_TOTAL``
-times in one frame. A repeated line is a copy of that line, with its hsync
-pulse and its vsync level. No other frame is longer or shorter than
-``V_TOTAL`` lines, except that a new raster set takes effect at a frame start.
+times in one frame, for ``H_TOTAL`` of at least 7. A repeated line is a copy
+of that line, with its hsync pulse and its vsync level. No other frame is
+longer or shorter than ``V_TOTAL`` lines, except that a new raster set takes
+effect at a frame start.
 
 The decision line is line ``V_TOTAL - 1`` and each repetition of it. The
 block samples its selection inputs at the rising edge of ``pix_clk`` at which
@@ -129,8 +132,10 @@ from the next frame start. One that rises three clocks before may switch then
 or at the next decision.
 
 While the pixel domain is in reset every video output is 0. After it leaves
-reset the output starts with a frame start and shows the fill colour until it
-has acquired an input.
+reset the syncs go to their inactive levels at the third rising edge of
+``pix_clk`` after ``rst_n`` rises, and the first frame start reaches the port
+at the eighth. ``video_de`` and ``video_data`` are 0 until then. The output
+then shows the fill colour until it has acquired an input.
 
 PLL trim
 --------
@@ -244,11 +249,11 @@ in bits [15:8].
 
 The four MSA fields of a link load together, in the link cycle after the one
 that carries the MSA's last field byte (Vheight's low byte), and an MSA that
-ends early loads nothing. So ``LINK_x_MSA_H`` and ``LINK_x_MSA_V`` each hold
-the fields of one whole MSA, and the two registers hold the same MSA except
-across a snapshot that falls between their reads. Up to release 1.1.1 each
-field loaded a byte at a time, and a read could for one link cycle pair a new
-high byte with an old low byte.
+ends before Vheight's low byte loads nothing. So ``LINK_x_MSA_H`` and
+``LINK_x_MSA_V`` each hold the fields of one whole MSA, and the two registers
+hold the same MSA except across a snapshot that falls between their reads.
+Up to release 1.1.1 each field loaded a byte at a time, and a read could for
+one link cycle pair a new high byte with an old low byte.
 
 While an input is lost (``STATUS`` bit 0 or 8), ``FILL_x`` keeps the fill
 sampled at the last output frame start before the loss. When the input

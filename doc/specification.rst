@@ -35,22 +35,34 @@ quantity                            value
 link capacity a lane                1.62 Gb/s, 162 Mbyte/s after 8b/10b
 link capacity an input              4 x 162 = 648 Mbyte/s = 216 Mpixel/s
 needed                              154 Mpixel/s = 77 Mpair/s
-data symbols in a transfer unit     154 / 216 = 0.713 of 64, about 46
+data symbols in a transfer unit     154 / 216 = 0.713 of 64 = 45.6
 slowest link clock                  81.0 MHz less 0.5% down-spread = 80.6 MHz
 pairs a link cycle, active line     77 / 80.6 = 0.955
+surplus the FIFO holds over a line  about 9 pairs, 1% of a 960-pair line
 ==================================  ========================================
 
 A link cycle carries two symbols on each of four lanes, eight bytes, so a
 transfer unit with ``V`` data symbols delivers ``8V/64`` bytes, ``V/48``
-pixel pairs, a cycle on average. The crossing FIFO takes at most one pair a
-link cycle, which makes ``V`` = 48 the largest value the block sustains over
-a long line. At the design point ``V`` is about 46. Within one transfer unit
-the data arrive in a burst of ``V/2`` cycles at 4/3 of a pair a cycle, so the
-unpacker's 16-pair elastic buffer gains ``V/6`` pairs during the burst (8 at
-``V`` = 48) and drains them in the fill that follows. The format allows
-``V`` up to 62. Above 48 every transfer unit leaves ``2V/3 - 32`` pairs in
-the buffer, so such a line may hold only as much data as the buffer absorbs
-(at ``V`` = 62, one full transfer unit and a part of the next).
+pixel pairs, a cycle on average. The crossing FIFO is written at up to one
+pair a link cycle and read at one pair a pixel clock, so over an active line
+it holds the pairs that the input delivers ahead of the pixel clock. The
+pointer synchronizers' delay and the burst within a transfer unit keep about
+7 of its 16 entries, which leaves room for a surplus of about 9 pairs. The
+input's pair rate during active data, ``V/48`` of the link clock, may
+therefore exceed the pixel clock by about ``9/N`` on a line of ``N`` pairs,
+1% on a line of 960 pairs. For example, ``V`` = 46 at 81.0 MHz is 0.8% above
+a 77.0 MHz pixel clock, a surplus of 7.7 pairs. Beyond the limit the FIFO
+drops pairs. A source locked to the output at the design point sends ``V`` of
+about 45.6 on average, which delivers the pixel rate and stays well inside
+the limit.
+
+Within one transfer unit the data arrive in a burst of ``V/2`` cycles at 4/3
+of a pair a cycle, so the unpacker's 16-pair elastic buffer gains ``V/6``
+pairs during the burst (8 at ``V`` = 48) and drains them in the fill that
+follows. The format allows ``V`` up to 62. Above 48 every transfer unit leaves
+``2V/3 - 32`` pairs in the buffer, so such a line may hold only as much data
+as the buffer absorbs (at ``V`` = 62, one full transfer unit and a part of the
+next).
 
 Clocks and modes
 ----------------
@@ -383,9 +395,12 @@ SS      K28.2   secondary data start (MSA)
 SE      K29.7   secondary data end
 ======  ======  ==========================================
 
-Every control symbol appears on all four lanes in the same symbol time. Inside
-the block a decoded symbol is ``{k, byte}``, where ``k`` is 1 for a control
-symbol and the byte is the K code's value (``8'hBC`` for K28.5).
+Every control symbol appears on all four lanes in the same symbol time. A BE,
+FS, FE, SS or SE on some lanes only is a line error. Control symbols are
+read on lane 0, so that input's pixels, fill and MSA may be wrong until its
+next frame start. Inside the block a decoded symbol is ``{k, byte}``, where
+``k`` is 1 for a control symbol and the byte is the K code's value (``8'hBC``
+for K28.5).
 
 Scrambling
    Each lane is descrambled after decode and deskew. The 16-bit LFSR is
@@ -416,21 +431,22 @@ Line structure
    A line begins with BS (or SR) on every lane. The next three symbols are
    data: VB-ID, Mvid[7:0] and Maud[7:0]. The VB-ID bits are 0 vertical
    blanking (1 in blanking lines), 1 field, 2 interlace, 3 no video stream (1
-   when the source sends no video) and 4 audio mute. In a blanking line the
-   rest of the line up to the next BS is dummy data (0x00 before scrambling).
-   Once a frame, in the first line whose VB-ID has bit 0 set, Maud is followed
-   by SS, SS, nine MSA data symbols a lane and SE.
+   when the source sends no video) and 4 audio mute. Bits 1, 2 and 4 are
+   ignored. In a blanking line the rest of the line up to the next BS is dummy
+   data (0x00 before scrambling). Once a frame, in the first line whose VB-ID
+   has bit 0 set, Maud is followed by SS, SS, nine MSA data symbols a lane and
+   SE.
 
 Active data
    In an active line (VB-ID bit 0 clear) horizontal blanking dummy data are
    followed by BE, which starts the pixel data. Data run in transfer units of
    64 symbols a lane: ``V`` data symbols, then FS, ``F`` fill symbols (any
-   value) and FE, with ``V + F + 2 = 64`` and ``V`` at most 62. The line's last
-   transfer unit may stop after its data, and BS then follows directly, or
-   after FS, fill and FE. Pixel ``n`` of the line is on lane ``n mod 4`` as
-   three consecutive data symbols R, G, B, so the active width must be a
-   multiple of 4 pixels. The section Rates and margins gives the limits on
-   ``V`` that the block sustains.
+   value) and FE, with ``V + F + 2 = 64`` and ``V`` at most 62. The line's
+   last transfer unit may stop after its data, and BS then follows directly,
+   or after FS, any number of fill symbols and FE. Pixel ``n`` of the line is
+   on lane ``n mod 4`` as three consecutive data symbols R, G, B, so the
+   active width must be a multiple of 4 pixels. The section Rates and margins
+   gives the limits on ``V`` that the block sustains.
 
 Frame start
    A frame start is the BE of the first line with VB-ID bit 0 clear after a
@@ -452,14 +468,16 @@ lane  symbols
 The block captures Htotal, Vtotal, Hwidth and Vheight for the registers and
 uses none of them itself. The field bytes arrive over two or three link
 cycles, so they are staged and all four fields load together in the link
-cycle after Vheight's low byte (release 1.2).
+cycle after Vheight's low byte (release 1.2). An MSA that ends before
+Vheight's low byte loads nothing.
 
 Link status
 -----------
 
 Symbol lock
    A lane loses symbol lock after code errors in 4 consecutive link cycles and
-   regains it after 32 consecutive error-free cycles. It is clear after reset.
+   regains it after 32 consecutive link cycles without a code error
+   (disparity errors do not count). It is clear after reset.
 
 Deskew lock
    Every lane has shown BS or SR at a consistent alignment on two successive
@@ -593,11 +611,13 @@ At the decision the rules are applied in this order:
 #. Otherwise no input is shown. If neither input is eligible the block
    acquires.
 
-A switch is a decision that makes an input active that was not shown in the
-frame before, either the other input or an input at the end of acquisition.
-Each switch gives one ``switched`` pulse and counts in ``SWITCH_COUNT``. The
-new input's pixels are shown from the next output frame start. The fill
-colour is shown while acquiring and while the active input is not eligible.
+A switch is a decision that ends acquisition, or that selects the other input
+without entering acquisition. A decision that keeps the selected input outside
+acquisition is not a switch, even when the frame before showed the fill
+colour. Each switch gives one ``switched`` pulse and counts in
+``SWITCH_COUNT``. The new input's pixels are shown from the next output frame
+start. The fill colour is shown while acquiring and while the active input is
+not eligible.
 
 Acquisition
 -----------
@@ -611,16 +631,16 @@ while the candidate's lead, taken in the last eight pixel clocks of the line,
 is outside ``target - H_ACTIVE`` to ``target + H_ACTIVE - 1`` (half a line of
 pixels either side of the fill target). The frame starts at most eight pixel
 clocks after the lead is taken, so its fill lands within half a line of the
-target.
+target. With no candidate no line is repeated.
 
-At most ``V_TOTAL`` lines are added in one frame. That is enough for any
-phase, because the candidate's lead passes the band once in each of its
-frames, as long as a frame holds at least ``target + H_ACTIVE`` pixels (a test
-raster must be that large to be shown at all). Every line keeps its sync
-pulse, and only that one frame is longer. Then the frame starts, and if the
-input is still not eligible the next frame stretches again while its lead is
-outside the band. The input becomes active at the first decision at which it
-is eligible.
+For ``H_TOTAL`` of at least 7, at most ``V_TOTAL`` lines are added in one
+frame. That is enough for any phase, because the candidate's lead passes the
+band once in each of its frames, as long as a frame holds at least
+``target + H_ACTIVE`` pixels (a test raster must be that large to be shown at
+all). Every line keeps its sync pulse, and only that one frame is longer. Then
+the frame starts, and if the input is still not eligible the next frame
+stretches again while its lead is outside the band. The input becomes active
+at the first decision at which it is eligible.
 
 Whole lines move the fill in steps of one line's pixels, so the fill can land
 in a gap of ``2 * (H_TOTAL - H_ACTIVE)`` pixels just outside the window (144 to
@@ -653,10 +673,10 @@ most once a frame, within 64 pixel clocks of the output's frame start.
 
 The working target starts at the nominal target ``1024 + (H_TOTAL -
 H_ACTIVE)`` after reset. At the first frame start after a switch it is set to
-the new input's fill, so that frame's error is 0. After each frame's update it
-moves toward the nominal target by at most ``LOOP_SLEW`` pixels and stops on
-it. The raster therefore moves without overshoot and the old input stays
-inside its window.
+the new input's fill, so that frame's error is 0. After each frame's loop
+step, whether or not the loop updates, it moves toward the nominal target by
+at most ``LOOP_SLEW`` pixels and stops on it. The raster therefore moves
+without overshoot and the old input stays inside its window.
 
 ``pll_trim`` is 24-bit two's complement with reset value 0, which is the
 PLL's centre frequency. A larger value raises the pixel clock frequency. One
