@@ -18,6 +18,9 @@ task automatic run_test();
     "short_loss": test_short_loss();
     "msa_read":   test_msa_read();
     "short_flag_writes": test_short_flag_writes();
+    "read_faults": test_read_faults();
+    "status_consistency": test_status_consistency();
+    "loop_slew":  test_loop_slew();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -103,6 +106,286 @@ task automatic test_workload();
     fail($sformatf("only %0d whole frames measured", u_video.measured_frames));
   if (ratio < 2.0)
     fail($sformatf("pixels_per_clock %0.4f below 2.0", ratio));
+endtask
+
+// Raster of the read-fault runs: 48 x 28 pixels in 40 x 32 pairs and lines,
+// and a link line of 84 symbol times
+function automatic raster fault_raster(int h_total);
+  raster r = new(24, 28, 32, h_total, 28, 29, 30, 32);
+  return r;
+endfunction
+
+// Waits for the checker to see the shown input's frame turn to the fill
+// colour, and counts the faults at which the checker found an error
+task automatic expect_fill_turn(string what, int turns_before, int errors_before, int max_frames,
+                                inout int stale_faults);
+  int limit = u_video.frames + max_frames;
+  while (u_video.fill_turns == turns_before && u_video.frames < limit)
+    @(u_video.frame_started or pixel_tick);
+  if (u_video.fill_turns == turns_before) begin
+    fail($sformatf("%s: no read fault within %0d frames", what, max_frames));
+    return;
+  end
+  if (u_video.errors != errors_before)
+    stale_faults++;
+  $display("read_faults: %s, fill colour from line %0d column %0d%s", what, u_video.fill_turn_line,
+           u_video.fill_turn_column, u_video.errors != errors_before ? ", with a pixel error" : "");
+endtask
+
+task automatic wait_shown_again(string what);
+  wait_frames(1);
+  wait_for_input(0, 40, what);
+  wait_frames(2);
+endtask
+
+// One active line of input A gets a horizontal blanking thousands of symbols
+// longer, beginning a line before the output frame start. The fill sampled
+// there is in the window, and the reader then reaches rows not yet written.
+task automatic stall_before_frame_start(int trial, inout int stale_faults);
+  int extra = random_range(3000, 6000);
+  int line;
+  int turns_before = u_video.fill_turns;
+  int errors_before = u_video.errors;
+  int fill;
+
+  wait_line(active_raster.v_total - 1);
+  line = source_a.line;
+  while (source_a.line == line || source_a.position == 0)
+    @(posedge link_a_source_clk);
+  if (source_a.line >= active_raster.v_active)
+    stop_run($sformatf("read fault %0d: input A in line %0d at the output frame start", trial, source_a.line));
+  source_a.line_length += extra;
+  wait_frames(1);
+  settle();
+  read_fill(0, fill);
+  expect_fill_turn($sformatf("stall %0d of %0d symbols in line %0d, fill %0d", trial, extra, source_a.line, fill),
+                   turns_before, errors_before, 2, stale_faults);
+  wait_shown_again($sformatf("input A after stall %0d", trial));
+endtask
+
+// Input A placed with its whole frame written at the output frame start, then
+// an output line of twice the input's pairs and a few more for one frame, so
+// that the writer passes the reader's row plus 2,048 before the last active
+// line
+task automatic slow_output_frame(int trial, inout int stale_faults);
+  raster normal = active_raster;
+  raster slow = fault_raster(2 * normal.h_total + random_range(0, 7));
+  int turns_before = u_video.fill_turns;
+  int errors_before;
+  int fill;
+
+  place_fill(0, 1330, 20, fill);
+  wait_frames(1);
+  commit_raster(slow);
+  while (u_video.commit_pending)
+    wait_frames(1);
+  errors_before = u_video.errors;
+  settle();
+  read_fill(0, fill);
+  commit_raster(normal);
+  expect_fill_turn($sformatf("output line of %0d pairs %0d, fill %0d", slow.h_total, trial, fill), turns_before,
+                   errors_before, 1, stale_faults);
+  while (u_video.commit_pending)
+    wait_frames(1);
+  wait_shown_again($sformatf("input A after the line of %0d pairs", slow.h_total));
+endtask
+
+// Input A alone and shown, the loop off. Each read fault must show the fill
+// colour from the first pair of the faulted row, never the row's older or
+// newer contents.
+task automatic test_read_faults();
+  raster r = fault_raster(40);
+  real period = genlocked_period(r, 84);
+  int trials = 10;
+  int stalled_stale = 0;
+  int slow_stale = 0;
+
+  watchdog_ns = 8.5e6;
+  bring_up(r, 84, period, 1'b1);
+  write_reg(CONTROL, AUTO & ~32'h4);
+  write_fill_colour(24'h123456);
+  start_links(0, 1'b1, 1'b0);
+  wait_for_input(0, 40, "read fault acquisition");
+  wait_frames(4);
+  u_video.allowed_stretches = 1000;
+  u_video.allow_fill_after[0] = 1'b1;
+  u_video.allow_frame_jump[0] = 1'b1;
+
+  // A row is four pixels and every line starts one, so a read fault turns the
+  // frame to the fill colour at a column that is a multiple of 4
+  u_video.turn_columns = 4;
+
+  for (int trial = 0; trial < trials; trial++)
+    stall_before_frame_start(trial, stalled_stale);
+  for (int trial = 0; trial < trials; trial++)
+    slow_output_frame(trial, slow_stale);
+  $display("read_faults: pixel errors at %0d of %0d rows not yet written and %0d of %0d overwritten rows",
+           stalled_stale, trials, slow_stale, trials);
+endtask
+
+// Every STATUS read must show an input eligible only with the bits it is
+// made of: not lost, link OK, trusted and in its window
+function automatic int status_mismatches(bit [31:0] status);
+  int mismatches = 0;
+  for (int source = 0; source < 2; source++) begin
+    bit [4:0] bits = status[8 * source +: 5];
+    if (bits[ELIGIBLE] && (bits[LOST] || !bits[LINK_OK] || !bits[TRUSTED] || !bits[IN_WINDOW]))
+      mismatches++;
+  end
+  return mismatches;
+endfunction
+
+function automatic bit control_code(bit [9:0] code);
+  bit [7:0] controls [7] = '{8'hBC, 8'hFB, 8'h1C, 8'hFE, 8'hF7, 8'h5C, 8'hFD};
+  foreach (controls[i])
+    if (code == encoder_8b10b::code_at(1'b1, controls[i], 1'b0) ||
+        code == encoder_8b10b::code_at(1'b1, controls[i], 1'b1))
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// Every data symbol of one lane of link B replaced, after the source's word
+// is on the port, by a 10-bit value that is no code
+task automatic corrupt_link_b(int lane, int cycles);
+  bit [9:0] no_code = encoder_8b10b::pack(6'b000000, 4'b0100);
+  repeat (cycles) begin
+    @(negedge link_b_source_clk);
+    #1.0;
+    for (int slot = 0; slot < 2; slot++)
+      if (!control_code(link_b_symbols[20 * lane + 10 * slot +: 10]))
+        link_b_symbols[20 * lane + 10 * slot +: 10] = no_code;
+  end
+endtask
+
+// Both inputs eligible, A shown. Link B loses symbol lock in its vertical
+// blanking again and again while STATUS is read back to back.
+task automatic test_status_consistency();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  int losses = 100;
+  int reads = 0;
+  int bad_reads = 0;
+  int unseen = 0;
+  real taken;
+
+  watchdog_ns = 5.5e6;
+  bring_up(r, 118, period, 1'b1);
+
+  // Link B unscrambled, so it needs no SR to decode again after each loss
+  source_b.scramble = 1'b0;
+  write_reg(LINK_B + LINK_CONTROL, 32'h0);
+  start_links(symbols_for(150));
+  wait_for_input(0, 40, "status acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.allowed_stretches = 0;
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = 0;
+
+  for (int loss = 0; loss < losses; loss++) begin
+    int lane = random_range(0, 3);
+    int cycles = random_range(6, 45);
+    bit link_down = 1'b0;
+
+    wait_for_status(ELIGIBLE + 8, 1'b1, 6.0, $sformatf("input B eligible before loss %0d", loss), taken);
+    while (source_b.line != active_raster.v_active - 1)
+      @(posedge link_b_source_clk);
+    fork
+      begin
+        while (source_b.line != active_raster.v_active || source_b.position < 18)
+          @(posedge link_b_source_clk);
+        corrupt_link_b(lane, cycles);
+      end
+      for (int read = 0; read < 24; read++) begin
+        bit [31:0] status;
+        read_status(status);
+        reads++;
+        link_down |= !status[LINK_OK + 8];
+        if (status_mismatches(status) != 0) begin
+          bad_reads++;
+          fail($sformatf("STATUS %h at loss %0d of symbol lock (lane %0d, %0d cycles)", status, loss, lane, cycles));
+        end
+      end
+    join
+    if (!link_down)
+      unseen++;
+  end
+  $display("status_consistency: %0d reads around %0d losses of symbol lock on link B, %0d inconsistent",
+           reads, losses, bad_reads);
+  if (unseen != 0)
+    fail($sformatf("%0d of %0d losses of symbol lock never showed link B's link OK clear", unseen, losses));
+endtask
+
+// A raster whose active width exceeds its total has a nominal target below
+// 1,024. With LOOP_GAIN_P 1 and LOOP_GAIN_I 0 each step of pll_trim is
+// (fill - target) >>> 4, so FILL_A and PLL_TRIM give the working target
+// within 15 pixels every frame.
+task automatic test_loop_slew();
+  raster r = new(2400, 10, 20, 1200, 2, 2, 3, 4);
+  int symbols = 2500;
+  real period = genlocked_period(r, symbols);
+  int nominal = r.fill_target();
+  int slew = 64;
+  int low;
+  int high;
+  int previous_low;
+  int previous_high;
+  int steps = 0;
+  int stopped = 0;
+  int fill;
+  bit [31:0] trim;
+  bit [31:0] switches;
+  bit [31:0] switches_before;
+  real taken;
+
+  watchdog_ns = 6.0e6;
+  bring_up(r, symbols, period, 1'b1);
+  u_video.allowed_stretches = 1000;
+  write_reg(LOOP_GAIN_P, 32'd1);
+  write_reg(LOOP_GAIN_I, 32'd0);
+  write_reg(LOOP_SLEW, slew);
+
+  // input A at 1,920-pixel lines, never eligible on this raster
+  source_a.configure(1920, symbols, r.v_active, r.v_total, r.h_total);
+  source_a.start_at(0, r.v_active, 0, 510);
+  source_a.set_skew(1, 4, 2, 7);
+  u_link_a.powered = 1'b1;
+  u_link_a.start(random_range(8, 30));
+  wait_for_status(TRUSTED, 1'b1, 20.0, "input A trusted", taken);
+  wait_frames(1);
+  read_reg(SWITCH_COUNT, switches_before);
+
+  for (int frame = 0; frame < 40 && stopped < 4; frame++) begin
+    wait_frames(1);
+    settle();
+    read_fill(0, fill);
+    read_reg(PLL_TRIM, trim);
+    previous_low = low;
+    previous_high = high;
+    high = fill - 16 * $signed(trim[23:0]);
+    low = high - 15;
+    if (debug)
+      $display("DEBUG loop_slew frame %0d: FILL_A %0d, pll_trim %0d, target %0d to %0d", frame, fill,
+               $signed(trim[23:0]), low, high);
+    if (frame == 0)
+      continue;
+    if (low <= nominal && nominal <= high && previous_low - slew <= nominal && nominal <= previous_high) begin
+      stopped++;
+    end else if (low <= previous_high - slew && previous_low - slew <= high) begin
+      steps++;
+    end else begin
+      fail($sformatf("loop target moved from %0d..%0d to %0d..%0d, expected %0d pixels toward %0d",
+                     previous_low, previous_high, low, high, slew, nominal));
+      break;
+    end
+  end
+  read_reg(SWITCH_COUNT, switches);
+  if (switches != switches_before)
+    fail("a switch set the working target while the slew was measured");
+  $display("loop_slew: %0d steps of %0d toward %0d, then %0d frames on it", steps, slew, nominal, stopped);
+  if (errors == 0 && steps < 3)
+    fail($sformatf("only %0d steps of the working target seen", steps));
+  if (errors == 0 && stopped < 4)
+    fail($sformatf("working target did not stop on %0d", nominal));
 endtask
 
 // Both link clocks stopped after the loss, fill colour and regular sync

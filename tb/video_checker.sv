@@ -72,6 +72,11 @@ module video_checker (
   int stretched_frames;
   int fill_frames;
   int source_frames [2];
+  int fill_turns;
+  int fill_turn_line;
+  int fill_turn_column;
+  int turn_columns = 2;
+  bit pair_wrong;
   int sync_errors;
   bit sync_lost;
 
@@ -180,46 +185,61 @@ module video_checker (
     -> frame_started;
   endfunction
 
-  function automatic void first_pixel(bit [23:0] pixel);
-    if (is_fill(pixel)) begin
+  function automatic void first_pair(bit [23:0] left, bit [23:0] right);
+    if (is_fill(left)) begin
       kind = FILL;
+      if (!is_fill(right))
+        note_error($sformatf("pair %h %h starts a frame", left, right));
       if (!allow_fill_frames)
         note_error("frame shows the fill colour");
       if (expect_source == 0 || expect_source == 1)
         note_error($sformatf("frame shows the fill colour, expected input %s", expect_source ? "B" : "A"));
       return;
     end
-    kind = content_rule == 1 ? 0 : int'(pixel[23]);
-    frame_field = content_rule == 1 ? int'(pixel[23:16]) : int'(pixel[22:19]);
+    kind = content_rule == 1 ? 0 : int'(left[23]);
+    frame_field = content_rule == 1 ? int'(left[23:16]) : int'(left[22:19]);
     if (expect_source == FILL)
       note_error($sformatf("frame shows input %s, expected the fill colour", kind ? "B" : "A"));
-    if (pixel != expected(kind, frame_field, 0, 0))
-      note_error($sformatf("frame starts with pixel %h, not line 0 column 0 of an input", pixel));
+    if (left != expected(kind, frame_field, 0, 0) || right != expected(kind, frame_field, 0, 1))
+      note_error($sformatf("frame starts with pair %h %h, not line 0 columns 0 and 1 of an input", left, right));
     else if (measuring)
-      good_pixels++;
+      good_pixels += 2;
     if ((expect_source == 0 || expect_source == 1) && kind != expect_source)
       note_error($sformatf("frame shows input %s, expected input %s", kind ? "B" : "A", expect_source ? "B" : "A"));
     if (last_kind == kind && !allow_frame_jump[kind] && frame_field != ((last_field + 1) % field_count()))
       note_error($sformatf("input %s frame %0d follows frame %0d", kind ? "B" : "A", frame_field, last_field));
   endfunction
 
-  function automatic void check_pixel(bit [23:0] pixel, int column);
+  // A pair is two pixels of the frame's input at their place, or two pixels
+  // of the fill colour once the test allows the input to turn to fill
+  function automatic void check_pair(bit [23:0] left, bit [23:0] right, int column);
+    bit [23:0] expected_left;
+    bit [23:0] expected_right;
     if (kind == FILL) begin
-      if (!is_fill(pixel))
-        note_error($sformatf("pixel %h inside a fill frame, line %0d column %0d", pixel, v, column));
+      if (!is_fill(left) || !is_fill(right))
+        note_error($sformatf("pair %h %h inside a fill frame, line %0d column %0d", left, right, v, column));
       return;
     end
-    if (pixel == expected(kind, frame_field, v, column)) begin
+    expected_left = expected(kind, frame_field, v, column);
+    expected_right = expected(kind, frame_field, v, column + 1);
+    if (left == expected_left && right == expected_right) begin
       if (measuring)
-        good_pixels++;
+        good_pixels += 2;
+      pair_wrong = 1'b0;
       return;
     end
-    if (is_fill(pixel) && allow_fill_after[kind]) begin
+    if (is_fill(left) && is_fill(right) && allow_fill_after[kind]) begin
       kind = FILL;
+      fill_turns++;
+      fill_turn_line = v;
+      fill_turn_column = column;
+      if (column % turn_columns != 0 && !pair_wrong)
+        note_error($sformatf("fill colour from line %0d column %0d, not a multiple of %0d", v, column, turn_columns));
       return;
     end
-    note_error($sformatf("pixel %h at line %0d column %0d, expected %h", pixel, v, column,
-                         expected(kind, frame_field, v, column)));
+    note_error($sformatf("pair %h %h at line %0d column %0d, expected %h %h", left, right, v, column,
+                         expected_left, expected_right));
+    pair_wrong = 1'b1;
   endfunction
 
   // pll_trim changes once a frame at most, within 64 clocks of a frame start
@@ -345,10 +365,9 @@ module video_checker (
           if (measuring)
             de_clocks++;
           if (h == 0 && v == 0)
-            first_pixel(data[23:0]);
+            first_pair(data[23:0], data[47:24]);
           else
-            check_pixel(data[23:0], 2 * h);
-          check_pixel(data[47:24], 2 * h + 1);
+            check_pair(data[23:0], data[47:24], 2 * h);
         end
       end
     end
