@@ -257,3 +257,17 @@ files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_cloc
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=short_flag_writes"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=line_errors"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=control_toggles"]

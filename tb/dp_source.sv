@@ -15,6 +15,7 @@ class dp_source;
   int v_active = 16;
   int v_total = 20;
   int tu_valid = 45;
+  int tu_pattern [$];
   bit last_tu_fill;
   bit scramble = 1;
   bit no_video;
@@ -47,7 +48,7 @@ class dp_source;
   int adjust;
   bit [15:0] lfsr = 16'hFFFF;
   encoder_8b10b encoders [4];
-  bit [9:0] delay [4][$];
+  bit [10:0] delay [4][$];
 
   // error injection
   int isolated_code [4];
@@ -59,6 +60,11 @@ class dp_source;
   int pattern_words;
   int pattern_phase;
   int corrupt_sr_lane = -1;
+  int replace_lane = -1;
+  int replace_line;
+  int replace_position;
+  bit [7:0] replace_code;
+  int replacements;
 
   // The last data symbols of each active line go on the link as the bytes of
   // BS and SR, whatever the scrambler key, so the pixels there are not the
@@ -99,7 +105,7 @@ class dp_source;
     for (int l = 0; l < 4; l++) begin
       delay[l].delete();
       for (int i = 0; i < skew[l]; i++)
-        delay[l].push_back(10'h000);
+        delay[l].push_back(11'h000);
     end
   endfunction
 
@@ -134,11 +140,35 @@ class dp_source;
     return 3 * width / 4;
   endfunction
 
+  // Data symbols of one transfer unit of the line, tu_pattern repeated when set
+  function int unit_valid(int unit);
+    if (tu_pattern.size() == 0)
+      return tu_valid;
+    return tu_pattern[unit % tu_pattern.size()];
+  endfunction
+
+  function int data_before(int unit);
+    int total = 0;
+    if (tu_pattern.size() == 0)
+      return unit * tu_valid;
+    for (int i = 0; i < unit; i++)
+      total += unit_valid(i);
+    return total;
+  endfunction
+
   function int data_length();
     int n = data_symbols();
-    if (last_tu_fill)
-      return ((n + tu_valid - 1) / tu_valid) * 64;
-    return ((n - 1) / tu_valid) * 64 + (n - 1) % tu_valid + 1;
+    int unit = 0;
+    if (tu_pattern.size() == 0) begin
+      if (last_tu_fill)
+        return ((n + tu_valid - 1) / tu_valid) * 64;
+      return ((n - 1) / tu_valid) * 64 + (n - 1) % tu_valid + 1;
+    end
+    while (n > unit_valid(unit)) begin
+      n -= unit_valid(unit);
+      unit++;
+    end
+    return unit * 64 + (last_tu_fill ? 64 : n);
   endfunction
 
   function bit [23:0] pixel(int column);
@@ -182,18 +212,20 @@ class dp_source;
     return adjust != 0;
   endfunction
 
-  // One symbol time on all lanes before skew: {injectable, k, byte}
-  function void symbol_time(output bit [9:0] lanes [4]);
+  // One symbol time on all lanes before skew: {replaced, injectable, k, byte}
+  function void symbol_time(output bit [10:0] lanes [4]);
     bit active = line < v_active;
     bit control;
     bit injectable;
     bit lookalike;
+    bit replaced;
     bit reset_lfsr;
     bit [7:0] key;
     bit [7:0] value [4];
 
     if (position == 0)
       begin_line();
+    replaced = replace_lane >= 0 && line == replace_line && position == replace_position;
 
     control = 1'b0;
     injectable = 1'b0;
@@ -239,14 +271,15 @@ class dp_source;
       end else if (position > be_position) begin
         int offset = position - be_position - 1;
         int slot = offset % 64;
-        int index = (offset / 64) * tu_valid + slot;
-        if (slot < tu_valid && index < data_symbols()) begin
+        int valid = unit_valid(offset / 64);
+        int index = data_before(offset / 64) + slot;
+        if (slot < valid && index < data_symbols()) begin
           lookalike = position >= line_length - marker_tail;
           for (int l = 0; l < 4; l++) begin
             bit [23:0] colour = pixel(4 * (index / 3) + l);
             value[l] = colour[8 * (2 - index % 3) +: 8];
           end
-        end else if (slot == tu_valid) begin
+        end else if (slot == valid) begin
           control = 1'b1;
           for (int l = 0; l < 4; l++)
             value[l] = FS;
@@ -280,8 +313,10 @@ class dp_source;
         sent ^= key;
       if (lookalike)
         sent = position % 2 ? SR : BS;
-      lanes[l] = {injectable, control, sent};
+      lanes[l] = {replaced && l == replace_lane, injectable, control, sent};
     end
+    if (replaced)
+      replace_lane = -1;
 
     position++;
     if (position >= line_length) begin
@@ -294,7 +329,7 @@ class dp_source;
     end
   endfunction
 
-  function bit [9:0] encode_lane(int l, bit [9:0] symbol, bit slot);
+  function bit [9:0] encode_lane(int l, bit [10:0] symbol, bit slot);
     bit [9:0] code;
     bit pattern_error = pattern_words > 0 && l == pattern_lane && slot == 0 &&
                         pattern_phase % (pattern_bad + pattern_good) < pattern_bad;
@@ -316,6 +351,13 @@ class dp_source;
       spacing[l] = 16;
       return encoders[l].disparity_error();
     end
+    // A replaced symbol leaves the source's own disparity as the symbol it stands for would
+    if (symbol[10]) begin
+      code = encoder_8b10b::code_at(1'b1, replace_code, encoders[l].running_positive);
+      void'(encoders[l].encode(symbol[8], symbol[7:0]));
+      replacements++;
+      return code;
+    end
     if (!symbol[8])
       data_sent[l][slot][encoders[l].running_positive][symbol[7:0]] = 1'b1;
     return encoders[l].encode(symbol[8], symbol[7:0]);
@@ -323,11 +365,11 @@ class dp_source;
 
   function bit [79:0] next_word();
     bit [79:0] word;
-    bit [9:0] lanes [4];
+    bit [10:0] lanes [4];
     for (int slot = 0; slot < 2; slot++) begin
       symbol_time(lanes);
       for (int l = 0; l < 4; l++) begin
-        bit [9:0] sent;
+        bit [10:0] sent;
         delay[l].push_back(lanes[l]);
         sent = delay[l].pop_front();
         word[20 * l + 10 * slot +: 10] = encode_lane(l, sent, slot[0]);
@@ -367,6 +409,17 @@ class dp_source;
   function void clear_data_sent();
     foreach (data_sent[l, slot, rd, value])
       data_sent[l][slot][rd][value] = 1'b0;
+  endfunction
+
+  // One symbol of one lane at a line and position replaced by a control
+  // code in the form that lane's running disparity expects, for example BS
+  // or SR on that lane alone. The scrambler and the encoder carry on as for
+  // the symbol it replaces.
+  function void replace_symbol(int lane, int line, int position, bit [7:0] code);
+    replace_lane = lane;
+    replace_line = line;
+    replace_position = position;
+    replace_code = code;
   endfunction
 
   // Code errors in slot 0 of one lane: bad words, then good words, repeated

@@ -18,17 +18,46 @@ task automatic run_test();
     "short_loss": test_short_loss();
     "msa_read":   test_msa_read();
     "short_flag_writes": test_short_flag_writes();
+    "line_errors": test_line_errors();
+    "control_toggles": test_control_toggles();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
 
-// Both inputs active, whole frames measured. The pixel clock runs at the
-// genlocked period, 0.15% slower than 12.987 ns, from the start, and the
-// config clock stands still only while the reset raster's frame runs out.
+// Both inputs active on lines of the design point's length, 1,920 pixels in
+// 1,040 pairs, four of six lines a frame. Each condition sets the link
+// period and the transfer units of both sources in vertical blanking, and
+// the pixel clock follows at the genlocked period. The config clock stands
+// still only while the reset raster's frame runs out.
+typedef struct {
+  real link_ns;
+  string link_name;
+  bit mixed;
+} workload_condition_t;
+
+task automatic set_workload_condition(raster r, workload_condition_t condition);
+  for (int source = 0; source < 2; source++) begin
+    dp_source stream = source ? source_b : source_a;
+    while (stream.line != r.v_active)
+      @(posedge link_a_source_clk);
+    if (condition.mixed)
+      stream.tu_pattern = '{46, 45, 46, 45, 46};
+    else
+      stream.tu_pattern = '{46};
+  end
+  u_link_a.period_ns = condition.link_ns;
+  u_link_b.period_ns = condition.link_ns;
+  pixel_period_ns = real'(line_symbols) * condition.link_ns / (2.0 * real'(r.h_total));
+  u_pll.set_centre(pixel_period_ns);
+endtask
+
 task automatic test_workload();
-  raster r = small_raster();
-  real period = genlocked_period(r, 118);
-  int frames = 40;
+  raster r = new(960, 984, 1000, 1040, 4, 4, 5, 6);
+  workload_condition_t conditions [4] = '{'{LINK_PERIOD_NS, "81.0 MHz", 1'b1},
+                                         '{LINK_PERIOD_NS, "81.0 MHz", 1'b0},
+                                         '{LINK_PERIOD_NS / 0.995, "80.6 MHz", 1'b1},
+                                         '{LINK_PERIOD_NS / 0.995, "80.6 MHz", 1'b0}};
+  int frames = 8;
   int fill_a;
   int fill_b;
   int error_start;
@@ -37,9 +66,18 @@ task automatic test_workload();
   bit [31:0] trim_end;
   bit [31:0] status;
   real ratio;
+  real lowest = 2.0;
+  realtime window_start;
+  realtime window_end;
 
-  watchdog_ns = 21.0e6;
-  bring_up(r, 118, period, 1'b0);
+  watchdog_ns = 26.0e6;
+  source_a.tu_pattern = '{46, 45, 46, 45, 46};
+  source_b.tu_pattern = '{46, 45, 46, 45, 46};
+  bring_up(r, 2188, genlocked_period(r, 2188), 1'b0);
+
+  // Acquisition leaves the working target at the fill it found, up to half a
+  // line off; a slew of a whole line brings it to the nominal target at once
+  write_reg(LOOP_SLEW, 2 * r.h_active);
   start_links(symbols_for(150));
   wait_for_input(0, 40, "workload acquisition");
 
@@ -48,61 +86,78 @@ task automatic test_workload();
   wait_frames(2);
   settle();
   expect_status(32'h0000_1E1E, 32'h0007_1F1F, "workload before measuring");
-
   u_video.allow_fill_frames = 1'b0;
   u_video.expect_source = 0;
   u_video.allowed_stretches = 0;
-  read_fill(0, fill_a);
-  error_start = fill_a - r.fill_target();
-  read_reg(PLL_TRIM, trim_start);
-  u_pll.shortest_ns = 1.0e9;
-  u_video.measure_request = 1'b1;
-  while (!u_video.measuring)
-    @(negedge pix_clk);
 
-  for (int frame = 0; frame < frames; frame++) begin
-    wait_frames(1);
+  foreach (conditions[c]) begin
+    string name = $sformatf("%s, V %s", conditions[c].link_name, conditions[c].mixed ? "45.6" : "46");
+    set_workload_condition(r, conditions[c]);
+    wait_frames(3);
     settle();
-    read_fill(0, fill_a);
-    read_fill(1, fill_b);
-    if (!r.in_window(fill_a) || !r.in_window(fill_b))
-      fail($sformatf("workload frame %0d: fills %0d and %0d, window 64 to 1984 after %0d of blanking",
-                     frame, fill_a, fill_b, r.blanking_pixels()));
-    if (frame % 8 == 0) begin
-      read_status(status);
-      if ((status & 32'h0007_1F1F) !== 32'h0000_1E1E)
-        fail($sformatf("workload frame %0d: STATUS %h", frame, status));
+    if (c == 0) begin
+      read_fill(0, fill_a);
+      error_start = fill_a - r.fill_target();
+      read_reg(PLL_TRIM, trim_start);
     end
+    u_pll.shortest_ns = 1.0e9;
+    u_video.measure_request = 1'b1;
+    while (!u_video.measuring)
+      @(negedge pix_clk);
+
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_frames(1);
+      settle();
+      read_fill(0, fill_a);
+      read_fill(1, fill_b);
+      if (!r.in_window(fill_a) || !r.in_window(fill_b))
+        fail($sformatf("workload %s, frame %0d: fills %0d and %0d, window 64 to 1984 after %0d of blanking",
+                       name, frame, fill_a, fill_b, r.blanking_pixels()));
+      if (frame % 4 == 0) begin
+        read_status(status);
+        if ((status & 32'h0007_1F1F) !== 32'h0000_1E1E)
+          fail($sformatf("workload %s, frame %0d: STATUS %h", name, frame, status));
+      end
+    end
+    u_video.measure_request = 1'b0;
+    while (u_video.measuring)
+      @(negedge pix_clk);
+
+    if (c == 0) begin
+      window_start = u_video.measure_start;
+      window_end = u_video.measure_end;
+      read_reg(PLL_TRIM, trim_end);
+      read_fill(0, fill_a);
+      error_end = fill_a - r.fill_target();
+
+      // The loop integrates the fill error, so the trim rises while the fill
+      // stays above its target
+      $display("workload: fill A error %0d to %0d pixels, pll_trim %0d to %0d",
+               error_start, error_end, $signed(trim_start[23:0]), $signed(trim_end[23:0]));
+      if (error_start <= 8 || error_end <= 8)
+        fail("fill A did not stay above its target, so the loop's direction is not shown");
+      else if ($signed(trim_end[23:0]) <= $signed(trim_start[23:0]))
+        fail("pll_trim did not rise while the fill stayed above its target");
+    end
+
+    ratio = u_video.de_clocks == 0 ? 0.0 : real'(u_video.good_pixels) / real'(u_video.de_clocks);
+    if (ratio < lowest)
+      lowest = ratio;
+    $display("workload: %s, %0d frames, %0d DE clocks, %0d pixels as expected, %0.4f pixels a clock, pixel period %0.4f ns",
+             name, u_video.measured_frames, u_video.de_clocks, u_video.good_pixels, ratio, pixel_period_ns);
+    if (u_pll.shortest_ns < pixel_period_ns * 0.999)
+      fail($sformatf("workload %s: pixel clock period %0.4f ns, genlocked %0.4f ns", name, u_pll.shortest_ns,
+                     pixel_period_ns));
+    if (u_video.measured_frames < frames - 1)
+      fail($sformatf("workload %s: only %0d whole frames measured", name, u_video.measured_frames));
+    if (ratio < 2.0)
+      fail($sformatf("workload %s: pixels_per_clock %0.4f below 2.0", name, ratio));
   end
-  u_video.measure_request = 1'b0;
-  while (u_video.measuring)
-    @(negedge pix_clk);
-  read_reg(PLL_TRIM, trim_end);
-  read_fill(0, fill_a);
-  error_end = fill_a - r.fill_target();
 
-  // The loop integrates the fill error, so the trim rises while the fill
-  // stays above its target
-  $display("workload: fill A error %0d to %0d pixels, pll_trim %0d to %0d",
-           error_start, error_end, $signed(trim_start[23:0]), $signed(trim_end[23:0]));
-  if (error_start <= 8 || error_end <= 8)
-    fail("fill A did not stay above its target, so the loop's direction is not shown");
-  else if ($signed(trim_end[23:0]) <= $signed(trim_start[23:0]))
-    fail("pll_trim did not rise while the fill stayed above its target");
-  if (u_pll.shortest_ns < PIXEL_PERIOD_NS * 0.99)
-    fail($sformatf("pixel clock period %0.4f ns in the window", u_pll.shortest_ns));
-
-  ratio = u_video.de_clocks == 0 ? 0.0 : real'(u_video.good_pixels) / real'(u_video.de_clocks);
-  $display("workload: %0d frames, %0d DE clocks, %0d pixels as expected, pixel period %0.4f ns",
-           u_video.measured_frames, u_video.de_clocks, u_video.good_pixels, period);
-  $display("FIGURE pixels_per_clock %0.4f", ratio);
-  $display("FIGURE workload_start_ns %0.0f", u_video.measure_start);
-  $display("FIGURE workload_end_ns %0.0f", u_video.measure_end);
+  $display("FIGURE pixels_per_clock %0.4f", lowest);
+  $display("FIGURE workload_start_ns %0.0f", window_start);
+  $display("FIGURE workload_end_ns %0.0f", window_end);
   $display("FIGURE cycles %0d", pixel_cycles);
-  if (u_video.measured_frames < frames - 1)
-    fail($sformatf("only %0d whole frames measured", u_video.measured_frames));
-  if (ratio < 2.0)
-    fail($sformatf("pixels_per_clock %0.4f below 2.0", ratio));
 endtask
 
 // Both link clocks stopped after the loss, fill colour and regular sync
@@ -2148,4 +2203,255 @@ task automatic test_short_flag_writes();
     $display("short_flag_writes: the settings transfers are not probed, only the ports are judged");
   sweep_link_flags(1, acknowledged_stops);
   sweep_link_flags(0, acknowledged_stops);
+endtask
+
+// Line errors: one symbol of one lane replaced by BS or SR in the form that
+// lane's running disparity expects, in the third line after an SR, with the
+// input scrambled and shown and the other input eligible. The source's
+// scrambler carries on as for the symbol replaced.
+typedef struct {
+  int source;
+  int lane;
+  int line;
+  int position;
+  bit [7:0] code;
+  string place;
+} line_error_t;
+
+// Lane skews of at most eight symbols, which the deskew takes at any depth
+task automatic start_links_close(int offset_b);
+  setup_source(source_a, 0);
+  setup_source(source_b, offset_b);
+  for (int source = 0; source < 2; source++) begin
+    dp_source stream = source ? source_b : source_a;
+    int base = random_range(0, 2);
+    stream.set_skew(base + random_range(0, 8), base + random_range(0, 8), base + random_range(0, 8),
+                    base + random_range(0, 8));
+  end
+  fork
+    begin
+      u_link_a.powered = 1'b1;
+      u_link_a.start(random_range(8, 30));
+    end
+    begin
+      #3.1;
+      u_link_b.powered = 1'b1;
+      u_link_b.start(random_range(8, 30));
+    end
+  join
+endtask
+
+// The lanes realign on the next lines. Frame starts, the MSA and pixels
+// must then be decoded again, so the frame after the one in progress shows
+// the input, with no switch, and the frame count keeps pace with the source.
+task automatic line_error(line_error_t error, int number);
+  dp_source stream = error.source ? source_b : source_a;
+  bit [7:0] link = error.source ? LINK_B : LINK_A;
+  string name = error.source ? "B" : "A";
+  string what = $sformatf("line error %0d, %s on lane %0d of link %s in %s (line %0d, symbol %0d)", number,
+                          error.code == 8'h1C ? "SR" : "BS", error.lane, name, error.place, error.line,
+                          error.position);
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  bit [15:0] msa [4] = '{16'h0100 + 16'(number), 16'h0200 + 16'(number), 16'h0300 + 16'(number),
+                        16'h0400 + 16'(number)};
+  bit [31:0] frames_before;
+  bit [31:0] frames_after;
+  bit [31:0] switches_before;
+  bit [31:0] switches_after;
+  bit [31:0] data;
+  int source_frames;
+  int replaced;
+  real taken;
+  real dropped_at = -1.0;
+  realtime injected;
+
+  wait_for_status(ELIGIBLE + 8 * (1 - error.source), 1'b1, 4.0, {what, ": other input eligible"}, taken);
+  read_reg(link + LINK_FRAMES, frames_before);
+  read_reg(SWITCH_COUNT, switches_before);
+  source_frames = stream.frame;
+
+  // An SR three lines ahead of the error
+  while (stream.line != error.line - 4 || stream.position == 0)
+    @(posedge link_a_source_clk);
+  stream.bs_count = stream.sr_interval * ((stream.bs_count + stream.sr_interval - 1) / stream.sr_interval);
+  replaced = stream.replacements;
+  stream.replace_symbol(error.lane, error.line, error.position, error.code);
+  u_video.allow_fill_after[error.source] = 1'b1;
+  u_video.allow_return[error.source] = 1'b1;
+  while (stream.replacements == replaced)
+    @(posedge link_a_source_clk);
+  injected = $realtime;
+  if (debug)
+    $display("DEBUG %s at %0.0f ns, output line %0d", what, injected, u_video.v);
+  stream.msa_htotal = msa[0];
+  stream.msa_hwidth = msa[1];
+  stream.msa_vtotal = msa[2];
+  stream.msa_vheight = msa[3];
+
+  // Deskew lock drops and returns
+  do begin
+    read_reg(link + LINK_STATUS, data);
+    if (!data[4] && dropped_at < 0.0)
+      dropped_at = ($realtime - injected) / line_ns;
+    taken = ($realtime - injected) / line_ns;
+  end while ((dropped_at < 0.0 || data[6:0] != 7'h7F) && taken < 12.0);
+  if (dropped_at < 0.0)
+    fail($sformatf("%s: deskew lock did not drop, LINK_%s_STATUS %h", what, name, data));
+  else if (data[6:0] != 7'h7F)
+    fail($sformatf("%s: LINK_%s_STATUS %h %0.1f lines after the error", what, name, data, taken));
+
+  // The frame in progress may turn to the fill colour, the next two must be the input's
+  wait_frames(1);
+  u_video.allow_fill_after[error.source] = 1'b0;
+  u_video.allow_return[error.source] = 1'b0;
+  for (int frame = 1; frame <= 2; frame++) begin
+    string shown = "the fill colour";
+    wait_frames(1);
+    if (u_video.last_kind < 2)
+      shown = u_video.last_kind ? "input B" : "input A";
+    if (u_video.last_kind != error.source)
+      fail($sformatf("%s: frame %0d after the error shows %s", what, frame, shown));
+  end
+
+  settle();
+  read_reg(link + LINK_FRAMES, frames_after);
+  source_frames = stream.frame - source_frames;
+  if (int'(frames_after[15:0] - frames_before[15:0]) < source_frames - 1)
+    fail($sformatf("%s: LINK_%s_FRAMES moved by %0d while the source began %0d frames", what, name,
+                   frames_after[15:0] - frames_before[15:0], source_frames));
+  read_reg(link + LINK_MSA_H, data);
+  if (data !== {msa[0], msa[1]})
+    fail($sformatf("%s: LINK_%s_MSA_H %h, the source's MSA since the error %h", what, name, data, {msa[0], msa[1]}));
+  read_reg(link + LINK_MSA_V, data);
+  if (data !== {msa[2], msa[3]})
+    fail($sformatf("%s: LINK_%s_MSA_V %h, the source's MSA since the error %h", what, name, data, {msa[2], msa[3]}));
+  read_reg(SWITCH_COUNT, switches_after);
+  if (switches_after[15:0] != switches_before[15:0])
+    fail($sformatf("%s: SWITCH_COUNT moved from %0d to %0d", what, switches_before[15:0], switches_after[15:0]));
+  u_registers.expect_reg(link + LINK_STATUS, 32'h7F);
+  $display("%s: deskew lock dropped after %0.1f lines and was back after %0.1f, %0d frame starts of %0d",
+           what, dropped_at, taken, frames_after[15:0] - frames_before[15:0], source_frames);
+endtask
+
+// Input A shown, then input B, each scrambled with V = 46. BS in horizontal
+// blanking, pixel data, fill and vertical blanking on every lane, and SR
+// on single lanes.
+task automatic test_line_errors();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  real taken;
+  int be = 118 - 90 - 1;
+  line_error_t errors [$] = '{
+    '{0, 1, 13, 14, 8'hBC, "horizontal blanking"},
+    '{0, 3, 13, be + 11, 8'hBC, "pixel data"},
+    '{0, 0, 13, be + 53, 8'hBC, "fill"},
+    '{0, 2, 17, 30, 8'hBC, "vertical blanking"},
+    '{0, 2, 13, be + 20, 8'h1C, "pixel data"},
+    '{0, 0, 13, 14, 8'h1C, "horizontal blanking"},
+    '{1, 0, 13, 14, 8'hBC, "horizontal blanking"},
+    '{1, 3, 13, be + 50, 8'h1C, "fill"},
+    '{1, 1, 17, 40, 8'hBC, "vertical blanking"}};
+
+  watchdog_ns = 6.0e6;
+  source_a.tu_valid = 46;
+  source_b.tu_valid = 46;
+  bring_up(r, 118, period, 1'b1);
+  start_links_close(symbols_for(120));
+  wait_for_input(0, 40, "line errors acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.allowed_stretches = 0;
+  if (source_a.data_length() != 90)
+    fail($sformatf("line of %0d data symbols, the error positions assume 90", source_a.data_length()));
+
+  foreach (errors[i]) begin
+    if (errors[i].source == 1 && errors[i - 1].source == 0) begin
+      write_reg(CONTROL, MANUAL_B);
+      wait_for_input(1, 4, "manual select of B");
+      write_reg(CONTROL, AUTO);
+      wait_frames(1);
+    end
+    line_error(errors[i], i);
+  end
+endtask
+
+// A loss flag of 0.3 to 5.3 ns on the standby link and, 10 us later, before
+// that link has seen an SR, LINK_x_CONTROL written 1 and then 0 back to back.
+// The link stops parsing while the enable is set without an SR and resumes
+// with it cleared, in mid-line. The standby must be eligible again once its
+// source has begun a frame.
+task automatic control_toggle(int source, int number);
+  dp_source stream = source ? source_b : source_a;
+  bit [7:0] link = source ? LINK_B : LINK_A;
+  string name = source ? "B" : "A";
+  real width = 0.3 + 0.001 * random_range(0, 5000);
+  int lines_ahead = int'(12000.0 / (real'(line_symbols) * LINK_PERIOD_NS / 2.0)) + 2;
+  int frame;
+  real taken;
+
+  random_point();
+  while (stream.sr_interval - stream.bs_count % stream.sr_interval <= lines_ahead)
+    @(posedge link_a_source_clk);
+  if (source)
+    u_link_b.flag(width);
+  else
+    u_link_a.flag(width);
+  #(10000.0 - width);
+  write_reg(link + LINK_CONTROL, 32'h1);
+  write_reg(link + LINK_CONTROL, 32'h0);
+  if (debug)
+    $display("DEBUG toggle %0d of link %s: flag %0.3f ns, source line %0d symbol %0d", number, name, width,
+             stream.line, stream.position);
+
+  frame = stream.frame;
+  while (stream.frame == frame)
+    @(posedge link_a_source_clk);
+  wait_for_status(ELIGIBLE + 8 * source, 1'b1, 3.0,
+                  $sformatf("toggle %0d of link %s, flag %0.3f ns: eligible after its next frame start", number,
+                            name, width), taken);
+  u_registers.expect_reg(link + LINK_CONTROL, 32'h0);
+endtask
+
+// Both links unscrambled with descrambling off. Link B takes the toggles
+// while input A is shown, then link A while input B is shown, and the shown
+// input is compared throughout. +toggles=N sets the toggles a link.
+task automatic test_control_toggles();
+  raster r = small_raster();
+  real period = genlocked_period(r, 118);
+  int toggles;
+  int seed;
+  real taken;
+
+  // Without +seed the run takes seed 14, whose toggles reach a line end that
+  // the unpacker must survive within the first few
+  if (!$value$plusargs("seed=%d", seed)) begin
+    seed = 14;
+    random_state = 32'h9E3779B9 ^ seed;
+  end
+  if (!$value$plusargs("toggles=%d", toggles))
+    toggles = 20;
+  $display("control_toggles: seed %0d, %0d toggles a link", seed, toggles);
+  watchdog_ns = 2.0e6 + 2.0 * toggles * 5.0 * real'(r.h_total * r.v_total) * period;
+  bring_up(r, 118, period, 1'b1);
+  write_reg(LINK_A + LINK_CONTROL, 32'h0);
+  write_reg(LINK_B + LINK_CONTROL, 32'h0);
+  source_a.scramble = 1'b0;
+  source_b.scramble = 1'b0;
+  start_links(symbols_for(120));
+  wait_for_input(0, 40, "control toggles acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.allowed_stretches = 0;
+
+  for (int source = 1; source >= 0; source--) begin
+    int other = 1 - source;
+    write_reg(CONTROL, other ? MANUAL_B : MANUAL_A);
+    wait_for_input(other, 4, $sformatf("input %s shown", other ? "B" : "A"));
+    u_video.allow_fill_frames = 1'b0;
+    u_video.expect_source = other;
+    for (int toggle = 0; toggle < toggles; toggle++)
+      control_toggle(source, toggle);
+    u_video.expect_source = -1;
+    u_video.allow_fill_frames = 1'b1;
+    $display("control_toggles: %0d toggles of link %s, input %s shown throughout", toggles, source ? "B" : "A",
+             other ? "B" : "A");
+  end
 endtask

@@ -34,6 +34,7 @@ module video_checker (
   int fill_frames_left;
   bit allow_fill_frames = 1'b1;
   bit allow_fill_after [2];
+  bit allow_return [2];
   bit allow_frame_jump [2];
   int expect_source = -1;
   int content_rule;
@@ -62,6 +63,7 @@ module video_checker (
   int kind = NONE;
   int frame_field;
   int extra_lines;
+  int return_field = -1;
 
   // frame history
   int frames;
@@ -173,6 +175,7 @@ module video_checker (
     end
     kind = NONE;
     extra_lines = 0;
+    return_field = -1;
     if (fill_frames_left > 0)
       fill_frames_left--;
     frames++;
@@ -203,9 +206,27 @@ module video_checker (
       note_error($sformatf("input %s frame %0d follows frame %0d", kind ? "B" : "A", frame_field, last_field));
   endfunction
 
+  // An input that is eligible again within the frame may show its own pixels
+  // again, all from one frame, at their places
+  function automatic bit returned_pixel(bit [23:0] pixel, int column);
+    int source = int'(pixel[23]);
+    if (content_rule != 0 || !allow_return[source])
+      return 1'b0;
+    if (return_field < 0 && pixel == expected(source, int'(pixel[22:19]), v, column)) begin
+      return_field = int'(pixel[22:19]);
+      return 1'b1;
+    end
+    return pixel == expected(source, return_field, v, column);
+  endfunction
+
   function automatic void check_pixel(bit [23:0] pixel, int column);
     if (kind == FILL) begin
-      if (!is_fill(pixel))
+      if (is_fill(pixel) || returned_pixel(pixel, column))
+        return;
+      if (allow_return[pixel[23]])
+        note_error($sformatf("pixel %h at line %0d column %0d after input %s returned within the frame", pixel, v,
+                             column, pixel[23] ? "B" : "A"));
+      else
         note_error($sformatf("pixel %h inside a fill frame, line %0d column %0d", pixel, v, column));
       return;
     end
@@ -215,6 +236,7 @@ module video_checker (
       return;
     end
     if (is_fill(pixel) && allow_fill_after[kind]) begin
+      return_field = frame_field;
       kind = FILL;
       return;
     end
