@@ -34,6 +34,7 @@ module video_checker (
   int fill_frames_left;
   bit allow_fill_frames = 1'b1;
   bit allow_fill_after [2];
+  bit allow_return [2];
   bit allow_frame_jump [2];
   int expect_source = -1;
   int content_rule;
@@ -62,6 +63,7 @@ module video_checker (
   int kind = NONE;
   int frame_field;
   int extra_lines;
+  int return_field = -1;
 
   // frame history
   int frames;
@@ -178,6 +180,7 @@ module video_checker (
     end
     kind = NONE;
     extra_lines = 0;
+    return_field = -1;
     if (fill_frames_left > 0)
       fill_frames_left--;
     frames++;
@@ -210,13 +213,31 @@ module video_checker (
       note_error($sformatf("input %s frame %0d follows frame %0d", kind ? "B" : "A", frame_field, last_field));
   endfunction
 
+  // An input that is eligible again within the frame may show its own pairs
+  // again, all from one frame, at their places
+  function automatic bit returned_pair(bit [23:0] left, bit [23:0] right, int column);
+    int source = int'(left[23]);
+    int field = return_field < 0 ? int'(left[22:19]) : return_field;
+    if (content_rule != 0 || !allow_return[source])
+      return 1'b0;
+    if (left != expected(source, field, v, column) || right != expected(source, field, v, column + 1))
+      return 1'b0;
+    return_field = field;
+    return 1'b1;
+  endfunction
+
   // A pair is two pixels of the frame's input at their place, or two pixels
   // of the fill colour once the test allows the input to turn to fill
   function automatic void check_pair(bit [23:0] left, bit [23:0] right, int column);
     bit [23:0] expected_left;
     bit [23:0] expected_right;
     if (kind == FILL) begin
-      if (!is_fill(left) || !is_fill(right))
+      if ((is_fill(left) && is_fill(right)) || returned_pair(left, right, column))
+        return;
+      if (allow_return[left[23]])
+        note_error($sformatf("pair %h %h at line %0d column %0d after input %s returned within the frame", left, right,
+                             v, column, left[23] ? "B" : "A"));
+      else
         note_error($sformatf("pair %h %h inside a fill frame, line %0d column %0d", left, right, v, column));
       return;
     end
@@ -229,6 +250,7 @@ module video_checker (
       return;
     end
     if (is_fill(left) && is_fill(right) && allow_fill_after[kind]) begin
+      return_field = frame_field;
       kind = FILL;
       fill_turns++;
       fill_turn_line = v;
