@@ -110,8 +110,9 @@ values this is 1920 x 1200 at 60 Hz with reduced blanking, hsync active high
 and vsync active low.
 
 ``video_data`` is 0 while ``video_de`` is low. While the block shows the fill
-colour (acquiring, or the active input not eligible) both pixels of every
-active pair are ``FILL_COLOUR[23:0]``. Otherwise each active pair is the pair
+colour (acquiring, the active input not eligible, or the rest of a frame that
+reached a row written after a line error, specification section Input health
+and eligibility) both pixels of every active pair are ``FILL_COLOUR[23:0]``. Otherwise each active pair is the pair
 at the same line and position of one frame of the active input. An output
 frame shows the input frame whose frame start was written latest before the
 output's frame start.

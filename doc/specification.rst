@@ -619,6 +619,17 @@ fault is ready before the first pair of its row is selected, so the fill
 colour starts with that pair and no pixel of a row that was not written, or
 was overwritten, reaches the port.
 
+A line error can drop part of a line, and the rows that the input writes
+after it then stand out of place until its next frame start. The line buffer
+therefore marks the write count at which the input's link OK falls, and a
+read of a row at or past that mark shows the fill colour from the row's first
+pair to the end of the output frame, in the same way as a read fault. Unlike
+a read fault it leaves eligibility alone, so the input stays active. The mark
+is dropped when the reader loads a frame start written after it, so the
+input is shown again from the first output frame that reads a frame it
+started after the error. A second fall while a mark stands is kept for the
+frame in which it came.
+
 Switching
 ---------
 

@@ -116,6 +116,8 @@ module dprx #(
   logic        trusted_b;
   logic        read_fault_a;
   logic        read_fault_b;
+  logic        read_misplaced_a;
+  logic        read_misplaced_b;
   logic [11:0] h_active;
   logic [11:0] h_sync_start;
   logic [11:0] h_sync_end;
@@ -423,6 +425,7 @@ module dprx #(
     .rst_n           (pix_rst_n),
     .test_mode       (test_mode),
     .lost            (lost_a),
+    .link_ok         (link_ok_a),
     .write_valid     (fifo_valid_a),
     .write_data      (fifo_data_a),
     .out_frame_start (frame_start),
@@ -432,7 +435,8 @@ module dprx #(
     .fill            (fill_a),
     .lead            (lead_a),
     .trusted         (trusted_a),
-    .read_fault      (read_fault_a)
+    .read_fault      (read_fault_a),
+    .read_misplaced  (read_misplaced_a)
   );
 
   line_buffer u_line_buffer_b (
@@ -440,6 +444,7 @@ module dprx #(
     .rst_n           (pix_rst_n),
     .test_mode       (test_mode),
     .lost            (lost_b),
+    .link_ok         (link_ok_b),
     .write_valid     (fifo_valid_b),
     .write_data      (fifo_data_b),
     .out_frame_start (frame_start),
@@ -449,7 +454,8 @@ module dprx #(
     .fill            (fill_b),
     .lead            (lead_b),
     .trusted         (trusted_b),
-    .read_fault      (read_fault_b)
+    .read_fault      (read_fault_b),
+    .read_misplaced  (read_misplaced_b)
   );
 
   // output raster
@@ -502,6 +508,8 @@ module dprx #(
     .v_total         (loaded_v_total),
     .read_fault_a    (read_fault_a),
     .read_fault_b    (read_fault_b),
+    .read_misplaced_a(read_misplaced_a),
+    .read_misplaced_b(read_misplaced_b),
     .frame_start     (frame_start),
     .line_start      (line_start),
     .decision        (decision),

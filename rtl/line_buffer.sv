@@ -5,12 +5,16 @@
 // latches the count, rounded up to a whole row, at each input frame start.
 // The reader loads that count at the output frame start and reads a row every
 // second cycle. Read data is captured at the macros' outputs by flops on a
-// clock that pulses only after a read, then the pair is selected.
+// clock that pulses only after a read, then the pair is selected. Rows
+// written after the input's link OK falls may sit a line out of place, since
+// a line error can drop part of a line, so reads from them are marked until
+// the reader loads a frame start written after the fall.
 module line_buffer (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
   input  logic               lost,
+  input  logic               link_ok,
   input  logic               write_valid,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [49:0]        write_data,
@@ -22,7 +26,8 @@ module line_buffer (
   output logic signed [15:0] fill,
   output logic signed [15:0] lead,
   output logic               trusted,
-  output logic               read_fault
+  output logic               read_fault,
+  output logic               read_misplaced
 );
 
   logic        write_sof;
@@ -61,6 +66,14 @@ module line_buffer (
   logic signed [23:0] check_distance;
   logic        check_short;
   logic        check_overwritten;
+
+  logic        link_ok_held;
+  logic        link_fall;
+  logic        cut;
+  logic [23:0] cut_count;
+  logic        cut_again;
+  logic [23:0] cut_again_count;
+  logic        check_after_cut;
 
   function automatic logic signed [15:0] saturate(logic signed [23:0] value);
     if (value > 24'sd32767) begin
@@ -279,6 +292,42 @@ module line_buffer (
     end
   end
 
+  // Rows out of place after a fall of link OK. The cut is the write count at
+  // the first fall, and it holds until the reader loads a frame start at or
+  // past it, which the input wrote after the fall.
+  // A fall while a cut holds is kept for the frame written since the last
+  // frame start, and becomes the cut when the reader loads that frame.
+  assign link_fall = link_ok_held & ~link_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_ok_held <= 1'b0;
+      cut <= 1'b0;
+      cut_count <= '0;
+      cut_again <= 1'b0;
+      cut_again_count <= '0;
+    end else begin
+      link_ok_held <= link_ok;
+
+      if (out_frame_start && cut && $signed(frame_count - cut_count) >= 0) begin
+        cut <= cut_again;
+        cut_count <= cut_again_count;
+      end else if (link_fall && !cut) begin
+        cut <= 1'b1;
+        cut_count <= write_count;
+      end
+
+      if (write_valid && write_sof) begin
+        cut_again <= 1'b0;
+      end else if (out_frame_start && cut && $signed(frame_count - cut_count) >= 0) begin
+        cut_again <= 1'b0;
+      end else if (link_fall && cut && !cut_again) begin
+        cut_again <= 1'b1;
+        cut_again_count <= write_count;
+      end
+    end
+  end
+
   // read faults
   // A write registered for the macros in the read's cycle lands at the same
   // edge, so it counts as overwriting but not as written.
@@ -287,10 +336,12 @@ module line_buffer (
       check_valid <= 1'b0;
       check_write_pending <= 1'b0;
       check_distance <= '0;
+      check_after_cut <= 1'b0;
     end else begin
       check_valid <= read_issue;
       check_write_pending <= bank_write[1];
       check_distance <= fill_count;
+      check_after_cut <= cut && $signed(read_count - cut_count) > -24'sd4;
     end
   end
 
@@ -304,6 +355,16 @@ module line_buffer (
       read_fault <= 1'b0;
     end else if (check_valid && (check_short || check_overwritten)) begin
       read_fault <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_misplaced <= 1'b0;
+    end else if (out_frame_start) begin
+      read_misplaced <= 1'b0;
+    end else if (check_valid && check_after_cut) begin
+      read_misplaced <= 1'b1;
     end
   end
 

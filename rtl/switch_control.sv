@@ -25,6 +25,8 @@ module switch_control (
   input  logic [11:0]        v_total,
   input  logic               read_fault_a,
   input  logic               read_fault_b,
+  input  logic               read_misplaced_a,
+  input  logic               read_misplaced_b,
   input  logic               frame_start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic               line_start,
@@ -161,7 +163,7 @@ module switch_control (
       show_fill <= 1'b1;
     end else begin
       switched <= decision & ~next_acquiring & (acquiring | (next_select_b ^ select_b));
-      show_fill <= acquiring | ~current_ok;
+      show_fill <= acquiring | ~current_ok | (select_b ? read_misplaced_b : read_misplaced_a);
       if (decision) begin
         select_b <= next_select_b;
         acquiring <= next_acquiring;
