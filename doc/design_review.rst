@@ -825,3 +825,68 @@ fixes them.
      - minor
      - They are accepted only within one pixel clock after a flag's edge.
      - ``make restart-gatesim-fault``, with a check outside that window
+
+Five faults of release 2.1 were found by driving the ports and checking the
+results against the interface and the specification. Release 2.2, a new
+layout by the full flow, fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A single BS or SR on one lane of a scrambled link (for example a
+       data symbol in horizontal blanking replaced by K28.5) drops deskew
+       lock, and the lanes realign on the next lines. The descramblers'
+       LFSRs stood still while the deskew's output was not valid and missed
+       an SR in that gap, yet scrambler sync stayed set, and the unpacker
+       waited for the next SR, up to 512 lines, while every status bit read
+       good. The input failed over or acquired for that time.
+     - serious
+     - The LFSRs advance every link cycle and are set only by an SR on all
+       four lanes in one aligned symbol time. The deskew reads the lanes at
+       the last alignment until a new one is loaded and drops scrambler
+       sync only when the new alignment moves a lane. The unpacker keeps
+       its lock through a gap that leaves the descramblers in step. Rows
+       written after the input's link OK falls are shown as the fill colour
+       until the reader loads a frame started after the fall, without a
+       switch.
+     - ``+test=line_errors`` (BS and SR in blanking, pixel data, fill and
+       vertical blanking, all lanes, both inputs)
+   * - J2
+     - A read fault reached the video output one pixel clock after the
+       faulted row's first pair, so one pair of older or newer buffer
+       contents was shown before the fill colour.
+     - serious
+     - Eligibility takes no register stage of its own, so the fill colour
+       starts with the faulted row's first pair.
+     - ``+test=read_faults`` (rows not yet written and rows overwritten)
+   * - J3
+     - ``STATUS`` could show an input eligible with its link OK bit clear,
+       since eligibility lagged its parts by one pixel clock.
+     - minor
+     - The same change as J2: a snapshot takes eligible with the parts it
+       shows.
+     - ``+test=status_consistency``
+   * - J4
+     - With ``H_ACTIVE`` above ``H_TOTAL`` the loop's nominal target was
+       4,096 pixels too high, since the difference was taken unsigned.
+       Acquisition took it signed.
+     - minor
+     - The difference is 13-bit signed into the phase tracker.
+     - ``+test=loop_slew``
+   * - J5
+     - The unpacker's assertion that a completed group finds room in its
+       elastic buffer, and the FIFO's assertion that nothing is written
+       while it is full, fired on streams that the design handles by
+       dropping data: a descramble enable toggled before an SR, or a source
+       above the long-line limit.
+     - minor
+     - The unpacker's assertion checks only the buffer's count bound, and
+       the FIFO has no write-side assertion.
+     - ``+test=control_toggles``

@@ -227,3 +227,8 @@ domain         sinks  insertion func  skew        insertion shift
 =============  =====  ==============  ==========  ==============
 
 The pixel skew passes the 0.6 ns limit but not the 0.45 ns margin target.
+
+The stage stopped once more, on ``cfg_clk`` (CTS-0900) with the 0.18 ns aim,
+on an intermediate netlist of release 2.2 that was never committed; the
+committed RTL of release 2.2 passes it. The cause is still not known, and the
+stage may stop again on another netlist.
