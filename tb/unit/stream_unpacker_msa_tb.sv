@@ -36,6 +36,7 @@ module stream_unpacker_msa_tb;
     .descramble_enable(descramble_enable),
     .lanes            (lanes),
     .lanes_valid      (lanes_valid),
+    .sync_lost        (1'b0),
     .pair_valid       (pair_valid),
     .pair_data        (pair_data),
     .video_present    (video_present),

@@ -18,6 +18,7 @@ module stream_unpacker_tb;
   logic        descramble_enable = 1'b1;
   logic [71:0] lanes = '0;
   logic        lanes_valid = 1'b0;
+  logic        sync_lost = 1'b1;
   logic        pair_valid;
   logic [49:0] pair_data;
   logic        video_present;
@@ -35,6 +36,7 @@ module stream_unpacker_tb;
     .descramble_enable(descramble_enable),
     .lanes            (lanes),
     .lanes_valid      (lanes_valid),
+    .sync_lost        (sync_lost),
     .pair_valid       (pair_valid),
     .pair_data        (pair_data),
     .video_present    (video_present),
@@ -45,17 +47,29 @@ module stream_unpacker_tb;
     .frame_count      (frame_count)
   );
 
-  // Source queues, one {k, byte} symbol an entry
+  // Line starts damaged on some lanes
+  typedef enum int {
+    START_SR_SEVERAL,
+    START_SR_LONE
+  } damage_t;
+
+  // Source queues, one {k, byte} symbol an entry. A gap runs from a word
+  // boundary to the word that holds the next line start on all lanes, and
+  // may end at an alignment that moved.
   logic [8:0]  lane_queue[4][$];
   int          gap_position[$];
-  int          gap_drop[$];
+  bit          gap_moved[$];
+  int          drop_position[$];
   int          sent;
+  bit          in_sync;
+  int          gaps_fed;
+  int          drops_fed;
   logic [49:0] expected[$];
   int          errors;
   int          pairs_checked;
 
   // Bench view of the stream state
-  bit          model_locked;
+  bit          model_synced;
   bit          model_vblank;
   int          model_frames;
   bit          model_frame_seen;
@@ -78,14 +92,27 @@ module stream_unpacker_tb;
   endfunction
 
   function automatic bit parsed();
-    return model_locked || !descramble_enable;
+    return model_synced || !descramble_enable;
   endfunction
+
+  function automatic int next_word();
+    return sent + lane_queue[0].size();
+  endfunction
+
+  // Lanes not valid from the next word boundary on. The line state is lost,
+  // and scrambler sync as well if the alignment moves.
+  task automatic put_gap(input bit moved);
+    gap_position.push_back((next_word() + 1) & ~1);
+    gap_moved.push_back(moved);
+    model_vblank = 1'b0;
+    if (moved) model_synced = 1'b0;
+  endtask
 
   // Line start, VB-ID, Mvid and Maud
   task automatic put_header(input bit use_sr, input bit vblank, input bit no_video);
     if (use_sr) begin
       put_control(CODE_SR);
-      model_locked = 1'b1;
+      model_synced = 1'b1;
     end else begin
       put_control(CODE_BS);
     end
@@ -134,10 +161,10 @@ module stream_unpacker_tb;
   endtask
 
   // Active line of width pixels in transfer units of data_symbols. A cut
-  // group >= 0 drops the valid input right after that many pixel groups.
+  // group >= 0 starts a gap right after that many pixel groups.
   task automatic put_active_line(input bit use_sr, input int width, input int data_symbols,
                                  input int dummy, input bit tail_fill, input int cut_group,
-                                 input bit headless = 1'b0);
+                                 input bit headless = 1'b0, input bit cut_moved = 1'b0);
     logic [23:0] pixel[];
     int          symbols;
     int          unit;
@@ -179,10 +206,10 @@ module stream_unpacker_tb;
       end
       put_data(bytes);
       unit++;
-      if (cut_group >= 0 && i % 3 == 2 && i / 3 + 1 >= cut_group && lane_queue[0].size() % 2 == 0
+      if (cut_group >= 0 && i % 3 == 2 && i / 3 + 1 >= cut_group && next_word() % 2 == 0
           && expected_groups == width / 4) begin
-        gap_position.push_back(sent + lane_queue[0].size());
-        gap_drop.push_back(0);
+        gap_position.push_back(next_word());
+        gap_moved.push_back(cut_moved);
         expected_groups = i / 3 + 1;
       end
       if (unit == data_symbols && i != symbols - 1) begin
@@ -209,45 +236,94 @@ module stream_unpacker_tb;
       end
     end
     if (expected_groups != width / 4) begin
-      model_locked = 1'b0;
       model_vblank = 1'b0;
+      if (cut_moved) model_synced = 1'b0;
     end
   endtask
 
-  // Input lost here for a few cycles, with drop symbols a lane never seen
-  task automatic put_gap(input int drop);
-    gap_position.push_back(sent + lane_queue[0].size());
-    gap_drop.push_back(drop);
-    model_locked = 1'b0;
-    model_vblank = 1'b0;
+  // Blanking line whose start shows SR on lanes 0 and 1 and BS on the others,
+  // which drops sync, or SR on lane 0 alone, which keeps it. Either is a
+  // line error, so a gap follows to the next line.
+  task automatic put_damaged_line(input damage_t damage, input int dummy);
+    if (damage == START_SR_SEVERAL) begin
+      drop_position.push_back(next_word() & ~1);
+      model_synced = 1'b0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back({1'b1, (l == 0 || (l == 1 && damage == START_SR_SEVERAL)) ? CODE_SR : CODE_BS});
+    end
+    put_gap(1'b0);
+    put_data(same_bytes(8'h01));
+    put_data(same_bytes(8'($urandom)));
+    put_data(same_bytes(8'($urandom)));
+    for (int i = 0; i < dummy; i++) begin
+      put_data(32'd0);
+    end
   endtask
 
-  // Feed two symbols a cycle, idle blanking data once the queues run dry
+  // Line start on every lane, or SR on every lane
+  function automatic bit all_lanes(input logic [8:0] word[4][2], input int slot, input bit reset_only);
+    all_lanes = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      all_lanes &= word[l][slot] == {1'b1, CODE_SR} || (!reset_only && word[l][slot] == {1'b1, CODE_BS});
+    end
+  endfunction
+
+  // Feed one word a cycle, with scrambler sync as the descramblers give it
+  // with each word: lost from a word that drops it, set from an SR on all
+  // four lanes. Idle blanking data follow once the queues run dry.
   task automatic feed_all();
+    bit in_gap;
+    bit moved;
+    in_gap = 1'b0;
+    moved = 1'b0;
     while (lane_queue[0].size() != 0) begin
+      logic [8:0] word[4][2];
+      bit         drop;
       @(negedge clk);
+      drop = 1'b0;
       if (gap_position.size() != 0 && gap_position[0] == sent) begin
         void'(gap_position.pop_front());
-        for (int d = gap_drop.pop_front(); d > 0; d--) begin
-          for (int l = 0; l < 4; l++) begin
-            void'(lane_queue[l].pop_front());
-          end
-          sent++;
-        end
-        lanes_valid = 1'b0;
-        repeat (5) @(negedge clk);
+        moved = gap_moved.pop_front();
+        in_gap = 1'b1;
+        gaps_fed++;
       end
-      lanes_valid = 1'b1;
+      if (drop_position.size() != 0 && drop_position[0] == sent) begin
+        void'(drop_position.pop_front());
+        drop = 1'b1;
+      end
       for (int l = 0; l < 4; l++) begin
-        logic [8:0] first;
-        logic [8:0] second;
-        first = lane_queue[l].pop_front();
-        second = lane_queue[l].size() != 0 ? lane_queue[l].pop_front() : 9'h000;
-        lanes[18 * l +: 18] = {second, first};
+        word[l][0] = lane_queue[l].pop_front();
+        word[l][1] = lane_queue[l].size() != 0 ? lane_queue[l].pop_front() : 9'h000;
       end
       sent += 2;
+
+      // The aligning word is valid, the others in a gap carry junk on lane 2
+      if (in_gap) begin
+        if (all_lanes(word, 0, 1'b0) || all_lanes(word, 1, 1'b0)) begin
+          in_gap = 1'b0;
+          drop |= moved;
+        end else begin
+          word[2][0] = 9'($urandom);
+          word[2][1] = 9'($urandom);
+        end
+      end
+
+      if (drop) begin
+        in_sync = 1'b0;
+        drops_fed++;
+      end
+      if (all_lanes(word, 0, 1'b1) || all_lanes(word, 1, 1'b1)) begin
+        in_sync = 1'b1;
+      end
+      lanes_valid = !in_gap;
+      sync_lost = !in_sync;
+      for (int l = 0; l < 4; l++) begin
+        lanes[18 * l +: 18] = {word[l][1], word[l][0]};
+      end
     end
     @(negedge clk);
+    lanes_valid = 1'b1;
     lanes = '0;
     repeat (40) @(negedge clk);
   endtask
@@ -297,14 +373,21 @@ module stream_unpacker_tb;
     errors = 0;
     pairs_checked = 0;
     sent = 0;
+    in_sync = 1'b0;
+    gaps_fed = 0;
+    drops_fed = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    // Scrambled stream joined before its SR gives nothing
+    // Scrambled stream joined before its SR gives nothing, nor does an SR on
+    // some lanes only
     descramble_enable = 1'b1;
     put_blanking_line(1'b0, 1'b0, 1'b0, 20);
     put_active_line(1'b0, 16, 46, 7, 1'b0, -1);
+    put_damaged_line(START_SR_LONE, 21);
+    put_active_line(1'b0, 16, 46, 7, 1'b0, -1);
+    put_damaged_line(START_SR_SEVERAL, 30);
     put_blanking_line(1'b0, 1'b0, 1'b0, 30);
     put_active_line(1'b0, 16, 46, 7, 1'b0, -1);
 
@@ -353,37 +436,57 @@ module stream_unpacker_tb;
       errors++;
     end
 
-    // Input loss in an active line waits for the next SR
+    // A line cut with the alignment kept leaves sync, so the next line is
+    // parsed without an SR. Its frame start is found, since the blanking line
+    // before it was whole.
     put_active_line(1'b0, 96, 46, 5, 1'b0, 7);
     put_blanking_line(1'b0, 1'b0, 1'b0, 20);
     put_active_line(1'b0, 96, 46, 5, 1'b0, -1);
-    put_blanking_line(1'b1, 1'b0, 1'b0, 20);
-    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
-    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
-    put_blanking_line(1'b0, 1'b0, 1'b0, 21);
+    put_active_line(1'b0, 48, 46, 5, 1'b0, 3);
     put_active_line(1'b0, 48, 46, 6, 1'b1, -1);
     put_blanking_line(1'b0, 1'b0, 1'b0, 21);
     feed_all();
-    check_status("loss, scrambled");
+    check_status("cut, sync kept");
 
-    // Unscrambled, a loss mid-line costs the rest of the line and the frame start
-    descramble_enable = 1'b0;
-    put_active_line(1'b0, 96, 40, 5, 1'b0, 9);
-    put_active_line(1'b0, 96, 40, 6, 1'b0, -1);
+    // A lone SR on lane 0 keeps sync, but its blanking line is cut, so the
+    // next frame start is not found
     put_blanking_line(1'b0, 1'b0, 1'b0, 20);
-    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
-    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    put_damaged_line(START_SR_LONE, 22);
+    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
+    put_active_line(1'b0, 48, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 21);
     feed_all();
-    check_status("loss, unscrambled");
+    check_status("lone SR");
 
-    // Loss from one blanking line into the next line's blanking; the stale
-    // blanking state must not make a frame start of either following line
+    // SR on two lanes drops sync until the next SR on all four
+    put_damaged_line(START_SR_SEVERAL, 22);
+    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 21);
+    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
+    put_blanking_line(1'b1, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 48, 46, 5, 1'b0, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 21);
+    feed_all();
+    check_status("SR on two lanes");
+
+    // A cut that ends at a moved alignment drops sync as well
+    put_active_line(1'b0, 96, 46, 5, 1'b0, 9, 1'b0, 1'b1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 96, 46, 5, 1'b0, -1);
+    put_blanking_line(1'b1, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 64, 46, 5, 1'b0, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 21);
+    feed_all();
+    check_status("moved alignment");
+
+    // Loss from one blanking line into the next line; the cut blanking line
+    // must not make a frame start of the line after the gap
     put_blanking_line(1'b0, 1'b0, 1'b0, 20);
     put_header(1'b0, 1'b1, 1'b0);
-    if (lane_queue[0].size() % 2 != 0) begin
+    for (int i = 0; i < 6; i++) begin
       put_data(32'd0);
     end
-    put_gap(20);
+    put_gap(1'b0);
     for (int i = 0; i < 12; i++) begin
       put_data(32'd0);
     end
@@ -397,8 +500,34 @@ module stream_unpacker_tb;
     feed_all();
     check_status("loss in blanking");
 
-    $display("pairs checked %0d, frames %0d", pairs_checked, frame_count);
-    if (errors == 0 && pairs_checked > 600) begin
+    // Unscrambled, a loss mid-line costs the rest of the line and the frame
+    // start, and lost sync stops nothing
+    descramble_enable = 1'b0;
+    put_active_line(1'b0, 96, 40, 5, 1'b0, 9, 1'b0, 1'b1);
+    put_active_line(1'b0, 96, 40, 6, 1'b0, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    feed_all();
+    check_status("loss, unscrambled");
+
+    // Descrambling on again while out of sync waits for an SR
+    descramble_enable = 1'b1;
+    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b1, 1'b0, 1'b0, 20);
+    put_active_line(1'b0, 64, 40, 5, 1'b1, -1);
+    put_blanking_line(1'b0, 1'b0, 1'b0, 20);
+    feed_all();
+    check_status("descrambling on again");
+
+    $display("pairs checked %0d, frames %0d, gaps %0d, sync drops %0d", pairs_checked, frame_count, gaps_fed,
+             drops_fed);
+    if (errors == 0 && pairs_checked > 600 && gaps_fed == 9 && drops_fed == 4
+        && gap_position.size() == 0 && drop_position.size() == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL: %0d errors", errors);

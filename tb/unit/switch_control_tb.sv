@@ -20,6 +20,8 @@ module switch_control_tb;
   logic [11:0]        v_total = 12'd6;
   logic               read_fault_a = 1'b0;
   logic               read_fault_b = 1'b0;
+  logic               read_misplaced_a = 1'b0;
+  logic               read_misplaced_b = 1'b0;
   logic               frame_start = 1'b0;
   logic               line_start = 1'b0;
   logic               decision = 1'b0;
@@ -149,6 +151,18 @@ module switch_control_tb;
     pulse_decision();
     check(select_b && !show_fill && switches == 4, "failover when on");
     read_fault_a = 1'b0;
+
+    // a misplaced read shows fill for the active input only, which stays eligible
+    @(negedge clk) read_misplaced_b = 1'b1;
+    @(negedge clk);
+    check(show_fill && eligible_b, "misplaced read on B shows fill");
+    pulse_decision();
+    check(select_b && !acquiring && show_fill && switches == 4, "misplaced read switches nothing");
+    read_misplaced_b = 1'b0;
+    read_misplaced_a = 1'b1;
+    repeat (2) @(negedge clk);
+    check(!show_fill && select_b, "misplaced read on the standby shows nothing");
+    read_misplaced_a = 1'b0;
 
     // an active input leaving its window shows fill from the frame's first pair
     fill_b = 16'sd2000;
