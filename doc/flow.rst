@@ -47,11 +47,9 @@ Layout settings are in ``flow/config.mk``, grouped by stage. From the clock
 trees on, every stage times the slow corner (ss, 1.60 V, 100 C) and the fast
 corner (ff, 1.95 V, -40 C) together, with the SRAM's typical view in both.
 
-The tree's RTL goes through this full flow into ``build/dprx``. Its layout is
-what a new base-layer spin starts from, and CI runs it through placement. The
-released layout is another one: release 2.0's routed layout, rebuilt from its
-own commit, with the functional ECO of the tree's RTL on it (see Functional ECO
-below). These make targets build and report the full flow's results:
+The tree's RTL goes through this full flow into ``build/dprx``, and that
+layout is the released one. CI runs the flow through the clock tree stage.
+These make targets build and report the full flow's results:
 
 ===================================================  ======================================================
 target                                               result
@@ -618,11 +616,14 @@ Functional ECO
 ~~~~~~~~~~~~~~
 
 Releases 1.1 to 1.2 were functional ECOs on the routed database of the
-release before them. Release 2.0 is a full-layer spin by the flow above.
-Release 2.1 is a functional ECO on it: ``make eco-base`` rebuilds release 2.0
-from ``c18cf6b`` by that commit's Makefile in ``build/release-2.0``, and the
-ECO goes into ``build/dprx_eco`` (``eco.mk``). Each earlier release builds from
-its own commit (README, Status). With release 2.0's RTL the patch is empty.
+release before them. Releases 2.0 and 2.2 are layouts by the flow above.
+Release 2.1 is a functional ECO on release 2.0: at its commit ``0c5068a``,
+``make eco-base`` rebuilds release 2.0 from ``c18cf6b`` by that commit's
+Makefile in ``build/release-2.0``, and the ECO goes into ``build/dprx_eco``
+(``eco.mk``). The ECO's scripts stay in the tree as they ran there, and the
+Makefile of later releases does not include ``eco.mk``. Each release builds
+from its own commit (README, Status). The rest of this section describes that
+ECO.
 
 The ECO takes the tree's synthesis as its new netlist and the netlist of the
 base's routed database as the old one, since the base's cell names are those
