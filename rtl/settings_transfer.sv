@@ -39,6 +39,7 @@ module settings_transfer #(
   logic             request;
   logic             acknowledge_sync;
   logic             destination_running;
+  logic             destination_clear_n;
   logic [WIDTH-1:0] held_data;
   logic             held_event;
   logic             request_sync;
@@ -60,12 +61,16 @@ module settings_transfer #(
   // The destination's reset reaches this side two clocks late on release, so
   // the held copy cannot change while the destination makes its first load.
   // With CLEAR_ON_DESTINATION_RESET its assertion clears the first stage at
-  // once, whatever the reset's width.
+  // once, whatever the reset's width. The first stage then takes its clear as
+  // its data too, which is the same value whenever the clear is released, so
+  // that data and clear come down one wire and change together in the layout.
+  assign destination_clear_n = source_rst_n & (destination_rst_n | ~CLEAR_ON_DESTINATION_RESET);
+
   sync_cell_clear u_destination_reset_sync (
     .clk     (source_clk),
     .rst_n   (source_rst_n),
-    .clear_n (source_rst_n & (destination_rst_n | ~CLEAR_ON_DESTINATION_RESET)),
-    .d       (destination_rst_n),
+    .clear_n (destination_clear_n),
+    .d       (CLEAR_ON_DESTINATION_RESET ? destination_clear_n : destination_rst_n),
     .q       (destination_running)
   );
 
