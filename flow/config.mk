@@ -47,7 +47,10 @@ SYNC_STAGE_PATTERN = ^(.*sync[^.]*)\.(?:g_)?stage\\?\[([0-9]+)\\?\]
 
 # clock trees and repair
 CLOCK_TRUNK_STEP  = 900
-CTS_MAX_SKEW      = 0.3
+# The builder bounds its own estimate of skew. The routed tree's skew by the specification's
+# measure adds the constraints' 5% derates, about 0.3 ns at 3 ns of insertion, and about 0.1 ns of
+# routing, so 0.2 ns here keeps the pixel tree within 0.6 ns.
+CTS_MAX_SKEW      = 0.2
 # Slew aim at the clock pins at ss, above sign-off's 150 ps at tt by the corners' ratio. At 0.16 the
 # tree builder found no pixel tree on one placement (CTS-0900); 2.0's trees read 90 ps at tt.
 CTS_SINK_SLEW     = 0.18

@@ -66,6 +66,20 @@ foreach port {link_a_lock_lost link_b_lock_lost} {
         error "[$gate getName]: no drive-8 [$gate getMaster]"
     }
     $gate swapMaster $strong
+
+    # The set gate stands between its two flops, so that the set net stays short and the set pins
+    # see the gate's own edge. Left where global placement put it, link A's gate once stood
+    # 110 um from its flops, and a flag at the floor broke the falling-edge flop's minimum pulse
+    # width at ss. Detailed placement then takes it to the nearest legal site.
+    set x 0
+    set y 0
+    foreach flop {held_rise held_fall} {
+        set inst [$block findInst "u_loss_capture_${link}.${flop}\$_DFFE_[expr {$flop eq "held_rise" ? "PP1P" : "NP1P"}]_"]
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 4}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 4}]
+    }
+    $gate setLocation $x $y
     lappend ::loss_flag_cells [$input_buffer getName] [$gate getName]
     lappend ::loss_flag_nets [$flag_net getName] [[[$gate findITerm Y] getNet] getName]
     puts "loss flag $port: [$input_buffer getName] (clkbuf_16) -> [$gate getName] ([$strong getName])"
