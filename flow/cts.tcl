@@ -54,6 +54,23 @@ foreach inst [$block getInsts] {
     puts "lock-up latch [$inst getName] takes the leaf of [$source getName]"
 }
 
+# Each loss flag's input buffer stands at its pin, so that it drives the wire to the set gate and
+# the flag's edges stay fast. Placement can leave it by the set gate, with the port driving the
+# whole wire: link B's flag then reached the falling-edge flop's set pin under its minimum pulse
+# width at ss. It is moved after the trees are built, and detailed placement below takes it to
+# the nearest legal site.
+foreach port {link_a_lock_lost link_b_lock_lost} {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+            $buffer setLocation [expr {[$pin_box xMax] + 2000}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            puts "loss flag $port: [$buffer getName] moved to its pin"
+        }
+    }
+}
+
 # The clock ports, muxes, gates and tree cells stay as built: repair would otherwise size gates and
 # tree cells down and put inverter pairs between a port and its mux.
 foreach port {link_a_clk link_b_clk pix_clk cfg_clk} {
