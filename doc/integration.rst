@@ -10,26 +10,19 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-Release 2.1 is a functional ECO on release 2.0's routed layout (run record
-Release 2.1). It holds each link reset until the synchronized loss falls and
-clears the config side's synchronizer of each link reset with that reset, so
-that a settings transfer never lands on a link's first load after a short
-loss (specification, section Resets, link reset rule and first-load rule).
-Its function is otherwise release 2.0's, and ``VERSION`` reads 0x00020100.
-Outline, pins, macros, supply grid and every cell and wire outside the ECO
-are release 2.0's.
-
-Release 2.0 is a full-layer spin of release 1.2, laid out by the project's
-own flow from synthesis to the GDS (run record Release 2.0). It keeps release
-1.0's outline, pin sides and ranges, macro rows and supply grid. The pins are
-placed again inside their ranges (table below). Since 2.0 the block is timed
-with ``pix_clk`` at 12.886 ns, its period at full positive trim, and with each
-clock's duty cycle anywhere from 45% to 55% (section Clocks). Unless a figure
-names another release, the layout figures on this page are release 2.0's,
-from the record run on the layout of commit ``ab90eaa``, and release 2.1's
-ECO keeps them; the run record Release 2.1 gives 2.1's own timing, clock and
-power figures. The README (Dushanbe-DPRX, section Status) says what stays
-open for the project.
+Release 2.2 is a new layout by the project's own flow from synthesis to the
+GDS (run record Release 2.2), with release 2.1's function and five mends: a
+single BS or SR on one lane costs at most the rest of the frame in progress,
+an SR counts only on all four lanes, a read fault shows the fill colour from
+its row's first pair, ``STATUS`` shows eligibility with the bits it is made
+of, and the loop's nominal target is signed (design review, rows J1 to J5).
+``VERSION`` reads 0x00020200. It keeps release 1.0's outline, pin sides and
+ranges, macro rows and supply grid, and release 2.0's pin placement. The
+block is timed with ``pix_clk`` at 12.886 ns, its period at full positive
+trim, and with each clock's duty cycle anywhere from 45% to 55% (section
+Clocks). Unless a figure names another release, the layout figures on this
+page are release 2.2's, from its record run. The README (Dushanbe-DPRX,
+section Status) says what stays open for the project.
 
 Outline and pins
 ----------------
@@ -179,17 +172,18 @@ at the root of their tree. In ns:
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  4,009  1.88          0.20        2.95           0.20
-``link_b_clk``  4,009  1.88          0.17        2.96           0.17
-``pix_clk``     1,772  2.81          0.43        3.08           0.43
-``cfg_clk``     954    2.42          0.22        2.92           0.22
+``link_a_clk``  4,037  2.30          0.22        3.41           0.22
+``link_b_clk``  4,037  1.76          0.17        2.89           0.17
+``pix_clk``     1,877  2.83          0.42        3.10           0.42
+``cfg_clk``     954    2.04          0.17        2.56           0.17
 ==============  =====  ============  ==========  =============  ===========
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
-domain, and release 2.0 keeps 150 ps of margin to both everywhere (3.35 ns and
-0.45 ns). The pixel skew is set by a register of line buffer A late against
-the second clock pin of bank 0 of line buffer B early, so it rests on the
-SRAM's timing view (section SRAM estimates). The two falling-edge loss capture flops are the
+domain. Release 2.2 keeps 150 ps of margin to the skew everywhere (0.45 ns),
+and to the insertion delay (3.35 ns) everywhere but in the link A domain in
+``shift``, whose 3.41 ns misses that margin by 61 ps. The pixel skew is set by
+registers behind the pixel gates against the SRAM clock pins, so it rests on
+the SRAM's timing view (section SRAM estimates). The two falling-edge loss capture flops are the
 library's falling-edge flops on leaves of the pixel tree, counted from the
 clock's falling edge, and the lock-up latches ahead of them share the leaves
 of the flops ahead. Measured so, release 1.2's pixel skew was 0.67 ns, over
@@ -506,25 +500,25 @@ northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
 ``52178a4`` (releases 1.0 to 1.1.1), at release 1.2, whose ECO added each
 link's 56 MSA staging flops as one run to one chain of that link, and at
-release 2.0, stitched anew:
+releases 2.0 and 2.2, each stitched anew:
 
-=====  ========  =====  =====  =====  =================================
-chain  domain    1.0    1.2    2.0    part of the domain
-=====  ========  =====  =====  =====  =================================
-0      link A    1,314  1,370  1,333  southern third
-1      link A    1,315  1,315  1,333  middle third
-2      link A    1,315  1,315  1,334  northern third
-3      link B    1,314  1,314  1,333  southern third
-4      link B    1,315  1,315  1,333  middle third
-5      link B    1,315  1,371  1,334  northern third
-6      pixel     1,727  1,727  1,731  whole domain, two lock-up latches
-7      config    939    939    939    whole domain
-=====  ========  =====  =====  =====  =================================
+=====  ========  =====  =====  =====  =====  =================================
+chain  domain    1.0    1.2    2.0    2.2    part of the domain
+=====  ========  =====  =====  =====  =====  =================================
+0      link A    1,314  1,370  1,333  1,342  southern third
+1      link A    1,315  1,315  1,333  1,343  middle third
+2      link A    1,315  1,315  1,334  1,343  northern third
+3      link B    1,314  1,314  1,333  1,342  southern third
+4      link B    1,315  1,315  1,333  1,343  middle third
+5      link B    1,315  1,371  1,334  1,343  northern third
+6      pixel     1,727  1,727  1,731  1,836  whole domain, two lock-up latches
+7      config    939    939    939    939    whole domain
+=====  ========  =====  =====  =====  =====  =================================
 
 The scan flops shift on the rising edge of ``scan_clk`` (the two falling-edge
 flops behind their lock-up latches), so a bit that enters ``scan_in[i]``
 leaves ``scan_out[i]`` after as many rising edges as the chain has flops. A
-full load takes 1,731 edges, 69 us at 25 MHz. The project's
+full load takes 1,836 edges, 73 us at 25 MHz. The project's
 shift simulation on the routed netlist passes through all eight chains, with
 ``rst_n`` and both loss flags toggling during the shift.
 

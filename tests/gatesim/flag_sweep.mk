@@ -173,7 +173,7 @@ flag-sweep: gatesim-sdf
 # the link reset as a plain synchronizer does. The held copy of link A must then change at first
 # loads after short flags, and link B's must not.
 FLAG_SWEEP_FAULT = $(FLAG_SWEEP)/fault
-FLAG_SWEEP_FAULT_GUARD = /^ *sky130_fd_sc_hd__[a-z0-9_]* \\u_register_file\.u_link_a_settings\.u_destination_reset_sync\.stage\[0\]\$$_DFF_PP0_ /,/;$$/
+FLAG_SWEEP_FAULT_GUARD = /^ *sky130_fd_sc_hd__[a-z0-9_]* \\u_register_file\.u_link_a_settings\.u_destination_reset_sync\.stage\[0\]\$$_DFF_P[NP]0_ /,/;$$/
 
 flag-sweep-fault: SIM_THREADS = 1
 flag-sweep-fault:

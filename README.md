@@ -10,20 +10,25 @@ is kept aligned to the output raster, so a switch in vertical blanking shows no
 break in sync or picture. The block is one flat level, `dprx`, in sky130hd:
 about 29,000 standard cells and six SRAM macros on a 2,658 x 1,772 um die.
 
-![Release 2.1 layout (release 2.0's with the ECO): six SRAM macros in two rows; link pins west, video east, register port, clocks and PLL trim north, test pins south](runs/layout.png)
+![Release 2.2 layout: six SRAM macros in two rows; link pins west, video east, register port, clocks and PLL trim north, test pins south](runs/layout.png)
 
 Status
 ------
 
-**Release 2.1 is the release**, commit `0c5068a`: a functional ECO on
-release 2.0's routed layout, so that a short loss flag can neither corrupt a
-link setting nor lose a counter clear (design review, rows H1 to H3). Each
-link reset now lasts at least three pixel clocks and one link clock (51.0 ns),
-and the link reset clears the config side's synchronizer of it at once
-(specification, section Resets). `VERSION` reads 0x00020100. Its release run from a clean clone ended in SIGNOFF PASS (31 passed, record 23 of 23), and the own checks passed; the make target's frozen-table comparison failed on its empty reason line alone, mended in the next commit (`runs/release-2.1.rst`, Release run).
+**Release 2.2 is the release candidate**, laid out by the tree's full flow
+from synthesis to the GDS. It mends five faults of release 2.1 (design
+review, rows J1 to J5): a single BS or SR on one lane costs at most the rest
+of the frame in progress, an SR counts only on all four lanes, a read fault
+shows the fill colour from its row's first pair, `STATUS` shows eligibility
+with its parts, and the loop's nominal target is signed. `VERSION` reads
+0x00020200. The record run on the layout of commit `2df3a67` ended in
+SIGNOFF PASS (29 passed). No release run from a clean clone was made for
+2.2, so release 2.1 (`0c5068a`) stays the last release signed off by a
+release run (`runs/release-2.2.rst`).
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
+| 2.2 (candidate) | `2df3a67` | 2026-12-24 | `git checkout 2df3a67 && make signoff` | `runs/release-2.2.rst` |
 | 2.1 | `0c5068a` | 2026-12-23 | `git checkout 0c5068a && make signoff` | `runs/release-2.1.rst` |
 | 2.0 | `c18cf6b` | 2026-12-23 | `git checkout c18cf6b && make signoff` | `runs/release-2.0.rst` |
 | 1.2 | `8be2037` | 2026-12-23 | `git checkout 8be2037 && make signoff` | `runs/release-1.2.rst` |
@@ -39,56 +44,43 @@ each rebuilt by its own commit.
 Targets against measured results
 --------------------------------
 
-Figures are release 2.1's, from the record run `signoff run signoff/dprx.toml
---record` and the own checks on the ECO layout of commit `21231ef` (the same
-layout byte for byte as the release run's at `400ddcd`,
-`runs/release-2.1.rst`), unless the row names another run. The margin targets
-of the clock rows are 3.35 ns and 0.45 ns.
+Figures are release 2.2's, from the record run `signoff run signoff/dprx.toml
+--record` (inside `make signoff SIGNOFF_FLAGS=--record`) and the own checks on
+the layout of commit `2df3a67`, unless the row names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, `func` | >= 0 ns | 1.904 ns (ss) | sign-off slack |
-| hold, `func` and `shift` | >= 0 ns | 0.158 ns (ff) | sign-off slack |
-| setup, `shift` | >= 0 ns | 14.447 ns (ss) | sign-off slack |
-| recovery, removal | >= 0 ns | 5.490 ns (ss), 0.231 ns (ff) | sign-off slack |
-| clock skew per domain | <= 0.6 ns | 0.432 ns (`pix`, both modes) | `make clock-report` |
-| clock insertion delay | <= 3.5 ns | 2.814 ns `func` (`pix`), 3.077 ns `shift` (`pix`) | `make clock-report` |
-| clock pin slew at tt | <= 150 ps | 90.0 ps | sign-off clocks |
+| setup, `func` | >= 0 ns | 0.650 ns (ss) | sign-off slack |
+| hold, `func` and `shift` | >= 0 ns | 0.148 ns (ff) | sign-off slack |
+| clock skew per domain | <= 0.6 ns | 0.419 ns (`pix`, both modes) | `make clock-report` |
+| clock insertion delay | <= 3.5 ns | 2.830 ns `func` (`pix`), 3.411 ns `shift` (`link_a`) | `make clock-report` |
 | slew, capacitance, fanout | Liberty and SDC | no pin over a limit | sign-off electrical |
-| idle power, both links stopped | <= 15% of full load | 10.1% | idle-power check |
-| static IR drop | <= 2% | 0.35% (*estimate*, typical SRAM view) | sign-off ir |
-| throughput | >= 2.0 pixels a clock | 2.0 | sign-off bench, `+test=workload` |
-| restart realignment | within 2 frames | 1.64 (A), 1.66 (B) frames | sign-off bench |
-| restarts with delays | sync kept, no unknown state | pass at ss, 4 runs; ff not run for 2.1 | `make eco-restart-gatesim`, `runs/gatesim.rst` |
-| short loss flags with delays | every flag from the floor up caught, link reset >= 51.0 ns, held copy still at each first load | pass at ss and ff: shortest reset 52.5 ns, 11,728 and 11,442 first loads, 0 changes | `make eco-flag-sweep`, `runs/gatesim.rst` |
-| settings writes around short flags | enable and clear delivered, held copy still at each first load | pass (`+test=short_flag_writes`, `make settings-probes`) | sign-off bench, own check |
+| idle power, both links stopped | <= 15% of full load | 9.9% | idle-power check |
+| power (workload) | none | 110.5 mW | sign-off power |
+| throughput | >= 2.0 pixels a clock | 2.0 on 1,920-pixel lines at 81.0 and 80.6 MHz, V 45.6 and 46 | sign-off bench, `+test=workload` |
+| line errors, read faults, status, loop target, assertions | specification | pass (`line_errors`, `read_faults`, `status_consistency`, `loop_slew`, `control_toggles`) | sign-off extra benches |
+| short loss flags with delays | every flag caught, link reset >= 51.0 ns, held copy still at each first load | pass at ss and ff: shortest reset 52.4 ns, 11,728 and 11,442 first loads, 0 changes | `make flag-sweep` |
+| restarts with delays | sync kept, no unknown state | not finished for 2.2 | `make restart-gatesim` |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
-| equivalence | proved | proved | sign-off rtl, equiv; `make eco-equivalence` |
-| frozen layout | release 2.0 outside the ECO | 0 cells moved, 14 listed removals | sign-off frozen |
-| coverage | >= 90% lines and branches | 99.1%, 97.6% | sign-off coverage |
-| mutants | >= 85% all, >= 70% control | 96.7%, 90.0% | sign-off mutants |
-| scan shift, every chain | 8 chains | pass, lock-ups in chain 6 | scan-sim check |
-| hand-off views | LEF, Liberty, SDC checks | LEF and SDC pass (SDC with half-cycle paths); Liberty **miss** on one figure, 0.1 ps optimistic | `make check-views` |
-| size | about 31,000 cells | 29,407 at synthesis | sign-off size |
-| die area | <= 4,710,000 um2 | 4,709,976 um2 | sign-off goals |
+| equivalence | proved | proved | sign-off rtl, equiv |
+| coverage, mutants | >= 90%, >= 85% / 70% | pass | sign-off coverage, mutants |
+| size | about 31,000 cells | 30,103 at synthesis | sign-off size |
+| wire | none | 2.428 m | sign-off routing |
 
 What is open
 ------------
 
-Nothing stands in `signoff/pending`. Listed, each explained where named:
+Nothing stands in `signoff/pending`. Listed:
 
-- The tree's full flow of the 2.1 RTL stops at the tree stage (CTS-0900: the `pix_clk` tree does not reach its root), which release 2.0's RTL passed; its cause was not found. The released layout is the ECO on 2.0 and does not use that flow, and CI leaves out `cts` and `check-trees` until it is mended.
-- A settings transfer that is ready to start when `cfg_clk` stops leaves at its first edge after the restart, which can meet a link's first load; the integration notes require `cfg_clk` to stop no sooner than eight config clocks after the last register write (`runs/release-2.1.rst`, Listed misses).
-- The Liberty view check fails on one figure: `reg_rdata[27]` output setup at ss is 0.1 ps optimistic, at the check's bound (`runs/release-2.1.rst`, Runs).
-- The restart runs with delays ran at ss only for release 2.1; the ff runs did not fit in the session (`runs/gatesim.rst`, section Release 2.1).
-- Global route overflow is not 0: re-routed globally, release 2.1 has 21 tracks on 20 gcell edges against 2.0's 24 on 21; 2.0's own route ended with 17 on 16 (`runs/release-2.1.rst`, `runs/route.rst`).
-- The sweep's judge accepts data checks at the link reset's config-side synchronizer next to its own clear's edges (`tests/gatesim/README.rst`).
-- Setup slack in `func` is 0.24 ns below release 1.2's, from the 12.886 ns period and the duty-cycle range (`runs/release-2.0.rst`).
-- The duty-cycle range and the `pll_trim` format await their owners' confirmation (`doc/integration.rst`).
-- Below the loss flag's floor, a capture flop may go metastable and a whole link reset is not promised (`doc/integration.rst`).
-- The runs with delays accept a link reset's assertion window by a rule's bound, not a measured margin (`tests/gatesim/README.rst`).
-- Three mutants survive (`tb/README.rst`).
-- The bench runs took 103 s in the record run on a loaded machine, over the 40 s aim (`runs/release-2.1.rst`).
+- No release run from a clean clone was made for 2.2, and the figures of `runs/signoff.csv` are the record run's; `make signoff SIGNOFF_FLAGS=--release` on `2df3a67` or later is the next step.
+- The restart runs with delays were not finished on the 2.2 netlist, and the fault case of the short-flag sweep was not seen through after its pattern was mended for the 2.2 cell names.
+- The clock tree stage stopped twice with CTS-0900 on netlists of 2.1 and 2.2 (`runs/cts.rst`); its cause is unknown. The pixel tree's skew varied from 0.42 to 0.76 ns over placements with the builder's bound at 0.3 ns; at 0.2 ns it is 0.419 ns on this layout, and another placement may need more.
+- Link A's insertion delay in `shift` is 3.411 ns, inside the 3.5 ns limit but over the 3.35 ns margin target.
+- The hand-off views were not checked for 2.2 (`make check-views`), and the integration notes' Liberty and half-cycle figures are release 2.0's and 2.1's.
+- The 80.6 MHz throughput case is a fixed clock; a spread-spectrum sweep is not modelled.
+- Global route overflow is not 0: the flow's own global route ended with 17 tracks on 14 gcell edges; detailed routing has no violation.
+- A settings transfer ready when `cfg_clk` stops can meet a link's first load (integration rule: stop it eight config clocks after the last write).
+- The duty-cycle range and the `pll_trim` format await their owners' confirmation; three mutants survive; the bench runs take longer than the 40 s aim.
 
 Building and testing
 --------------------
@@ -101,18 +93,17 @@ It runs the model tests, sign-off's lock, design, bench, coverage and mutant
 checks, the unit checks of the MSA fields, the settings transfer and the link
 reset with their fault cases, the settings-transfer probes around short flags
 and their fault case, synthesis, the full flow
-through placement with its stage checks (the clock tree stage is left out, see What is open), placed
+through the clock tree stage with its stage checks, placed
 timing, equivalence, `signoff run --early`, the floorplan and scan check with
 its two fault cases and the clock tree check's fault case, and prints
 the count of steps passed and failed.
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.0 rebuilt from its commit, the ECO, the views, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | the full flow, the views, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make place`, `make cts`, `make route`, `make layout` | the full flow of the tree's RTL in `build/dprx` |
-| `make eco-layout`, `make eco-checks` | the functional ECO on release 2.0's routed layout, in `build/dprx_eco`, and its timing, footprint, equivalence and overflow checks |
 | `make views`, `make check-views` | the released layout's hand-off views and their checks |
-| `make eco-restart-gatesim`, `make eco-flag-sweep` | restart runs and the short-flag sweep on the released netlist with delays |
+| `make restart-gatesim`, `make flag-sweep` | restart runs and the short-flag sweep on the routed netlist with delays |
 
 Tools
 -----
