@@ -11,12 +11,12 @@ function:
 	signoff run signoff/dprx.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # the unpacker's MSA fields, and the same check refusing release 1.1.1's unpacker, which loaded
-# them a byte at a time
+# them a byte at a time (that unpacker has no sync_lost input; UNPACKER_1_1_1 leaves it unconnected)
 UNIT_BUILD = build/unit
 
 define msa_unit
 	rm -rf $(UNIT_BUILD)/$(1) && mkdir -p $(UNIT_BUILD)/$(1)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top stream_unpacker_msa_tb \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top stream_unpacker_msa_tb $(3) \
 	  -Mdir $(UNIT_BUILD)/$(1) $(2) tb/unit/stream_unpacker_msa_tb.sv > $(UNIT_BUILD)/$(1)/build.log 2>&1 \
 	  || { tail -20 $(UNIT_BUILD)/$(1)/build.log; exit 1; }
 	$(UNIT_BUILD)/$(1)/Vstream_unpacker_msa_tb > $(UNIT_BUILD)/$(1).log 2>&1; echo $$? > $(UNIT_BUILD)/$(1).status
@@ -31,7 +31,7 @@ unit-msa:
 	grep -q '^UNIT PASS' $(UNIT_BUILD)/msa.log
 
 unit-msa-fault:
-	$(call msa_unit,msa_fault,tests/cases/stream_unpacker_1_1_1.sv)
+	$(call msa_unit,msa_fault,tests/cases/stream_unpacker_1_1_1.sv,-DUNPACKER_1_1_1)
 	grep -q '^UNIT FAIL' $(UNIT_BUILD)/msa_fault.log
 
 # Unit benches with the cell models, run on the tree's RTL or on a fault case: the build

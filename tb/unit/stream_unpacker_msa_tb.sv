@@ -36,7 +36,9 @@ module stream_unpacker_msa_tb;
     .descramble_enable(descramble_enable),
     .lanes            (lanes),
     .lanes_valid      (lanes_valid),
+`ifndef UNPACKER_1_1_1
     .sync_lost        (1'b0),
+`endif
     .pair_valid       (pair_valid),
     .pair_data        (pair_data),
     .video_present    (video_present),
