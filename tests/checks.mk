@@ -236,11 +236,14 @@ restart-gatesim: gatesim-sdf
 # and a delay file whose hold limit at h_count[0] of the timing generator is 5 ns, longer than
 # any path into that flop. The judge then takes the second run's outputs again with link A's flag
 # falling 1 us after the reset's release and two data checks at link A's lock-up latch, 0.5 and
-# 1.5 pixel clocks after that edge: the first is accepted and the second refused.
+# 1.5 pixel clocks after that edge: the first is accepted and the second refused. Last, the same
+# log with a rise of link A's flag 1 us after the release and setup checks at the second stage of
+# link A's settings guard 5.2 ns and 20 ns after it: the first is accepted and the second refused.
 GATESIM_FAULT      = $(GATESIM)/fault
 GATESIM_FAULT_FLOP = /^ *sky130_fd_sc_hd__sdf[a-z]*_[0-9]* \\u_reset_sync_link_a\.u_sync\.stage\[1\]\$$_DFF_PP0_ /,/;$$/
 GATESIM_FAULT_HOLD = /INSTANCE u_timing_generator\\\.h_count\\\[0\\\]\\\$$_DFF_PP0_)/,/^ )/
 GATESIM_FAULT_LATCH = u_loss_capture_a.held_fall$$_DFFE_NP1P__lockup
+GATESIM_FAULT_GUARD = u_register_file.u_link_a_settings.u_destination_reset_sync.stage[1]$$_DFF_PP0_
 
 restart-gatesim-fault: SIM_THREADS = 2
 restart-gatesim-fault: gatesim-sdf
@@ -277,6 +280,26 @@ restart-gatesim-fault: gatesim-sdf
 	  grep -qxF "violation: \$$setup at $$latch, 1 times, first at $$refused ns, 19.5 ns after link A regained lock" \
 	    $$folder/restart_a.report; \
 	  grep -q "^timing checks: 1 violations at the capture flops' lock-up latches within" $$folder/restart_a.report
+	rm -rf $(GATESIM_FAULT)/guard && mkdir -p $(GATESIM_FAULT)/guard
+	set -e; stage='$(GATESIM_FAULT_GUARD)'; folder=$(GATESIM_FAULT)/guard; \
+	  grep -qF "\\$$stage " $(GATESIM_NETLIST); \
+	  release=$$(sed -n 's/^GATESIM reset released at \([0-9.]*\) ns$$/\1/p' $(GATESIM_FAULT)/hold/restart_a.log); \
+	  test -n "$$release"; rise=$$(awk -v t=$$release 'BEGIN { printf "%.3f", t + 1000 }'); \
+	  { cat $(GATESIM_FAULT)/hold/restart_a.log; echo "GATESIM link A lost at $$rise ns"; } > $$folder/restart_a.log; \
+	  cp $(GATESIM_FAULT)/hold/restart_a.violations $$folder/restart_a.violations; \
+	  for offset in 5.200 20.000; do \
+	    awk -v name="gatesim_tb.bench.dut.$$stage" -v t=$$rise -v d=$$offset \
+	      'BEGIN { printf "%s %s %.0f\n", name, "$$setup", (t + d) * 1000 }'; \
+	  done >> $$folder/restart_a.violations; \
+	  tail -2 $$folder/restart_a.violations; \
+	  if $(PYTHON) tests/gatesim/restart_report.py --log $$folder/restart_a.log --violations $$folder/restart_a.violations \
+	    --status 0 --clocks $(GATESIM)/clock_registers.txt $(GATESIM)/clock_gates.txt > $$folder/restart_a.report; then \
+	    echo "$@: the judge passed $$folder"; exit 1; fi; \
+	  grep 'settings guard\|destination_reset_sync' $$folder/restart_a.report; \
+	  refused=$$(awk -v t=$$rise 'BEGIN { printf "%.3f", t + 20 }'); \
+	  grep -qxF "violation: \$$setup at $$stage, 1 times, first at $$refused ns, 20.0 ns after link A was lost" \
+	    $$folder/restart_a.report; \
+	  grep -q "^timing checks: 1 violations at the second stage of a link settings guard within" $$folder/restart_a.report
 
 # Short loss flags swept on the routed netlist with delays
 include tests/gatesim/flag_sweep.mk

@@ -38,6 +38,15 @@ RESET_SYNCHRONIZER = re.compile(r"reset_sync\w*\.u_sync\.stage\[\d+\]\$")
 # flag: the latch's input changes asynchronously only while the flag acts on the capture flops.
 LOCKUP = re.compile(r"\w*loss_capture_([ab])\.held_fall\$\w*_lockup$")
 LOCKUP_WINDOW_PS = 12987
+# A link settings transfer's guard (u_destination_reset_sync) runs on the config clock, and the
+# link reset clears its first stage, so the second stage's input falls at any point of the config
+# cycle as the link reset asserts. Whatever the second stage takes then, it takes 0 at the next
+# config edge, and the benches check that no start so let through reaches the link's first load.
+# Its data checks are accepted only within GUARD_WINDOW_PS after a rise of that link's flag: at
+# ss the clear reaches the guard 4.8 to 5.6 ns after the flag in the short-flag sweep of release
+# 2.2, and the sweep's judge accepts the second stage's checks up to 2.0 ns after the clear.
+GUARD_SECOND = re.compile(r"^u_register_file\.u_link_([ab])_settings\.u_destination_reset_sync\.stage\[1\]\$")
+GUARD_WINDOW_PS = 8000
 DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
@@ -224,14 +233,23 @@ def main():
     assertion = Counter()
     accepted = Counter()
     lockup = Counter()
+    guard = Counter()
     rejected = Counter()
     first = {}
     start_up = 0
     for instance, check, time in violations:
         key = (check, instance)
         latch = LOCKUP.search(instance.split("/")[-1])
+        guard_stage = GUARD_SECOND.search(instance.split("/")[-1])
         if time < release_ps:
             start_up += 1
+        elif guard_stage and check in DATA_CHECKS:
+            since = windows.after_rise(guard_stage.group(1).upper(), time)
+            if since is not None and since <= GUARD_WINDOW_PS:
+                guard[key] += 1
+            else:
+                rejected[key] += 1
+                first.setdefault(key, time)
         elif latch and check in DATA_CHECKS:
             since = after_edge(latch.group(1).upper(), time)
             if since is not None and since <= LOCKUP_WINDOW_PS:
@@ -253,6 +271,8 @@ def main():
           f"link clock within one link period of that link's loss, accepted as the reset's assertion")
     print(f"timing checks: {sum(lockup.values())} violations at the capture flops' lock-up latches within "
           f"{LOCKUP_WINDOW_PS / 1000:.3f} ns after an edge of that link's flag, accepted")
+    print(f"timing checks: {sum(guard.values())} violations at the second stage of a link settings guard within "
+          f"{GUARD_WINDOW_PS / 1000:.3f} ns after a rise of that link's flag, accepted")
     for (check, instance), count in sorted(rejected.items()):
         time_ns = first[(check, instance)] / 1000
         latch = LOCKUP.search(instance.split("/")[-1])
