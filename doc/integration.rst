@@ -638,12 +638,9 @@ wire to loads far beyond a top level's, and it times the input checks with
 every output heavily loaded, so each view is mended in the session that
 writes it: every budgeted output is timed again at the constraints' load and
 its doublings, and every budgeted input's setup and hold take the block's own
-figure. Release 2.0's views pass, nowhere optimistic and at most 0.4 ps
-pessimistic (run record Release 2.0, section Liberty views). Release 2.1's
-views fail the check on one figure of 1,908: ``reg_rdata[27]`` output setup in
-``func`` at ss is 0.1 ps optimistic, at the check's rounding; every other
-figure is nowhere optimistic and at most 0.5 ps pessimistic (run record
-Release 2.1, section Runs). Arcs of ports without a budget keep the writer's
+figure. Release 2.2's views pass: no figure is optimistic beyond the 0.1 ps
+rounding, and none differs from the block's by more than 0.1 ps (run record
+Checks of the hand-off views, section Release 2.2). Arcs of ports without a budget keep the writer's
 tables.
 
 There is one SDC for each mode and corner. Each names, for every port budget,
@@ -672,12 +669,11 @@ the block does not have.
 
 Each SDC is written by OpenROAD from the final DEF with that corner's Liberty
 and SPEF alone, the way sign-off reads the project's constraints. On the
-layout of commit ``ab90eaa`` ``make check-sdc``, which reads each one in a
-fresh OpenSTA session with only the netlist, the kit's Liberty and the SPEF,
-found every worst slack within 10 ps of sign-off's and none more than 0.5 ps
-above it, the rounding of sign-off's figures (on release 1.0's layout, all
-within 0.2 ps; run record Checks of the hand-off views, section SDC per mode
-and corner). The SRAM macros take their
+layout of commit ``2df3a67`` (release 2.2) ``make check-sdc``, which reads
+each one in a fresh OpenSTA session with only the netlist, the kit's Liberty
+and the SPEF, found all 30 worst slacks within 0.2 ps of sign-off's; the check
+allows 10 ps, and at most 0.5 ps above sign-off's figure, its rounding (run
+record Checks of the hand-off views, section Release 2.2). The SRAM macros take their
 one typical view in every scenario (section SRAM estimates). A timer that
 takes the reference register's early clock arrival for setup and its late
 arrival for hold reports output slacks 50 to 300 ps lower than these with the
@@ -696,17 +692,17 @@ them) in a session that is otherwise the same, within the same bounds.
 ``shift`` times no SRAM read, so there the falling-edge flop is the only
 half-cycle figure.
 
-The worst half-cycle slacks of release 2.0, in ns:
+The worst half-cycle slacks of release 2.2, in ns:
 
 =========  ==================  ======  =======  ======
 mode       path                ss      tt       ff
 =========  ==================  ======  =======  ======
-``func``   SRAM read           3.494   4.211    4.530
-``func``   falling-edge flop   3.050   4.249    4.729
-``shift``  falling-edge flop   14.449  15.641   16.131
+``func``   SRAM read           3.577   4.251    4.562
+``func``   falling-edge flop   3.215   4.331    4.760
+``shift``  falling-edge flop   14.617  15.725   16.166
 =========  ==================  ======  =======  ======
 
-Release 2.0's SDCs give the same slacks and paths as the project's constraints.
+Release 2.2's SDCs give the same slacks and paths as the project's constraints.
 The ``func`` SDC at ss without its eight duty-cycle lines (the
 ``set_clock_uncertainty -setup`` lines between the two edges of each clock)
 gives both ``func`` paths 644 ps more slack, 5% of the pixel clock period, and

@@ -510,3 +510,45 @@ SDC        PASS    30 worst slacks, one SDC per mode and corner, within 10 ps of
 
 The worst recovery figure at every corner is now that of a new staging flop of
 link A (``msa_stage_vtotal[11]``), 5.244 ns at ss.
+
+Release 2.2
+-----------
+
+``make check-views`` ran on the views of release 2.2's layout (commit
+``2df3a67``, the layout of the record run in ``runs/release-2.2.rst``), the
+SDC check against that record run's report, one thread, on a machine shared
+with the release run:
+
+=========  ======  ======================================================================
+check      result  figures
+=========  ======  ======================================================================
+LEF        PASS    336 signal pins on their edges, both supplies, a small top level
+                   routes to every pin
+Liberty    PASS    every corner and mode within 15 ps of the block; largest difference
+                   0.1 ps, and no figure optimistic by more than the 0.1 ps rounding
+SDC        PASS    30 worst slacks, one SDC per mode and corner, each within 0.2 ps of
+                   sign-off; 9 half-cycle slacks equal to the project's constraints'
+=========  ======  ======================================================================
+
+The fault cases (``make check-lef-fault check-liberty-fault check-sdc-fault``)
+were refused as each expects: a LEF without ``scan_out[3]`` and one with
+``link_a_clk`` moved 5 um inside the edge; a fast view whose ``video_data[0]``
+arcs are 10% slower (174.2 ps off the block, 155.7 ps optimistic); a
+``shift`` SDC with a 20 ns ``scan_clk``, one that sources sign-off's
+procedures, one with renamed reference registers, one with looser
+``scan_out`` hold budgets, and the ``func`` SDC at ss without its duty-cycle
+lines, whose SRAM-read and falling-edge half-cycle slacks read 644 ps
+optimistic while every worst slack still agrees with sign-off.
+
+The worst half-cycle slacks, in ns:
+
+=========  ==================  ======  =======  ======
+mode       path                ss      tt       ff
+=========  ==================  ======  =======  ======
+``func``   SRAM read           3.577   4.251    4.562
+``func``   falling-edge flop   3.215   4.331    4.760
+``shift``  falling-edge flop   14.617  15.725   16.166
+=========  ==================  ======  =======  ======
+
+Release 2.1's view check failed on one figure (``reg_rdata[27]`` output setup
+at ss, 0.1 ps optimistic); release 2.2's layout is new and that figure passes.
