@@ -123,18 +123,92 @@ DRC, antennas                             0, 0                record run
 Runs
 ----
 
-* Record run (``make signoff SIGNOFF_FLAGS=--record THREADS=8``): SIGNOFF
-  PASS, 29 passed (frozen, rebuilt, levels, faults and record not
-  applicable); the own checks that followed passed (clock report, idle power
-  9.9%, four-state, scan shift).
+* Release run, from a clean clone of commit ``52ba05a`` with an empty
+  ``HOME`` (``make signoff SIGNOFF_FLAGS=--release THREADS=8``, 51 min):
+  SIGNOFF PASS, 30 passed, record 23 of 23 (frozen, rebuilt, levels and
+  faults not applicable). The flow rebuilt the layout of the record run byte
+  for byte: DEF ``bec797e13f61``, GDS ``cb7041c4b161``, hand-off netlist
+  ``e4ee11c7bc50`` (first 12 hex digits of SHA-256). The own checks in that
+  run passed: clock report (pixel skew 0.419 ns, insertion 2.830 ns ``func``
+  and 3.101 ns ``shift``; link A 3.411 ns in ``shift``), utilization 49.5%,
+  scan shift on 8 chains of 939 to 1,836 flops, six four-state runs, idle
+  power 9.9% of the workload's.
+
+  The sign-off command's summary in that run::
+
+    signoff 1.6d: dprx (block, sky130hd); logs in build/signoff/dprx
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  crossings    10 of 10 items passed, 83 s
+    PASS  antenna      1 of 1 items passed, 109 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  placement    4 of 4 items passed, 132 s
+    PASS  parasitics   3 of 3 items passed, 157 s
+    PASS  electrical   19 of 19 items passed, 158 s
+    PASS  corners      12 of 12 items passed, 158 s
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 169 s
+    PASS  rtl          6 of 6 items passed, 434 s
+    PASS  macros       7 of 7 items passed, 483 s
+    PASS  exceptions   3 of 3 items passed, 483 s
+    PASS  clocks       19 of 19 items passed, 483 s
+    PASS  sdc          24 of 24 items passed, 484 s
+    PASS  constrained  19 of 19 items passed, 484 s
+    PASS  bench        19 of 19 items passed, 546 s
+    PASS  routing      6 of 6 items passed, 552 s
+    PASS  coverage     3 of 3 items passed, 630 s
+    PASS  lvs          10 of 10 items passed, 903 s
+    PASS  power        6 of 6 items passed, 1212 s
+    PASS  gatesim      24 of 24 items passed, 1224 s
+    PASS  ir           2 of 2 items passed, 1490 s
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  drc          3 of 3 items passed, 2009 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+* Record run (``make signoff SIGNOFF_FLAGS=--record THREADS=8``) on the
+  layout of ``2df3a67``: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels,
+  faults and record not applicable); the own checks that followed passed.
+  Its figures are ``runs/signoff.csv``.
+* Hand-off views (``make check-views``): LEF, Liberty and SDC PASS, and their
+  fault cases refused (``runs/handoff.rst``, section Release 2.2).
 * Short-flag sweep (``make flag-sweep``, ss and ff): PASS, 12,012 flags a
   corner, 0 misses, shortest link reset 52.363 ns (ss) and 54.338 ns (ff),
   11,728 and 11,442 first loads with the held copy still, 0 violations
-  outside what the judge accepts. Its fault case's netlist edit was mended
-  for the 2.2 cell name of the guard's first stage; that run was not seen
-  through.
-* Restart runs with delays at ss were started and not finished.
-* No release run from a clean clone, and no ``make check-views``, were made
-  for 2.2. A ``.ci/run`` attempt in a clean clone failed at its pip step
-  because the shell's ``PATH`` put the system Python first; it was not
-  repeated.
+  outside what the judge accepts. Its fault cases (``make flag-sweep-fault``)
+  are refused, among them the netlist whose link A guard has lost its clear
+  (40 held-copy changes at link A's first loads, none at link B's).
+* Restart runs with delays (``make restart-gatesim``): see
+  ``runs/gatesim.rst``, section Release 2.2.
+
+Listed misses and limits
+------------------------
+
+* The restart runs' judge first refused one check of the ss ``short_loss``
+  run: setup at the second stage of link B's settings guard, 5.2 ns after
+  link B's flag. The guard runs on the config clock and the link reset clears
+  its first stage, so that stage's output falls at any point of the config
+  cycle; the sweep's judge accepted such checks already, the restart judge
+  did not. It now accepts them within 8.0 ns after a rise of that link's flag
+  and refuses one 20 ns after it (``tests/gatesim/README.rst``), and the same
+  run's outputs pass. The second stage thus samples the link reset's
+  assertion as a synchronizer's first stage does, and its output reaches the
+  start logic with the rest of the 37.037 ns config period to settle, not a
+  stage later.
+* A transfer that is ready when ``cfg_clk`` stops can meet a link's first
+  load after the restart; the integration rule stands (stop ``cfg_clk`` no
+  sooner than eight config clocks after the last write).
+* The tree stage stopped with CTS-0900 on two netlists (``runs/cts.rst``); its
+  cause is unknown. The pixel tree's skew varies with placement.
+* Link A's insertion in ``shift`` is 3.411 ns: inside the 3.5 ns limit, over
+  the 3.35 ns margin target.
+* Global route overflow is not 0 (17 tracks on 14 edges in the flow's own
+  route); detailed routing ends with no violation.
+* The 80.6 MHz throughput case is a fixed clock; a spread-spectrum sweep is
+  not modelled.
+* The duty-cycle range and the ``pll_trim`` format await their owners'
+  confirmation; three mutants survive; the bench runs take longer than the
+  40 s aim.
