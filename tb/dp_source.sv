@@ -422,6 +422,18 @@ class dp_source;
     replace_code = code;
   endfunction
 
+  // One lane's symbols go one symbol late from the next one on, behind a
+  // 0x00 data symbol, until resume_lane drops that lane's latest symbol. In
+  // between the other lanes are unchanged, so the lane's symbols are simply
+  // wrong for a stretch and its skew is the same before and after.
+  function void delay_lane(int lane);
+    delay[lane].push_back(11'h000);
+  endfunction
+
+  function void resume_lane(int lane);
+    void'(delay[lane].pop_back());
+  endfunction
+
   // Code errors in slot 0 of one lane: bad words, then good words, repeated
   function void error_pattern(int lane, int bad, int good, int words);
     pattern_lane = lane;

@@ -1624,6 +1624,134 @@ task automatic check_trim_reads(raster r);
   $display("raster: PLL_TRIM read %0d times before and %0d after its steps, never a mix", old_reads, new_reads);
 endtask
 
+// Line errors on link B
+
+task automatic wait_source_b_line(int line);
+  while (source_b.line != line || source_b.position == 0)
+    @(posedge link_b_source_clk);
+endtask
+
+task automatic replace_b(int lane, int line, int position, bit [7:0] code);
+  int replaced = source_b.replacements;
+  source_b.replace_symbol(lane, line, position, code);
+  while (source_b.replacements == replaced)
+    @(posedge link_b_source_clk);
+endtask
+
+// Reads LINK_B_STATUS until deskew lock has dropped and every lock is back,
+// and tells whether scrambler sync read 0 on the way
+task automatic deskew_round_trip_b(string what, output bit [31:0] status, output bit sync_lost);
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  realtime start = $realtime;
+  bit dropped = 1'b0;
+  sync_lost = 1'b0;
+  do begin
+    read_reg(LINK_B + LINK_STATUS, status);
+    dropped |= !status[4];
+    sync_lost |= !status[5];
+  end while ((!dropped || status[4:0] != 5'h1F) && $realtime - start < 12.0 * line_ns);
+  if (!dropped)
+    fail($sformatf("%s: deskew lock of link B did not drop", what));
+  else if (status[4:0] != 5'h1F)
+    fail($sformatf("%s: LINK_B_STATUS %h twelve lines after the error", what, status));
+endtask
+
+// The next line of source B starts with an SR
+function automatic void next_line_sr_b();
+  source_b.bs_count = source_b.sr_interval * ((source_b.bs_count + source_b.sr_interval - 1) / source_b.sr_interval);
+endfunction
+
+task automatic sync_at_next_sr_b(string what);
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  realtime start = $realtime;
+  bit [31:0] status;
+  next_line_sr_b();
+  do
+    read_reg(LINK_B + LINK_STATUS, status);
+  while (status[6:0] != 7'h7F && $realtime - start < 3.0 * line_ns);
+  if (status[6:0] != 7'h7F)
+    fail($sformatf("%s: LINK_B_STATUS %h after the next SR", what, status));
+endtask
+
+// Three line errors on the standby input B, each of which drops deskew
+// lock. A lone BS in vertical blanking, with BE in place of lane 0's VB-ID
+// on the next line, realigns the lanes where they were, so scrambler sync
+// stays, and that line starts no frame. An SR with lane 3's symbol lost must
+// clear scrambler sync until the next SR, and so must another lone BS with
+// lane 2 a symbol late at the next line start, where the lanes realign. The
+// blanking line that lost its VB-ID may hide the next frame start, and no
+// frame start may be added.
+task automatic standby_line_errors();
+  int blanking = source_b.v_total - 2;
+  bit [31:0] frames_before;
+  bit [31:0] frames_after;
+  bit [31:0] status;
+  int source_frames;
+  int source_lines;
+  int bs_count;
+  int frames;
+  int replaced;
+  bit sync_lost;
+  string what;
+
+  wait_source_b_line(blanking - 2);
+  read_reg(LINK_B + LINK_FRAMES, frames_before);
+  source_frames = source_b.frame;
+  source_lines = source_b.frame * source_b.v_total + source_b.line;
+  bs_count = source_b.bs_count;
+
+  // same taps, a line with no VB-ID
+  what = "BS on lane 1 of link B, then BE for lane 0's VB-ID";
+  replace_b(1, blanking, 14, 8'hBC);
+  replaced = source_b.replacements;
+  source_b.replace_symbol(0, blanking + 1, 1, 8'hFB);
+  deskew_round_trip_b(what, status, sync_lost);
+  if (source_b.replacements == replaced)
+    fail($sformatf("%s: the BE was not sent", what));
+  if (sync_lost)
+    fail($sformatf("%s: scrambler sync lost on a realignment at the same taps", what));
+
+  // partial SR
+  what = "SR on lanes 0 to 2 of link B";
+  wait_source_b_line(9);
+  source_b.corrupt_sr_lane = 3;
+  next_line_sr_b();
+  deskew_round_trip_b(what, status, sync_lost);
+  if (status[5])
+    fail($sformatf("%s: LINK_B_STATUS %h, scrambler sync kept", what, status));
+  sync_at_next_sr_b(what);
+
+  // moved lane
+  what = "BS on lane 1 of link B, then lane 2 a symbol late";
+  wait_source_b_line(19);
+  replace_b(1, 20, 14, 8'hBC);
+  while (source_b.line != 21 && !(source_b.line == 20 && source_b.position == source_b.line_length - 1))
+    @(posedge link_b_source_clk);
+  source_b.delay_lane(2);
+  while (source_b.line != 21 || source_b.position < 8)
+    @(posedge link_b_source_clk);
+  source_b.resume_lane(2);
+  deskew_round_trip_b(what, status, sync_lost);
+  if (status[5])
+    fail($sformatf("%s: LINK_B_STATUS %h, scrambler sync kept after a realignment that moved a lane", what,
+                   status));
+  sync_at_next_sr_b(what);
+
+  wait_source_b_line(2);
+  read_reg(LINK_B + LINK_FRAMES, frames_after);
+
+  // The forced SRs moved the source's SR schedule. It is put back, so that
+  // the rest of the run keeps its length.
+  source_lines = source_b.frame * source_b.v_total + source_b.line - source_lines;
+  source_b.bs_count = bs_count + source_lines;
+  source_frames = source_b.frame - source_frames;
+  frames = int'(frames_after[15:0] - frames_before[15:0]);
+  if (frames > source_frames || frames < source_frames - 1)
+    fail($sformatf("line errors on link B: LINK_B_FRAMES moved by %0d while the source began %0d frames",
+                   frames, source_frames));
+  $display("errors: three line errors on link B, %0d frame starts found of %0d", frames, source_frames);
+endtask
+
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and
 // frame registers; R10: symbol errors on the active input fail it over
 task automatic test_errors();
@@ -1665,7 +1793,12 @@ task automatic test_errors();
   read_reg(LINK_A + LINK_FRAMES, frames_a_before);
   read_reg(LINK_B + LINK_FRAMES, frames_before);
   read_reg(FRAME_COUNT, count_before);
-  wait_frames(4);
+
+  // line errors on link B meanwhile
+  fork
+    wait_frames(4);
+    standby_line_errors();
+  join
   settle();
   read_reg(LINK_A + LINK_FRAMES, data);
   if (data[15:0] - frames_a_before[15:0] < 3 || data[15:0] - frames_a_before[15:0] > 5)
