@@ -23,6 +23,7 @@ task automatic run_test();
     "loop_slew":  test_loop_slew();
     "line_errors": test_line_errors();
     "control_toggles": test_control_toggles();
+    "vbid_error": test_vbid_error();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -1750,6 +1751,50 @@ task automatic standby_line_errors();
     fail($sformatf("line errors on link B: LINK_B_FRAMES moved by %0d while the source began %0d frames",
                    frames, source_frames));
   $display("errors: three line errors on link B, %0d frame starts found of %0d", frames, source_frames);
+endtask
+
+// A lone BS on lane 1 of the standby link B in an active line, and BE in
+// place of lane 0's VB-ID on the next line. LINK_B_FRAMES must not count a
+// frame start that the source did not send.
+task automatic test_vbid_error();
+  raster r = wide_raster();
+  real period = genlocked_period(r, 269);
+  bit [31:0] frames_before;
+  bit [31:0] frames_after;
+  bit [31:0] status;
+  int source_frames;
+  int frames;
+  int replaced;
+  bit sync_lost;
+  real taken;
+  string what = "BS on lane 1 of link B in active line 10, then BE for lane 0's VB-ID";
+
+  watchdog_ns = 6.5e6;
+  bring_up(r, 269, period, 1'b1);
+  start_links(symbols_for(300));
+  wait_for_input(0, 40, "vbid error acquisition");
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
+  u_video.allowed_stretches = 0;
+
+  wait_source_b_line(6);
+  read_reg(LINK_B + LINK_FRAMES, frames_before);
+  source_frames = source_b.frame;
+  replace_b(1, 10, 14, 8'hBC);
+  replaced = source_b.replacements;
+  source_b.replace_symbol(0, 11, 1, 8'hFB);
+  deskew_round_trip_b(what, status, sync_lost);
+  if (source_b.replacements == replaced)
+    fail($sformatf("%s: the BE was not sent", what));
+
+  wait_frames(2);
+  wait_source_b_line(6);
+  read_reg(LINK_B + LINK_FRAMES, frames_after);
+  source_frames = source_b.frame - source_frames;
+  frames = int'(frames_after[15:0] - frames_before[15:0]);
+  if (frames != source_frames)
+    fail($sformatf("%s: LINK_B_FRAMES moved by %0d while the source began %0d frames", what, frames,
+                   source_frames));
+  $display("vbid_error: %0d frame starts found of %0d", frames, source_frames);
 endtask
 
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and
