@@ -890,3 +890,37 @@ layout by the full flow, fixes them.
      - The unpacker's assertion checks only the buffer's count bound, and
        the FIFO has no write-side assertion.
      - ``+test=control_toggles``
+
+Two faults of release 2.2 were found after its release run, one by a bench
+run and one by a restart run on the routed netlist at ff. Neither is mended
+in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A lone BS on one lane of the standby link in an active line, with BE
+       in place of lane 0's VB-ID on the next line, adds a frame start:
+       ``LINK_B_FRAMES`` moves by 3 while the source begins 2 frames.
+     - minor
+     - open
+     - ``+test=vbid_error`` in ``make line-error-misses``, failing
+   * - K2
+     - As a link reset asserts, the crossing FIFO's write pointer bits reset
+       a fraction of a nanosecond apart while the unpacker's ``pair_valid``
+       is still high, so one storage entry's write enable pulses. At ff the
+       pulse reached the data pin of ``u_fifo_b.storage[4][4]`` 10 ps before
+       the next link edge, and that edge rewrote entry 4, which held a word
+       written before the loss and not yet read. The read side, which may
+       read such words for up to four pixel clocks after the flag, read the
+       rewritten word 25 ns after the flag. The simulator reported no setup
+       violation there.
+     - serious
+     - open
+     - ``make restart-gatesim GATESIM_CORNERS=fast``, ``restart_b``, failing

@@ -508,3 +508,54 @@ restart judge's new fault case, a lock-up latch check 1.5 pixel clocks after
 a flag's fall, is refused, and one 0.5 pixel clocks after it is accepted
 (``make restart-gatesim-fault``); judged again by this judge, release 2.0's
 eight logs keep their verdicts.
+
+Release 2.2
+-----------
+
+The four restart runs ran at both corners on release 2.2's routed netlist
+with its delays (layout of commit ``2df3a67``, the released layout), one
+thread a run, the four runs of a corner side by side (``make
+restart-gatesim``, then ``GATESIM_CORNERS=fast``):
+
+===============  ========================================  ==================================================
+run              ss                                        ff
+===============  ========================================  ==================================================
+``restart_a``    pass, realign 1.64 frames, 36 min         pass, realign 1.64 frames, 38 min
+``restart_b``    pass, realign 1.66 frames, 40 min         **fail**: FIFO B read 2 words never written, 46 min
+``short_loss``   pass after the judge's new rule, 73 min   pass, 91 min
+``msa_read``     pass, 0 torn of 50,690 reads, 47 min      pass, 0 torn of 50,690 reads, 55 min
+===============  ========================================  ==================================================
+
+Every run kept output sync and left no pixel-clock flop unknown.
+
+The ss ``short_loss`` run first failed on one timing check::
+
+   violation: $setup at u_register_file.u_link_b_settings.u_destination_reset_sync.stage[1]$_DFF_PP0_, 1 times, first at 21039743.509 ns, 5.2 ns after link B was lost
+
+That stage is the second stage of link B's settings guard, on the config
+clock, whose input falls as the link reset clears the first stage. The
+sweep's judge accepted such checks already; the restart judge now accepts
+them within 8.0 ns after a rise of that link's flag (``tests/gatesim/README.rst``),
+and the same outputs pass. Its fault case refuses one 20 ns after the flag,
+and ``make restart-gatesim-fault`` passes.
+
+The ff ``restart_b`` run fails twice, at restarts 2 and 8 of link B::
+
+   ERROR 17670727.0 ns restart_b: fifo B: word 0c01220d043a0 read, never written, while 0d053b0d053b0 is the oldest waiting
+   ERROR 19689182.6 ns restart_b: fifo B: word 04c14215e05a3 read, never written, while 05e15b35e15b3 is the oldest waiting
+
+We ran the first case again to 17.671 ms with probes on the FIFO's flops
+and nets. Link B's flag rose at 17670695.287 ns. The link reset reached
+``write_gray`` at 697.40 ns and the write pointer at 697.78 and 698.00 ns,
+so the pointer read 4 between those times, while ``pair_valid`` fell at
+697.98 ns. The write enable of entry 4 pulsed from 698.17 to 698.31 ns, and
+the pulse reached the data pin of ``u_fifo_b.storage[4][4]`` from 698.88 to
+699.04 ns. The link clock rose at 699.05 ns, and entry 4 took a mix of old
+and new bits (entry 0 too). Entry 4 held the word written at 674.58 ns, which
+the read side had not read yet; it read the rewritten word at 720.70 ns,
+inside the four pixel clocks in which words from before a loss may still be
+read. The simulator reported no setup violation at that flop, although its
+data pin settled 10 ps before the clock edge against a 53 ps limit, so the
+timing-check judge did not see it; the FIFO monitor did. This is a design
+fault (design review, row K2) and is not mended in release 2.2; the ss run
+of the same seed passes because its delays put the pulse elsewhere.

@@ -173,6 +173,13 @@ Runs
   layout of ``2df3a67``: SIGNOFF PASS, 29 passed (frozen, rebuilt, levels,
   faults and record not applicable); the own checks that followed passed.
   Its figures are ``runs/signoff.csv``.
+* Mutants: the release run's draw left four survivors in the design's own
+  bench (86.7% of all, 90.0% of control), three of them in the new line-error
+  logic (partial SR, moved lane, blanking record). The errors test now gives
+  the standby link three line errors, and ``signoff run --only
+  lock,design,bench,coverage,mutants`` at ``b99d7c4`` and later gave 93.3% and
+  95.0%, with survivors 12, 26 and 105 (``tb/README.rst``, section Mutants no
+  run can catch).
 * Hand-off views (``make check-views``): LEF, Liberty and SDC PASS, and their
   fault cases refused (``runs/handoff.rst``, section Release 2.2).
 * Short-flag sweep (``make flag-sweep``, ss and ff): PASS, 12,012 flags a
@@ -181,12 +188,22 @@ Runs
   outside what the judge accepts. Its fault cases (``make flag-sweep-fault``)
   are refused, among them the netlist whose link A guard has lost its clear
   (40 held-copy changes at link A's first loads, none at link B's).
-* Restart runs with delays (``make restart-gatesim``): see
-  ``runs/gatesim.rst``, section Release 2.2.
+* Restart runs with delays (``make restart-gatesim``, ss and ff): 7 of 8
+  pass; ``restart_b`` at ff fails (``runs/gatesim.rst``, section Release
+  2.2).
 
 Listed misses and limits
 ------------------------
 
+* Design review, row K2 (serious, open): at a link reset's assertion the
+  crossing FIFO's write pointer resets bit by bit while ``pair_valid`` is
+  still high, and at ff a write-enable pulse reached storage entry 4 of FIFO
+  B 10 ps before the next link edge, which rewrote a word that the read side
+  then read 25 ns after the flag. ``restart_b`` at ff fails on it twice; the
+  simulator reported no timing violation there.
+* Design review, row K1 (open): a lone BS and then BE in place of lane 0's
+  VB-ID in an active line adds a frame start; ``make line-error-misses``
+  fails on it.
 * The restart runs' judge first refused one check of the ss ``short_loss``
   run: setup at the second stage of link B's settings guard, 5.2 ns after
   link B's flag. The guard runs on the config clock and the link reset clears

@@ -7,8 +7,10 @@ first link edge after the assertion. What it takes at that edge is not used:
 
 * a register that the link reset resets takes its reset value within the reset tree's skew;
 * the registers without that reset (the FIFO's storage and the held copy of the link's status
-  snapshot) hold nothing that is read after the loss before it is written again: the FIFO's
-  pointers restart from 0 and the loss clears the snapshot's valid flag;
+  snapshot) are not judged here: the FIFO monitor checks every word read, and the loss clears
+  the snapshot's valid flag. A storage entry that the first link edge after the assertion
+  rewrites can still be read in the pixel side's first clocks after the flag (design review,
+  row K2), and the monitor reports it;
 * a clock gate of the link's settings or status may give one unsure edge to registers that are
   reset, or that the link side loads again after each reset.
 

@@ -61,10 +61,10 @@ run on `52ba05a` rebuilt that layout byte for byte and gave the same figures.
 | throughput | >= 2.0 pixels a clock | 2.0 on 1,920-pixel lines at 81.0 and 80.6 MHz, V 45.6 and 46 | sign-off bench, `+test=workload` |
 | line errors, read faults, status, loop target, assertions | specification | pass (`line_errors`, `read_faults`, `status_consistency`, `loop_slew`, `control_toggles`) | sign-off extra benches |
 | short loss flags with delays | every flag caught, link reset >= 51.0 ns, held copy still at each first load | pass at ss and ff: shortest reset 52.4 ns, 11,728 and 11,442 first loads, 0 changes | `make flag-sweep` |
-| restarts with delays | sync kept, no unknown state | not finished for 2.2 | `make restart-gatesim` |
+| restarts with delays | sync kept, no unknown state, every FIFO word read was written | **miss**: 7 of 8 runs pass; `restart_b` at ff reads 2 FIFO B words never written (design review K2) | `make restart-gatesim`, ss and ff |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
-| coverage, mutants | >= 90%, >= 85% / 70% | pass | sign-off coverage, mutants |
+| coverage, mutants | >= 90%, >= 85% / 70% | pass; mutants by the design's own bench 86.7% / 90.0% in the release run, 93.3% / 95.0% with the errors test's line errors at `b99d7c4` | sign-off coverage, mutants |
 | size | about 31,000 cells | 30,103 at synthesis | sign-off size |
 | wire | none | 2.428 m | sign-off routing |
 
@@ -73,13 +73,15 @@ What is open
 
 Nothing stands in `signoff/pending`. Listed:
 
+- **Release 2.2 holds a serious fault found after its release run (design review, row K2).** As a link reset asserts, the crossing FIFO's write pointer resets bit by bit while `pair_valid` is still high, and a write-enable pulse can reach a storage entry just before the next link edge. At ff, `restart_b` on the routed netlist rewrote an entry that the read side then read 25 ns after the flag, within the four pixel clocks in which it may still read words from before a loss (`runs/gatesim.rst`, section Release 2.2). The simulator reported no timing violation there. Not mended; the other seven restart runs pass.
+- A lone BS and then BE in place of lane 0's VB-ID in an active line adds a frame start (`LINK_B_FRAMES` moves by 3 for 2; design review, row K1). `make line-error-misses` runs it and fails; it is outside sign-off and CI.
 - The restart runs' judge first refused one check of the ss `short_loss` run on 2.2: setup at the second stage of link B's settings guard, 5.2 ns after link B's flag, where the link reset's assertion reaches the config clock. The judge now accepts such checks within 8.0 ns after the flag, as the sweep's judge does, and the same outputs pass; its fault case refuses one 20 ns after the flag.
 - The clock tree stage stopped twice with CTS-0900 on netlists of 2.1 and 2.2 (`runs/cts.rst`); its cause is unknown. The pixel tree's skew varied from 0.42 to 0.76 ns over placements with the builder's bound at 0.3 ns; at 0.2 ns it is 0.419 ns on this layout, and another placement may need more.
 - Link A's insertion delay in `shift` is 3.411 ns, inside the 3.5 ns limit but over the 3.35 ns margin target.
 - The 80.6 MHz throughput case is a fixed clock; a spread-spectrum sweep is not modelled.
 - Global route overflow is not 0: the flow's own global route ended with 17 tracks on 14 gcell edges; detailed routing has no violation.
 - A settings transfer ready when `cfg_clk` stops can meet a link's first load (integration rule: stop it eight config clocks after the last write).
-- The duty-cycle range and the `pll_trim` format await their owners' confirmation; three mutants survive; the bench runs take longer than the 40 s aim.
+- The duty-cycle range and the `pll_trim` format await their owners' confirmation; three mutants survive, each explained in `tb/README.rst`; the bench runs take longer than the 40 s aim.
 
 Building and testing
 --------------------
