@@ -24,7 +24,10 @@ with its parts, and the loop's nominal target is signed. `VERSION` reads
 0x00020200. The release run, `make signoff SIGNOFF_FLAGS=--release` in a
 clean clone of `52ba05a`, ended in SIGNOFF PASS (30 passed, record 23 of 23)
 and rebuilt the record run's layout byte for byte (DEF `bec797e13f61`, GDS
-`cb7041c4b161`); its own checks passed (`runs/release-2.2.rst`).
+`cb7041c4b161`); its own checks passed (`runs/release-2.2.rst`). Two faults were found after that run and are open (section What is open):
+a FIFO word rewritten at a link reset's assertion, seen in one restart run at
+ff (design review, row K2, serious), and a frame start added by a BE in place
+of a VB-ID (row K1).
 
 | release | commit | date | rebuild | record |
 |---|---|---|---|---|
