@@ -516,8 +516,8 @@ Release 2.2
 
 ``make check-views`` ran on the views of release 2.2's layout (commit
 ``2df3a67``, the layout of the record run in ``runs/release-2.2.rst``), the
-SDC check against that record run's report, one thread, on a machine shared
-with the release run:
+SDC check against that record run's report, one thread, beside the release
+run:
 
 =========  ======  ======================================================================
 check      result  figures
