@@ -135,9 +135,13 @@ Loss of lock on link x
    and its Gray copy, and the link-side copies of the settings. Two sets of
    registers have no reset, because the pixel or config side may still be
    sampling them when the loss asserts: the FIFO's storage and the held copy
-   of the link's status snapshot. A word that the FIFO writes in the cycle
-   the loss asserts may be corrupt, but it lies beyond the published write
-   pointer and is never read. The link's half of the status snapshot's
+   of the link's status snapshot. The FIFO's write pointer clears bit by bit
+   as the reset asserts, so the storage is addressed by a copy of the pointer
+   that clears only at a link clock edge, and the FIFO's full flag is
+   registered in the same way. A write enable can then only fall during the
+   assertion, and only at the entry of that copy. A word that the FIFO
+   writes in the cycle the loss asserts may be corrupt, but it lies beyond
+   the published write pointer and is never read. The link's half of the status snapshot's
    handshake (its request toggle and acknowledge synchronizer) is reset by
    ``rst_n`` alone, through a reset synchronizer of its own on the link
    clock, so a loss never leaves the two halves of the handshake out of step.
@@ -398,7 +402,9 @@ SE      K29.7   secondary data end
 Every control symbol appears on all four lanes in the same symbol time. A BE,
 FS, FE, SS or SE on some lanes only is a line error. Control symbols are
 read on lane 0, so that input's pixels, fill and MSA may be wrong until its
-next frame start. Inside the block a decoded symbol is ``{k, byte}``, where
+next frame start. A BE, FS, FE, SS or SE on lane 0 in place of a line's
+VB-ID is dropped, and the line keeps the VB-ID of the line before it, so the
+next data symbol is not taken as the VB-ID and the error adds no frame start. Inside the block a decoded symbol is ``{k, byte}``, where
 ``k`` is 1 for a control symbol and the byte is the K code's value (``8'hBC``
 for K28.5).
 
@@ -434,8 +440,8 @@ Scrambling
    The descramblers are in sync (scrambler sync) from an SR on all four lanes
    until one of these clears it:
 
-   - a new alignment that reads some lane at another word or half-word than
-     the last alignment did, or the first alignment after the link reset
+   - a new alignment whose skew between the lanes differs from the last
+     alignment's (Deskew lock), or the first alignment after the link reset
    - an SR on two or three lanes in one symbol time, which is most likely the
      source's SR with lanes corrupted, so the source's LFSR was set and ours
      were not
@@ -508,9 +514,21 @@ Deskew lock
    valid words, SR included. The unpacker parses none of them and drops
    the line state, so a line cut by the error gives no pixels after the error
    and a frame start whose blanking line was cut is not found. The aligning
-   word is valid, and decoding resumes with the line it starts. When the new
-   alignment reads every lane where the last one did, the lanes' symbol
-   streams are unchanged and the descramblers stay in sync (Scrambling).
+   word is valid, and decoding resumes with the line it starts.
+
+   The new alignment is compared with the last one as skew between the lanes.
+   A lane's delay is two symbols for each word of its tap, plus one when it is
+   read across two words. A line whose BS falls in slot 0 gives every lane one
+   symbol more delay than a line whose BS falls in slot 1, so lines of an odd
+   number of symbol times align the same lanes one symbol apart. When every
+   lane's delay differs from the last alignment's by the same amount, the skew
+   is unchanged and the lanes are read where the last alignment read them, in
+   whichever slot the new markers fall. The lanes' symbol streams are then
+   unchanged and the descramblers stay in sync (Scrambling). Only a changed
+   skew, or the first alignment after the link reset, loads the new
+   alignment. For example, lanes aligned on a line whose BS arrived in slot 1
+   on every lane (tap 0, read across two words) and realigned on the next line,
+   whose BS arrives in slot 0 (tap 1, one word), keep the first alignment.
 
 Video present
    VB-ID bit 3 was clear in the last line and a frame start has been seen

@@ -215,6 +215,16 @@ The write pointer reaches the read side through three-stage ``sync_cell``
 instances, one stage more than the loss synchronizer (two stages), so the
 pixel side sees a loss before it sees the pointer's clear.
 
+The storage is written at ``write_address``, a copy of the write pointer's
+entry bits that the write-side reset clears at a clock edge rather than
+asynchronously, and ``full`` is a register cleared the same way. It is
+computed from the read pointer as synchronized one cycle earlier, so it may
+stay set one cycle longer than the pointers require. As the reset asserts,
+only ``write_valid`` can change between clock edges, and it can only fall,
+so no entry but the one at ``write_address`` can take a write. That entry is
+beyond the published write pointer. An assertion checks that the copy equals
+the pointer's entry bits whenever the write side is out of reset.
+
 Pixel side
 ----------
 

@@ -31,8 +31,10 @@ module async_fifo #(
   logic [WIDTH-1:0]        storage [DEPTH];
 
   logic [POINTER_BITS-1:0] write_pointer;
+  logic [ADDRESS_BITS-1:0] write_address;
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] write_gray_following;
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic                    write_accept;
 
@@ -44,10 +46,23 @@ module async_fifo #(
   logic                    read_accept;
 
   // write side
-  assign full = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
-                               read_gray_synced[POINTER_BITS-3:0]};
   assign write_accept = write_valid & ~full;
   assign write_pointer_next = write_pointer + 1'b1;
+  assign write_gray_following = write_accept ? (write_pointer_next ^ (write_pointer_next >> 1)) : write_gray;
+
+  // Full is registered and cleared only at a clock edge, so that it cannot fall
+  // as the write-side reset asserts. Falling there, it would let write_valid
+  // write the entry at the write address, which is the oldest unread word of a
+  // full FIFO. It uses the read pointer as synchronized one cycle earlier, so
+  // it may stay set one cycle longer than needed, never shorter.
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      full <= 1'b0;
+    end else begin
+      full <= write_gray_following == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
+                                       read_gray_synced[POINTER_BITS-3:0]};
+    end
+  end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -59,11 +74,25 @@ module async_fifo #(
     end
   end
 
+  // The storage address has its own copy of the pointer, cleared only at a
+  // clock edge. The pointer's bits clear at slightly different times as the
+  // write-side reset asserts, so an address decoded from them could pass
+  // through another entry while write_valid is still high. With the copy and
+  // the registered full, only the entry at the write address of a FIFO that is
+  // not full, which the read side cannot yet read, can take a write then.
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_address <= '0;
+    end else if (write_accept) begin
+      write_address <= write_address + 1'b1;
+    end
+  end
+
   // The storage has no reset. A write-side reset would otherwise change words
   // that the read side can still be reading until it sees the loss.
   always_ff @(posedge write_clk) begin
     if (write_accept) begin
-      storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+      storage[write_address] <= write_data;
     end
   end
 
@@ -128,6 +157,11 @@ module async_fifo #(
       read_data <= storage[read_pointer[ADDRESS_BITS-1:0]];
     end
   end
+
+  // The copy follows the pointer whenever the write side runs
+  write_address_follows: assert property (
+    @(posedge write_clk) disable iff (!write_rst_n) write_address == write_pointer[ADDRESS_BITS-1:0]
+  );
 
   // A write while full is dropped, which a source above the long-line limit or a garbled stream
   // can cause, so only the read side has a rule.

@@ -7,9 +7,10 @@
 // The taps are set from the arrival of one line's markers on all lanes and
 // are checked at every later marker; a marker missing on some lanes drops
 // the alignment and the next line sets the taps again. The lanes are read at
-// the last alignment until the new one is loaded, so a realignment that finds
-// every tap where it was leaves the output stream as it was, and
-// alignment_moved tells the descramblers when it did not.
+// the last alignment until a new one is needed. A realignment that finds the
+// same skew between the lanes keeps the last alignment, whichever symbol slot
+// the new markers fall in, so the output stream is unchanged, and
+// alignment_moved tells the descramblers when the skew did change.
 
 module lane_deskew #(
   parameter int DESKEW_DEPTH = 8
@@ -26,6 +27,7 @@ module lane_deskew #(
   localparam int TAP_WIDTH = $clog2(DESKEW_DEPTH);
   localparam int WINDOW = DESKEW_DEPTH - 2;
   localparam int TIMER_WIDTH = $clog2(WINDOW + 1);
+  localparam int DELAY_WIDTH = TAP_WIDTH + 2;
 
   // BS (K28.5) or SR (K28.0), {k, byte}
   function automatic logic is_marker(input logic [8:0] symbol);
@@ -53,6 +55,10 @@ module lane_deskew #(
   logic [3:0][TAP_WIDTH-1:0]     read_tap;
   logic [3:0]                    read_odd;
   logic                          moved;
+  logic                          have_alignment;
+  logic [3:0][DELAY_WIDTH-1:0]   delay_next;
+  logic [3:0][DELAY_WIDTH-1:0]   delay_read;
+  logic                          skew_kept;
   logic                          aligned;
   logic                          reading;
   logic                          confirmed;
@@ -129,18 +135,38 @@ module lane_deskew #(
     end
   end
 
-  // Read taps, loaded with a new alignment. A loaded tap of 0 always reads an
-  // odd lane, so the reset value differs from every alignment and the first
-  // one after reset counts as moved.
+  // Skew compare. A lane's delay in symbols is twice its tap plus its odd
+  // bit, less a constant. A marker in slot 0 gives every lane one symbol more
+  // than a marker in slot 1, so the same skew can come as delays one apart.
+  // The width holds any difference of two differences without wrapping.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      delay_next[l] = {1'b0, tap_next[l], 1'b0} + DELAY_WIDTH'(odd_next[l]);
+      delay_read[l] = {1'b0, read_tap[l], 1'b0} + DELAY_WIDTH'(read_odd[l]);
+    end
+    skew_kept = 1'b1;
+    for (int l = 1; l < 4; l++) begin
+      if ((delay_next[l] - delay_next[0]) != (delay_read[l] - delay_read[0])) begin
+        skew_kept = 1'b0;
+      end
+    end
+  end
+
+  // Read taps. A new alignment is loaded only where the skew changed, and
+  // always as the first after reset, which counts as moved.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_tap <= '0;
       read_odd <= '0;
       moved <= 1'b0;
+      have_alignment <= 1'b0;
     end else if (load) begin
-      read_tap <= tap_next;
-      read_odd <= odd_next;
-      moved <= (tap_next != read_tap) || (odd_next != read_odd);
+      have_alignment <= 1'b1;
+      moved <= !(have_alignment && skew_kept);
+      if (!(have_alignment && skew_kept)) begin
+        read_tap <= tap_next;
+        read_odd <= odd_next;
+      end
     end
   end
 

@@ -134,7 +134,12 @@ module stream_unpacker (
         in_secondary_next = 1'b0;
         expect_vbid_next = 1'b1;
       end else if (stream_locked_next || !descramble_enable) begin
-        if (slot_control[s]) begin
+        if (slot_control[s] && expect_vbid_next && (slot_code[s] != CODE_BS) && (slot_code[s] != CODE_SR)) begin
+          // A control symbol where the VB-ID belongs is a line error. It is
+          // dropped and the line keeps the last line's VB-ID, so that the
+          // next data symbol is not read as VB-ID and no frame start is made.
+          expect_vbid_next = 1'b0;
+        end else if (slot_control[s]) begin
           case (slot_code[s])
             CODE_BS, CODE_SR: begin
               in_active_next = 1'b0;

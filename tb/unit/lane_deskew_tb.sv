@@ -86,8 +86,10 @@ module lane_deskew_tb;
         end
         expected_time[i] += 2;
       end else begin
+        // The data bytes repeat every 256 symbol times, so the search takes
+        // the shortest delay that fits
         found = 1'b0;
-        for (int n = received - 300; n <= received && !found; n++) begin
+        for (int n = received; n >= received - 300 && !found; n--) begin
           if (word_matches(i, n)) begin
             found = 1'b1;
             tracking[i] = 1'b1;
