@@ -29,3 +29,7 @@ simulate_timed = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --seed $
 # time in ps; fails on a report it cannot read
 timing_violations = awk -F '\t' 'NR == 1 { if ($$2 != "instance" || $$4 != "check" || $$1 != "t") exit 1; next } \
                     NF != 8 { exit 1 } { print $$2, $$4, $$1 } END { if (NR == 0) exit 1 }' $(1)
+
+# $(call sdf_applied,LOG): fails unless the run's SDF matched every cell of its scope and left
+# no net unresolved
+sdf_applied = grep -Eq '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\);.* 0 unresolved\);.*parse errors 0;' $(1)

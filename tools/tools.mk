@@ -3,6 +3,7 @@
 THREADS ?= 8
 
 SYNTHESIS   = gatesyn tools/synth.tcl
+UNIT_SYNTHESIS = gatesyn tools/synth_unit.tcl
 REFERENCE   = gatesyn ref
 LAYOUT      = laypnr -no_splash -threads $(THREADS) -exit
 EQUIVALENCE = eqcheck
