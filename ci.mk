@@ -80,7 +80,8 @@ unit-link-reset-fault:
 	grep -q '^ERROR .*reset .* shorter than' $(UNIT_BUILD)/link_reset_fault.log
 
 CI_ALL_STEPS = model-test function unit-msa unit-msa-fault unit-settings-transfer unit-settings-transfer-fault \
-  unit-link-reset unit-link-reset-fault settings-probes settings-probes-fault $(CI_STEPS)
+  unit-link-reset unit-link-reset-fault settings-probes settings-probes-fault fifo-reset-gates fifo-reset-gates-fault \
+  $(CI_STEPS)
 
 # Every step runs even after one fails, and the last line counts them.
 ci:

@@ -1,4 +1,4 @@
-# Checks beyond sign-off: scan shift, four-state run, idle power, restarts on the netlist with delays
+# Checks beyond sign-off: scan shift, four-state run, idle power, restarts and the FIFO reset on netlists with delays
 
 include tools/simulate.mk
 
@@ -359,3 +359,82 @@ line-error-misses:
 	  grep -E '^(BENCH|RESULT)' $(CHECKS)/line_errors/$$test.log; \
 	  grep -qx 'BENCH PASS' $(CHECKS)/line_errors/$$test.log || status=1; \
 	done; exit $$status
+
+# The crossing FIFO alone, synthesized and timed at the fast corner, with its write-side reset
+# asserted at every phase of a link clock period while words still wait to be read
+FIFO_RESET     ?= $(CHECKS)/fifo_reset
+FIFO_RESET_RTL ?= rtl/async_fifo.sv
+FIFO_RESET_PLUSARGS ?=
+
+# Reset arrival at write_pointer[0] to [4], in ns. The FIFO's netlist alone feeds every reset pin
+# straight from the port, so its pointer bits clear within 25 ps of each other. In the routed
+# block they cleared up to 0.22 ns apart, which these delays bring back.
+FIFO_RESET_SKEW = 0.25 0.05 0.15 0.20 0.10
+
+FIFO_RESET_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+.PHONY: fifo-reset-gates fifo-reset-gates-fault
+
+define fifo_reset_probes
+	awk ' \
+	  $$1 ~ /^sky130_fd_sc_hd__s?df[a-z]*_[0-9]+$$/ && $$2 ~ /^\\storage\[[0-9]+\]\[[0-9]+\]\$$/ { \
+	    split($$2, field, /[][]/); key = field[2] * 50 + field[4]; \
+	    if (key in names) { print "a second flop for " $$2 > "/dev/stderr"; exit 1 } \
+	    names[key] = $$2; count++ } \
+	  END { \
+	    if (count != 800) { print count " storage flops, not 800" > "/dev/stderr"; exit 1 } \
+	    print "// storage flops of $(1)"; \
+	    print "wire [799:0] stored;"; \
+	    for (i = 0; i < 800; i++) print "assign stored[" i "] = bench.dut." names[i] " .Q;" }' $(1) > $(2)
+endef
+
+define fifo_reset_skew
+	awk -v skew='$(FIFO_RESET_SKEW)' ' \
+	  BEGIN { split(skew, arrival, " ") } \
+	  /^ *\(INTERCONNECT write_rst_n write_pointer\\\[[0-4]\\\]\\\$$[A-Za-z0-9_]*\/RESET_B \(0\.0000::0\.0000\)\)$$/ { \
+	    bit = substr($$0, index($$0, "write_pointer\\[") + 15, 1); \
+	    sub(/\(0\.0000::0\.0000\)\)$$/, "(" arrival[bit + 1] "::" arrival[bit + 1] "))"); count++ } \
+	  { print } \
+	  END { if (count != 5) { print count " write pointer reset pins in $(1), not 5" > "/dev/stderr"; exit 1 } }' $(1) > $(2)
+endef
+
+# $(call fifo_reset_run,SDF,NAME): one sweep, judged on its exit status, the delays taken and its verdict
+define fifo_reset_run
+	( $(call simulate_timed,reset_assert_tb,$(1),$(FIFO_RESET)/$(2).tchk,+incdir+$(FIFO_RESET) $(FIFO_RESET_MODELS) \
+	    $(FIFO_RESET)/async_fifo.v tests/fifo/reset_assert_tb.sv $(FIFO_RESET_PLUSARGS)) > $(FIFO_RESET)/$(2).log 2>&1; \
+	  status=$$?; echo "fifo-reset-gates: $(2) delays, simulator exit status $$status"; \
+	  grep -m 5 '^ERROR' $(FIFO_RESET)/$(2).log; \
+	  sed -n 's/^ERROR fifo reset: \(entry [0-9]*\) changed .* after \([0-9]*\) words.*/\1 after \2 words/p' \
+	    $(FIFO_RESET)/$(2).log | sort -k 4,4n -k 2,2n | uniq -c; \
+	  grep '^FIFO RESET' $(FIFO_RESET)/$(2).log; \
+	  $(call sdf_applied,$(FIFO_RESET)/$(2).log) || { echo "$(FIFO_RESET)/$(2).log: delays not all applied"; status=2; }; \
+	  test $$status -eq 0 && grep -q '^FIFO RESET PASS' $(FIFO_RESET)/$(2).log )
+endef
+
+fifo-reset-gates: SIM_THREADS = 2
+fifo-reset-gates: THREADS = 4
+fifo-reset-gates:
+	$(call need_files,$(FIFO_RESET_RTL) $(CELL_LIB) $(FAST_CELL_LIB))
+	rm -rf $(FIFO_RESET) && mkdir -p $(FIFO_RESET)
+	SYNTH_TOP=async_fifo SYNTH_FILES="rtl/sync_cell.sv $(FIFO_RESET_RTL)" SYNTH_SDC=tests/fifo/async_fifo.sdc \
+	  SYNTH_NETLIST=$(FIFO_RESET)/async_fifo.v SYNTH_REPORTS=$(FIFO_RESET) SYNTH_CELL_LIB=$(CELL_LIB) \
+	  SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	  $(UNIT_SYNTHESIS) > $(FIFO_RESET)/synth.log 2>&1 || { tail -20 $(FIFO_RESET)/synth.log; exit 1; }
+	SDF_LIB_FILES=$(FAST_CELL_LIB) SDF_NETLIST=$(FIFO_RESET)/async_fifo.v SDF_TOP=async_fifo \
+	  SDC_FILE=tests/fifo/async_fifo.sdc SDF_OUT=$(FIFO_RESET)/fast.sdf \
+	  $(LAYOUT) scripts/write_unit_sdf.tcl > $(FIFO_RESET)/write_sdf.log 2>&1 || { tail -5 $(FIFO_RESET)/write_sdf.log; exit 1; }
+	$(call fifo_reset_skew,$(FIFO_RESET)/fast.sdf,$(FIFO_RESET)/fast_skewed.sdf)
+	$(call fifo_reset_probes,$(FIFO_RESET)/async_fifo.v,$(FIFO_RESET)/storage_probes.svh)
+	@( $(call fifo_reset_run,$(FIFO_RESET)/fast.sdf,fast) ) > $(FIFO_RESET)/fast.report 2>&1 & fast=$$!; \
+	( $(call fifo_reset_run,$(FIFO_RESET)/fast_skewed.sdf,fast_skewed) ) > $(FIFO_RESET)/fast_skewed.report 2>&1 & skewed=$$!; \
+	wait $$fast; fast_status=$$?; wait $$skewed; skewed_status=$$?; \
+	cat $(FIFO_RESET)/fast.report $(FIFO_RESET)/fast_skewed.report; \
+	test $$fast_status -eq 0 -a $$skewed_status -eq 0
+
+# The same check on release 2.2's FIFO, whose storage address and write enable come from the
+# asynchronously cleared write pointer; it must report a changed entry
+fifo-reset-gates-fault:
+	! $(MAKE) --no-print-directory fifo-reset-gates FIFO_RESET_RTL=tests/cases/async_fifo_2_2.sv \
+	  FIFO_RESET=$(CHECKS)/fifo_reset_fault
+	grep -q '^ERROR fifo reset: entry [0-9]* changed at reset phase' $(CHECKS)/fifo_reset_fault/fast_skewed.log
+	grep -q '^FIFO RESET FAIL' $(CHECKS)/fifo_reset_fault/fast_skewed.log
