@@ -292,3 +292,24 @@ files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_cloc
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=control_toggles"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_realign"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=vbid_missing"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=vbid_error"]

@@ -46,6 +46,7 @@ class dp_source;
   int line_length;
   int bs_count;
   int adjust;
+  longint symbols;
   bit [15:0] lfsr = 16'hFFFF;
   encoder_8b10b encoders [4];
   bit [10:0] delay [4][$];
@@ -212,6 +213,16 @@ class dp_source;
     return adjust != 0;
   endfunction
 
+  // Slot of the word that carries the BS or SR of a line, before skew, for
+  // the next line of that number, while the lines keep their length
+  function bit marker_slot(int target);
+    longint index = position == 0 ? symbols : symbols + line_length - position;
+    int next_line = position == 0 ? line : (line + 1) % v_total;
+    int lines_ahead = (target - next_line + v_total) % v_total;
+    index += longint'(lines_ahead) * line_symbols;
+    return index[0];
+  endfunction
+
   // One symbol time on all lanes before skew: {replaced, injectable, k, byte}
   function void symbol_time(output bit [10:0] lanes [4]);
     bit active = line < v_active;
@@ -318,6 +329,7 @@ class dp_source;
     if (replaced)
       replace_lane = -1;
 
+    symbols++;
     position++;
     if (position >= line_length) begin
       position = 0;

@@ -24,6 +24,8 @@ task automatic run_test();
     "line_errors": test_line_errors();
     "control_toggles": test_control_toggles();
     "vbid_error": test_vbid_error();
+    "slot_realign": test_slot_realign();
+    "vbid_missing": test_vbid_missing();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -1795,6 +1797,261 @@ task automatic test_vbid_error();
     fail($sformatf("%s: LINK_B_FRAMES moved by %0d while the source began %0d frames", what, frames,
                    source_frames));
   $display("vbid_error: %0d frame starts found of %0d", frames, source_frames);
+endtask
+
+// Lines of an odd number of symbol times, 48 x 28 pixels in 50 x 32 pairs
+// and lines and 105 symbols a line, so that the BS of alternate lines falls
+// in alternate slots of a link word
+function automatic raster odd_line_raster();
+  raster r = new(24, 28, 32, 50, 28, 29, 30, 32);
+  return r;
+endfunction
+
+task automatic wait_source_a_line(int line);
+  while (source_a.line != line || source_a.position == 0)
+    @(posedge link_a_source_clk);
+endtask
+
+// Link A without skew between its lanes, link B with a few symbols
+task automatic start_links_unskewed(int offset_b);
+  setup_source(source_a, 0);
+  setup_source(source_b, offset_b);
+  source_a.set_skew(0, 0, 0, 0);
+  fork
+    begin
+      u_link_a.powered = 1'b1;
+      u_link_a.start(random_range(8, 30));
+    end
+    begin
+      #3.1;
+      u_link_b.powered = 1'b1;
+      u_link_b.start(random_range(8, 30));
+    end
+  join
+endtask
+
+task automatic bring_up_odd_lines(string what);
+  raster r = odd_line_raster();
+  real taken;
+  source_a.tu_valid = 46;
+  source_b.tu_valid = 46;
+  bring_up(r, 105, genlocked_period(r, 105), 1'b1);
+  start_links_unskewed(symbols_for(300));
+  wait_for_input(0, 40, {what, " acquisition"});
+  wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, {what, ": input B eligible"}, taken);
+  u_video.allowed_stretches = 0;
+endtask
+
+// A lone BS or SR on one lane of link A in a horizontal blanking, in the
+// third line after an SR. The next line's BS realigns the lanes, either in
+// the slot of the line that set the last alignment or in the other.
+typedef struct {
+  int lane;
+  bit [7:0] code;
+  int position;
+  string relation;
+} realign_error_t;
+
+// The skew between lanes is unchanged, so scrambler sync must be back
+// within the frame, the next frames must show input A with no switch, and
+// LINK_A_FRAMES must keep pace with the source. The reference error sets
+// the alignment that the next one is judged against, and an SR follows it.
+task automatic realign_error(realign_error_t error, int number, inout bit last_slot);
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  bit reference = error.relation == "reference";
+  bit [6:0] settled = reference ? 7'h1F : 7'h7F;
+  bit slot = error.relation == "other slot" ? !last_slot : last_slot;
+  int errors_before = total_errors();
+  int line = 7 + 2 * (number % 6);
+  string what;
+  bit [31:0] frames_before;
+  bit [31:0] frames_after;
+  bit [31:0] switches_before;
+  bit [31:0] switches_after;
+  bit [31:0] status;
+  int source_frames;
+  int frames;
+  int replaced;
+  int error_field;
+  bit dropped = 1'b0;
+  bit sync_lost = 1'b0;
+  real taken;
+  realtime injected;
+
+  wait_source_a_line(2);
+  read_reg(LINK_A + LINK_FRAMES, frames_before);
+  read_reg(SWITCH_COUNT, switches_before);
+  source_frames = source_a.frame;
+  if (!reference && source_a.marker_slot(line + 1) != slot)
+    line++;
+  what = $sformatf("slot_realign: error %0d (%s), %s on lane %0d in line %0d symbol %0d", number, error.relation,
+                   error.code == 8'h1C ? "SR" : "BS", error.lane, line, error.position);
+
+  // An SR three lines ahead of the error
+  wait_source_a_line(line - 4);
+  source_a.bs_count = source_a.sr_interval * ((source_a.bs_count + source_a.sr_interval - 1) / source_a.sr_interval);
+  replaced = source_a.replacements;
+  source_a.replace_symbol(error.lane, line, error.position, error.code);
+  u_video.allow_fill_after[0] = 1'b1;
+  u_video.allow_return[0] = 1'b1;
+  while (source_a.replacements == replaced)
+    @(posedge link_a_source_clk);
+  injected = $realtime;
+  error_field = source_a.frame % 16;
+  slot = source_a.marker_slot(line + 1);
+
+  // Deskew lock drops and returns
+  do begin
+    read_reg(LINK_A + LINK_STATUS, status);
+    dropped |= !status[4];
+    if (dropped)
+      sync_lost |= !status[5];
+    taken = ($realtime - injected) / line_ns;
+  end while ((!dropped || (status[6:0] & settled) != settled) && taken < 12.0);
+  if (!dropped)
+    fail($sformatf("error %0d (%s): deskew lock did not drop, LINK_A_STATUS %h", number,
+                   error.relation, status));
+  else if (reference) begin
+    wait_source_a_line(line + 2);
+    source_a.bs_count = source_a.sr_interval * ((source_a.bs_count + source_a.sr_interval - 1) / source_a.sr_interval);
+    injected = $realtime;
+    do
+      read_reg(LINK_A + LINK_STATUS, status);
+    while (status[6:0] != 7'h7F && $realtime - injected < 4.0 * line_ns);
+    if (status[6:0] != 7'h7F)
+      fail($sformatf("error %0d (%s): LINK_A_STATUS %h after an SR", number, error.relation, status));
+  end else if (status[4:0] == 5'h1F && !status[5])
+    fail($sformatf("error %0d (%s): scrambler sync lost, LINK_A_STATUS %h", number, error.relation,
+                   status));
+  else if (status[6:0] != 7'h7F)
+    fail($sformatf("error %0d (%s): LINK_A_STATUS %h %0.1f lines after the error", number,
+                   error.relation, status, taken));
+
+  // The output frame that reads the error's input frame may turn to the fill
+  // colour, the next two must be input A's
+  frames = u_video.frames + 3;
+  do
+    wait_frames(1);
+  while (u_video.last_field != error_field && u_video.frames < frames);
+  u_video.allow_fill_after[0] = 1'b0;
+  u_video.allow_return[0] = 1'b0;
+  for (int frame = 1; frame <= 2; frame++) begin
+    string shown = "the fill colour";
+    wait_frames(1);
+    if (u_video.last_kind < 2)
+      shown = u_video.last_kind ? "input B" : "input A";
+    if (u_video.last_kind != 0)
+      fail($sformatf("error %0d (%s): output frame %0d after the error shows %s", number,
+                     error.relation, frame, shown));
+  end
+
+  wait_source_a_line(2);
+  read_reg(LINK_A + LINK_FRAMES, frames_after);
+  read_reg(SWITCH_COUNT, switches_after);
+  source_frames = source_a.frame - source_frames;
+  frames = int'(frames_after[15:0] - frames_before[15:0]);
+  if (frames != source_frames)
+    fail($sformatf("error %0d (%s): LINK_A_FRAMES moved by %0d while the source began %0d frames",
+                   number, error.relation, frames, source_frames));
+  if (switches_after[15:0] != switches_before[15:0])
+    fail($sformatf("error %0d (%s): SWITCH_COUNT moved from %0d to %0d", number, error.relation,
+                   switches_before[15:0], switches_after[15:0]));
+  $display("%s: next line's BS in slot %0d, LINK_A_STATUS %h after %0.1f lines%s, %0d frame starts of %0d", what,
+           slot, status, taken, sync_lost ? " (scrambler sync read clear on the way)" : string'(""), frames,
+           source_frames);
+  last_slot = slot;
+
+  // After a failure, an SR brings the descramblers back and input A is
+  // selected again, so that the next error starts from the same state
+  if (total_errors() != errors_before) begin
+    u_video.allowed_stretches = 1000;
+    u_video.allow_frame_jump[0] = 1'b1;
+    u_video.allow_fill_after[0] = 1'b1;
+    u_video.allow_return[0] = 1'b1;
+    wait_source_a_line(2);
+    source_a.bs_count = source_a.sr_interval * ((source_a.bs_count + source_a.sr_interval - 1) / source_a.sr_interval);
+    wait_for_status(ELIGIBLE, 1'b1, 20.0, "input A eligible after an SR", taken);
+    write_reg(CONTROL, MANUAL_A);
+    wait_for_input(0, 8, "input A selected again");
+    write_reg(CONTROL, AUTO);
+    wait_frames(3);
+    u_video.allow_fill_after[0] = 1'b0;
+    u_video.allow_return[0] = 1'b0;
+  end
+endtask
+
+// Input A shown, scrambled, with no skew between lanes on lines of 105
+// symbol times, and input B eligible. Lone BS and SR on one lane, the next
+// line realigning in the same slot as the last alignment or in the other.
+task automatic test_slot_realign();
+  bit last_slot;
+  realign_error_t errors [$] = '{
+    '{1, 8'hBC, 14, "reference"},
+    '{1, 8'hBC, 14, "same slot"},
+    '{1, 8'hBC, 14, "other slot"},
+    '{2, 8'hBC, 30, "other slot"},
+    '{0, 8'h1C, 14, "same slot"},
+    '{3, 8'h1C, 14, "other slot"},
+    '{0, 8'hBC, 41, "other slot"},
+    '{3, 8'hBC, 22, "same slot"},
+    '{1, 8'h1C, 50, "other slot"}};
+
+  watchdog_ns = 5.0e6;
+  bring_up_odd_lines("slot realign");
+  foreach (errors[i])
+    realign_error(errors[i], i, last_slot);
+endtask
+
+typedef struct {
+  int line;
+  bit [7:0] code;
+  string name;
+} vbid_replacement_t;
+
+// BE, FS, FE, SS or SE in place of lane 0's VB-ID in one active line of
+// link A, lanes 1 to 3 carrying it, with Mvid[7:0] odd. Such a line is a
+// line error, and it must add no frame start, so LINK_A_FRAMES read two
+// lines before the error and three source frames later moves by 3. Input B
+// is shown, because input A's pixels may be wrong until its next frame start.
+task automatic test_vbid_missing();
+  vbid_replacement_t cases [$] = '{
+    '{4, 8'hFB, "BE"}, '{11, 8'hFB, "BE"}, '{19, 8'hFB, "BE"}, '{27, 8'hFB, "BE"},
+    '{8, 8'hFE, "FS"}, '{15, 8'hF7, "FE"}, '{22, 8'h5C, "SS"}, '{26, 8'hFD, "SE"}};
+  bit [31:0] frames_before;
+  bit [31:0] frames_after;
+  int source_frames;
+  int frames;
+  int replaced;
+
+  watchdog_ns = 4.5e6;
+  source_a.mvid = 24'h01235B;
+  bring_up_odd_lines("vbid missing");
+  write_reg(CONTROL, MANUAL_B);
+  wait_for_input(1, 4, "input B selected");
+  wait_frames(1);
+  u_video.allow_fill_frames = 1'b0;
+  u_video.expect_source = 1;
+
+  foreach (cases[i]) begin
+    string what = $sformatf("%s for lane 0's VB-ID in line %0d", cases[i].name, cases[i].line);
+    wait_source_a_line(cases[i].line - 2);
+    read_reg(LINK_A + LINK_FRAMES, frames_before);
+    source_frames = source_a.frame;
+    replaced = source_a.replacements;
+    source_a.replace_symbol(0, cases[i].line, 1, cases[i].code);
+    while (source_a.replacements == replaced)
+      @(posedge link_a_source_clk);
+    while (source_a.frame < source_frames + 3)
+      @(posedge link_a_source_clk);
+    wait_source_a_line(cases[i].line - 2);
+    read_reg(LINK_A + LINK_FRAMES, frames_after);
+    source_frames = source_a.frame - source_frames;
+    frames = int'(frames_after[15:0] - frames_before[15:0]);
+    if (frames != source_frames)
+      fail($sformatf("%s: LINK_A_FRAMES moved by %0d while the source began %0d frames", what, frames,
+                     source_frames));
+    $display("vbid_missing: %s: %0d frame starts of %0d", what, frames, source_frames);
+  end
 endtask
 
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and

@@ -345,21 +345,6 @@ settings-probes-fault:
 	grep -q '^ERROR .* short_flag_writes: MISS link [AB] held copy changed at [0-9.]* ns, first load at [0-9.]* ns$$' \
 	  $(SETTINGS_PROBES)/fault.log
 
-# Line errors that the RTL does not yet handle as the specification requires, each a bench run that
-# must pass once it is mended. Today they fail and stand as listed misses.
-LINE_ERROR_MISSES = vbid_error
-
-.PHONY: line-error-misses
-line-error-misses:
-	rm -rf $(CHECKS)/line_errors && mkdir -p $(CHECKS)/line_errors
-	verilator --binary --timing -Wno-fatal -j $(THREADS) -f tb/dprx_tb.f --top dprx_tb -Mdir $(CHECKS)/line_errors/vl \
-	  > $(CHECKS)/line_errors/build.log 2>&1 || { tail -20 $(CHECKS)/line_errors/build.log; exit 1; }
-	@status=0; for test in $(LINE_ERROR_MISSES); do \
-	  $(CHECKS)/line_errors/vl/Vdprx_tb +test=$$test > $(CHECKS)/line_errors/$$test.log 2>&1; \
-	  grep -E '^(BENCH|RESULT)' $(CHECKS)/line_errors/$$test.log; \
-	  grep -qx 'BENCH PASS' $(CHECKS)/line_errors/$$test.log || status=1; \
-	done; exit $$status
-
 # The crossing FIFO alone, synthesized and timed at the fast corner, with its write-side reset
 # asserted at every phase of a link clock period while words still wait to be read
 FIFO_RESET     ?= $(CHECKS)/fifo_reset
