@@ -11,6 +11,7 @@ module async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_block_rst_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
@@ -31,10 +32,10 @@ module async_fifo #(
   logic [WIDTH-1:0]        storage [DEPTH];
 
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [ADDRESS_BITS-1:0] write_address;
+  logic [POINTER_BITS-1:0] write_count;
+  logic [POINTER_BITS-1:0] write_count_gray;
   logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] write_gray;
-  logic [POINTER_BITS-1:0] write_gray_following;
   logic [POINTER_BITS-1:0] read_gray_synced;
   logic                    write_accept;
 
@@ -46,23 +47,11 @@ module async_fifo #(
   logic                    read_accept;
 
   // write side
+  assign write_count_gray = write_count ^ (write_count >> 1);
+  assign full = write_count_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
+                                     read_gray_synced[POINTER_BITS-3:0]};
   assign write_accept = write_valid & ~full;
   assign write_pointer_next = write_pointer + 1'b1;
-  assign write_gray_following = write_accept ? (write_pointer_next ^ (write_pointer_next >> 1)) : write_gray;
-
-  // Full is registered and cleared only at a clock edge, so that it cannot fall
-  // as the write-side reset asserts. Falling there, it would let write_valid
-  // write the entry at the write address, which is the oldest unread word of a
-  // full FIFO. It uses the read pointer as synchronized one cycle earlier, so
-  // it may stay set one cycle longer than needed, never shorter.
-  always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
-      full <= 1'b0;
-    end else begin
-      full <= write_gray_following == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2],
-                                       read_gray_synced[POINTER_BITS-3:0]};
-    end
-  end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -74,17 +63,19 @@ module async_fifo #(
     end
   end
 
-  // The storage address has its own copy of the pointer, cleared only at a
-  // clock edge. The pointer's bits clear at slightly different times as the
-  // write-side reset asserts, so an address decoded from them could pass
-  // through another entry while write_valid is still high. With the copy and
-  // the registered full, only the entry at the write address of a FIFO that is
-  // not full, which the read side cannot yet read, can take a write then.
+  // The pointer's bits clear at slightly different times as the write-side
+  // reset asserts, so an address or full flag decoded from them could pass
+  // through other values while write_valid is still high. The storage address
+  // and full therefore come from write_count, a copy of the pointer cleared at
+  // a clock edge, and from a read-pointer synchronizer on the block reset
+  // alone. Only write_valid can then change as the reset asserts, and only by
+  // falling, so no entry but the one at write_count, which the read side
+  // cannot yet read, can take a write.
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
-      write_address <= '0;
+      write_count <= '0;
     end else if (write_accept) begin
-      write_address <= write_address + 1'b1;
+      write_count <= write_count + 1'b1;
     end
   end
 
@@ -92,18 +83,20 @@ module async_fifo #(
   // that the read side can still be reading until it sees the loss.
   always_ff @(posedge write_clk) begin
     if (write_accept) begin
-      storage[write_address] <= write_data;
+      storage[write_count[ADDRESS_BITS-1:0]] <= write_data;
     end
   end
 
-  // read pointer into the write domain
+  // read pointer into the write domain. The read side holds its pointer at 0
+  // through a loss, so the synchronizer shows 0 again before the write side
+  // leaves its reset.
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_gray_sync
     sync_cell #(
       .STAGES     (2),
       .RESET_VALUE(1'b0)
     ) u_sync (
       .clk  (write_clk),
-      .rst_n(write_rst_n),
+      .rst_n(write_block_rst_n),
       .d    (read_gray[i]),
       .q    (read_gray_synced[i])
     );
@@ -159,8 +152,8 @@ module async_fifo #(
   end
 
   // The copy follows the pointer whenever the write side runs
-  write_address_follows: assert property (
-    @(posedge write_clk) disable iff (!write_rst_n) write_address == write_pointer[ADDRESS_BITS-1:0]
+  write_count_follows: assert property (
+    @(posedge write_clk) disable iff (!write_rst_n) write_count == write_pointer
   );
 
   // A write while full is dropped, which a source above the long-line limit or a garbled stream

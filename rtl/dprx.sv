@@ -207,7 +207,8 @@ module dprx #(
     .rst_out_n (link_a_rst_n)
   );
 
-  // The link's half of the status snapshot's handshake is reset by the block reset alone.
+  // The link's half of the status snapshot's handshake and the FIFO's read-pointer synchronizer are
+  // reset by the block reset alone.
   reset_sync u_block_reset_sync_link_a (
     .clk       (link_a_root_clk),
     .rst_in_n  (rst_n),
@@ -222,7 +223,8 @@ module dprx #(
     .rst_out_n (link_b_rst_n)
   );
 
-  // The link's half of the status snapshot's handshake is reset by the block reset alone.
+  // The link's half of the status snapshot's handshake and the FIFO's read-pointer synchronizer are
+  // reset by the block reset alone.
   reset_sync u_block_reset_sync_link_b (
     .clk       (link_b_root_clk),
     .rst_in_n  (rst_n),
@@ -376,6 +378,7 @@ module dprx #(
   async_fifo u_fifo_a (
     .write_clk   (link_a_root_clk),
     .write_rst_n (link_a_rst_n),
+    .write_block_rst_n (link_a_block_rst_n),
     .write_valid (pair_valid_a_link),
     .write_data  (pair_data_a_link),
     .full        (),
@@ -391,6 +394,7 @@ module dprx #(
   async_fifo u_fifo_b (
     .write_clk   (link_b_root_clk),
     .write_rst_n (link_b_rst_n),
+    .write_block_rst_n (link_b_block_rst_n),
     .write_valid (pair_valid_b_link),
     .write_data  (pair_data_b_link),
     .full        (),

@@ -350,6 +350,7 @@ settings-probes-fault:
 FIFO_RESET     ?= $(CHECKS)/fifo_reset
 FIFO_RESET_RTL ?= rtl/async_fifo.sv
 FIFO_RESET_PLUSARGS ?=
+FIFO_RESET_DEFINES ?=
 
 # Reset arrival at write_pointer[0] to [4], in ns. The FIFO's netlist alone feeds every reset pin
 # straight from the port, so its pointer bits clear within 25 ps of each other. In the routed
@@ -385,7 +386,7 @@ endef
 
 # $(call fifo_reset_run,SDF,NAME): one sweep, judged on its exit status, the delays taken and its verdict
 define fifo_reset_run
-	( $(call simulate_timed,reset_assert_tb,$(1),$(FIFO_RESET)/$(2).tchk,+incdir+$(FIFO_RESET) $(FIFO_RESET_MODELS) \
+	( $(call simulate_timed,reset_assert_tb,$(1),$(FIFO_RESET)/$(2).tchk,+incdir+$(FIFO_RESET) $(FIFO_RESET_DEFINES) $(FIFO_RESET_MODELS) \
 	    $(FIFO_RESET)/async_fifo.v tests/fifo/reset_assert_tb.sv $(FIFO_RESET_PLUSARGS)) > $(FIFO_RESET)/$(2).log 2>&1; \
 	  status=$$?; echo "fifo-reset-gates: $(2) delays, simulator exit status $$status"; \
 	  grep -m 5 '^ERROR' $(FIFO_RESET)/$(2).log; \
@@ -420,6 +421,6 @@ fifo-reset-gates:
 # asynchronously cleared write pointer; it must report a changed entry
 fifo-reset-gates-fault:
 	! $(MAKE) --no-print-directory fifo-reset-gates FIFO_RESET_RTL=tests/cases/async_fifo_2_2.sv \
-	  FIFO_RESET=$(CHECKS)/fifo_reset_fault
+	  FIFO_RESET=$(CHECKS)/fifo_reset_fault FIFO_RESET_DEFINES="$(call sim_define,FIFO_2_2)"
 	grep -q '^ERROR fifo reset: entry [0-9]* changed at reset phase' $(CHECKS)/fifo_reset_fault/fast_skewed.log
 	grep -q '^FIFO RESET FAIL' $(CHECKS)/fifo_reset_fault/fast_skewed.log

@@ -51,6 +51,7 @@ module async_fifo_tb;
   async_fifo #(.WIDTH(WIDTH), .DEPTH(16)) dut (
     .write_clk  (write_clk),
     .write_rst_n(write_rst_n),
+    .write_block_rst_n(read_rst_n),
     .write_valid(write_valid),
     .write_data (write_data),
     .full       (full),

@@ -16,6 +16,9 @@ module reset_assert_bench (
   async_fifo dut (
     .write_clk   (write_clk),
     .write_rst_n (write_rst_n),
+`ifndef FIFO_2_2
+    .write_block_rst_n (read_rst_n),
+`endif
     .write_valid (write_valid),
     .write_data  (write_data),
     .full        (full),
