@@ -33,3 +33,6 @@ timing_violations = awk -F '\t' 'NR == 1 { if ($$2 != "instance" || $$4 != "chec
 # $(call sdf_applied,LOG): fails unless the run's SDF matched every cell of its scope and left
 # no net unresolved
 sdf_applied = grep -Eq '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\);.* 0 unresolved\);.*parse errors 0;' $(1)
+
+# $(call sim_define,NAME): a macro defined for every file of the run
+sim_define = +define+$(1)
