@@ -891,9 +891,9 @@ layout by the full flow, fixes them.
        the FIFO has no write-side assertion.
      - ``+test=control_toggles``
 
-Two faults of release 2.2 were found after its release run, one by a bench
-run and one by a restart run on the routed netlist at ff. Neither is mended
-in release 2.2.
+Three faults of release 2.2 were found after its release run, by bench runs
+and by a restart run on the routed netlist at ff. Release 2.3 mends them in a
+new layout by the full flow.
 
 .. list-table::
    :header-rows: 1
@@ -905,12 +905,15 @@ in release 2.2.
      - fix
      - covered by
    * - K1
-     - A lone BS on one lane of the standby link in an active line, with BE
-       in place of lane 0's VB-ID on the next line, adds a frame start:
-       ``LINK_B_FRAMES`` moves by 3 while the source begins 2 frames.
+     - A BE in place of lane 0's VB-ID in an active line adds a frame start
+       when Mvid[7:0] is odd: the unpacker kept waiting for the VB-ID and
+       took Mvid[7:0] as it, so the line counted as vertical blanking and
+       the next line's BE started a frame. FS, FE, SS and SE in place of the
+       VB-ID left it pending in the same way.
      - minor
-     - open
-     - ``+test=vbid_error`` in ``make line-error-misses``, failing
+     - A control symbol other than BS or SR where the VB-ID belongs is
+       dropped, and the line keeps the last line's VB-ID.
+     - ``+test=vbid_missing``, ``+test=vbid_error``
    * - K2
      - As a link reset asserts, the crossing FIFO's write pointer bits reset
        a fraction of a nanosecond apart while the unpacker's ``pair_valid``
@@ -922,5 +925,22 @@ in release 2.2.
        rewritten word 25 ns after the flag. The simulator reported no setup
        violation there.
      - serious
-     - open
-     - ``make restart-gatesim GATESIM_CORNERS=fast``, ``restart_b``, failing
+     - The storage address and ``full`` come from a copy of the pointer that
+       clears only at a clock edge, and the write side's read-pointer
+       synchronizer is on the block reset alone, so a write enable can only
+       fall during the assertion, and only at an entry that the read side
+       cannot read.
+     - ``make fifo-reset-gates`` and its fault case,
+       ``make restart-gatesim`` at ss and ff
+   * - K3
+     - J1's fix held only when the line that realigns the lanes after a lone
+       BS or SR has its BS in the same symbol slot as the line that aligned
+       them before. With lines of an odd number of symbol times the slot
+       alternates, the new alignment read every lane one symbol later, and
+       scrambler sync was dropped although the skew had not changed. The
+       unpacker then waited for the next SR, up to 512 lines, and the input
+       failed over or acquired.
+     - serious
+     - A new alignment with the same skew between the lanes as the last one
+       keeps the last one, in whichever slot its markers fall.
+     - ``+test=slot_realign``

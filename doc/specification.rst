@@ -136,12 +136,13 @@ Loss of lock on link x
    registers have no reset, because the pixel or config side may still be
    sampling them when the loss asserts: the FIFO's storage and the held copy
    of the link's status snapshot. The FIFO's write pointer clears bit by bit
-   as the reset asserts, so the storage is addressed by a copy of the pointer
-   that clears only at a link clock edge, and the FIFO's full flag is
-   registered in the same way. A write enable can then only fall during the
-   assertion, and only at the entry of that copy. A word that the FIFO
-   writes in the cycle the loss asserts may be corrupt, but it lies beyond
-   the published write pointer and is never read. The link's half of the status snapshot's
+   as the reset asserts, so the storage address and the full flag come from
+   a copy of the pointer that clears only at a link clock edge, and the write
+   side's read-pointer synchronizer is reset by ``rst_n`` alone. As the reset
+   asserts, only the unpacker's ``pair_valid`` can change between link clock
+   edges, and it can only fall. A word that the FIFO writes in the cycle the
+   loss asserts may therefore be corrupt, but it lies at the copy's entry,
+   beyond the published write pointer, and is never read. The link's half of the status snapshot's
    handshake (its request toggle and acknowledge synchronizer) is reset by
    ``rst_n`` alone, through a reset synchronizer of its own on the link
    clock, so a loss never leaves the two halves of the handshake out of step.

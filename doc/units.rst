@@ -201,6 +201,7 @@ Crossing FIFO
 
    module async_fifo #(parameter int WIDTH = 50, parameter int DEPTH = 16) (
      input  logic             write_clk, input logic write_rst_n,
+     input  logic             write_block_rst_n, // block reset, link clock
      input  logic             write_valid, input logic [WIDTH-1:0] write_data,
      output logic             full,
      input  logic             read_clk, input logic read_rst_n,
@@ -215,15 +216,16 @@ The write pointer reaches the read side through three-stage ``sync_cell``
 instances, one stage more than the loss synchronizer (two stages), so the
 pixel side sees a loss before it sees the pointer's clear.
 
-The storage is written at ``write_address``, a copy of the write pointer's
-entry bits that the write-side reset clears at a clock edge rather than
-asynchronously, and ``full`` is a register cleared the same way. It is
-computed from the read pointer as synchronized one cycle earlier, so it may
-stay set one cycle longer than the pointers require. As the reset asserts,
-only ``write_valid`` can change between clock edges, and it can only fall,
-so no entry but the one at ``write_address`` can take a write. That entry is
-beyond the published write pointer. An assertion checks that the copy equals
-the pointer's entry bits whenever the write side is out of reset.
+The storage address and ``full`` come from ``write_count``, a copy of the
+write pointer that the write-side reset clears at a clock edge rather than
+asynchronously, and the write side's read-pointer synchronizer is reset by
+``write_block_rst_n`` (the block reset) alone. The read side holds its pointer
+at 0 through a loss, so that synchronizer shows 0 again before the write side
+leaves its reset. As the write-side reset asserts, only ``write_valid`` can
+change between clock edges, and it can only fall, so no entry but the one at
+``write_count``, beyond the published write pointer, can take a write. An
+assertion checks that the copy equals the pointer whenever the write side is
+out of reset.
 
 Pixel side
 ----------
