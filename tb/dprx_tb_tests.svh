@@ -1812,6 +1812,24 @@ task automatic wait_source_a_line(int line);
     @(posedge link_a_source_clk);
 endtask
 
+// Link B's lanes at fixed skews, link A's as drawn
+task automatic start_links_skewed_b(int offset_b, int skew0, int skew1, int skew2, int skew3);
+  setup_source(source_a, 0);
+  setup_source(source_b, offset_b);
+  source_b.set_skew(skew0, skew1, skew2, skew3);
+  fork
+    begin
+      u_link_a.powered = 1'b1;
+      u_link_a.start(random_range(8, 30));
+    end
+    begin
+      #3.1;
+      u_link_b.powered = 1'b1;
+      u_link_b.start(random_range(8, 30));
+    end
+  join
+endtask
+
 // Link A without skew between its lanes, link B with a few symbols
 task automatic start_links_unskewed(int offset_b);
   setup_source(source_a, 0);
@@ -2078,7 +2096,11 @@ task automatic test_errors();
   // Mvid and Maud of input A end in the byte of BE, which stays data
   source_a.mvid = 24'h0123FB;
   source_a.maud = 8'hFB;
-  start_links(symbols_for(300));
+
+  // Lanes 1 to 3 of link B are 2, 3 and 6 symbols behind lane 0, so that a
+  // realignment at the same skew compares lane delays that differ in both
+  // low bits
+  start_links_skewed_b(symbols_for(300), 1, 3, 4, 7);
   wait_for_input(0, 40, "errors acquisition");
   wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
   u_video.allowed_stretches = 0;
