@@ -1688,6 +1688,9 @@ task automatic standby_line_errors();
   int blanking = source_b.v_total - 2;
   bit [31:0] frames_before;
   bit [31:0] frames_after;
+  bit [31:0] gap_frames_before;
+  bit [31:0] gap_frames_after;
+  int gap_source_frames;
   bit [31:0] status;
   int source_frames;
   int source_lines;
@@ -1713,6 +1716,28 @@ task automatic standby_line_errors();
     fail($sformatf("%s: the BE was not sent", what));
   if (sync_lost)
     fail($sformatf("%s: scrambler sync lost on a realignment at the same taps", what));
+
+  // A lone BS in an active line, and BE in place of lane 0's VB-ID on the
+  // next. The words around the BS are not valid, and the line state they
+  // drop, which that line keeps, must not make it a frame start.
+  what = "BS on lane 1 of link B in active line 4, then BE for lane 0's VB-ID";
+  wait_source_b_line(2);
+  read_reg(LINK_B + LINK_FRAMES, gap_frames_before);
+  gap_source_frames = source_b.frame;
+  replace_b(1, 4, 14, 8'hBC);
+  replaced = source_b.replacements;
+  source_b.replace_symbol(0, 5, 1, 8'hFB);
+  deskew_round_trip_b(what, status, sync_lost);
+  if (source_b.replacements == replaced)
+    fail($sformatf("%s: the BE was not sent", what));
+  if (sync_lost)
+    fail($sformatf("%s: scrambler sync lost on a realignment at the same taps", what));
+  wait_source_b_line(2);
+  read_reg(LINK_B + LINK_FRAMES, gap_frames_after);
+  gap_source_frames = source_b.frame - gap_source_frames;
+  if (int'(gap_frames_after[15:0] - gap_frames_before[15:0]) != gap_source_frames)
+    fail($sformatf("%s: LINK_B_FRAMES moved by %0d while the source began %0d frames", what,
+                   int'(gap_frames_after[15:0] - gap_frames_before[15:0]), gap_source_frames));
 
   // partial SR
   what = "SR on lanes 0 to 2 of link B";
@@ -1812,11 +1837,12 @@ task automatic wait_source_a_line(int line);
     @(posedge link_a_source_clk);
 endtask
 
-// Link B's lanes at fixed skews, link A's as drawn
-task automatic start_links_skewed_b(int offset_b, int skew0, int skew1, int skew2, int skew3);
+// Both links' lanes at fixed skews
+task automatic start_links_skewed(int offset_b, int skews_a [4], int skews_b [4]);
   setup_source(source_a, 0);
   setup_source(source_b, offset_b);
-  source_b.set_skew(skew0, skew1, skew2, skew3);
+  source_a.set_skew(skews_a[0], skews_a[1], skews_a[2], skews_a[3]);
+  source_b.set_skew(skews_b[0], skews_b[1], skews_b[2], skews_b[3]);
   fork
     begin
       u_link_a.powered = 1'b1;
@@ -2097,10 +2123,11 @@ task automatic test_errors();
   source_a.mvid = 24'h0123FB;
   source_a.maud = 8'hFB;
 
-  // Lanes 1 to 3 of link B are 2, 3 and 6 symbols behind lane 0, so that a
+  // Lanes 1 to 3 are 2, 3 or 4, and 6 symbols behind lane 0, so that a
   // realignment at the same skew compares lane delays that differ in both
-  // low bits
-  start_links_skewed_b(symbols_for(300), 1, 3, 4, 7);
+  // low bits. Link A's lane 2 has one symbol more than link B's, which gives
+  // it the other parity of tap and half-word.
+  start_links_skewed(symbols_for(300), '{1, 3, 5, 7}, '{1, 3, 4, 7});
   wait_for_input(0, 40, "errors acquisition");
   wait_for_status(ELIGIBLE + 8, 1'b1, 30.0, "input B eligible", taken);
   u_video.allowed_stretches = 0;
@@ -2267,6 +2294,39 @@ task automatic test_errors();
   wait_frames(2);
   u_video.expect_source = -1;
   $display("errors: input A failed over on symbol errors and recovered");
+
+  // A lone BS on the standby link A in vertical blanking realigns its lanes
+  // at the same skew, so scrambler sync must stay
+  standby_blanking_error_a();
+endtask
+
+task automatic standby_blanking_error_a();
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  string what = "BS on lane 2 of link A in vertical blanking";
+  int replaced;
+  realtime start;
+  bit [31:0] status;
+  bit dropped = 1'b0;
+  bit sync_lost = 1'b0;
+
+  wait_source_a_line(source_a.v_total - 3);
+  replaced = source_a.replacements;
+  source_a.replace_symbol(2, source_a.v_total - 2, 14, 8'hBC);
+  while (source_a.replacements == replaced)
+    @(posedge link_a_source_clk);
+  start = $realtime;
+  do begin
+    read_reg(LINK_A + LINK_STATUS, status);
+    dropped |= !status[4];
+    sync_lost |= !status[5];
+  end while ((!dropped || status[4:0] != 5'h1F) && $realtime - start < 12.0 * line_ns);
+  if (!dropped)
+    fail($sformatf("%s: deskew lock of link A did not drop", what));
+  else if (sync_lost)
+    fail($sformatf("%s: scrambler sync lost on a realignment at the same taps", what));
+  else if (status[4:0] != 5'h1F)
+    fail($sformatf("%s: LINK_A_STATUS %h twelve lines after the error", what, status));
+  $display("errors: %s, scrambler sync kept", what);
 endtask
 
 // Register map: identity, reset values, writable fields, read-only and
