@@ -257,6 +257,12 @@ hold the same MSA except across a snapshot that falls between their reads.
 Up to release 1.1.1 each field loaded a byte at a time, and a read could for
 one link cycle pair a new high byte with an old low byte.
 
+``LINK_x_FRAMES`` counts the frame starts that the source sent and the link
+decoded. A line error on a link can cost it the frame start of the frame in
+progress, but never adds one, and a single BS or SR on one lane leaves
+scrambler sync (``LINK_x_STATUS`` bit 5) set once the lanes realign
+(specification, sections Main link format and Deskew lock).
+
 While an input is lost (``STATUS`` bit 0 or 8), ``FILL_x`` keeps the fill
 sampled at the last output frame start before the loss. When the input
 returns, the first new value can arrive in mid-frame, at the first status

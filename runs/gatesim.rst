@@ -509,6 +509,34 @@ a flag's fall, is refused, and one 0.5 pixel clocks after it is accepted
 (``make restart-gatesim-fault``); judged again by this judge, release 2.0's
 eight logs keep their verdicts.
 
+Release 2.3
+-----------
+
+The four restart runs ran at both corners on release 2.3's routed netlist
+with its delays (layout of commit ``5972e19``, the released layout), one
+thread a run, the four runs of a corner side by side, both corners at once
+(``make restart-gatesim`` with ``GATESIM_CORNERS=slow`` and with
+``GATESIM_CORNERS=fast``) on a loaded machine:
+
+===============  ========================================  ==================================================
+run              ss                                        ff
+===============  ========================================  ==================================================
+``restart_a``    pass, realign 1.64 frames, 49 min         pass, realign 1.64 frames, 43 min
+``restart_b``    pass, realign 1.66 frames, 55 min         pass, realign 1.66 frames, 48 min
+``short_loss``   pass, 120 min                             pass, 100 min
+``msa_read``     pass, 0 torn of 50,690 reads, 68 min      pass, 0 torn of 50,690 reads, 59 min
+===============  ========================================  ==================================================
+
+Every run kept output sync, left no pixel-clock flop unknown, and every FIFO
+word read had been written. In the ff ``restart_b`` run, which failed on
+release 2.2, the FIFO monitor reads::
+
+   FIFO B: 70733 words written, 70723 read, 14 of them from before a loss in its first clocks, 12 losses, 0 errors
+
+Release 2.3 addresses the storage and forms ``full`` from registers that the
+link reset clears only at a clock edge (design review, row K2), so the write
+pointer's clear no longer reaches a write enable.
+
 Release 2.2
 -----------
 

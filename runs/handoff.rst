@@ -511,6 +511,43 @@ SDC        PASS    30 worst slacks, one SDC per mode and corner, within 10 ps of
 The worst recovery figure at every corner is now that of a new staging flop of
 link A (``msa_stage_vtotal[11]``), 5.244 ns at ss.
 
+Release 2.3
+-----------
+
+``make check-views`` ran on the views of release 2.3's layout (commit
+``5972e19``, the layout of the record run in ``runs/release-2.3.rst``), the
+SDC check against that record run's report, four threads, beside the
+release run:
+
+=========  ======  ======================================================================
+check      result  figures
+=========  ======  ======================================================================
+LEF        PASS    336 signal pins on their edges, both supplies, a small top level
+                   routes to every pin
+Liberty    PASS    every corner and mode within 15 ps of the block; largest difference
+                   0.9 ps (``reg_ack`` output hold at ss, pessimistic), and no figure
+                   optimistic by more than the 0.1 ps rounding
+SDC        PASS    30 worst slacks, one SDC per mode and corner, each within 0.4 ps of
+                   sign-off; 9 half-cycle slacks equal to the project's constraints'
+=========  ======  ======================================================================
+
+The fault cases (``make check-lef-fault check-liberty-fault check-sdc-fault``)
+were refused as each expects, among them the fast view with ``video_data[0]``
+arcs 10% slower (its output hold 148.6 ps optimistic) and the ``func`` SDC at
+ss without its duty-cycle lines, whose SRAM-read and falling-edge half-cycle
+slacks read 644 ps optimistic while every worst slack still agrees with
+sign-off.
+
+The worst half-cycle slacks, in ns:
+
+=========  ==================  ======  =======  ======
+mode       path                ss      tt       ff
+=========  ==================  ======  =======  ======
+``func``   SRAM read           3.677   4.263    4.533
+``func``   falling-edge flop   3.139   4.296    4.705
+``shift``  falling-edge flop   14.609  15.688   16.137
+=========  ==================  ======  =======  ======
+
 Release 2.2
 -----------
 

@@ -33,3 +33,5 @@ full_flow_2_0_release,sign-off,1.904,0.000,0.158,17,0,,release-2.0.rst
 eco_2_1_release,sign-off,1.904,0.000,0.158,21,0,,release-2.1.rst
 full_flow_2_2_record,sign-off,0.650,0.000,0.148,17,0,,release-2.2.rst
 full_flow_2_2_release,sign-off,0.650,0.000,0.148,17,0,,release-2.2.rst
+full_flow_2_3_record,sign-off,1.150,0.000,0.156,22,0,,release-2.3.rst
+full_flow_2_3_release,sign-off,1.150,0.000,0.156,22,0,,release-2.3.rst
