@@ -210,7 +210,9 @@ Runs
      99: BS on lane 1 of link B in active line 4, then BE for lane 0's VB-ID: LINK_B_FRAMES moved by 2 while the source began 1 frames
 
   ``signoff run --only lock,design,bench,coverage,mutants`` at ``f8b5343``
-  passed its bench with the extended test (19 of 19 items).
+  passed its bench with the extended test (19 of 19 items) and gave 93.3% of
+  all and 95.0% of control by the design's own bench, with survivors 12, 27
+  and 106 only.
 
 * Hand-off views (``make check-views``): LEF, Liberty and SDC PASS, and their
   fault cases refused (``runs/handoff.rst``, section Release 2.3).

@@ -65,7 +65,7 @@ run on `04e8b35` rebuilt that layout byte for byte and gave the same figures.
 | restarts with delays | sync kept, no unknown state, every FIFO word read was written | pass: 8 of 8 runs at ss and ff, `restart_b` at ff included (0 FIFO errors) | `make restart-gatesim`, ss and ff |
 | DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing |
 | equivalence | proved | proved | sign-off rtl, equiv |
-| coverage, mutants | >= 90%, >= 85% / 70% | pass; mutants by the design's own bench 86.7% / 90.0% in the record and release runs; the release draw's survivors 26, 28 and 99, in the new logic, fail the errors test as extended at `f8b5343` (RTL copies with each mutation); sign-off's bench passes with the extended test | sign-off coverage, mutants |
+| coverage, mutants | >= 90%, >= 85% / 70% | pass; mutants by the design's own bench 86.7% / 90.0% in the record and release runs; the release draw's survivors 26, 28 and 99, in the new logic, fail the errors test as extended at `f8b5343` (RTL copies with each mutation); `signoff run --only lock,design,bench,coverage,mutants` at `f8b5343`: 93.3% / 95.0%, survivors 12, 27 and 106, each explained in `tb/README.rst` | sign-off coverage, mutants |
 | size | about 31,000 cells | 29,960 at synthesis | sign-off size |
 | wire | none | 2.453 m | sign-off routing |
 
