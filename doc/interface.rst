@@ -189,7 +189,7 @@ reads 0 from reset until the first status snapshot arrives.
 address   name                 type  reset       fields
 ========  ===================  ====  ==========  ====================================================
 0x00      ``ID``               RO    0x44505258  [31:0] ``DPRX`` in ASCII
-0x01      ``VERSION``          RO    0x00020300  [31:16] major, [15:8] minor, [7:0] 0: 2.3
+0x01      ``VERSION``          RO    0x00020400  [31:16] major, [15:8] minor, [7:0] 0: 2.4
 0x04      ``CONTROL``          RW    0x00000005  [0] automatic failover, [1] manual enable,
                                                  [2] loop enable, [3] manual select B
 0x05      ``FILL_COLOUR``      RW    0x00000000  [23:0] RGB, red in 23:16
@@ -245,8 +245,8 @@ W1P
 
 ``VERSION`` reads 0x00010000 at releases 1.0, 1.1 and 1.1.1, 0x00010002 at
 release 1.2, 0x00020000 at release 2.0, 0x00020100 at release 2.1, 0x00020200
-at release 2.2 and 0x00020300 at release 2.3. Up to
-release 2.0 bits [15:0] held the minor number; since 2.1 the minor number is
+at release 2.2, 0x00020300 at release 2.3 and 0x00020400 at release 2.4. Up
+to release 2.0 bits [15:0] held the minor number; since 2.1 the minor number is
 in bits [15:8].
 
 The four MSA fields of a link load together, in the link cycle after the one

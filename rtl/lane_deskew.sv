@@ -59,6 +59,7 @@ module lane_deskew #(
   logic [3:0][DELAY_WIDTH-1:0]   delay_next;
   logic [3:0][DELAY_WIDTH-1:0]   delay_read;
   logic                          skew_kept;
+  logic                          kept_early;
   logic                          aligned;
   logic                          reading;
   logic                          confirmed;
@@ -152,6 +153,12 @@ module lane_deskew #(
     end
   end
 
+  // A kept alignment whose delays are one symbol short of the new markers'
+  // sends the markers out in slot 1 a word early, so the valid window opens
+  // a cycle sooner for them. One symbol long puts them in slot 1 of the
+  // usual first valid word.
+  assign kept_early = have_alignment && skew_kept && (delay_next[0] == delay_read[0] + 1'b1);
+
   // Read taps. A new alignment is loaded only where the skew changed, and
   // always as the first after reset, which counts as moved.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,7 +215,7 @@ module lane_deskew #(
       alignment_moved <= 1'b0;
     end else begin
       aligned <= load || (aligned && !fail);
-      reading <= aligned && !fail;
+      reading <= (aligned && !fail) || (load && kept_early);
       confirmed <= aligned && !fail && (confirmed || good);
       deskew_lock <= aligned && !fail && (deskew_lock || (confirmed && good));
       aligned_valid <= reading && !fail;

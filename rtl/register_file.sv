@@ -471,7 +471,7 @@ module register_file (
   always_comb begin
     case (reg_addr)
       8'h00:   read_value = 32'h44505258;
-      8'h01:   read_value = 32'h00020300;
+      8'h01:   read_value = 32'h00020400;
       8'h04:   read_value = {28'd0, control};
       8'h05:   read_value = {8'd0, fill_colour_register};
       8'h08:   read_value = {20'd0, h_active_register};

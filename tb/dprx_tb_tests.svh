@@ -1036,8 +1036,8 @@ task automatic test_msa_read();
   watchdog_ns = 9.0e6;
   bring_up(r, 118, period, 1'b1);
   read_reg(VERSION, version);
-  if (version != 32'h0002_0300)
-    fail($sformatf("VERSION reads %h, expected 00020300 (release 2.3)", version));
+  if (version != 32'h0002_0400)
+    fail($sformatf("VERSION reads %h, expected 00020400 (release 2.4)", version));
 
   start_links(symbols_for(120));
   wait_for_input(0, 40, "MSA read acquisition");
@@ -2362,7 +2362,7 @@ task automatic test_registers();
   rst_n = 1'b1;
 
   u_registers.expect_reg(ID, 32'h4450_5258);
-  u_registers.expect_reg(VERSION, 32'h0002_0300);
+  u_registers.expect_reg(VERSION, 32'h0002_0400);
   foreach (writable[i])
     u_registers.expect_reg(writable[i].address, writable[i].reset);
   u_registers.expect_reg(RASTER_COMMIT, 32'h0);

@@ -264,7 +264,7 @@ module register_file_tb;
     @(negedge cfg_clk) reg_req = 1'b0;
 
     // identification and reset values
-    expect_register(8'h01, 32'h00020300);
+    expect_register(8'h01, 32'h00020400);
     foreach (map[i]) begin
       expect_register(map[i].address, map[i].reset_value);
     end
