@@ -305,6 +305,13 @@ top = "dprx_tb"
 files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
+plusargs = ["+test=realign_frame_start"]
+
+[[extra_bench]]
+top = "dprx_tb"
+files = ["tb/encoder_8b10b.sv", "tb/raster.sv", "tb/dp_source.sv", "tb/link_clock.sv", "tb/pll_model.sv", "tb/reg_master.sv", "tb/video_checker.sv", "tb/dprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
 plusargs = ["+test=vbid_missing"]
 
 [[extra_bench]]

@@ -26,6 +26,7 @@ task automatic run_test();
     "vbid_error": test_vbid_error();
     "slot_realign": test_slot_realign();
     "vbid_missing": test_vbid_missing();
+    "realign_frame_start": test_realign_frame_start();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -2096,6 +2097,243 @@ task automatic test_vbid_missing();
                      source_frames));
     $display("vbid_missing: %s: %0d frame starts of %0d", what, frames, source_frames);
   end
+endtask
+
+// Lone BS and SR on one lane of link A in blanking line V_TOTAL - 2, on the
+// raster of slot_realign. Line V_TOTAL - 1 realigns the lanes at the same
+// skew and keeps the last alignment, and its VB-ID makes the BE of the next
+// line 0 a frame start. The alignment kept comes from a line whose BS fell
+// in slot 0 or in slot 1, and line V_TOTAL - 1's BS falls in either slot.
+typedef struct {
+  bit kept_slot;
+  bit realign_slot;
+  int lane;
+  bit [7:0] code;
+} frame_start_error_t;
+
+typedef struct {
+  bit [31:0] frames;
+  bit [31:0] switches;
+  int source_frame;
+} link_a_counts_t;
+
+task automatic wait_source_a_symbol(int line, int position);
+  while (source_a.line != line || source_a.position < position)
+    @(posedge link_a_source_clk);
+endtask
+
+// The BS of the given line ahead, the next line being 1, becomes an SR
+function automatic void sr_in_lines_a(int lines);
+  source_a.bs_count = source_a.sr_interval * (source_a.bs_count / source_a.sr_interval + 1) - (lines - 1);
+endfunction
+
+// One blanking line a symbol longer or shorter, in turn, moves the BS of
+// every later line to the other slot of the link word
+task automatic flip_slots_a(inout int moved);
+  int step = moved > 0 ? -1 : 1;
+  source_a.move(step);
+  moved += step;
+endtask
+
+task automatic read_counts_a(output link_a_counts_t counts);
+  wait_source_a_line(2);
+  read_reg(LINK_A + LINK_FRAMES, counts.frames);
+  read_reg(SWITCH_COUNT, counts.switches);
+  counts.source_frame = source_a.frame;
+endtask
+
+// Deskew lock must drop and every bit of LINK_A_STATUS be back within
+// twelve lines
+task automatic deskew_round_trip_a(string what, realtime start);
+  real line_ns = real'(line_symbols) * LINK_PERIOD_NS / 2.0;
+  bit [31:0] status;
+  bit dropped = 1'b0;
+  do begin
+    read_reg(LINK_A + LINK_STATUS, status);
+    dropped |= !status[4];
+  end while ((!dropped || status[6:0] != 7'h7F) && $realtime - start < 12.0 * line_ns);
+  if (!dropped)
+    fail($sformatf("%s: deskew lock did not drop, LINK_A_STATUS %h", what, status));
+  else if (status[6:0] != 7'h7F)
+    fail($sformatf("%s: LINK_A_STATUS %h twelve lines later", what, status));
+endtask
+
+// The output frame that reads the given input frame may turn to the fill
+// colour, and the next two must show input A. LINK_A_FRAMES must have moved
+// by the frames that the source began, and SWITCH_COUNT not at all.
+task automatic expect_frames_kept_a(string what, int field, link_a_counts_t counts_before, output int frames,
+                                    output int source_frames);
+  int limit = u_video.frames + 3;
+  int shown [2];
+  link_a_counts_t counts_after;
+
+  do
+    wait_frames(1);
+  while (u_video.last_field != field && u_video.frames < limit);
+  u_video.allow_fill_after[0] = 1'b0;
+  u_video.allow_return[0] = 1'b0;
+  for (int frame = 0; frame < 2; frame++) begin
+    wait_frames(1);
+    shown[frame] = u_video.last_kind;
+  end
+
+  read_counts_a(counts_after);
+  source_frames = counts_after.source_frame - counts_before.source_frame;
+  frames = int'(counts_after.frames[15:0] - counts_before.frames[15:0]);
+  if (frames != source_frames)
+    fail($sformatf("%s: LINK_A_FRAMES moved by %0d while the source began %0d frames", what, frames,
+                   source_frames));
+  if (counts_after.switches[15:0] != counts_before.switches[15:0])
+    fail($sformatf("%s: SWITCH_COUNT moved from %0d to %0d", what, counts_before.switches[15:0],
+                   counts_after.switches[15:0]));
+  for (int frame = 0; frame < 2; frame++) begin
+    string name = shown[frame] == 1 ? "input B" : "the fill colour";
+    if (shown[frame] != 0)
+      fail($sformatf("%s: output frame %0d after the error shows %s", what, frame + 1, name));
+  end
+endtask
+
+// After a failure an SR brings link A back and input A is selected again,
+// so that the next case starts from the same state
+task automatic recover_input_a();
+  real taken;
+  u_video.allowed_stretches = 1000;
+  u_video.allow_frame_jump[0] = 1'b1;
+  u_video.allow_fill_after[0] = 1'b1;
+  u_video.allow_return[0] = 1'b1;
+  wait_source_a_line(2);
+  sr_in_lines_a(1);
+  wait_for_status(ELIGIBLE, 1'b1, 20.0, "input A eligible after an SR", taken);
+  write_reg(CONTROL, MANUAL_A);
+  wait_for_input(0, 8, "input A selected again");
+  write_reg(CONTROL, AUTO);
+  wait_frames(3);
+  u_video.allow_fill_after[0] = 1'b0;
+  u_video.allow_return[0] = 1'b0;
+endtask
+
+// Lane 2 of link A goes a symbol late in line V_TOTAL - 4 of one frame and
+// comes back in the same line of the next. Each change moves the skew, so
+// line V_TOTAL - 2 loads a new alignment, and an SR on the last blanking
+// line brings scrambler sync back before the frame start. The second
+// alignment, with no skew, is the one that later realignments keep, and it
+// is made in the slot of that line's BS.
+task automatic set_kept_slot(bit slot, inout int moved);
+  int load_line = source_a.v_total - 2;
+  int errors_before = total_errors();
+  string what = $sformatf("alignment set on a slot-%0d line", slot);
+  link_a_counts_t counts_before;
+  bit made_slot;
+  int load_frame;
+  int field;
+  int frames;
+  int source_frames;
+
+  read_counts_a(counts_before);
+  for (int step = 0; step < 2; step++) begin
+    if (step == 1) begin
+      wait_source_a_line(20);
+      if (source_a.marker_slot(load_line) != slot)
+        flip_slots_a(moved);
+    end
+    wait_source_a_symbol(load_line - 2, 20);
+    u_video.allow_fill_after[0] = 1'b1;
+    u_video.allow_return[0] = 1'b1;
+    if (step == 0) begin
+      source_a.delay_lane(2);
+    end else begin
+      source_a.resume_lane(2);
+      made_slot = source_a.marker_slot(load_line);
+      load_frame = source_a.frame;
+    end
+    sr_in_lines_a(3);
+    field = source_a.frame % 16;
+    deskew_round_trip_a($sformatf("%s, lane 2 %s", what, step ? "back in time" : "a symbol late"), $realtime);
+  end
+  if (made_slot != slot)
+    fail($sformatf("%s: line %0d's BS came in slot %0d", what, load_line, made_slot));
+
+  expect_frames_kept_a(what, field, counts_before, frames, source_frames);
+  $display("realign_frame_start: %s (line %0d of frame %0d), %0d frame starts of %0d", what, load_line,
+           load_frame, frames, source_frames);
+  if (total_errors() != errors_before)
+    recover_input_a();
+endtask
+
+task automatic realign_frame_start_error(frame_start_error_t error, int number, bit kept_slot, inout int moved,
+                                         output bit realign_slot);
+  int error_line = source_a.v_total - 2;
+  int errors_before = total_errors();
+  string what;
+  link_a_counts_t counts_before;
+  int field;
+  int frames;
+  int source_frames;
+  int replaced;
+  int position = random_range(4, 90);
+
+  what = $sformatf("error %0d (kept slot %0d, realigning slot %0d), %s on lane %0d in line %0d symbol %0d", number,
+                   kept_slot, error.realign_slot, error.code == 8'h1C ? "SR" : "BS", error.lane, error_line,
+                   position);
+  read_counts_a(counts_before);
+  wait_source_a_line(20);
+  if (source_a.marker_slot(error_line + 1) != error.realign_slot)
+    flip_slots_a(moved);
+  replaced = source_a.replacements;
+  source_a.replace_symbol(error.lane, error_line, position, error.code);
+  u_video.allow_fill_after[0] = 1'b1;
+  u_video.allow_return[0] = 1'b1;
+  while (source_a.replacements == replaced)
+    @(posedge link_a_source_clk);
+  field = source_a.frame % 16;
+  realign_slot = source_a.marker_slot(error_line + 1);
+  if (realign_slot != error.realign_slot)
+    fail($sformatf("%s: line %0d's BS came in slot %0d", what, error_line + 1, realign_slot));
+  deskew_round_trip_a(what, $realtime);
+
+  expect_frames_kept_a(what, field, counts_before, frames, source_frames);
+  $display("realign_frame_start: %s: kept a slot-%0d alignment, line %0d's BS in slot %0d, %0d frame starts of %0d",
+           what, kept_slot, error_line + 1, realign_slot, frames, source_frames);
+  if (total_errors() != errors_before)
+    recover_input_a();
+endtask
+
+// Input A shown, scrambled, with no skew between lanes on lines of 105
+// symbol times, and input B eligible. The alignment kept is set on a line of
+// a chosen slot, and each error's line V_TOTAL - 1 has its BS in a chosen
+// slot, so that every pair of the two slots is run. The seed picks the
+// symbol of line V_TOTAL - 2 that each error replaces.
+task automatic test_realign_frame_start();
+  frame_start_error_t errors [$] = '{
+    '{0, 0, 1, 8'hBC},
+    '{0, 1, 3, 8'h1C},
+    '{1, 0, 1, 8'hBC},
+    '{1, 1, 0, 8'hBC},
+    '{1, 0, 2, 8'h1C},
+    '{0, 1, 2, 8'hBC},
+    '{0, 0, 0, 8'h1C},
+    '{1, 0, 3, 8'hBC}};
+  int runs [2][2] = '{'{0, 0}, '{0, 0}};
+  int kept = -1;
+  int moved = 0;
+  bit realign_slot;
+
+  watchdog_ns = 5.0e6;
+  bring_up_odd_lines("realign frame start");
+  foreach (errors[i]) begin
+    if (kept != int'(errors[i].kept_slot)) begin
+      set_kept_slot(errors[i].kept_slot, moved);
+      kept = int'(errors[i].kept_slot);
+    end
+    realign_frame_start_error(errors[i], i, kept[0], moved, realign_slot);
+    runs[kept][realign_slot]++;
+  end
+
+  foreach (runs[k, r])
+    if (runs[k][r] == 0)
+      fail($sformatf("no error kept a slot-%0d alignment with the realigning BS in slot %0d", k, r));
+  $display("realign_frame_start: %0d errors, kept slot and realigning slot 0 0: %0d, 0 1: %0d, 1 0: %0d, 1 1: %0d",
+           errors.size(), runs[0][0], runs[0][1], runs[1][0], runs[1][1]);
 endtask
 
 // Code, disparity and symbol-lock errors, counters and their clear, MSA and
