@@ -944,3 +944,29 @@ new layout by the full flow.
      - A new alignment with the same skew between the lanes as the last one
        keeps the last one, in whichever slot its markers fall.
      - ``+test=slot_realign``
+
+One fault of release 2.3 was found after its release. Release 2.4 mends it
+in a new layout by the full flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - K3's fix kept the last alignment but opened the valid window three
+       cycles after the realignment, which suits only a newly loaded
+       alignment. When every lane's kept delay was one symbol less than the
+       new markers' (lanes aligned on a slot-1 line, realigned on a slot-0
+       line), the realigning BS or SR left a word earlier, still marked not
+       valid. Its line's VB-ID was lost, so after a lone BS or SR in line
+       V_TOTAL - 2 the next BE was no frame start, the input fell out of its
+       window and failed over.
+     - serious
+     - The valid window and the lock check open with the word that holds
+       the marker under the alignment read, a cycle sooner in that case.
+     - ``+test=realign_frame_start``
