@@ -79,8 +79,32 @@ unit-link-reset-fault:
 	grep -q '^UNIT FAIL: [1-9][0-9]* violations' $(UNIT_BUILD)/link_reset_fault.log
 	grep -q '^ERROR .*reset .* shorter than' $(UNIT_BUILD)/link_reset_fault.log
 
-CI_ALL_STEPS = model-test function unit-msa unit-msa-fault unit-settings-transfer unit-settings-transfer-fault \
-  unit-link-reset unit-link-reset-fault settings-probes settings-probes-fault fifo-reset-gates fifo-reset-gates-fault \
+# The deskew's valid window and lock at kept and new alignments, and the same check refusing
+# release 2.3's deskew, whose window opened a word after the marker of a kept alignment one
+# symbol short
+define deskew_unit
+	rm -rf $(UNIT_BUILD)/$(1) && mkdir -p $(UNIT_BUILD)/$(1)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top lane_deskew_tb \
+	  -Mdir $(UNIT_BUILD)/$(1) $(2) tb/unit/lane_deskew_tb.sv > $(UNIT_BUILD)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/$(1)/build.log; exit 1; }
+	$(UNIT_BUILD)/$(1)/Vlane_deskew_tb > $(UNIT_BUILD)/$(1).log 2>&1; echo $$? > $(UNIT_BUILD)/$(1).status
+	grep -E '^(depth|UNIT)' $(UNIT_BUILD)/$(1).log | head -20
+endef
+
+.PHONY: unit-deskew unit-deskew-fault
+
+unit-deskew:
+	$(call deskew_unit,deskew,rtl/lane_deskew.sv)
+	grep -qx 0 $(UNIT_BUILD)/deskew.status
+	grep -q '^UNIT PASS' $(UNIT_BUILD)/deskew.log
+
+unit-deskew-fault:
+	$(call deskew_unit,deskew_fault,tests/cases/lane_deskew_2_3.sv)
+	grep -q '^UNIT FAIL' $(UNIT_BUILD)/deskew_fault.log
+	grep -q 'valid again without the aligning BS or SR' $(UNIT_BUILD)/deskew_fault.log
+
+CI_ALL_STEPS = model-test function unit-msa unit-msa-fault unit-deskew unit-deskew-fault \
+  unit-settings-transfer unit-settings-transfer-fault unit-link-reset unit-link-reset-fault settings-probes settings-probes-fault fifo-reset-gates fifo-reset-gates-fault \
   $(CI_STEPS)
 
 # Every step runs even after one fails, and the last line counts them.

@@ -860,6 +860,11 @@ target                     fails when
                            MSA, to a partial value or apart from the others
 ``unit-msa-fault``         the same check passes release 1.1.1's unpacker
                            (``tests/cases/stream_unpacker_1_1_1.sv``)
+``unit-deskew``            ``lane_deskew`` marks a word valid again without BS or SR on
+                           all lanes, leaves such a word unmarked, or locks later than
+                           one line after a realignment, at depths 6, 8 and 16
+``unit-deskew-fault``      the same check passes release 2.3's deskew
+                           (``tests/cases/lane_deskew_2_3.sv``)
 ``synth``                  synthesis fails, or a constraint matches nothing
 ``place``                  a stage fails, a constraint matches nothing, an endpoint is
                            unconstrained, a macro is loose, outside the core or
