@@ -969,4 +969,5 @@ in a new layout by the full flow.
      - serious
      - The valid window and the lock check open with the word that holds
        the marker under the alignment read, a cycle sooner in that case.
-     - ``+test=realign_frame_start``
+     - ``+test=realign_frame_start``, ``make unit-deskew`` and its fault
+       case

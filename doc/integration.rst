@@ -10,24 +10,27 @@ block does at its ports and registers is specified in the interface
 specification (Dushanbe-DPRX interface), and how it works in the specification
 (Dushanbe-DPRX specification).
 
-Release 2.3 is a new layout by the project's own flow from synthesis to the
-GDS (run record Release 2.3), with release 2.2's function and three mends: a
-realignment that finds the lanes at their last skew keeps the last alignment
-in either symbol slot, so a single BS or SR on one lane costs at most the
-rest of the frame in progress, a control symbol in place of a VB-ID adds no
-frame start, and no FIFO word that the pixel side may still read changes as a
-link reset asserts (design review, rows K1 to K3). Release 2.2 mended a
+Release 2.4 is a new layout by the project's own flow from synthesis to the
+GDS (run record Release 2.4), with release 2.3's function and one mend: a
+realignment that keeps the last alignment marks valid the word that holds
+the realigning BS or SR in either slot, so that line's VB-ID is read and no
+frame start is lost (design review, row L1). Release 2.3 mended three faults:
+a realignment that finds the lanes at their last skew keeps the last
+alignment in either symbol slot, so a single BS or SR on one lane costs at
+most the rest of the frame in progress, a control symbol in place of a VB-ID
+adds no frame start, and no FIFO word that the pixel side may still read
+changes as a link reset asserts (rows K1 to K3). Release 2.2 mended a
 single BS or SR on one lane only where the realigning line's BS fell in the
 slot of the aligning line's, an SR that counts only on all four lanes, a read
 fault that shows the fill colour from its row's first pair, ``STATUS`` that
 shows eligibility with its parts, and the loop's signed nominal target (rows
 J1 to J5).
-``VERSION`` reads 0x00020300. It keeps release 1.0's outline, pin sides and
+``VERSION`` reads 0x00020400. It keeps release 1.0's outline, pin sides and
 ranges, macro rows and supply grid, and release 2.0's pin placement. The
 block is timed with ``pix_clk`` at 12.886 ns, its period at full positive
 trim, and with each clock's duty cycle anywhere from 45% to 55% (section
 Clocks). Unless a figure names another release, the layout figures on this
-page are release 2.3's, from its record run. The README (Dushanbe-DPRX,
+page are release 2.4's, from its record run. The README (Dushanbe-DPRX,
 section Status) says what stays open for the project.
 
 Outline and pins
@@ -165,7 +168,7 @@ not show to the setup uncertainty of those paths, in both modes and in the
 hand-off SDC. A clock outside the range must be timed again.
 
 Each clock's tree starts at its pin. The project's clock report (``make
-clock-report``) measures every tree of the layout of commit ``5972e19`` (release 2.3) at
+clock-report``) measures every tree of the layout of commit ``78396d7`` (release 2.4) at
 ss, with maximum-RC parasitics and the 5% early and late derates, from the
 clock pin to every register clock pin with its active edge and both clock pins
 of every SRAM. Skew is the specification's: the late arrival at one sink less
@@ -178,18 +181,20 @@ at the root of their tree. In ns:
 domain          sinks  latest sink,  skew,       latest sink,   skew,
                        ``func``      ``func``    ``shift``      ``shift``
 ==============  =====  ============  ==========  =============  ===========
-``link_a_clk``  4,043  1.96          0.17        3.04           0.17
-``link_b_clk``  4,043  2.08          0.17        3.18           0.17
-``pix_clk``     1,877  3.03          0.46        3.29           0.46
-``cfg_clk``     954    2.36          0.19        2.87           0.19
+``link_a_clk``  4,043  1.87          0.18        2.98           0.18
+``link_b_clk``  4,043  2.28          0.23        3.39           0.23
+``pix_clk``     1,877  3.10          0.58        3.37           0.58
+``cfg_clk``     954    2.13          0.26        2.65           0.26
 ==============  =====  ============  ==========  =============  ===========
 
 The block's targets are 3.5 ns of insertion delay and 0.6 ns of skew in each
-domain. Release 2.3 keeps 150 ps of margin to the insertion delay (3.35 ns)
-everywhere, and to the skew (0.45 ns) everywhere but in the pixel domain,
-whose 0.46 ns misses that margin by 8 ps. The pixel skew is set by
-registers behind the pixel gates against the SRAM clock pins, so it rests on
-the SRAM's timing view (section SRAM estimates). The two falling-edge loss capture flops are the
+domain. Release 2.4 keeps 150 ps of margin to the insertion delay (3.35 ns)
+everywhere but in link B's tree in ``shift`` (3.39 ns), and to the skew
+(0.45 ns) everywhere but in the pixel domain, whose 0.58 ns is 25 ps inside
+the limit (0.46 ns at release 2.3). The pixel skew is set by a late flop of
+FIFO A's write-pointer synchronizer on the free branch against the early
+clock pin of one of line buffer B's SRAMs behind its gate, so it rests on the
+SRAM's timing view (section SRAM estimates). The two falling-edge loss capture flops are the
 library's falling-edge flops on leaves of the pixel tree, counted from the
 clock's falling edge, and the lock-up latches ahead of them share the leaves
 of the flops ahead. Measured so, release 1.2's pixel skew was 0.67 ns, over
@@ -509,20 +514,20 @@ northern ones. The netlist views carry the exact order, from each flop's scan
 input back to the one before it. Lengths in the closed layout of commit
 ``52178a4`` (releases 1.0 to 1.1.1), at release 1.2, whose ECO added each
 link's 56 MSA staging flops as one run to one chain of that link, and at
-releases 2.0, 2.2 and 2.3, each stitched anew:
+releases 2.0, 2.2, 2.3 and 2.4, each stitched anew:
 
-=====  ========  =====  =====  =====  =====  =====  =================================
-chain  domain    1.0    1.2    2.0    2.2    2.3    part of the domain
-=====  ========  =====  =====  =====  =====  =====  =================================
-0      link A    1,314  1,370  1,333  1,342  1,344  southern third
-1      link A    1,315  1,315  1,333  1,343  1,345  middle third
-2      link A    1,315  1,315  1,334  1,343  1,345  northern third
-3      link B    1,314  1,314  1,333  1,342  1,344  southern third
-4      link B    1,315  1,315  1,333  1,343  1,345  middle third
-5      link B    1,315  1,371  1,334  1,343  1,345  northern third
-6      pixel     1,727  1,727  1,731  1,836  1,836  whole domain, two lock-up latches
-7      config    939    939    939    939    939    whole domain
-=====  ========  =====  =====  =====  =====  =====  =================================
+=====  ========  =====  =====  =====  =====  =====  =====  =================================
+chain  domain    1.0    1.2    2.0    2.2    2.3    2.4    part of the domain
+=====  ========  =====  =====  =====  =====  =====  =====  =================================
+0      link A    1,314  1,370  1,333  1,342  1,344  1,344  southern third
+1      link A    1,315  1,315  1,333  1,343  1,345  1,345  middle third
+2      link A    1,315  1,315  1,334  1,343  1,345  1,345  northern third
+3      link B    1,314  1,314  1,333  1,342  1,344  1,344  southern third
+4      link B    1,315  1,315  1,333  1,343  1,345  1,345  middle third
+5      link B    1,315  1,371  1,334  1,343  1,345  1,345  northern third
+6      pixel     1,727  1,727  1,731  1,836  1,836  1,836  whole domain, two lock-up latches
+7      config    939    939    939    939    939    939    whole domain
+=====  ========  =====  =====  =====  =====  =====  =====  =================================
 
 The scan flops shift on the rising edge of ``scan_clk`` (the two falling-edge
 flops behind their lock-up latches), so a bit that enters ``scan_in[i]``
@@ -647,9 +652,9 @@ wire to loads far beyond a top level's, and it times the input checks with
 every output heavily loaded, so each view is mended in the session that
 writes it: every budgeted output is timed again at the constraints' load and
 its doublings, and every budgeted input's setup and hold take the block's own
-figure. Release 2.3's views pass: no figure is optimistic beyond the 0.1 ps
-rounding, and none differs from the block's by more than 0.9 ps, all of it
-pessimistic (run record Checks of the hand-off views, section Release 2.3). Arcs of ports without a budget keep the writer's
+figure. Release 2.4's views pass: no figure is optimistic beyond the 0.1 ps
+rounding, and none differs from the block's by more than 0.3 ps, all of it
+pessimistic (run record Checks of the hand-off views, section Release 2.4). Arcs of ports without a budget keep the writer's
 tables.
 
 There is one SDC for each mode and corner. Each names, for every port budget,
@@ -678,11 +683,11 @@ the block does not have.
 
 Each SDC is written by OpenROAD from the final DEF with that corner's Liberty
 and SPEF alone, the way sign-off reads the project's constraints. On the
-layout of commit ``5972e19`` (release 2.3) ``make check-sdc``, which reads
+layout of commit ``78396d7`` (release 2.4) ``make check-sdc``, which reads
 each one in a fresh OpenSTA session with only the netlist, the kit's Liberty
 and the SPEF, found all 30 worst slacks within 0.4 ps of sign-off's; the check
 allows 10 ps, and at most 0.5 ps above sign-off's figure, its rounding (run
-record Checks of the hand-off views, section Release 2.3). The SRAM macros take their
+record Checks of the hand-off views, section Release 2.4). The SRAM macros take their
 one typical view in every scenario (section SRAM estimates). A timer that
 takes the reference register's early clock arrival for setup and its late
 arrival for hold reports output slacks 50 to 300 ps lower than these with the
@@ -701,17 +706,17 @@ them) in a session that is otherwise the same, within the same bounds.
 ``shift`` times no SRAM read, so there the falling-edge flop is the only
 half-cycle figure.
 
-The worst half-cycle slacks of release 2.3, in ns:
+The worst half-cycle slacks of release 2.4, in ns:
 
 =========  ==================  ======  =======  ======
 mode       path                ss      tt       ff
 =========  ==================  ======  =======  ======
-``func``   SRAM read           3.677   4.263    4.533
-``func``   falling-edge flop   3.139   4.296    4.705
-``shift``  falling-edge flop   14.609  15.688   16.137
+``func``   SRAM read           3.701   4.277    4.572
+``func``   falling-edge flop   3.309   4.386    4.751
+``shift``  falling-edge flop   14.847  15.857   16.260
 =========  ==================  ======  =======  ======
 
-Release 2.3's SDCs give the same slacks and paths as the project's constraints.
+Release 2.4's SDCs give the same slacks and paths as the project's constraints.
 The ``func`` SDC at ss without its eight duty-cycle lines (the
 ``set_clock_uncertainty -setup`` lines between the two edges of each clock)
 gives both ``func`` paths 644 ps more slack, 5% of the pixel clock period, and

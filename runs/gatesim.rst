@@ -509,6 +509,31 @@ a flag's fall, is refused, and one 0.5 pixel clocks after it is accepted
 (``make restart-gatesim-fault``); judged again by this judge, release 2.0's
 eight logs keep their verdicts.
 
+Release 2.4
+-----------
+
+The four restart runs ran at both corners on release 2.4's routed netlist
+with its delays (layout of commit ``78396d7``, the released layout), one
+thread a run, the four runs of a corner side by side, both corners at once
+(``make restart-gatesim`` with ``GATESIM_CORNERS=slow`` and with
+``GATESIM_CORNERS=fast``) beside the short-flag sweep, the record run and a
+CI run:
+
+===============  ========================================  ==================================================
+run              ss                                        ff
+===============  ========================================  ==================================================
+``restart_a``    pass, realign 1.64 frames, 35 min         pass, realign 1.64 frames, 31 min
+``restart_b``    pass, realign 1.66 frames, 63 min         pass, realign 1.66 frames, 36 min
+``short_loss``   pass, 105 min                             pass, 73 min
+``msa_read``     pass, 0 torn of 50,690 reads, 65 min      pass, 0 torn of 50,690 reads, 46 min
+===============  ========================================  ==================================================
+
+Every run kept output sync, left no pixel-clock flop unknown, and every FIFO
+word read had been written. In the ff ``restart_b`` run the FIFO monitor
+reads::
+
+   FIFO B: 70733 words written, 70723 read, 14 of them from before a loss in its first clocks, 12 losses, 0 errors
+
 Release 2.3
 -----------
 

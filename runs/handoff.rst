@@ -511,6 +511,45 @@ SDC        PASS    30 worst slacks, one SDC per mode and corner, within 10 ps of
 The worst recovery figure at every corner is now that of a new staging flop of
 link A (``msa_stage_vtotal[11]``), 5.244 ns at ss.
 
+Release 2.4
+-----------
+
+``make check-views`` ran on the views of release 2.4's layout (commit
+``78396d7``, the layout of the record run in ``runs/release-2.4.rst``), the
+SDC check against that record run's report, two threads, beside the
+release run and a CI run:
+
+=========  ======  ======================================================================
+check      result  figures
+=========  ======  ======================================================================
+LEF        PASS    336 signal pins on their edges, both supplies, a small top level
+                   routes to every pin
+Liberty    PASS    every corner and mode within 15 ps of the block; largest difference
+                   0.3 ps (``reg_ack`` output hold at ss, pessimistic), and no figure
+                   optimistic by more than the 0.1 ps rounding
+SDC        PASS    30 worst slacks, one SDC per mode and corner, each within 0.4 ps of
+                   sign-off; 9 half-cycle slacks equal to the project's constraints'
+=========  ======  ======================================================================
+
+The fault cases (``make check-lef-fault check-liberty-fault check-sdc-fault``)
+were refused as each expects, among them the fast view with ``video_data[0]``
+arcs 10% slower (its output hold 159.4 ps optimistic) and the ``func`` SDC at
+ss without its duty-cycle lines, whose SRAM-read and falling-edge half-cycle
+slacks read 644 ps optimistic while every worst slack still agrees with
+sign-off. A first run of the SDC check, before the record run, compared the
+new views with release 2.3's sign-off report and failed 26 of 39 slacks, as
+it should.
+
+The worst half-cycle slacks, in ns:
+
+=========  ==================  ======  =======  ======
+mode       path                ss      tt       ff
+=========  ==================  ======  =======  ======
+``func``   SRAM read           3.701   4.277    4.572
+``func``   falling-edge flop   3.309   4.386    4.751
+``shift``  falling-edge flop   14.847  15.857   16.260
+=========  ==================  ======  =======  ======
+
 Release 2.3
 -----------
 

@@ -35,3 +35,5 @@ full_flow_2_2_record,sign-off,0.650,0.000,0.148,17,0,,release-2.2.rst
 full_flow_2_2_release,sign-off,0.650,0.000,0.148,17,0,,release-2.2.rst
 full_flow_2_3_record,sign-off,1.150,0.000,0.156,22,0,,release-2.3.rst
 full_flow_2_3_release,sign-off,1.150,0.000,0.156,22,0,,release-2.3.rst
+full_flow_2_4_record,sign-off,1.112,0.000,0.116,29,0,,release-2.4.rst
+full_flow_2_4_release,sign-off,1.112,0.000,0.116,29,0,,release-2.4.rst
