@@ -875,8 +875,8 @@ target                     fails when
 ``check-floorplan``        the placed design breaks a floorplan or scan target
 ``check-floorplan-fault``  the floorplan check passes a layout with bank 0 of row A in
                            R0 (``tests/cases/unmirrored_bank.sed``)
-``check-floorplan-lockup-  the floorplan check passes a layout whose first lock-up latch
-fault``                    is passed by (``tests/cases/bypass_lockup.py``)
+``check-floorplan-``       the floorplan check passes a layout whose first lock-up latch
+``lockup-fault``           is passed by (``tests/cases/bypass_lockup.py``)
 ``cts``                    the clock tree or shift stage fails, the tree check included
 ``check-trees``            a register or macro clock pin of the tree stage's database is
                            not on a built tree

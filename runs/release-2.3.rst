@@ -110,21 +110,21 @@ margin target.
 
 Figures of the layout of ``5972e19``:
 
-========================================  ==================  ==================  ======================
-figure                                    release 2.3         release 2.2         source
-========================================  ==================  ==================  ======================
-setup ``func``, worst (ss)                1.150 ns            0.650 ns            record run
-hold, worst (ff)                          0.156 ns            0.148 ns            record run
-pixel skew / insertion ``func``           0.458 / 3.026 ns    0.419 / 2.830 ns    ``make clock-report``
-largest insertion ``shift``               3.288 ns (pixel)    3.411 ns (link A)   ``make clock-report``
-power (workload)                          110.6 mW            110.5 mW            record run
-idle share                                10.3%               9.9%                idle-power check
-cells at synthesis                        29,960              30,103              record run
-utilization                               49.5%               49.5%               ``make utilization``
-wire                                      2.453 m             2.428 m             record run
-global route overflow (flow's own)        22 tracks, 19 edges 17 tracks, 14 edges ``10_global_route``
-DRC, antennas                             0, 0                0, 0                record run
-========================================  ==================  ==================  ======================
+========================================  ====================  ====================  ======================
+figure                                    release 2.3           release 2.2           source
+========================================  ====================  ====================  ======================
+setup ``func``, worst (ss)                1.150 ns              0.650 ns              record run
+hold, worst (ff)                          0.156 ns              0.148 ns              record run
+pixel skew / insertion ``func``           0.458 / 3.026 ns      0.419 / 2.830 ns      ``make clock-report``
+largest insertion ``shift``               3.288 ns (pixel)      3.411 ns (link A)     ``make clock-report``
+power (workload)                          110.6 mW              110.5 mW              record run
+idle share                                10.3%                 9.9%                  idle-power check
+cells at synthesis                        29,960                30,103                record run
+utilization                               49.5%                 49.5%                 ``make utilization``
+wire                                      2.453 m               2.428 m               record run
+global route overflow (flow's own)        22 tracks, 19 edges   17 tracks, 14 edges   ``10_global_route``
+DRC, antennas                             0, 0                  0, 0                  record run
+========================================  ====================  ====================  ======================
 
 Runs
 ----

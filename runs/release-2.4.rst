@@ -101,21 +101,21 @@ into lane 0's decoder, against its port budget.
 
 Figures of the layout of ``78396d7``:
 
-========================================  ==================  ==================  ======================
-figure                                    release 2.4         release 2.3         source
-========================================  ==================  ==================  ======================
-setup ``func``, worst (ss)                1.112 ns            1.150 ns            record run
-hold, worst (ff)                          0.116 ns            0.156 ns            record run
-pixel skew / insertion ``func``           0.575 / 3.101 ns    0.458 / 3.026 ns    ``make clock-report``
-largest insertion ``shift``               3.392 ns (link B)   3.288 ns (pixel)    ``make clock-report``
-power (workload)                          110.0 mW            110.6 mW            record run
-idle share                                9.8%                10.3%               idle-power check
-cells at synthesis                        30,200              29,960              record run
-utilization                               49.6%               49.5%               ``make utilization``
-wire                                      2.475 m             2.453 m             record run
-global route overflow (flow's own)        29 tracks, 27 edges 22 tracks, 19 edges ``10_global_route``
-DRC, antennas                             0, 0                0, 0                record run
-========================================  ==================  ==================  ======================
+========================================  ====================  ====================  ======================
+figure                                    release 2.4           release 2.3           source
+========================================  ====================  ====================  ======================
+setup ``func``, worst (ss)                1.112 ns              1.150 ns              record run
+hold, worst (ff)                          0.116 ns              0.156 ns              record run
+pixel skew / insertion ``func``           0.575 / 3.101 ns      0.458 / 3.026 ns      ``make clock-report``
+largest insertion ``shift``               3.392 ns (link B)     3.288 ns (pixel)      ``make clock-report``
+power (workload)                          110.0 mW              110.6 mW              record run
+idle share                                9.8%                  10.3%                 idle-power check
+cells at synthesis                        30,200                29,960                record run
+utilization                               49.6%                 49.5%                 ``make utilization``
+wire                                      2.475 m               2.453 m               record run
+global route overflow (flow's own)        29 tracks, 27 edges   22 tracks, 19 edges   ``10_global_route``
+DRC, antennas                             0, 0                  0, 0                  record run
+========================================  ====================  ====================  ======================
 
 The worst setup path at ss runs from the timing generator's
 ``active_h_active[0]`` to the switch control's ``lead_high[15]``.
@@ -200,7 +200,12 @@ Runs
 * FIFO reset check (``make fifo-reset-gates`` and its fault case): PASS,
   0 of 12,330 resets changed a readable entry, and release 2.2's FIFO
   refused (380 of 12,330).
-CI_ITEM
+* ``.ci/run`` in a clean clone of ``9c7267d`` with an empty ``HOME``: 23
+  steps passed, 0 failed, in 81 min beside the record run, the release run
+  and the restart runs. Commits after ``eb3b893`` add the deskew unit
+  bench's new checks and their CI steps ``unit-deskew`` and
+  ``unit-deskew-fault``, which passed when run alone, and records; they do
+  not change the RTL or the layout.
 
 Listed misses and limits
 ------------------------
