@@ -42,8 +42,10 @@ release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 
 Release 2.0 is a full-layer spin laid out by the tree's own flow; 2.1's
 `make signoff` rebuilds it from `c18cf6b` by that commit's Makefile and
-applies the ECO to it. Releases 1.1 to 1.2 are ECOs on release 1.0's layout,
-each rebuilt by its own commit.
+applies the ECO to it. Its ECO scripts (`eco.mk`, `flow/eco_*.tcl`) stay in
+the tree outside the build and CI, which no longer include them, and run at
+`0c5068a`. Releases 1.1 to 1.2 are ECOs on release 1.0's layout, each rebuilt
+by its own commit.
 
 Targets against measured results
 --------------------------------
