@@ -143,10 +143,10 @@ Runs
   86.7% of all and 90.0% of control by the design's own bench, with
   survivors 12, 26, 27, 28, 99 and 106 (see Mutants below).
 
-  The sign-off command's summary in that run::
+  The sign-off command's summary in that run, without its lock line (not
+  applicable, since no locked limits stood beside the clone)::
 
     signoff 1.6d: dprx (block, sky130hd); logs in build/signoff/dprx
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 3 s
